@@ -1,0 +1,421 @@
+Iocaste-NCT interface
+=====================
+
+Iocaste-NCT watches one PCIe Gen5 x8 link in both directions and sends a
+128-bit trace record north for every NVMe completion entry that the device
+writes. This document gives what you see at the ports and registers, and is
+complete enough to verify the block from. The structure behind it is in the
+specification.
+
+Ports
+-----
+
+Link side, on ``lnk_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two directions have the same signals. ``pcs_dn_`` carries host to device
+traffic (downstream), ``pcs_up_`` device to host traffic (upstream).
+
+================== ===== ========================================================
+Port               Width Meaning
+================== ===== ========================================================
+``lnk_clk``        1     1 GHz clock from the PCS
+``lnk_rst_n``      1     link-domain reset, active low, asynchronous
+``pcs_*_valid``    1     a beat is present
+``pcs_*_data``     256   eight 32-bit words (DW); DW k is bits 32k+31 to 32k
+``pcs_*_sop``      2     bit s: a TLP starts in slot s of this beat
+``pcs_*_sop_pos``  6     bits 3s+2 to 3s: the DW (0 to 7) where slot s starts
+``pcs_*_eop``      2     bit s: a TLP ends in slot s of this beat
+``pcs_*_eop_pos``  6     bits 3s+2 to 3s: the last DW (0 to 7) of slot s
+``pcs_*_err``      1     the TLP that ends in this beat is bad (LCRC or framing)
+================== ===== ========================================================
+
+A beat holds at most two TLP starts and two ends. Slot 0 is the earlier
+position when both bits are set. A TLP that starts in a beat and has not ended
+continues in the next valid beat. Within a DW, TLP byte 4k+j lies in bits
+8j+7 to 8j, so byte 0 of the TLP is bits 7 to 0 of its first DW. Header
+fields therefore read big-endian across bytes, and payload DWs read as
+little-endian 32-bit values, which matches NVMe structures.
+
+Trace side, on ``cor_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ==========================================================
+Port           Width Meaning
+============== ===== ==========================================================
+``cor_clk``    1     850 MHz core clock
+``cor_rst_n``  1     core-domain reset, active low, asynchronous
+``trc_valid``  1     a record is offered
+``trc_ready``  1     the trace controller takes the record in this cycle
+``trc_data``   128   the record
+============== ===== ==========================================================
+
+A record transfers in a cycle where ``trc_valid`` and ``trc_ready`` are both
+high. While ``trc_valid`` is high and ``trc_ready`` is low, ``trc_data`` holds
+its value. ``trc_valid`` is low during a core reset.
+
+APB, on ``apb_clk``
+~~~~~~~~~~~~~~~~~~~
+
+``apb_clk``, ``apb_rst_n`` (active low, asynchronous), ``apb_psel``,
+``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+``apb_prdata[31:0]``, ``apb_pready`` and ``apb_pslverr`` follow AMBA APB3.
+Accesses are 32-bit words; ``apb_paddr[1:0]`` is ignored. An access to the
+link or core window inserts wait states until the other domain answers.
+
+Test
+~~~~
+
+=================== ===== =====================================================
+Port                Width Meaning
+=================== ===== =====================================================
+``scan_clk``        1     shift clock, and the APB domain's clock in capture
+``scan_en``         1     1: shift
+``scan_in``         8     chain inputs
+``scan_out``        8     chain outputs
+``test_mode``       1     1: scan shift or capture; 0: functional
+``test_lnk_pulses`` 2     capture pulses of the ``lnk_clk`` OCC (0, 1 or 2)
+``test_cor_pulses`` 2     capture pulses of the ``cor_clk`` OCC (0, 1 or 2)
+=================== ===== =====================================================
+
+``test_mode``, ``test_lnk_pulses`` and ``test_cor_pulses`` are static in a
+test. In functional mode hold ``test_mode`` and ``scan_en`` low.
+
+Link traffic that the block reads
+---------------------------------
+
+Header fields
+~~~~~~~~~~~~~
+
+The block reads these fields, with byte numbers as in the PCIe Base
+Specification (byte 0 is the first byte of the header).
+
+=============== ==================================================================
+Field           Where
+=============== ==================================================================
+Fmt, Type       byte 0, bits 7 to 5 and 4 to 0
+Length (DW)     byte 2 bits 1 to 0, byte 3
+Tag             byte 6 (memory requests), byte 10 (completions)
+Address         bytes 8 to 11 (3 DW header) or 8 to 15 (4 DW), address bits 1 to 0 are zero
+Byte Count      byte 6 bits 3 to 0, byte 7 (completions)
+Lower Address   byte 11 bits 6 to 0 (completions)
+Status          byte 6 bits 7 to 5 (completions)
+=============== ==================================================================
+
+Fmt 000 and 001 with Type 00000 is a memory read (MRd), Fmt 010 and 011 with
+Type 00000 a memory write (MWr), Fmt 010 with Type 01010 a completion with
+data (CplD). Other TLPs are counted and ignored. Tags are 8 bits; the block
+ignores the T8 and T9 bits. A TLP digest (TD set) is ignored. A payload
+longer than Length is not read.
+
+Downstream (host to device)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Doorbell writes
+  An MWr of one DW whose address bits 63 to 12 equal the doorbell page
+  (``DB_PAGE``). With the stride 4 << ``DSTRD`` bytes, the offset within the
+  page gives n = offset / stride, queue = n / 2, and n odd for a completion
+  queue head doorbell, even for a submission queue tail doorbell. The value is
+  bits 15 to 0 of the payload DW. A write at an offset that is no multiple of
+  the stride, or for a queue at or above ``QUEUE_PAIRS``, is counted in
+  ``DB_IGNORED`` and gives no event.
+
+Completions of device reads
+  A CplD is matched by its tag to the upstream read that the device issued.
+  What the read was found to target decides what the payload gives (next
+  section). A completion whose tag is unknown or whose lookup is still
+  pending is counted in ``UNKNOWN_CPL`` and gives nothing. Split completions
+  (RCB 64 or 128) are handled; the position of each completion within its
+  request follows from the request's length and the completion's Byte Count.
+
+Upstream (device to host)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every MRd and MWr is looked up in the page map by its address page (bits 55 to
+12; an address with any of bits 63 to 56 set misses). At most one lookup is
+made per cycle; requests wait in a queue of 16. A request that finds the queue
+full is counted in ``LOOKUP_DROPS``; its tag is then unknown, so its
+completion gives nothing.
+
+================== ============ ==============================================
+Request            Page class   Result
+================== ============ ==============================================
+MRd                SQ           each 64-byte entry of the completions is a
+                                submission entry event
+MRd                list (PRP)   each 32 bytes of the completions are one PRP
+                                event of up to four list entries
+MRd                list (SGL)   each 32 bytes are one SGL event of up to two
+                                descriptors
+MRd                data         one data event of Length x 4 bytes (device read)
+MWr                CQ           each 16-byte entry is a completion entry event,
+                                up to four per write; more are counted in
+                                ``CQE_EXCESS``
+MWr                data         one data event of Length x 4 bytes (device write)
+other or miss                   nothing; the tag is marked as no interest
+================== ============ ==============================================
+
+A submission-queue fetch must start on an entry boundary; a completion whose
+payload starts or ends within an entry is counted in ``PARTIAL`` and its
+partial entries give nothing. The slot of a submission entry is the page's
+index within its queue times 64 plus address bits 11 to 6 of the entry. The
+slot of a completion entry is the page index times 256 plus address bits 11
+to 4.
+
+Event order
+~~~~~~~~~~~
+
+Each event carries the 32-bit link timestamp (``lnk_clk`` cycles since the
+link reset) of the first beat of its TLP. The core receives events in
+timestamp order, downstream before upstream when equal. At most one event
+per cycle enters the event FIFO (128 deep). An event that finds the FIFO full
+is dropped and counted in ``EVENTS_DROPPED``; the link side then inserts a gap
+event, which carries the number dropped, as soon as the FIFO has room.
+
+What the core does with each event
+-----------------------------------
+
+The core retires one event per ``cor_clk`` cycle whenever the FIFO holds one
+and the trace port is not stalled.
+
+Doorbell
+  A submission-queue tail doorbell sets that queue's ``SQ_TAIL``, a
+  completion-queue head doorbell its ``CQ_HEAD``. A doorbell for a queue that
+  is not enabled is ignored.
+
+Submission entry
+  The command (queue, CID, opcode, NLB, submission timestamp) is inserted in
+  the command table and ``SQ_HEAD`` becomes slot + 1 (modulo the queue size).
+  The table holds 512 commands in two ways of 256 sets, with a different hash
+  of (queue, CID) for each way (below), and an overflow store of 32 entries.
+  An insert takes way 0 if its set is free there, else way 1, else a free
+  overflow entry, else it fails and is counted in ``INSERT_FAILURES``. An
+  insert never checks for an older entry with the same key.
+
+  For an I/O read (02h), write (01h) or compare (05h) the data pages are
+  installed in the page map. The transfer is (NLB + 1) << ``LBA_SHIFT``
+  bytes. With PRPs (PSDT 00b) the page of PRP1 is a data page; if the
+  transfer ends within the next page, the page of PRP2 is a data page too,
+  else PRP2 points to a PRP list whose page is installed as a list page. With
+  SGLs (PSDT 01b or 10b) DPTR is one descriptor: a data block (type 0h)
+  installs every page that it covers, up to 32; a segment or last segment
+  (type 2h or 3h) installs its page as an SGL list page. Commands of other
+  opcodes and of queue 0 install nothing.
+
+PRP and SGL events
+  The valid list entries of a PRP event are installed as data pages of the
+  command that owns the list page. The descriptors of an SGL event are
+  handled as a DPTR descriptor is. The last entry of a PRP list page is
+  treated as a data page; chained lists are not followed.
+
+Data event
+  ``READ_BYTES`` (device reads) or ``WRITE_BYTES`` (device writes) of the
+  queue grows by the byte count.
+
+Completion entry
+  The entry's slot and phase are checked against the completion queue's
+  expected tail and phase. A different slot sets ``tail_error`` in the record,
+  a different phase ``phase_error``; both are counted. The expected tail then
+  becomes slot + 1, wrapping to 0 at the queue size, and the expected phase
+  inverts at each wrap. A queue starts with tail 0 and phase 1 when it is
+  enabled. The entry's (SQ identifier, CID) is looked up in both ways and the
+  overflow store. A hit sends a completed record, clears the entry and frees
+  its pages, and adds one to the histogram bin. Two hits (a stale entry after
+  a lost completion) send the younger entry by submission timestamp, clear
+  both, set ``double_hit`` and count it. A miss sends an untracked record. An
+  SQ identifier at or above ``QUEUE_PAIRS`` always misses.
+
+Gap event
+  The core sends a gap record.
+
+A completion entry reaches ``trc_data`` (with ``trc_valid``) at most 9 core
+cycles after the core reads it from the event FIFO, when ``trc_ready`` is
+high.
+
+Hashes
+~~~~~~
+
+With the queue index q (5 bits) and CID c (16 bits):
+
+* table way 0 set: c[7:0] xor c[15:8] xor {000, q}
+* table way 1 set: {c[3:0], c[7:4]} xor {c[11:8], c[15:12]} xor {q, 101}
+* page-map set of page p (address bits 55 to 12): p[6:0] xor p[13:7] xor
+  p[20:14] xor p[27:21]
+
+Page map
+~~~~~~~~
+
+The map holds 512 pages in four ways of 128 sets. Enabling a queue installs
+its submission queue pages (entries x 64 bytes, rounded up to pages) and
+completion queue pages (entries x 16 bytes) as queue pages. Command installs
+go through a queue of 16 requests and take several cycles each. An install
+takes a free way of the page's set and never evicts a live entry. An install
+that finds its set full or the install queue full is counted in
+``INSTALL_FAILURES`` and sets ``pages_incomplete`` in the command's record, or
+the queue's ``PAGES_INCOMPLETE`` bit. The pages of a command are freed after
+its completion record is sent. A page that two live commands share is held
+once, by the first command that installed it.
+
+Trace record
+------------
+
+=========== ======== ==========================================================
+Bits        Field    Completed and untracked records
+=========== ======== ==========================================================
+127:124     kind     1 completed, 2 untracked, 3 gap
+123         tail_error   slot differed from the expected tail
+122         phase_error  phase differed from the expected phase
+121         double_hit   two table entries matched
+120         pages_incomplete  a page install of the command failed
+119:112     opcode   from the submission entry (0 when untracked)
+111:96      cid      from the completion entry
+95:80       sqid     from the completion entry
+79:72       cq       completion queue index
+71:64       bin      histogram bin (0 when untracked)
+63:49       status   from the completion entry, bits 31 to 17 of its DW3
+48          phase    from the completion entry
+47:32       sq_head  from the completion entry
+31:0        latency  completion timestamp minus submission timestamp, in ns
+                     (0 when untracked)
+=========== ======== ==========================================================
+
+A gap record has kind 3, bits 111 to 96 (cid) hold the number of events
+dropped (saturating at 65535), bit 49 is set when the gap follows a link
+reset, bits 31 to 0 hold the gap's link timestamp, and all other bits are 0.
+
+The histogram bin is {class, log2}: log2 is the position of the highest set
+bit of the latency (0 for a latency of 0 or 1), and class is 7 for queue 0
+and otherwise 0 for read (02h), 1 write (01h), 2 flush (00h), 3 write zeroes
+(08h), 4 dataset management (09h), 5 compare (05h) and 6 any other opcode.
+
+Registers
+---------
+
+Reads of unmapped addresses return 0. Writes to read-only or unmapped
+addresses are ignored. Counters are 32 bits and wrap.
+
+APB domain (0x000 to 0x0FF)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= ============ ==== ===========================================================
+Address Name         Type Meaning
+======= ============ ==== ===========================================================
+0x000   ID           RO   0x4E435401
+0x004   CTRL         RW   bit 0: enable (reset 0)
+0x008   DB_PAGE_LO   RW   bits 31 to 12: doorbell page address bits 31 to 12
+0x00C   DB_PAGE_HI   RW   doorbell page address bits 63 to 32
+0x010   CONFIG       RW   bits 1 to 0: DSTRD (reset 0); bits 7 to 4: LBA_SHIFT (reset 9)
+0x014   STATUS       RO   bit 0: link domain in reset; bit 1: core domain in reset
+0x018   PARAMS       RO   bits 7 to 0: QUEUE_PAIRS
+======= ============ ==== ===========================================================
+
+``DB_PAGE``, ``CONFIG`` and the queue registers may be changed only while
+``CTRL.enable`` is 0. While the tracer is disabled the link side ignores PCS
+beats and writes no events.
+
+Link domain (0x100 to 0x1FF), read only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= ================ =====================================================
+Address Name             Counts
+======= ================ =====================================================
+0x100   DN_TLPS          downstream TLPs seen
+0x104   UP_TLPS          upstream TLPs seen
+0x108   ERR_TLPS         TLPs ended with ``pcs_*_err``
+0x10C   EVENTS_WRITTEN   events written to the FIFO, gap events included
+0x110   EVENTS_DROPPED   events lost to a full FIFO
+0x114   LOOKUP_DROPS     requests lost to a full lookup queue
+0x118   UNKNOWN_CPL      completions with an unknown or pending tag
+0x11C   DB_IGNORED       doorbell writes at a bad offset or queue
+0x120   CACHE_HITS       lookups answered by the last-page cache
+0x124   PARTIAL          completions with a partial submission entry
+0x128   CQE_EXCESS       completion entries beyond four in one write
+0x12C   TIMESTAMP        the current link timestamp
+======= ================ =====================================================
+
+Core domain (0x200 to 0xFFF)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======= ================ ==== ================================================
+Address Name             Type Meaning
+======= ================ ==== ================================================
+0x200   RECORDS          RO   records sent
+0x204   UNTRACKED        RO   untracked records sent
+0x208   PHASE_ERRORS     RO   completion entries with a phase error
+0x20C   TAIL_ERRORS      RO   completion entries with a tail error
+0x210   INSERT_FAILURES  RO   commands that found no table entry
+0x214   INSTALL_FAILURES RO   page installs that failed
+0x218   DOUBLE_HITS      RO   completions that matched two entries
+0x21C   TABLE_USED       RO   live commands in the table
+0x220   MAP_USED         RO   live page-map entries, queue pages included
+0x224   EVENTS           RO   events retired
+0x228   CORE_STATUS      RO   bit 0: page-map sweep done
+0x230   CORE_CTRL        WO   bit 0: clear the histogram; bit 1: clear the counters
+0x400   HIST[b]          RO   bin b (0 to 255) at 0x400 + 4b, saturating
+0x800   queue registers  RW   queue q at 0x800 + 0x40 q, below
+======= ================ ==== ================================================
+
+Queue q, at offset 0x800 + 0x40 q for q below ``QUEUE_PAIRS``:
+
+====== ============ ==== ======================================================
+Offset Name         Type Meaning
+====== ============ ==== ======================================================
+0x00   SQ_BASE_LO   RW   submission queue base, bits 31 to 12
+0x04   SQ_BASE_HI   RW   submission queue base, bits 63 to 32
+0x08   CQ_BASE_LO   RW   completion queue base, bits 31 to 12
+0x0C   CQ_BASE_HI   RW   completion queue base, bits 63 to 32
+0x10   SIZE         RW   bits 9 to 0: SQ entries - 1; bits 25 to 16: CQ entries - 1
+0x14   QCTRL        RW   bit 0: enable; read only: bit 1 PAGES_INCOMPLETE,
+                         bit 2 installing, bit 3 expected phase
+0x18   SQ_STATE     RO   bits 15 to 0: SQ_TAIL; bits 31 to 16: SQ_HEAD
+0x1C   CQ_STATE     RO   bits 15 to 0: expected CQ tail; bits 31 to 16: CQ_HEAD
+0x20   READ_BYTES   RO   bytes read by the device for this queue's commands
+0x24   WRITE_BYTES  RO   bytes written by the device for this queue's commands
+====== ============ ==== ======================================================
+
+Setting QCTRL.enable installs the queue's pages and sets SQ_TAIL, SQ_HEAD,
+CQ_HEAD and the expected tail to 0 and the expected phase to 1. Clearing it
+removes the queue's pages. Queues must be physically contiguous.
+
+Where requests meet
+-------------------
+
+* Two TLP starts in one beat are handled in slot order.
+* Events of both directions with the same timestamp: downstream first.
+* A completion entry and a submission entry for the same (queue, CID) retired
+  in consecutive cycles: the insert is visible to the lookup.
+* A completion that clears a table entry and an insert in the next cycle that
+  hashes to the same set: the insert sees the entry free.
+* Back-to-back completion entries of one queue: the second is checked against
+  the tail and phase that the first left.
+* Back-to-back completions that fall in one histogram bin: both are counted.
+* An APB read of a histogram bin in the cycle that the bin is updated returns
+  the value before or after the update; the order is free.
+* A page-map install and a lookup of the same set: the lookup waits for the
+  install to finish, so it sees the old or the new contents as a whole.
+* Two installs of the same page for different commands: the first holds it.
+
+Resets
+------
+
+Each domain can be reset alone.
+
+``lnk_rst_n``
+  The link side ignores PCS beats, writes no events and keeps the FIFO write
+  pointer. Events already queued stay valid. All tags become unknown, so
+  completions of reads issued before the reset give nothing. The link counters
+  and the timestamp restart at 0. After the reset, the first event is a gap
+  event with the link-reset flag set.
+
+``cor_rst_n``
+  ``trc_valid`` goes low. The core clears the command table, the queue state
+  and registers, the counters, the histogram and the page map (a sweep of 128
+  cycles), and then discards every event in the FIFO. While the sweep runs,
+  every link lookup misses.
+
+``apb_rst_n``
+  Configuration returns to its reset values, so the tracer is disabled.
+
+An APB access to the link or core window while that domain is in reset, or
+when it is reset during the access, completes with ``apb_pslverr`` and read
+data 0. A reset of any length is seen. The first access after a reset ends is
+served normally.
