@@ -152,13 +152,22 @@ package nct_pkg;
     map_set = page[6:0] ^ page[13:7] ^ page[20:14] ^ page[27:21];
   endfunction
 
+  // CRC-8 of a 21-bit key, most significant bit first, from zero
+  function automatic logic [7:0] crc8_key(input logic [20:0] key, input logic [7:0] poly);
+    logic [7:0] crc;
+    logic feedback;
+    crc = 8'h00;
+    for (int bit_index = 20; bit_index >= 0; bit_index--) begin
+      feedback = key[bit_index] ^ crc[7];
+      crc = {crc[6:0], 1'b0} ^ (feedback ? poly : 8'h00);
+    end
+    crc8_key = crc;
+  endfunction
+
   // Command-table set of a (queue, command identifier) key, one hash per way
   function automatic logic [7:0] table_set(input logic way, input logic [QUEUE_BITS-1:0] queue,
                                            input logic [15:0] cid);
-    if (way == 1'b0)
-      table_set = cid[7:0] ^ cid[15:8] ^ {3'b000, queue};
-    else
-      table_set = {cid[3:0], cid[7:4]} ^ {cid[11:8], cid[15:12]} ^ {queue, 3'b101};
+    table_set = crc8_key({queue, cid}, way ? 8'h2F : 8'h07);
   endfunction
 
   // Latency histogram bin: command class and log2 of the latency in ns

@@ -1,0 +1,112 @@
+// Event FIFO, link to core
+
+module nct_event_fifo (
+  input  logic         wr_clk,
+  input  logic         wr_rst,
+  input  logic         wr_valid,
+  input  logic [255:0] wr_data,
+  output logic         wr_full,
+  input  logic         rd_clk,
+  input  logic         rd_rst,
+  output logic         rd_avail,
+  input  logic         rd_en,
+  input  logic         rd_discard,
+  output logic [255:0] rd_data
+);
+
+  localparam int ADDR_BITS = 7;
+  localparam int POINTER_BITS = ADDR_BITS + 1;
+  localparam int BANKS = 4;
+
+  logic [POINTER_BITS-1:0] wr_binary;
+  logic [POINTER_BITS-1:0] wr_binary_next;
+  logic [POINTER_BITS-1:0] wr_gray;
+  logic [POINTER_BITS-1:0] rd_gray_at_wr;
+  logic                    rd_rst_at_wr;
+  logic                    wr_push;
+
+  logic [POINTER_BITS-1:0] rd_binary;
+  logic [POINTER_BITS-1:0] rd_binary_next;
+  logic [POINTER_BITS-1:0] rd_gray;
+  logic [POINTER_BITS-1:0] wr_gray_at_rd;
+  logic                    wr_rst_at_rd;
+  logic                    rd_step;
+  logic                    rd_read;
+
+  // Cross the pointers and the resets
+  for (genvar bit_index = 0; bit_index < POINTER_BITS; bit_index++) begin : g_pointer_sync
+    nct_sync u_rd_gray_sync (
+      .clk(wr_clk),
+      .d  (rd_gray[bit_index]),
+      .q  (rd_gray_at_wr[bit_index])
+    );
+
+    nct_sync u_wr_gray_sync (
+      .clk(rd_clk),
+      .d  (wr_gray[bit_index]),
+      .q  (wr_gray_at_rd[bit_index])
+    );
+  end
+
+  nct_sync u_rd_rst_sync (
+    .clk(wr_clk),
+    .d  (rd_rst),
+    .q  (rd_rst_at_wr)
+  );
+
+  nct_sync u_wr_rst_sync (
+    .clk(rd_clk),
+    .d  (wr_rst),
+    .q  (wr_rst_at_rd)
+  );
+
+  // Write side
+  assign wr_full = wr_gray == {~rd_gray_at_wr[POINTER_BITS-1:POINTER_BITS-2], rd_gray_at_wr[POINTER_BITS-3:0]};
+  assign wr_push = wr_valid && !wr_full && !wr_rst;
+  assign wr_binary_next = wr_binary + 1'b1;
+
+  // Reset a pointer only while both domains are in reset. A reset of one
+  // domain alone holds it, because a jump of several Gray bits would be
+  // decoded as phantom words on the other side.
+  always_ff @(posedge wr_clk) begin
+    if (wr_rst && rd_rst_at_wr) begin
+      wr_binary <= '0;
+      wr_gray <= '0;
+    end else if (wr_push) begin
+      wr_binary <= wr_binary_next;
+      wr_gray <= wr_binary_next ^ (wr_binary_next >> 1);
+    end
+  end
+
+  // Read side
+  assign rd_avail = !rd_rst && rd_gray != wr_gray_at_rd;
+  assign rd_read = rd_en && rd_avail;
+  assign rd_step = (rd_en || rd_discard) && rd_avail;
+  assign rd_binary_next = rd_binary + 1'b1;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst && wr_rst_at_rd) begin
+      rd_binary <= '0;
+      rd_gray <= '0;
+    end else if (rd_step) begin
+      rd_binary <= rd_binary_next;
+      rd_gray <= rd_binary_next ^ (rd_binary_next >> 1);
+    end
+  end
+
+  // Storage, with the write mask tied
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    nct_rf_128x64 u_ram (
+      .wr_clk (wr_clk),
+      .wr_en  (wr_push),
+      .wr_addr(wr_binary[ADDR_BITS-1:0]),
+      .wr_data(wr_data[64*bank +: 64]),
+      .wr_mask({64{1'b1}}),
+      .rd_clk (rd_clk),
+      .rd_en  (rd_read),
+      .rd_addr(rd_binary[ADDR_BITS-1:0]),
+      .rd_data(rd_data[64*bank +: 64])
+    );
+  end
+
+endmodule

@@ -1,0 +1,454 @@
+// Page map lookup
+
+module nct_page_map
+  import nct_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  flush,
+  // Core write port and handshake
+  input  logic                  map_clk,
+  input  logic                  map_wr_req,
+  output logic                  map_wr_gnt,
+  input  logic [3:0]            map_wr_way,
+  input  logic [6:0]            map_wr_set,
+  input  logic [63:0]           map_wr_data,
+  input  logic                  map_ready,
+  // Requests, in order
+  input  logic [1:0]            request_valid,
+  input  logic [1:0]            request_write,
+  input  logic [1:0][43:0]      request_page,
+  input  logic [1:0]            request_force_miss,
+  input  logic [1:0][9:0]       request_address,
+  input  logic [1:0][7:0]       request_tag,
+  input  logic [1:0][10:0]      request_length,
+  input  logic [31:0]           request_timestamp,
+  input  logic [1:0][63:0]      request_cqe,
+  input  logic [1:0]            request_needs_slot,
+  input  logic [1:0]            request_needs_walk,
+  output logic [1:0]            request_accepted,
+  output logic [1:0][3:0]       request_slot,
+  // Later completion entries of a write
+  input  logic                  payload_valid,
+  input  logic [3:0]            payload_slot,
+  input  logic [2:0]            payload_write,
+  input  logic [2:0][63:0]      payload_data,
+  input  logic                  payload_done,
+  input  logic                  payload_bad,
+  // Results, in request order
+  output logic                  result_valid,
+  input  logic                  result_ready,
+  output logic [31:0]           result_timestamp,
+  output logic                  result_write,
+  output logic [7:0]            result_tag,
+  output logic [9:0]            result_address,
+  output logic [10:0]           result_length,
+  output logic                  result_has_slot,
+  output logic [3:0]            result_slot,
+  output logic                  result_slot_ready,
+  output logic                  result_slot_bad,
+  output logic                  result_hit,
+  output page_class_t           result_class,
+  output logic [4:0]            result_queue,
+  output logic [9:0]            result_aux,
+  output logic                  result_sgl,
+  // Completion entry slots
+  input  logic [3:0]            slot_read,
+  output logic [3:0][63:0]      slot_data,
+  input  logic [1:0]            slot_release,
+  input  logic [1:0][3:0]       slot_release_index,
+  // Status
+  output logic [1:0]            drops,
+  output logic                  cache_hit,
+  output logic                  oldest_valid,
+  output logic [31:0]           oldest_timestamp
+);
+
+  localparam int QUEUE_DEPTH = 16;
+  localparam int SLOTS = 16;
+
+  typedef struct packed {
+    logic [43:0] page;
+    logic        force_miss;
+    logic [6:0]  set;
+    logic        write;
+    logic [9:0]  address;
+    logic [7:0]  tag;
+    logic [10:0] length;
+    logic [31:0] timestamp;
+    logic        has_slot;
+    logic [3:0]  slot;
+  } request_t;
+
+  typedef struct packed {
+    logic        hit;
+    page_class_t page_class;
+    logic [4:0]  queue_index;
+    logic [9:0]  aux;
+    logic        sgl;
+  } way_result_t;
+
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_CACHED = 2'd1;
+  localparam logic [1:0] KIND_MISS = 2'd2;
+
+  localparam logic [1:0] HOLD_IDLE = 2'd0;
+  localparam logic [1:0] HOLD_WAIT = 2'd1;
+  localparam logic [1:0] HOLD_GRANT = 2'd2;
+
+  // Request queue
+  request_t [QUEUE_DEPTH-1:0] entries;
+  logic [3:0]                 write_pointer;
+  logic [3:0]                 read_pointer;
+  logic [4:0]                 count;
+  request_t [1:0]             incoming;
+  logic [4:0]                 accepted_count;
+
+  // Completion entry slots
+  logic [SLOTS-1:0]           slot_ready;
+  logic [SLOTS-1:0]           slot_bad;
+  logic [SLOTS-1:0][3:0][63:0] slot_entries;
+  logic [3:0]                 slot_tail;
+  logic [4:0]                 slot_used;
+  logic [4:0]                 slot_free;
+  logic [1:0]                 slot_taken;
+
+  // Write handshake
+  logic                       request_sync;
+  logic                       ready_sync;
+  logic [1:0]                 hold_state;
+  logic [6:0]                 hold_set;
+  logic                       hold_all;
+  logic                       hold_active;
+  logic                       in_flight;
+
+  // Last-page cache
+  logic                       cache_valid;
+  logic [43:0]                cache_page;
+  logic [6:0]                 cache_set;
+  way_result_t                cache_result;
+  logic                       cache_fill;
+
+  // Issue stage, with the oldest request in a register of its own
+  request_t                   head;
+  logic                       head_valid;
+  logic                       head_load;
+  logic [4:0]                 waiting;
+  logic                       head_miss;
+  logic                       head_cached;
+  logic                       head_blocked;
+  logic                       issue;
+  logic                       read_enable;
+
+  // Read stage, during the macro output cycle
+  logic                       read_valid;
+  request_t                   read_request;
+  logic [1:0]                 read_kind;
+  way_result_t                read_cached;
+  logic                       read_advance;
+  logic [3:0][63:0]           way_data;
+  map_entry_t [3:0]           way_entry;
+  way_result_t [3:0]          way_compare;
+
+  // Result stage
+  logic                       stage_valid;
+  request_t                   stage_request;
+  logic [1:0]                 stage_kind;
+  way_result_t [3:0]          stage_ways;
+  way_result_t                selected;
+  logic                       result_take;
+
+  // Accept requests in order while the queue and the slots have room. Results leave in request
+  // order, so the slots are taken and given back in turn.
+  assign slot_free = 5'(SLOTS) - slot_used;
+
+  // The head register counts as one of the 16 places
+  assign waiting = count + 5'(head_valid);
+
+  always_comb begin
+    request_accepted[0] = request_valid[0] && waiting < 5'(QUEUE_DEPTH) && (!request_needs_slot[0] || slot_free != 5'd0);
+    request_slot[0] = slot_tail;
+    request_accepted[1] = request_valid[1] && waiting + 5'(request_accepted[0]) < 5'(QUEUE_DEPTH)
+                       && (!request_needs_slot[1] || slot_free > 5'(request_accepted[0] && request_needs_slot[0]));
+    request_slot[1] = slot_tail + 4'(request_accepted[0] && request_needs_slot[0]);
+    slot_taken = 2'(request_accepted[0] && request_needs_slot[0]) + 2'(request_accepted[1] && request_needs_slot[1]);
+    accepted_count = 5'(request_accepted[0]) + 5'(request_accepted[1]);
+    drops = 2'(request_valid[0] && !request_accepted[0]) + 2'(request_valid[1] && !request_accepted[1]);
+    for (int port = 0; port < 2; port++) begin
+      incoming[port].page = request_page[port];
+      incoming[port].force_miss = request_force_miss[port];
+      incoming[port].set = map_set(request_page[port]);
+      incoming[port].write = request_write[port];
+      incoming[port].address = request_address[port];
+      incoming[port].tag = request_tag[port];
+      incoming[port].length = request_length[port];
+      incoming[port].timestamp = request_timestamp;
+      incoming[port].has_slot = request_needs_slot[port];
+      incoming[port].slot = request_slot[port];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_accepted[0])
+      entries[write_pointer] <= incoming[0];
+    if (request_accepted[1])
+      entries[4'(write_pointer + 4'(request_accepted[0]))] <= incoming[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + accepted_count[3:0];
+      read_pointer <= read_pointer + 4'(head_load);
+      count <= count + accepted_count - 5'(head_load);
+      if (head_load)
+        head_valid <= 1'b1;
+      else if (issue)
+        head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load)
+      head <= entries[read_pointer];
+  end
+
+  // Keep completion entries until their events are out
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      slot_tail <= '0;
+      slot_used <= '0;
+      slot_ready <= '0;
+      slot_bad <= '0;
+    end else begin
+      slot_tail <= slot_tail + 4'(slot_taken);
+      slot_used <= slot_used + 5'(slot_taken) - 5'(slot_release[0]) - 5'(slot_release[1]);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (payload_valid && payload_done && payload_slot == 4'(slot)) begin
+          slot_ready[slot] <= 1'b1;
+          slot_bad[slot] <= payload_bad;
+        end
+        for (int port = 0; port < 2; port++) begin
+          if (request_accepted[port] && request_needs_slot[port] && request_slot[port] == 4'(slot)) begin
+            slot_ready[slot] <= !request_needs_walk[port];
+            slot_bad[slot] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int port = 0; port < 2; port++)
+        if (request_accepted[port] && request_needs_slot[port] && request_slot[port] == 4'(slot))
+          slot_entries[slot][0] <= request_cqe[port];
+      for (int index = 0; index < 3; index++)
+        if (payload_valid && payload_write[index] && payload_slot == 4'(slot))
+          slot_entries[slot][index + 1] <= payload_data[index];
+    end
+  end
+
+  assign slot_data = slot_entries[slot_read];
+
+  // Write handshake with the core
+  nct_sync u_request_sync (
+    .clk(clk),
+    .d  (map_wr_req),
+    .q  (request_sync)
+  );
+
+  nct_sync u_ready_sync (
+    .clk(clk),
+    .d  (map_ready),
+    .q  (ready_sync)
+  );
+
+  assign hold_active = hold_state != HOLD_IDLE;
+  assign in_flight = (read_valid && read_kind == KIND_READ && (hold_all || read_request.set == hold_set))
+                  || (stage_valid && stage_kind == KIND_READ && (hold_all || stage_request.set == hold_set));
+
+  // The set is sampled once the synchronized request is seen, and the core holds it until the grant falls
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_state <= HOLD_IDLE;
+      map_wr_gnt <= 1'b0;
+    end else begin
+      case (hold_state)
+        HOLD_IDLE: begin
+          if (request_sync) begin
+            hold_state <= HOLD_WAIT;
+            hold_set <= map_wr_set;
+            hold_all <= !ready_sync;
+          end
+        end
+        HOLD_WAIT: begin
+          if (!request_sync) begin
+            hold_state <= HOLD_IDLE;
+          end else if (!in_flight) begin
+            hold_state <= HOLD_GRANT;
+            map_wr_gnt <= 1'b1;
+          end
+        end
+        default: begin
+          if (!request_sync) begin
+            hold_state <= HOLD_IDLE;
+            map_wr_gnt <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Four ways, written by the core and read here
+  for (genvar way = 0; way < 4; way++) begin : g_way
+    nct_rf_128x64 u_way (
+      .wr_clk (map_clk),
+      .wr_en  (map_wr_way[way]),
+      .wr_addr(map_wr_set),
+      .wr_data(map_wr_data),
+      .wr_mask({64{1'b1}}),
+      .rd_clk (clk),
+      .rd_en  (read_enable),
+      .rd_addr(head.set),
+      .rd_data(way_data[way])
+    );
+  end
+
+  // Issue the oldest request: a forced miss, a cache hit or a read of all ways
+  assign head_load = (!head_valid || issue) && count != 5'd0;
+  assign head_miss = head.force_miss || !ready_sync;
+  assign head_cached = cache_valid && cache_page == head.page;
+  assign head_blocked = hold_active && (hold_all || hold_set == head.set);
+  assign read_advance = !stage_valid || result_take;
+  assign issue = !flush && head_valid && (!read_valid || read_advance) && (head_miss || head_cached || !head_blocked);
+  assign read_enable = issue && !head_miss && !head_cached;
+  assign cache_hit = issue && !head_miss && head_cached;
+
+  always_ff @(posedge clk) begin
+    if (flush)
+      read_valid <= 1'b0;
+    else if (issue)
+      read_valid <= 1'b1;
+    else if (read_advance)
+      read_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_request <= head;
+      read_cached <= cache_result;
+      if (head_miss)
+        read_kind <= KIND_MISS;
+      else if (head_cached)
+        read_kind <= KIND_CACHED;
+      else
+        read_kind <= KIND_READ;
+    end
+  end
+
+  // Compare every way against the page. The macro output holds while this stage waits.
+  assign way_entry = way_data;
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      way_compare[way].hit = way_entry[way].valid && way_entry[way].page == read_request.page;
+      way_compare[way].page_class = way_entry[way].page_class;
+      way_compare[way].queue_index = way_entry[way].queue;
+      way_compare[way].aux = way_entry[way].aux;
+      way_compare[way].sgl = way_entry[way].sgl;
+    end
+    if (read_kind == KIND_CACHED) begin
+      way_compare[0] = read_cached;
+      for (int way = 1; way < 4; way++)
+        way_compare[way].hit = 1'b0;
+    end else if (read_kind == KIND_MISS) begin
+      for (int way = 0; way < 4; way++)
+        way_compare[way].hit = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush)
+      stage_valid <= 1'b0;
+    else if (read_valid && read_advance)
+      stage_valid <= 1'b1;
+    else if (result_take)
+      stage_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid && read_advance) begin
+      stage_request <= read_request;
+      stage_kind <= read_kind;
+      stage_ways <= way_compare;
+    end
+  end
+
+  // Take the lowest way that hits
+  always_comb begin
+    selected = stage_ways[3];
+    for (int way = 2; way >= 0; way--)
+      if (stage_ways[way].hit)
+        selected = stage_ways[way];
+    selected.hit = |{stage_ways[3].hit, stage_ways[2].hit, stage_ways[1].hit, stage_ways[0].hit};
+  end
+
+  assign result_valid = stage_valid;
+  assign result_take = stage_valid && result_ready;
+  assign result_timestamp = stage_request.timestamp;
+  assign result_write = stage_request.write;
+  assign result_tag = stage_request.tag;
+  assign result_address = stage_request.address;
+  assign result_length = stage_request.length;
+  assign result_has_slot = stage_request.has_slot;
+  assign result_slot = stage_request.slot;
+  assign result_slot_ready = slot_ready[stage_request.slot];
+  assign result_slot_bad = slot_bad[stage_request.slot];
+  assign result_hit = selected.hit;
+  assign result_class = selected.page_class;
+  assign result_queue = selected.queue_index;
+  assign result_aux = selected.aux;
+  assign result_sgl = selected.sgl;
+
+  // Keep the last read result unless its set is being written
+  assign cache_fill = result_take && stage_kind == KIND_READ && ready_sync && !(hold_active && (hold_all || hold_set == stage_request.set));
+
+  always_ff @(posedge clk) begin
+    if (flush || !ready_sync)
+      cache_valid <= 1'b0;
+    else if (cache_fill)
+      cache_valid <= 1'b1;
+    else if (hold_active && (hold_all || hold_set == cache_set))
+      cache_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (cache_fill) begin
+      cache_page <= stage_request.page;
+      cache_set <= stage_request.set;
+      cache_result <= selected;
+    end
+  end
+
+  // Oldest request not yet answered
+  always_comb begin
+    oldest_valid = stage_valid || read_valid || head_valid || count != 5'd0;
+    if (stage_valid)
+      oldest_timestamp = stage_request.timestamp;
+    else if (read_valid)
+      oldest_timestamp = read_request.timestamp;
+    else if (head_valid)
+      oldest_timestamp = head.timestamp;
+    else
+      oldest_timestamp = entries[read_pointer].timestamp;
+  end
+
+  logic unused_bits;
+  assign unused_bits = ^{stage_request.force_miss, slot_release_index};
+
+endmodule

@@ -1,0 +1,286 @@
+// Submission entry and list parser
+
+module nct_sqe_parse
+  import nct_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [3:0]            lba_shift,
+
+  input  logic                  event_sqe,
+  input  logic                  event_prp,
+  input  logic                  event_sgl,
+  input  logic [219:0]          event_payload,
+
+  input  logic                  insert_done,
+  input  logic [CMD_BITS-1:0]   insert_command,
+
+  input  logic                  freed_way0,
+  input  logic [7:0]            freed_set0,
+  input  logic                  freed_way1,
+  input  logic [7:0]            freed_set1,
+  input  logic [OVERFLOW_ENTRIES-1:0] freed_overflow,
+
+  output logic                  request_valid,
+  output logic [PAGE_BITS-1:0]  request_page,
+  output logic [5:0]            request_count,
+  output logic                  request_list,
+  output logic                  request_sgl,
+  output logic [CMD_BITS-1:0]   request_command,
+  output logic [QUEUE_BITS-1:0] request_queue,
+  input  logic                  request_taken,
+
+  output logic                  queue_full,
+  output logic [CMD_BITS-1:0]   queue_full_command,
+  output logic [7:0]            queue_full_pages
+);
+
+  localparam int DEPTH = 16;
+
+  typedef struct packed {
+    logic [PAGE_BITS-1:0] page;
+    logic [5:0]           count;
+    logic                 list;
+    logic                 sgl;
+  } page_request_t;
+
+  // One SGL descriptor as an install request
+  function automatic page_request_t descriptor_request(input sgl_desc_t descriptor,
+                                                       output logic valid);
+    logic [20:0] pages;
+
+    pages = 21'((33'(descriptor.address[11:0]) + 33'(descriptor.length) - 33'd1) >> 12)
+            + 21'd1;
+    descriptor_request.page = descriptor.address[55:12];
+    descriptor_request.list = descriptor.desc_type != 4'h0;
+    descriptor_request.sgl = 1'b1;
+    descriptor_request.count = pages > 21'd32 ? 6'd32 : pages[5:0];
+    if (descriptor.desc_type != 4'h0)
+      descriptor_request.count = 6'd1;
+    valid = (descriptor.desc_type == 4'h0 && descriptor.length != 32'd0)
+            || descriptor.desc_type == 4'h2 || descriptor.desc_type == 4'h3;
+  endfunction
+
+  // Parse step: up to four requests from one event
+  /* verilator lint_off UNUSEDSIGNAL */
+  ev_sqe_t sqe;
+  ev_prp_t prp;
+  ev_sgl_t sgl;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign sqe = ev_sqe_t'(event_payload);
+  assign prp = ev_prp_t'(event_payload);
+  assign sgl = ev_sgl_t'(event_payload);
+
+  logic          sqe_tracked;
+  logic [31:0]   transfer_bytes;
+  logic          transfer_large;
+  logic [14:0]   transfer_end;
+  sgl_desc_t     sqe_descriptor;
+  page_request_t sqe_descriptor_request;
+  logic          sqe_descriptor_valid;
+  page_request_t sgl_request0;
+  page_request_t sgl_request1;
+  logic          sgl_valid0;
+  logic          sgl_valid1;
+
+  assign sqe_tracked = sqe.queue != '0
+                       && (sqe.opcode == 8'h01 || sqe.opcode == 8'h02 || sqe.opcode == 8'h05);
+  assign transfer_bytes = 32'(17'(sqe.nlb) + 17'd1) << lba_shift;
+  // Only the end relative to the next two pages matters
+  assign transfer_large = |transfer_bytes[31:14];
+  assign transfer_end = 15'(sqe.dptr1[11:0]) + 15'(transfer_bytes[13:0]);
+
+  assign sqe_descriptor = '{desc_type: sqe.dptr2[63:60], length: sqe.dptr2[31:0],
+                            address: sqe.dptr1};
+
+  always_comb begin
+    sqe_descriptor_request = descriptor_request(sqe_descriptor, sqe_descriptor_valid);
+    sgl_request0 = descriptor_request(sgl.desc0, sgl_valid0);
+    sgl_request1 = descriptor_request(sgl.desc1, sgl_valid1);
+  end
+
+  page_request_t raw_request [4];
+  logic [3:0]    raw_valid;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++)
+      raw_request[slot] = '{page: '0, count: 6'd1, list: 1'b0, sgl: 1'b0};
+    raw_valid = 4'd0;
+
+    if (event_sqe && sqe_tracked) begin
+      if (sqe.psdt == 2'b00) begin
+        // PRP1 is a data page, PRP2 a data page or a list
+        raw_request[0].page = sqe.dptr1[55:12];
+        raw_valid[0] = 1'b1;
+        raw_request[1].page = sqe.dptr2[55:12];
+        raw_request[1].list = transfer_large || transfer_end > 15'd8192;
+        raw_valid[1] = transfer_large || transfer_end > 15'd4096;
+      end else if (sqe.psdt != 2'b11) begin
+        raw_request[0] = sqe_descriptor_request;
+        raw_valid[0] = sqe_descriptor_valid;
+      end
+    end
+
+    if (event_sgl) begin
+      raw_request[0] = sgl_request0;
+      raw_valid[0] = sgl.desc_valid[0] && sgl_valid0;
+      raw_request[1] = sgl_request1;
+      raw_valid[1] = sgl.desc_valid[1] && sgl_valid1;
+    end
+
+    if (event_prp) begin
+      raw_request[0].page = prp.page0;
+      raw_request[1].page = prp.page1;
+      raw_request[2].page = prp.page2;
+      raw_request[3].page = prp.page3;
+      raw_valid = prp.entry_valid;
+    end
+  end
+
+  // Push step registers
+  page_request_t         push_raw [4];
+  logic [3:0]            push_valid;
+  logic                  push_from_sqe;
+  logic [CMD_BITS-1:0]   push_event_command;
+  logic [QUEUE_BITS-1:0] push_queue;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      push_valid <= 4'd0;
+    else
+      push_valid <= raw_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    push_raw <= raw_request;
+    push_from_sqe <= event_sqe;
+    push_event_command <= event_sgl ? sgl.cmd : prp.cmd;
+    push_queue <= event_sqe ? sqe.queue : (event_sgl ? sgl.queue : prp.queue);
+  end
+
+  // Pack the valid requests to the front
+  page_request_t push_request [4];
+  logic [2:0]    push_count;
+
+  always_comb begin
+    logic [2:0] rank;
+    rank = 3'd0;
+    for (int slot = 0; slot < 4; slot++)
+      push_request[slot] = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (push_valid[slot]) begin
+        push_request[rank[1:0]] = push_raw[slot];
+        rank = rank + 3'd1;
+      end
+    end
+    push_count = rank;
+  end
+
+  // An untracked submission has no command index to own its pages
+  logic [CMD_BITS-1:0] push_command;
+  logic [2:0]          push_wanted;
+
+  assign push_command = push_from_sqe ? insert_command : push_event_command;
+  assign push_wanted = (push_from_sqe && !insert_done) ? 3'd0 : push_count;
+
+  // Install queue
+  page_request_t         entry_request [DEPTH];
+  logic [CMD_BITS-1:0]   entry_command [DEPTH];
+  logic [QUEUE_BITS-1:0] entry_queue [DEPTH];
+  logic [DEPTH-1:0]      entry_valid;
+  logic [3:0]            head;
+  logic [3:0]            tail;
+  logic [4:0]            occupancy;
+  logic [4:0]            room;
+  logic [2:0]            accepted;
+  logic                  pop;
+
+  assign room = 5'(DEPTH) - occupancy;
+  assign accepted = 5'(push_wanted) > room ? room[2:0] : push_wanted;
+  assign pop = occupancy != 5'd0 && (request_taken || !entry_valid[head]);
+
+  // Count the pages that find the queue full
+  logic [3:0] refused;
+  logic [5:0] refused_count [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refused <= 4'd0;
+      queue_full <= 1'b0;
+      queue_full_pages <= 8'd0;
+    end else begin
+      for (int slot = 0; slot < 4; slot++)
+        refused[slot] <= 3'(slot) >= accepted && 3'(slot) < push_wanted;
+      queue_full <= |refused;
+      queue_full_pages <= (refused[0] ? 8'(refused_count[0]) : 8'd0)
+                          + (refused[1] ? 8'(refused_count[1]) : 8'd0)
+                          + (refused[2] ? 8'(refused_count[2]) : 8'd0)
+                          + (refused[3] ? 8'(refused_count[3]) : 8'd0);
+    end
+  end
+
+  logic [CMD_BITS-1:0] refused_command;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++)
+      refused_count[slot] <= push_request[slot].count;
+    refused_command <= push_command;
+    queue_full_command <= refused_command;
+  end
+
+  // Drop the queued requests of commands that have just completed
+  function automatic logic freed(input logic [CMD_BITS-1:0] command);
+    case (command[9:8])
+      2'd0: freed = freed_way0 && command[7:0] == freed_set0;
+      2'd1: freed = freed_way1 && command[7:0] == freed_set1;
+      default: freed = freed_overflow[command[4:0]];
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      head <= 4'd0;
+      tail <= 4'd0;
+      occupancy <= 5'd0;
+    end else begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        logic [3:0] offset;
+        offset = 4'(entry) - tail;
+        if (entry_valid[entry] && freed(entry_command[entry]))
+          entry_valid[entry] <= 1'b0;
+        if (5'(offset) < 5'(accepted))
+          entry_valid[entry] <= 1'b1;
+      end
+      if (pop)
+        entry_valid[head] <= 1'b0;
+      tail <= tail + 4'(accepted);
+      if (pop)
+        head <= head + 4'd1;
+      occupancy <= occupancy + 5'(accepted) - 5'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      logic [3:0] offset;
+      offset = 4'(entry) - tail;
+      if (5'(offset) < 5'(accepted)) begin
+        entry_request[entry] <= push_request[offset[1:0]];
+        entry_command[entry] <= push_command;
+        entry_queue[entry] <= push_queue;
+      end
+    end
+  end
+
+  // Head of the queue
+  assign request_valid = occupancy != 5'd0 && entry_valid[head];
+  assign request_page = entry_request[head].page;
+  assign request_count = entry_request[head].count;
+  assign request_list = entry_request[head].list;
+  assign request_sgl = entry_request[head].sgl;
+  assign request_command = entry_command[head];
+  assign request_queue = entry_queue[head];
+
+endmodule
