@@ -229,17 +229,21 @@ Gap event
 
 A completion entry reaches ``trc_data`` (with ``trc_valid``) at most 9 core
 cycles after the core reads it from the event FIFO, when ``trc_ready`` is
-high.
+high. While a record waits at the port with ``trc_ready`` low, the core reads
+no event from the FIFO. It may read the next event in the same cycle in which
+the waiting record is taken, so with the read cycle counted as cycle 1, an
+event read then reaches the port in the cycle that the latency gives.
 
 Hashes
 ~~~~~~
 
-With the queue index q (5 bits) and CID c (16 bits):
+With the queue index q (5 bits) and CID c (16 bits), the key k = {q, c} is 21
+bits. Each table way takes the CRC-8 of k, most significant bit first, from
+an initial value of 0, with polynomial 0x07 for way 0 and 0x2F for way 1.
+Sequential CIDs on many queues then spread over all sets of both ways.
 
-* table way 0 set: c[7:0] xor c[15:8] xor {000, q}
-* table way 1 set: {c[3:0], c[7:4]} xor {c[11:8], c[15:12]} xor {q, 101}
-* page-map set of page p (address bits 55 to 12): p[6:0] xor p[13:7] xor
-  p[20:14] xor p[27:21]
+The page-map set of page p (address bits 55 to 12) is p[6:0] xor p[13:7] xor
+p[20:14] xor p[27:21].
 
 Page map
 ~~~~~~~~
@@ -258,25 +262,25 @@ once, by the first command that installed it.
 Trace record
 ------------
 
-=========== ======== ==========================================================
-Bits        Field    Completed and untracked records
-=========== ======== ==========================================================
-127:124     kind     1 completed, 2 untracked, 3 gap
-123         tail_error   slot differed from the expected tail
-122         phase_error  phase differed from the expected phase
-121         double_hit   two table entries matched
-120         pages_incomplete  a page install of the command failed
-119:112     opcode   from the submission entry (0 when untracked)
-111:96      cid      from the completion entry
-95:80       sqid     from the completion entry
-79:72       cq       completion queue index
-71:64       bin      histogram bin (0 when untracked)
-63:49       status   from the completion entry, bits 31 to 17 of its DW3
-48          phase    from the completion entry
-47:32       sq_head  from the completion entry
-31:0        latency  completion timestamp minus submission timestamp, in ns
-                     (0 when untracked)
-=========== ======== ==========================================================
+=========== ================ ==========================================================
+Bits        Field            Completed and untracked records
+=========== ================ ==========================================================
+127:124     kind             1 completed, 2 untracked, 3 gap
+123         tail_error       slot differed from the expected tail
+122         phase_error      phase differed from the expected phase
+121         double_hit       two table entries matched
+120         pages_incomplete a page install of the command failed
+119:112     opcode           from the submission entry (0 when untracked)
+111:96      cid              from the completion entry
+95:80       sqid             from the completion entry
+79:72       cq               completion queue index
+71:64       bin              histogram bin (0 when untracked)
+63:49       status           from the completion entry, bits 31 to 17 of its DW3
+48          phase            from the completion entry
+47:32       sq_head          from the completion entry
+31:0        latency          completion timestamp minus submission timestamp, in ns
+                             (0 when untracked)
+=========== ================ ==========================================================
 
 A gap record has kind 3, bits 111 to 96 (cid) hold the number of events
 dropped (saturating at 65535), bit 49 is set when the gap follows a link
@@ -301,8 +305,8 @@ Address Name         Type Meaning
 ======= ============ ==== ===========================================================
 0x000   ID           RO   0x4E435401
 0x004   CTRL         RW   bit 0: enable (reset 0)
-0x008   DB_PAGE_LO   RW   bits 31 to 12: doorbell page address bits 31 to 12
-0x00C   DB_PAGE_HI   RW   doorbell page address bits 63 to 32
+0x008   DB_PAGE_LO   RW   bits 31 to 12: doorbell page address bits 31 to 12 (reset 0)
+0x00C   DB_PAGE_HI   RW   doorbell page address bits 63 to 32 (reset 0)
 0x010   CONFIG       RW   bits 1 to 0: DSTRD (reset 0); bits 7 to 4: LBA_SHIFT (reset 9)
 0x014   STATUS       RO   bit 0: link domain in reset; bit 1: core domain in reset
 0x018   PARAMS       RO   bits 7 to 0: QUEUE_PAIRS
@@ -408,8 +412,9 @@ Each domain can be reset alone.
 
 ``cor_rst_n``
   ``trc_valid`` goes low. The core clears the command table, the queue state
-  and registers, the counters, the histogram and the page map (a sweep of 128
-  cycles), and then discards every event in the FIFO. While the sweep runs,
+  and registers, the counters, the histogram and the page map (a sweep of
+  about 530 cycles, one way of one set per cycle), and then discards every
+  event in the FIFO. While the sweep runs,
   every link lookup misses.
 
 ``apb_rst_n``
@@ -417,5 +422,6 @@ Each domain can be reset alone.
 
 An APB access to the link or core window while that domain is in reset, or
 when it is reset during the access, completes with ``apb_pslverr`` and read
-data 0. A reset of any length is seen. The first access after a reset ends is
+data 0. An access that finds the domain's reset just released waits up to 8
+``apb_clk`` cycles for the reset flag to clear before it gives up. A reset of any length is seen. The first access after a reset ends is
 served normally.

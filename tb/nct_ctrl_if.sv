@@ -1,0 +1,24 @@
+// Resets and test ports
+
+`timescale 1ns/1ps
+
+interface nct_ctrl_if (
+  input logic lnk_clk,
+  input logic cor_clk,
+  input logic apb_clk
+);
+
+  logic       lnk_rst_n;
+  logic       cor_rst_n;
+  logic       apb_rst_n;
+  logic       scan_run;
+  logic       scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+  logic       test_mode;
+  logic [1:0] test_lnk_pulses;
+  logic [1:0] test_cor_pulses;
+  logic       scan_clk;
+  logic       x_check;
+
+endinterface

@@ -1,0 +1,2 @@
+`verilator_config
+lint_off -file "*asap7_cells_lvt.v"
