@@ -127,6 +127,14 @@ Completions of device reads
   pending is counted in ``UNKNOWN_CPL`` and gives nothing. Split completions
   (RCB 64 or 128) are handled; the position of each completion within its
   request follows from the request's length and the completion's Byte Count.
+  When two completions start in one beat and their tags have the same bit 0,
+  the first is treated as unknown, because each tag-log bank gives one read
+  per cycle.
+
+Errored TLPs
+  A TLP that ends in a beat with ``pcs_*_err`` is counted in ``ERR_TLPS`` and
+  gives no event, because the link layer replays it. Events that a long
+  walked completion gave from its earlier beats stand.
 
 Upstream (device to host)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,12 +172,16 @@ to 4.
 Event order
 ~~~~~~~~~~~
 
-Each event carries the 32-bit link timestamp (``lnk_clk`` cycles since the
-link reset) of the first beat of its TLP. The core receives events in
+Each event carries the 32-bit link timestamp of the first beat of its TLP.
+The timestamp counts ``lnk_clk`` cycles and is 0 in the first cycle after the
+link reset. The core receives events in
 timestamp order, downstream before upstream when equal. At most one event
 per cycle enters the event FIFO (128 deep). An event that finds the FIFO full
 is dropped and counted in ``EVENTS_DROPPED``; the link side then inserts a gap
-event, which carries the number dropped, as soon as the FIFO has room.
+event, which carries the number dropped and the timestamp of the oldest event
+lost, as soon as the FIFO has room. The first enable after a link reset,
+power-on included, also gives a gap event, with the link-reset flag set and
+timestamp 0.
 
 What the core does with each event
 -----------------------------------
@@ -193,13 +205,17 @@ Submission entry
 
   For an I/O read (02h), write (01h) or compare (05h) the data pages are
   installed in the page map. The transfer is (NLB + 1) << ``LBA_SHIFT``
-  bytes. With PRPs (PSDT 00b) the page of PRP1 is a data page; if the
-  transfer ends within the next page, the page of PRP2 is a data page too,
-  else PRP2 points to a PRP list whose page is installed as a list page. With
+  bytes. With PRPs (PSDT 00b) the page of PRP1 is a data page. If the
+  transfer ends within PRP1's page, PRP2 is not used. If it ends within the
+  next page, the page of PRP2 is a data page too. If it goes beyond, PRP2
+  points to a PRP list whose page is installed as a list page. One pointer or
+  descriptor is one install request of up to 32 pages; a request that finds
+  the install queue full counts all its pages in ``INSTALL_FAILURES``. With
   SGLs (PSDT 01b or 10b) DPTR is one descriptor: a data block (type 0h)
   installs every page that it covers, up to 32; a segment or last segment
   (type 2h or 3h) installs its page as an SGL list page. Commands of other
-  opcodes and of queue 0 install nothing.
+  opcodes and of queue 0 install nothing, and neither does a command whose
+  insert failed.
 
 PRP and SGL events
   The valid list entries of a PRP event are installed as data pages of the
@@ -216,16 +232,29 @@ Completion entry
   expected tail and phase. A different slot sets ``tail_error`` in the record,
   a different phase ``phase_error``; both are counted. The expected tail then
   becomes slot + 1, wrapping to 0 at the queue size, and the expected phase
-  inverts at each wrap. A queue starts with tail 0 and phase 1 when it is
+  becomes the entry's phase, inverted when the tail wraps. A lost or repeated
+  entry therefore flags one record, not every later one. A queue starts with tail 0 and phase 1 when it is
   enabled. The entry's (SQ identifier, CID) is looked up in both ways and the
   overflow store. A hit sends a completed record, clears the entry and frees
-  its pages, and adds one to the histogram bin. Two hits (a stale entry after
-  a lost completion) send the younger entry by submission timestamp, clear
-  both, set ``double_hit`` and count it. A miss sends an untracked record. An
+  its pages, and adds one to the histogram bin. Two or more hits (stale entries
+  after lost completions) send the youngest entry, clear all of them and free
+  their pages, set ``double_hit`` and count one. The youngest is the entry
+  with the smallest latency, completion timestamp minus submission timestamp
+  modulo 2^32, which is exact while the stale entry is less than 4.29 s old.
+
+  A command fetched before a link reset and completed after it gives a
+  completed record whose latency spans the reset and has no meaning; the gap
+  record with the link-reset flag that comes between them marks the break. A miss sends an untracked record. An
   SQ identifier at or above ``QUEUE_PAIRS`` always misses.
 
 Gap event
   The core sends a gap record.
+
+The core keeps retiring queued events while the tracer is disabled.
+``LBA_SHIFT`` is taken while the tracer is disabled. A completion entry for a
+queue that is not enabled is still checked and moves that queue's expected
+tail and phase. Writing 1 to ``QCTRL.enable`` of an enabled queue does
+nothing.
 
 A completion entry reaches ``trc_data`` (with ``trc_valid``) at most 9 core
 cycles after the core reads it from the event FIFO, when ``trc_ready`` is
@@ -257,7 +286,10 @@ that finds its set full or the install queue full is counted in
 ``INSTALL_FAILURES`` and sets ``pages_incomplete`` in the command's record, or
 the queue's ``PAGES_INCOMPLETE`` bit. The pages of a command are freed after
 its completion record is sent. A page that two live commands share is held
-once, by the first command that installed it.
+once, by the first command that installed it. Whether a page is held already
+is found from a 16-bit tag of its page number, which is exact for host
+addresses below 32 GB; above that, two pages can be taken as one, and the
+second is then not installed and not counted.
 
 Trace record
 ------------
@@ -342,7 +374,7 @@ Core domain (0x200 to 0xFFF)
 ======= ================ ==== ================================================
 Address Name             Type Meaning
 ======= ================ ==== ================================================
-0x200   RECORDS          RO   records sent
+0x200   RECORDS          RO   records sent, gap records included
 0x204   UNTRACKED        RO   untracked records sent
 0x208   PHASE_ERRORS     RO   completion entries with a phase error
 0x20C   TAIL_ERRORS      RO   completion entries with a tail error
@@ -353,7 +385,7 @@ Address Name             Type Meaning
 0x220   MAP_USED         RO   live page-map entries, queue pages included
 0x224   EVENTS           RO   events retired
 0x228   CORE_STATUS      RO   bit 0: page-map sweep done
-0x230   CORE_CTRL        WO   bit 0: clear the histogram; bit 1: clear the counters
+0x230   CORE_CTRL        WO   bit 0: clear the histogram; bit 1: clear 0x200 to 0x218, 0x224 and the byte counts
 0x400   HIST[b]          RO   bin b (0 to 255) at 0x400 + 4b, saturating
 0x800   queue registers  RW   queue q at 0x800 + 0x40 q, below
 ======= ================ ==== ================================================
@@ -411,7 +443,8 @@ Each domain can be reset alone.
   event with the link-reset flag set.
 
 ``cor_rst_n``
-  ``trc_valid`` goes low. The core clears the command table, the queue state
+  ``trc_valid`` is low from the third ``cor_clk`` edge after ``cor_rst_n``
+  falls, because the reset is asserted through the synchronizer. The core clears the command table, the queue state
   and registers, the counters, the histogram and the page map (a sweep of
   about 530 cycles, one way of one set per cycle), and then discards every
   event in the FIFO. While the sweep runs,

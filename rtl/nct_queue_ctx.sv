@@ -190,11 +190,11 @@ module nct_queue_ctx
         if (event_sqe && 32'(sqe.queue) == q)
           sq_head[q] <= sq_next_head;
 
-        // Completion entry moves the expected tail and phase
+        // Completion entry moves the expected tail and phase. The phase
+        // follows the entry seen, so one lost entry flags one record only.
         if (event_cqe && 32'(cqe.cq) == q) begin
           cq_tail[q] <= cq_next_tail;
-          if (cq_wrap)
-            cq_phase[q] <= !cq_phase[q];
+          cq_phase[q] <= cq_wrap ? !cqe.phase : cqe.phase;
         end
 
         // Device data

@@ -1,0 +1,195 @@
+Iocaste-NCT design review
+=========================
+
+The plan was reviewed before design work, against the requirements and the
+plan alone, by working concrete cases through it. R1 to R12 come from the first
+review and S1 to S5 from a second one. The specification includes every fix.
+A status of covered means that the named test or run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 18 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - The aligner kept the header and only the first 32 bytes of payload.
+       PRP2, the SGL length and NLB lie at bytes 32 to 51 of a submission
+       entry, so an 8 KB read never installed its second page, and a fetch of
+       four entries in one completion gave one event, leaving three commands
+       untracked.
+     - high
+     - Fetch completions that the tag log marks are walked over their whole
+       payload. Each 64-byte entry gives one event with its fields extracted,
+       and each 32 bytes of PRP list or SGL segment one event.
+     - fetch run (four-entry fetch, split at RCB 128, PRP2 as page and as list,
+       SGL) against the reference model
+     - planned
+   * - R2
+     - With one hash over 256 sets of two ways, 512 spread commands lost about
+       27% of inserts. A clear in cycle 4 was missed by the next insert's way
+       choice in cycle 3, and a stale entry after a lost completion matched
+       again on CID reuse.
+     - high
+     - One hash per way, a 32-entry overflow store, counted insert failures
+       and untracked records, the clear forwarded to the way select, and the
+       younger entry winning a double hit with both cleared.
+     - table run (512 outstanding, sequential and random CIDs), pipeline model
+     - planned
+   * - R3
+     - At a queue depth of 1024, 32 queue pairs need 640 queue pages in a map
+       of 512 entries, before any data page.
+     - high
+     - None to the capacity, because the requirements fix what the map holds.
+       Queue pages go in first and are never evicted for data pages, a full
+       set counts the failure and flags the command or queue, and the
+       specification gives the envelope.
+     - map run
+     - planned
+   * - R4
+     - The select flops of a retimed glitch-free OCC mux stopped case analysis.
+       In func a ``cor_clk`` edge at 19.992 ns then met a ``scan_clk`` edge at
+       20.000 ns and failed setup by over 200 ps, a gate held open by
+       ``test_mode`` gave the timer no edge, and leaving shift needed a
+       ``scan_clk`` edge that the tester does not give.
+     - high
+     - The OCC is built from plain mux cells and the functional path bypasses
+       the gate. The gate opens a fixed number of fast cycles after the
+       synchronized fall of ``scan_en``, and the select moves only while
+       ``scan_clk`` is low and the gate is closed.
+     - OCC simulation (0, 1 and 2 pulses, no runt at either switch), modes
+       run, sign-off slack and pulse-width checks in all three modes
+     - planned
+   * - R5
+     - A link reset with the FIFO empty at pointer 37 set the write pointer to
+       0. Five Gray bits changed at once, and the core could read 255 phantom
+       words, among them a stale completion that moved a queue's tail.
+     - high
+     - The pointers reset only when both domains are in reset. A reset of one
+       side holds its pointer, the core discards by stepping its read pointer,
+       and a link reset adds a gap event.
+     - reset_link and reset_core runs, in mid-traffic with an access in the
+       first cycle after the reset
+     - planned
+   * - R6
+     - ``scan_clk`` ran about 280 um to a link OCC in the middle of the link
+       region and 100 um back, 390 to 470 ps of insertion in shift, and the
+       APB flops arrived about 300 ps before the link flops in the one shift
+       domain.
+     - high
+     - The link OCC and ``lnk_clk`` pin sit at the west end of the link region
+       beside the crossing column, trunks and spines use the top layers with
+       LVT buffers, and the ``scan_clk`` branches are delay-matched ahead of
+       their muxes.
+     - insertion and skew script per domain and mode, after CTS and on the
+       routed design
+     - planned
+   * - R7
+     - The map is read only on ``lnk_clk`` and a 128-bit table entry can list
+       eight install places, while a 128 KB read installs 33 pages. About
+       twenty such commands filled the map for good.
+     - medium
+     - The core keeps each slot's owner (command index and generation) in
+       about 5,000 flops and frees the slots of completed commands, never
+       those of a live one.
+     - map run (``MAP_USED`` returns to the queue pages), workload run
+     - planned
+   * - R8
+     - Device reads arrive at up to 1.33 per cycle against one lookup per
+       cycle, and a 128 KB write at MRRS 512 queued 64 lookups. A dropped
+       lookup left the tag's old entry, so write data could be parsed as
+       submission entries.
+     - medium
+     - Tags are written as pending at decode, so a dropped lookup leaves the
+       tag unknown. A one-entry cache serves repeated pages, and the 16-deep
+       lookup queue counts its drops.
+     - burst run
+     - planned
+   * - R9
+     - A request toggle in flight at a core reset was lost, and the access
+       ended OKAY with stale data. A reset while idle replayed the last access.
+     - medium
+     - A request and acknowledge handshake that returns to zero. The APB side
+       ends an access to a domain in reset with ``apb_pslverr``, and the target
+       ignores a request until it has seen it low after its reset.
+     - reset_link, reset_core and reset_apb runs (an access during and right
+       after each reset)
+     - planned
+   * - R10
+     - With ``scan_en`` free in shift, its paths into the OCC synchronizers
+       carried both the 5 ns input budget and the 1.0 ns crossing bound,
+       about -4.2 ns.
+     - medium
+     - Case analysis holds ``scan_en`` at 1 in shift and 0 in capture. Only
+       func bounds it as an asynchronous input.
+     - sign-off constraint and slack checks in the three modes
+     - planned
+   * - R11
+     - Five hold buffers on each of 2,124 macro inputs and on 548 link inputs
+       with no minimum budget add about 12,800 cells (+26%) that synthesis
+       does not show.
+     - medium
+     - Unused write masks are tied, about 10,000 hold cells are budgeted, and
+       ``QUEUE_PAIRS`` is set against the placed-cell estimate.
+     - cell counts of the first placement and of the routed design in runs/
+     - planned
+   * - R12
+     - The crossing column draws 16 mW in about 50 x 67 um. An 8.36 um macro
+       can miss every M5 strap, and one strap segment with its M6 run drops
+       about 15 mV against 12.6 mV.
+     - medium
+     - Each register file gets two VDD and VSS M5 pairs joined to its M4 pins,
+       the M7 supply pins stand at most 12 um apart over the column, and the
+       specification derives the drop (2.9 mV per rail).
+     - sign-off ir and macros checks, estimate in the specification
+     - planned
+   * - S1
+     - A reset applied asynchronously to synchronous logic could catch part of
+       a FIFO pointer that must hold, splitting its value when the reset edge
+       fell near a clock edge.
+     - high
+     - Four-flop reset synchronizer (two flops with asynchronous clear, then
+       two plain flops), so each domain's reset asserts and releases on its
+       own clock edge.
+     - reset_link, reset_core and reset_apb runs
+     - planned
+   * - S2
+     - A byte count per command needs a read and a write of the single-port
+       command table for each data event, which halves the retire rate of
+       data events.
+     - medium
+     - Byte counts are kept per queue, in flops, with a one-cycle add.
+     - workload run (retire figure), fetch run (byte counts)
+     - planned
+   * - S3
+     - Two live commands whose PRP lists come from one 4 KB pool page share a
+       single map entry owned by the first, so the second command's list data
+       is credited to the first.
+     - medium
+     - None yet, the case is open. The first owner keeps the page, and the
+       specification states the limitation.
+     - directed case in the test plan
+     - planned
+   * - S4
+     - A core or link reset shorter than one APB cycle during an access was not
+       seen by the APB side, which then waited for an acknowledge that never
+       came and hung the bus.
+     - high
+     - The target holds a reset-seen flag from its reset until it sees the
+       request low, and the APB side synchronizes it and ends the access with
+       ``apb_pslverr``.
+     - reset_core run (a reset shorter than one APB cycle during an access)
+     - planned
+   * - S5
+     - Tag-log entries left from before a link reset could mark a new
+       completion as a submission-queue fetch and turn user data into
+       submission entries.
+     - high
+     - Each tag's state is kept in flops, which a link reset sets to unknown
+       at once.
+     - reset_link run
+     - planned

@@ -1,0 +1,720 @@
+Iocaste-NCT specification
+=========================
+
+Iocaste-NCT watches both directions of one PCIe Gen5 x8 link and turns the
+NVMe traffic on it into 128-bit trace records. The PCS to the south delivers
+each direction as 256-bit beats on ``lnk_clk``. The link side registers the
+beats, finds up to two TLP starts in each, decodes the headers, logs the tags
+of device reads and classifies every device read and write through the page
+map. It reduces each TLP of interest to one or more 256-bit events, stamps them
+with a 32-bit nanosecond counter and writes them in arrival order, one per
+cycle, into a 128-deep two-clock FIFO.
+
+The core reads one event per ``cor_clk`` cycle. It parses submission entries,
+PRP lists and SGL descriptors, keeps the queue contexts and a table of
+outstanding commands, and installs the commands' pages in the page map. It
+checks every completion entry against its queue's expected tail and phase,
+matches it to its command, bins its latency in a histogram and sends a record
+north on ``trc_valid`` and ``trc_ready``. APB configures the block and reads
+its counters and histogram.
+
+What you see at the ports and registers is given in *Iocaste-NCT interface*,
+whose tables are not repeated here. The block is one flat level,
+``iocaste_nct``, in ASAP7, and the chip carries two of them.
+
+Clocks and modes
+----------------
+
+============ ================== ========== ===============================================
+Clock        Source             Period     Logic
+============ ================== ========== ===============================================
+``lnk_clk``  PCS, south edge    1.000 ns   capture, alignment, decode, tag log, page-map
+                                           lookup, FIFO write
+``cor_clk``  chip PLL, west     1.176 ns   FIFO read, parser, queue contexts, command
+             edge                          table, page-map write, histogram, trace
+``apb_clk``  control fabric,    10 ns      APB slave and configuration registers
+             west edge
+``scan_clk`` tester, west edge  10 ns      every chain in shift, the APB domain in capture
+============ ================== ========== ===============================================
+
+The four clocks are asynchronous to each other. The block has three timing
+modes, each with its own SDC.
+
+=========== =================================================== ==========================
+Mode        Clocks at the flops                                 Case analysis
+=========== =================================================== ==========================
+func        ``lnk_clk``, ``cor_clk``, ``apb_clk``               ``test_mode`` = 0
+shift       ``scan_clk`` on every flop and macro                ``test_mode`` = 1,
+                                                                ``scan_en`` = 1
+capture     ``lnk_clk`` and ``cor_clk`` through their OCC       ``test_mode`` = 1,
+            gates, ``scan_clk`` on the APB domain               ``scan_en`` = 0
+=========== =================================================== ==========================
+
+In func, ``scan_en`` is an asynchronous input. Its paths into the OCC
+synchronizers are bounded by ``set_max_delay`` of 1.0 ns with
+``set_false_path -hold``, so that it is timed in one mode only. The shift SDC
+also defines ``lnk_clk`` and ``cor_clk``, because each OCC's counter and
+synchronizer run on the raw fast clock. Paths between ``lnk_clk`` and
+``cor_clk`` are not captured at speed. A pattern pulses one fast domain at a
+time, so these paths carry no capture, and they keep the same bounded crossing
+constraint as in func. No mode uses ``set_clock_groups`` or a false path
+between whole clocks.
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most
+1.0 ns with ``set_false_path -hold``. The crossings are the Gray pointers of the
+event FIFO, the page-map write handshake, the APB request and acknowledge
+handshakes, the quasi-static configuration (changed only while the tracer is
+disabled), and the reset and ``scan_en`` synchronizers.
+
+On-chip clock control
+~~~~~~~~~~~~~~~~~~~~~
+
+Each fast domain has an OCC (``nct_occ``) at the root of its tree. It is built
+from plain mux cells::
+
+    clk_out = test_mode ? (scan_en ? scan_clk : gated fast clock) : raw fast clock
+
+Case analysis on ``test_mode`` and ``scan_en`` therefore passes through it, and
+the functional path goes through the two muxes but never through the gate. The
+APB domain has a plain test mux in which ``test_mode`` selects ``scan_clk``.
+
+In capture, the gate passes exactly the programmed number of pulses (0, 1 or
+2, from ``test_lnk_pulses`` and ``test_cor_pulses``) at the functional period.
+A two-flop synchronizer on the raw fast clock takes in ``scan_en``, and a
+counter, held clear while the synchronized ``scan_en`` is high, counts fast
+cycles from its fall. The gate enable is registered. The first pulse is the
+third fast edge after the synchronizer output falls, which is the fifth edge
+after ``scan_en`` falls when the first flop samples the fall cleanly. The gate
+closes after the programmed pulses and stays closed until ``scan_en`` has risen
+and fallen again.
+
+The tester moves ``scan_en`` only while ``scan_clk`` is low. When ``scan_en``
+falls the gate is still closed, because the synchronizer has not yet seen the
+fall. When ``scan_en`` rises the gate has already closed, because the tester
+waits for it (see *Iocaste-NCT integration notes*, section Test protocol). Both
+mux inputs are low at each switch, so neither switch can make a runt pulse. The
+counter and synchronizer flops of the OCC are not scanned.
+
+Resets
+------
+
+Each domain has its own active-low reset pin (``lnk_rst_n``, ``cor_rst_n``,
+``apb_rst_n``), which may be asserted at any time and for any length. The reset
+synchronizer (``nct_rst_sync``) has four flops on the domain's clock. The first
+two have an asynchronous clear, so that a pulse of any length is caught. The
+last two are plain flops that retime the result. The domain's reset therefore
+asserts on the second clock edge after the pin falls and releases on the fourth
+edge after it rises (the fifth when the rise lands close to an edge). Even the
+shortest pulse gives at least two cycles of reset. The clock must run for the
+reset to act.
+
+Functional flops take the synchronized reset synchronously, so every one of
+them has a scan twin (no ASAP7 scan flop has an asynchronous reset). Because
+every flop of a domain sees its reset on the same edge, a reset pin edge near a
+clock edge cannot leave part of a register in reset and part out. This matters
+most for the FIFO pointers, which must hold their value through a reset of one
+side.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+The event FIFO's Gray pointers are reset only when both domains are in reset,
+so a pointer never jumps.
+
+``lnk_rst_n`` alone
+  The link side ignores PCS beats, writes no events and holds its FIFO write
+  pointer. Events already queued stay valid. The state of every tag (unknown,
+  pending or classified) is kept in flops, and the reset sets each one to
+  unknown at once, so no completion of a read issued before the reset can be
+  taken for submission entries. The link counters and the timestamp restart
+  at 0. After the reset the link side writes a gap event with ``link_reset``
+  set, and the core turns it into a gap record.
+
+``cor_rst_n`` alone
+  ``trc_valid`` goes low. The core clears the table valid bits, the queue state
+  and registers, the slot owners, the counters and the histogram, and sweeps
+  the page map invalid in 128 cycles. The link side treats every lookup as a
+  miss until the sweep is done. The core then discards the FIFO contents by
+  stepping its read pointer one Gray count per cycle up to the synchronized
+  write pointer, and accepts events after that.
+
+``apb_rst_n`` alone
+  The configuration returns to its reset values. The other domains see the
+  tracer disabled through their synchronizers, so the link side ignores beats
+  and writes no events.
+
+Register access to the link and core domains uses a request and acknowledge
+handshake whose idle state is zero on both sides. Each target holds a
+reset-seen flag from its reset until it sees the request low. The APB side
+synchronizes the flag and ends an outstanding access with ``apb_pslverr`` and
+read data 0. A reset shorter than one APB cycle is therefore still seen. The
+target ignores a request until it has seen it low after its reset, so a reset
+while idle never replays an access. No port accepts a transfer while the logic
+behind it is in reset: ``trc_valid`` is low, PCS beats are ignored, and an APB
+access to a domain in reset completes with ``apb_pslverr``.
+
+Units
+-----
+
+Module names carry the prefix ``nct_``. SRAMs sit behind wrappers, clock gates
+in ``nct_icg`` and synchronizers in ``nct_sync``.
+
+======================== ========== ==============================================================
+Unit                     Domain     Job
+======================== ========== ==============================================================
+``nct_lnk_capture`` (x2) lnk        registers each direction's PCS beat next to the pins
+``nct_lnk_align`` (x2)   lnk        finds up to two TLP starts per beat and aligns each header
+                                    (3 or 4 DW, possibly across two beats) with registered
+                                    one-hot selects
+``nct_lnk_decode`` (x2)  lnk        decodes type, requester, tag, address and length, matches
+                                    doorbell writes, walks the whole payload of fetches that
+                                    the tag log marks and of completion-entry writes
+``nct_tag_log``          lnk        256 device read tags in two banks of 128 by tag bit 0,
+                                    written as pending at decode and then with the lookup
+                                    result, read by downstream CplD
+``nct_page_map``         lnk, cor   4-way hashed map of 512 pages in 128 sets, read and
+                                    compared on ``lnk_clk``, written from the core
+``nct_lnk_events``       lnk        merges both directions oldest first (downstream first on a
+                                    tie), timestamps, writes one event per cycle, counts drops
+``nct_event_fifo``       lnk to cor 128 x 256 bits on four 128x64 macros, Gray pointers
+``nct_core_dispatch``    cor        reads one event per cycle with a prefetched macro read and
+                                    decodes it
+``nct_sqe_parse``        cor        parses submission entries, PRP lists and SGL data-block
+                                    descriptors, issues table inserts and page installs
+``nct_queue_ctx``        cor        hot fields (SQ tail and head, CQ tail, head and phase) and
+                                    byte counts in flops, cold fields in the 64x256 macro
+``nct_cmd_table``        cor        512 commands in two ways of 256 sets, one hash per way, one
+                                    way per 256x128 macro, valid bits in flops, 32-entry overflow
+                                    store in flops
+``nct_map_writer``       cor        installs and removes map entries through a request and
+                                    grant handshake, keeps each slot's owner (command index and
+                                    generation) in flops
+``nct_latency_hist``     cor        256 saturating 32-bit bins, two per 64-bit word,
+                                    read-modify-write with forwarding
+``nct_trace_out``        cor        builds the record, output register with valid and ready
+``nct_apb_regs``         apb        APB slave, configuration and status
+``nct_occ`` (x2)         lnk, cor   on-chip clock control at the root of each fast tree
+``nct_rst_sync`` (x3)    each       reset synchronizer
+======================== ========== ==============================================================
+
+The link side makes at most one page-map lookup per cycle, reading all four
+ways at once and comparing them in the next cycle. A one-entry cache reuses the
+last result for a request to the same 4 KB page. Requests wait in a queue of
+16, and a request that finds the queue full is dropped and counted, which
+leaves its tag unknown. A map write from the core holds back lookups into the
+set being written, so a lookup sees the set's old or new contents as a whole.
+
+Core pipeline
+~~~~~~~~~~~~~
+
+A completion entry passes through the core in these steps. It reaches
+``trc_data`` in cycle 6 counted from its FIFO read, inside the bound of 9 core
+cycles that the trace controller's skid buffer assumes.
+
+===== =========================================================================
+Cycle Step
+===== =========================================================================
+1     FIFO macro read (prefetched)
+2     event register and decode
+3     CQ tail and phase check and update in flops, command-table read of both
+      ways
+4     key compare, way select, valid bit cleared
+5     latency, histogram bin, record assembly
+6     ``trc_valid`` and ``trc_data`` registered at the port
+===== =========================================================================
+
+Every event uses the same slots, and the single-port command table is accessed
+at most once per event, in cycle 3 (a read for a completion entry, a write for
+an insert). The histogram update runs beside the record path and never stalls it.
+When ``trc_ready`` is low the core holds the record and stops reading the FIFO.
+
+Because one event retires per cycle, four hazards arise between neighbouring
+events. The Murphi model of the pipeline checks each of them with only these
+bypasses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Bypass
+   * - Completion entries of one queue in consecutive cycles
+     - Tail and phase live in flops and are checked and updated in one cycle
+       (cycle 3), so the second entry sees what the first left.
+   * - An insert followed in the next cycle by a completion of the same command
+     - The insert writes the macro in its cycle 3, one cycle before the lookup
+       reads it in its own cycle 3.
+   * - A completion frees a way that the next event's insert needs
+     - The clear of cycle 4 falls in the insert's cycle 3, so it is forwarded
+       to the way select.
+   * - The same histogram bin in consecutive cycles
+     - The pending sum is forwarded to the next read-modify-write of that bin.
+
+A completion that matches two entries (a stale entry after a lost completion)
+sends the younger one by submission timestamp and clears both.
+
+Events
+------
+
+Every event is 256 bits: ``kind`` in bits 255 to 252, the 32-bit link
+timestamp of the TLP's first beat in bits 251 to 220, and a 220-bit payload in
+bits 219 to 0. Payload bits not listed are unused. The structures are in
+``nct_pkg``.
+
+=============== ================= ========= ===================================================
+Kind            Field             Bits      Content
+=============== ================= ========= ===================================================
+1 doorbell      ``value``         15:0      new SQ tail or CQ head
+\               ``queue``         20:16     queue index
+\               ``is_cq``         21        1: completion-queue head doorbell
+2 SQ entry      ``opcode``        7:0       command opcode
+\               ``cid``           23:8      command identifier
+\               ``psdt``          25:24     PRP or SGL
+\               ``dptr1``         89:26     DPTR bytes 0 to 7 (PRP1, or SGL address)
+\               ``dptr2``         153:90    DPTR bytes 8 to 15 (PRP2, or SGL length and type)
+\               ``nlb``           169:154   number of logical blocks minus 1
+\               ``queue``         174:170   submission queue index
+\               ``slot``          184:175   slot in the submission queue
+3 PRP list      ``page0`` to      43:0 to   four list entries as page numbers, 44 bits each,
+                ``page3``         175:132   ``page0`` lowest
+\               ``cmd``           185:176   command index that owns the list page
+\               ``entry_valid``   189:186   one bit per list entry
+\               ``queue``         194:190   queue index of that command
+4 SGL segment   ``desc0``         99:0      first descriptor: ``address`` 63:0, ``length``
+                                            95:64, ``desc_type`` 99:96
+\               ``desc1``         199:100   second descriptor, same layout from bit 100
+\               ``cmd``           209:200   command index that owns the segment page
+\               ``desc_valid``    211:210   one bit per descriptor
+\               ``queue``         216:212   queue index of that command
+5 CQ entry      ``cid``           15:0      command identifier
+\               ``status``        30:16     DW3 bits 31 to 17
+\               ``phase``         31        phase tag
+\               ``sq_head``       47:32     SQ head pointer
+\               ``sqid``          63:48     SQ identifier
+\               ``cq``            68:64     completion queue index
+\               ``cq_slot``       78:69     slot in the completion queue
+6 data          ``bytes``         12:0      payload bytes (Length x 4)
+\               ``queue``         17:13     queue index of the page's command
+\               ``cmd``           27:18     command index of the page
+\               ``is_write``      28        1: device write, 0: device read
+7 gap           ``dropped``       15:0      events dropped, saturating
+\               ``link_reset``    16        1: the gap follows a link reset
+=============== ================= ========= ===================================================
+
+A submission entry event is about 221 bits of content. PRP-list data gives one
+event per four entries (32 bytes), and an SGL segment one per two descriptors.
+
+Memories
+--------
+
+================== ===== ====================== ============= =========== ========== ===========
+Use                Count Macro                  Size (um)     Write clock Read clock Write mask
+================== ===== ====================== ============= =========== ========== ===========
+Device read tags   2     ``fakeregfile_128x64`` 8.36 x 33.6   lnk         lnk        tied
+Page-map ways      4     ``fakeregfile_128x64`` 8.36 x 33.6   cor         lnk        tied
+Event FIFO         4     ``fakeregfile_128x64`` 8.36 x 33.6   lnk         cor        tied
+Latency histogram  1     ``fakeregfile_128x64`` 8.36 x 33.6   cor         cor        tied
+Command-table ways 2     ``fakeram_256x128``    16.72 x 84.0  cor (single port)      none
+Queue contexts     1     ``fakeram7_64x256``    33.25 x 46.8  cor (single port)      none
+================== ===== ====================== ============= =========== ========== ===========
+
+The 14 macros cover 7,455 um2. Each reads synchronously with 218 ps of clock
+to output. The kit ships no usable simulation model for these three macros, so
+the project has its own, with the write masks and the read-during-write
+behaviour (a single-port access returns the old word). Every register file
+writes whole words, so its write mask is tied to all ones and needs no hold
+buffers. The single-port macros have no mask.
+
+A word of a two-clock macro is never read while the other clock writes it. The
+FIFO reads only words whose write pointer has been synchronized, and the page
+map uses its write handshake.
+
+The macros have only a typical timing view, so timing carries a 10% derate on
+them, and every timing, power and IR figure that rests on a macro is an
+estimate. Every macro input needs about 50 ps of hold at every corner, about
+five buffers each. With the masks tied, 1,420 macro inputs and the 548 link
+inputs (zero minimum budget) need about 10,000 hold cells that synthesis does
+not show, and the cell budget counts them.
+
+Throughput
+----------
+
+A Gen5 x8 link carries 32 GT/s on each of 8 lanes, which after 128b/130b
+coding is 31.5 bytes per ns in each direction. A TLP with 64 bytes of payload
+and a 3 DW header takes 64 + 12 + 4 (LCRC) + 4 (framing token) = 84 bytes, so
+each direction carries at most 0.375 such TLPs per ns, and both together 0.75.
+Ordered sets and DLLPs take a little more, which leaves 0.745 TLPs per ns. The
+core retires one event per ``cor_clk`` cycle, 0.85 events per ns, so full-rate
+traffic at 64-byte payloads leaves 12% of the core free.
+
+Smaller TLPs arrive faster than the core retires them, and the FIFO absorbs the
+burst. The link side writes at most one event per ns, so the FIFO fills at no
+more than 1.0 - 0.85 = 0.15 events per ns. Allowing four entries for the
+pointer synchronizers, 124 free entries last 124 / 0.15 = 827 ns, so a burst of
+about 820 back-to-back events is taken without loss from an empty FIFO. While
+``trc_ready`` is low the FIFO fills at the full arrival rate and absorbs a stall
+of about 170 ns at 0.745 events per ns. An event that finds the FIFO full is
+dropped and counted, and a gap event follows.
+
+Byte counts
+~~~~~~~~~~~
+
+The requirements ask for no byte count per command. A data event adds its byte
+count to its queue's ``READ_BYTES`` or ``WRITE_BYTES``, which are flops, in one
+cycle. A count per command would need a read and a write of the single-port
+command table for each data event, two accesses where the pipeline has one, and
+data events would then retire at half rate.
+
+Page-map capacity
+-----------------
+
+Enabling a queue pair installs its queue pages, and every command installs its
+data and list pages. Queue pages come first and are never evicted for data
+pages. The queue pages of the enabled pairs are::
+
+    queue pages = pairs x (ceil(depth x 64 / 4096) + ceil(depth x 16 / 4096))
+
+against 512 map entries in 128 sets of four ways. The pages of one queue are
+contiguous, so they fall in neighbouring sets, but queues at random addresses
+can still fill a set. The table gives the count from the formula and the result
+of installing the queue pages at random 4 KB-aligned addresses in 64 GB of host
+memory, averaged over 2,000 trials by ``scripts/map_capacity.py`` (seed 1).
+
+===== ============== ===== =========== ============ ============= =============== ============== =========
+Depth Pages per pair Pairs Queue pages Map used (%) Left for data Failed installs Queues flagged Full sets
+===== ============== ===== =========== ============ ============= =============== ============== =========
+64    1 + 1          16    32          6            480           0.0             0.00           0.0
+64    1 + 1          32    64          12           448           0.0             0.02           0.2
+128   2 + 1          16    48          9            464           0.0             0.00           0.1
+128   2 + 1          32    96          19           416           0.1             0.13           0.9
+256   4 + 1          16    80          16           432           0.0             0.04           0.4
+256   4 + 1          32    160         31           353           1.3             1.06           4.6
+512   8 + 2          16    160         31           353           1.1             0.70           4.3
+512   8 + 2          32    320         62           212           20.2            8.54           30.6
+1024  16 + 4         16    320         62           210           18.4            4.71           30.6
+1024  16 + 4         32    640         125          51            179.0           20.09          96.1
+===== ============== ===== =========== ============ ============= =============== ============== =========
+
+"Left for data" is 512 less the queue pages installed, and "Full sets" counts
+the sets whose four ways hold queue pages, where no data page can go. Up to
+256 entries per queue at 32 pairs, or 512 at 16 pairs, the queues leave about
+350 entries for data pages. At 1024 entries and 32 pairs the queues alone
+exceed the map.
+
+An install that finds its set full (or the install queue full) takes nothing
+and evicts nothing. It is counted in ``INSTALL_FAILURES``. A failed data or
+list page sets ``pages_incomplete`` in the command's record, and the data
+events to that page are not seen, so the queue's byte counts come out low. A
+failed queue page sets the queue's ``PAGES_INCOMPLETE`` bit, and fetches or
+completion-entry writes that fall in the missing page are not traced.
+
+Command-table occupancy
+-----------------------
+
+An insert takes way 0 if its set is free there, else way 1, else a free entry
+of the 32-entry overflow store, else it fails and is counted. Nothing is moved
+after an insert. The table gives the expected insert failures for the hashes in
+*Iocaste-NCT interface*, section Hashes, in two ways. "Failures at fill" counts
+the failed inserts when the given number of commands is inserted into an empty
+table, queues in turn. "Steady failures" is the share of inserts that fail
+while that number of commands stays outstanding, each completion (in random
+order) being followed by a new command on the same queue. Random CIDs are
+distinct random 16-bit values per queue. Sequential CIDs count up from 0 on
+each queue. One and four queues are queues 1 and 1 to 4, and 32 queues are 0
+to 31.
+
+The figures are averages over 200 trials of ``scripts/table_occupancy.py``
+(seed 1, four replacements per outstanding command in steady state).
+
+========== ====== =========== ================ ===================
+CIDs       Queues Outstanding Failures at fill Steady failures (%)
+========== ====== =========== ================ ===================
+random     1      128         0.0              0.00
+random     1      256         0.0              4.29
+random     1      384         20.7             21.70
+random     1      512         84.2             33.85
+random     4      128         0.0              0.00
+random     4      256         0.0              4.31
+random     4      384         21.5             21.66
+random     4      512         86.0             33.85
+random     32     128         0.0              0.00
+random     32     256         0.0              4.27
+random     32     384         21.4             21.79
+random     32     512         85.4             33.86
+sequential 1      128         0.0              0.00
+sequential 1      256         0.0              0.00
+sequential 1      384         0.0              10.12
+sequential 1      512         0.0              27.09
+sequential 4      128         0.0              0.00
+sequential 4      256         0.0              6.13
+sequential 4      384         32.0             22.12
+sequential 4      512         128.0            31.77
+sequential 32     128         0.0              0.00
+sequential 32     256         0.0              1.29
+sequential 32     384         32.0             16.42
+sequential 32     512         96.0             29.58
+========== ====== =========== ================ ===================
+
+The table tracks 128 outstanding commands without loss. At 256 it loses
+about 4% of inserts in steady state with random CIDs, and at most 6% with
+sequential ones. At 512 it loses a quarter to a third, because 544 places
+filled without relocation cannot hold 512 hashed keys. The CRC hashes spread
+sequential CIDs of many queues over all sets, which a plain fold of the CID
+and queue bits did not (32 queues with CIDs 0 to 15 then reached only 32 sets
+of each way). A failed insert gives an untracked record when the command
+completes.
+
+Floorplan
+---------
+
+The die is a 4:1 strip. Its long south edge abuts the PCS and its long north
+edge the trace controller. APB, scan, test, ``cor_clk`` and ``cor_rst_n`` enter
+on the west edge, and the east edge has no pins.
+
+The core area is (A + 7,455 um2) / 0.52 at the 52% starting utilization, where
+A is the standard-cell area from synthesis. The core height is the larger of
+the height that 4:1 gives and 84.24 um (312 rows of 0.27 um), because the
+84.0 um command-table macros stand upright. Their pins are on M4, which runs
+horizontally, so every macro is placed in R0, MY, MX or R180. With the estimate
+A = 7,000 um2:
+
+* core area = (7,000 + 7,455) / 0.52 = 27,798 um2
+* height at 4:1 = sqrt(27,798 / 4) = 83.4 um, below 84.24 um, so the macros set
+  the height at 84.24 um
+* width = 27,798 / 84.24 = 330.0 um (6,111 sites of 0.054 um), an aspect of
+  3.9:1
+
+The macro height binds while A stays below 4 x 84.24\ :sup:`2` x 0.52 - 7,455 =
+7,305 um2. The first synthesis replaces the estimate, and the floorplan script
+computes the figures from the netlist that it reads.
+
+From west to east the core holds:
+
+1. Command table. The two 256x128 macros stand flush with the west core edge,
+   facing each other across a channel of at least 15 um that holds the table's
+   address, data and compare registers (about 48.4 um in all). The west pins,
+   on M6, route over the first macro.
+2. Core logic. Dispatch, parser, queue contexts (the 64x256 macro flush with the
+   south core edge), histogram, the trace formatter below the ``trc_`` pins and
+   the APB slave near the west edge. The ``cor_clk`` OCC sits at the centroid of
+   this region, fed by a buffered trunk from the west pin.
+3. Crossing column. The four event-FIFO and four page-map register files stand
+   two high (67.2 um) in about 50 um of width at the domain boundary. The page
+   map faces the link region, because its read and compare is the 1 GHz
+   critical path.
+4. Link region. Both directions' capture, alignment and decode, the tag log,
+   the page-map compare and the event merge, under the ``pcs_`` pins. The
+   ``lnk_clk`` pin enters the south edge at the west end of this region, beside
+   the crossing column, next to its OCC.
+
+The split between the core logic and the link region, about 230 um together,
+follows the per-unit areas of the first synthesis. This order keeps the core's
+registers close to the ``cor_clk`` pin, the core side of the crossing column
+being the farthest, which answers a west clock entry with loads to the east.
+
+The pins fit their edges with room to spare:
+
+========= ===== ===================================== ===================================
+Edge      Pins  Span                                  Needed
+========= ===== ===================================== ===================================
+South     550   link region                           26.4 um at one pin per 0.048 um M5
+                                                      track, 79 um at one per three tracks
+North     130   above the trace formatter             6.2 um at one per M5 track
+West      108   84.24 um                              6.9 um at one per 0.064 um M6 track
+========= ===== ===================================== ===================================
+
+The pin orders are given in *Iocaste-NCT integration notes*, section Pin
+orders.
+
+Clock trees
+-----------
+
+Every tree is rooted at its domain's OCC or test mux. Clock buffers are LVT.
+Trunks and spines use the top layers, M6 for east-west runs and M7 for
+north-south runs, because ASAP7's M7 is vertical. Macro clock pins are hung on
+their domain's register tree after CTS. The insertion delay must stay within
+350 ps, to match the PCS and the trace controller, and the skew within 80 ps,
+OCC included, for every domain in every mode.
+
+======== ================================= ================================ =============
+Mode     Domains                           Farthest sink                    Budget
+======== ================================= ================================ =============
+func     ``lnk_clk``, ``cor_clk``,         trunk, OCC muxes and leaves of   about 220 ps
+         ``apb_clk``, each alone           each domain
+shift    ``scan_clk`` on all flops and     trunk 90 + OCC 50 + spine 50 +   310 ps
+         macros as one domain              leaves 120
+capture  ``lnk_clk`` and ``cor_clk``       the func trees plus the OCC gate about 220 ps
+         through their gates,              (within the OCC's share)
+         ``scan_clk`` on the APB domain
+======== ================================= ================================ =============
+
+The longest clock route is ``scan_clk`` from the west edge to the link OCC,
+about 230 um. In shift the ``scan_clk`` branches to the three domains are
+delay-matched ahead of their muxes, so all flops arrive within 80 ps of each
+other and the scan port registers sit at the mean arrival. The shift budget
+leaves 40 ps against the 350 ps limit, and func leaves about 130 ps. The
+project's own script measures insertion and skew per domain and mode.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row boundary (VDD every 0.54 um), M5
+straps 0.12 um wide with a VDD strap every 2.16 um, M6 straps 0.288 um wide
+with a VDD strap every 4.32 um, and M7 straps 0.544 um wide, which are the
+block's supply pins. Routing stops at M7. Over the crossing column the VDD M7
+straps are at most 12 um apart, and the VSS straps the same. Each register file
+gets its own grid of two VDD and two VSS M5 straps joined to its M4 supply
+pins, and the 256x128 and 64x256 macros get M5 straps at the standard pitch
+(seven and fifteen VDD straps).
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The static drop must stay within 2% of 0.63 V, 12.6 mV, on each rail at the
+slow corner. Each 128x64 is charged at 2 mW, and each 256x128 and the 64x256
+at 4 mW. The estimate below is made from the strap pitch, before the grid is
+built, and the sign-off ir check replaces it.
+
+The ASAP7 technology LEF carries no layer resistance. The estimate takes the
+platform's resistance per micron at minimum width, which the flow's parasitic
+estimates use, and converts it to ohms per square:
+
+===== ================ =========== ========== =============== ==================
+Layer Resistance       Min. width  Sheet      Strap width     Strap resistance
+===== ================ =========== ========== =============== ==================
+M1    70.4 ohm/um      0.018 um    1.268      0.018 um rail   70.4 ohm/um
+M2    46.2 ohm/um      0.018 um    0.832      0.018 um rail   46.2 ohm/um
+M5    19.3 ohm/um      0.024 um    0.463      0.12 um         3.86 ohm/um
+M6    11.9 ohm/um      0.032 um    0.380      0.288 um        1.32 ohm/um
+M7    12.5 ohm/um      0.032 um    0.401      0.544 um        0.74 ohm/um
+===== ================ =========== ========== =============== ==================
+
+Sheet resistance is in ohms per square. A cut of V2 or V3 is 17.2 ohm, of V4
+or V5 11.8 ohm, and of V6 8.2 ohm. The estimate takes at least eight cuts of
+V6 at each M7 and M6 crossing (1.03 ohm), one eight-cut V5 bar at each M6 and
+M5 crossing (1.48 ohm), one V4 cut at each crossing of an M5 strap with a
+macro's M4 supply pin (11.8 ohm), and one cut of each of V2, V3 and V4 from an
+M2 rail up to M5 (46.2 ohm). The M1 and M2 rails run in parallel, 27.9 ohm/um.
+
+Each M7 strap is taken as held at the supply along its length, because the
+chip's grid lands on it there, and the drop above M7 is the chip's share of
+its own budget. A strap of resistance R' per micron, fed at both ends and
+loaded uniformly with j per micron, drops j R' L\ :sup:`2` / 8 at its middle
+over a span L. A via carries the current of the strap spans that it feeds. The
+estimate adds the worst drop of every step, which no single path reaches at
+once, so it errs high for the stated power.
+
+For one register file in the crossing column, per rail:
+
+* current 2 mW / 0.63 V = 3.17 mA over 8.36 x 33.6 um, 11.3 uA/um2
+* M6: a 4.32 um band gives 11.3 x 4.32 = 48.8 uA/um, and over the 12 um
+  between M7 straps the drop is 48.8 uA/um x 1.32 ohm/um x 144 um2 / 8 =
+  1.16 mV
+* V6: 48.8 uA/um x 12 um = 0.586 mA through 1.03 ohm, 0.60 mV
+* M5: two VDD straps share 3.17 mA over 33.6 um, 47.2 uA/um, and over the
+  4.32 um between M6 straps the drop is 47.2 uA/um x 3.86 ohm/um x 18.7 um2 / 8
+  = 0.43 mV
+* V5: 47.2 uA/um x 4.32 um = 0.204 mA through 1.48 ohm, 0.30 mV
+* V4: 3.17 mA over 45 supply stripes x 2 straps, 35 uA through 11.8 ohm,
+  0.42 mV
+
+The same steps give, in mV per rail:
+
+============================ ============ ============ ============
+Step                         128x64       256x128      64x256
+============================ ============ ============ ============
+Power, current               2 mW, 3.17   4 mW, 6.35   4 mW, 6.35
+                             mA           mA           mA
+Density (uA/um2)             11.3         4.52         4.08
+VDD M5 straps over the macro 2            7            15
+M6, 12 um span               1.16         0.46         0.42
+V6                           0.60         0.24         0.22
+M5, 4.32 um span             0.43         0.10         0.08
+V5                           0.30         0.07         0.06
+V4 into the M4 pins          0.42         0.10         0.08
+Total                        2.90         0.97         0.86
+============================ ============ ============ ============
+
+For standard cells the drop scales with their power density. At 1 mW per
+1,000 um2 (1.59 uA/um2), with the M7 pitch of 12 um, the steps give 0.014 mV
+in the M1 and M2 rails over 2.16 um, 0.086 mV in the via stack to M5, 0.031 mV
+in M5, 0.022 mV in V5, 0.163 mV in M6 and 0.084 mV in V6, 0.40 mV in all. The
+limit therefore allows 31 mW per 1,000 um2 of cells. Where the M7 pitch is
+24 um the M6 and V6 steps grow to 0.651 and 0.169 mV, 0.97 mV in all, and the
+limit allows 13 mW per 1,000 um2. The crossing column's macros average
+4.8 mW per 1,000 um2 (16 mW in 50 x 67 um). Their worst drop of 2.9 mV leaves
+9.7 mV, room for cells of up to 24 mW per 1,000 um2 between them. The first
+power figure from the workload is checked against these densities.
+
+Implementation targets
+----------------------
+
+===================== ===============================================================
+Target                Value
+===================== ===============================================================
+Setup corner          SS, 0.63 V, 100 C, with 5% OCV
+Hold corners          SS and FF (0.77 V, 0 C)
+Setup uncertainty     30 ps on ``lnk_clk`` and ``cor_clk``, 200 ps on ``apb_clk`` and
+                      ``scan_clk``
+Hold uncertainty      10 ps
+Insertion delay, skew at most 350 ps and 80 ps per domain, OCC included, in every mode
+Macro derate          10% (typical view only)
+Threshold voltage     SLVT on at most 28% of cells
+Routing layers        M1 to M7
+Static IR drop        2% of 0.63 V per rail
+Starting utilization  52%
+===================== ===============================================================
+
+LVT is the first Vt, RVT is used for leakage recovery, and SLVT only where
+repair needs its slack. RVT must stay among the flavours used, because the
+port driver in the limits is an RVT buffer.
+
+The port budgets count from the mean clock arrival at the port registers. The
+``pcs_`` inputs are valid 400 ps after ``lnk_clk``, ``trc_ready`` 420 ps after
+``cor_clk``, ``trc_valid`` and ``trc_data`` have 470 ps of output delay, and
+the APB, scan and test ports 5 ns. In shift every port has 5 ns on
+``scan_clk``. *Iocaste-NCT integration notes*, section Port timing, gives them
+per port.
+
+Sizing
+~~~~~~
+
+``QUEUE_PAIRS`` (16 to 32) moves the size most, through the queue contexts, the
+byte counts and the map capacity. It is set after the first synthesis, against
+the placed-cell estimate with the hold cells, scan and clock trees included, to
+come nearest 50,000 cells. The page-map capacity table shows what each value
+allows.
+
+Scan
+----
+
+Every functional flop is swapped for its scan twin after the floorplan and
+stitched after the first global placement. The block has eight chains, all
+shifted on ``scan_clk`` with ``scan_en`` high:
+
+======== =========== ==============================================
+Chains   Domain      Ports
+======== =========== ==============================================
+0 to 3   link        ``scan_in[3:0]``, ``scan_out[3:0]``
+4 to 6   core        ``scan_in[6:4]``, ``scan_out[6:4]``
+7        APB         ``scan_in[7]``, ``scan_out[7]``
+======== =========== ==============================================
+
+No chain crosses a domain, and the chains of a domain are balanced. No chain
+ends on the first stage of a synchronizer. The first two flops of each reset
+synchronizer and the OCC control flops stay non-scan.
+
+Limitations
+-----------
+
+* A 4 KB page that two live commands share is held by the first command that
+  installed it. When a second command's PRP list lies in the same page (lists
+  taken from one pool page), its list data is credited to the first command.
+  This is open.
+* Chained PRP lists are not followed. The last entry of a list page is taken as
+  a data page.
+* At most four completion entries in one write are traced. Further entries are
+  counted in ``CQE_EXCESS``.
+* The command table loses inserts well below 512 outstanding commands (see
+  Command-table occupancy), and 32 queue pairs of 1024 entries do not fit in
+  the page map (see Page-map capacity).
