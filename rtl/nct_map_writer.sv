@@ -278,36 +278,46 @@ module nct_map_writer
   assign page_write = state == PAGE_WRITE && !job_cancelled
                       && (!job_is_queue || job_queue_enabled);
 
+  logic request_next;
+
   always_comb begin
-    map_wr_req = 1'b0;
+    request_next = 1'b0;
     map_wr_way = 4'd0;
     map_wr_set = page_set;
     map_wr_data = 64'd0;
     case (state)
-      SWEEP_REQUEST: map_wr_req = 1'b1;
+      SWEEP_REQUEST: request_next = 1'b1;
       SWEEP_WRITE: begin
-        map_wr_req = 1'b1;
+        request_next = 1'b1;
         map_wr_way = 4'd1 << sweep_slot[1:0];
         map_wr_set = sweep_slot[8:2];
       end
-      PAGE_REQUEST: map_wr_req = 1'b1;
+      PAGE_REQUEST: request_next = 1'b1;
       PAGE_WRITE: begin
-        map_wr_req = 1'b1;
+        request_next = 1'b1;
         map_wr_way = page_write ? 4'd1 << page_way : 4'd0;
         map_wr_data = install_entry;
       end
       CLEAN_REQUEST: begin
-        map_wr_req = 1'b1;
+        request_next = 1'b1;
         map_wr_set = clean_set;
       end
       CLEAN_WRITE: begin
-        map_wr_req = 1'b1;
+        request_next = 1'b1;
         map_wr_set = clean_set;
         map_wr_way = clean_write ? 4'd1 << clean_way : 4'd0;
       end
       CLEAN_RELEASE: map_wr_set = clean_set;
       default: ;
     endcase
+  end
+
+  // Drive the request from a flop, because the link side synchronizes it
+  always_ff @(posedge clk) begin
+    if (rst)
+      map_wr_req <= 1'b0;
+    else
+      map_wr_req <= request_next;
   end
 
   // Writer sequence
