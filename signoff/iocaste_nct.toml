@@ -1,0 +1,134 @@
+# Iocaste-NCT sign-off configuration
+include = "signoff/iocaste_nct.limits.toml"
+design = "design.json"
+
+# Three modes and two corners for each take longer than the default time-outs
+patience = 2
+
+[vars]
+results = "build/flow/orfs/results/asap7/iocaste_nct/base"
+
+# The router's database goes to sign-off as DEF, which OpenROAD reads
+[files]
+synth = "build/flow/synth/iocaste_nct.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# The test modes are timed at the slow and fast corners, since typical clock slew is judged in func
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+corners = ["SS", "FF"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+corners = ["SS", "FF"]
+
+# The kit's SRAM abstracts and typical Liberty, with our own models
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["models/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Crossings: event FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_fifo.wr_gray", "u_event_fifo.rd_gray"]
+reason = "Gray-coded pointers of the event FIFO, of which one bit changes per word"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_lnk_rst_sync.reset_out", "u_cor_rst_sync.reset_out"]
+reason = "each side's synchronized reset, synchronized again into the other side of the event FIFO, so that the pointers reset only while both domains are in reset"
+
+# Crossings: page-map writes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_map_writer.map_wr_req", "u_core.u_map_writer.map_ready", "u_link.u_page_map.map_wr_gnt"]
+reason = "request, grant and sweep-done level of the page-map write handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_map_writer.state", "u_core.u_map_writer.page_set", "u_core.u_map_writer.clean_set", "u_core.u_map_writer.sweep_slot"]
+to = ["u_link.u_page_map.hold_set"]
+reason = "the set being written, held by the core until the grant falls, and taken by the link when its synchronized request is seen"
+
+# Crossings: register access from APB
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.lnk_acc_req", "u_apb_regs.cor_acc_req", "u_lnk_acc.ack", "u_cor_acc.ack", "u_lnk_acc.reset_seen", "u_cor_acc.reset_seen"]
+reason = "level handshakes between the APB side and the register access targets, idle at zero on both sides"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.acc_write", "u_apb_regs.acc_addr", "u_apb_regs.acc_wdata"]
+reason = "request fields held while the request is high, and taken by the target when its synchronized request starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lnk_acc.rdata", "u_cor_acc.rdata"]
+reason = "read data held while the acknowledge is high, and taken by the APB side on the synchronized acknowledge"
+
+# Crossings: configuration
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.enable"]
+reason = "the tracer enable, synchronized into the link and core domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.db_page_high", "u_apb_regs.db_page_low", "u_apb_regs.dstrd", "u_apb_regs.lba_shift"]
+reason = "configuration that may change only while the tracer is disabled, and is used only under the synchronized enable"
+
+# Crossings: resets and test inputs
+[[crossing]]
+scheme = "reset"
+from = ["lnk_rst_n", "cor_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each domain reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lnk_rst_n", "cor_rst_n", "apb_rst_n"]
+modes = ["shift", "capture"]
+reason = "the tester drives the resets, which reach the same synchronizers with no test bypass"
+
+[[crossing]]
+scheme = "static"
+from = ["test_lnk_pulses", "test_cor_pulses"]
+reason = "pulse counts are set before a test and held through it, and each OCC reads them only after the synchronized fall of scan_en"
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "accesses are whole words, and the APB slave starts each access in its setup phase, so it never reads the byte address or PENABLE"
+
+# Power
+[power]
+workload = "test=workload"
