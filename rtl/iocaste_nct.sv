@@ -1,7 +1,7 @@
 // Iocaste-NCT NVMe command tracer
 
 module iocaste_nct #(
-  parameter int QUEUE_PAIRS = 32
+  parameter int QUEUE_PAIRS = 16
 ) (
   input  logic         lnk_clk,
   input  logic         lnk_rst_n,
@@ -143,7 +143,9 @@ module iocaste_nct #(
   logic        cor_bus_done;
   logic [31:0] cor_bus_rdata;
 
-  nct_apb_regs u_apb_regs (
+  nct_apb_regs #(
+    .QUEUE_PAIRS(QUEUE_PAIRS)
+  ) u_apb_regs (
     .clk               (apb_clk_muxed),
     .rst               (apb_rst),
     .apb_psel          (apb_psel),
