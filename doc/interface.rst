@@ -133,8 +133,9 @@ Completions of device reads
 
 Errored TLPs
   A TLP that ends in a beat with ``pcs_*_err`` is counted in ``ERR_TLPS`` and
-  gives no event, because the link layer replays it. Events that a long
-  walked completion gave from its earlier beats stand.
+  gives no event, because the link layer replays it. An event of a walked
+  TLP is given in the beat that carries its last DW, so the events that a long
+  walked completion gave in its earlier beats stand.
 
 Upstream (device to host)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,9 +288,10 @@ that finds its set full or the install queue full is counted in
 the queue's ``PAGES_INCOMPLETE`` bit. The pages of a command are freed after
 its completion record is sent. A page that two live commands share is held
 once, by the first command that installed it. Whether a page is held already
-is found from a 16-bit tag of its page number, which is exact for host
-addresses below 32 GB; above that, two pages can be taken as one, and the
-second is then not installed and not counted.
+is found from its set and a 16-bit tag, p[22:7] xor p[38:23] xor
+{00000000000, p[43:39]}, which is exact for host addresses below 32 GB; above
+that, two pages can be taken as one, and the second is then not installed and
+not counted.
 
 Trace record
 ------------

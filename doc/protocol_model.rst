@@ -51,10 +51,11 @@ Lost or repeated events     at most 2 per run         enough for a triple hit an
 Link resets                 at most 1
 =========================== ========================= ==========================================
 
-The two identifiers collide in both ways because, within one queue, both way
-hashes of the Iocaste-NCT interface (section Hashes) depend only on
-c[7:0] xor c[15:8]. CIDs 0000h, 0101h and 0202h of one queue therefore share
-a set in way 0 and a set in way 1.
+The model gives each way a single set, so that the two identifiers collide in
+both ways. In the design the two ways use different CRC-8 hashes (Iocaste-NCT
+interface, section Hashes), and two CIDs of one queue share both sets only
+when they differ by E7BBh; the testbench builds its collisions from the
+hashes.
 
 The model checks these properties:
 
@@ -295,8 +296,8 @@ M2   Three commands complete. The write of the slot 2 entry  The slot 0 record h
 M3   As M2, but the slot 2 write is sent twice with a good   A completed and an untracked record for slot 2, the
      LCRC.                                                   second with ``tail_error`` and ``phase_error``, then
                                                              slots 0 and 1 without flags.
-M4   CID 0000h is fetched, ``lnk_rst_n`` is pulsed, then the A gap record with bit 49 set, then an untracked
-     command completes.                                      record for CID 0000h.
+M4   CID 0000h is fetched, ``lnk_rst_n`` is pulsed, then the A gap record with bit 49 set, then a completed
+     command completes.                                      record for CID 0000h whose latency spans the reset.
 M5   CID 0000h is fetched and its completion entry write is  A completed record naming the second command (its
      lost as in M2. CID 0000h is fetched again and           latency), with ``double_hit`` and ``tail_error``.
      completes.                                              ``TABLE_USED`` is 0 afterwards.
@@ -310,12 +311,13 @@ P1   Completion entries of queue 1 at slots 0 and 1 leave    Neither record has 
      the FIFO in consecutive cycles.
 P2   The fetch of CID 0000h and its completion entry leave   A completed record, not an untracked one.
      the FIFO in consecutive cycles.
-P3   The fetch of 0000h, then 33 fetches of CIDs 0202h to    ``INSERT_FAILURES`` stays 0, and the completion of
-     2222h of queue 1 (a 64-entry queue) fill way 1 and the  0101h gives a completed record.
-     overflow store. The completion of 0000h and the fetch
-     of 0101h leave the FIFO in consecutive cycles, and
-     0101h completes later.
-P4   As P3 without the 33 fetches.                           The completion of 0101h gives a completed record.
+P3   The fetch of 0000h, then fetches chosen from the hashes ``INSERT_FAILURES`` stays 0, and the completion of
+     that fill way 1 of the same sets and the overflow store  0107h gives a completed record.
+     (queue 1 of 128 entries). The completion of 0000h and
+     the fetch of 0107h, which shares 0000h's way-0 set,
+     leave the FIFO in consecutive cycles, and 0107h
+     completes later.
+P4   As P3 without the filling fetches.                      The completion of 0107h gives a completed record.
 P5   Two reads whose latencies have the same highest bit     The bin grows by 2. Repeat with latencies one power
      complete in consecutive cycles.                         of two apart (the other bin of the word), and with
                                                              ``trc_ready`` low in the cycle after the first.

@@ -718,3 +718,15 @@ Limitations
 * The command table loses inserts well below 512 outstanding commands (see
   Command-table occupancy), and 32 queue pairs of 1024 entries do not fit in
   the page map (see Page-map capacity).
+* When a completion entry write is lost and its CID is reused, and the fetch of
+  the reused command is lost too, the reused command's completion matches the
+  stale entry. Its record names the first command (opcode and latency) and
+  carries only ``tail_error``.
+* A command fetched before a link reset and completed after it gives a
+  completed record whose latency spans the reset. The gap record with the
+  link-reset flag between them marks the break.
+* The device can read a PRP list page before the core has installed it, while
+  the fetch event still waits in the event FIFO. The list then gives no events
+  and the command's record is not flagged.
+* Whether a page is held already is decided by a 16-bit tag, exact below 32 GB
+  of host address space.

@@ -358,6 +358,7 @@ module nct_map_writer
             state <= CLEAN_REQUEST;
           end else if (start_queue) begin
             prefer_clean <= 1'b1;
+            job_cancelled <= 1'b0;
             state <= QUEUE_READ;
           end else if (start_command) begin
             prefer_clean <= 1'b1;

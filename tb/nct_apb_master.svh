@@ -7,6 +7,7 @@ class nct_apb_master;
   bit                 busy;
   int                 timeout_cycles;
   int                 accesses;
+  int                 last_wait_states;
 
   function new(virtual nct_apb_if pins, nct_random rng);
     this.pins = pins;
@@ -14,6 +15,7 @@ class nct_apb_master;
     busy = 0;
     timeout_cycles = 200;
     accesses = 0;
+    last_wait_states = 0;
   endfunction
 
   function void quiet();
@@ -50,6 +52,7 @@ class nct_apb_master;
         break;
       end
     end while (pins.pready !== 1'b1);
+    last_wait_states = waited - 1;
     read_data = pins.prdata;
     error = pins.pslverr;
     if ($isunknown(pins.pslverr) || (!write && $isunknown(pins.prdata)))

@@ -212,6 +212,23 @@ class nct_env;
       apb_cycles(1);
   endtask
 
+  // Read a link or core register and return the wait states that the access took
+  task wait_states(bit [11:0] address, output int states);
+    bit [31:0] value;
+    read(address, value);
+    states = apb.last_wait_states;
+  endtask
+
+  // Check the first access after a domain reset ends: served normally, at most 8 cycles beyond a plain access
+  task check_first_access(bit [11:0] address, int plain_states, string domain);
+    check(address);
+    nct_report::note($sformatf("first access after the %s reset took %0d wait states, a plain access %0d", domain,
+                               apb.last_wait_states, plain_states));
+    if (apb.last_wait_states > plain_states + 8)
+      nct_report::fail($sformatf("the first access after the %s reset waited %0d cycles, above %0d + 8", domain,
+                                 apb.last_wait_states, plain_states));
+  endtask
+
   task poll(bit [11:0] address, bit [31:0] mask, bit [31:0] want, int tries, string what);
     bit [31:0] value;
     for (int i = 0; i < tries; i++) begin
@@ -261,8 +278,17 @@ class nct_env;
     write(base + 12'h14, 32'h1);
     poll(base + 12'h14, 32'h4, 32'h0, 100, $sformatf("queue %0d install", q));
     host.open_queue(q, sq_count, cq_count, sq_address, cq_address);
-    if (q != 0)
+    if (q != 0 && !(q inside {io_queues}))
       io_queues.push_back(q);
+  endtask
+
+  // Disable a queue and open it again at new pages, which restarts its tail and phase
+  task reopen_queue(int q, int sq_count, int cq_count);
+    set_tracer(0);
+    write(12'h814 + 12'(64 * q), 32'h0);
+    open_queue(q, sq_count, cq_count, q % 2);
+    poll(12'h220, 32'hFFFF_FFFF, model.map_used, 20, $sformatf("queue %0d pages after enabling it again", q));
+    set_tracer(1);
   endtask
 
   // Configure the block and open an admin queue and some I/O queues
@@ -437,6 +463,67 @@ class nct_env;
     settle();
   endtask
 
+  // ---------------------------------------------------------------- directed cases
+
+  // Compare a received record's kind and flags with what a case states
+  function void expect_result(string name, int index, bit [3:0] kind, bit tail_error, bit phase_error,
+                              bit double_hit = 0);
+    trace_record_t r;
+    if (index >= scoreboard.history.size()) begin
+      nct_report::fail($sformatf("%s: record %0d never came", name, index));
+      return;
+    end
+    r = scoreboard.history[index];
+    if (r.kind != kind || r.tail_error != tail_error || r.phase_error != phase_error || r.double_hit != double_hit)
+      nct_report::fail($sformatf("%s: record %0d is %s, the case states kind=%0d tail_err=%0d phase_err=%0d double=%0d",
+                                 name, index, nct_report::record_text(r), kind, tail_error, phase_error, double_hit));
+  endfunction
+
+  // Submit commands, ring the doorbell and fetch them one entry per read
+  task fetch_each(nct_command commands [$]);
+    nct_command fetched [$];
+    foreach (commands[i]) begin
+      host.submit(commands[i]);
+      host.ring_sq(commands[i].queue);
+      host.fetch_some(commands[i].queue, 1, 0, fetched);
+      settle_link();
+    end
+  endtask
+
+  // Send one completion entry per write; with lose set, the last write ends with pcs_up_err
+  task complete_each(nct_command commands [$], bit lose_last = 0);
+    nct_command single [$];
+    foreach (commands[i]) begin
+      single.delete();
+      single.push_back(commands[i]);
+      host.complete(single, 1);
+    end
+    if (lose_last)
+      link.pending[1][link.pending[1].size() - 1].error = 1;
+    settle_link();
+  endtask
+
+  // Park an untracked record at the port, so that the events behind it retire in consecutive cycles
+  task stall_port(int q);
+    nct_command stall [$];
+    nct_command dummy = new(q, 16'hFFFF, 8'h00);
+    while (model.table_holds(q, dummy.cid))
+      dummy.cid--;
+    stall.push_back(dummy);
+    trace.mode = READY_LOW;
+    cor_cycles(4);
+    host.complete(stall, 1);
+    settle_link();
+  endtask
+
+  // Let the queued events reach the FIFO, then release the port
+  task release_port(ready_mode_t mode = READY_HIGH);
+    wait_ns(100);
+    trace.mode = mode;
+    settle();
+    trace.mode = READY_HIGH;
+  endtask
+
   // ---------------------------------------------------------------- final checks
 
   task check_timestamp();
@@ -465,7 +552,7 @@ class nct_env;
         for (bit [11:0] a = 0; a <= 12'h24; a += 4)
           check(12'h800 + 12'(64 * q) + a);
     for (int b = 0; b < 256; b++)
-      if (all_bins || model.hist[b] != 0 || rng.chance(3))
+      if (all_bins || model.hist_value(b) != 0 || rng.chance(3))
         check(12'h400 + 12'(4 * b));
   endtask
 

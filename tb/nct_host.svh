@@ -74,14 +74,16 @@ class nct_host;
     return 32'(address >> 2) ^ 32'hA5C3_5A3C;
   endfunction
 
-  // Pick an unused page: region 0 below 4 GB, region 1 above
+  // Pick an unused page: region 0 below 4 GB, region 1 from 4 GB to 32 GB
+  //
+  // Region 1 stops at 32 GB because above it the map's held-page tag can take two pages as one.
   function bit [43:0] new_page(int region);
     bit [43:0] page;
     do begin
       if (region == 0)
         page = 44'h0_4000 + 44'(rng.below(32'h3_0000));
       else
-        page = 44'h10_0000 + 44'(rng.below(32'h0100_0000));
+        page = 44'h10_0000 + 44'(rng.below(32'h0070_0000));
     end while (used_page.exists(page));
     used_page[page] = 1;
     return page;
@@ -100,7 +102,7 @@ class nct_host;
     bit [43:0] first;
     bit free;
     do begin
-      first = (region == 0) ? 44'h0_4000 + 44'(rng.below(32'h3_0000)) : 44'h10_0000 + 44'(rng.below(32'h0100_0000));
+      first = (region == 0) ? 44'h0_4000 + 44'(rng.below(32'h3_0000)) : 44'h10_0000 + 44'(rng.below(32'h006F_FF00));
       free = 1;
       for (int i = 0; i < count; i++)
         if (used_page.exists(first + 44'(i)))

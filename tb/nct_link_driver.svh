@@ -68,6 +68,10 @@ class nct_link_driver;
     return tlp.get_byte(0)[4:0] == 5'b00000 && !tlp.get_byte(0)[7];
   endfunction
 
+  function bit is_completion(nct_tlp tlp);
+    return !tlp.upstream && tlp.get_byte(0) == 8'h4A;
+  endfunction
+
   // Pack the next beat of one direction: at most two starts and two ends
   function void drive(int d);
     bit [255:0] data;
@@ -82,10 +86,13 @@ class nct_link_driver;
     int ends = 0;
     int requests = 0;
     nct_tlp next;
+    nct_tlp started [$];
 
     for (int k = 0; k < 8; k++)
       data[32 * k +: 32] = (spread > 0) ? rng.word() : 32'h0;
-    if (idle_beats > 0 && busy() && rng.chance(idle_beats))
+
+    // Put no idle beat inside an errored TLP, so that the model knows which beat carries err
+    if (idle_beats > 0 && busy() && !(current[d] != null && current[d].error) && rng.chance(idle_beats))
       pos = 8;
 
     while (pos < 8) begin
@@ -121,12 +128,13 @@ class nct_link_driver;
         current[d] = next;
         position[d] = 0;
         next.start_cycle = cycle;
+        next.start_position = pos;
         sop[starts] = 1'b1;
         sop_pos[3 * starts +: 3] = 3'(pos);
         starts++;
         tlps_sent++;
         nct_report::debug($sformatf("link cycle %0d %s at DW %0d", cycle, next.describe(), pos));
-        model.link_tlp(next);
+        started.push_back(next);
       end
 
       while (pos < 8 && position[d] < current[d].dw.size()) begin
@@ -149,6 +157,13 @@ class nct_link_driver;
         current[d] = null;
       end
     end
+
+    // Two completions on one tag-log bank in one beat: the first reads as unknown
+    if (started.size() == 2 && is_completion(started[0]) && is_completion(started[1])
+        && started[0].get_byte(10)[0] == started[1].get_byte(10)[0])
+      started[0].tag_conflict = 1;
+    foreach (started[i])
+      model.link_tlp(started[i]);
 
     pins[d].valid <= used;
     pins[d].data <= data;

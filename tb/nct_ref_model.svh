@@ -15,6 +15,7 @@ class nct_ref_model;
   bit               link_in_reset;
   bit               gap_pending;
   longint unsigned  link_epoch;
+  int               link_generation;
   tag_entry_t       tags [256];
   bit               cache_valid;
   bit [43:0]        cache_page;
@@ -142,10 +143,11 @@ class nct_ref_model;
     cqe_excess = 0;
   endfunction
 
-  // Link domain released: the first event is a gap marked as a link reset
+  // Link domain released: the timestamp restarts, and the first event is a gap marked as a link reset
   function void link_release(longint unsigned cycle);
     link_in_reset = 0;
     link_epoch = cycle;
+    link_generation++;
     try_gap();
   endfunction
 
@@ -155,14 +157,17 @@ class nct_ref_model;
     foreach (map[set, way])
       map[set][way] = '{valid: 0, page: 0, page_class: CLASS_SQ, queue: 0, aux: 0, sgl: 0, owner: 0};
     foreach (ways[way, set])
-      ways[way][set] = '{valid: 0, id: 0, queue: 0, cid: 0, opcode: 0, timestamp: 0, pages_incomplete: 0};
+      ways[way][set] = '{valid: 0, id: 0, queue: 0, cid: 0, opcode: 0, timestamp: 0, pages_incomplete: 0,
+                         generation: 0};
     foreach (overflow[i])
-      overflow[i] = '{valid: 0, id: 0, queue: 0, cid: 0, opcode: 0, timestamp: 0, pages_incomplete: 0};
+      overflow[i] = '{valid: 0, id: 0, queue: 0, cid: 0, opcode: 0, timestamp: 0, pages_incomplete: 0,
+                      generation: 0};
     foreach (queues[q])
       queues[q] = '{sq_base: 0, cq_base: 0, size: 0, enable: 0, pages_incomplete: 0, sq_tail: 0, sq_head: 0,
                     cq_head: 0, expected_tail: 0, expected_phase: 0, read_bytes: 0, write_bytes: 0};
     foreach (hist[b])
       hist[b] = 0;
+    scoreboard.forget_learned();
     clear_core_counters();
     table_used = 0;
     map_used = 0;
@@ -210,11 +215,18 @@ class nct_ref_model;
         lba_shift = data[7:4];
       end
       12'h230: begin
-        if (data[0])
+        if (data[0]) begin
           foreach (hist[b])
             hist[b] = 0;
-        if (data[1])
+          scoreboard.forget_learned();
+        end
+        if (data[1]) begin
           clear_core_counters();
+          foreach (queues[q]) begin
+            queues[q].read_bytes = 0;
+            queues[q].write_bytes = 0;
+          end
+        end
       end
       default: ;
     endcase
@@ -297,7 +309,7 @@ class nct_ref_model;
       return 1;
     end
     if (address < 12'h800) begin
-      value = hist[(address - 12'h400) / 4];
+      value = hist_value((address - 12'h400) / 4);
       return 1;
     end
     q = (address - 12'h800) / 64;
@@ -324,6 +336,12 @@ class nct_ref_model;
       default: value = 0;
     endcase
     return 1;
+  endfunction
+
+  // Bin count, including bins learned from records whose latency spans a link reset
+  function bit [31:0] hist_value(int b);
+    bit [32:0] sum = 33'(hist[b]) + 33'(scoreboard.learned[b]);
+    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
   endfunction
 
   // ---------------------------------------------------------------- link side
@@ -357,6 +375,7 @@ class nct_ref_model;
     e.status = 0;
     e.dropped = 0;
     e.link_reset = 0;
+    e.generation = link_generation;
     return e;
   endfunction
 
@@ -379,6 +398,13 @@ class nct_ref_model;
     return {payload_dw(tlp, byte_offset / 4 + 1), payload_dw(tlp, byte_offset / 4)};
   endfunction
 
+  // An errored TLP keeps the events that its earlier beats gave, and loses those of its last beat
+  function bit lost_to_error(nct_tlp tlp, int last_payload_byte);
+    int beat = (tlp.start_position + tlp.header_dws() + last_payload_byte / 4) / 8;
+    int last_beat = (tlp.start_position + tlp.dw.size() - 1) / 8;
+    return tlp.error && beat == last_beat;
+  endfunction
+
   // Take one TLP at its first beat, in timestamp order, downstream first
   function void link_tlp(nct_tlp tlp);
     bit [2:0] fmt;
@@ -390,14 +416,14 @@ class nct_ref_model;
       up_tlps++;
     else
       dn_tlps++;
-    if (tlp.error) begin
+    if (tlp.error)
       err_tlps++;
-      return;
-    end
     fmt = tlp.get_byte(0)[7:5];
     kind = tlp.get_byte(0)[4:0];
     timestamp = 32'(tlp.start_cycle - link_epoch);
     if (kind == 5'b00000 && !fmt[2]) begin
+      if (tlp.error)
+        return;
       if (tlp.upstream)
         lookup(tlp, fmt[1], timestamp);
       else if (fmt[1])
@@ -441,10 +467,18 @@ class nct_ref_model;
     tag_entry_t entry;
     if (byte_count == 0)
       byte_count = 4096;
+    if (tlp.tag_conflict) begin
+      unknown_cpl++;
+      return;
+    end
     entry = tags[tag];
     bytes = tlp.length_dws() * 4;
     if (bytes > byte_count)
       bytes = byte_count;
+
+    // Only a walked completion gives events before its errored last beat
+    if (tlp.error && !(entry.state inside {TAG_SQ, TAG_PRP, TAG_SGL}))
+      return;
     case (entry.state)
       TAG_UNKNOWN: unknown_cpl++;
       TAG_VAGUE: vague_completions++;
@@ -469,6 +503,8 @@ class nct_ref_model;
       partial++;
     for (longint unsigned entry_address = first; entry_address + 64 <= finish; entry_address += 64) begin
       int base = int'(entry_address - start);
+      if (lost_to_error(tlp, base + 63))
+        continue;
       for (int k = 0; k < 16; k++)
         word[k] = payload_dw(tlp, base / 4 + k);
       e = empty_event(EVENT_SUBMISSION, timestamp);
@@ -493,6 +529,8 @@ class nct_ref_model;
         count = 32 / item_bytes;
       if (count == 0)
         break;
+      if (lost_to_error(tlp, chunk + count * item_bytes - 1))
+        continue;
       e = empty_event((entry.state == TAG_PRP) ? EVENT_PRP : EVENT_SGL, timestamp);
       e.queue = entry.queue;
       e.command = entry.command;
@@ -633,11 +671,14 @@ class nct_ref_model;
   // Drop the newest held events, as a full FIFO does, and queue the gap
   function void release_overflow(int dropped);
     model_event_t gap;
+    bit [31:0] oldest = 0;
+    if (dropped > 0 && dropped <= fifo.size())
+      oldest = fifo[fifo.size() - dropped].timestamp;
     for (int i = 0; i < dropped && fifo.size() > 0; i++)
       void'(fifo.pop_back());
     events_written -= 32'(dropped);
     events_dropped += 32'(dropped);
-    gap = empty_event(EVENT_GAP, 0);
+    gap = empty_event(EVENT_GAP, oldest);
     gap.dropped = dropped;
     hold = 0;
     push_event(gap);
@@ -687,7 +728,9 @@ class nct_ref_model;
         r.status[0] = e.link_reset;
         r.latency = e.timestamp;
         records++;
-        scoreboard.expect_record(r, {{96{1'b1}}, 32'h0});
+
+        // Allow a few cycles on a dropped event's timestamp, whose origin lnk_rst_n sets through the synchronizer
+        scoreboard.expect_record(r, {128{1'b1}}, 0, e.link_reset ? 0 : 8);
       end
       default: ;
     endcase
@@ -700,7 +743,7 @@ class nct_ref_model;
     longint unsigned bytes;
     longint unsigned finish;
     queues[q].sq_head = (e.slot + 1) % entries;
-    id = insert(q, e.cid, e.opcode, e.timestamp);
+    id = insert(q, e.cid, e.opcode, e.timestamp, e.generation);
     if (id == 0 || q == 0)
       return;
     if (e.opcode != 8'h01 && e.opcode != 8'h02 && e.opcode != 8'h05)
@@ -735,12 +778,12 @@ class nct_ref_model;
     end
   endfunction
 
-  function int insert(int q, bit [15:0] cid, bit [7:0] opcode, bit [31:0] timestamp);
+  function int insert(int q, bit [15:0] cid, bit [7:0] opcode, bit [31:0] timestamp, int generation);
     table_entry_t entry;
     int set0 = table_set(0, q, cid);
     int set1 = table_set(1, q, cid);
     entry = '{valid: 1, id: next_command, queue: q, cid: cid, opcode: opcode, timestamp: timestamp,
-              pages_incomplete: 0};
+              pages_incomplete: 0, generation: generation};
     if (!ways[0][set0].valid) begin
       ways[0][set0] = entry;
     end else if (!ways[1][set1].valid) begin
@@ -781,6 +824,8 @@ class nct_ref_model;
         map[set][way] = '{valid: 1, page: page, page_class: page_class, queue: q, aux: aux, sgl: sgl,
                           owner: owner};
         map_used++;
+        nct_report::debug($sformatf("model: page %011h installed in set %0d for command %0d of queue %0d", page, set,
+                                    owner, q));
         cache_valid = 0;
         return 1;
       end
@@ -804,6 +849,7 @@ class nct_ref_model;
   function void free_pages(int id);
     foreach (map[set, way])
       if (map[set][way].valid && map[set][way].owner == id) begin
+        nct_report::debug($sformatf("model: page %011h of command %0d freed", map[set][way].page, id));
         map[set][way].valid = 0;
         map_used--;
         cache_valid = 0;
@@ -850,8 +896,10 @@ class nct_ref_model;
     table_entry_t hit [$];
     table_entry_t winner;
     bit [31:0] latency;
+    bit [127:0] mask = {128{1'b1}};
+    bit learn = 0;
 
-    // Check and move the expected tail and phase
+    // Check the slot and phase, then follow the entry seen, so that one lost entry flags one record
     r.tail_error = (e.slot != queues[q].expected_tail);
     r.phase_error = (e.phase != queues[q].expected_phase);
     if (r.tail_error)
@@ -859,9 +907,10 @@ class nct_ref_model;
     if (r.phase_error)
       phase_errors++;
     next_tail = e.slot + 1;
+    queues[q].expected_phase = e.phase;
     if (next_tail >= entries) begin
       next_tail = 0;
-      queues[q].expected_phase = !queues[q].expected_phase;
+      queues[q].expected_phase = !e.phase;
     end
     queues[q].expected_tail = next_tail;
 
@@ -893,13 +942,15 @@ class nct_ref_model;
       r.kind = RECORD_UNTRACKED;
       untracked++;
     end else begin
-      if (hit.size() > 2)
-        nct_report::fail($sformatf("model: %0d table entries share queue %0d CID %04h, which the stimulus must avoid",
-                                   hit.size(), e.sqid, e.cid));
+      // The youngest entry has the smallest latency modulo 2^32
       winner = hit[0];
       foreach (hit[i])
-        if (hit[i].timestamp > winner.timestamp)
+        if (e.timestamp - hit[i].timestamp < e.timestamp - winner.timestamp)
           winner = hit[i];
+      foreach (hit[i])
+        if (hit.size() > 1 && hit[i].generation != e.generation)
+          nct_report::fail($sformatf("model: queue %0d CID %04h hits %0d entries across a link reset, which the stimulus must avoid",
+                                     e.sqid, e.cid, hit.size()));
       latency = e.timestamp - winner.timestamp;
       r.kind = RECORD_COMPLETED;
       r.double_hit = (hit.size() > 1);
@@ -917,11 +968,18 @@ class nct_ref_model;
         table_used--;
         free_pages(hit[i].id);
       end
-      if (hist[r.bin] != 32'hFFFF_FFFF)
+
+      // Leave the latency and bin open across a link reset, where the timestamp restarted
+      if (winner.generation != e.generation) begin
+        mask[31:0] = 32'h0;
+        mask[71:64] = 8'h0;
+        learn = 1;
+      end else if (hist[r.bin] != 32'hFFFF_FFFF) begin
         hist[r.bin]++;
+      end
     end
     records++;
-    scoreboard.expect_record(r, {128{1'b1}});
+    scoreboard.expect_record(r, mask, learn);
   endfunction
 
   // ---------------------------------------------------------------- queries for the stimulus

@@ -23,6 +23,42 @@ class nct_run_burst extends nct_env;
     model.end_vague(drops, completions_per_request);
   endtask
 
+  // Two list completions start in one beat on one tag-log bank, so the first reads as unknown
+  task bank_conflict(bit [7:0] first_tag, bit [7:0] second_tag);
+    nct_command pair [$];
+    nct_command fetched [$];
+    nct_tlp request;
+    nct_tlp leader;
+    nct_tlp follower;
+    for (int i = 0; i < 2; i++)
+      pair.push_back(host.command(1, host.cid(1), 8'h01, LAYOUT_PRP, 3, 512, 0));
+    foreach (pair[i])
+      host.submit(pair[i]);
+    host.ring_sq(1);
+    fetch_all('{1}, fetched);
+    settle();
+
+    void'(host.device_read(pair[0].list_address[0], pair[0].list_bytes[0], 0, first_tag));
+    leader = link.pending[0][link.pending[0].size() - 1];
+    request = host.device_read(pair[1].list_address[0], pair[1].list_bytes[0], 0, second_tag);
+    follower = link.pending[0][link.pending[0].size() - 1];
+    leader.after = request;
+    leader.after_delay = follower.after_delay;
+    settle_link();
+    sync_map();
+    if (leader.tag_conflict != (first_tag[0] == second_tag[0]))
+      nct_report::fail($sformatf("tags %02h and %02h: the list completions did not start in one beat", first_tag,
+                                 second_tag));
+    check(12'h118);
+
+    foreach (pair[i])
+      host.transfer(pair[i]);
+    settle_link();
+    host.complete(pair, 2);
+    host.ring_cq(1);
+    settle();
+  endtask
+
   task body();
     nct_command target;
     nct_command list [$];
@@ -108,6 +144,10 @@ class nct_run_burst extends nct_env;
     host.complete(fetched, 4);
     host.ring_cq(1);
     host.ring_cq(2);
+    settle();
+
+    bank_conflict(8'd10, 8'd12);
+    bank_conflict(8'd20, 8'd23);
   endtask
 
 endclass

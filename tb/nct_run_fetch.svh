@@ -48,6 +48,122 @@ class nct_run_fetch extends nct_env;
     return host.command(q, host.cid(q), opcode, layout, pages, 512, rng.below(2));
   endfunction
 
+  // A write command whose PRP list lies at the given address
+  function nct_command listed(int q, int pages, bit [63:0] list);
+    nct_command c = host.command(q, host.cid(q), 8'h01, LAYOUT_PRP, 1, 512, 0);
+    c.dptr2 = list;
+    for (int i = 1; i < pages; i++) begin
+      bit [63:0] address = {8'h00, host.new_page(0), 12'h000};
+      host.write_dw(list + 64'(8 * (i - 1)), address[31:0]);
+      host.write_dw(list + 64'(8 * (i - 1) + 4), address[63:32]);
+      c.add_data(address, 512);
+    end
+    c.list_address.push_back(list);
+    c.list_bytes.push_back(8 * (pages - 1));
+    c.nlb = 16'(host.transfer_nlb(longint'(pages) * 4096));
+    return c;
+  endfunction
+
+  task fetch_one(nct_command c);
+    nct_command fetched [$];
+    host.submit(c);
+    host.ring_sq(c.queue);
+    host.fetch_some(c.queue, 1, 0, fetched);
+    settle_link();
+    sync_map();
+  endtask
+
+  task read_bytes(int q, output bit [31:0] value);
+    read(12'h820 + 12'(64 * q), value);
+  endtask
+
+  task complete_one(nct_command c);
+    nct_command list [$];
+    list.push_back(c);
+    host.complete(list, 1);
+    host.ring_cq(c.queue);
+    settle();
+  endtask
+
+  // Two live commands with 512-byte buffers in one page, on queues 1 and 2
+  task shared_data_page();
+    bit [43:0] page = host.new_page(0);
+    nct_command owner = host.command(1, host.cid(1), 8'h01, LAYOUT_NONE, 0, 0, 0);
+    nct_command sharer = host.command(2, host.cid(2), 8'h01, LAYOUT_NONE, 0, 0, 0);
+    bit [31:0] owner_bytes;
+    bit [31:0] sharer_bytes;
+    bit [31:0] value;
+    int used;
+    owner.dptr1 = {8'h00, page, 12'h000};
+    owner.nlb = 16'h0;
+    owner.add_data(owner.dptr1, 512);
+    sharer.dptr1 = {8'h00, page, 12'h200};
+    sharer.nlb = 16'h0;
+    sharer.add_data(sharer.dptr1, 512);
+    used = model.map_used;
+    fetch_one(owner);
+    fetch_one(sharer);
+    if (model.map_used != used + 1)
+      nct_report::fail("shared data page: the model holds the page more than once");
+
+    // The sharer's data is counted for the owner's queue
+    read_bytes(1, owner_bytes);
+    read_bytes(2, sharer_bytes);
+    host.transfer(owner);
+    host.transfer(sharer);
+    settle_link();
+    read_bytes(1, value);
+    if (value - owner_bytes != 1024)
+      nct_report::fail($sformatf("shared data page: queue 1 READ_BYTES grew by %0d, not 1024", value - owner_bytes));
+    read_bytes(2, value);
+    if (value != sharer_bytes)
+      nct_report::fail($sformatf("shared data page: queue 2 READ_BYTES grew by %0d, not 0", value - sharer_bytes));
+    nct_report::note("NOTE known limitation: a page that two live commands share is held by the first, which takes the other's byte count");
+
+    // The owner's completion frees the page under the live sharer
+    complete_one(owner);
+    host.transfer(sharer);
+    settle_link();
+    complete_one(sharer);
+    check(12'h820 + 12'(64 * 2));
+  endtask
+
+  // Two PRP lists in one pool page at offsets 000h and 100h
+  task shared_list_page();
+    bit [43:0] pool = host.new_page(0);
+    nct_command owner = listed(1, 3, {8'h00, pool, 12'h000});
+    nct_command sharer = listed(2, 4, {8'h00, pool, 12'h100});
+    bit [31:0] owner_bytes;
+    bit [31:0] sharer_bytes;
+    bit [31:0] value;
+    fetch_one(owner);
+    fetch_one(sharer);
+    void'(host.device_read(owner.list_address[0], owner.list_bytes[0], 0));
+    settle_link();
+    sync_map();
+    void'(host.device_read(sharer.list_address[0], sharer.list_bytes[0], 0));
+    settle_link();
+    sync_map();
+
+    // Every page behind the sharer's list belongs to the owner, so their bytes go to queue 1
+    read_bytes(1, owner_bytes);
+    read_bytes(2, sharer_bytes);
+    host.transfer(owner);
+    host.transfer(sharer);
+    settle_link();
+    read_bytes(1, value);
+    if (value - owner_bytes != 512 * 6)
+      nct_report::fail($sformatf("shared list page: queue 1 READ_BYTES grew by %0d, not %0d", value - owner_bytes,
+                                 512 * 6));
+    read_bytes(2, value);
+    if (value - sharer_bytes != 512)
+      nct_report::fail($sformatf("shared list page: queue 2 READ_BYTES grew by %0d, not 512", value - sharer_bytes));
+    nct_report::note("NOTE known limitation: a second PRP list in a pool page that another live command holds is credited to that command");
+
+    complete_one(owner);
+    complete_one(sharer);
+  endtask
+
   task body();
     nct_command batch [$];
 
@@ -111,6 +227,10 @@ class nct_run_fetch extends nct_env;
     for (int i = 0; i < 4; i++)
       batch.push_back(make(1, 8'h02, LAYOUT_PRP, 2));
     run_commands(batch, 4, 0);
+
+    trace.mode = READY_HIGH;
+    shared_data_page();
+    shared_list_page();
   endtask
 
 endclass

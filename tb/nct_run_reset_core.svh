@@ -31,6 +31,7 @@ class nct_run_reset_core extends nct_env;
     nct_command waiting [$];
     nct_command queued [$];
     bit [31:0] value;
+    int plain_states;
 
     setup(4, 64, 64);
     trace.mode = READY_RANDOM;
@@ -59,6 +60,7 @@ class nct_run_reset_core extends nct_env;
     wait_ns(100);
 
     // Reset the core during an APB access to a core register
+    wait_states(12'h204, plain_states);
     start_cut_access(0, 12'h200, "across a core reset");
     wait_ns(2);
     ctrl.cor_rst_n = 1'b0;
@@ -84,7 +86,7 @@ class nct_run_reset_core extends nct_env;
     // Release, then access a core register in the very next APB cycle
     ctrl.cor_rst_n = 1'b1;
     trace.core_reset(0);
-    check(12'h200);
+    check_first_access(12'h200, plain_states, "core");
     wait_sweep();
     wait_ns(400);
     check_cleared(4);

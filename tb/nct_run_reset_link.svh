@@ -16,6 +16,7 @@ class nct_run_reset_link extends nct_env;
     bit [31:0] words [$];
     bit [63:0] fetch_address;
     bit [31:0] value;
+    int plain_states;
 
     setup(4, 64, 64);
     trace.mode = READY_RANDOM;
@@ -49,6 +50,7 @@ class nct_run_reset_link extends nct_env;
     wait_ns(100);
 
     // Reset the link during an APB access to a link register
+    wait_states(12'h104, plain_states);
     start_cut_access(0, 12'h100, "across a link reset");
     wait_ns(2);
     ctrl.lnk_rst_n = 1'b0;
@@ -70,18 +72,57 @@ class nct_run_reset_link extends nct_env;
     // Release, then access a link register in the very next APB cycle
     ctrl.lnk_rst_n = 1'b1;
     model.link_release(link.cycle);
-    check(12'h100);
+    check_first_access(12'h100, plain_states, "link");
     check(12'h014);
 
     // The completion of the read issued before the reset gives nothing
     host.answer(null, 8'd200, fetch_address, 64, 0, words);
     settle_link();
 
-    // Commands fetched before the reset stay outstanding, since their latency would span two timestamp origins
+    // Commands fetched before the reset complete after it
     trace.mode = READY_HIGH;
     settle();
     trace.mode = READY_RANDOM;
+    host.complete(waiting, 2);
+    foreach (io_queues[i])
+      host.ring_cq(io_queues[i]);
+    settle();
     io_batch(12, 60, 3, 512);
+    case_m4();
+  endtask
+
+  // Protocol model case M4: a command fetched before a link reset completes after it
+  task case_m4();
+    nct_command single [$];
+    nct_command command = new(1, 16'h0000, 8'h00);
+    trace_record_t r;
+    int plain_states;
+    int first;
+    if (model.table_holds(1, 16'h0000))
+      nct_report::fail("M4 needs CID 0000h of queue 1 free in the table");
+    reopen_queue(1, 3, 3);
+    single.push_back(command);
+    fetch_each(single);
+    settle();
+    wait_states(12'h104, plain_states);
+
+    first = scoreboard.history.size();
+    ctrl.lnk_rst_n = 1'b0;
+    model.link_reset();
+    wait_ns(30);
+    ctrl.lnk_rst_n = 1'b1;
+    model.link_release(link.cycle);
+    check_first_access(12'h100, plain_states, "link");
+
+    // The command still gives a completed record, whose latency the model leaves open
+    complete_each(single);
+    settle();
+    expect_result("M4 gap", first, RECORD_GAP, 0, 0);
+    expect_result("M4 completion", first + 1, RECORD_COMPLETED, 0, 0);
+    r = scoreboard.history[first];
+    if (r.status[0] !== 1'b1 || r.latency !== 32'h0)
+      nct_report::fail($sformatf("M4: the gap after the link reset is %s, the case states bit 49 set and timestamp 0",
+                                 nct_report::record_text(r)));
   endtask
 
 endclass

@@ -3,7 +3,8 @@
 typedef enum int {
   READY_HIGH,
   READY_LOW,
-  READY_RANDOM
+  READY_RANDOM,
+  READY_PAUSE
 } ready_mode_t;
 
 typedef enum int {
@@ -90,6 +91,7 @@ typedef struct {
   bit [14:0]        status;
   int               dropped;
   bit               link_reset;
+  int               generation;
 } model_event_t;
 
 typedef struct {
@@ -110,6 +112,7 @@ typedef struct {
   bit [7:0]         opcode;
   bit [31:0]        timestamp;
   bit               pages_incomplete;
+  int               generation;
 } table_entry_t;
 
 typedef struct {

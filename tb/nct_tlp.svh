@@ -7,7 +7,11 @@ class nct_tlp;
   bit               error;
   longint unsigned  not_before;
   longint unsigned  start_cycle;
+  int               start_position;
   bit               sent;
+
+  // Set when a completion shares its first beat with a later one on the same tag-log bank
+  bit               tag_conflict;
 
   // A response waits for its request to pass, plus a delay in link cycles
   nct_tlp           after;
@@ -100,6 +104,15 @@ class nct_tlp;
     while (tlp.dw.size() < tlp.header_dws())
       tlp.dw.push_back(32'h0);
     return tlp;
+  endfunction
+
+  // A new TLP with the same header and payload, not yet sent
+  function nct_tlp copy();
+    nct_tlp twin = new();
+    twin.upstream = upstream;
+    twin.dw = dw;
+    twin.error = error;
+    return twin;
   endfunction
 
   function bit [63:0] address();

@@ -97,6 +97,7 @@ class nct_trace_monitor;
       case (mode)
         READY_HIGH: pins.ready <= 1'b1;
         READY_LOW: pins.ready <= 1'b0;
+        READY_PAUSE: pins.ready <= !(valid && ready);
         default: pins.ready <= rng.chance(ready_percent);
       endcase
     end

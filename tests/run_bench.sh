@@ -101,6 +101,7 @@ for run in "${runs[@]}"; do
     passed=$((passed + 1))
     printf '[%2d/%d] %-26s pass  %5s s  %s\n' "$index" "${#runs[@]}" "$name" "$seconds" \
       "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+    grep -o 'NOTE known limitation: .*' "$log" | sed 's/^/        /'
   else
     failed=$((failed + 1))
     printf '[%2d/%d] %-26s FAIL  %5s s  exit %s\n' "$index" "${#runs[@]}" "$name" "$seconds" "$status"
