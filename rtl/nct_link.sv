@@ -56,7 +56,6 @@ module nct_link
   logic                  dn_beat_end;
   logic [2:0]            dn_beat_end_position;
   logic                  dn_beat_err;
-  logic [31:0]           dn_beat_timestamp;
   logic                  up_beat_valid;
   logic [7:0][31:0]      up_beat_data;
   logic [1:0]            up_beat_sop;
@@ -66,13 +65,12 @@ module nct_link
   logic                  up_beat_end;
   logic [2:0]            up_beat_end_position;
   logic                  up_beat_err;
-  logic [31:0]           up_beat_timestamp;
+  logic [31:0]           beat_timestamp;
 
   nct_lnk_capture u_dn_capture (
     .clk                (clk),
     .rst                (rst),
     .enable             (enable),
-    .timestamp          (timestamp),
     .pcs_valid          (pcs_dn_valid),
     .pcs_data           (pcs_dn_data),
     .pcs_sop            (pcs_dn_sop),
@@ -88,15 +86,13 @@ module nct_link
     .beat_closed        (dn_beat_closed),
     .beat_end           (dn_beat_end),
     .beat_end_position  (dn_beat_end_position),
-    .beat_err           (dn_beat_err),
-    .beat_timestamp     (dn_beat_timestamp)
+    .beat_err           (dn_beat_err)
   );
 
   nct_lnk_capture u_up_capture (
     .clk                (clk),
     .rst                (rst),
     .enable             (enable),
-    .timestamp          (timestamp),
     .pcs_valid          (pcs_up_valid),
     .pcs_data           (pcs_up_data),
     .pcs_sop            (pcs_up_sop),
@@ -112,9 +108,12 @@ module nct_link
     .beat_closed        (up_beat_closed),
     .beat_end           (up_beat_end),
     .beat_end_position  (up_beat_end_position),
-    .beat_err           (up_beat_err),
-    .beat_timestamp     (up_beat_timestamp)
+    .beat_err           (up_beat_err)
   );
+
+  // Timestamp of both captured beats
+  always_ff @(posedge clk)
+    beat_timestamp <= timestamp;
 
   // Alignment
   logic [1:0]            dn_window_load;
@@ -154,7 +153,7 @@ module nct_link
     .beat_end           (dn_beat_end),
     .beat_end_position  (dn_beat_end_position),
     .beat_err           (dn_beat_err),
-    .beat_timestamp     (dn_beat_timestamp),
+    .beat_timestamp     (beat_timestamp),
     .window_load        (dn_window_load),
     .window_next        (dn_window_next),
     .window_valid       (dn_window_valid),
@@ -181,7 +180,7 @@ module nct_link
     .beat_end           (up_beat_end),
     .beat_end_position  (up_beat_end_position),
     .beat_err           (up_beat_err),
-    .beat_timestamp     (up_beat_timestamp),
+    .beat_timestamp     (beat_timestamp),
     .window_load        (up_window_load),
     .window_next        (up_window_next),
     .window_valid       (up_window_valid),
@@ -510,9 +509,9 @@ module nct_link
   logic [7:0]       cqe_excess;
 
   assign dn_age_valid = {dn_beat_valid, dn_held_valid, |dn_window_valid, walk_active};
-  assign dn_age = {dn_beat_timestamp, dn_held_timestamp, dn_window_timestamp, walk_timestamp};
+  assign dn_age = {beat_timestamp, dn_held_timestamp, dn_window_timestamp, walk_timestamp};
   assign up_age_valid = {up_beat_valid, up_held_valid, |up_window_valid, map_oldest_valid};
-  assign up_age = {up_beat_timestamp, up_held_timestamp, up_window_timestamp, map_oldest_timestamp};
+  assign up_age = {beat_timestamp, up_held_timestamp, up_window_timestamp, map_oldest_timestamp};
 
   nct_lnk_events u_events (
     .clk               (clk),

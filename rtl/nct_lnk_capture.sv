@@ -4,7 +4,6 @@ module nct_lnk_capture (
   input  logic             clk,
   input  logic             rst,
   input  logic             enable,
-  input  logic [31:0]      timestamp,
   input  logic             pcs_valid,
   input  logic [255:0]     pcs_data,
   input  logic [1:0]       pcs_sop,
@@ -20,8 +19,7 @@ module nct_lnk_capture (
   output logic [1:0]       beat_closed,
   output logic             beat_end,
   output logic [2:0]       beat_end_position,
-  output logic             beat_err,
-  output logic [31:0]      beat_timestamp
+  output logic             beat_err
 );
 
   logic [1:0][2:0] start_position;
@@ -57,7 +55,6 @@ module nct_lnk_capture (
     beat_end <= |pcs_eop;
     beat_end_position <= pcs_eop[0] ? end_position[0] : end_position[1];
     beat_err <= pcs_err;
-    beat_timestamp <= timestamp;
   end
 
 endmodule

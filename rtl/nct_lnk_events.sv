@@ -87,7 +87,6 @@ module nct_lnk_events
   logic [63:0] entry_words;
   ev_data_t    data_payload;
   ev_cqe_t     cqe_payload;
-  event_t      up_push;
   logic        up_accepted;
 
   // Up to four completion entries per write, the rest are counted
@@ -140,7 +139,26 @@ module nct_lnk_events
   assign slot_release_index[1] = result_slot;
   assign cqe_excess = (result_take && result_cq) ? result_cqe_excess : 8'd0;
 
-  // Build the data or completion entry event
+  // Queued events keep only the payload bits that their kinds use. The widest are the 79 of a
+  // completion entry and the 217 of an SGL event, and the padding above them is rebuilt as zero.
+  localparam int UP_FIELD_BITS = 79;
+  localparam int DOWN_FIELD_BITS = 217;
+
+  typedef struct packed {
+    logic                       cqe;
+    logic [TS_BITS-1:0]         timestamp;
+    logic [UP_FIELD_BITS-1:0]   fields;
+  } up_entry_t;
+
+  typedef struct packed {
+    logic [2:0]                 kind;
+    logic [TS_BITS-1:0]         timestamp;
+    logic [DOWN_FIELD_BITS-1:0] fields;
+  } queued_event_t;
+
+  up_entry_t up_push;
+
+  // Build the data or completion entry fields
   assign entry_words = slot_data[serial_index];
 
   always_comb begin
@@ -157,14 +175,12 @@ module nct_lnk_events
     cqe_payload.sqid = entry_words[31:16];
     cqe_payload.cq = serial_queue;
     cqe_payload.cq_slot = {serial_aux[1:0], serial_entry + 8'(serial_index)};
+    up_push.cqe = serial_cqe;
     up_push.timestamp = serial_timestamp;
-    if (serial_cqe) begin
-      up_push.kind = EV_CQE;
-      up_push.payload = cqe_payload;
-    end else begin
-      up_push.kind = EV_DATA;
-      up_push.payload = data_payload;
-    end
+    if (serial_cqe)
+      up_push.fields = UP_FIELD_BITS'(cqe_payload);
+    else
+      up_push.fields = UP_FIELD_BITS'(data_payload);
   end
 
   // Per-direction queues. Doorbells wait in a deeper queue of their own, so that a burst of them
@@ -174,7 +190,7 @@ module nct_lnk_events
 
   typedef struct packed {
     logic [ORDER_BITS-1:0] order;
-    event_t                content;
+    queued_event_t         content;
   } wide_entry_t;
 
   typedef struct packed {
@@ -204,12 +220,14 @@ module nct_lnk_events
   logic [ORDER_BITS-1:0]       next_push;
   logic [ORDER_BITS-1:0]       next_pop;
   logic                        bell_next;
+  ev_doorbell_t                bell_payload;
   logic                        down_head_valid;
-  event_t                      down_head;
+  queued_event_t               down_head;
   logic                        down_pop;
   logic                        down_busy;
   logic                        up_head_valid;
-  event_t                      up_head;
+  up_entry_t                   up_entry;
+  queued_event_t               up_head;
   logic                        up_pop;
   logic                        up_waiting;
   logic                        up_busy;
@@ -219,7 +237,9 @@ module nct_lnk_events
     order_count = next_push;
     for (int port = 0; port < 4; port++) begin
       wide_valid[port] = down_valid[port] && down_events[port].kind != EV_DOORBELL;
-      wide_push[port].content = down_events[port];
+      wide_push[port].content.kind = 3'(down_events[port].kind);
+      wide_push[port].content.timestamp = down_events[port].timestamp;
+      wide_push[port].content.fields = DOWN_FIELD_BITS'(down_events[port].payload);
       down_accepted[port] = wide_accepted[port] || (port >= 2 && bell_accepted[port % 2]);
       push_order[port] = order_count;
       wide_push[port].order = order_count;
@@ -286,22 +306,21 @@ module nct_lnk_events
   assign up_busy = !up_head_valid && up_waiting;
 
   always_comb begin
-    ev_doorbell_t head_payload;
-    head_payload = '0;
-    head_payload.value = bell_head.value;
-    head_payload.queue = bell_head.queue_index;
-    head_payload.is_cq = bell_head.is_cq;
+    bell_payload = '0;
+    bell_payload.value = bell_head.value;
+    bell_payload.queue = bell_head.queue_index;
+    bell_payload.is_cq = bell_head.is_cq;
     if (bell_next) begin
-      down_head.kind = EV_DOORBELL;
+      down_head.kind = 3'(EV_DOORBELL);
       down_head.timestamp = bell_head.timestamp;
-      down_head.payload = head_payload;
+      down_head.fields = DOWN_FIELD_BITS'(bell_payload);
     end else begin
       down_head = wide_head.content;
     end
   end
 
   nct_lnk_queue #(
-    .WIDTH(EVENT_BITS),
+    .WIDTH($bits(up_entry_t)),
     .DEPTH(2),
     .PORTS(1)
   ) u_up_queue (
@@ -312,9 +331,14 @@ module nct_lnk_events
     .push_accepted(up_accepted),
     .pop          (up_pop),
     .head_valid   (up_head_valid),
-    .head_data    (up_head),
+    .head_data    (up_entry),
     .waiting      (up_waiting)
   );
+
+  // Rebuild the upstream head
+  assign up_head.kind = up_entry.cqe ? 3'(EV_CQE) : 3'(EV_DATA);
+  assign up_head.timestamp = up_entry.timestamp;
+  assign up_head.fields = DOWN_FIELD_BITS'(up_entry.fields);
 
   // Oldest timestamp that each direction may still produce
   logic [31:0] down_horizon;
@@ -364,7 +388,8 @@ module nct_lnk_events
   logic        output_valid;
   logic        output_active;
   logic        output_gap;
-  event_t      output_event;
+  queued_event_t output_event;
+  event_t      output_word;
   logic        output_write;
   logic        output_drop;
   logic        output_stuck;
@@ -407,8 +432,12 @@ module nct_lnk_events
     gap_event.payload = gap_payload;
   end
 
+  assign output_word.kind = event_kind_t'({1'b0, output_event.kind});
+  assign output_word.timestamp = output_event.timestamp;
+  assign output_word.payload = 220'(output_event.fields);
+
   assign evt_wr_valid = output_active;
-  assign evt_wr_data = output_gap ? gap_event : output_event;
+  assign evt_wr_data = output_gap ? gap_event : output_word;
 
   // Count drops and keep the oldest lost timestamp for the gap. An event dropped at the output is
   // older than any pending gap, and a queue overflow is younger than one, so no comparison is needed.
@@ -476,7 +505,8 @@ module nct_lnk_events
   assign written = output_write;
 
   logic unused_bits;
-  assign unused_bits = ^result_address[1:0];
+  assign unused_bits = ^{result_address[1:0], data_payload[219:UP_FIELD_BITS], cqe_payload[219:UP_FIELD_BITS],
+                         bell_payload[219:DOWN_FIELD_BITS]};
   assign dropped = drop_count;
 
 endmodule

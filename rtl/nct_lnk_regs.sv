@@ -30,12 +30,21 @@ module nct_lnk_regs (
   logic [COUNTERS-1:0][15:0] counter_high;
   logic [COUNTERS-1:0]       carry;
   logic [COUNTERS-1:0][7:0]  increment;
-  logic [COUNTERS-1:0][7:0]  increment_q;
   logic [9:0]                offset;
   logic [3:0]                index;
   logic [15:0]               selected_low;
   logic [15:0]               selected_high;
   logic                      selected_carry;
+
+  // Widest increment of each counter in one cycle
+  function automatic int increment_bits(input int counter);
+    case (counter)
+      3, 8: increment_bits = 1;
+      4: increment_bits = 3;
+      10: increment_bits = 8;
+      default: increment_bits = 2;
+    endcase
+  endfunction
 
   assign increment[0] = 8'(down_tlps);
   assign increment[1] = 8'(up_tlps);
@@ -51,16 +60,20 @@ module nct_lnk_regs (
 
   // Add one cycle late, and carry into the upper half one cycle later still, so that
   // counting adds no long path. A read adds the carry still on its way.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      increment_q <= '0;
-      counter_low <= '0;
-      counter_high <= '0;
-      carry <= '0;
-    end else begin
-      increment_q <= increment;
-      for (int counter = 0; counter < COUNTERS; counter++) begin
-        {carry[counter], counter_low[counter]} <= {1'b0, counter_low[counter]} + 17'(increment_q[counter]);
+  for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter
+    localparam int BITS = increment_bits(counter);
+
+    logic [BITS-1:0] increment_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        increment_q <= '0;
+        counter_low[counter] <= '0;
+        counter_high[counter] <= '0;
+        carry[counter] <= 1'b0;
+      end else begin
+        increment_q <= increment[counter][BITS-1:0];
+        {carry[counter], counter_low[counter]} <= {1'b0, counter_low[counter]} + 17'(increment_q);
         counter_high[counter] <= counter_high[counter] + 16'(carry[counter]);
       end
     end

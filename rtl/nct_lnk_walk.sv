@@ -236,7 +236,8 @@ module nct_lnk_walk
       length <= start_length;
       chunk_index <= 8'd1;
       last_chunk <= start_last_word[10:3];
-      history <= start_window;
+      // Words 0 to 2 hold the completion header, which no entry or list group reads
+      history[7:3] <= start_window[7:3];
       remaining <= {1'b0, start_length};
       final_chunk <= start_last_word[10:3] == 8'd1;
       lane_fits <= start_end_word[2:0] <= start_last_word[2:0];
@@ -276,6 +277,6 @@ module nct_lnk_walk
   assign active_timestamp = timestamp;
 
   logic unused_bits;
-  assign unused_bits = ^{word0[13:8], word12[31:16], start_last_word[11]};
+  assign unused_bits = ^{word0[13:8], word12[31:16], start_last_word[11], start_window[2:0]};
 
 endmodule

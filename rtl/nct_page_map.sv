@@ -67,17 +67,21 @@ module nct_page_map
   localparam int QUEUE_DEPTH = 16;
   localparam int SLOTS = 16;
 
+  // A waiting request leaves out its set, which the head register adds from the page
   typedef struct packed {
     logic [43:0] page;
     logic        force_miss;
-    logic [6:0]  set;
     logic        write;
     logic [9:0]  address;
     logic [7:0]  tag;
     logic [10:0] length;
     logic [31:0] timestamp;
     logic        has_slot;
-    logic [3:0]  slot;
+  } waiting_t;
+
+  typedef struct packed {
+    logic [6:0]  set;
+    waiting_t    fields;
   } request_t;
 
   typedef struct packed {
@@ -97,11 +101,11 @@ module nct_page_map
   localparam logic [1:0] HOLD_GRANT = 2'd2;
 
   // Request queue
-  request_t [QUEUE_DEPTH-1:0] entries;
+  waiting_t [QUEUE_DEPTH-1:0] entries;
   logic [3:0]                 write_pointer;
   logic [3:0]                 read_pointer;
   logic [4:0]                 count;
-  request_t [1:0]             incoming;
+  waiting_t [1:0]             incoming;
   logic [4:0]                 accepted_count;
 
   // Completion entry slots
@@ -109,6 +113,7 @@ module nct_page_map
   logic [SLOTS-1:0]           slot_bad;
   logic [SLOTS-1:0][3:0][63:0] slot_entries;
   logic [3:0]                 slot_tail;
+  logic [3:0]                 slot_head;
   logic [4:0]                 slot_used;
   logic [4:0]                 slot_free;
   logic [1:0]                 slot_taken;
@@ -177,14 +182,12 @@ module nct_page_map
     for (int port = 0; port < 2; port++) begin
       incoming[port].page = request_page[port];
       incoming[port].force_miss = request_force_miss[port];
-      incoming[port].set = map_set(request_page[port]);
       incoming[port].write = request_write[port];
       incoming[port].address = request_address[port];
       incoming[port].tag = request_tag[port];
       incoming[port].length = request_length[port];
       incoming[port].timestamp = request_timestamp;
       incoming[port].has_slot = request_needs_slot[port];
-      incoming[port].slot = request_slot[port];
     end
   end
 
@@ -213,19 +216,24 @@ module nct_page_map
   end
 
   always_ff @(posedge clk) begin
-    if (head_load)
-      head <= entries[read_pointer];
+    if (head_load) begin
+      head.set <= map_set(entries[read_pointer].page);
+      head.fields <= entries[read_pointer];
+    end
   end
 
-  // Keep completion entries until their events are out
+  // Keep completion entries until their events are out. The slot of a result is the one after
+  // that of the last result that had a slot.
   always_ff @(posedge clk) begin
     if (flush) begin
       slot_tail <= '0;
+      slot_head <= '0;
       slot_used <= '0;
       slot_ready <= '0;
       slot_bad <= '0;
     end else begin
       slot_tail <= slot_tail + 4'(slot_taken);
+      slot_head <= slot_head + 4'(result_take && stage_request.fields.has_slot);
       slot_used <= slot_used + 5'(slot_taken) - 5'(slot_release[0]) - 5'(slot_release[1]);
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (payload_valid && payload_done && payload_slot == 4'(slot)) begin
@@ -321,8 +329,8 @@ module nct_page_map
 
   // Issue the oldest request: a forced miss, a cache hit or a read of all ways
   assign head_load = (!head_valid || issue) && count != 5'd0;
-  assign head_miss = head.force_miss || !ready_sync;
-  assign head_cached = cache_valid && cache_page == head.page;
+  assign head_miss = head.fields.force_miss || !ready_sync;
+  assign head_cached = cache_valid && cache_page == head.fields.page;
   assign head_blocked = hold_active && (hold_all || hold_set == head.set);
   assign read_advance = !stage_valid || result_take;
   assign issue = !flush && head_valid && (!read_valid || read_advance) && (head_miss || head_cached || !head_blocked);
@@ -356,7 +364,7 @@ module nct_page_map
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      way_compare[way].hit = way_entry[way].valid && way_entry[way].page == read_request.page;
+      way_compare[way].hit = way_entry[way].valid && way_entry[way].page == read_request.fields.page;
       way_compare[way].page_class = way_entry[way].page_class;
       way_compare[way].queue_index = way_entry[way].queue;
       way_compare[way].aux = way_entry[way].aux;
@@ -400,15 +408,15 @@ module nct_page_map
 
   assign result_valid = stage_valid;
   assign result_take = stage_valid && result_ready;
-  assign result_timestamp = stage_request.timestamp;
-  assign result_write = stage_request.write;
-  assign result_tag = stage_request.tag;
-  assign result_address = stage_request.address;
-  assign result_length = stage_request.length;
-  assign result_has_slot = stage_request.has_slot;
-  assign result_slot = stage_request.slot;
-  assign result_slot_ready = slot_ready[stage_request.slot];
-  assign result_slot_bad = slot_bad[stage_request.slot];
+  assign result_timestamp = stage_request.fields.timestamp;
+  assign result_write = stage_request.fields.write;
+  assign result_tag = stage_request.fields.tag;
+  assign result_address = stage_request.fields.address;
+  assign result_length = stage_request.fields.length;
+  assign result_has_slot = stage_request.fields.has_slot;
+  assign result_slot = slot_head;
+  assign result_slot_ready = slot_ready[slot_head];
+  assign result_slot_bad = slot_bad[slot_head];
   assign result_hit = selected.hit;
   assign result_class = selected.page_class;
   assign result_queue = selected.queue_index;
@@ -429,7 +437,7 @@ module nct_page_map
 
   always_ff @(posedge clk) begin
     if (cache_fill) begin
-      cache_page <= stage_request.page;
+      cache_page <= stage_request.fields.page;
       cache_set <= stage_request.set;
       cache_result <= selected;
     end
@@ -439,16 +447,16 @@ module nct_page_map
   always_comb begin
     oldest_valid = stage_valid || read_valid || head_valid || count != 5'd0;
     if (stage_valid)
-      oldest_timestamp = stage_request.timestamp;
+      oldest_timestamp = stage_request.fields.timestamp;
     else if (read_valid)
-      oldest_timestamp = read_request.timestamp;
+      oldest_timestamp = read_request.fields.timestamp;
     else if (head_valid)
-      oldest_timestamp = head.timestamp;
+      oldest_timestamp = head.fields.timestamp;
     else
       oldest_timestamp = entries[read_pointer].timestamp;
   end
 
   logic unused_bits;
-  assign unused_bits = ^{stage_request.force_miss, slot_release_index};
+  assign unused_bits = ^{stage_request.fields.force_miss, slot_release_index};
 
 endmodule

@@ -40,7 +40,8 @@ module nct_tag_log
   // Tag state in flops, so that a reset forgets every tag at once
   logic [255:0][1:0] state;
   logic [1:0][1:0]   read_state;
-  logic [1:0]        read_conflict;
+  logic              read_conflict;
+  logic [1:0]        read_denied;
   logic [1:0]        read_bank;
   logic              conflict;
   logic              resolve_walk;
@@ -67,17 +68,19 @@ module nct_tag_log
       read_state[slot] <= state[read_tag[slot]];
       read_bank[slot] <= read_tag[slot][0];
     end
-    read_conflict[0] <= conflict;
-    read_conflict[1] <= 1'b0;
+    read_conflict <= conflict;
   end
+
+  // Only the earlier completion of a conflict loses its read
+  assign read_denied = {1'b0, read_conflict};
 
   // Decode the entry of each completion
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       entry[slot] = bank_data[read_bank[slot]];
       read_unresolved[slot] = read_state[slot] == TAG_UNKNOWN || read_state[slot] == TAG_PENDING;
-      read_walk[slot] = read_state[slot] == TAG_WALK && !read_conflict[slot];
-      read_lost[slot] = read_state[slot] == TAG_WALK && read_conflict[slot];
+      read_walk[slot] = read_state[slot] == TAG_WALK && !read_denied[slot];
+      read_lost[slot] = read_state[slot] == TAG_WALK && read_denied[slot];
       read_list[slot] = entry[slot][0];
       read_sgl[slot] = entry[slot][1];
       read_queue[slot] = entry[slot][6:2];
