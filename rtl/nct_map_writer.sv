@@ -242,7 +242,10 @@ module nct_map_writer
 
   always_comb begin
     updated_tag_word = memory_rdata;
-    updated_tag_word[64*page_set[1:0] + 16*page_way +: 16] = new_tag;
+    for (int lane = 0; lane < 4; lane++)
+      for (int way = 0; way < MAP_WAYS; way++)
+        if (page_set[1:0] == 2'(lane) && page_way == 2'(way))
+          updated_tag_word[64*lane + 16*way +: 16] = new_tag;
   end
 
   logic [4:0] job_word;
