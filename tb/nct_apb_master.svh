@@ -33,12 +33,14 @@ class nct_apb_master;
     wait (!busy);
     busy = 1;
     @(posedge pins.clk);
+    #(DRIVE_SKEW_NS);
     pins.psel <= 1'b1;
     pins.penable <= 1'b0;
     pins.pwrite <= write;
     pins.paddr <= address;
     pins.pwdata <= write ? write_data : rng.word();
     @(posedge pins.clk);
+    #(DRIVE_SKEW_NS);
     pins.penable <= 1'b1;
     waited = 0;
     do begin
@@ -57,6 +59,7 @@ class nct_apb_master;
     error = pins.pslverr;
     if ($isunknown(pins.pslverr) || (!write && $isunknown(pins.prdata)))
       nct_report::fail($sformatf("APB read of %03h returned unknown bits", address));
+    #(DRIVE_SKEW_NS);
     pins.psel <= 1'b0;
     pins.penable <= 1'b0;
     accesses++;

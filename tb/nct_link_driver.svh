@@ -58,6 +58,7 @@ class nct_link_driver;
   task run();
     forever begin
       @(posedge pins[0].clk);
+      #(DRIVE_SKEW_NS);
       cycle++;
       drive(0);
       drive(1);

@@ -43,45 +43,112 @@ module nct_tb;
     ctrl.x_check = 1'b0;
   end
 
+  // Design inputs, copied from the bench interfaces at every lnk_clk edge.
+  // The drivers write the interfaces from class tasks; a simulator may not
+  // re-evaluate logic that such writes reach inside a flattened netlist,
+  // so the design reads copies that a module process writes. Drivers act
+  // just after an edge, so every copy is made before the edge that uses it.
+  logic lnk_rst_n;
+  logic pcs_dn_valid;
+  logic [255:0] pcs_dn_data;
+  logic [1:0] pcs_dn_sop;
+  logic [5:0] pcs_dn_sop_pos;
+  logic [1:0] pcs_dn_eop;
+  logic [5:0] pcs_dn_eop_pos;
+  logic pcs_dn_err;
+  logic pcs_up_valid;
+  logic [255:0] pcs_up_data;
+  logic [1:0] pcs_up_sop;
+  logic [5:0] pcs_up_sop_pos;
+  logic [1:0] pcs_up_eop;
+  logic [5:0] pcs_up_eop_pos;
+  logic pcs_up_err;
+  logic cor_rst_n;
+  logic trc_ready;
+  logic apb_rst_n;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic scan_clk;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic test_mode;
+  logic [1:0] test_lnk_pulses;
+  logic [1:0] test_cor_pulses;
+
+  always @(lnk_clk) begin
+    lnk_rst_n = ctrl.lnk_rst_n;
+    pcs_dn_valid = dn.valid;
+    pcs_dn_data = dn.data;
+    pcs_dn_sop = dn.sop;
+    pcs_dn_sop_pos = dn.sop_pos;
+    pcs_dn_eop = dn.eop;
+    pcs_dn_eop_pos = dn.eop_pos;
+    pcs_dn_err = dn.err;
+    pcs_up_valid = up.valid;
+    pcs_up_data = up.data;
+    pcs_up_sop = up.sop;
+    pcs_up_sop_pos = up.sop_pos;
+    pcs_up_eop = up.eop;
+    pcs_up_eop_pos = up.eop_pos;
+    pcs_up_err = up.err;
+    cor_rst_n = ctrl.cor_rst_n;
+    trc_ready = trc.ready;
+    apb_rst_n = ctrl.apb_rst_n;
+    apb_psel = apb.psel;
+    apb_penable = apb.penable;
+    apb_pwrite = apb.pwrite;
+    apb_paddr = apb.paddr;
+    apb_pwdata = apb.pwdata;
+    scan_clk = ctrl.scan_clk;
+    scan_en = ctrl.scan_en;
+    scan_in = ctrl.scan_in;
+    test_mode = ctrl.test_mode;
+    test_lnk_pulses = ctrl.test_lnk_pulses;
+    test_cor_pulses = ctrl.test_cor_pulses;
+  end
+
   iocaste_nct dut (
     .lnk_clk        (lnk_clk),
-    .lnk_rst_n      (ctrl.lnk_rst_n),
-    .pcs_dn_valid   (dn.valid),
-    .pcs_dn_data    (dn.data),
-    .pcs_dn_sop     (dn.sop),
-    .pcs_dn_sop_pos (dn.sop_pos),
-    .pcs_dn_eop     (dn.eop),
-    .pcs_dn_eop_pos (dn.eop_pos),
-    .pcs_dn_err     (dn.err),
-    .pcs_up_valid   (up.valid),
-    .pcs_up_data    (up.data),
-    .pcs_up_sop     (up.sop),
-    .pcs_up_sop_pos (up.sop_pos),
-    .pcs_up_eop     (up.eop),
-    .pcs_up_eop_pos (up.eop_pos),
-    .pcs_up_err     (up.err),
+    .lnk_rst_n      (lnk_rst_n),
+    .pcs_dn_valid   (pcs_dn_valid),
+    .pcs_dn_data    (pcs_dn_data),
+    .pcs_dn_sop     (pcs_dn_sop),
+    .pcs_dn_sop_pos (pcs_dn_sop_pos),
+    .pcs_dn_eop     (pcs_dn_eop),
+    .pcs_dn_eop_pos (pcs_dn_eop_pos),
+    .pcs_dn_err     (pcs_dn_err),
+    .pcs_up_valid   (pcs_up_valid),
+    .pcs_up_data    (pcs_up_data),
+    .pcs_up_sop     (pcs_up_sop),
+    .pcs_up_sop_pos (pcs_up_sop_pos),
+    .pcs_up_eop     (pcs_up_eop),
+    .pcs_up_eop_pos (pcs_up_eop_pos),
+    .pcs_up_err     (pcs_up_err),
     .cor_clk        (cor_clk),
-    .cor_rst_n      (ctrl.cor_rst_n),
+    .cor_rst_n      (cor_rst_n),
     .trc_valid      (trc.valid),
-    .trc_ready      (trc.ready),
+    .trc_ready      (trc_ready),
     .trc_data       (trc.data),
     .apb_clk        (apb_clk),
-    .apb_rst_n      (ctrl.apb_rst_n),
-    .apb_psel       (apb.psel),
-    .apb_penable    (apb.penable),
-    .apb_pwrite     (apb.pwrite),
-    .apb_paddr      (apb.paddr),
-    .apb_pwdata     (apb.pwdata),
+    .apb_rst_n      (apb_rst_n),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
     .apb_prdata     (apb.prdata),
     .apb_pready     (apb.pready),
     .apb_pslverr    (apb.pslverr),
-    .scan_clk       (ctrl.scan_clk),
-    .scan_en        (ctrl.scan_en),
-    .scan_in        (ctrl.scan_in),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
     .scan_out       (ctrl.scan_out),
-    .test_mode      (ctrl.test_mode),
-    .test_lnk_pulses(ctrl.test_lnk_pulses),
-    .test_cor_pulses(ctrl.test_cor_pulses)
+    .test_mode      (test_mode),
+    .test_lnk_pulses(test_lnk_pulses),
+    .test_cor_pulses(test_cor_pulses)
   );
 
   // Control outputs must be known once the resets have acted

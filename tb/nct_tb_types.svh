@@ -24,6 +24,11 @@ typedef enum int {
   CLASS_DATA
 } map_class_t;
 
+// Inputs change this long after the edge. The design's clocks pass through
+// clock muxes and gates, so an input driven on the edge itself could reach a
+// register in the same edge's evaluation, depending on the simulator.
+localparam realtime DRIVE_SKEW_NS = 0.05;
+
 localparam bit [3:0] RECORD_COMPLETED = 4'd1;
 localparam bit [3:0] RECORD_UNTRACKED = 4'd2;
 localparam bit [3:0] RECORD_GAP = 4'd3;

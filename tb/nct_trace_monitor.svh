@@ -94,6 +94,7 @@ class nct_trace_monitor;
       last_ready = ready;
       last_data = data;
 
+      #(DRIVE_SKEW_NS);
       case (mode)
         READY_HIGH: pins.ready <= 1'b1;
         READY_LOW: pins.ready <= 1'b0;
