@@ -159,7 +159,6 @@ module nct_lnk_decode
     logic [1:0]            fits;
     logic [1:0][11:0]      byte_count;
     logic [1:0][10:0]      count_words;
-    logic [1:0][13:0]      position;
     logic [1:0]            short_valid;
     logic [1:0]            short_entries;
     logic [1:0]            unknown;
@@ -181,7 +180,6 @@ module nct_lnk_decode
         fits[slot] = length[slot] <= 11'd5;
         byte_count[slot] = {window[slot][1][19:16], window[slot][1][31:24]};
         count_words[slot] = (byte_count[slot] == 12'd0) ? 11'd1024 : {1'b0, byte_count[slot][11:2]};
-        position[slot] = tag_start[slot] - {3'd0, count_words[slot]};
         short_valid[slot] = walk[slot] && fits[slot] && tag_list[slot];
         short_entries[slot] = walk[slot] && fits[slot] && !tag_list[slot];
       end
@@ -200,7 +198,8 @@ module nct_lnk_decode
       .start_sgl        (tag_sgl[last_slot]),
       .start_queue      (tag_queue[last_slot]),
       .start_command    (tag_command[last_slot]),
-      .start_position   (position[last_slot]),
+      .start_base       (tag_start[last_slot]),
+      .start_words      (count_words[last_slot]),
       .next_start       (|window_valid),
       .chunk_valid      (chunk_valid),
       .chunk            (chunk),

@@ -13,7 +13,8 @@ module nct_lnk_walk
   input  logic                  start_sgl,
   input  logic [4:0]            start_queue,
   input  logic [9:0]            start_command,
-  input  logic [13:0]           start_position,
+  input  logic [13:0]           start_base,
+  input  logic [10:0]           start_words,
   input  logic                  next_start,
   input  logic                  chunk_valid,
   input  logic [7:0][31:0]      chunk,
@@ -59,6 +60,11 @@ module nct_lnk_walk
   logic [3:0]         skip;
 
   logic [3:0]         start_skip;
+  logic [3:0]         start_phase;
+  logic               slot_load;
+  logic [13:0]        slot_base;
+  logic [10:0]        slot_words;
+  logic [13:0]        slot_position;
   logic [5:0]         start_end_word;
   logic [11:0]        start_last_word;
   logic               take_chunk;
@@ -145,7 +151,12 @@ module nct_lnk_walk
   endfunction
 
   // Place the first whole submission entry from the completion position
-  assign start_skip = ~start_position[3:0];
+  // The entry phase needs only the low bits at once. The slot takes the full
+  // difference a cycle later, because the tag-log read that gives the base
+  // leaves no time for a 14-bit subtraction in the start cycle.
+  assign start_phase = start_base[3:0] - start_words[3:0];
+  assign start_skip = ~start_phase;
+  assign slot_position = slot_base - {3'd0, slot_words};
   assign start_end_word = 6'd18 + {2'b00, start_skip};
   assign start_last_word = {1'b0, start_length} + 12'd2;
 
@@ -246,8 +257,9 @@ module nct_lnk_walk
       entry_select <= 8'd1 << start_end_word[2:0];
       entry_wait <= 2'(start_end_word[5:3] - 3'd2);
       entry_emit <= 1'b0;
-      slot <= start_position[13:4];
-      partial_phase <= start_position[3:0] != 4'hF;
+      slot_base <= start_base;
+      slot_words <= start_words;
+      partial_phase <= start_phase != 4'hF;
       skip <= start_skip;
     end else if (take_chunk) begin
       chunk_index <= chunk_index + 1'b1;
@@ -266,9 +278,21 @@ module nct_lnk_walk
         word0 <= pick_word(view, entry_select, 1);
         word6 <= pick_word(view, entry_select, 7);
       end
-      if (entry_ready)
-        slot <= slot + 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush)
+      slot_load <= 1'b0;
+    else
+      slot_load <= start_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_load)
+      slot <= slot_position[13:4] + 10'(take_chunk && entry_ready);
+    else if (take_chunk && entry_ready)
+      slot <= slot + 1'b1;
   end
 
   // Count a completion that starts or ends inside an entry
@@ -277,6 +301,6 @@ module nct_lnk_walk
   assign active_timestamp = timestamp;
 
   logic unused_bits;
-  assign unused_bits = ^{word0[13:8], word12[31:16], start_last_word[11], start_window[2:0]};
+  assign unused_bits = ^{slot_position[3:0], word0[13:8], word12[31:16], start_last_word[11], start_window[2:0]};
 
 endmodule
