@@ -1,0 +1,191 @@
+# Iocaste-NCT build
+
+SHELL = /bin/bash
+.SHELLFLAGS = -euo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+TOP = iocaste_nct
+NUM_CORES = 4
+
+# Sources and constraints
+RTL_PACKAGE = rtl/nct_pkg.sv
+RTL_FILES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC ?= constraints/func.sdc
+
+# Build folders
+BUILD = build/flow
+STAMPS = $(BUILD)/stamps
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+VARIANT = base
+ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
+RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/$(VARIANT)
+REPORTS = $(ORFS_WORK)/reports/asap7/$(TOP)/$(VARIANT)
+LOGS = $(ORFS_WORK)/logs/asap7/$(TOP)/$(VARIANT)
+
+include tools/tools.mk
+
+.PHONY: all synth equiv-synth floorplan place equiv-place picture model bench ci-flow ci
+.PHONY: cts route final signoff FORCE
+
+all: place
+
+# A recipe that fails removes its target, so the next run redoes the stage
+.DELETE_ON_ERROR:
+
+# Record a stage's inputs: file contents, tool version and settings
+# A stage runs again when this fingerprint changes, never for a date alone.
+define fingerprint
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2); echo '$(3)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(basename $(@F)): inputs changed"; fi
+endef
+
+# Synthesis from a snapshot of the sources
+# The references for both equivalence checks come from the same snapshot, so
+# an edit of the RTL during a run cannot set the netlist and its reference apart.
+SNAPSHOT = $(SYNTH_DIR)/rtl
+SNAPSHOT_FILES = $(addprefix $(SNAPSHOT)/,$(notdir $(RTL_FILES)))
+
+$(STAMPS)/synth.sha: FORCE
+	@rm -rf $(SNAPSHOT).new
+	@mkdir -p $(SNAPSHOT).new $(@D)
+	@cp $(RTL_FILES) $(SNAPSHOT).new/
+	@{ (cd $(SNAPSHOT).new && sha256sum $(notdir $(RTL_FILES))); sha256sum $(FUNC_SDC) tools/synth.tcl tools/tools.mk; \
+	  $(SYNTH_VERSION); echo '$(TOP) $(NUM_CORES)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -r $@.new $(SNAPSHOT).new; \
+	  else mv $@.new $@; rm -rf $(SNAPSHOT); mv $(SNAPSHOT).new $(SNAPSHOT); echo "synth: inputs changed"; fi
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@echo "Synthesis: $(TOP) from $(words $(RTL_FILES)) sources, constraints $(FUNC_SDC)"
+	@rm -f $@
+	@$(call synth_command,$(SYNTH_DIR),$(FUNC_SDC),$(SNAPSHOT_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "$(SYNTH_SUMMARY)" $(SYNTH_DIR)/synth.log
+	@$(call reference_command,$(SYNTH_DIR)/reference_no_scan.v,$(SNAPSHOT_FILES)) > $(SYNTH_DIR)/reference.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/reference.log; rm -f $@; exit 1; }
+	@echo "Synthesis: cell counts by unit in $(SYNTH_DIR)/cell_usage.txt"
+
+synth: $(NETLIST)
+
+# Equivalence of the synthesized netlist
+$(STAMPS)/equivalence-synth.sha: $(NETLIST) FORCE
+	$(call fingerprint,$(NETLIST) $(SYNTH_DIR)/reference.v $(EQUIVALENCE_SYNTH_FILES),$(EQUIVALENCE_VERSION),)
+
+$(STAMPS)/equivalence-synth.pass: $(STAMPS)/equivalence-synth.sha
+	@rm -f $@
+	@$(call equivalence_command,synth,$(BUILD)/equivalence/synth,$(SYNTH_DIR)/reference.v,$(NETLIST),$(SYNTH_DIR)/stages)
+	@touch $@
+
+equiv-synth: $(STAMPS)/equivalence-synth.pass
+
+# Floorplan: core size, scan swap, macros, pins, taps and power grid
+FLOORPLAN_INPUTS = $(NETLIST) $(FUNC_SDC) flow/config.mk flow/wire_rc.tcl flow/floorplan.tcl \
+  flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl $(sort $(wildcard flow/pins/*.txt)) flow/pdn.tcl \
+  flow/write_def.tcl tools/tools.mk
+
+$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+	$(call fingerprint,$(FLOORPLAN_INPUTS),$(PNR_VERSION),$(NUM_CORES) $(FLOW_HOME))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	@echo "Floorplan: $(RESULTS)"
+	@rm -f $@ $(STAMPS)/global_place.done
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	@$(call def_command,$(RESULTS)/2_floorplan.odb,$(RESULTS)/2_floorplan.def) > $(LOGS)/2_floorplan_def.log 2>&1 \
+	  || { tail -20 $(LOGS)/2_floorplan_def.log; exit 1; }
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Global placement, then detailed placement with the reports and the DEFs
+$(STAMPS)/global_place.sha: $(STAMPS)/floorplan.sha FORCE
+	$(call fingerprint,$(STAMPS)/floorplan.sha,$(PNR_VERSION),$(NUM_CORES))
+
+$(STAMPS)/global_place.done: $(STAMPS)/global_place.sha | $(RESULTS)/2_floorplan.odb
+	@echo "Global placement: $(RESULTS)"
+	@rm -f $@
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@$(call def_command,$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/3_3_place_gp.def) > $(LOGS)/3_3_place_gp_def.log 2>&1 \
+	  || { tail -20 $(LOGS)/3_3_place_gp_def.log; exit 1; }
+	@touch $@
+
+$(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
+	$(call fingerprint,$(STAMPS)/global_place.sha flow/place_report.tcl,$(PNR_VERSION),$(NUM_CORES))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(STAMPS)/global_place.done
+	@echo "Placement: $(RESULTS)"
+	@rm -f $@
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_report > /dev/null
+	@grep -h "^Summary" $(LOGS)/3_report.log
+	@echo "Placement: paths in $(REPORTS)/3_place_setup.rpt and 3_place_hold.rpt"
+
+place: $(RESULTS)/3_place.odb
+
+# Equivalence of the placed netlist, scan flops included
+$(STAMPS)/equivalence-place.sha: FORCE | $(RESULTS)/3_place.odb
+	$(call fingerprint,$(STAMPS)/place.sha $(SYNTH_DIR)/reference_no_scan.v $(EQUIVALENCE_PLACE_FILES),$(EQUIVALENCE_VERSION),)
+
+$(STAMPS)/equivalence-place.pass: $(STAMPS)/equivalence-place.sha
+	@rm -f $@
+	@mkdir -p $(BUILD)/equivalence
+	@$(call equivalence_netlist_command,$(RESULTS)/3_place.odb,$(BUILD)/equivalence/place_netlist.v) \
+	  > $(BUILD)/equivalence/place_netlist.log 2>&1 || { tail -20 $(BUILD)/equivalence/place_netlist.log; exit 1; }
+	@$(call equivalence_command,place,$(BUILD)/equivalence/place,$(SYNTH_DIR)/reference_no_scan.v,$(BUILD)/equivalence/place_netlist.v,$(SYNTH_DIR)/stages)
+	@touch $@
+
+equiv-place: $(STAMPS)/equivalence-place.pass
+
+# Picture of the placed layout, drawn by OpenROAD from the DEF
+$(STAMPS)/picture.sha: FORCE | $(RESULTS)/3_place.odb
+	$(call fingerprint,$(STAMPS)/place.sha scripts/layout_image.tcl,openroad -version,)
+
+runs/placed.png: $(STAMPS)/picture.sha
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(BUILD) LAYOUT_DEF=$(RESULTS)/3_place.def \
+	  LAYOUT_IMAGE=$(CURDIR)/$@ DENSITY_IMAGE=$(REPORTS)/3_place_density.png \
+	  openroad -no_init -no_splash -exit scripts/layout_image.tcl > $(BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+	@grep -h "^Picture" $(BUILD)/picture.log
+
+picture: runs/placed.png
+
+# Continuous integration: synthesis, floorplan and global placement
+# It fails on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro, an unconnected supply or a missing report section.
+CI_LOGS = $(SYNTH_DIR)/synth.log $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log $(LOGS)/3_3_place_gp.log
+
+ci-flow: $(STAMPS)/global_place.done
+	@echo "CI flow: checks after global placement"
+	@status=0; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks > /dev/null || status=1; \
+	grep -h "^Check " $(LOGS)/3_ci_checks.log || true; \
+	for section in constraints macros supply end; do \
+	  grep -q "^Section: $$section" $(LOGS)/3_ci_checks.log || { echo "CI flow: section $$section missing"; status=1; }; \
+	done; \
+	if grep -HE "$(UNMATCHED_CONSTRAINT)" $(CI_LOGS); then echo "CI flow: a constraint matches nothing"; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "CI flow: FAIL"; exit 1; fi; \
+	echo "CI flow: PASS"
+
+# Every check of a landing
+ci:
+	scripts/ci_checks.sh
+
+# Models and testbench
+model:
+	$(MAKE) -C model
+
+bench:
+	tests/run_bench.sh
+
+# Later stages
+cts route final signoff:
+	@echo "make $@: not built yet; the flow ends at placement (make place)" >&2
+	@exit 1
+
+FORCE:

@@ -1,0 +1,14 @@
+run,date,commit,stage,threads,wns_lnk_ps,wns_cor_ps,tns_ps,hold_ff_ps,overflow,drc,cell_area_um2,utilization_pct,cells
+01,2026-12-20,uncommitted,detailed placement,4,36.0,50.0,0.0,-10.3,0.0987,,21515.4,58,140379
+02,2026-12-20,uncommitted,detailed placement,4,96.8,116.8,0.0,-8.8,0.0986,,23567.5,63,193274
+03,2026-12-20,uncommitted,detailed placement,4,84.8,69.7,0.0,-0.1,0.0993,,21030.7,58,135845
+04,2026-12-20,uncommitted,detailed placement,4,42.9,119.1,0.0,-2.7,0.0997,,23814.7,58,154676
+05,2026-12-20,uncommitted,global placement (bad SDC),4,,,,,,,,,
+06,2026-12-20,uncommitted,global placement (bad grid),4,,,,,,,,,
+07,2026-12-20,uncommitted,global placement (bad SDC),4,,,,,,,,,
+08,2026-12-20,uncommitted,global placement (bad macro),4,,,,,,,,,
+09,2026-12-20,uncommitted,detailed placement,4,75.0,-17.0,-67.3,-12.3,0.0987,,24155.4,58,155672
+10,2026-12-20,uncommitted,detailed placement,4,122.9,59.0,0.0,-8.4,0.0990,,24234.7,58,156925
+11,2026-12-20,uncommitted,detailed placement,4,22.1,34.1,0.0,-15.7,0.0990,,22598.1,54,146471
+12,2026-12-20,uncommitted,detailed placement,4,33.9,-46.4,-46.4,-4.2,0.0993,,22575.7,54,145697
+13,2026-12-20,c88c99d,detailed placement,4,67.7,48.6,0.0,-0.7,0.0987,,21967.7,54,141813
