@@ -4,6 +4,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
 EQCHECK ?= eqcheck
 export SIMULATOR ?= poppy
+export FOUR_STATE_SIM ?= poppy sim
 
 # Versions that each stage's fingerprint includes
 SYNTH_VERSION = $(GATESYN) --version
