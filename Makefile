@@ -28,7 +28,7 @@ LOGS = $(ORFS_WORK)/logs/asap7/$(TOP)/$(VARIANT)
 
 include tools/tools.mk
 
-.PHONY: all synth equiv-synth floorplan place equiv-place picture model bench ci-flow ci
+.PHONY: all synth equiv-synth floorplan place equiv-place picture model bench occ ci-flow ci
 .PHONY: cts route final signoff FORCE
 
 all: place
@@ -182,6 +182,11 @@ model:
 
 bench:
 	tests/run_bench.sh
+
+# OCC pulses and switching, and the check's own planted bug
+occ:
+	tests/occ/run.sh
+	tests/occ/run.sh --bug
 
 # Later stages
 cts route final signoff:

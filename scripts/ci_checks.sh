@@ -8,7 +8,7 @@ logs="build/ci"
 mkdir -p "$logs"
 results="build/flow/orfs/results/asap7/iocaste_nct/base"
 floorplan="${FLOORPLAN_DEF:-$results/2_floorplan.def}"
-placed="${PLACED_DEF:-$results/3_3_place_gp.def}"
+placed="${PLACED_DEF:-$results/3_place.def}"
 
 passed=0
 failed=0
@@ -40,15 +40,18 @@ step() {
   return 1
 }
 
-# Sign-off on the sources: lock, design and testbench
-step signoff_sources signoff run signoff/iocaste_nct.toml --only lock,design,bench --out build/signoff/ci
+# Sign-off on the sources: lock, design, testbench and mutants
+step signoff_sources signoff run signoff/iocaste_nct.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+
+# OCC pulses and switching in simulation
+step occ_check make occ
 
 # Flow through global placement, and equivalence of its netlist with the RTL
 step ci_flow make ci-flow
 step equiv_place make equiv-place
 
 # Constraints and taps of the placed layout in every mode and corner
-step signoff_early signoff run signoff/iocaste_nct.toml --early "$placed" --out build/signoff/early
+step signoff_early signoff run signoff/iocaste_nct.toml --early "$placed" -j 4 --out build/signoff/early
 
 # Floorplan and scan targets, and the check's own bad case
 step floorplan_check python3 scripts/check_floorplan.py --placed "$placed" --floorplan "$floorplan" --config flow/config.mk
