@@ -28,7 +28,7 @@ A status of covered means that the named test or run exists and passes.
        and each 32 bytes of PRP list or SGL segment one event.
      - fetch run (four-entry fetch, split at RCB 128, PRP2 as page and as list,
        SGL) against the reference model
-     - planned
+     - covered
    * - R2
      - With one hash over 256 sets of two ways, 512 spread commands lost about
        27% of inserts. A clear in cycle 4 was missed by the next insert's way
@@ -39,7 +39,7 @@ A status of covered means that the named test or run exists and passes.
        and untracked records, the clear forwarded to the way select, and the
        younger entry winning a double hit with both cleared.
      - table run (512 outstanding, sequential and random CIDs), pipeline model
-     - planned
+     - covered
    * - R3
      - At a queue depth of 1024, 32 queue pairs need 640 queue pages in a map
        of 512 entries, before any data page.
@@ -49,7 +49,7 @@ A status of covered means that the named test or run exists and passes.
        set counts the failure and flags the command or queue, and the
        specification gives the envelope.
      - map run
-     - planned
+     - covered
    * - R4
      - The select flops of a retimed glitch-free OCC mux stopped case analysis.
        In func a ``cor_clk`` edge at 19.992 ns then met a ``scan_clk`` edge at
@@ -63,7 +63,7 @@ A status of covered means that the named test or run exists and passes.
        ``scan_clk`` is low and the gate is closed.
      - OCC simulation (0, 1 and 2 pulses, no runt at either switch), modes
        run, sign-off slack and pulse-width checks in all three modes
-     - planned
+     - partly: OCC check covered; slack in all modes open
    * - R5
      - A link reset with the FIFO empty at pointer 37 set the write pointer to
        0. Five Gray bits changed at once, and the core could read 255 phantom
@@ -74,7 +74,7 @@ A status of covered means that the named test or run exists and passes.
        and a link reset adds a gap event.
      - reset_link and reset_core runs, in mid-traffic with an access in the
        first cycle after the reset
-     - planned
+     - covered
    * - R6
      - ``scan_clk`` ran about 280 um to a link OCC in the middle of the link
        region and 100 um back, 390 to 470 ps of insertion in shift, and the
@@ -87,7 +87,7 @@ A status of covered means that the named test or run exists and passes.
        their muxes.
      - insertion and skew script per domain and mode, after CTS and on the
        routed design
-     - planned
+     - open: no clock tree yet
    * - R7
      - The map is read only on ``lnk_clk`` and a 128-bit table entry can list
        eight install places, while a 128 KB read installs 33 pages. About
@@ -97,7 +97,7 @@ A status of covered means that the named test or run exists and passes.
        about 5,000 flops and frees the slots of completed commands, never
        those of a live one.
      - map run (``MAP_USED`` returns to the queue pages), workload run
-     - planned
+     - covered
    * - R8
      - Device reads arrive at up to 1.33 per cycle against one lookup per
        cycle, and a 128 KB write at MRRS 512 queued 64 lookups. A dropped
@@ -108,7 +108,7 @@ A status of covered means that the named test or run exists and passes.
        tag unknown. A one-entry cache serves repeated pages, and the 16-deep
        lookup queue counts its drops.
      - burst run
-     - planned
+     - covered
    * - R9
      - A request toggle in flight at a core reset was lost, and the access
        ended OKAY with stale data. A reset while idle replayed the last access.
@@ -118,7 +118,7 @@ A status of covered means that the named test or run exists and passes.
        ignores a request until it has seen it low after its reset.
      - reset_link, reset_core and reset_apb runs (an access during and right
        after each reset)
-     - planned
+     - covered
    * - R10
      - With ``scan_en`` free in shift, its paths into the OCC synchronizers
        carried both the 5 ns input budget and the 1.0 ns crossing bound,
@@ -127,7 +127,7 @@ A status of covered means that the named test or run exists and passes.
      - Case analysis holds ``scan_en`` at 1 in shift and 0 in capture. Only
        func bounds it as an asynchronous input.
      - sign-off constraint and slack checks in the three modes
-     - planned
+     - partly: early sign-off sdc and constrained pass in all modes; slack open
    * - R11
      - Five hold buffers on each of 2,124 macro inputs and on 548 link inputs
        with no minimum budget add about 12,800 cells (+26%) that synthesis
@@ -136,7 +136,7 @@ A status of covered means that the named test or run exists and passes.
      - Unused write masks are tied, about 10,000 hold cells are budgeted, and
        ``QUEUE_PAIRS`` is set against the placed-cell estimate.
      - cell counts of the first placement and of the routed design in runs/
-     - planned
+     - partly: placement counts in run 15; routed counts open
    * - R12
      - The crossing column draws 16 mW in about 50 x 67 um. An 8.36 um macro
        can miss every M5 strap, and one strap segment with its M6 run drops
@@ -146,7 +146,7 @@ A status of covered means that the named test or run exists and passes.
        the M7 supply pins stand at most 12 um apart over the column, and the
        specification derives the drop (2.9 mV per rail).
      - sign-off ir and macros checks, estimate in the specification
-     - planned
+     - open: no IR run yet
    * - S1
      - A reset applied asynchronously to synchronous logic could catch part of
        a FIFO pointer that must hold, splitting its value when the reset edge
@@ -156,7 +156,7 @@ A status of covered means that the named test or run exists and passes.
        two plain flops), so each domain's reset asserts and releases on its
        own clock edge.
      - reset_link, reset_core and reset_apb runs
-     - planned
+     - covered
    * - S2
      - A byte count per command needs a read and a write of the single-port
        command table for each data event, which halves the retire rate of
@@ -164,7 +164,7 @@ A status of covered means that the named test or run exists and passes.
      - medium
      - Byte counts are kept per queue, in flops, with a one-cycle add.
      - workload run (retire figure), fetch run (byte counts)
-     - planned
+     - covered
    * - S3
      - Two live commands whose PRP lists come from one 4 KB pool page share a
        single map entry owned by the first, so the second command's list data
@@ -172,8 +172,9 @@ A status of covered means that the named test or run exists and passes.
      - medium
      - None yet, the case is open. The first owner keeps the page, and the
        specification states the limitation.
-     - directed case in the test plan
-     - planned
+     - fetch run (two PRP lists and two data buffers in one page; checks the
+       stated behaviour and prints the limitation)
+     - open (listed)
    * - S4
      - A core or link reset shorter than one APB cycle during an access was not
        seen by the APB side, which then waited for an acknowledge that never
@@ -183,7 +184,7 @@ A status of covered means that the named test or run exists and passes.
        request low, and the APB side synchronizes it and ends the access with
        ``apb_pslverr``.
      - reset_core run (a reset shorter than one APB cycle during an access)
-     - planned
+     - covered
    * - S5
      - Tag-log entries left from before a link reset could mark a new
        completion as a submission-queue fetch and turn user data into
@@ -192,4 +193,42 @@ A status of covered means that the named test or run exists and passes.
      - Each tag's state is kept in flops, which a link reset sets to unknown
        at once.
      - reset_link run
-     - planned
+     - covered
+   * - F1
+     - The page-map write request was decoded from the writer's state
+       register and fed the link's synchronizer directly, so it could glitch
+       at the crossing.
+     - medium
+     - The request is driven from a flop.
+     - sign-off crossings check (found on a trial synthesis)
+     - fixed, check open until the routed run
+   * - F2
+     - Enabling a queue again after data traffic installed none of its pages,
+       because the cancel flag of the last command job was still set.
+     - medium
+     - The flag is cleared when a queue job starts.
+     - reset_link run (protocol model case M4)
+     - covered
+   * - F3
+     - The expected phase inverted only at a wrap, so one lost or repeated
+       completion entry flagged every later record of its queue.
+     - medium
+     - The expected phase follows the entry seen, inverted at a wrap.
+     - message model, errors run (cases M1 to M3)
+     - covered
+   * - F4
+     - A plain fold of the CID and queue bits put 32 queues with small
+       sequential CIDs into 32 sets of each way, so a quarter of their
+       inserts failed at 128 outstanding commands.
+     - medium
+     - Each way takes a CRC-8 of the key, with its own polynomial.
+     - table run, occupancy figures in the specification
+     - covered
+   * - F5
+     - One tool read the variable part-select that writes a page tag as
+       writing nothing, so the netlist that the mutant check builds installed
+       a held page twice.
+     - medium
+     - The tag word is written with constant part-selects in a loop.
+     - fetch and map runs on that netlist
+     - covered

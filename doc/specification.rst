@@ -488,6 +488,15 @@ The macro height binds while A stays below 4 x 84.24\ :sup:`2` x 0.52 - 7,455 =
 7,305 um2. The first synthesis replaces the estimate, and the floorplan script
 computes the figures from the netlist that it reads.
 
+The synthesized netlist replaces the estimate. With every flop counted at its
+scan twin, run 15 of the run records gives A = 19,182 um2:
+
+* core area = (19,182 + 7,455) / 0.52 = 51,225 um2
+* height at 4:1 = sqrt(51,225 / 4) = 113.2 um, above 84.24 um, so the 4:1 shape
+  sets the height, rounded up to 420 rows (113.40 um)
+* width = 451.76 um (8,366 sites), a core of 451.76 x 113.40 um and a die of
+  452.84 x 114.48 um
+
 From west to east the core holds:
 
 1. Command table. The two 256x128 macros stand flush with the west core edge,
@@ -684,6 +693,32 @@ byte counts and the map capacity. It is set after the first synthesis, against
 the placed-cell estimate with the hold cells, scan and clock trees included, to
 come nearest 50,000 cells. The page-map capacity table shows what each value
 allows.
+
+The first synthesis of the whole design, at 32 queue pairs, gave 141,648 cells
+and 32,377 registers, so the planned 50,000 cells was far too low. The
+registers that the plan itself asks for account for most of it: the page-map
+slot owners (5,120), the command table's overflow store and valid bits (about
+3,400), the queue contexts and byte counts, the link's lookup and event queues
+and the 256-bit alignment windows. With ASAP7's flops, which have only an
+inverted output, each register costs a flop and an inverter at least.
+``QUEUE_PAIRS`` is therefore 16, the value that comes nearest, and synthesis
+gates the clocks of register groups of 16 bits or more instead of keeping a
+hold multiplexer per register. The corrected size is:
+
+=============================== ================ ======================
+Figure                          Value            Source
+=============================== ================ ======================
+Cells after synthesis           106,437          run 15
+Registers                       29,970           run 15
+Cells after placement           117,073          run 15 (scan flops,
+                                                 taps and repair)
+Hold cells at macro inputs      about 10,000     estimate of the plan
+Planned placed cells, corrected about 130,000    sum of the two above
+=============================== ================ ======================
+
+The specification's limit of 100,000 synthesized cells, which the sign-off
+size check allows 1.5 times, is met. The function was not cut to approach the
+first plan.
 
 Scan
 ----

@@ -12,3 +12,5 @@ run,date,commit,stage,threads,wns_lnk_ps,wns_cor_ps,tns_ps,hold_ff_ps,overflow,d
 11,2026-12-20,uncommitted,detailed placement,4,22.1,34.1,0.0,-15.7,0.0990,,22598.1,54,146471
 12,2026-12-20,uncommitted,detailed placement,4,33.9,-46.4,-46.4,-4.2,0.0993,,22575.7,54,145697
 13,2026-12-20,c88c99d,detailed placement,4,67.7,48.6,0.0,-0.7,0.0987,,21967.7,54,141813
+14,2026-12-20,bf09bdb,detailed placement,4,-88.8,-43.1,-386.8,-4.0,,,19858.1,53,117542
+15,2026-12-20,b3e2943,detailed placement,4,51.8,88.4,0.0,-3.7,0.0998,,19827.4,53,117073

@@ -1,0 +1,109 @@
+# Iocaste-NCT
+
+Iocaste-NCT is the NVMe command tracer of a PCIe Gen5 protocol analyzer. It
+watches both directions of one x8 link on the PCS clock (`lnk_clk`, 1 GHz),
+turns doorbells, submission-entry fetches, PRP and SGL lists, data transfers
+and completion-entry writes into events, carries them to the core clock
+(`cor_clk`, 850 MHz) through a 128-deep two-clock FIFO, tracks queues and
+outstanding commands, checks every completion entry against its queue's tail
+and phase, bins its latency and sends a 128-bit trace record north. APB
+configures the block and reads its counters and histogram. It is one flat
+level, `iocaste_nct`, in ASAP7 with 14 SRAM macros, and the chip carries two.
+
+![Placed layout, run 15](runs/placed.png)
+
+The block is **not signed off**. The design is placed at full size with its
+scan flops; clock trees, scan stitching, routing, GDS and the whole sign-off
+run are the next work. Every figure below names the run that made it; the run
+records are in `runs/`, and runs 15 and the testbench figures come from commit
+`b3e2943` with the RTL of `302fb60`.
+
+## Targets
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| `lnk_clk` setup at SS, 5% OCV, 30 ps uncertainty | within 5% of 1.000 ns (-50 ps) after placement | +51.8 ps (ideal clocks) | run 15 |
+| `cor_clk` setup at SS, 5% OCV, 30 ps uncertainty | within 5% of 1.176 ns (-59 ps) after placement | +88.4 ps (ideal clocks) | run 15 |
+| Setup and hold at SS and FF in func, shift and capture | no negative slack, routed | not built | open |
+| Insertion delay, skew per domain and mode | 350 ps, 80 ps | no clock tree yet | open |
+| Events retired per 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload run |
+| Completion entry, FIFO read to trace port | at most 9 core cycles | 6 | testbench, workload run |
+| OCC pulses and switching | exact 0, 1, 2 pulses, no runt | 24 of 24 cases pass | `tests/occ/run.sh` |
+| Floorplan | 4:1 strip, 52% starting utilization | core 451.76 x 113.40 um, 52.3% | run 15, floorplan check |
+| SLVT share of cells | at most 28% | 4.6% after placement | run 15 |
+| Routing layers | M1 to M7 | set in the flow; not routed | open |
+| Static IR drop per rail | at most 2% | not measured | open |
+| Cells | about 50,000 planned | 106,437 synthesized, 117,073 placed | run 15; see below |
+
+The planned 50,000 cells did not hold. The specification, section Sizing,
+gives the corrected size of about 130,000 placed cells with hold buffers, sets
+`QUEUE_PAIRS` to 16 and explains where the registers go; nothing was cut to
+approach the first figure.
+
+## What is closed and what is open
+
+Closed: the specification, interface, integration notes and review table
+(`doc/`); the two Murphi models (`make model`); the full RTL of every unit;
+the self-checking testbench with its reference model, twelve runs that pass in
+both simulators; the constraints of the three modes; synthesis, floorplan,
+power grid, scan-flop swap and placement, with both equivalence checks
+passing; CI.
+
+Open, each with its reason in `signoff/pending`:
+
+- Mutants: the testbench catches 18 of 30 drawn mutants (85% needed) and 15 of
+  20 in control logic; the survivors are listed in `signoff/pending` and get
+  better tests next.
+- Scan chains are swapped in but not stitched, so the floorplan check's chain
+  test and the early sign-off's scan-port exceptions wait for the stitching.
+- Clock trees, routing, GDS, extraction and the whole sign-off in all three
+  modes; coverage from RTL freeze.
+- The command table loses inserts at high occupancy (about 30% of inserts in
+  steady state at 512 outstanding commands), a property of the planned two-way
+  table that the specification states with its figures.
+- Known limitations of the function are listed in the specification, section
+  Limitations (a page shared by two live commands, chained PRP lists, and
+  others).
+
+The block is flat, so there is no hierarchy and no flat timing across levels.
+
+## Building and testing
+
+You need the sign-off command `signoff` and the tools listed in
+`tools/README.rst` (synthesis, place and route, simulation and equivalence),
+OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Verilator,
+Yosys and KLayout.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs `signoff run signoff/iocaste_nct.toml --only lock,design,bench,mutants`,
+the flow through global placement with its checks (unconstrained endpoints,
+constraints that match nothing, illegal macros, unconnected supplies), the
+equivalence of the placed netlist with the RTL, `signoff run --early` on the
+placed DEF, and the floorplan check with its own bad case. It ends with a line
+`N passed, N failed`; a check that fails and is listed in `signoff/pending`
+counts as open.
+
+Other targets: `make` (through detailed placement), `make synth`,
+`make equiv-synth`, `make floorplan`, `make place`, `make equiv-place`,
+`make picture`, `make bench` (the twelve testbench runs), `make model` (the
+protocol models, outside CI). A stage is redone when the content of its inputs
+changes. `make cts`, `route`, `final` and `signoff` are not built yet.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the SystemVerilog, one module per file, top `iocaste_nct` |
+| `models/` | behavioural models of the three SRAM macros |
+| `tb/`, `tests/` | the testbench, its reference model and runner; the OCC check; test inputs in `tests/cases/` |
+| `model/` | the Murphi protocol models |
+| `constraints/` | the SDC of the func, shift and capture modes |
+| `flow/` | floorplan, macro, pin, power-grid, scan-swap and report scripts, and the flow settings |
+| `tools/` | the tool layer: make include, synthesis script, equivalence jobs, versions |
+| `signoff/` | the sign-off configuration, its locked limits and the pending list |
+| `scripts/` | the floorplan check, CI steps, layout picture and the specification's table generators |
+| `doc/` | specification, interface, integration notes, review table, protocol models |
+| `runs/` | the table of runs and a record of each run that decided something |
