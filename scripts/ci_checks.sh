@@ -51,7 +51,7 @@ step ci_flow make ci-flow
 step equiv_place make equiv-place
 
 # Constraints and taps of the placed layout in every mode and corner
-step signoff_early signoff run signoff/iocaste_nct.toml --early "$placed" -j 4 --out build/signoff/early
+step signoff_early signoff run signoff/iocaste_nct.toml --early "$placed" -j 8 --out build/signoff/early
 
 # Floorplan and scan targets, and the check's own bad case
 step floorplan_check python3 scripts/check_floorplan.py --placed "$placed" --floorplan "$floorplan" --config flow/config.mk
