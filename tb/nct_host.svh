@@ -90,10 +90,9 @@ class nct_host;
   endfunction
 
   function bit [43:0] new_page_in_set(int set, int region);
-    bit [43:0] page;
-    do
+    bit [43:0] page = new_page(region);
+    while (nct_ref_model::map_set(page) != set)
       page = new_page(region);
-    while (nct_ref_model::map_set(page) != set);
     return page;
   endfunction
 

@@ -134,7 +134,8 @@ class nct_link_driver;
         sop_pos[3 * starts +: 3] = 3'(pos);
         starts++;
         tlps_sent++;
-        nct_report::debug($sformatf("link cycle %0d %s at DW %0d", cycle, next.describe(), pos));
+        if (nct_report::verbose)
+          nct_report::debug($sformatf("link cycle %0d %s at DW %0d", cycle, next.describe(), pos));
         started.push_back(next);
       end
 

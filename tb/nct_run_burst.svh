@@ -70,6 +70,7 @@ class nct_run_burst extends nct_env;
     bit [31:0] hits_after;
     bit [31:0] model_hits;
     bit [43:0] page;
+    nct_tlp repeated;
 
     setup(2, 64, 64);
     trace.mode = READY_HIGH;
@@ -125,6 +126,15 @@ class nct_run_burst extends nct_env;
     settle_drops(earlier, 64, 1, 1);
     settle();
 
+    // Read an unmapped page twice, so that the second read meets a cached miss
+    page = host.new_page(1);
+    void'(host.device_read({8'h00, page, 12'h000}, 64, 0));
+    repeated = host.device_read({8'h00, page, 12'h040}, 64, 0);
+    repeated.not_before = link.cycle + 200;
+    settle();
+    check(12'h118);
+    check(12'h21C);
+
     // Last-page cache, with requests far enough apart that none waits on another
     read(12'h120, hits_before);
     model_hits = model.cache_hits;
@@ -140,7 +150,18 @@ class nct_run_burst extends nct_env;
       nct_report::fail($sformatf("CACHE_HITS moved by %0d over spaced requests, the model gives %0d",
                                  hits_after - hits_before, model.cache_hits - model_hits));
 
-    host.complete(list, 1);
+    cache_during_installs(1);
+
+    // End a write at DW 4 and start a two-entry completion write at DW 5 of the same beat
+    list.push_back(fetched.pop_front());
+    list.push_back(fetched.pop_front());
+    link.requests_per_beat = 2;
+    void'(host.device_write({8'h00, host.new_page(0), 12'h000}, 8));
+    host.complete(list[1:2], 2);
+    settle_link();
+    link.requests_per_beat = 1;
+
+    host.complete(list[0:0], 1);
     host.complete(fetched, 4);
     host.ring_cq(1);
     host.ring_cq(2);
@@ -148,6 +169,149 @@ class nct_run_burst extends nct_env;
 
     bank_conflict(8'd10, 8'd12);
     bank_conflict(8'd20, 8'd23);
+    lookup_behind_install();
+    every_tag(2);
+    count_past_16_bits();
+  endtask
+
+  // Read a list page before the core installs it, and hold that lookup in the map's read stage while the
+  // core writes the set. A later read of the list must find the page.
+  task lookup_behind_install();
+    nct_command reader = host.command(1, host.cid(1), 8'h01, LAYOUT_PRP, 1, 512, 1);
+    nct_command lister;
+    nct_command fetched [$];
+    nct_command single [$];
+    nct_tlp request;
+    bit [31:0] none [$];
+    longint unsigned start;
+    bit [43:0] list_page;
+    bit [43:0] other_page;
+    set_tracer(0);
+    open_queue(3, 64, 64, 0);
+    set_tracer(1);
+
+    // Install a data page for the four reads that fill the upstream event path
+    single.push_back(reader);
+    fetch_each(single);
+    settle();
+
+    // Fetch a write command with a PRP list among 62 others in one long completion
+    lister = host.command(3, host.cid(3), 8'h01, LAYOUT_PRP, 3, 512, 0);
+    while (nct_ref_model::map_set(lister.dptr1[55:12]) == nct_ref_model::map_set(lister.list_address[0][55:12]))
+      lister = host.command(3, lister.cid, 8'h01, LAYOUT_PRP, 3, 512, 0);
+    list_page = lister.list_address[0][55:12];
+    other_page = host.new_page(0);
+    while (nct_ref_model::map_set(other_page) == nct_ref_model::map_set(list_page)
+           || nct_ref_model::map_set(other_page) == nct_ref_model::map_set(lister.dptr1[55:12]))
+      other_page = host.new_page(0);
+    for (int i = 0; i < 63; i++)
+      host.submit((i == 10) ? lister : host.command(3, host.cid(3), 8'h00, LAYOUT_NONE, 0, 0, 0));
+    host.ring_sq(3);
+    settle_link();
+    start = link.cycle;
+    host.fetch_some(3, 63, 0, fetched);
+
+    // Fill the upstream event path while the completion is walked, then read the list page before its install
+    for (int i = 0; i < 4; i++) begin
+      request = nct_tlp::memory(1, 0, reader.data_address[0] + 64'(64 * i), 16, 8'(host.tag()), none);
+      request.not_before = start + longint'(host.response_delay + 6);
+      link.send(request);
+    end
+    link.send(nct_tlp::memory(1, 0, {8'h00, other_page, 12'h000}, 16, 8'(host.tag()), none));
+    link.send(nct_tlp::memory(1, 0, lister.list_address[0], 4, 8'(host.tag()), none));
+    settle();
+
+    // Read the list, which must find its page
+    host.read_list(lister, 0, 64);
+    settle_link();
+    sync_map();
+    host.transfer(reader);
+    host.transfer(lister);
+    settle_link();
+    fetched.push_back(reader);
+    host.complete(fetched, 4);
+    host.ring_cq(1);
+    host.ring_cq(3);
+    settle();
+  endtask
+
+  // Fetch on every tag in rounds, with each round's completions held until a read on the next tag has missed
+  task every_tag(int q);
+    int first = 0;
+    while (first < 256) begin
+      nct_command fetched [$];
+      nct_tlp miss;
+      nct_tlp held;
+      int count = host.sq_entries[q] - 1;
+      if (count > 256 - first)
+        count = 256 - first;
+      for (int i = 0; i < count; i++)
+        host.submit(host.command(q, host.cid(q), 8'h00, LAYOUT_NONE, 0, 0, 0));
+      host.ring_sq(q);
+      settle_link();
+      for (int i = 0; i < count; i++)
+        host.fetch_some_tagged(q, first + i, fetched);
+      held = link.pending[0][link.pending[0].size() - count];
+      miss = host.device_read({8'h00, host.new_page(1), 12'h000}, 64, 0, (first + count) % 256);
+      held.after = miss;
+      held.after_delay = 30;
+      settle();
+      host.complete(fetched, 4);
+      host.ring_cq(q);
+      settle();
+      first += count;
+    end
+  endtask
+
+  // Write pairs to unmapped pages while a 32-page data block is installed in other sets. The first write
+  // of a pair fills the cache and the second must hit it.
+  task cache_during_installs(int q);
+    nct_command block = host.command(q, host.cid(q), 8'h02, LAYOUT_SGL_BLOCK, 32, 512, 1);
+    nct_command fetched [$];
+    bit block_set [int];
+    bit [31:0] hits_before;
+    bit [31:0] hits_after;
+    bit [31:0] model_hits;
+    nct_tlp response;
+    foreach (block.data_address[i])
+      block_set[nct_ref_model::map_set(block.data_address[i][55:12])] = 1;
+    host.submit(block);
+    host.ring_sq(q);
+    settle_link();
+    read(12'h120, hits_before);
+    model_hits = model.cache_hits;
+
+    host.fetch_some(q, 1, 0, fetched);
+    response = link.pending[0][link.pending[0].size() - 1];
+    for (int k = 0; k < 8; k++) begin
+      bit [43:0] page = host.new_page(1);
+      while (block_set.exists(nct_ref_model::map_set(page)))
+        page = host.new_page(1);
+      for (int r = 0; r < 2; r++) begin
+        nct_tlp probe = host.device_write({8'h00, page, 12'(64 * r)}, 4);
+        probe.after = response;
+        probe.after_delay = 60 + 50 * k + 15 * r;
+      end
+    end
+    settle();
+    read(12'h120, hits_after);
+    if (hits_after - hits_before != model.cache_hits - model_hits)
+      nct_report::fail($sformatf("CACHE_HITS moved by %0d over writes during installs, the model gives %0d",
+                                 hits_after - hits_before, model.cache_hits - model_hits));
+    host.complete(fetched, 1);
+    host.ring_cq(q);
+    settle();
+  endtask
+
+  // Send two small TLPs per beat downstream until DN_TLPS passes 65535
+  task count_past_16_bits();
+    for (int round = 0; round < 16; round++) begin
+      for (int i = 0; i < 4096; i++)
+        link.send(nct_tlp::other(0, i));
+      settle_link();
+    end
+    nct_report::note($sformatf("%0d downstream TLPs counted", model.dn_tlps));
+    check(12'h100);
   endtask
 
 endclass

@@ -338,12 +338,16 @@ class nct_run_errors extends nct_env;
     settle();
     check(12'h128);
 
-    // A submission fetch that starts inside an entry
+    // Fetch from inside an entry, at DW 8, 4 and 12 of it
     fetched.delete();
     for (int i = 0; i < 3; i++)
       host.submit(host.command(5, host.cid(5), 8'h00, LAYOUT_NONE, 0, 0, 0));
     host.ring_sq(5);
     void'(host.device_read(host.sq_base[5] + 64'(64 * host.fetch_head[5] + 32), 128, 0));
+    settle();
+    void'(host.device_read(host.sq_base[5] + 64'(64 * host.fetch_head[5] + 16), 112, 0));
+    settle();
+    void'(host.device_read(host.sq_base[5] + 64'(64 * host.fetch_head[5] + 48), 144, 0));
     settle();
     fetch_all('{5}, fetched);
     host.complete(fetched, 1);

@@ -81,6 +81,60 @@ class nct_run_map extends nct_env;
     check(12'h220);
     if (model.command_pages() != 0)
       nct_report::fail("the model keeps command pages after every command completed");
+    reuse_low_way();
+  endtask
+
+  // A read command whose only data page is the given one
+  function nct_command on_page(int q, bit [43:0] page);
+    nct_command c = host.command(q, host.cid(q), 8'h02, LAYOUT_PRP, 1, 512, 0);
+    c.dptr1 = {8'h00, page, 12'h000};
+    c.data_address[0] = c.dptr1;
+    return c;
+  endfunction
+
+  // Fill ways 0 to 2 of an empty set, free way 0 and install into it again
+  task reuse_low_way();
+    nct_command filled [$];
+    nct_command fetched [$];
+    nct_command single [$];
+    nct_command late;
+    int set = 0;
+    bit [43:0] probe;
+    while (set < 127) begin
+      probe = 0;
+      probe[6:0] = 7'(set);
+      if (model.set_fill(probe) == 0)
+        break;
+      set++;
+    end
+    nct_report::note($sformatf("page-map set %0d: three pages, the first freed, then a fourth", set));
+    for (int i = 0; i < 3; i++) begin
+      filled.push_back(on_page(1 + i, host.new_page_in_set(set, 0)));
+      host.submit(filled[i]);
+      host.ring_sq(filled[i].queue);
+      host.fetch_some(filled[i].queue, 1, 0, fetched);
+      settle_link();
+      sync_map();
+    end
+    single.push_back(filled[0]);
+    host.complete(single, 1);
+    settle();
+
+    // Install a fourth page into way 0 while way 2 stays live
+    late = on_page(4, host.new_page_in_set(set, 0));
+    host.submit(late);
+    host.ring_sq(4);
+    host.fetch_some(4, 1, 0, fetched);
+    settle_link();
+    sync_map();
+    check(12'h220);
+    single.delete();
+    for (int i = 1; i < 3; i++)
+      single.push_back(filled[i]);
+    single.push_back(late);
+    host.complete(single, 1);
+    settle();
+    check(12'h220);
   endtask
 
 endclass
