@@ -28,7 +28,7 @@ LOGS = $(ORFS_WORK)/logs/asap7/$(TOP)/$(VARIANT)
 
 include tools/tools.mk
 
-.PHONY: all synth equiv-synth floorplan place equiv-place picture model bench occ ci-flow ci
+.PHONY: all synth equiv-synth floorplan place equiv-place picture model bench occ scan ci-flow ci
 .PHONY: cts route final signoff FORCE
 
 all: place
@@ -104,7 +104,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Global placement, then detailed placement with the reports and the DEFs
 $(STAMPS)/global_place.sha: $(STAMPS)/floorplan.sha FORCE
-	$(call fingerprint,$(STAMPS)/floorplan.sha,$(PNR_VERSION),$(NUM_CORES))
+	$(call fingerprint,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl,$(PNR_VERSION),$(NUM_CORES))
 
 $(STAMPS)/global_place.done: $(STAMPS)/global_place.sha | $(RESULTS)/2_floorplan.odb
 	@echo "Global placement: $(RESULTS)"
@@ -182,6 +182,12 @@ model:
 
 bench:
 	tests/run_bench.sh
+
+# Shift through every chain of the placed netlist, and two planted faults
+scan: $(RESULTS)/3_place.odb
+	tests/scan/run.sh
+	tests/scan/run.sh --bad length
+	tests/scan/run.sh --bad cut
 
 # OCC pulses and switching, and the check's own planted bug
 occ:

@@ -14,7 +14,9 @@ UTILIZATION_TOLERANCE_PCT = 2.0
 ASPECT_RANGE = (3.8, 4.2)
 LEAST_CORE_HEIGHT_UM = 84.24
 TOP_LAYER = 7
-CHAINS_BY_DOMAIN = {"lnk_clk": 4, "cor_clk": 3, "apb_clk": 1}
+CHAIN_DOMAINS = ["lnk_clk"] * 4 + ["cor_clk"] * 3 + ["apb_clk"]
+CHAINS_BY_DOMAIN = dict(Counter(CHAIN_DOMAINS))
+SYNCHRONIZER_FIRST_STAGE = "stage_meta"
 PIN_EDGES = [("pcs_*", "south"), ("lnk_*", "south"), ("trc_*", "north"), ("apb_*", "west"),
              ("scan_*", "west"), ("test_*", "west"), ("cor_*", "west")]
 UPRIGHT = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
@@ -382,8 +384,9 @@ def check_chains(report, design, library):
     links = Connectivity(design, library)
     scan_flops = {name for name, part in design.components.items() if "SI" in library.direction.get(part["master"], {})}
     inputs = sorted((name for name in design.pins if re.fullmatch(r"scan_in\[\d+\]", name)), key=lambda name: int(re.findall(r"\d+", name)[0]))
-    problems, by_domain, on_chains = [], Counter(), set()
+    problems, by_domain, on_chains, lengths = [], Counter(), set(), defaultdict(list)
     for port in inputs:
+        index = int(re.findall(r"\d+", port)[0])
         net = links.net_of.get(("PIN", port))
         members, end = [], None
         while net:
@@ -412,9 +415,20 @@ def check_chains(report, design, library):
         elif len(domains) > 1:
             problems.append(f"the chain from {port} to {end} crosses {', '.join(sorted(domains))}")
         else:
-            by_domain[next(iter(domains))] += 1
+            domain = next(iter(domains))
+            by_domain[domain] += 1
+            lengths[domain].append(len(members))
+            if end != f"scan_out[{index}]":
+                problems.append(f"the chain from {port} ends at {end}")
+            if index < len(CHAIN_DOMAINS) and domain != CHAIN_DOMAINS[index]:
+                problems.append(f"the chain from {port} is on {domain}, planned {CHAIN_DOMAINS[index]}")
+            if SYNCHRONIZER_FIRST_STAGE in members[-1]:
+                problems.append(f"the chain from {port} ends on the synchronizer stage {members[-1]}")
         print(f"      {port}: {len(members)} flops, {', '.join(f'{clock} {count}' for clock, count in sorted(domains.items())) or 'none'}"
               f", to {end or 'nowhere'}", flush=True)
+    for domain, counts in sorted(lengths.items()):
+        if max(counts) - min(counts) > 1:
+            problems.append(f"the {domain} chains are unbalanced, {min(counts)} to {max(counts)} flops")
     loose = scan_flops - on_chains
     if loose:
         problems.append(f"{len(loose)} scan flops are on no chain, such as {sorted(loose)[0]}")

@@ -49,6 +49,7 @@ step occ_check make occ
 # Flow through global placement, and equivalence of its netlist with the RTL
 step ci_flow make ci-flow
 step equiv_place make equiv-place
+step scan_shift make scan
 
 # Constraints and taps of the placed layout in every mode and corner
 step signoff_early signoff run signoff/iocaste_nct.toml --early "$placed" -j 8 --out build/signoff/early

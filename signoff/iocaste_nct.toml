@@ -53,7 +53,7 @@ model = ["models/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan; after global placement the eight chains are stitched from scan_in to scan_out, and scan_en drives every scan enable and the test enables of the clock gates outside the OCCs"
 
 # Crossings: event FIFO
 [[crossing]]
