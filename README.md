@@ -10,30 +10,31 @@ and phase, bins its latency and sends a 128-bit trace record north. APB
 configures the block and reads its counters and histogram. It is one flat
 level, `iocaste_nct`, in ASAP7 with 14 SRAM macros, and the chip carries two.
 
-![Placed layout, run 15](runs/placed.png)
+![Placed layout, run 16](runs/placed.png)
 
 The block is **not signed off**. The design is placed at full size with its
-scan flops; clock trees, scan stitching, routing, GDS and the whole sign-off
-run are the next work. Every figure below names the run that made it; the run
-records are in `runs/`, and runs 15 and the testbench figures come from commit
-`b3e2943` with the RTL of `302fb60`.
+scan chains stitched; clock trees, routing, GDS and the whole sign-off run are
+the next work. Every figure below names the run that made it; the run records
+are in `runs/`. Run 16 and the testbench and mutant figures come from commit
+`0df9c18` (RTL of `302fb60`).
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `lnk_clk` setup at SS, 5% OCV, 30 ps uncertainty | within 5% of 1.000 ns (-50 ps) after placement | +51.8 ps (ideal clocks) | run 15 |
-| `cor_clk` setup at SS, 5% OCV, 30 ps uncertainty | within 5% of 1.176 ns (-59 ps) after placement | +88.4 ps (ideal clocks) | run 15 |
+| `lnk_clk` setup at SS, 5% OCV, 30 ps uncertainty | within 5% of 1.000 ns (-50 ps) after placement | +52.2 ps (ideal clocks) | run 16 |
+| `cor_clk` setup at SS, 5% OCV, 30 ps uncertainty | within 5% of 1.176 ns (-59 ps) after placement | +78.9 ps (ideal clocks) | run 16 |
 | Setup and hold at SS and FF in func, shift and capture | no negative slack, routed | not built | open |
 | Insertion delay, skew per domain and mode | 350 ps, 80 ps | no clock tree yet | open |
 | Events retired per 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload run |
 | Completion entry, FIFO read to trace port | at most 9 core cycles | 6 | testbench, workload run |
 | OCC pulses and switching | exact 0, 1, 2 pulses, no runt | 24 of 24 cases pass | `tests/occ/run.sh` |
-| Floorplan | 4:1 strip, 52% starting utilization | core 451.76 x 113.40 um, 52.3% | run 15, floorplan check |
-| SLVT share of cells | at most 28% | 4.6% after placement | run 15 |
+| Floorplan | 4:1 strip, 52% starting utilization | core 451.76 x 113.40 um, 52.5% | run 16, floorplan check |
+| SLVT share of cells | at most 28% | 4.6% after placement | run 16 |
 | Routing layers | M1 to M7 | set in the flow; not routed | open |
 | Static IR drop per rail | at most 2% | not measured | open |
-| Cells | about 50,000 planned | 106,437 synthesized, 117,073 placed | run 15; see below |
+| Scan | eight chains, none across a domain | 8 chains stitched, shift passes | run 16, `make scan` |
+| Cells | about 50,000 planned | 106,437 synthesized, 116,326 placed | run 16; see below |
 
 The planned 50,000 cells did not hold. The specification, section Sizing,
 gives the corrected size of about 130,000 placed cells with hold buffers, sets
@@ -45,7 +46,8 @@ approach the first figure.
 Closed: the specification, interface, integration notes and review table
 (`doc/`); the two Murphi models (`make model`); the full RTL of every unit;
 the self-checking testbench with its reference model, twelve runs that pass in
-both simulators; the sign-off mutant check (26 of 30 drawn mutants caught, and
+both simulators; the OCC pulse check; the eight scan chains and their shift
+simulation; the sign-off mutant check (26 of 30 drawn mutants caught, and
 19 of 20 in control logic); the constraints of the three modes; synthesis,
 floorplan, power grid, scan-flop swap and placement, with both equivalence
 checks passing; CI.
@@ -61,8 +63,6 @@ frees it (`nct_map_writer`), which no test places yet.
 
 Open, each with its reason in `signoff/pending`:
 
-- Scan chains are swapped in but not stitched, so the floorplan check's chain
-  test and the early sign-off's scan-port exceptions wait for the stitching.
 - Clock trees, routing, GDS, extraction and the whole sign-off in all three
   modes; coverage from RTL freeze.
 - The command table loses inserts at high occupancy (about 30% of inserts in
@@ -89,13 +89,15 @@ It runs `signoff run signoff/iocaste_nct.toml --only lock,design,bench,mutants`,
 the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), the
 equivalence of the placed netlist with the RTL, `signoff run --early` on the
-placed DEF, and the floorplan check with its own bad case. It ends with a line
+placed DEF, the OCC check, the scan shift simulation and the floorplan check,
+each with its own bad case. It ends with a line
 `N passed, N failed`; a check that fails and is listed in `signoff/pending`
 counts as open.
 
 Other targets: `make` (through detailed placement), `make synth`,
 `make equiv-synth`, `make floorplan`, `make place`, `make equiv-place`,
-`make picture`, `make bench` (the twelve testbench runs), `make model` (the
+`make picture`, `make bench` (the twelve testbench runs), `make occ` (the
+OCC check), `make scan` (the shift through every chain), `make model` (the
 protocol models, outside CI). A stage is redone when the content of its inputs
 changes. `make cts`, `route`, `final` and `signoff` are not built yet.
 
