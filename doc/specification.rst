@@ -696,7 +696,7 @@ allows.
 
 The first synthesis of the whole design, at 32 queue pairs, gave 141,648 cells
 and 32,377 registers, so the planned 50,000 cells was far too low. The
-registers that the plan itself asks for account for most of it: the page-map
+registers that the architecture itself asks for account for most of it: the page-map
 slot owners (5,120), the command table's overflow store and valid bits (about
 3,400), the queue contexts and byte counts, the link's lookup and event queues
 and the 256-bit alignment windows. With ASAP7's flops, which have only an
@@ -712,7 +712,7 @@ Cells after synthesis           106,437          run 15
 Registers                       29,970           run 15
 Cells after placement           117,073          run 15 (scan flops,
                                                  taps and repair)
-Hold cells at macro inputs      about 10,000     estimate of the plan
+Hold cells at macro inputs      about 10,000     estimate (Memories)
 Planned placed cells, corrected about 130,000    sum of the two above
 =============================== ================ ======================
 

@@ -83,7 +83,7 @@ tie cells, with 27.8% LVT, 70.4% RVT and 1.8% SLVT. Most inverters follow a
 flop, because ``DFFHQN`` has only an inverted output and each register keeps
 the polarity of the RTL.
 
-These counts are close to three times the plan's 50,000 placed cells, before
+These counts are close to three times the planned 50,000 placed cells, before
 hold buffers, clock trees and the scan stitch are added, so the budgets that
 rest on the cell count (area, hold cells, power) need a new estimate.
 
