@@ -1,0 +1,26 @@
+Run 17: a first clock tree with the flow's stock settings
+=========================================================
+
+To see where the clock trees start from, the placed database of run 16
+(commit ``0df9c18``) was given the flow's own tree step with its stock
+settings and no timing repair after it (4 threads, 45 s). Nothing of this run
+is committed to the flow; it is the baseline for the tree that the
+specification plans.
+
+========== ======= ============= ========= ===========
+Clock      Sinks   Latency (ps)  Skew (ps) Buffers
+========== ======= ============= ========= ===========
+lnk_clk    13,673  251.4 - 722.9 471.5     1,025
+cor_clk    16,134  57.6 - 437.8  380.2     962
+apb_clk    190     301.8 - 304.9 3.1       36
+========== ======= ============= ========= ===========
+
+The limits are 350 ps of insertion and 80 ps of skew per domain, so the stock
+tree misses both in the two fast domains by far, while the small APB tree
+meets them. The tree builder puts the register files and the command-table
+RAMs on the register tree's root with the flops, it balances the branches
+behind about 1,000 clock gates only coarsely, and ``lnk_clk`` reaches 19
+levels. What the plan's tree needs (the SRAM clock pins hung on the register
+tree after it is built, clock wires estimated on M5, bounded skew, trunks on
+the top layers and the ``scan_clk`` branches matched) is the next work, and
+this run's figures are what it must improve on.
