@@ -17,10 +17,10 @@ apb_clk    190     301.8 - 304.9 3.1       36
 
 The limits are 350 ps of insertion and 80 ps of skew per domain, so the stock
 tree misses both in the two fast domains by far, while the small APB tree
-meets them. The tree builder puts the register files and the command-table
-RAMs on the register tree's root with the flops, it balances the branches
-behind about 1,000 clock gates only coarsely, and ``lnk_clk`` reaches 19
-levels. What the plan's tree needs (the SRAM clock pins hung on the register
-tree after it is built, clock wires estimated on M5, bounded skew, trunks on
-the top layers and the ``scan_clk`` branches matched) is the next work, and
-this run's figures are what it must improve on.
+meets them. The causes were not analysed in this run. The likely ones are the
+register files and RAMs sharing the flops' tree, the branches behind about
+1,000 clock gates, and the depth of the ``lnk_clk`` tree (19 levels). The
+tree that the specification plans (SRAM clock pins hung on the register tree
+after it is built, clock wires estimated on M5, bounded skew, trunks on the
+top layers and the ``scan_clk`` branches matched) is the next work, and this
+run's figures are what it must improve on.
