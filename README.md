@@ -25,7 +25,7 @@ are in `runs/`. Run 16 and the testbench and mutant figures come from commit
 | `lnk_clk` setup at SS, 5% OCV, 30 ps uncertainty | within 5% of 1.000 ns (-50 ps) after placement | +52.2 ps (ideal clocks) | run 16 |
 | `cor_clk` setup at SS, 5% OCV, 30 ps uncertainty | within 5% of 1.176 ns (-59 ps) after placement | +78.9 ps (ideal clocks) | run 16 |
 | Setup and hold at SS and FF in func, shift and capture | no negative slack, routed | not built | open |
-| Insertion delay, skew per domain and mode | 350 ps, 80 ps | no clock tree yet | open |
+| Insertion delay, skew per domain and mode | 350 ps, 80 ps | stock tree only: `lnk_clk` 251 to 723 ps, skew 472 ps; `cor_clk` 58 to 438 ps, skew 380 ps | run 17, open |
 | Events retired per 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload run |
 | Completion entry, FIFO read to trace port | at most 9 core cycles | 6 | testbench, workload run |
 | OCC pulses and switching | exact 0, 1, 2 pulses, no runt | 24 of 24 cases pass | `tests/occ/run.sh` |
@@ -61,10 +61,16 @@ samples (`nct_latency_hist`). One shows only with `scan_en` high and
 needs a map install to start in the very cycle that its command's completion
 frees it (`nct_map_writer`), which no test places yet.
 
-Open, each with its reason in `signoff/pending`:
+Open (the sign-off checks that wait for a later stage stand in
+`signoff/pending` with their reasons):
 
 - Clock trees, routing, GDS, extraction and the whole sign-off in all three
-  modes; coverage from RTL freeze.
+  modes; coverage from RTL freeze. A first tree with the flow's stock
+  settings (run 17) misses the insertion and skew limits by far.
+- Global placement raises its density target from 0.62 to 0.85, so the cells
+  are packed with empty stretches beside the crossing column and the command
+  table (run 15); this is to be judged on the congestion map at global
+  route.
 - The command table loses inserts at high occupancy (about 30% of inserts in
   steady state at 512 outstanding commands), a property of the planned two-way
   table that the specification states with its figures.
