@@ -40,8 +40,8 @@ step() {
   return 1
 }
 
-# Sign-off on the sources: lock, design, testbench and mutants
-step signoff_sources signoff run signoff/iocaste_nct.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+# Sign-off on the sources: lock, design, testbench, coverage and mutants
+step signoff_sources signoff run signoff/iocaste_nct.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 # OCC pulses and switching in simulation
 step occ_check make occ

@@ -47,8 +47,9 @@ Closed: the specification, interface, integration notes and review table
 (`doc/`); the two Murphi models (`make model`); the full RTL of every unit;
 the self-checking testbench with its reference model, twelve runs that pass in
 both simulators; the OCC pulse check; the eight scan chains and their shift
-simulation; the sign-off mutant check (26 of 30 drawn mutants caught, and
-19 of 20 in control logic); the constraints of the three modes; synthesis,
+simulation; the sign-off coverage check (98.1% of lines and 94.9% of
+branches) and mutant check (26 of 30 drawn mutants caught, and 19 of 20 in
+control logic); the constraints of the three modes; synthesis,
 floorplan, power grid, scan-flop swap and placement, with both equivalence
 checks passing; CI.
 
@@ -65,7 +66,7 @@ Open (the sign-off checks that wait for a later stage stand in
 `signoff/pending` with their reasons):
 
 - Clock trees, routing, GDS, extraction and the whole sign-off in all three
-  modes; coverage from RTL freeze. A first tree with the flow's stock
+  modes; RTL freeze. A first tree with the flow's stock
   settings (run 17) misses the insertion and skew limits by far.
 - Global placement raises its density target from 0.62 to 0.85, so the cells
   are packed with empty stretches beside the crossing column and the command
@@ -91,7 +92,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/iocaste_nct.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/iocaste_nct.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), the
 equivalence of the placed netlist with the RTL, `signoff run --early` on the
