@@ -15,8 +15,8 @@ level, `iocaste_nct`, in ASAP7 with 14 SRAM macros, and the chip carries two.
 The block is **not signed off**. The design is placed at full size with its
 scan chains stitched; clock trees, routing, GDS and the whole sign-off run are
 the next work. Every figure below names the run that made it; the run records
-are in `runs/`. Run 16 and the testbench and mutant figures come from commit
-`0df9c18` (RTL of `302fb60`).
+are in `runs/`. Run 16 comes from commit `0df9c18`; the testbench, coverage
+and mutant figures from the same RTL (`302fb60`) and testbench (`7b7fb7d`).
 
 ## Targets
 
