@@ -48,6 +48,7 @@ step occ_check make occ
 
 # Flow through global placement, and equivalence of its netlist with the RTL
 step ci_flow make ci-flow
+step signoff_size signoff run signoff/iocaste_nct.toml --only size --out build/signoff/size
 step equiv_place make equiv-place
 step scan_shift make scan
 
