@@ -16,3 +16,4 @@ run,date,commit,stage,threads,wns_lnk_ps,wns_cor_ps,tns_ps,hold_ff_ps,overflow,d
 15,2026-12-20,b3e2943,detailed placement,4,51.8,88.4,0.0,-3.7,0.0998,,19827.4,53,117073
 16,2026-12-20,0df9c18,detailed placement (chains stitched),4,52.2,78.9,0.0,-4.3,0.0998,,19926.5,53,116326
 17,2026-12-20,0df9c18,clock tree (stock settings; not committed),4,,,,,,,,,
+18,2026-12-20,0df9c18,global route (stock tree; not committed),4,,,,,8 edges,,,,
