@@ -70,8 +70,9 @@ Open (the sign-off checks that wait for a later stage stand in
   settings (run 17) misses the insertion and skew limits by far.
 - Global placement raises its density target from 0.62 to 0.85, so the cells
   are packed with empty stretches beside the crossing column and the command
-  table (run 15); this is to be judged on the congestion map at global
-  route.
+  table (run 15). A first global route on the stock tree (run 18) uses a
+  quarter of the routing resources and leaves 8 tracks of overflow on 8 edges
+  near the channel below the crossing column.
 - The command table loses inserts at high occupancy (about 30% of inserts in
   steady state at 512 outstanding commands), a property of the planned two-way
   table that the specification states with its figures.
