@@ -24,3 +24,10 @@ tree that the specification plans (SRAM clock pins hung on the register tree
 after it is built, clock wires estimated on M5, bounded skew, trunks on the
 top layers and the ``scan_clk`` branches matched) is the next work, and this
 run's figures are what it must improve on.
+
+A second tree with a skew limit of 60 ps (``-max_skew 60``) came out the same
+(``lnk_clk`` 239.0 to 725.8 ps, ``cor_clk`` 56.3 to 453.9 ps), and the tree
+builder reported that it had balanced the tree and kept 114 ps back for
+legalizing and routing. The spread therefore comes from the structure the
+tree is given, not from the skew bound, which is the first thing to analyse
+per sink (flops behind clock gates, flops beside the OCC, macro clock pins).
