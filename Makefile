@@ -104,7 +104,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Global placement, then detailed placement with the reports and the DEFs
 $(STAMPS)/global_place.sha: $(STAMPS)/floorplan.sha FORCE
-	$(call fingerprint,$(STAMPS)/floorplan.sha flow/scan_stitch.tcl,$(PNR_VERSION),$(NUM_CORES))
+	$(call fingerprint,$(STAMPS)/floorplan.sha flow/occ_place.tcl flow/scan_stitch.tcl,$(PNR_VERSION),$(NUM_CORES))
 
 $(STAMPS)/global_place.done: $(STAMPS)/global_place.sha | $(RESULTS)/2_floorplan.odb
 	@echo "Global placement: $(RESULTS)"
