@@ -17,3 +17,5 @@ run,date,commit,stage,threads,wns_lnk_ps,wns_cor_ps,tns_ps,hold_ff_ps,overflow,d
 16,2026-12-20,0df9c18,detailed placement (chains stitched),4,52.2,78.9,0.0,-4.3,0.0998,,19926.5,53,116326
 17,2026-12-20,0df9c18,clock tree (stock settings; not committed),4,,,,,,,,,
 18,2026-12-20,0df9c18,global route (stock tree; not committed),4,,,,,8 edges,,,,
+19,2026-12-20,9cfc527,detailed placement (OCCs fixed),4,71.5,94.1,0.0,-4.3,0.0992,,19947.7,53,116205
+20,2026-12-20,9cfc527,clock tree (LVT buffers; not committed),4,,,,,,,,,

@@ -10,31 +10,31 @@ and phase, bins its latency and sends a 128-bit trace record north. APB
 configures the block and reads its counters and histogram. It is one flat
 level, `iocaste_nct`, in ASAP7 with 14 SRAM macros, and the chip carries two.
 
-![Placed layout, run 16](runs/placed.png)
+![Placed layout, run 19](runs/placed.png)
 
 The block is **not signed off**. The design is placed at full size with its
 scan chains stitched; clock trees, routing, GDS and the whole sign-off run are
 the next work. Every figure below names the run that made it; the run records
-are in `runs/`. Run 16 comes from commit `0df9c18`; the testbench, coverage
+are in `runs/`. Run 19 comes from commit `9cfc527`; the testbench, coverage
 and mutant figures from the same RTL (`302fb60`) and testbench (`7b7fb7d`).
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| `lnk_clk` setup at SS, 5% OCV, 30 ps uncertainty | within 5% of 1.000 ns (-50 ps) after placement | +52.2 ps (ideal clocks) | run 16 |
-| `cor_clk` setup at SS, 5% OCV, 30 ps uncertainty | within 5% of 1.176 ns (-59 ps) after placement | +78.9 ps (ideal clocks) | run 16 |
+| `lnk_clk` setup at SS, 5% OCV, 30 ps uncertainty | within 5% of 1.000 ns (-50 ps) after placement | +71.5 ps (ideal clocks) | run 19 |
+| `cor_clk` setup at SS, 5% OCV, 30 ps uncertainty | within 5% of 1.176 ns (-59 ps) after placement | +94.1 ps (ideal clocks) | run 19 |
 | Setup and hold at SS and FF in func, shift and capture | no negative slack, routed | not built | open |
-| Insertion delay, skew per domain and mode | 350 ps, 80 ps | stock tree only: `lnk_clk` 251 to 723 ps, skew 472 ps; `cor_clk` 58 to 438 ps, skew 380 ps | run 17, open |
+| Insertion delay, skew per domain and mode | 350 ps, 80 ps | trial trees only: most link registers at 350 to 399 ps, core at 450 to 499 ps | runs 17 and 20, open |
 | Events retired per 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload run |
 | Completion entry, FIFO read to trace port | at most 9 core cycles | 6 | testbench, workload run |
 | OCC pulses and switching | exact 0, 1, 2 pulses, no runt | 24 of 24 cases pass | `tests/occ/run.sh` |
-| Floorplan | 4:1 strip, 52% starting utilization | core 451.76 x 113.40 um, 52.5% | run 16, floorplan check |
-| SLVT share of cells | at most 28% | 4.6% after placement | run 16 |
+| Floorplan | 4:1 strip, 52% starting utilization | core 451.76 x 113.40 um, 52.5% | run 19, floorplan check |
+| SLVT share of cells | at most 28% | 3.9% after placement | run 19 |
 | Routing layers | M1 to M7 | set in the flow; not routed | open |
 | Static IR drop per rail | at most 2% | not measured | open |
-| Scan | eight chains, none across a domain | 8 chains stitched, shift passes | run 16, `make scan` |
-| Cells | about 50,000 planned | 106,437 synthesized, 116,326 placed | run 16; see below |
+| Scan | eight chains, none across a domain | 8 chains stitched, shift passes | run 19, `make scan` |
+| Cells | about 50,000 planned | 106,437 synthesized, 116,205 placed | run 19; see below |
 
 The planned 50,000 cells did not hold. The specification, section Sizing,
 gives the corrected size of about 130,000 placed cells with hold buffers, sets
@@ -66,8 +66,10 @@ Open (the sign-off checks that wait for a later stage stand in
 `signoff/pending` with their reasons):
 
 - Clock trees, routing, GDS, extraction and the whole sign-off in all three
-  modes; RTL freeze. A first tree with the flow's stock
-  settings (run 17) misses the insertion and skew limits by far.
+  modes; RTL freeze. Trial trees (runs 17 and 20) miss the insertion limit:
+  fixing the OCCs where the plan puts them brought the link domain to about
+  350 to 399 ps, and the core domain, whose tree starts 155 um from its pin,
+  still needs a trunk on the top layers.
 - Global placement raises its density target from 0.62 to 0.85, so the cells
   are packed with empty stretches beside the crossing column and the command
   table (run 15). A first global route on the stock tree (run 18) uses a
