@@ -67,7 +67,7 @@ Open (the sign-off checks that wait for a later stage stand in
 
 - Clock trees, routing, GDS, extraction and the whole sign-off in all three
   modes; RTL freeze. Trial trees (runs 17 and 20) miss the insertion limit:
-  fixing the OCCs where the plan puts them brought the link domain to about
+  fixing the OCCs where the specification's floorplan puts them brought the link domain to about
   350 to 399 ps, and the core domain, whose tree starts 155 um from its pin,
   still needs a trunk on the top layers.
 - Global placement raises its density target from 0.62 to 0.85, so the cells
