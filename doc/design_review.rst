@@ -87,7 +87,7 @@ A status of covered means that the named test or run exists and passes.
        their muxes.
      - insertion and skew script per domain and mode, after CTS and on the
        routed design
-     - open: no clock tree yet
+     - open: OCCs fixed at their planned places; trial trees in the run records
    * - R7
      - The map is read only on ``lnk_clk`` and a 128-bit table entry can list
        eight install places, while a 128 KB read installs 33 pages. About
