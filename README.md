@@ -96,13 +96,14 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/iocaste_nct.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with its checks (unconstrained endpoints,
-constraints that match nothing, illegal macros, unconnected supplies), the
-equivalence of the placed netlist with the RTL, `signoff run --early` on the
-placed DEF, the OCC check, the scan shift simulation and the floorplan check,
-each with its own bad case. It ends with a line
-`N passed, N failed`; a check that fails and is listed in `signoff/pending`
-counts as open.
+the sign-off size check on the synthesized netlist, the flow through global
+placement with its checks (unconstrained endpoints, constraints that match
+nothing, illegal macros, unconnected supplies), the equivalence of the placed
+netlist with the RTL, `signoff run --early` on the placed DEF, the OCC check,
+the scan shift simulation and the floorplan check, each with its own bad case.
+It ends with a line `N passed, N failed`; a check that fails and is listed in
+`signoff/pending` counts as open. On a clean clone it takes about 28 minutes
+on this machine, most of it in the mutant and early sign-off checks.
 
 Other targets: `make` (through detailed placement), `make synth`,
 `make equiv-synth`, `make floorplan`, `make place`, `make equiv-place`,
