@@ -29,7 +29,7 @@ LOGS = $(ORFS_WORK)/logs/asap7/$(TOP)/$(VARIANT)
 include tools/tools.mk
 
 .PHONY: all synth equiv-synth floorplan place equiv-place picture model bench occ scan ci-flow ci
-.PHONY: cts grt route final signoff clocks-cts clocks stats xcheck scan-final picture-routed FORCE
+.PHONY: cts grt route eco final signoff clocks-cts clocks stats xcheck scan-final picture-routed FORCE
 
 all: place
 
@@ -205,10 +205,14 @@ occ:
 	tests/occ/run.sh
 	tests/occ/run.sh --bug
 
-# Clock trees, with timing repaired on them
+# Clock trees, with timing repaired on them, then the shift balance and hold
+# repair in shift. Sessions that time shift read a copy of its constraints
+# alone, named here.
+SHIFT_SDC_NAME = shift_mode.sdc
+
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	$(call fingerprint,$(STAMPS)/place.sha flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl \
-	  flow/scan_balance.tcl constraints/shift.sdc constraints/capture.sdc,$(PNR_VERSION),$(NUM_CORES))
+	  flow/scan_balance.tcl flow/shift_clock.tcl flow/shift_hold.tcl constraints/shift.sdc constraints/capture.sdc,$(PNR_VERSION),$(NUM_CORES))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
 	@echo "Clock trees: $(RESULTS)"
@@ -217,6 +221,10 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha | $(RESULTS)/3_place.odb
 	BALANCE_SHIFT_SDC=$(CURDIR)/constraints/shift.sdc BALANCE_CAPTURE_SDC=$(CURDIR)/constraints/capture.sdc \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_balance.tcl RUN_LOG_NAME_STEM=4_2_scan_balance > /dev/null
 	@grep -h "^Shift balance" $(LOGS)/4_2_scan_balance.log
+	cp constraints/shift.sdc $(RESULTS)/$(SHIFT_SDC_NAME)
+	SHIFT_SDC_NAME=$(SHIFT_SDC_NAME) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_shift_hold > /dev/null
+	@grep -h "^Shift hold\|^worst slack" $(LOGS)/4_3_shift_hold.log
 	$(ORFS) -o $(RESULTS)/4_1_cts.odb do-4_cts
 	@$(call def_command,$(RESULTS)/4_cts.odb,$(RESULTS)/4_cts.def) > $(LOGS)/4_cts_def.log 2>&1 \
 	  || { tail -20 $(LOGS)/4_cts_def.log; exit 1; }
@@ -245,14 +253,38 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha | $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
 
-# Final database, reports, DEF, netlist and GDS
-$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
-	$(call fingerprint,$(STAMPS)/route.sha,$(PNR_VERSION),$(NUM_CORES))
+# Shift ECO on the routed layout: extract, pad the scan_clk branches for the
+# least skew, add hold buffers where shift misses hold at either corner, and
+# route the touched nets again. The APB margin covers the flow's extraction,
+# which read the APB tree 12.6 ps earlier than sign-off did (run 29).
+ECO_HOLD_MARGIN = 5
+ECO_APB_MARGIN = 15
 
-$(RESULTS)/6_final.gds: $(STAMPS)/final.sha | $(RESULTS)/5_route.odb
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
+	$(call fingerprint,$(STAMPS)/route.sha flow/eco_shift.tcl flow/shift_clock.tcl constraints/shift.sdc,$(PNR_VERSION),$(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_APB_MARGIN))
+
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sha | $(RESULTS)/5_route.odb
+	@echo "Shift ECO: $(RESULTS)"
+	@rm -f $@
+	cp constraints/shift.sdc $(RESULTS)/$(SHIFT_SDC_NAME)
+	SHIFT_SDC_NAME=$(SHIFT_SDC_NAME) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_APB_MARGIN=$(ECO_APB_MARGIN) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift > /dev/null
+	@grep -h "^Shift ECO\|^worst slack" $(LOGS)/5_4_eco_shift.log
+	@test -f $@ || { echo "Shift ECO: no database written, see $(LOGS)/5_4_eco_shift.log"; exit 1; }
+
+eco: $(RESULTS)/5_4_eco.odb
+
+# Final database, reports, DEF, netlist and GDS, from the ECO's database
+$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
+	$(call fingerprint,$(STAMPS)/eco.sha,$(PNR_VERSION),$(NUM_CORES))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sha | $(RESULTS)/5_4_eco.odb
 	@echo "Final: $(RESULTS)"
 	@rm -f $@
-	$(ORFS) -o $(RESULTS)/5_route.odb -o $(RESULTS)/5_route.sdc do-finish
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) -o $(RESULTS)/5_route.odb -o $(RESULTS)/5_route.sdc -o $(RESULTS)/6_1_fill.odb \
+	  -o $(RESULTS)/6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) -o $(RESULTS)/5_route.odb -o $(RESULTS)/5_route.sdc -o $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 
 final: $(RESULTS)/6_final.gds

@@ -582,9 +582,16 @@ The trees are built as follows:
   buffers until the core registers meet the link registers' mean arrival. The
   APB branch also clocks the APB domain in capture, so it is padded only as
   far as the insertion limit leaves room there, with 10 ps kept back. Hold
-  is then repaired in shift, where the crossings between the domains become
-  paths on the one ``scan_clk``, with 30 ps more margin on the input ports.
+  is then repaired in shift, in a session that reads the shift constraints
+  alone, where the crossings between the domains become paths on the one
+  ``scan_clk``, with 30 ps more margin on the input ports.
 * Every port buffer is kept through repair.
+* After detailed routing, an ECO extracts the routed wires and times shift at
+  both corners. It pads the core and APB branches again, for the least skew
+  that keeps the APB domain 15 ps under the insertion limit (the flow's
+  extraction reads the APB tree about 13 ps earlier than sign-off), adds hold
+  buffers where shift misses 5 ps of hold slack, and routes only the nets
+  whose pins changed.
 
 The plan made the clock buffers LVT and ran the trunks on M6 and M7. LVT trees
 reached about 394 ps in func, so the buffers are SLVT. The router chooses the
