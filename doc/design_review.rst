@@ -63,8 +63,8 @@ A status of covered means that the named test or run exists and passes.
        ``scan_clk`` is low and the gate is closed.
      - OCC simulation (0, 1 and 2 pulses, no runt at either switch), modes
        run, sign-off slack and pulse-width checks in all three modes
-     - partly: OCC check covered; slack passes in func and capture, and in
-       shift but for 2 hold endpoints (run 29)
+     - covered: OCC check; sign-off slack passes in all three modes at SS
+       and FF (run 32, partial run; the whole run's result is in the README)
    * - R5
      - A link reset with the FIFO empty at pointer 37 set the write pointer to
        0. Five Gray bits changed at once, and the core could read 255 phantom
@@ -84,12 +84,14 @@ A status of covered means that the named test or run exists and passes.
      - high
      - The link OCC and ``lnk_clk`` pin sit at the west end of the link region
        beside the crossing column, and the ``scan_clk`` branches are padded
-       ahead of their muxes. As built, the trees use SLVT buffers and the
-       trunks are routed at double width (specification, Clock trees).
+       ahead of their muxes. As built, the trees use SLVT buffers, and an
+       ECO after routing pads the APB branch again on the routed wires
+       (specification, Clock trees).
      - insertion and skew script per domain and mode, after CTS and on the
        routed design
-     - open: func and capture meet both limits in every domain; shift misses
-       them (407 ps and 117 ps at SS, run 29), see the run records
+     - open: func and capture meet both limits in every domain; shift meets
+       the skew limit at FF (76 ps) and misses both at SS (415 ps and 93 ps,
+       run 32), see the run records
    * - R7
      - The map is read only on ``lnk_clk`` and a 128-bit table entry can list
        eight install places, while a 128 KB read installs 33 pages. About
@@ -138,7 +140,7 @@ A status of covered means that the named test or run exists and passes.
      - Unused write masks are tied, about 10,000 hold cells are budgeted, and
        ``QUEUE_PAIRS`` is set against the placed-cell estimate.
      - cell counts of the first placement and of the routed design in runs/
-     - covered: 126,411 routed logic cells with 7,763 hold buffers (run 29)
+     - covered: 127,047 routed logic cells with 8,398 hold buffers (run 32)
    * - R12
      - The crossing column draws 16 mW in about 50 x 67 um. An 8.36 um macro
        can miss every M5 strap, and one strap segment with its M6 run drops

@@ -28,3 +28,6 @@ run,date,commit,stage,threads,wns_lnk_ps,wns_cor_ps,tns_ps,hold_ff_ps,overflow,d
 27,2026-12-20,ac8f44a,final (scan_clk branches; hold repaired in shift; worst setup +57.1 ps),4,,,0.0,,0 tracks,0,,,134441
 28,2026-12-20,90b336f,final (double-width trunks; APB padding by routed figures; worst setup +103.1 ps),4,,,0.0,,0 tracks,0,,,134933
 29,2026-12-20,2660a7a,final (shift budgets from the built tree; port buffers kept; worst setup +61.1 ps),4,,,0.0,,0 tracks,0,,,132639
+30,2026-12-21,uncommitted,final (hold repaired in shift with its own constraints; hold ECO after routing),4,,,0.0,,11 edges at global route,0,,,
+31,2026-12-21,uncommitted,final (routed shift ECO with core pads taken out; worst setup +4.7 ps),4,,,0.0,,11 edges at global route,0,,,
+32,2026-12-21,d274f29,final (routed shift ECO: one APB pad and 6 hold buffers; worst setup +74.7 ps),4,,,0.0,1.8,11 edges at global route,0,,48.2,133275

@@ -10,90 +10,58 @@ and phase, bins its latency and sends a 128-bit trace record north. APB
 configures the block and reads its counters and histogram. It is one flat
 level, `iocaste_nct`, in ASAP7 with 14 SRAM macros, and the chip carries two.
 
-![Routed layout, run 29: cells by unit (link green, core yellow, event FIFO magenta, APB cyan)](runs/routed.png)
+![Routed layout, run 32: cells by unit (link green, core yellow, event FIFO magenta, APB cyan)](runs/routed.png)
 
-![Routed layout, run 29: signal and clock wires](runs/routed_wires.png)
+![Routed layout, run 32: signal and clock wires](runs/routed_wires.png)
 
 The block is **not signed off**. It is routed to a GDS with no router faults
-(run 29, commit `2660a7a`). The whole sign-off ran on run 28 (commit
-`90b336f`) in all three modes; run 29 fixed two of its misses and was checked
-again for slack and electrical rules. What is still missed is listed below
-and in `signoff/pending`. The RTL is frozen (see RTL freeze). Every figure
-names the run that made it; the run records are in `runs/`, the sign-off
-excerpts of the sign-off reports in `runs/29_signoff.rst`.
+(run 32, commit `d274f29`), and `signoff run --only slack,electrical` passes
+both on it: setup and hold meet in func, shift and capture at SS and FF. The
+shift mode misses the clock insertion limit and, at SS, the skew limit (review
+item R6), which the project's clock report measures. What is still missed is
+listed below and in `signoff/pending`. The RTL is frozen (see RTL freeze).
+Every figure names the run that made it; the run records are in `runs/`.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS and FF in func, shift and capture | no negative slack, routed | +69 ps at SS in func and capture, +323 ps in shift | sign-off, run 29 |
-| Hold at SS and FF in func and capture | no negative slack, routed | +5.7 ps at FF | sign-off, run 29 |
-| Hold in shift | no negative slack, routed | 2 of 62,159 endpoints at -24 ps (FF) and -20 ps (SS), from `scan_in[6]` | sign-off, run 29: **open** |
-| Insertion delay per domain, func and capture | 350 ps at SS | func: link 273, core 313, APB 218; capture: link 304, core 345, APB 319 | clock report, run 29 |
-| Insertion delay, shift (all registers as one domain) | 350 ps at SS | 412 ps at SS, 285 at FF | clock report, run 29: **open** |
-| Skew per domain, func and capture | 80 ps | 12 to 47 ps | clock report, run 29 |
-| Skew, shift | 80 ps | 109 ps at SS, 85 at FF | clock report, run 29: **open** |
+| Setup at SS and FF in func, shift and capture | no negative slack, routed | +82 ps in func and +78 ps in capture at SS, +318 ps in shift | sign-off, run 32 |
+| Hold at SS and FF in func, shift and capture | no negative slack, routed | +5.7 ps at FF in func and capture, +1.8 ps at FF in shift | sign-off, run 32 |
+| Insertion delay per domain, func and capture | 350 ps at SS | func: link 272, core 313, APB 217; capture: link 303, core 345, APB 340 | clock report, run 32 |
+| Insertion delay, shift (all registers as one domain) | 350 ps at SS | 415 ps at SS, 288 at FF | clock report, run 32: **open** |
+| Skew per domain, func and capture | 80 ps | 12 to 48 ps | clock report, run 32 |
+| Skew, shift | 80 ps | 93 ps at SS, 76 at FF | clock report, run 32: **open** at SS |
 | Events retired per 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload run |
 | Completion entry, FIFO read to trace port | at most 9 core cycles | 6 | testbench, workload run |
 | OCC pulses and switching | exact 0, 1, 2 pulses, no runt | 24 of 24 cases pass | `make occ` |
-| Control outputs after reset, four states | none unknown | none in 5,853 samples | `tests/xcheck`, run 29 netlist |
+| Control outputs after reset, four states | none unknown | none in 5,853 samples | `tests/xcheck`, run 32 netlist |
 | Floorplan | 4:1 strip, 52% starting utilization | core 451.76 x 113.40 um, 52.5% | floorplan check, run 29 |
-| Utilization of the core, routed | reported | 48.1% (logic and taps over core less macros) | `scripts/layout_stats.sh`, run 29 |
-| SLVT share of cells | at most 28% | 2.5% | `scripts/layout_stats.sh`, run 29 |
-| Routing layers | M1 to M7 | M2 to M7, no router faults | run 29 |
+| Utilization of the core, routed | reported | 48.2% (logic and taps over core less macros) | `scripts/layout_stats.sh`, run 32 |
+| SLVT share of cells | at most 28% | 2.3% | `scripts/layout_stats.sh`, run 32 |
+| Routing layers | M1 to M7 | M2 to M7, no router faults | run 32 |
 | Static IR drop per rail | at most 2% (12.6 mV) | 9.2 mV on VDD, 7.0 mV on VSS | sign-off, run 28 |
-| Scan | eight chains, none across a domain | 8 chains, shift passes on the routed netlist | `tests/scan`, run 29 |
-| Cells | about 50,000 planned | 106,437 synthesized, 126,411 routed logic cells | run 29; see below |
-
+| Scan | eight chains, none across a domain | 8 chains, shift passes on the routed netlist | `tests/scan`, run 32 |
+| Cells | about 50,000 planned | 106,437 synthesized, 127,047 routed logic cells | run 32; see below |
 The planned 50,000 cells did not hold. The specification, section Sizing,
 gives the corrected size of about 130,000 placed cells with hold buffers, sets
 `QUEUE_PAIRS` to 16 and explains where the registers go; nothing was cut to
-approach the first figure. The routed layout has 126,411 logic cells and 6,228
-taps, of which 7,763 are hold buffers.
+approach the first figure. The routed layout has 127,047 logic cells and 6,228
+taps, of which 8,398 are hold buffers.
 
 ## Sign-off
 
-`signoff run signoff/iocaste_nct.toml` ran whole on run 28 (`make signoff`
-runs it and the project's own checks).
-The run read a pending list that had been written before any routed run,
-so each check that passed outright also failed on its own stale row; the table
-gives each check's own items. Only electrical and slack missed on their own,
-and run 29 fixed the first and all but two endpoints of the second. The run
-had not ended at this landing: drc and gatesim were still running, so it gave
-no verdict, and goals, record, mutants, faults and levels had not run. `runs/29_signoff.rst` holds excerpts of the reports.
-
-| Check | Run 28 | Items |
-|---|---|---|
-| rebuilt | not applicable | no [[rebuilt]] view is listed |
-| lock | pass | 2 of 2 items passed |
-| frozen | not applicable | the configuration freezes nothing |
-| antenna | no items | the kit has no antenna rules; the one failing item is the stale pending row |
-| size | pass | 2 of 2 items passed |
-| placement | pass | 4 of 5 items passed (the failing item is the stale pending row) |
-| structure | pass | 7 of 8 items passed (the failing item is the stale pending row) |
-| grid | pass | 7 of 8 items passed (the failing item is the stale pending row) |
-| design | pass | 14 of 14 items passed |
-| crossings | pass | 16 of 17 items passed (the failing item is the stale pending row) |
-| lvs | pass | 7 of 8 items passed (the failing item is the stale pending row) |
-| macros | pass | 15 of 16 items passed (the failing item is the stale pending row) |
-| equiv | pass | 6 of 7 items passed (the failing item is the stale pending row) |
-| electrical | miss | port_buffers: 1 ports meet logic with no buffer or pad between: trc_ready |
-| parasitics | pass | 3 of 4 items passed (the failing item is the stale pending row) |
-| slack | miss | hold/shift/SS: -0.034448 ns (at least 0), scan_in[5] to u_core.u_cmd_table.compare_key[2]$_DFF_P_/SI; 3 of 62159 endpoints miss, by 0.08686 ns in all; hold/shift/FF: -0.02858 ns (at least 0), scan_in[5] to u_core.u_cmd_table.compare_key[2]$_DFF_P_/SI; 36 of 62159 endpoints miss, by 0.195 ns in all |
-| corners | pass | 14 of 15 items passed (the failing item is the stale pending row) |
-| coverage | pass | 3 of 3 items passed |
-| power | pass | 5 of 6 items passed (the failing item is the stale pending row) |
-| rtl | pass | 7 of 8 items passed (the failing item is the stale pending row) |
-| bench | pass | 18 of 18 items passed |
-| ir | pass | 2 of 3 items passed (the failing item is the stale pending row) |
-| routing | pass | 6 of 7 items passed (the failing item is the stale pending row) |
-| exceptions | pass | 3 of 4 items passed (the failing item is the stale pending row) |
-| clocks | pass | 21 of 22 items passed (the failing item is the stale pending row) |
-| sdc | pass | 35 of 36 items passed (the failing item is the stale pending row) |
-| constrained | pass | 26 of 27 items passed (the failing item is the stale pending row) |
-| drc | not finished | 63 of 111 windows checked at this landing; beyond the rules that stock blocks break, they held markers of M4.W.5 (96), M5.W.5 (30), V1.M2.EN.2 (46), M2.A.1 (26), M3.A.1 (7), GCUT.AUX.1 (130), M3.S.2 and M3.S.6 (1 each) |
-| gatesim | not finished | the routed netlist's runs of fetch, map, the three resets, table and workload had ended at this landing, and burst was running |
-| goals, record, mutants, faults, levels | not run | they come after drc and gatesim, which had not finished |
+`signoff run signoff/iocaste_nct.toml` (`make signoff` runs it and the
+project's own checks) last ran whole on run 28 (commit `90b336f`), and was
+stopped before its end; `runs/29_signoff.rst` gives each check of that run.
+Runs 29 to 32 fixed its misses: a port buffer that repair removed, and shift
+hold, which the flow never timed on the scan inputs because the functional
+constraints' exceptions stayed loaded (`runs/30_shift_eco.rst`). On run 32,
+`signoff run --only slack,electrical` passes both checks. The DRC markers
+beyond the stock rules that run 28's windows held all lie in the margins
+around the windows and none counts (`runs/30_shift_eco.rst`). A whole run on
+run 32 was started for this landing; its result replaces this paragraph
+when it ends.
 
 ## RTL freeze
 
@@ -113,8 +81,9 @@ the self-checking testbench with its reference model, twelve runs that pass in
 both simulators; the OCC pulse check; the eight scan chains and their shift
 simulation, on the placed and on the routed netlist; coverage and mutants; the
 constraints of the three modes; synthesis, floorplan, power grid, scan-flop
-swap, placement, clock trees, global and detailed routing, fill and the GDS
-(`make final`), with both equivalence checks; the project's layout checks
+swap, placement, clock trees, global and detailed routing, the shift ECO on
+the routed layout, fill and the GDS (`make final`), with both equivalence
+checks; setup and hold in all three modes at SS and FF; the project's layout checks
 (clock insertion and skew, utilization and Vt shares, unknown outputs after
 reset); CI.
 
@@ -129,26 +98,21 @@ frees it (`nct_map_writer`), which no test places yet.
 
 Open:
 
-- Shift insertion and skew (review item R6). In shift, `scan_clk` reaches the
-  link tree through a 300 um branch and two muxes, and the latest register
-  comes at 412 ps at SS. The APB domain also runs on `scan_clk` in capture, so
-  its branch can be padded toward the link's arrival only as far as its own
-  capture insertion allows (319 ps with three pads), which leaves 109 ps of
-  skew at SS and 85 ps at FF. Three approaches to the trees are in the run
-  records (runs 21 to 29): the tree builder with LVT buffers, a tree written
-  by hand, and SLVT trees with hand-built trunks and padded branches. What
-  limits it is the branch to the link OCC; the next steps are to shorten that
-  branch and to pad the others on the routed layout by ECO.
-- Hold in shift on two paths from `scan_in[6]` to the first register of its
-  chain (-24 ps at FF, run 29), which the flow's estimate passed. An ECO on
-  the routed layout is the planned fix.
-- DRC: the kit's deck had found markers beyond the stock rules in the 63 of
-  111 windows that it had checked at this landing (widths on M4 and M5,
-  minimum areas on M2 and M3, a via enclosure and a gate-cut rule); they are
-  not yet located or explained. The double-width trunks of run 28 are a
-  suspect for the width rules.
-- The whole sign-off must run to its end on the current layout, with the
-  pending list that `signoff/pending` now holds.
+- Shift insertion and skew (review item R6). In shift, `scan_clk` enters on
+  the west edge, as the pin plan requires, and reaches the link tree through a
+  300 um branch and two muxes; the link tree adds about 245 ps below its OCC.
+  The latest register comes at 415 ps at SS. The APB domain also runs on
+  `scan_clk` in capture, so its branch is padded only until that domain is
+  10 ps under the insertion limit in capture (340 ps), which leaves 93 ps of
+  skew at SS; at FF the skew is 76 ps and meets the limit (run 32). Four
+  approaches are in the run records (runs 21 to 32): the tree builder with
+  LVT buffers, a tree written by hand, SLVT trees with hand-built trunks and
+  padded branches, and padding again on the routed layout by ECO. What limits
+  it is the branch to the link OCC: a trial with `scan_clk` on the south edge,
+  100 um from that OCC, read the link registers 83 ps earlier at the tree
+  stage, but the scan pins must enter on the west edge.
+- The whole sign-off must run to its end on run 32; `runs/signoff.csv` is
+  written by that run.
 - The command table loses inserts at high occupancy (about 30% of inserts in
   steady state at 512 outstanding commands), a property of the planned two-way
   table that the specification states with its figures.
@@ -196,8 +160,8 @@ timing audits).
 
 Other targets: `make` (through detailed placement), `make synth`,
 `make equiv-synth`, `make floorplan`, `make place`, `make equiv-place`,
-`make cts`, `make grt`, `make route`, `make final` (fill, reports, DEF,
-netlist and GDS), `make clocks-cts` (the clock report on the tree before
+`make cts`, `make grt`, `make route`, `make eco` (the shift ECO on the
+routed layout), `make final` (reports, DEF, netlist and GDS), `make clocks-cts` (the clock report on the tree before
 routing), `make picture` and `make picture-routed`, `make bench` (the twelve
 testbench runs), `make occ` (the OCC check), `make scan` (the shift through
 every chain of the placed netlist), `make model` (the protocol models, outside
