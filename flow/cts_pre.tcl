@@ -108,8 +108,10 @@ foreach load $scan_loads {
   lassign $load target pin
   cts_branch $scan_root $target $pin $::env(CTS_TRUNK_STEP) $::env(CTS_TRUNK_CELL) [string map {. _} $target]
 }
-# Route the trunks and branches at twice the width and spacing on M4 to M7,
-# which halves their resistance
+# Ask for twice the width and spacing on M4 to M7 for the trunks and branches.
+# The router keeps the least width on these layers and writes the wires as
+# taper, since the cuts under a wider wire would have to be as wide, so the
+# rule leaves their resistance as it is.
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
