@@ -89,5 +89,6 @@ lay beyond them::
   M5.W.5        30     M2.A.1      26     M3.A.1        7
   M3.S.2         1     M3.S.6       1
 
-They are not yet located. The width rules on M4 and M5 may come from the
-double-width rule that run 28 gave the clock trunks.
+They were located later (``runs/30_shift_eco.rst``): every one lies in the
+margin around its window, outside the window itself, so the check counts none
+of them. The figures above are the raw counts of the window files.
