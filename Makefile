@@ -293,7 +293,7 @@ final: $(RESULTS)/6_final.gds
 # and mode, utilization and Vt shares, and unknown outputs after reset
 FINAL_DEF = $(RESULTS)/6_final.def
 SIGNOFF_OUT = build/signoff/iocaste_nct
-SIGNOFF_CORES = 4
+SIGNOFF_CORES = 8
 
 clocks-cts: $(RESULTS)/4_cts.odb
 	scripts/clock_report.sh --def $(RESULTS)/4_cts.def --out clocks/cts

@@ -14,13 +14,15 @@ level, `iocaste_nct`, in ASAP7 with 14 SRAM macros, and the chip carries two.
 
 ![Routed layout, run 32: signal and clock wires](runs/routed_wires.png)
 
-The block is **not signed off**. It is routed to a GDS with no router faults
-(run 32, commit `d274f29`), and `signoff run --only slack,electrical` passes
-both on it: setup and hold meet in func, shift and capture at SS and FF. The
-shift mode misses the clock insertion limit and, at SS, the skew limit (review
-item R6), which the project's clock report measures. What is still missed is
-listed below and in `signoff/pending`. The RTL is frozen (see RTL freeze).
-Every figure names the run that made it; the run records are in `runs/`.
+The sign-off command passes on the routed layout: `signoff run
+signoff/iocaste_nct.toml` ended with **SIGNOFF PASS** on run 32 (commit
+`d274f29`), in func, shift and capture at SS and FF (func also at TT). Two
+targets that the command does not measure stay open, and are listed in
+`signoff/pending` and below: in shift, where every register is on
+`scan_clk`, the clock insertion delay (415 ps at SS against 350 ps) and the
+skew at SS (93 ps against 80 ps; 76 ps at FF meets it), review item R6. The
+RTL is frozen (see RTL freeze). Every figure names the run that made it; the
+run records are in `runs/`.
 
 ## Targets
 
@@ -40,7 +42,7 @@ Every figure names the run that made it; the run records are in `runs/`.
 | Utilization of the core, routed | reported | 48.2% (logic and taps over core less macros) | `scripts/layout_stats.sh`, run 32 |
 | SLVT share of cells | at most 28% | 2.3% | `scripts/layout_stats.sh`, run 32 |
 | Routing layers | M1 to M7 | M2 to M7, no router faults | run 32 |
-| Static IR drop per rail | at most 2% (12.6 mV) | 9.2 mV on VDD, 7.0 mV on VSS | sign-off, run 28 |
+| Static IR drop per rail | at most 2% (12.6 mV) | 9.2 mV on VDD, 7.0 mV on VSS | sign-off, run 32 |
 | Scan | eight chains, none across a domain | 8 chains, shift passes on the routed netlist | `tests/scan`, run 32 |
 | Cells | about 50,000 planned | 106,437 synthesized, 127,047 routed logic cells | run 32; see below |
 The planned 50,000 cells did not hold. The specification, section Sizing,
@@ -51,17 +53,34 @@ taps, of which 8,398 are hold buffers.
 
 ## Sign-off
 
-`signoff run signoff/iocaste_nct.toml` (`make signoff` runs it and the
-project's own checks) last ran whole on run 28 (commit `90b336f`), and was
-stopped before its end; `runs/29_signoff.rst` gives each check of that run.
-Runs 29 to 32 fixed its misses: a port buffer that repair removed, and shift
-hold, which the flow never timed on the scan inputs because the functional
-constraints' exceptions stayed loaded (`runs/30_shift_eco.rst`). On run 32,
-`signoff run --only slack,electrical` passes both checks. The DRC markers
-beyond the stock rules that run 28's windows held all lie in the margins
-around the windows and none counts (`runs/30_shift_eco.rst`). A whole run on
-run 32 was started for this landing; its result replaces this paragraph
-when it ends.
+`signoff run signoff/iocaste_nct.toml -j 8 --record` ran whole on run 32
+(commit `d274f29`) and ended with SIGNOFF PASS: 28 checks passed, and
+frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults and
+record (written, not compared, in its recording run) had nothing to judge. It
+took 6,166 s at 8 cores. `runs/32_signoff.rst` holds the report's lines and
+what its notes leave out, and `runs/signoff.csv` the figures that it
+recorded.
+
+| Check | Run 32 | Figures and notes |
+|---|---|---|
+| lock, size, design, bench, coverage, goals | pass | retire 1,000 per 1,000 core cycles, completion to trace 6 cycles; 98.1% lines, 94.9% branches |
+| mutants | pass | 26 of 30, control 19 of 20; five survivors, explained below |
+| gatesim | pass | 12 tests from four start states, on the synthesized and the routed netlist |
+| equiv, rtl, structure, crossings | pass | equivalence with `scan_en` at 0; crossings by structure |
+| placement, macros, grid, routing | pass | no router violation, no open or short; 968,157 um of wire on M2 to M7 |
+| lvs | pass | the kit has no LVS deck: metal and vias traced to the cells' pins |
+| drc | pass | 0 markers beyond the stock rules in 111 of 552 windows that the command draws; the other windows were not checked |
+| slack, corners, parasitics, electrical | pass | setup +78.0 ps (capture, SS), hold +1.8 ps (shift, FF) |
+| clocks, sdc, constrained, exceptions | pass | 51 exceptions, each with its reason |
+| power, ir | pass | 119.4 mW on the workload at SS; 9.18 mV (1.46%) on VDD, 7.02 mV on VSS; SRAM figures are estimates |
+| frozen, antenna, rebuilt, levels, faults | not applicable | nothing to judge |
+| record | not applicable | 15 figures written to `runs/signoff.csv` |
+
+The project's own checks of run 32, which `make signoff` runs after the
+command: the clock report with the sign-off parasitics (shift misses, see
+below; func and capture meet both limits in every domain), the layout
+statistics, the four-state check after reset, the OCC check and the scan
+shift on the routed netlist, all as in the targets table.
 
 ## RTL freeze
 
@@ -111,8 +130,6 @@ Open:
   it is the branch to the link OCC: a trial with `scan_clk` on the south edge,
   100 um from that OCC, read the link registers 83 ps earlier at the tree
   stage, but the scan pins must enter on the west edge.
-- The whole sign-off must run to its end on run 32; `runs/signoff.csv` is
-  written by that run.
 - The command table loses inserts at high occupancy (about 30% of inserts in
   steady state at 512 outstanding commands), a property of the planned two-way
   table that the specification states with its figures.
@@ -142,10 +159,11 @@ netlist with the RTL, `signoff run --early` on the placed DEF, the OCC check,
 the scan shift simulation, the floorplan check, the layout statistics of the
 placed DEF and the four-state check of the placed netlist, each with its own
 bad case. It ends with a line `N passed, N failed`; a check that fails and is
-listed in `signoff/pending` counts as open. On a clean clone of `2660a7a` it
-took 30.4 minutes on this machine (13 passed, 0 failed), while a sign-off run
-shared the cores, most of it in the mutant and early sign-off checks. CI stops at placement: the routed flow and
-the whole sign-off take about three hours, and run under `make signoff`.
+listed in `signoff/pending` counts as open. On a clean clone of `a7e4eab` it
+took 27.9 minutes on this machine (13 passed, 0 failed), while a sign-off run
+shared the cores, most of it in the mutant and early sign-off checks. CI stops
+at placement: the routed flow and the whole sign-off take about two hours,
+and run under `make signoff`.
 
 `make signoff` rebuilds everything from a clean checkout to the GDS, runs
 `signoff run signoff/iocaste_nct.toml` whole, and then the project's own
@@ -153,10 +171,10 @@ checks of the final layout: `make clocks` (insertion and skew per domain and
 mode at SS and FF, with the sign-off parasitics), `make stats` (utilization
 and Vt shares), `make xcheck` (no control output unknown after reset, in four
 states), `make occ` and `make scan-final` (the shift on the routed netlist).
-It fails at the end if any of them failed. The sign-off run takes more than
-two and a half hours at 4 cores and up to 30 GB on this machine (run 28 had
-not ended after 2 h 40 min, most of it in DRC, gate-level simulation and the
-timing audits).
+It fails at the end if any of them failed. The flow from the floorplan to the
+GDS takes about 8 minutes at 4 threads. The sign-off run took 6,166 s at 8
+cores on run 32, as `make signoff` runs it, most of it in DRC and gate-level
+simulation.
 
 Other targets: `make` (through detailed placement), `make synth`,
 `make equiv-synth`, `make floorplan`, `make place`, `make equiv-place`,
