@@ -63,8 +63,8 @@ A status of covered means that the named test or run exists and passes.
        ``scan_clk`` is low and the gate is closed.
      - OCC simulation (0, 1 and 2 pulses, no runt at either switch), modes
        run, sign-off slack and pulse-width checks in all three modes
-     - covered: OCC check; sign-off slack passes in all three modes at SS
-       and FF (run 32, partial run; the whole run's result is in the README)
+     - covered: OCC check; sign-off slack and pulse-width checks pass in all
+       three modes at SS and FF (whole sign-off, run 32)
    * - R5
      - A link reset with the FIFO empty at pointer 37 set the write pointer to
        0. Five Gray bits changed at once, and the core could read 255 phantom

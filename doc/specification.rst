@@ -603,10 +603,11 @@ on a layout, with the sign-off parasitics once routed. Insertion is the latest
 rising arrival at a register or macro clock pin, and skew the spread of those
 arrivals, both with the constraints' derates. Clock-gate pins are traced and
 must be reached, but they are no registers, and each OCC's flops on the raw
-clock are a group of their own. The shift domain misses both limits, because
-``scan_clk`` reaches the link tree through a 300 um branch and two muxes, and
-the APB domain cannot be padded to the link's arrival without breaking its
-insertion limit in capture. The README gives the figures and what stays open.
+clock are a group of their own. The shift domain misses the insertion limit,
+and the skew limit at SS, because ``scan_clk`` enters on the west edge and
+reaches the link tree through a 300 um branch and two muxes, and the APB
+domain cannot be padded to the link's arrival without breaking its insertion
+limit in capture. The README gives the figures and what stays open.
 
 Power grid
 ----------

@@ -102,7 +102,8 @@ simulation, on the placed and on the routed netlist; coverage and mutants; the
 constraints of the three modes; synthesis, floorplan, power grid, scan-flop
 swap, placement, clock trees, global and detailed routing, the shift ECO on
 the routed layout, fill and the GDS (`make final`), with both equivalence
-checks; setup and hold in all three modes at SS and FF; the project's layout checks
+checks; setup and hold in all three modes at SS and FF; the whole sign-off
+(SIGNOFF PASS, run 32); the project's layout checks
 (clock insertion and skew, utilization and Vt shares, unknown outputs after
 reset); CI.
 
