@@ -12,8 +12,6 @@ level, `iocaste_nct`, in ASAP7 with 14 SRAM macros, and the chip carries two.
 
 ![Routed layout, run 32: cells by unit (link green, core yellow, event FIFO magenta, APB cyan)](runs/routed.png)
 
-![Routed layout, run 32: signal and clock wires](runs/routed_wires.png)
-
 The sign-off command passes on the routed layout: `signoff run
 signoff/iocaste_nct.toml` ended with **SIGNOFF PASS** on run 32 (commit
 `d274f29`), in func, shift and capture at SS and FF (func also at TT). Two
@@ -22,7 +20,8 @@ targets that the command does not measure stay open, and are listed in
 `scan_clk`, the clock insertion delay (415 ps at SS against 350 ps) and the
 skew at SS (93 ps against 80 ps; 76 ps at FF meets it), review item R6. The
 RTL is frozen (see RTL freeze). Every figure names the run that made it; the
-run records are in `runs/`.
+run records are in `runs/`, with a picture of the routed wires in
+`runs/routed_wires.png`.
 
 ## Targets
 
