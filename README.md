@@ -159,9 +159,9 @@ netlist with the RTL, `signoff run --early` on the placed DEF, the OCC check,
 the scan shift simulation, the floorplan check, the layout statistics of the
 placed DEF and the four-state check of the placed netlist, each with its own
 bad case. It ends with a line `N passed, N failed`; a check that fails and is
-listed in `signoff/pending` counts as open. On a clean clone of `a7e4eab` it
-took 27.9 minutes on this machine (13 passed, 0 failed), while a sign-off run
-shared the cores, most of it in the mutant and early sign-off checks. CI stops
+listed in `signoff/pending` counts as open. On a clean clone of `3bd93b8` it
+took 24.3 minutes on this machine (13 passed, 0 failed), most of it in the
+mutant and early sign-off checks. CI stops
 at placement: the routed flow and the whole sign-off take about two hours,
 and run under `make signoff`.
 
