@@ -112,8 +112,11 @@ specification: a compare bit that no reachable event kind sets
 upstream events (`nct_lnk_align`), and extra histogram reads whose data nobody
 samples (`nct_latency_hist`). One shows only with `scan_en` high and
 `scan_clk` running while `test_mode` is low, which the interface forbids. One
-needs a map install to start in the very cycle that its command's completion
-frees it (`nct_map_writer`), which no test places yet.
+(`nct_map_writer`) needs a map install to start in the very cycle that its
+command's completion frees it, and a new command to take the same table entry
+in that cycle: otherwise the table already reads the entry as free and the
+install is dropped all the same. No test places that race yet, so this
+survivor stays open.
 
 Open:
 
