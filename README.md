@@ -174,7 +174,13 @@ checks of the final layout: `make clocks` (insertion and skew per domain and
 mode at SS and FF, with the sign-off parasitics), `make stats` (utilization
 and Vt shares), `make xcheck` (no control output unknown after reset, in four
 states), `make occ` and `make scan-final` (the shift on the routed netlist).
-It fails at the end if any of them failed. The flow from the floorplan to the
+It fails at the end if any of them failed. On a clean clone of `3bd93b8`,
+after CI had built it to placement, `make signoff` took 106 minutes: it
+rebuilt run 32's DEF and netlist byte for byte, the command ended with SIGNOFF
+PASS (29 checks, the record among them, within 2% of `runs/signoff.csv`), the
+layout statistics, four-state, OCC and routed scan checks passed, and the
+clock report failed on the open shift items (415.1 ps and 93.4 ps at SS), so
+`make signoff` exits 1 until they close. The flow from the floorplan to the
 GDS takes about 8 minutes at 4 threads. The sign-off run took 6,166 s at 8
 cores on run 32, as `make signoff` runs it, most of it in DRC and gate-level
 simulation.
