@@ -20,6 +20,9 @@ BUFFERS = re.compile(r"^(BUF|HB)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
 REGISTERS = re.compile(r"^(DFF|SDF)")
 
+# Cells that drive an OCC's output, by their path inside the OCC
+OUTPUT_MUXES = ("u_mode_mux.u_mux", "u_output_mux.u_mux")
+
 
 def fail(message):
     print(f"occ cone: {message}", file=sys.stderr)
@@ -111,11 +114,16 @@ class Netlist:
         bit = BIT.match(net)
         return bit.group(1) if bit is not None and bit.group(1) in self.inputs else net
 
-    def find_instance(self, name):
-        for candidate in (name, "\\" + name):
-            if candidate in self.cells:
-                return candidate
-        fail(f"no instance {name} in the netlist")
+    def find_output_mux(self, occ):
+        """The cell that drives the OCC's output: the mode mux, or the one clock select that replaces both muxes."""
+        found = []
+        for path in OUTPUT_MUXES:
+            for candidate in (f"{occ}.{path}", f"\\{occ}.{path}"):
+                if candidate in self.cells:
+                    found.append(candidate)
+        if len(found) != 1:
+            fail(f"{len(found)} output muxes of {occ} in the netlist ({', '.join(OUTPUT_MUXES)}), expected one")
+        return found[0]
 
     def registers_behind(self, net):
         """Registers clocked from net through buffers and inverters: (depth, inversions, instance, clock net)."""
@@ -182,7 +190,7 @@ def main():
           f"{len(netlist.unknown)} kinds without a kit model ({', '.join(sorted(netlist.unknown))})")
 
     # Follow the OCC's output through the tree to the registers it clocks
-    mux = netlist.find_instance(f"{arguments.occ}.u_mode_mux.u_mux")
+    mux = netlist.find_output_mux(arguments.occ)
     occ_output = netlist.pins[mux].get("Y")
     if not occ_output or netlist.drivers.get(occ_output, (None,))[0] != mux:
         fail(f"{mux} drives no clock net from its Y pin")

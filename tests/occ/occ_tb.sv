@@ -7,6 +7,7 @@ module occ_tb;
   localparam realtime SCAN_PERIOD = 10.0;
   localparam realtime TOLERANCE = 0.002;
   localparam realtime SAMPLE_DELAY = 0.05;
+  localparam realtime RACE_MARGIN = 0.02;
   localparam int FIRST_PULSE_EDGE = 5;
   localparam int SHIFT_PULSES = 4;
 
@@ -192,14 +193,46 @@ module occ_tb;
     end_case(name);
   endtask
 
+  // Check the shift pulses around a capture, and the capture pulses against the fast clock
+  function automatic void check_pulses(input int count, input realtime shift_start, input realtime fall_time,
+                                       input realtime rise_time);
+    int first_edge;
+    int captured;
+
+    // Count the shift pulses on both sides
+    if (rises_between(shift_start, fall_time) != SHIFT_PULSES)
+      fail($sformatf("%0d shift pulses before capture, expected %0d", rises_between(shift_start, fall_time),
+                     SHIFT_PULSES));
+    if (rises_between(rise_time, $realtime) != SHIFT_PULSES)
+      fail($sformatf("%0d shift pulses after capture, expected %0d", rises_between(rise_time, $realtime),
+                     SHIFT_PULSES));
+
+    // Check the capture pulses against the fast clock
+    captured = rises_between(fall_time, rise_time);
+    if (captured != count)
+      fail($sformatf("%0d capture pulses, programmed %0d", captured, count));
+    first_edge = -1;
+    foreach (fast_rises[index])
+      if (first_edge < 0 && fast_rises[index] > fall_time)
+        first_edge = index;
+    foreach (out_rises[index]) begin
+      if (out_rises[index] > fall_time && out_rises[index] < rise_time) begin
+        int pulse_index = rises_between(fall_time, out_rises[index]);
+        int fast_index = first_edge + FIRST_PULSE_EDGE - 1 + pulse_index;
+        if (fast_index >= fast_rises.size() || out_rises[index] - fast_rises[fast_index] > TOLERANCE
+            || fast_rises[fast_index] - out_rises[index] > TOLERANCE)
+          fail($sformatf("capture pulse %0d at %0.3f ns is not fast edge %0d after the fall of scan_en",
+                         pulse_index + 1, out_rises[index], FIRST_PULSE_EDGE + pulse_index));
+      end
+    end
+  endfunction
+
   // Shift, capture with the programmed pulses, shift again
   task automatic run_capture(input int count, input realtime fall_offset);
     string   name;
     realtime shift_start;
     realtime fall_time;
     realtime rise_time;
-    int      first_edge;
-    int      captured;
     name = $sformatf("capture, pulses %0d, scan_en falls %0.3f ns after scan_clk", count, fall_offset);
     start_case(name);
     set_mode(1'b1, 1'b1);
@@ -227,38 +260,62 @@ module occ_tb;
     #(SCAN_PERIOD);
     phase_check = 1'b0;
 
-    // Check the shift pulses on both sides of the capture
-    if (rises_between(shift_start, fall_time) != SHIFT_PULSES)
-      fail($sformatf("%0d shift pulses before capture, expected %0d", rises_between(shift_start, fall_time),
-                     SHIFT_PULSES));
-    if (rises_between(rise_time, $realtime) != SHIFT_PULSES)
-      fail($sformatf("%0d shift pulses after capture, expected %0d", rises_between(rise_time, $realtime),
-                     SHIFT_PULSES));
+    check_pulses(count, shift_start, fall_time, rise_time);
+    end_case(name);
+  endtask
 
-    // Check the capture pulses against the fast clock
-    captured = rises_between(fall_time, rise_time);
-    if (captured != count)
-      fail($sformatf("%0d capture pulses, programmed %0d", captured, count));
-    first_edge = -1;
-    foreach (fast_rises[index])
-      if (first_edge < 0 && fast_rises[index] > fall_time)
-        first_edge = index;
-    foreach (out_rises[index]) begin
-      if (out_rises[index] > fall_time && out_rises[index] < rise_time) begin
-        int pulse_index = rises_between(fall_time, out_rises[index]);
-        int fast_index = first_edge + FIRST_PULSE_EDGE - 1 + pulse_index;
-        if (fast_index >= fast_rises.size() || out_rises[index] - fast_rises[fast_index] > TOLERANCE
-            || fast_rises[fast_index] - out_rises[index] > TOLERANCE)
-          fail($sformatf("capture pulse %0d at %0.3f ns is not fast edge %0d after the fall of scan_en",
-                         pulse_index + 1, out_rises[index], FIRST_PULSE_EDGE + pulse_index));
-      end
-    end
+  // Shift, capture and shift again, with one scan_en edge at a set time after a
+  // fast rising edge. Keep both edges 20 ps clear of the rising edges, which the
+  // synchronizer would race at zero delay. scan_en rises in the fast cycle after
+  // the last pulse of the longest capture, once the capture gate has closed.
+  task automatic run_switch(input bit sweep_rise, input int count, input realtime offset);
+    string   name;
+    realtime shift_start;
+    realtime fall_time;
+    realtime rise_time;
+    realtime fall_delay;
+    realtime rise_delay;
+    name = $sformatf("%s, pulses %0d, scan_en %s %0.3f ns after a fast rise",
+                     sweep_rise ? "capture to shift" : "shift to capture", count,
+                     sweep_rise ? "rises" : "falls", offset);
+    fall_delay = sweep_rise ? fast_period / 4.0 : offset;
+    rise_delay = sweep_rise ? offset : fast_period / 4.0;
+    start_case(name);
+    set_mode(1'b1, 1'b1);
+    pulses = 2'(count);
+    #(SCAN_PERIOD);
+    clear_records();
+    shift_start = $realtime;
+    phase_check = 1'b1;
+    repeat (SHIFT_PULSES) scan_pulse();
+
+    // Leave shift while scan_clk is low
+    @(posedge fast_clk);
+    #(fall_delay);
+    scan_en = 1'b0;
+    fall_time = $realtime;
+
+    // Return to shift right after the capture window
+    repeat (FIRST_PULSE_EDGE + 2) @(posedge fast_clk);
+    #(rise_delay);
+    scan_en = 1'b1;
+    rise_time = $realtime;
+
+    repeat (SHIFT_PULSES) scan_pulse();
+    #(SCAN_PERIOD);
+    phase_check = 1'b0;
+
+    check_pulses(count, shift_start, fall_time, rise_time);
     end_case(name);
   endtask
 
   // Fast periods of lnk_clk and cor_clk, and offsets of the scan_en fall
   realtime periods[2] = '{1.0, 1.176};
   realtime offsets[3] = '{0.5, 1.3, 2.7};
+
+  // Points of the fast period at which scan_en moves in the switching cases
+  realtime sweep[9] = '{0.0, 0.125, 0.25, 0.375, 0.5, 0.625, 0.75, 0.875, 1.0};
+  realtime sweep_offset;
 
   initial begin
     $display("OCC checks start");
@@ -272,6 +329,15 @@ module occ_tb;
       for (int count = 0; count <= 2; count++)
         foreach (offsets[offset_index])
           run_capture(count, offsets[offset_index] + 0.137 * count);
+      foreach (sweep[sweep_index]) begin
+        sweep_offset = sweep[sweep_index] * fast_period;
+        if (sweep_offset < RACE_MARGIN)
+          sweep_offset = RACE_MARGIN;
+        if (sweep_offset > fast_period - RACE_MARGIN)
+          sweep_offset = fast_period - RACE_MARGIN;
+        run_switch(1'b0, sweep_index % 3, sweep_offset);
+        run_switch(1'b1, sweep_index % 3, sweep_offset);
+      end
       run_functional();
     end
     if (cases_failed == 0)

@@ -3,9 +3,10 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: tests/occ/run.sh [--simulator verilator|four-state|both] [--bug] [--netlist FILE]"
+  echo "usage: tests/occ/run.sh [--simulator verilator|four-state|both] [--bug] [--rtl DIR | --netlist FILE]"
   echo "  FOUR_STATE_SIM holds the four-state simulator's command (files and --top follow it)"
   echo "  --bug runs the bench on an OCC with a deliberate extra pulse and expects it to fail"
+  echo "  --rtl takes the OCC's sources from DIR instead of rtl/, such as a patched copy"
   echo "  --netlist runs the bench on each OCC's clock cone in a flat layout netlist, observed at the"
   echo "            clock pin of a register behind it, on the four-state simulator (tools/sim4.sh, or SIM4);"
   echo "            with --bug the capture gates' test enables are tied high in a copy of the netlist"
@@ -14,11 +15,13 @@ usage() {
 simulators=""
 bug=0
 netlist=""
+rtl=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --simulator) simulators="$2"; shift 2 ;;
     --bug) bug=1; shift ;;
     --netlist) netlist="$2"; shift 2 ;;
+    --rtl) rtl="$2"; shift 2 ;;
     -h|--help) usage; exit 0 ;;
     *) usage; exit 2 ;;
   esac
@@ -28,6 +31,10 @@ done
 # the netlist's capture pulses several fast edges late, though with the right count.
 if [ -n "$netlist" ] && [ "${simulators:-four-state}" != "four-state" ]; then
   echo "occ: the netlist runs on the four-state simulator alone"
+  exit 2
+fi
+if [ -n "$netlist" ] && [ -n "$rtl" ]; then
+  echo "occ: --rtl and --netlist exclude each other"
   exit 2
 fi
 if [ -z "$simulators" ]; then
@@ -141,7 +148,8 @@ fi
 models="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell"
 cells="$build/asap7_cells_lvt.v"
 echo "occ: cell models from $models"
-for file in asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v; do
+for file in asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v \
+    asap7sc7p5t_SEQ_RVT_TT_220101.v; do
   if [ ! -f "$models/$file" ]; then
     echo "occ: missing cell model $models/$file"
     echo "FAIL: 0 passed, 1 failed"
@@ -150,19 +158,30 @@ for file in asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v as
   sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$models/$file"
 done > "$cells"
 
-# Use the OCC from the repository, or a copy with the deliberate bug
-occ="$root/rtl/nct_occ.sv"
+# Take the OCC from rtl/ or from another folder, and its clock muxes as they are there
+rtl="${rtl:-$root/rtl}"
+if [ ! -f "$rtl/nct_occ.sv" ]; then
+  echo "occ: no nct_occ.sv in $rtl"
+  echo "FAIL: 0 passed, 1 failed"
+  exit 1
+fi
+rtl="$(cd "$rtl" && pwd)"
+echo "occ: OCC sources from $rtl"
+clock_cells=("$rtl"/nct_clk_*.sv)
+
+# Use that OCC, or a copy with the deliberate bug
+occ="$rtl/nct_occ.sv"
 if [ "$bug" -eq 1 ]; then
   occ="$build/bug/nct_occ.sv"
   mkdir -p "$build/bug"
   echo "occ: $(head -n 1 "$here/extra_pulse.patch")"
-  patch --quiet --output="$occ" "$root/rtl/nct_occ.sv" "$here/extra_pulse.patch"
+  patch --quiet --fuzz=0 --output="$occ" "$rtl/nct_occ.sv" "$here/extra_pulse.patch"
 fi
 
 sources=(
-  "$root/rtl/nct_sync.sv"
-  "$root/rtl/nct_icg.sv"
-  "$root/rtl/nct_clk_mux.sv"
+  "$rtl/nct_sync.sv"
+  "$rtl/nct_icg.sv"
+  "${clock_cells[@]}"
   "$occ"
   "$here/occ_tb.sv"
   "$cells"
