@@ -1,13 +1,13 @@
 # Hand-off views of the routed block
 
-.PHONY: views views-check views-commit
+.PHONY: views views-check views-commit views-release
 
-# The views come from this variant's final database, whose stages run first
+# The views come from the clock ECO's final database, whose stages run first
 # when it is out of date. Name a finished results folder in VIEWS_FROM to make
 # them from its layout as it stands, without running any stage.
-VIEWS_FROM ?= $(RESULTS)
-VIEWS = build/views
-VIEWS_WORK = build/views_work
+VIEWS_FROM ?= $(ECO_RESULTS)
+VIEWS ?= build/views
+VIEWS_WORK ?= build/views_work
 VIEW_NAME = $(VIEWS)/$(TOP)
 VIEW_DB = $(VIEWS_FROM)/6_final.odb
 
@@ -103,5 +103,10 @@ views-commit: $(VIEW_LEF) $(VIEW_LIBERTY)
 	@mkdir -p views
 	cp $^ views/
 
+# Release 1.0's views, which its sign-off configuration compares with the
+# copies kept in views/release_1.0
+views-release: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(RESULTS) VIEWS=build/views_release VIEWS_WORK=build/views_release_work
+
 # Sign-off compares the committed views with these
-signoff: $(VIEW_LEF) $(VIEW_LIBERTY)
+signoff: $(VIEW_LEF) $(VIEW_LIBERTY) views-release

@@ -12,8 +12,8 @@ floorplan="${FLOORPLAN_DEF:-$results/2_floorplan.def}"
 placed="${PLACED_DEF:-$results/3_place.def}"
 
 # Steps in the order of the summary
-keys=(signoff_sources occ_check ci_flow signoff_size equiv_place scan_shift signoff_early
-  floorplan_check floorplan_case layout_stats layout_stats_case unknown_outputs unknown_outputs_case)
+keys=(signoff_sources eco_sources occ_check occ_eco equiv_occ ci_flow signoff_size equiv_place scan_shift
+  signoff_early floorplan_check floorplan_case layout_stats layout_stats_case unknown_outputs unknown_outputs_case)
 
 # Run one step, and count a failure as open only where signoff/pending lists its key
 # Steps run in background lanes, so each leaves its verdict in build/ci/KEY.result
@@ -53,8 +53,12 @@ set -m
 lanes=()
 trap 'trap - INT TERM; for lane in "${lanes[@]}"; do kill -TERM -- "-$lane" 2> /dev/null; done; exit 130' INT TERM
 
-# Sign-off on the sources: lock, design, testbench, coverage and mutants (8 threads)
-step signoff_sources signoff run signoff/iocaste_nct.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci &
+# Sign-off on the sources: lock, design, testbench, coverage and mutants (8
+# threads), then the clock ECO's lock, design and testbench on the patched RTL
+(
+  step signoff_sources signoff run signoff/iocaste_nct.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+  step eco_sources bash -c "make eco-rtl && signoff run signoff/iocaste_nct_occ_clock.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco"
+) &
 sources=$!
 lanes+=("$sources")
 
@@ -63,6 +67,8 @@ lanes+=("$sources")
 (
   step floorplan_case bash tests/floorplan/run.sh
   step occ_check make occ
+  step occ_eco make occ-eco
+  step equiv_occ bash -c "make equiv-occ && make equiv-occ-fault"
 
   # Check the netlist's size beside the equivalence only after a good flow.
   # After a failed one, make equiv-place may write the netlist again as it is read.

@@ -133,14 +133,14 @@ reason = "accesses are whole words, and the APB slave starts each access in its 
 [power]
 workload = "test=workload"
 
-# Hand-off views, committed and built by make views
+# Release 1.0's views, kept in views/release_1.0 and built by make views-release
 [[rebuilt]]
-committed = "views/iocaste_nct.lef"
-built = "build/views/iocaste_nct.lef"
+committed = "views/release_1.0/iocaste_nct.lef"
+built = "build/views_release/iocaste_nct.lef"
 
 [[rebuilt]]
-committed = "views/iocaste_nct_*.lib"
-built = "build/views/iocaste_nct_*.lib"
+committed = "views/release_1.0/iocaste_nct_*.lib"
+built = "build/views_release/iocaste_nct_*.lib"
 
 # Planted faults
 # The scan, unknown-output and layout checks write their own bad case, which the
@@ -181,9 +181,9 @@ needs = ["build/flow/orfs/results/asap7/iocaste_nct/base/6_final.v"]
 [[fault]]
 name = "clock_report_late_register"
 build = "sed -i 's/^planted=0$/planted=1/' scripts/clock_report.sh && grep -qx 'planted=1' scripts/clock_report.sh"
-command = "mkdir -p build/fault_spef && ln -sf ../views/iocaste_nct_SS.spef build/fault_spef/SS.spef && ln -sf ../views/iocaste_nct_FF.spef build/fault_spef/FF.spef && scripts/clock_report.sh --def build/flow/orfs/results/asap7/iocaste_nct/base/6_final.def --spef-dir build/fault_spef --modes func --out clocks/fault"
+command = "mkdir -p build/fault_spef && ln -sf ../views_release/iocaste_nct_SS.spef build/fault_spef/SS.spef && ln -sf ../views_release/iocaste_nct_FF.spef build/fault_spef/FF.spef && scripts/clock_report.sh --def build/flow/orfs/results/asap7/iocaste_nct/base/6_final.def --spef-dir build/fault_spef --modes func --out clocks/fault"
 says = "clock_report: FAIL"
-needs = ["build/flow/orfs/results/asap7/iocaste_nct/base/6_final.def", "build/views/iocaste_nct_SS.spef", "build/views/iocaste_nct_FF.spef"]
+needs = ["build/flow/orfs/results/asap7/iocaste_nct/base/6_final.def", "build/views_release/iocaste_nct_SS.spef", "build/views_release/iocaste_nct_FF.spef"]
 
 [[fault]]
 name = "floorplan_bad_case"
