@@ -322,13 +322,13 @@ xcheck: $(RESULTS)/6_final.gds
 	tests/xcheck/run.sh --bad reset
 	tests/xcheck/run.sh --bad cut
 
-# Sign-off of release 1.0's layout and of the clock ECO's, then the project's
+# Sign-off of the clock ECO's layout and of release 1.0's, then the project's
 # own checks on the ECO's layout
 # Every step runs, and the target fails at the end if any of them failed.
 signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_NETLIST)
 	@status=0; \
-	signoff run signoff/iocaste_nct.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	signoff run signoff/iocaste_nct_occ_clock.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run signoff/iocaste_nct.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in clocks-eco stats-eco xcheck-eco occ-eco occ-final-eco scan-final-eco equiv-occ equiv-occ-fault; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
