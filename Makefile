@@ -33,6 +33,10 @@ include tools/tools.mk
 
 all: place
 
+# The OCC patch and the clock ECO on the released layout
+include eco/occ.mk
+include flow/eco.mk
+
 # A recipe that fails removes its target, so the next run redoes the stage
 .DELETE_ON_ERROR:
 
@@ -334,7 +338,5 @@ signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_NETLIST)
 	done; \
 	exit $$status
 
-include eco/occ.mk
-include flow/eco.mk
 include flow/views.mk
 FORCE:

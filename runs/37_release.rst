@@ -67,11 +67,14 @@ which ended with SIGNOFF FAIL. Its console lines, without the notes::
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        3 of 3 items passed, 0 s
   ERROR faults       8 of 9 items passed, 54 s
-          error clock_report_late_register: the command fails without the fault: clock_report: FAIL, cannot read /var/tmp/signoff-4sa9sc19/release/build/signoff/iocaste_nct/parasitics/FF.spef; see build/signoff/iocaste_nct/faults/clean-aef77ee2.log
+          error clock_report_late_register: the command fails without the fault: clock_report: FAIL, cannot read COPY/build/signoff/iocaste_nct/parasitics/FF.spef; see build/signoff/iocaste_nct/faults/clean-aef77ee2.log
           note: the project is over 3 GB, so its copies lack 98 built files of over 1 MB; a fault's needs = [paths] adds some
   N/A   record       15 figures were written to runs/signoff.csv, not compared
   figures: bench_retire_per_kcycle=1000 bench_cqe_to_trace_cycles=6 synth_cells=1.0642e+05 die_area_um2=51842 core_area_um2=51230 cell_area_um2=20938 wire_length_um=9.5271e+05 power_mw=120.08 period_ns=1 setup_slack_ns=0.085857 hold_slack_ns=0.004616 timed_endpoints=2.18e+05 exceptions=51 excepted_endpoints=62808 max_delays_ns=1
   SIGNOFF FAIL iocaste_nct (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, levels, record
+
+COPY stands for the fault's temporary copy of the project, which the
+command names by its absolute path on the machine.
 
 Every check of the design and the layout passed. The failure is the clock
 report's planted fault: its command read the sign-off's parasitics from
