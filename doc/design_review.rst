@@ -87,13 +87,15 @@ A status of covered means that the named test or run exists and passes.
        beside the crossing column, and the ``scan_clk`` branches are padded
        ahead of their muxes. As built, the trees use SLVT buffers, and an
        ECO after routing pads the APB branch again on the routed wires
-       (specification, Clock trees).
+       (specification, Clock trees). Release 1.1's ECO gives each OCC a
+       one-cell output, shortens the link branch and resizes three clock
+       buffers.
      - insertion and skew script per domain and mode, after CTS and on the
        routed design
-     - open: func and capture meet both limits in every domain; shift meets
-       the skew limit at both corners (64.8 ps at SS, 56.9 ps at FF) and
-       misses the insertion limit at SS (390.5 ps, run 37), see the run
-       records
+     - closed in release 1.1: every domain meets both limits in every mode
+       (shift 333.3 ps of insertion and 38.2 ps of skew at SS, run 41).
+       Release 1.0 missed the insertion limit in shift at SS (390.5 ps, runs
+       37 and 39)
    * - R7
      - The map is read only on ``lnk_clk`` and a 128-bit table entry can list
        eight install places, while a 128 KB read installs 33 pages. About

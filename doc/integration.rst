@@ -10,8 +10,13 @@ each is placed in R0 so that the pin orders below hold.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views`` from the final
-routed database, and checks the abstract against the pin orders. To make them
+The hand-off views are those of release 1.1, the layout of the shift clock
+ECO on release 1.0's routed block. ``make views`` writes them into
+``build/views`` from the ECO's final database, and checks the abstract against
+the pin orders. The ECO keeps every pin, the outline and every cell of release
+1.0 in place, so the abstract's pins and obstructions are release 1.0's.
+Release 1.0's own views are kept in ``views/release_1.0``, and
+``make views-release`` builds them again into ``build/views_release``. To make them
 from a finished results folder without running any stage of the flow, name it
 in ``VIEWS_FROM``. ``make views-commit`` copies the abstract and the two timing
 models into ``views/``, and sign-off compares those copies with the ones that
@@ -72,7 +77,8 @@ corner. Its M7 straps are the supply pins, 42 for each rail, and your grid
 should land on them along their length.
 
 On the workload test at SS the block draws 120.1 mW, 97.8 mW of it
-in the SRAMs (sign-off, run 37). With ideal supplies on the M7 straps, its
+in the SRAMs (sign-off of release 1.1, run 41; release 1.0 measured the same
+in run 37). With ideal supplies on the M7 straps, its
 static drop below M7 is 9.18 mV (1.46%) on VDD and 7.02 mV on
 VSS. Of the chip's budget of 2% of the slow corner's supply (12.6 mV), the
 block therefore takes 73%, and the drop of the chip's own grid above
@@ -97,23 +103,27 @@ domain is at most 350 ps, to match the PCS and the trace controller.
 
 The insertion that the PCS (``lnk_clk``), the trace controller (``cor_clk``)
 and the control fabric (``apb_clk``) see, from the clock pin to the latest
-register or macro pin, with the sign-off parasitics of run 37:
+register or macro pin, with the sign-off parasitics of release 1.1's layout
+(run 41):
 
 ======== ========== ============ ============ =========== ===========
 Mode     Domain     Clock        SS (ps)      FF (ps)     Skew, SS
 ======== ========== ============ ============ =========== ===========
-func     link       ``lnk_clk``  266.3        172.3       37.6
-func     core       ``cor_clk``  301.8        204.9       28.9
+func     link       ``lnk_clk``  265.5        171.4       37.6
+func     core       ``cor_clk``  306.8        208.9       29.2
 func     APB        ``apb_clk``  194.8        126.8       4.1
-capture  link       ``lnk_clk``  297.6        191.3       37.6
-capture  core       ``cor_clk``  333.2        224.1       28.9
-capture  APB        ``scan_clk`` 329.7        209.3       4.1
-shift    all        ``scan_clk`` 390.5        262.8       64.8
+capture  link       ``lnk_clk``  276.6        177.8       37.6
+capture  core       ``cor_clk``  318.6        215.5       29.2
+capture  APB        ``scan_clk`` 326.8        206.5       4.1
+shift    all        ``scan_clk`` 333.3        226.5       38.2
 ======== ========== ============ ============ =========== ===========
 
 In shift every register is clocked from ``scan_clk``, so shift is one domain.
-Its skew meets the 80 ps limit, and its insertion at SS is over the 350 ps
-limit, which the README lists as open.
+Every domain meets the 350 ps insertion limit and the 80 ps skew limit in
+every mode. Release 1.0 measured 390.5 ps of insertion in shift at SS (run
+39), over the limit. Against release 1.0, the one-cell OCC output adds 5 ps to
+the core's functional insertion (301.8 ps in run 39) and takes 21 ps off the
+link's and 15 ps off the core's in capture.
 
 Each reset is active low, may be asserted asynchronously for any length, and
 may be asserted alone, while the other domains run. It is synchronized inside

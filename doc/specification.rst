@@ -78,6 +78,18 @@ Case analysis on ``test_mode`` and ``scan_en`` therefore passes through it, and
 the functional path goes through the two muxes but never through the gate. The
 APB domain has a plain test mux in which ``test_mode`` selects ``scan_clk``.
 
+Release 1.1 builds the same function in one cell. Each OCC's output is an
+AO222 (``nct_clk_select``) whose selects are decoded from ``test_mode`` and
+``scan_en``: the raw fast clock while ``test_mode`` is low, the gated fast
+clock while ``test_mode`` is high and ``scan_en`` low, and ``scan_clk`` while
+both are high. The change is a patch in ``eco/``, which ``make eco-rtl``
+applies to a copy of ``rtl/``; ``rtl/`` keeps release 1.0's two muxes. Only
+the capture and scan selects move within a test, when ``scan_en`` changes
+between shift and capture. The tester changes ``scan_en`` while ``scan_clk``
+is low, and the gate is closed whenever ``scan_en`` is high or has just fallen,
+so both inputs whose selects change are low when they change, and no runt or
+extra pulse can reach the tree.
+
 In capture, the gate passes exactly the programmed number of pulses (0, 1 or
 2, from ``test_lnk_pulses`` and ``test_cor_pulses``) at the functional period.
 A two-flop synchronizer on the raw fast clock takes in ``scan_en``, and a
@@ -600,15 +612,28 @@ reached about 394 ps in func, so the buffers are SLVT. The router chooses the
 layers of the clock wires (M4 to M7), and no trunk is held to M6 or M7.
 The run records, runs 21 to 36, give the trials.
 
+Release 1.1 changes the shift clock's path by an ECO on release 1.0's routed
+layout (``flow/eco_occ_clock.tcl``). Each OCC's two muxes become the one AO222
+above. The link branch of ``scan_clk`` loses its second repeater, which stood
+beside the OCC and drove 2 um of wire, so that the first repeater drives the
+OCC's mux over 150 um. The ``scan_clk`` pin buffer becomes a BUFx16f, and the
+link branch's repeater and the link tree's root become BUFx12f: at these
+loads BUFx24 has more delay of its own. The core and APB branches are then
+padded again for the least insertion and, after it, the least skew, which
+takes the core branch's two pads out. A wider wire for the branches was
+tried and is not available: the router keeps the least width on M4 to M7
+under a wider rule, because the cuts under a wider wire must be as wide as the
+metal, which the kit's vias are not (``runs/40_eco_estimates.rst``).
+
 ``scripts/clock_report.sh`` measures each domain in every mode at SS and FF
 on a layout, with the sign-off parasitics once routed. Insertion is the latest
 rising arrival at a register or macro clock pin, and skew the spread of those
 arrivals, both with the constraints' derates. Clock-gate pins are traced and
 must be reached, but they are no registers, and each OCC's flops on the raw
-clock are a group of their own. The shift domain meets the skew limit and
+clock are a group of their own. In release 1.0 the shift domain meets the skew limit and
 misses the insertion limit at SS, because ``scan_clk`` enters on the west edge
 and reaches the link tree through a 300 um branch and two muxes. The README
-gives the figures and what stays open.
+gives the figures of both releases and what stays open.
 
 Power grid
 ----------

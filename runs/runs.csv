@@ -38,3 +38,5 @@ run,date,commit,stage,threads,wns_lnk_ps,wns_cor_ps,tns_ps,hold_ff_ps,overflow,d
 37,2026-12-21,d54ced1,release run from a clean checkout (run 36's flow inputs; worst setup +77.8 ps),4,77.8,85.8,0.0,4.6,4 edges at global route (10 at first route),0,20938.3,48.25,132553
 38,2026-12-21,uncommitted,final (queue-context macro one width east; worst setup +84.1 ps; not kept),4,103.0,84.6,0.0,not signed off,2 edges at global route (4 at first route),0,20956.1,48.30,132559
 39,2026-12-21,c0edc9e,release run from clean checkouts: CI 13 of 13 in 999 s; SIGNOFF PASS (final DEF byte for byte run 37's),4,77.8,85.8,0.0,4.6,4 edges at global route (10 at first route),0,20938.3,48.25,132553
+40,2026-12-21,d28a955,ECO estimates in scratch sessions on release 1.0's routed layout (best link shift latest 329.9 ps with the flow's extraction; not kept),4,not kept,not kept,not kept,not kept,not kept,not kept,not kept,not kept,not kept
+41,2026-12-21,8233f53,release run of release 1.1 from a clean checkout: clock ECO on release 1.0's layout; both sign-offs SIGNOFF PASS; shift insertion 333.3 ps at SS,4,77.9,85.3,0.0,5.0,4 edges at global route (release 1.0's; none added by the ECO),0,20937.3,48.24,132550

@@ -14,3 +14,18 @@ iocaste_nct,setup_slack_ns,0.085857
 iocaste_nct,synth_cells,106423
 iocaste_nct,timed_endpoints,218004
 iocaste_nct,wire_length_um,952708
+iocaste_nct_occ_clock,bench_cqe_to_trace_cycles,6
+iocaste_nct_occ_clock,bench_retire_per_kcycle,1000
+iocaste_nct_occ_clock,cell_area_um2,20937.3
+iocaste_nct_occ_clock,core_area_um2,51230
+iocaste_nct_occ_clock,die_area_um2,51841.6
+iocaste_nct_occ_clock,excepted_endpoints,62812
+iocaste_nct_occ_clock,exceptions,51
+iocaste_nct_occ_clock,hold_slack_ns,0.004965
+iocaste_nct_occ_clock,max_delays_ns,1
+iocaste_nct_occ_clock,period_ns,1
+iocaste_nct_occ_clock,power_mw,120.072
+iocaste_nct_occ_clock,setup_slack_ns,0.089033
+iocaste_nct_occ_clock,synth_cells,106678
+iocaste_nct_occ_clock,timed_endpoints,218006
+iocaste_nct_occ_clock,wire_length_um,952710
