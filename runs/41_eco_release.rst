@@ -72,10 +72,11 @@ report), as the balance step foresaw.
 The sign-off command
 --------------------
 
-Both configurations ended with SIGNOFF PASS. The ECO's, without its notes::
+Both configurations ended with SIGNOFF PASS. The ECO's, without its notes and
+with the lock line's reason in our words::
 
   signoff 1.6d: iocaste_nct_occ_clock (block, asap7); logs in build/signoff/iocaste_nct_occ_clock
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (the locked limits did not lie beside the clone, so nothing was compared)
   PASS  rebuilt      3 of 3 items passed, 1 s
   N/A   antenna      the kit has no antenna rules
   PASS  placement    4 of 4 items passed, 67 s
