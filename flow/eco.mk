@@ -22,7 +22,7 @@ ECO_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
 ECO_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 
 $(STAMPS)/eco_clock.sha: $(STAMPS)/final.sha FORCE
-	$(call fingerprint,$(STAMPS)/final.sha flow/eco_occ_clock.tcl flow/shift_clock.tcl constraints/shift.sdc,$(PNR_VERSION),$(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_APB_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_PAD_STEP) $(ECO_PIN_BUFFER) $(ECO_BRANCH_BUFFER) $(ECO_ROOT_BUFFER))
+	$(call fingerprint,$(STAMPS)/final.sha flow/eco_occ_clock.tcl flow/eco_procs.tcl flow/shift_clock.tcl constraints/shift.sdc,$(PNR_VERSION),$(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_APB_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_PAD_STEP) $(ECO_PIN_BUFFER) $(ECO_BRANCH_BUFFER) $(ECO_ROOT_BUFFER))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_clock.sha | $(RESULTS)/6_final.gds
 	@echo "Clock ECO: $(ECO_RESULTS)"
