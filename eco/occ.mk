@@ -6,7 +6,9 @@ include tools/occ.mk
 
 ECO_DIR = build/eco
 ECO_STAMPS = $(ECO_DIR)/stamps
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+# Release 1.1 applies the OCC patch alone; release 1.2 adds the macro clock
+# gates after it (eco/gates.mk)
+ECO_PATCHES = eco/occ_one_cell.patch
 ECO_RTL_DIR = $(ECO_DIR)/rtl
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v

@@ -19,20 +19,13 @@ while [ $# -gt 0 ]; do
   shift
 done
 
-runs=(
-  "+test=workload"
-  "+test=reset_link"
-  "+test=reset_core"
-  "+test=reset_apb"
-  "+test=fetch"
-  "+test=table"
-  "+test=map"
-  "+test=burst"
-  "+test=errors"
-  "+test=modes"
-  "+test=random +seed=1"
-  "+test=random +seed=2"
-)
+# Read the testbench runs, one line of plusargs each
+mapfile -t runs < tests/bench_runs.txt
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "no testbench runs in tests/bench_runs.txt"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 if [ ${#selected[@]} -gt 0 ]; then
   runs=("${selected[@]}")
 fi
@@ -41,27 +34,7 @@ out=build/tb/runs
 mkdir -p "$out"
 
 # Behavioural models of the kit cells that the RTL instantiates
-cells=build/tb/cells
-mkdir -p "$cells"
-cat > "$cells/ICGx1_ASAP7_75t_L.v" <<'MODEL'
-module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
-  reg enable_latch;
-  always @(CLK or ENA or SE)
-    if (!CLK)
-      enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-MODEL
-cat > "$cells/INVx1_ASAP7_75t_L.v" <<'MODEL'
-module INVx1_ASAP7_75t_L (output Y, input A);
-  assign Y = ~A;
-endmodule
-MODEL
-cat > "$cells/AO22x1_ASAP7_75t_L.v" <<'MODEL'
-module AO22x1_ASAP7_75t_L (output Y, input A1, input A2, input B1, input B2);
-  assign Y = (A1 & A2) | (B1 & B2);
-endmodule
-MODEL
+cells=tests/cells
 
 # Build once for Verilator
 if [ "$four_state" -eq 0 ]; then
