@@ -104,3 +104,46 @@ proc resize_buffer {inst master} {
   }
   return $nets
 }
+
+# Extract the routed wires and read them at both corners
+proc time_layout {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::spef
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# Report the endpoints below the hold margin at each corner
+proc endpoint_hold_report {label} {
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -corner $corner -slack_max $::hold_margin \
+      -group_path_count 100000 -endpoint_path_count 1]
+    set worst [expr {[llength $paths] ? [format "%.1f ps" [get_property [lindex $paths 0] slack]] : "none"}]
+    note [format "%s, %s: %d endpoints below %.0f ps of hold slack, worst %s" \
+      $label $corner [llength $paths] $::hold_margin $worst]
+  }
+}
+
+# Give the cells that a repair added names of the stage
+proc name_new_cells {cells prefix} {
+  set index 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+      $inst rename ${prefix}_[incr index]
+    }
+  }
+  return $index
+}
+
+# Repair hold on the whole layout, route the new buffers and give them names
+# of the stage
+proc repair_hold_round {label prefix} {
+  set cells [lock_cells]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::hold_margin -hold_missed_only -skip_cell_moves -skip_pin_swap -skip_gate_cloning
+  route_changes $cells {} $label
+  note [format "%s, %d hold buffers added" $label [name_new_cells $cells $prefix]]
+}
