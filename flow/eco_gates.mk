@@ -16,8 +16,12 @@ GATES_SIGNOFF_OUT = build/signoff/iocaste_nct_sram_gates
 # a macro pin's load.
 ECO_GATE_CELLS = ICGx5p33DC_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 
+# Sizes of the tree's buffers that drive the gates' input nets, which may be
+# made larger to carry the gates' clock inputs
+ECO_DRIVER_CELLS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
 $(STAMPS)/eco_gates.sha: $(STAMPS)/eco_clock.sha FORCE
-	$(call fingerprint,$(STAMPS)/eco_clock.sha flow/eco_sram_gates.tcl flow/eco_sram_gates_shift.tcl flow/eco_procs.tcl constraints/shift.sdc,$(PNR_VERSION),$(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_GATE_CELLS))
+	$(call fingerprint,$(STAMPS)/eco_clock.sha flow/eco_sram_gates.tcl flow/eco_sram_gates_shift.tcl flow/eco_procs.tcl constraints/shift.sdc,$(PNR_VERSION),$(NUM_CORES) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_GATE_CELLS) $(ECO_DRIVER_CELLS))
 
 $(GATES_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_gates.sha | $(ECO_RESULTS)/6_final.gds
 	@echo "Gate ECO: $(GATES_RESULTS)"
@@ -28,7 +32,7 @@ $(GATES_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_gates.sha | $(ECO_RESULTS)/6_final.
 	cp $(ECO_RESULTS)/scan_chains.map $(GATES_RESULTS)/scan_chains.map
 	cp constraints/shift.sdc $(GATES_RESULTS)/$(SHIFT_SDC_NAME)
 	SHIFT_SDC_NAME=$(SHIFT_SDC_NAME) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	  ECO_GATE_CELLS="$(ECO_GATE_CELLS)" \
+	  ECO_GATE_CELLS="$(ECO_GATE_CELLS)" ECO_DRIVER_CELLS="$(ECO_DRIVER_CELLS)" \
 	  $(call orfs_variant,$(GATES_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_sram_gates.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_sram_gates > /dev/null
 	SHIFT_SDC_NAME=$(SHIFT_SDC_NAME) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \

@@ -29,8 +29,12 @@ proc congestion_markers {} {
 }
 
 # Legalize the new and moved cells, then route every net whose pins changed
-proc route_changes {cells touched label} {
+# Cells named in movable, such as buffers made larger, are legalized too.
+proc route_changes {cells touched label {movable {}}} {
   set block [ord::get_db_block]
+  foreach name $movable {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {

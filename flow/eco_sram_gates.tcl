@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set spef $::env(RESULTS_DIR)/6_0_eco_routed.spef
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set gate_cells $::env(ECO_GATE_CELLS)
+set driver_cells $::env(ECO_DRIVER_CELLS)
 set tie_cell TIELOx1_ASAP7_75t_L
 set report $::env(REPORTS_DIR)/6_0_eco_sram_gates.txt
 set report_file [open $report w]
@@ -106,9 +107,44 @@ proc gate_pin {macro pin gate master} {
   return [list [$source_net getName] [$enable_net getName] [$tie_net getName] [$clock_net getName]]
 }
 
+# Record the arrival at every other load of each leaf buffer's input net,
+# keyed by net
+proc sibling_arrivals {} {
+  set block [ord::get_db_block]
+  set arrivals [dict create]
+  set leaves {}
+  foreach entry [macro_clock_pins] {
+    lassign $entry macro pin
+    lappend leaves [[[[[$block findInst $macro] findITerm $pin] getNet] getFirstOutput] getInst]
+  }
+  set leaf_names [lmap leaf $leaves {$leaf getName}]
+  foreach leaf $leaves {
+    set net [[$leaf findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $leaf_names} {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        dict set arrivals [$net getName] $name [get_property [get_pins $name] arrival_max_rise]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Return how far the latest of a net's other loads lies from its release arrival
+proc sibling_error {reference} {
+  set latest {}
+  set before {}
+  dict for {name time} $reference {
+    lappend latest [get_property [get_pins $name] arrival_max_rise]
+    lappend before $time
+  }
+  return [expr {abs([tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::max {*}$before])}]
+}
+
 # Time the released layout in func
 time_layout
 set release_arrivals [arrival_report release]
+set release_siblings [sibling_arrivals]
 slack_report release
 remove_fillers
 
@@ -122,14 +158,39 @@ foreach entry [macro_clock_pins] {
 }
 route_changes $cells $touched gates
 
-# Size each gate for the arrival that its pin had
-# Each size is timed on the extracted wires of the first, and the one whose
-# arrival at the slow corner lies nearest the release's is kept.
+# Size the drivers of the gates' input nets, then each gate, for the
+# arrivals that their loads had
+# A DC gate's clock input takes five times a BUFx6f's, so a small driver with
+# several gates on its net slows down, and with it the registers behind the
+# other loads. Each size is timed on the extracted wires of the first, and the
+# one whose arrival at the slow corner lies nearest the release's is kept.
 time_layout
 arrival_report gated $release_arrivals
 set cells [lock_cells]
 global_route -start_incremental
 set touched {}
+set movable {}
+dict for {net_name reference} $release_siblings {
+  set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+  set first [[$driver getMaster] getName]
+  if {$first ni $driver_cells} {
+    continue
+  }
+  $driver setDoNotTouch 0
+  set best [list $first [sibling_error $reference]]
+  foreach master $driver_cells {
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    set error [sibling_error $reference]
+    if {![llength $best] || $error < [lindex $best 1] - 0.2} {
+      set best [list $master $error]
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster $first]
+  if {[lindex $best 0] ne $first} {
+    lappend touched {*}[resize_buffer $driver [lindex $best 0]]
+    lappend movable [$driver getName]
+  }
+}
 foreach entry [macro_clock_pins] {
   lassign $entry macro pin gate
   set inst [$block findInst $gate]
@@ -148,7 +209,7 @@ foreach entry [macro_clock_pins] {
     lappend touched {*}[resize_buffer $inst [lindex $best 0]]
   }
 }
-route_changes $cells $touched sizes
+route_changes $cells $touched sizes $movable
 
 # Repair hold on the new clock arrivals in func
 time_layout
