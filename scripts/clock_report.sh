@@ -179,6 +179,8 @@ echo "$rule"
 echo
 echo "clock_report: table in $report"
 grep -h "^Detail:" "$folder"/*.log 2> /dev/null | sort >> "$report" || true
+grep -h "^Macro:" "$folder"/*.log 2> /dev/null | sort >> "$report" || true
+echo "clock_report: $(grep -c "^Macro:" "$report" || true) macro clock pin arrivals in $report"
 if [ $paths -eq 1 ]; then
   grep -h "^Path:\|^Stage:" "$folder"/*.log > "$folder/clock_paths.txt" 2> /dev/null || true
   echo "clock_report: clock path stages in $folder/clock_paths.txt"

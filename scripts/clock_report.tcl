@@ -394,6 +394,9 @@ foreach {name kind clock prefixes} [dict get $groups $mode] {
       continue
     }
     lappend register_times $time
+    if {$sink_kind eq "macro"} {
+      puts [format "Macro: %s %s %s %s %.1f" $mode $corner $name [get_full_name $pin] $time]
+    }
     if {$earliest eq "" || $time < [lindex $earliest 0]} {
       set earliest [list $time [get_full_name $pin]]
     }
