@@ -12,7 +12,7 @@ floorplan="${FLOORPLAN_DEF:-$results/2_floorplan.def}"
 placed="${PLACED_DEF:-$results/3_place.def}"
 
 # Steps in the order of the summary
-keys=(signoff_sources eco_sources occ_check occ_eco equiv_occ ci_flow signoff_size equiv_place scan_shift
+keys=(patched_rtl signoff_sources eco_sources gates_sources gate_check occ_check occ_eco equiv_occ ci_flow signoff_size equiv_place scan_shift
   signoff_early floorplan_check floorplan_case layout_stats layout_stats_case unknown_outputs unknown_outputs_case)
 
 # Run one step, and count a failure as open only where signoff/pending lists its key
@@ -53,11 +53,17 @@ set -m
 lanes=()
 trap 'trap - INT TERM; for lane in "${lanes[@]}"; do kill -TERM -- "-$lane" 2> /dev/null; done; exit 130' INT TERM
 
+# Build the patched copies of the RTL once, before the lanes read them, since
+# two makes that fingerprint the same stamp at once can trip over each other
+step patched_rtl make eco-rtl
+
 # Sign-off on the sources: lock, design, testbench, coverage and mutants (8
-# threads), then the clock ECO's lock, design and testbench on the patched RTL
+# threads), then the lock, design and testbench of the clock ECO and of the
+# macro clock gates on their patched RTL
 (
   step signoff_sources signoff run signoff/iocaste_nct.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-  step eco_sources bash -c "make eco-rtl && signoff run signoff/iocaste_nct_occ_clock.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco"
+  step eco_sources signoff run signoff/iocaste_nct_occ_clock.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco
+  step gates_sources signoff run signoff/iocaste_nct_sram_gates.toml --only lock,design,bench -j 8 --out build/signoff/ci_gates
 ) &
 sources=$!
 lanes+=("$sources")
@@ -86,6 +92,7 @@ wait "$flow"
 
 # Checks of the placed layout and netlist, one thread each, with their bad cases
 (
+  step gate_check bash -c "make gate-check && make gate-check-fault"
   step scan_shift make scan
   step floorplan_check python3 scripts/check_floorplan.py --placed "$placed" --floorplan "$floorplan" --config flow/config.mk
   step layout_stats scripts/layout_stats.sh --def "$placed"
