@@ -35,7 +35,9 @@ all: place
 
 # The OCC patch and the clock ECO on the released layout
 include eco/occ.mk
+include eco/gates.mk
 include flow/eco.mk
+include flow/eco_gates.mk
 
 # A recipe that fails removes its target, so the next run redoes the stage
 .DELETE_ON_ERROR:
@@ -326,14 +328,19 @@ xcheck: $(RESULTS)/6_final.gds
 	tests/xcheck/run.sh --bad reset
 	tests/xcheck/run.sh --bad cut
 
-# Sign-off of the clock ECO's layout and of release 1.0's, then the project's
-# own checks on the ECO's layout
-# Every step runs, and the target fails at the end if any of them failed.
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO_NETLIST)
+# Sign-off of release 1.2's layout, whole and with the release bars; releases
+# 1.0 and 1.1, whose whole sign-offs stand in runs 39 and 41, are rebuilt and
+# compared with their frozen files and views; then the project's own checks
+# on release 1.2's layout. Every step runs, and the target fails at the end if
+# any of them failed.
+RELEASE_CHECKS = lock,rebuilt,frozen
+
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(GATES_RESULTS)/6_final.gds $(GATES_NETLIST) $(ECO_NETLIST)
 	@status=0; \
-	signoff run signoff/iocaste_nct_occ_clock.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	signoff run signoff/iocaste_nct.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in clocks-eco stats-eco xcheck-eco occ-eco occ-final-eco scan-final-eco equiv-occ equiv-occ-fault; do \
+	signoff run signoff/iocaste_nct_sram_gates.toml -j $(SIGNOFF_CORES) --release $(SIGNOFF_FLAGS) --out $(GATES_SIGNOFF_OUT) || status=1; \
+	signoff run signoff/iocaste_nct_occ_clock.toml -j $(SIGNOFF_CORES) --only $(RELEASE_CHECKS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	signoff run signoff/iocaste_nct.toml -j $(SIGNOFF_CORES) --only $(RELEASE_CHECKS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in clocks-gates stats-gates xcheck-gates occ-gates occ-final-gates scan-final-gates equiv-occ equiv-occ-fault gate-check gate-check-fault; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

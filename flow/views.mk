@@ -1,11 +1,11 @@
 # Hand-off views of the routed block
 
-.PHONY: views views-check views-commit views-release
+.PHONY: views views-check views-commit views-release views-release-1.1
 
-# The views come from the clock ECO's final database, whose stages run first
-# when it is out of date. Name a finished results folder in VIEWS_FROM to make
+# The views come from the macro clock gate ECO's final database (release 1.2),
+# whose stages run first when it is out of date. Name a finished results folder in VIEWS_FROM to make
 # them from its layout as it stands, without running any stage.
-VIEWS_FROM ?= $(ECO_RESULTS)
+VIEWS_FROM ?= $(GATES_RESULTS)
 VIEWS ?= build/views
 VIEWS_WORK ?= build/views_work
 VIEW_NAME = $(VIEWS)/$(TOP)
@@ -108,5 +108,9 @@ views-commit: $(VIEW_LEF) $(VIEW_LIBERTY)
 views-release: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views VIEWS_FROM=$(RESULTS) VIEWS=build/views_release VIEWS_WORK=build/views_release_work
 
+# Release 1.1's views, compared with the copies kept in views/release_1.1
+views-release-1.1: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_RESULTS) VIEWS=build/views_release_1_1 VIEWS_WORK=build/views_release_1_1_work
+
 # Sign-off compares the committed views with these
-signoff: $(VIEW_LEF) $(VIEW_LIBERTY) views-release
+signoff: $(VIEW_LEF) $(VIEW_LIBERTY) views-release views-release-1.1

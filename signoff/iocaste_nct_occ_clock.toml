@@ -147,14 +147,15 @@ reason = "accesses are whole words, and the APB slave starts each access in its 
 [power]
 workload = "test=workload"
 
-# Hand-off views of release 1.1, committed and built by make views
+# Hand-off views of release 1.1, kept in views/release_1.1 and built by make
+# views-release-1.1
 [[rebuilt]]
-committed = "views/iocaste_nct.lef"
-built = "build/views/iocaste_nct.lef"
+committed = "views/release_1.1/iocaste_nct.lef"
+built = "build/views_release_1_1/iocaste_nct.lef"
 
 [[rebuilt]]
-committed = "views/iocaste_nct_*.lib"
-built = "build/views/iocaste_nct_*.lib"
+committed = "views/release_1.1/iocaste_nct_*.lib"
+built = "build/views_release_1_1/iocaste_nct_*.lib"
 
 # Planted faults
 # The scan, unknown-output and layout checks write their own bad case, which the

@@ -1,0 +1,281 @@
+# Iocaste-NCT sign-off configuration of the macro clock gate ECO
+include = "signoff/iocaste_nct.limits.toml"
+design = "build/gates/design.json"
+
+# Three modes and two corners for each take longer than the default time-outs
+patience = 2
+
+[vars]
+results = "build/flow/orfs/results/asap7/iocaste_nct/sram_gates"
+release = "build/flow/orfs/results/asap7/iocaste_nct/occ_clock"
+base = "build/flow/orfs/results/asap7/iocaste_nct/base"
+
+# The router's database goes to sign-off as DEF, which OpenROAD reads
+[files]
+synth = "build/gates/synth/iocaste_nct.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# Release 1.1's layout, which the ECO changes only in front of the macro clock pins
+[frozen]
+start = "$release/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "*.u_wr_gate.*", "*.u_rd_gate.*", "*.u_clk_gate.*",
+  "clkbuf_leaf_69__0282_", "clkbuf_leaf_80__0282_", "clkbuf_leaf_113__0282_", "clkbuf_leaf_213__0282_",
+  "clkbuf_leaf_214__0282_", "clkbuf_leaf_270__0282_", "clkbuf_leaf_287__0282_", "clkbuf_leaf_305__0282_",
+  "clkbuf_leaf_306__0282_", "clkbuf_leaf_307__0282_", "clkbuf_leaf_310__0282_", "clkbuf_leaf_311__0282_",
+  "clkbuf_leaf_312__0282_",
+  "clkbuf_leaf_185__0283_", "clkbuf_leaf_187__0283_", "clkbuf_leaf_188__0283_", "clkbuf_leaf_193__0283_",
+  "clkbuf_leaf_202__0283_", "clkbuf_leaf_204__0283_", "clkbuf_leaf_212__0283_", "clkbuf_leaf_214__0283_",
+  "clkbuf_leaf_267__0283_", "clkbuf_leaf_268__0283_", "clkbuf_leaf_269__0283_", "clkbuf_leaf_270__0283_",
+  "*.u_macro",
+  "clkbuf_leaf_25__0283_", "clkbuf_leaf_27__0283_", "clkbuf_leaf_34__0283_", "clkbuf_leaf_35__0283_",
+  "clkbuf_leaf_47__0283_", "clkbuf_leaf_49__0283_", "clkbuf_leaf_154__0283_", "clkbuf_5_0__f__0283_",
+  "clkbuf_leaf_28__0282_", "clkbuf_5_22__f__0282_",
+]
+reason = "each macro clock pin's own leaf buffer (the 25 clkbuf_leaf cells named) is taken out, and a clock gate (u_wr_gate, u_rd_gate or u_clk_gate of the SRAM wrapper, with the tie cell of its test enable) takes its place, its input net and the pin, so that each of the 14 macros (u_macro) hangs on its gates; the gates are sized for the arrival that each pin had; the ten tree buffers named last drive the gates' input nets and are made larger, and legalized again, so that their other loads keep their arrival under the gates' larger clock inputs"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# The test modes are timed at the slow and fast corners, since typical clock slew is judged in func
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+corners = ["SS", "FF"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+corners = ["SS", "FF"]
+
+# The kit's SRAM abstracts and typical Liberty, with our own models
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["models/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan; after global placement the eight chains are stitched from scan_in to scan_out, and scan_en drives every scan enable and the test enables of the register clock gates; the OCC gates and the macro clock gates keep theirs low"
+
+# Crossings: event FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_fifo.wr_gray", "u_event_fifo.rd_gray"]
+reason = "Gray-coded pointers of the event FIFO, of which one bit changes per word"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_lnk_rst_sync.reset_out", "u_cor_rst_sync.reset_out"]
+reason = "each side's synchronized reset, synchronized again into the other side of the event FIFO, so that the pointers reset only while both domains are in reset"
+
+# Crossings: page-map writes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_map_writer.map_wr_req", "u_core.u_map_writer.map_ready", "u_link.u_page_map.map_wr_gnt"]
+reason = "request, grant and sweep-done level of the page-map write handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_map_writer.state", "u_core.u_map_writer.page_set", "u_core.u_map_writer.clean_set", "u_core.u_map_writer.sweep_slot"]
+to = ["u_link.u_page_map.hold_set"]
+reason = "the set being written, held by the core until the grant falls, and taken by the link when its synchronized request is seen"
+
+# Crossings: register access from APB
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.lnk_acc_req", "u_apb_regs.cor_acc_req", "u_lnk_acc.ack", "u_cor_acc.ack", "u_lnk_acc.reset_seen", "u_cor_acc.reset_seen"]
+reason = "level handshakes between the APB side and the register access targets, idle at zero on both sides"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.acc_write", "u_apb_regs.acc_addr", "u_apb_regs.acc_wdata"]
+reason = "request fields held while the request is high, and taken by the target when its synchronized request starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lnk_acc.rdata", "u_cor_acc.rdata"]
+reason = "read data held while the acknowledge is high, and taken by the APB side on the synchronized acknowledge"
+
+# Crossings: configuration
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.enable"]
+reason = "the tracer enable, synchronized into the link and core domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.db_page_high", "u_apb_regs.db_page_low", "u_apb_regs.dstrd", "u_apb_regs.lba_shift"]
+reason = "configuration that may change only while the tracer is disabled, and is used only under the synchronized enable"
+
+# Crossings: resets and test inputs
+[[crossing]]
+scheme = "reset"
+from = ["lnk_rst_n", "cor_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each domain reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lnk_rst_n", "cor_rst_n", "apb_rst_n"]
+modes = ["shift", "capture"]
+reason = "the tester drives the resets, which reach the same synchronizers with no test bypass"
+
+[[crossing]]
+scheme = "static"
+from = ["test_lnk_pulses", "test_cor_pulses"]
+reason = "pulse counts are set before a test and held through it, and each OCC reads them only after the synchronized fall of scan_en"
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "accesses are whole words, and the APB slave starts each access in its setup phase, so it never reads the byte address or PENABLE"
+
+# Power
+[power]
+workload = "test=workload"
+
+# Hand-off views of release 1.2, committed and built by make views
+[[rebuilt]]
+committed = "views/iocaste_nct.lef"
+built = "build/views/iocaste_nct.lef"
+
+[[rebuilt]]
+committed = "views/iocaste_nct_*.lib"
+built = "build/views/iocaste_nct_*.lib"
+
+# Planted faults
+# The scan, unknown-output and layout checks write their own bad case, which the
+# build copies over the layout's file. The clock report and the reset fault are
+# planted inside the run, so the build switches them on in the copy's script.
+[[fault]]
+name = "occ_extra_pulse"
+build = "patch --batch --fuzz=0 -p1 -d build/gates < tests/occ/extra_pulse.patch"
+command = "tests/occ/run.sh --simulator verilator --rtl build/gates/rtl"
+says = "1 capture pulses, programmed 0"
+
+# The OCC cases catch the scan select that mutant 28 of this configuration's
+# all draw ties low, which the testbench, in functional mode, cannot see
+[[fault]]
+name = "occ_scan_select_stuck"
+build = "patch --batch --fuzz=0 -p1 -d build/gates < tests/occ/scan_select_stuck.patch"
+command = "tests/occ/run.sh --simulator verilator --rtl build/gates/rtl"
+says = "56 failed"
+
+[[fault]]
+name = "occ_netlist_gate_open"
+build = "tests/occ/netlist_bug.sh $results/6_final.v $results/6_final.v"
+command = "tests/occ/run.sh --netlist $results/6_final.v"
+says = "capture pulses, programmed 0"
+needs = ["$results/6_final.v"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "tests/scan/run.sh --netlist $results/6_final.v --map $results/scan_chains.map --bad cut && cp build/scan_cut/netlist.v $results/6_final.v"
+command = "tests/scan/run.sh --netlist $results/6_final.v --map $results/scan_chains.map"
+says = "FAIL: 1 of 8 chains shifted wrongly"
+needs = ["$results/6_final.v"]
+
+[[fault]]
+name = "scan_chain_length"
+build = "tests/scan/run.sh --netlist $results/6_final.v --map $results/scan_chains.map --bad length && cp build/scan_length/scan_chains.map $results/scan_chains.map && touch -r $results/6_final.v $results/scan_chains.map"
+command = "tests/scan/run.sh --netlist $results/6_final.v --map $results/scan_chains.map"
+says = "FAIL: 1 of 8 chains shifted wrongly"
+needs = ["$results/6_final.v"]
+
+# The clock report's fault reads the parasitics of the views, which make
+# signoff builds before the run: the copies in which the faults run leave out
+# the run's own output folder, and with it the sign-off's parasitics (run 37).
+# The command links them under the names that the clock report reads, in the
+# clean copy as in the faulty one.
+[[fault]]
+name = "clock_report_late_register"
+build = "sed -i 's/^planted=0$/planted=1/' scripts/clock_report.sh && grep -qx 'planted=1' scripts/clock_report.sh"
+command = "mkdir -p build/fault_spef && ln -sf ../views/iocaste_nct_SS.spef build/fault_spef/SS.spef && ln -sf ../views/iocaste_nct_FF.spef build/fault_spef/FF.spef && scripts/clock_report.sh --def $results/6_final.def --spef-dir build/fault_spef --modes func --out clocks/fault"
+says = "clock_report: FAIL"
+needs = ["$results/6_final.def", "build/views/iocaste_nct_SS.spef", "build/views/iocaste_nct_FF.spef"]
+
+[[fault]]
+name = "floorplan_bad_case"
+build = "cp tests/cases/floorplan_bad/placed.def $base/3_place.def && cp tests/cases/floorplan_bad/placed.def $base/2_floorplan.def && cp tests/cases/floorplan_bad/config.mk flow/config.mk"
+command = "python3 scripts/check_floorplan.py --placed $base/3_place.def --floorplan $base/2_floorplan.def --config flow/config.mk"
+says = "floorplan check: FAIL (macro places, pin edges)"
+needs = ["$base/3_place.def", "$base/2_floorplan.def"]
+
+[[fault]]
+name = "layout_stats_slvt"
+build = "scripts/layout_stats.sh --def $results/6_final.def --bad slvt && cp build/stats/bad_slvt.def $results/6_final.def"
+command = "scripts/layout_stats.sh --def $results/6_final.def"
+says = "Check slvt_share: FAIL"
+needs = ["$results/6_final.def"]
+
+[[fault]]
+name = "xcheck_reset"
+build = "sed -i 's/^plusargs=()$/plusargs=(+bad_reset)/' tests/xcheck/run.sh && grep -qx 'plusargs=(+bad_reset)' tests/xcheck/run.sh"
+command = "tests/xcheck/run.sh --netlist $results/6_final.v"
+says = "xcheck: trc_valid unknown in"
+needs = ["$results/6_final.v"]
+
+[[fault]]
+name = "xcheck_cut"
+build = "tests/xcheck/run.sh --netlist $results/6_final.v --bad cut && cp build/xcheck/bad_cut/cut.v $results/6_final.v"
+command = "tests/xcheck/run.sh --netlist $results/6_final.v"
+says = "xcheck: trc_valid unknown in"
+needs = ["$results/6_final.v"]
+
+[[fault]]
+name = "gate_wrong_enable"
+build = "patch --batch --fuzz=0 -p2 -d build/gates/rtl < tests/gates/wrong_enable.patch"
+command = "tests/gates/run.sh --rtl build/gates/rtl reset_link"
+says = "GATE CHECK FAIL"
+
+# The ECO's extent: a gate and the tie cell of its test enable for each of the
+# 25 macro clock pins, and at most one hold or slew buffer for each gate; the
+# 25 leaf buffers that the gates replace; at most the 16 tree buffers that
+# drive the gates' input nets resized, and moved by the legalizer; and four
+# nets for each gate (clock in and out, enable, test enable), two for each
+# resized buffer and two for each repair buffer
+[[goal]]
+figure = "cells_added"
+max = 75
+
+[[goal]]
+figure = "cells_removed"
+max = 25
+
+[[goal]]
+figure = "cells_resized"
+max = 16
+
+[[goal]]
+figure = "cells_moved"
+max = 16
+
+[[goal]]
+figure = "nets_rerouted"
+max = 182
+
+# The estimate of the gated block's power on the workload at SS (run 42), plus 5%
+[[goal]]
+figure = "power_mw"
+max = 61.39
