@@ -3,7 +3,10 @@ Iocaste-NCT design review
 
 The plan was reviewed before design work, against the requirements and the
 plan alone, by working concrete cases through it. R1 to R12 come from the first
-review and S1 to S5 from a second one. The specification includes every fix.
+review and S1 to S5 from a second one. G1 to G6 come from the review of
+release 1.2's macro clock gates, before they were built, by a reviewer who got
+the requirements, the specification's clocking and memory sections and the
+plan of the change. The specification includes every fix.
 A status of covered means that the named test or run exists and passes.
 
 .. list-table::
@@ -242,3 +245,86 @@ A status of covered means that the named test or run exists and passes.
      - The tag word is written with constant part-selects in a loop.
      - fetch and map runs on that netlist
      - covered
+   * - G1
+     - No gate size of the plan (ICGx2 to ICGx5) matches the BUFx6f leaf
+       buffer that it replaces at a macro pin's load (27 fF): ICGx5 is 9.1 ps
+       slower at SS and 5.6 ps at FF, so every macro input loses about 6 ps of
+       hold at FF, and an input at 5.2 ps of slack in release 1.1 would end at
+       -0.7 ps. The plan repaired hold only on the nets that it changed.
+     - medium
+     - The gates are the kit's DC clock gates (ICGx4DC to ICGx8DC), which
+       drive the pin as fast as the buffer, and each is sized for the arrival
+       that its pin had in release 1.1. Hold is repaired on the whole layout
+       in func and in shift, not only on the changed nets.
+     - the gate ECO's arrival report and the clock report's macro pins
+       (run 43), sign-off slack in every mode at SS and FF (run 43)
+     - covered
+   * - G2
+     - The plan's budget at the gate's enable left out the gate's own setup
+       (45.4 ps for ICGx5 at SS) against the gate's clock, which comes earlier
+       than the macro pin's, and the enable was taken behind the macro pin's
+       hold buffers. An enable path with less than about 30 ps of setup slack
+       in release 1.1 would fail.
+     - medium
+     - None to the structure: the enable stays on the net at the macro's
+       enable pin, and the gates' enable checks are timed in every mode. The
+       worst setup slack at a gate's enable is 110.0 ps at SS in func (flow
+       extraction), so the hold buffers cost nothing that matters, and taking
+       the enable ahead of them would have needed hold buffers of its own.
+     - the gate ECO's slack report (run 43), sign-off slack, clock-gating
+       items (run 43)
+     - covered
+   * - G3
+     - A gate and its tie cell (1.19 and 0.16 um for ICGx5) do not fit in the
+       0.54 um of the buffer that they replace, beside macros whose inputs
+       already carry hold buffers, so placing them there with every other
+       cell held overlaps.
+     - medium
+     - The new cells are legalized by the detailed placer with every other
+       cell locked, and take free sites near the pin. The placement check and
+       the frozen placement (no cell moved) show the result. The gates are
+       SLVT in place of SLVT buffers, so the SLVT share does not grow.
+     - sign-off placement and frozen checks, layout statistics (run 43)
+     - covered
+   * - G4
+     - The checker compares read data and memory words only, so a gate that
+       never closes (test enable high, or an enable tied high) passes every
+       run while the saving is lost. The planted fault (the other port's
+       enable) has no counterpart in the single-port wrappers, and the
+       checker never sees the ECO's netlist.
+     - medium
+     - The checker also counts the rising edges at each macro clock pin and
+       requires them to equal the port's accesses at every falling edge of
+       the port's clock. Three faults are planted: the register file's read
+       gate on the write enable, the command table's gate with its test
+       enable high, and the queue contexts' gate on the write enable in place
+       of the chip enable. The routed netlist is proved equal to the patched
+       RTL's synthesis and to the patched RTL by the sign-off, and its power
+       check runs on the routed netlist with the workload's activity.
+     - ``make gate-check`` and ``make gate-check-fault`` (3 of 3 caught), CI;
+       sign-off equiv, rtl and power (run 43)
+     - covered
+   * - G5
+     - The plan's reason for tying the test enable low was called false: with
+       the test enable held at 1, OpenSTA was said to pass the clock through
+       the gate.
+     - low
+     - Not a fault. OpenSTA 3.1 on the kit's ICGx2 with ``set_case_analysis
+       1`` on SE gives a register behind the gate a falling arrival only (its
+       rising arrival is -INF, and report_checks finds no path to its data
+       pin), so such a gate leaves its registers and macros untimed in the
+       flow. The specification gives the reason as read here.
+     - the stated OpenSTA case, read on the kit's Liberty
+     - covered
+   * - G6
+     - The plan gave one range of macro pin arrivals (247 to 298 ps) without
+       its mode, while the insertion and skew limits hold in every mode, and
+       a later macro pin could raise a domain's insertion or skew.
+     - low
+     - The clock report lists every macro clock pin's arrival in each mode at
+       SS and FF, and gives insertion and skew per mode and domain, with the
+       macro pins as sinks, for release 1.1 and release 1.2.
+     - ``make clocks-gates`` (run 43), before and after table in the run
+       record
+     - covered
+

@@ -341,6 +341,23 @@ A word of a two-clock macro is never read while the other clock writes it. The
 FIFO reads only words whose write pointer has been synchronized, and the page
 map uses its write handshake.
 
+Release 1.2 gates each macro clock pin with the port's own enable, because
+the kit's views charge energy on every clock edge whatever the enables, and
+the macros are idle in most cycles. Each wrapper puts a clock gate
+(``nct_icg``) in front of each clock pin: ``u_wr_gate`` on ``wr_clk`` with
+``wr_en`` and ``u_rd_gate`` on ``rd_clk`` with ``rd_en`` in
+``nct_rf_128x64``, and ``u_clk_gate`` on ``clk`` with the chip enable in the
+single-port wrappers. The macro's enable pins stay connected. A macro acts
+only at a rising edge at which its enable is high, and the gate passes exactly
+those edges, so read data and memory contents are those of the ungated
+wrapper. The gates' test enables are tied low. No scan flop sits behind them,
+so shift needs no open gate, and in capture the gates follow the functional
+enables, which keeps the macro paths and the enables timed at the functional
+period. A gate whose test enable were held high by case analysis would pass
+no rising edge in the flow's timer, which would leave the macros untimed in
+shift. The change is a second patch in ``eco/``, applied after the OCC patch
+to its own copy of ``rtl/`` (``make gates-rtl``).
+
 The macros have only a typical timing view, so timing carries a 10% derate on
 them, and every timing, power and IR figure that rests on a macro is an
 estimate. Every macro input needs about 50 ps of hold at every corner, about
@@ -624,6 +641,23 @@ takes the core branch's two pads out. A wider wire for the branches was
 tried and is not available: the router keeps the least width on M4 to M7
 under a wider rule, because the cuts under a wider wire must be as wide as the
 metal, which the kit's vias are not (``runs/40_eco_estimates.rst``).
+
+Release 1.2 puts the macro clock gates in by an ECO on release 1.1's routed
+layout (``flow/eco_sram_gates.tcl``). Each macro clock pin was driven by a
+BUFx6f leaf buffer of its own, placed beside the pin. The gate takes that
+buffer's place, its input net and the pin, so the pin keeps its place in the
+tree. The DC clock gates of the kit (ICGx4DC to ICGx8DC, SLVT) drive a macro
+pin about as fast as the buffer did, where ICGx5 is about 9 ps slower. Their
+clock inputs take about five times a BUFx6f's, so the tree buffer that drives
+a gate's input net is first made larger wherever its other loads would arrive
+later than in release 1.1, and each gate is then sized for the arrival at its
+pin nearest release 1.1's at SS. The
+enable comes from the net at the macro's enable pin, behind the same hold
+buffers. Hold is then repaired on the whole layout in func and in shift, and
+only the nets whose pins changed are routed again. The gate's enable must
+settle before the gate's own clock edge, which comes about 40 ps before the
+macro pin's, plus the gate's setup time, and these clock-gating checks are
+timed in every mode.
 
 ``scripts/clock_report.sh`` measures each domain in every mode at SS and FF
 on a layout, with the sign-off parasitics once routed. Insertion is the latest
