@@ -29,7 +29,7 @@ LOGS = $(ORFS_WORK)/logs/asap7/$(TOP)/$(VARIANT)
 include tools/tools.mk
 
 .PHONY: all synth equiv-synth floorplan place equiv-place picture model bench occ scan ci-flow ci
-.PHONY: cts grt route eco final signoff clocks-cts clocks stats xcheck scan-final occ-final picture-routed FORCE
+.PHONY: cts grt route eco final signoff signoff-record clocks-cts clocks stats xcheck scan-final occ-final picture-routed FORCE
 
 all: place
 
@@ -303,8 +303,9 @@ FINAL_DEF = $(RESULTS)/6_final.def
 SIGNOFF_OUT = build/signoff/iocaste_nct
 SIGNOFF_CORES = 8
 
-# Extra options of the sign-off run, such as --record for the run whose
-# figures runs/signoff.csv keeps
+# Extra options of the sign-off run of release 1.2. A run under --release
+# compares its figures with runs/signoff.csv and cannot write them, so the
+# record is written by make signoff-record, a whole run of its own.
 SIGNOFF_FLAGS =
 
 clocks-cts: $(RESULTS)/4_cts.odb
@@ -334,6 +335,10 @@ xcheck: $(RESULTS)/6_final.gds
 # on release 1.2's layout. Every step runs, and the target fails at the end if
 # any of them failed.
 RELEASE_CHECKS = lock,rebuilt,frozen
+
+# Whole sign-off of release 1.2 that writes its figures into runs/signoff.csv
+signoff-record: $(GATES_RESULTS)/6_final.gds $(GATES_NETLIST) $(VIEW_LEF) $(VIEW_LIBERTY)
+	signoff run signoff/iocaste_nct_sram_gates.toml -j $(SIGNOFF_CORES) --record --out $(GATES_SIGNOFF_OUT)
 
 signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(GATES_RESULTS)/6_final.gds $(GATES_NETLIST) $(ECO_NETLIST)
 	@status=0; \

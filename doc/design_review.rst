@@ -257,7 +257,7 @@ A status of covered means that the named test or run exists and passes.
        that its pin had in release 1.1. Hold is repaired on the whole layout
        in func and in shift, not only on the changed nets.
      - the gate ECO's arrival report and the clock report's macro pins
-       (run 43), sign-off slack in every mode at SS and FF (run 43)
+       (run 45), sign-off slack in every mode at SS and FF (run 45)
      - covered
    * - G2
      - The plan's budget at the gate's enable left out the gate's own setup
@@ -268,11 +268,11 @@ A status of covered means that the named test or run exists and passes.
      - medium
      - None to the structure: the enable stays on the net at the macro's
        enable pin, and the gates' enable checks are timed in every mode. The
-       worst setup slack at a gate's enable is 110.0 ps at SS in func (flow
+       worst setup slack at a gate's enable is 110.2 ps at SS in func (flow
        extraction), so the hold buffers cost nothing that matters, and taking
        the enable ahead of them would have needed hold buffers of its own.
-     - the gate ECO's slack report (run 43), sign-off slack, clock-gating
-       items (run 43)
+     - the gate ECO's slack report (run 45); sign-off slack, whose setup
+       and hold include the gates' clock-gating checks (run 45)
      - covered
    * - G3
      - A gate and its tie cell (1.19 and 0.16 um for ICGx5) do not fit in the
@@ -284,7 +284,7 @@ A status of covered means that the named test or run exists and passes.
        cell locked, and take free sites near the pin. The placement check and
        the frozen placement (no cell moved) show the result. The gates are
        SLVT in place of SLVT buffers, so the SLVT share does not grow.
-     - sign-off placement and frozen checks, layout statistics (run 43)
+     - sign-off placement and frozen checks, layout statistics (run 45)
      - covered
    * - G4
      - The checker compares read data and memory words only, so a gate that
@@ -302,7 +302,7 @@ A status of covered means that the named test or run exists and passes.
        RTL's synthesis and to the patched RTL by the sign-off, and its power
        check runs on the routed netlist with the workload's activity.
      - ``make gate-check`` and ``make gate-check-fault`` (3 of 3 caught), CI;
-       sign-off equiv, rtl and power (run 43)
+       sign-off equiv, rtl and power (run 45)
      - covered
    * - G5
      - The plan's reason for tying the test enable low was called false: with
@@ -324,7 +324,7 @@ A status of covered means that the named test or run exists and passes.
      - The clock report lists every macro clock pin's arrival in each mode at
        SS and FF, and gives insertion and skew per mode and domain, with the
        macro pins as sinks, for release 1.1 and release 1.2.
-     - ``make clocks-gates`` (run 43), before and after table in the run
+     - ``make clocks-gates`` (run 45), before and after table in the run
        record
      - covered
 

@@ -10,13 +10,15 @@ each is placed in R0 so that the pin orders below hold.
 Views
 -----
 
-The hand-off views are those of release 1.1, the layout of the shift clock
-ECO on release 1.0's routed block. ``make views`` writes them into
+The hand-off views are those of release 1.2, the layout of the macro clock
+gate ECO on release 1.1's routed block. ``make views`` writes them into
 ``build/views`` from the ECO's final database, and checks the abstract against
-the pin orders. The ECO keeps every pin, the outline and every cell of release
-1.0 in place, so the abstract's pins and obstructions are release 1.0's.
-Release 1.0's own views are kept in ``views/release_1.0``, and
-``make views-release`` builds them again into ``build/views_release``. To make them
+the pin orders. The ECOs keep every pin, the outline and every cell of release
+1.0 in place but for the cells that they name, so the abstract's pins and
+obstructions are release 1.0's. Release 1.0's and 1.1's own views are kept in
+``views/release_1.0`` and ``views/release_1.1``, and ``make views-release``
+and ``make views-release-1.1`` build them again into ``build/views_release``
+and ``build/views_release_1_1``. To make views
 from a finished results folder without running any stage of the flow, name it
 in ``VIEWS_FROM``. ``make views-commit`` copies the abstract and the two timing
 models into ``views/``, and sign-off compares those copies with the ones that
@@ -76,12 +78,17 @@ The block has one supply (VDD and VSS), 0.7 V nominal and 0.63 V at the slow
 corner. Its M7 straps are the supply pins, 42 for each rail, and your grid
 should land on them along their length.
 
-On the workload test at SS the block draws 120.1 mW, 97.8 mW of it
-in the SRAMs (sign-off of release 1.1, run 41; release 1.0 measured the same
-in run 37). With ideal supplies on the M7 straps, its
-static drop below M7 is 9.18 mV (1.46%) on VDD and 7.02 mV on
+On the workload test at SS the block draws 58.51 mW, 36.43 mW of it
+in the SRAMs (sign-off of release 1.2, run 45). Release 1.1 drew 120.1 mW, 97.8
+mW of it in the SRAMs (run 41): release 1.2 gates each SRAM clock pin with its
+port's enable, and the kit's SRAM views charge energy on every clock edge
+whatever the enables. A memory whose idle cycles already cost little would
+save less on silicon, and a workload that keeps the event FIFO busy in every
+cycle saves nothing on its ports, so budget the chip's power with the real
+memories' figures. With ideal supplies on the M7 straps, the block's
+static drop below M7 is 3.48 mV (0.55%) on VDD and 3.75 mV (0.60%) on
 VSS. Of the chip's budget of 2% of the slow corner's supply (12.6 mV), the
-block therefore takes 73%, and the drop of the chip's own grid above
+block therefore takes 30% on the worse rail, and the drop of the chip's own grid above
 M7 adds to it.
 
 Clocks and resets
@@ -103,27 +110,27 @@ domain is at most 350 ps, to match the PCS and the trace controller.
 
 The insertion that the PCS (``lnk_clk``), the trace controller (``cor_clk``)
 and the control fabric (``apb_clk``) see, from the clock pin to the latest
-register or macro pin, with the sign-off parasitics of release 1.1's layout
-(run 41):
+register or macro pin, with the sign-off parasitics of release 1.2's layout
+(run 45):
 
 ======== ========== ============ ============ =========== ===========
 Mode     Domain     Clock        SS (ps)      FF (ps)     Skew, SS
 ======== ========== ============ ============ =========== ===========
-func     link       ``lnk_clk``  265.5        171.4       37.6
+func     link       ``lnk_clk``  267.1        173.3       39.2
 func     core       ``cor_clk``  306.8        208.9       29.2
 func     APB        ``apb_clk``  194.8        126.8       4.1
-capture  link       ``lnk_clk``  276.6        177.8       37.6
-capture  core       ``cor_clk``  318.6        215.5       29.2
+capture  link       ``lnk_clk``  278.3        179.8       39.2
+capture  core       ``cor_clk``  318.5        215.4       29.2
 capture  APB        ``scan_clk`` 326.8        206.5       4.1
-shift    all        ``scan_clk`` 333.3        226.5       38.2
+shift    all        ``scan_clk`` 334.4        226.4       39.2
 ======== ========== ============ ============ =========== ===========
 
 In shift every register is clocked from ``scan_clk``, so shift is one domain.
 Every domain meets the 350 ps insertion limit and the 80 ps skew limit in
 every mode. Release 1.0 measured 390.5 ps of insertion in shift at SS (run
-39), over the limit. Against release 1.0, the one-cell OCC output adds 5 ps to
-the core's functional insertion (301.8 ps in run 39) and takes 21 ps off the
-link's and 15 ps off the core's in capture.
+39), over the limit, and release 1.1 333.3 ps (run 41). Release 1.2's gates
+keep each SRAM clock pin within a few picoseconds of release 1.1's arrival,
+so these figures are within 2 ps of release 1.1's.
 
 Each reset is active low, may be asserted asynchronously for any length, and
 may be asserted alone, while the other domains run. It is synchronized inside

@@ -122,3 +122,36 @@ also rests on the workload's access rates. The workload keeps the block busy
 only in its bursts, so most of its cycles are idle; at the full event rate the
 FIFO's ports would be accessed in every cycle and save nothing. Glitch power is
 left out, since the activity comes from a run without cell delays.
+
+Synthesis and the order of the sources
+--------------------------------------
+
+Release 1.1's patched RTL synthesized to 255 more cells than release 1.0's
+(106,678 against 106,423 in the sign-off's count, buffers and ties aside),
+spread over the link, the core and the FIFO, which its OCC patch does not
+touch. Four syntheses on the working copy, with release 1.0's script,
+constraints and thread count, tested whether the order in which synthesis
+reads the sources explains it. The figures are synthesis's own cell counts,
+which include buffers and ties:
+
+======================================================= ======= =====================
+Sources                                                 Cells   Worst path
+======================================================= ======= =====================
+Release 1.0 (``rtl/``, sorted, the package first)       106,437 core, 4 ps to spare
+Release 1.0 with ``nct_clk_select.sv`` at its sorted    106,437 core, 4 ps to spare
+place (unused)
+Release 1.0 with ``nct_clk_select.sv`` last (unused)    106,437 core, 4 ps to spare
+Release 1.1's patched copy, sorted (as ``make``)        106,692 link, 9 ps to spare
+Release 1.1's patched copy, release order with the new  106,692 link, 9 ps to spare
+file last
+======================================================= ======= =====================
+
+The order does not change the result, so ``make`` keeps it. The difference
+follows the patched OCC itself: its cells lie in the clock path of every link
+and core register, synthesis times the design as a whole against its estimate
+of the clock trees, and its worst path moved from the core to the link, which
+changes its sizing and mapping in units that the patch does not touch. Release
+1.2's patched copy gives 108,055 cells in the same count (107,816 in the
+sign-off's). The ECOs keep release 1.0's cells and add their own, so the
+layouts do not depend on these counts, and the sign-off proves each routed
+netlist equal to its own synthesis and RTL.

@@ -40,3 +40,6 @@ run,date,commit,stage,threads,wns_lnk_ps,wns_cor_ps,tns_ps,hold_ff_ps,overflow,d
 39,2026-12-21,c0edc9e,release run from clean checkouts: CI 13 of 13 in 999 s; SIGNOFF PASS (final DEF byte for byte run 37's),4,77.8,85.8,0.0,4.6,4 edges at global route (10 at first route),0,20938.3,48.25,132553
 40,2026-12-21,d28a955,ECO estimates in scratch sessions on release 1.0's routed layout (best link shift latest 329.9 ps with the flow's extraction; not kept),4,not kept,not kept,not kept,not kept,not kept,not kept,not kept,not kept,not kept
 41,2026-12-21,8233f53,release run of release 1.1 from a clean checkout: clock ECO on release 1.0's layout; both sign-offs SIGNOFF PASS; shift insertion 333.3 ps at SS,4,77.9,85.3,0.0,5.0,4 edges at global route (release 1.0's; none added by the ECO),0,20937.3,48.24,132550
+42,2026-12-22,8233f53,power estimate of gating the 25 macro clock pins from run 41's sign-off (58.47 mW predicted against 120.07 mW; no layout),4,not kept,not kept,not kept,not kept,not kept,not kept,not kept,not kept,not kept
+43,2026-12-22,048ceb5,gate ECO trial on release 1.1's layout without resizing the gates' drivers (sign-off all but record passed; 58.48 mW; shift insertion 345.8 ps; not kept),4,not recorded,not recorded,0.0,4.5,4 edges at global route (release 1.0's; none added by the ECO),0,not recorded,not recorded,132589
+44,2026-12-22,581de62,release attempt from a clean clone: three final DEFs equal to the working copy's; SIGNOFF ERROR (a release run may not record); CI 19 of 19 in 837 s,4,77.6,85.0,0.0,not signed off,4 edges at global route (release 1.0's; none added by the ECOs),0,20953.7,48.28,132583
