@@ -43,3 +43,4 @@ run,date,commit,stage,threads,wns_lnk_ps,wns_cor_ps,tns_ps,hold_ff_ps,overflow,d
 42,2026-12-22,8233f53,power estimate of gating the 25 macro clock pins from run 41's sign-off (58.47 mW predicted against 120.07 mW; no layout),4,not kept,not kept,not kept,not kept,not kept,not kept,not kept,not kept,not kept
 43,2026-12-22,048ceb5,gate ECO trial on release 1.1's layout without resizing the gates' drivers (sign-off all but record passed; 58.48 mW; shift insertion 345.8 ps; not kept),4,not recorded,not recorded,0.0,4.5,4 edges at global route (release 1.0's; none added by the ECO),0,not recorded,not recorded,132589
 44,2026-12-22,581de62,release attempt from a clean clone: three final DEFs equal to the working copy's; SIGNOFF ERROR (a release run may not record); CI 19 of 19 in 837 s,4,77.6,85.0,0.0,not signed off,4 edges at global route (release 1.0's; none added by the ECOs),0,20953.7,48.28,132583
+45,2026-12-22,cb19971,release run of release 1.2 from a clean clone: gate ECO on release 1.1's layout; SIGNOFF PASS under --release (record written in the working copy first); 58.51 mW on the workload,4,77.6,85.0,0.0,4.3,4 edges at global route (release 1.0's; none added by the ECOs),0,20953.7,48.28,132583

@@ -12,15 +12,16 @@ level, `iocaste_nct`, in ASAP7 with 14 SRAM macros, and the chip carries two.
 
 ![Routed layout of release 1.2, run 45: cells by unit (link green, core yellow, event FIFO magenta, APB cyan)](runs/routed_gates.png)
 
-**Release 1.2** is the commit that adds its sign-off record to `runs/signoff.csv` (run 45): release 1.1's routed layout with a clock
+**Release 1.2** is commit `cb19971`: release 1.1's routed layout with a clock
 gate in front of each of the 25 SRAM clock pins, which cuts the block's power
-on the workload at SS from 120.1 mW to 58.51 mW. Run 45 signs it off in two steps, since a run under `--release` may not
-write the record (run 44): a whole sign-off with `--record` in the working
-copy ended with **SIGNOFF PASS** (31 checks passed; antenna, levels and record
-not applicable), and the release run, `make signoff` from a clean clone of the
-commit with the record, which signs off with `--release`, had not yet run
-when this README was written. The hand-off views in `views/` are release
-1.2's.
+on the workload at SS from 120.1 mW to 58.51 mW. Run 45, its release run,
+ran `make signoff` from a clean checkout of that commit: it rebuilt releases
+1.0, 1.1 and 1.2, and the sign-off command ended with **SIGNOFF PASS** under
+`--release` for release 1.2's configuration
+(`signoff/iocaste_nct_sram_gates.toml`). Releases 1.0 and 1.1 were rebuilt
+with their final DEFs and views unchanged. The project's own checks pass on
+release 1.2's layout. The commits after `cb19971` add only run 45's records
+and the documents. The hand-off views in `views/` are release 1.2's.
 
 The saving rests on the kit's SRAM views, which charge energy on every clock
 edge whatever the enables, so a memory whose idle cycles already cost little
@@ -102,11 +103,14 @@ rebuilt from a clean clone with the same final DEFs,
 `signoff run signoff/iocaste_nct_sram_gates.toml --record` (what
 `make signoff-record` runs) signed off the whole configuration at 14 cores in
 53 minutes and wrote its figures into `runs/signoff.csv`.
-The release run, `make signoff` from a clean clone of the commit that adds
-that record, had not yet run when this README was written. The table gives
-the record run's results.
+Then a clean clone of commit `cb19971`, which adds that record, placed
+beside the locked limits, ran `make signoff SIGNOFF_CORES=12` with an empty
+HOME (`runs/45_gate_release.rst`): it rebuilt the three layouts with the same
+final DEFs, and the sign-off command ended with SIGNOFF PASS under
+`--release` (60 minutes), which needs every check passed and
+nothing open.
 
-| Check | Run 45 (record run), release 1.2 | Figures and notes |
+| Check | Run 45, release 1.2 | Figures and notes |
 |---|---|---|
 | lock, goals | pass | die 51,842 um2 (goal at most 51,842), 1,000 events retired per 1,000 core cycles, 6 cycles from FIFO read to trace port, 58.51 mW (goal at most 61.39); the ECO's extent within its goals: 58 cells added (at most 75), 25 removed (25), 10 resized (16), 4 moved (16), 113 nets rerouted (182) |
 | frozen | pass | against release 1.1's final DEF: ports, pins, pin order, outline, placement and clock tree unchanged but for the gates, the 25 leaf buffers that they replace, the 14 macros that now hang on the gates and the ten tree buffers made larger, each named with its reason |
@@ -125,14 +129,23 @@ the record run's results.
 | lvs | pass | metal and vias traced to the cells' pins; the kit has no LVS deck and the SRAMs are black boxes |
 | gatesim | pass | 24 runs on the synthesized and the routed netlist |
 | faults | pass | 11 of 11 planted faults caught, each with its text: the OCC's extra pulse and its scan select tied low on the patched RTL, the wrapper gate check's wrong enable, and the layout checks' faults |
-| record | pass | the record run wrote 15 figures (N/A there); the release run compares them |
+| record | pass | the release run's figures lie within 2% of the record run's 15 figures in `runs/signoff.csv` |
 
-Run 44 rebuilt releases 1.0 and 1.1 from a clean clone with the working
-copy's final DEFs, and their configurations passed `lock`, `rebuilt` and
-`frozen`. It also ran the project's checks on release 1.2's layout: all passed
-but the clock report, which needs the parasitics of a sign-off run. The clock
-report on the working copy's layout with the record run's parasitics passes
-(the figures in the targets table).
+Releases 1.0 and 1.1 were rebuilt in the same run and their configurations
+run with `lock`, `rebuilt` and `frozen`: their committed views in
+`views/release_1.0` and `views/release_1.1` equal the rebuilt ones, and
+release 1.1's layout keeps release 1.0's but for its 13 named cells. Their
+final DEFs are the working copy's (MD5 in run 45's record).
+
+The project's own checks, which `make signoff` runs on release 1.2's layout
+after the command: the clock report with release 1.2's sign-off parasitics
+(every domain meets both limits in every mode at SS and FF, and every macro
+clock pin's arrival is listed), the layout statistics, the four-state check
+after reset with its two planted faults, the OCC cases on the patched RTL and
+on each OCC's cone of the routed netlist (60 of 60 each, and the planted bugs
+caught), the OCC proofs and their failing case, the scan shift on the routed
+netlist (8 chains), and the wrapper gate check through the twelve testbench
+runs with its three planted faults. All of them passed in run 45, and `make signoff` ended without a failure after 85.6 minutes: 14 to rebuild the three layouts and their views, 60 for the sign-off of release 1.2, 4 for releases 1.0 and 1.1, and 8 for the project's checks.
 
 ## RTL freeze
 
@@ -248,7 +261,7 @@ bad case. Independent steps run side by side: the sources' sign-off runs
 (8 threads) beside the flow through placement (4 threads), then the placed
 checks beside the early sign-off run. It ends with a line `N passed, N failed`;
 a check that fails and is listed in `signoff/pending` counts as open.
-A clean clone of commit `581de62`, with an empty HOME, passed 19 of 19 steps in 837 s (14 minutes) while run 44 ran beside it. CI stops at placement: the routed flow, the ECOs and the sign-off take
+A clean clone of commit `cb19971`, alone on the machine with an empty HOME, passed 19 of 19 steps in 751 s (12.5 minutes); the early sign-off on the placed layout is the longest lane (566 s). CI stops at placement: the routed flow, the ECOs and the sign-off take
 about two hours at 12 cores, and run under `make signoff`.
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0's
@@ -269,7 +282,8 @@ and on each OCC's cone of the routed netlist), `make equiv-occ` and
 `make equiv-occ-fault` (the OCC proofs and their failing case),
 `make scan-final-gates` (the shift on the routed netlist), and
 `make gate-check` and `make gate-check-fault` (the wrapper gate check and its
-planted faults). It fails at the end if any of them failed. Run 44 took 22 minutes up to the sign-off command, which takes about 55 minutes at 12 to 14 cores. The
+planted faults). It fails at the end if any of them failed. In run 45 it took
+85.6 minutes with the sign-off command at 12 cores. The
 flow from the floorplan to the GDS takes about 10 minutes at 4 threads, and
 each ECO about 3.
 
