@@ -11,6 +11,7 @@ module nct_tb;
   logic cor_clk = 1'b0;
   logic apb_clk = 1'b0;
   real  lnk_half_ns = 0.5;
+  real  cor_half_ns = 0.588;
 
   initial begin
     real period_ns;
@@ -19,7 +20,13 @@ module nct_tb;
     forever #(lnk_half_ns) lnk_clk = ~lnk_clk;
   end
 
-  always #0.588 cor_clk = ~cor_clk;
+  initial begin
+    real period_ns;
+    if ($value$plusargs("cor_period_ns=%f", period_ns) && period_ns > 0.0)
+      cor_half_ns = period_ns / 2.0;
+    forever #(cor_half_ns) cor_clk = ~cor_clk;
+  end
+
   always #5 apb_clk = ~apb_clk;
 
   // Bench interfaces

@@ -9,11 +9,15 @@ cd "$(dirname "$0")/.."
 
 four_state=0
 jobs=4
+out=build/tb/runs
+extra=""
 selected=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --four-state) four_state=1 ;;
     --jobs) shift; jobs="$1" ;;
+    --out) shift; out="$1" ;;
+    --plusargs) shift; extra="$1" ;;
     *) selected+=("$1") ;;
   esac
   shift
@@ -30,8 +34,8 @@ if [ ${#selected[@]} -gt 0 ]; then
   runs=("${selected[@]}")
 fi
 
-out=build/tb/runs
-mkdir -p "$out"
+mkdir -p "$out" build/tb
+[ -n "$extra" ] && echo "extra plusargs on every run: $extra"
 
 # Behavioural models of the kit cells that the RTL instantiates
 cells=tests/cells
@@ -61,10 +65,10 @@ for run in "${runs[@]}"; do
   start=$(date +%s%N)
   if [ "$four_state" -eq 0 ]; then
     # shellcheck disable=SC2086
-    ./build/tb/verilator/Vnct_tb $run +period_ns=1.000 > "$log" 2>&1
+    ./build/tb/verilator/Vnct_tb $run +period_ns=1.000 $extra > "$log" 2>&1
   else
     # shellcheck disable=SC2086
-    "${SIM4:-tools/sim4.sh}" tb/nct_tb.f nct_tb "$index" -y "$cells" +libext+.v $run +period_ns=1.000 > "$log" 2>&1
+    "${SIM4:-tools/sim4.sh}" tb/nct_tb.f nct_tb "$index" -y "$cells" +libext+.v $run +period_ns=1.000 $extra > "$log" 2>&1
   fi
   status=$?
   tenths=$(( ($(date +%s%N) - start) / 100000000 ))
