@@ -38,6 +38,7 @@ include eco/occ.mk
 include eco/gates.mk
 include flow/eco.mk
 include flow/eco_gates.mk
+include flow/grade.mk
 
 # A recipe that fails removes its target, so the next run redoes the stage
 .DELETE_ON_ERROR:
