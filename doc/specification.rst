@@ -376,6 +376,25 @@ Ordered sets and DLLPs take a little more, which leaves 0.745 TLPs per ns. The
 core retires one event per ``cor_clk`` cycle, 0.85 events per ns, so full-rate
 traffic at 64-byte payloads leaves 12% of the core free.
 
+A TLP with P bytes of payload takes P + 20 bytes, so both directions together
+carry 2 x 31.5 x 0.993 / (P + 20) = 62.6 / (P + 20) TLPs per ns, where 0.993
+(0.745 / 0.75) leaves room for ordered sets and DLLPs. The core keeps up while
+this rate stays at or below its retire rate. Payloads are whole dwords, so the
+smallest payload that the core takes at full rate is:
+
+================ ================= ============================= ==========================
+``cor_clk``      Retire rate       Smallest payload at full rate Next smaller payload
+================ ================= ============================= ==========================
+850 MHz          0.85 per ns       56 bytes (0.823 TLPs per ns)  52 bytes (0.869 TLPs per ns)
+1 GHz            1.0 per ns        44 bytes (0.978 TLPs per ns)  40 bytes (1.043 TLPs per ns)
+================ ================= ============================= ==========================
+
+At 1 GHz the core would retire events as fast as the link side can write them
+(one per ``lnk_clk`` cycle), so arrivals alone could never fill the FIFO, and
+only ``trc_ready`` stalls could. Every other clock and target would stay as it
+is. Release 1.2 is the 850 MHz part. The estimate of a 1 GHz grade on its
+layout is run 46.
+
 Smaller TLPs arrive faster than the core retires them, and the FIFO absorbs the
 burst. The link side writes at most one event per ns, so the FIFO fills at no
 more than 1.0 - 0.85 = 0.15 events per ns. Allowing four entries for the
@@ -666,8 +685,9 @@ arrivals, both with the constraints' derates. Clock-gate pins are traced and
 must be reached, but they are no registers, and each OCC's flops on the raw
 clock are a group of their own. In release 1.0 the shift domain meets the skew limit and
 misses the insertion limit at SS, because ``scan_clk`` enters on the west edge
-and reaches the link tree through a 300 um branch and two muxes. The README
-gives the figures of both releases and what stays open.
+and reaches the link tree through a 300 um branch and two muxes. The run
+records of releases 1.0 and 1.1 (runs 39 and 41) give the figures, and the
+README what stays open.
 
 Power grid
 ----------

@@ -66,7 +66,7 @@ Notes that the run gave, and what they leave out:
 * equiv: compared with ``scan_en`` at 0, without the scan outputs.
 * mutants: 26 of 30 caught, and 19 of 20 control mutants (one more control
   mutant was proved equivalent). The five survivors are the ones that the
-  README explains.
+  README explained at the time.
 * routing: nets with a non-default rule were held to the LEF's spacing, not
   to the rule's.
 

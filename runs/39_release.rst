@@ -125,3 +125,20 @@ byte run 37's, and every figure below equals run 37's.
 Not run: ``signoff run --release``, since ``signoff/pending`` lists two
 items: the shift insertion (390.5 ps at SS against 350 ps) and the global
 route's 4 edges over by one track.
+
+Release notes
+-------------
+
+Release 1.0 is commit ``c0edc9e``, which carries no tag. Its RTL is frozen as
+it stands at commit ``2660a7a``, unchanged since ``302fb60``. The floorplan
+derived from it a die of 452.84 x 114.48 um, a core of 451.76 x 113.40 um
+(51,230 um2) and a starting utilization of 52.5% (floorplan check, run 29).
+The runs to GDS called for no RTL change. From here on an RTL change needs a
+reason from a report, a review or a failing test, and the later releases
+change the RTL only by patches in ``eco/``, applied to copies.
+
+Release 1.0 stays buildable. ``make final`` builds its layout with the same
+final DEF, and ``make views-release`` its views, which ``views/release_1.0``
+keeps. Its whole sign-off stands in this run and in run 41 (SIGNOFF PASS).
+Since release 1.2, ``make signoff`` runs its configuration with ``lock``,
+``rebuilt`` and ``frozen`` only (run 45).

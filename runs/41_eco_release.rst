@@ -182,3 +182,17 @@ Not run or not judged
   ``signoff/pending`` still lists the global route's overflow, which the ECO
   does not change.
 * The command's ``lock`` check in the clone (N/A, above).
+
+Release notes
+-------------
+
+Release 1.1 is commit ``8233f53``. It changes release 1.0's frozen RTL for
+the shift clock insertion that release 1.0 missed (review item R6), by the
+OCC patch in ``eco/``, which ``make eco-rtl`` applies to a copy
+(``build/eco/rtl``). ``rtl/`` stays release 1.0's.
+
+Release 1.1 stays buildable. ``make final-eco`` builds its layout with the
+same final DEF, and ``make views-release-1.1`` its views, which
+``views/release_1.1`` keeps. Its whole sign-off stands in this run (SIGNOFF
+PASS). Since release 1.2, ``make signoff`` runs its configuration with
+``lock``, ``rebuilt`` and ``frozen`` only (run 45).

@@ -1,0 +1,413 @@
+Building and signing off Iocaste-NCT
+====================================
+
+Iocaste-NCT is built from the RTL in ``rtl/`` to a routed and filled GDS by
+the make file at the top of the repository. Release 1.0 is the flow's own
+layout. Release 1.1 is the shift clock ECO on release 1.0's routed layout, and
+release 1.2 is the macro clock gate ECO on release 1.1's, so a build of
+release 1.2 builds the two layouts before it. Each stage records a fingerprint
+of its inputs (file contents, tool version and settings) and is redone only
+when that changes, never for a date alone. The flow runs at 4 threads, so that
+runs repeat exactly.
+
+Setting up
+----------
+
+You need:
+
+* the sign-off command ``signoff``,
+* the tools listed in ``tools/README.rst`` for synthesis, place and route,
+  simulation and equivalence,
+* OpenROAD-flow-scripts with its ASAP7 platform in ``$FLOW_HOME``
+  (``/opt/orfs/flow`` unless you set it),
+* Verilator, Yosys and KLayout.
+
+``tools/installed.sh`` checks that the tools are on the machine.
+
+Building the layout
+-------------------
+
+Release 1.0's layout is built in stages. Each target builds the stages before
+it when they are out of date.
+
+======================== ==================================================
+Command                  Result
+======================== ==================================================
+``make``                 synthesis through detailed placement
+``make synth``           synthesis from a snapshot of ``rtl/``
+``make equiv-synth``     equivalence of the synthesized netlist with the RTL
+``make floorplan``       the floorplan
+``make place``           the placed layout
+``make equiv-place``     equivalence of the placed netlist, scan flops
+                         included, with the RTL
+``make cts``             clock trees with timing repaired on them, the shift
+                         balance and hold repair in shift
+``make grt``             global route, with timing repaired on the routed
+                         estimates
+``make route``           detailed route and fill cells
+``make eco``             the flow's shift ECO on the routed layout (padding,
+                         hold and slew)
+``make final``           reports, DEF, netlist and GDS of release 1.0
+======================== ==================================================
+
+The results are in ``build/flow/orfs/results/asap7/iocaste_nct/base``. The
+flow from the floorplan to the GDS takes about 10 minutes at 4 threads, and
+each ECO about 3.
+
+The releases and their ECOs
+---------------------------
+
+The RTL in ``rtl/`` is release 1.0's and is frozen. An RTL change needs a
+reason from a report, a review or a failing test. Releases 1.1 and 1.2 change
+the RTL only by patches in ``eco/``, which the make file applies to copies:
+
+======================== =====================================================
+Command                  Result
+======================== =====================================================
+``make eco-rtl``         both patched copies: ``build/eco/rtl`` with the OCC
+                         patch (``eco/occ_one_cell.patch``) and
+                         ``build/gates/rtl`` with the OCC patch and then the
+                         gate patch (``eco/sram_clock_gates.patch``)
+``make gates-rtl``       ``build/gates/rtl`` alone
+``make eco-synth``       synthesis of release 1.1's patched copy
+``make gates-synth``     synthesis of release 1.2's patched copy
+``make gate-estimate``   the power estimate of run 42, from a whole sign-off of
+                         release 1.1 and its routed netlist, written to
+                         ``runs/42_gate_estimate.tsv``
+======================== =====================================================
+
+Each ECO starts from a copy of the previous release's final database in a
+flow variant of its own, and the earlier layout stays as it is:
+
+======================== =====================================================
+Command                  Result
+======================== =====================================================
+``make eco-clock``       release 1.1's clock ECO (``flow/eco_occ_clock.tcl``)
+                         on release 1.0's layout, in the variant ``occ_clock``
+``make final-eco``       reports, DEF, netlist and GDS of release 1.1
+``make eco-gates``       release 1.2's gate ECO (``flow/eco_sram_gates.tcl``
+                         and ``flow/eco_sram_gates_shift.tcl``) on release
+                         1.1's layout, in the variant ``sram_gates``
+``make final-gates``     reports, DEF, netlist and GDS of release 1.2
+======================== =====================================================
+
+The gate ECO puts a gate in place of each macro pin's leaf buffer, makes the
+gates' input drivers larger where their other loads would arrive later, and
+sizes each gate for its pin's release arrival. It then repairs hold in func
+and in shift and slew once, and routes only the nets whose pins changed. The
+log reports each incremental global route's congestion markers and each macro
+pin's arrival against release 1.1's. The clock ECO works the same way, and
+both share the procedures in ``flow/eco_procs.tcl``. Release 1.0's shift ECO
+(``flow/eco_shift.tcl``) keeps its own copy of the route-the-changes
+procedure, because release 1.0's scripts stay as they were.
+
+Releases 1.0 and 1.1 stay buildable, and ``make final`` and
+``make final-eco`` give the same final DEFs as their releases.
+
+Hand-off views
+--------------
+
+``make views`` builds the six hand-off views into ``build/views`` from release
+1.2's final routed database: the GDS, the netlist, the LEF, Liberty at SS and
+FF, SPEF at SS, TT and FF, and an SDC for each mode. *Iocaste-NCT integration
+notes* describes them.
+
+========================== ===================================================
+Command                    Result
+========================== ===================================================
+``make views``             release 1.2's views, and the abstract checked
+                           against the pin orders and the die
+``make views-commit``      the LEF and Liberty copied into ``views/``, where
+                           release 1.2's sign-off compares them with the ones
+                           that it rebuilds
+``make views-release``     release 1.0's views, which its configuration
+                           compares with ``views/release_1.0``
+``make views-release-1.1`` release 1.1's views, which its configuration
+                           compares with ``views/release_1.1``
+``make views-check``       the abstract's check on an abstract with two
+                           swapped pins, which must fail
+========================== ===================================================
+
+To build the views of a finished layout without running any stage, name its
+results folder in ``VIEWS_FROM``.
+
+Testing
+-------
+
+The testbench
+~~~~~~~~~~~~~
+
+``make bench`` runs the self-checking testbench with its reference model, in
+twelve runs that pass in both simulators. The sign-off runs the locked
+testbench, unchanged, on each configuration's RTL, with coverage and mutants.
+Coverage is held to a bar of 90%, and CI runs it.
+
+OCC cases
+~~~~~~~~~
+
+The OCC cases check the pulses (exactly 0, 1 or 2, no runt) and the
+switching between shift and capture in both directions. The ``occ`` targets
+also run the cases on a planted bug and expect them to fail.
+
+=============================================== ==================================================
+Command                                         Cases
+=============================================== ==================================================
+``make occ``                                    on ``rtl/``, with the planted extra pulse
+``make occ-eco``, ``make occ-gates``            on release 1.1's and release 1.2's patched RTL,
+                                                with the planted extra pulse
+``make occ-final``, ``make occ-final-eco``,     on each OCC's cone of the routed netlist of
+``make occ-final-gates``                        release 1.0, 1.1 or 1.2, with the capture gates
+                                                held open
+``make equiv-occ``                              the OCC proofs: the patched OCC against release
+                                                1.0's, each netlist against the other's
+                                                reference, with ``test_mode`` held low and with
+                                                every input free
+``make equiv-occ-fault``                        the same proofs on a patched OCC with two selects
+                                                swapped, which must end on a difference
+=============================================== ==================================================
+
+Scan
+~~~~
+
+``make scan`` shifts through every chain of the placed netlist and then
+checks two planted faults, a cut chain and a chain map of the wrong length.
+``make scan-final``, ``make scan-final-eco`` and ``make scan-final-gates``
+shift through the routed netlist of release 1.0, 1.1 or 1.2.
+
+The wrapper gate check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make gate-check`` binds a checker into every SRAM wrapper of release 1.2's
+patched RTL and compares read data, written words and clock-pin edges with an
+ungated copy through all twelve testbench runs. A clock edge at a macro pin
+must come only with an access. ``make gate-check-fault`` plants three faults,
+each of which must be caught: a register file's read gate on the write
+enable, a gate held open and a single-port gate on the write enable.
+
+The unknown-state check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make xcheck``, ``make xcheck-eco`` and ``make xcheck-gates`` simulate the
+routed netlist of release 1.0, 1.1 or 1.2 in four states and fail if a control
+output is unknown after reset. Each then checks two planted faults, a reset
+never asserted and one cut at ``trc_valid``.
+
+Layout checks and pictures
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================ ====================================================
+Command                                      Result
+============================================ ====================================================
+``make clocks``, ``make clocks-eco``,        the clock report: insertion and skew per domain
+``make clocks-gates``                        and mode at SS and FF with the sign-off
+                                             parasitics, the stages of each group's earliest
+                                             and latest clock path and every macro clock pin's
+                                             arrival
+``make clocks-cts``                          the clock report on the tree before routing
+``make stats``, ``make stats-eco``,          utilization and Vt shares
+``make stats-gates``
+``make picture``, ``make picture-routed``,   pictures of the placed layout and of each routed
+``make picture-eco``, ``make picture-gates`` layout in ``runs/``
+``make model``                               the protocol models (outside CI)
+============================================ ====================================================
+
+On a routed layout the clock report reads the parasitics that the layout's
+sign-off run writes, so run it after that run. In run 44 it failed because the sign-off had
+stopped before writing them.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Every project check is seen to fail on a planted fault. Release 1.2's
+sign-off configuration lists eleven of them as a ``[[fault]]`` on its own
+layout, so that the whole sign-off plants each in a copy and sees the check
+fail with its text:
+
+=============================================================== =====================
+Fault                                                           Check
+=============================================================== =====================
+the OCC's extra pulse, on the patched RTL                       OCC cases
+the OCC's scan select tied low, on the patched RTL              OCC cases
+the OCC's capture gates held open, on the routed netlist        OCC cases
+a register file's read gate on the write enable                 wrapper gate check
+a cut scan chain                                                scan shift
+a chain map of the wrong length                                 scan shift
+a register behind twelve extra buffers                          clock report
+the floorplan check's bad case                                  floorplan check
+a third of the cells made SLVT                                  layout statistics
+a reset never asserted                                          unknown-state check
+a reset cut at ``trc_valid``                                    unknown-state check
+=============================================================== =====================
+
+The wrapper gate check also catches a gate held open and a single-port gate
+on the write enable (``make gate-check-fault``), the abstract's check fails on
+two swapped pins (``make views-check``), and the OCC proofs fail on a patched
+OCC with two selects swapped (``make equiv-occ-fault``).
+
+Estimate of a 1 GHz core grade
+------------------------------
+
+``flow/grade.mk`` measures release 1.2's layout against ``cor_clk`` at
+1.000 ns (run 46). It reads release 1.2's final layout and builds it with
+``make final-gates`` only where it is missing. Nothing it makes is a release.
+
+=========================== ====================================================
+Command                     Result
+=========================== ====================================================
+``make grade-sdc``          copies of the three modes' constraints in
+                            ``build/grade/sdc`` with only ``cor_clk``'s period
+                            changed (the script fails unless one line changes)
+``make grade-timing``       the sign-off command's parasitics of release 1.2,
+                            then setup at SS at 1.176 and 1.000 ns and hold at
+                            FF, by mode, path class and unit
+                            (``build/grade/release_*``)
+``make grade-eco``          the sizing and threshold-swap ECO trial in the
+                            scratch variant ``grade_eco`` (run 46 used
+                            ``NUM_CORES=8``)
+``make grade-eco-timing``   the trial's layout timed as above, and its SLVT share
+``make grade-signoff``      the sign-off command's timing and power checks on
+                            the trial, from a configuration generated in
+                            ``build/grade``
+``make grade-power``        power by group, the trial against release 1.2
+``make grade-place``        the gated copy synthesized at 1.000 ns and placed in
+                            ``build/grade/flow``; ``make grade-place-timing``
+                            times its placement
+``make grade-bench``        the twelve testbench runs at ``+cor_period_ns=1.000``
+                            in both simulators
+=========================== ====================================================
+
+``tests/run_bench.sh --plusargs +cor_period_ns=T --out DIR`` runs the
+testbench at another core period, and ``tests/compare_runs.sh BEFORE AFTER``
+shows two sets of runs equal or fails.
+
+Signing off
+-----------
+
+The sign-off command is ``signoff``, and only SIGNOFF PASS is signed off. Each
+release has its own configuration:
+
+======= ========================================= =========================
+Release Configuration                             Whole sign-off
+======= ========================================= =========================
+1.2     ``signoff/iocaste_nct_sram_gates.toml``   run 45
+1.1     ``signoff/iocaste_nct_occ_clock.toml``    run 41
+1.0     ``signoff/iocaste_nct.toml``              runs 39 and 41
+======= ========================================= =========================
+
+Record and release runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A run under ``--release`` compares its figures with ``runs/signoff.csv`` and
+may not write them (run 44), so you sign off a release in two steps:
+
+1. In the working copy, ``make signoff-record`` runs
+   ``signoff run signoff/iocaste_nct_sram_gates.toml --record``, a whole
+   sign-off that writes its figures into ``runs/signoff.csv``. Commit the
+   record.
+2. In a clean clone of that commit, ``make signoff`` rebuilds everything and
+   runs release 1.2's configuration under ``--release``.
+
+``make signoff`` builds release 1.0's layout to the GDS, the OCC patch and its
+synthesis, the clock ECO on release 1.0's routed database and its GDS, the
+gate patch and its synthesis, the gate ECO on release 1.1's routed database
+and its GDS, and the views of the three layouts. It then runs
+``signoff run signoff/iocaste_nct_sram_gates.toml --release`` whole, with the
+``rebuilt`` check of the committed views and the planted faults, and
+``signoff/iocaste_nct_occ_clock.toml`` and ``signoff/iocaste_nct.toml`` with
+``--only lock,rebuilt,frozen``. Last it runs the project's checks of release
+1.2's layout:
+
+* ``make clocks-gates`` and ``make stats-gates``,
+* ``make xcheck-gates``,
+* ``make occ-gates`` and ``make occ-final-gates``,
+* ``make equiv-occ`` and ``make equiv-occ-fault``,
+* ``make scan-final-gates``,
+* ``make gate-check`` and ``make gate-check-fault``.
+
+Every step runs, and the target fails at the end if any of them failed. Set
+``SIGNOFF_CORES`` to the cores that the sign-off command may use, and pass
+further options of the release run in ``SIGNOFF_FLAGS``. With
+``SIGNOFF_CORES=12`` the target took 85.6 minutes in run 45.
+
+For a release run, clone the commit into a clean folder and run with an empty
+HOME, as runs 41, 44 and 45 did. Runs 44 and 45 placed the clone beside the
+locked limits. In run 41 the clone did not lie beside them, and the ``lock``
+check had nothing to compare there (N/A).
+
+CI
+--
+
+``.ci/run`` installs make, python3 and patch, checks that the tools are on the
+machine with ``tools/installed.sh`` and runs the test command::
+
+  make ci
+
+``make ci`` runs ``scripts/ci_checks.sh``. It builds the patched copies of the
+RTL, then runs
+``signoff run signoff/iocaste_nct.toml --only lock,design,bench,coverage,mutants``
+and ``--only lock,design,bench`` of release 1.1's and release 1.2's
+configurations on their patched RTL. It also runs:
+
+* the sign-off size check on the synthesized netlist,
+* the flow through global placement with its checks (unconstrained
+  endpoints, constraints that match nothing, illegal macros, unconnected
+  supplies),
+* the equivalence of the placed netlist with the RTL,
+* ``signoff run --early`` on the placed DEF,
+* the OCC cases on release 1.0's RTL and on the patched RTL, and the OCC
+  proofs with their failing case,
+* the wrapper gate check through the twelve testbench runs with its three
+  planted faults,
+* the scan shift simulation,
+* the floorplan check, the layout statistics of the placed DEF and the
+  four-state check of the placed netlist, each with its own bad case.
+
+Independent steps run side by side. The sources' sign-off runs (8 threads)
+run beside the flow through placement (4 threads), and then the placed checks
+beside the early sign-off run. CI ends with a line ``N passed, N failed``. A
+check that fails and is listed in ``signoff/pending`` counts as open.
+
+A clean clone of commit ``cb19971``, alone on the machine with an empty HOME,
+passed 19 of 19 steps in 751 s (12.5 minutes). The early sign-off on the
+placed layout is the longest lane (566 s). CI stops at placement, because the
+routed flow, the ECOs and the sign-off take about two hours at 12 cores
+(120.5 minutes in run 41, 85.6 in run 45). They run under ``make signoff``.
+
+Layout of the repository
+------------------------
+
+================= ===========================================================
+Folder            Contents
+================= ===========================================================
+``rtl/``          the SystemVerilog of release 1.0, one module per file, top
+                  ``iocaste_nct``
+``models/``       behavioural models of the three SRAM macros
+``tb/``,          the testbench, its reference model and runner, the OCC,
+``tests/``        scan, floorplan, unknown-output and wrapper gate checks,
+                  behavioural models of the kit cells that the RTL
+                  instantiates, and test inputs in ``tests/cases/``
+``model/``        the Murphi protocol models
+``constraints/``  the SDC of the func, shift and capture modes
+``flow/``         floorplan, macro, pin, power-grid, scan, OCC and clock-tree
+                  scripts, the flow settings, and the ECOs of releases 1.1
+                  (``eco.mk``, ``eco_occ_clock.tcl``) and 1.2
+                  (``eco_gates.mk``, ``eco_sram_gates*.tcl``) with their
+                  shared procedures
+``eco/``          the OCC patch of release 1.1 and the gate patch of release
+                  1.2, and the make rules that apply them to copies of
+                  ``rtl/`` and check them
+``tools/``        the tool layer: make include, synthesis script,
+                  equivalence jobs and versions
+``signoff/``      the sign-off configurations of releases 1.0, 1.1 and 1.2,
+                  the locked limits and the pending list
+``views/``        the committed LEF and Liberty views of release 1.2,
+                  generated by ``make views``, and those of releases 1.0 and
+                  1.1 in ``views/release_1.0`` and ``views/release_1.1``
+``scripts/``      the floorplan check, clock report, layout statistics, power
+                  estimate, CI steps, layout pictures and the specification's
+                  table generators
+``doc/``          the specification, interface, integration notes, review
+                  table, protocol models and this guide
+``runs/``         the table of runs, the sign-off figures and a record of each
+                  run that decided something
+================= ===========================================================
