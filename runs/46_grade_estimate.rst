@@ -188,7 +188,7 @@ The sign-off command's timing and power checks on the trial at 1.000 ns
 (``make grade-signoff``: ``scripts/grade_config.py`` writes a configuration
 into the build folder from release 1.2's, without its frozen, rebuilt, fault
 and goal entries, with the grade's constraints, the trial's DEF and the
-workload at ``+cor_period_ns=1.000``; it signs nothing off) passed 9 checks:
+workload at ``+cor_period_ns=1.000``; it signs nothing off) passed 9 checks (SIGNOFF PARTIAL, 60.966 mW, setup 5.839 ps, hold 4.147 ps):
 electrical 15 of 15, parasitics 3 of 3, slack 49 of 49, corners 14 of 14,
 power 5 of 5, clocks 21 of 21, exceptions 3 of 3, sdc 35 of 35, constrained
 26 of 26. Setup: func and capture +5.8 ps at SS, func +245.8 at FF, shift
@@ -199,20 +199,23 @@ power 5 of 5, clocks 21 of 21, exceptions 3 of 3, sdc 35 of 35, constrained
 
 ``make grade-power`` compares the sign-off command's power check on the
 trial at 1.000 ns (workload run at that core period) with its power check on
-release 1.2 (``--only power``, 58.51 mW, equal to run 45):
+release 1.2 (``--only power``, 58.508 mW, equal to run 45):
 
 =================== ============= ============= ===========
 Group (mW, SS)      Release 1.2   Grade trial   Change
 =================== ============= ============= ===========
 clock network       7.95          8.72          +0.77
 sequential          13.58         15.25         +1.67
-combinational       0.54          0.56          +0.02
+combinational       0.54          0.56          +0.01
 macro               36.43         36.44         +0.01
 total               58.51         60.97         +2.46 (+4.2%)
 =================== ============= ============= ===========
 
 By kind: internal 16.49 to 18.42, switching 4.78 to 5.29, leakage 3.24 to
-3.25 mW. The workload takes 93,305 ns at 1 GHz against 97,705 ns at 850 MHz.
+3.25 mW. The power check's workload spans 93,305.1 ns in the release's run and
+97,705.1 ns in the grade's, as the script reads them from the two reports.
+Had every group scaled with the core clock (x 1.176), the total would be
+68.80 mW.
 Only the core domain's clock scales (16,128 registers on ``cor_clk``,
 13,666 on ``lnk_clk``), data switching follows the event rate that the link
 sets, and the gated macros' power follows their accesses, so the total rises
@@ -248,3 +251,7 @@ What stays open
   command); an implementation should carry the ECO's setup margin or more.
 * Nothing of the trials lands but this record, its table row and the scripts
   of ``flow/grade.mk``; the trial's layout is in the build folder only.
+
+CI of the record's commit ``7f963ed`` on a clean clone with an empty HOME:
+19 passed, 0 failed in 1,396 s (23.3 minutes), with the sign-off command's
+grade and release power runs beside it on the machine.
