@@ -14,5 +14,6 @@ interface nct_apb_if (
   logic [31:0] prdata;
   logic        pready;
   logic        pslverr;
+  logic        penable_seen;
 
 endinterface

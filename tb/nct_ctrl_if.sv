@@ -21,4 +21,9 @@ interface nct_ctrl_if (
   logic       scan_clk;
   logic       x_check;
 
+  // Resets as the design sees them
+  logic       lnk_rst_n_seen;
+  logic       cor_rst_n_seen;
+  logic       apb_rst_n_seen;
+
 endinterface

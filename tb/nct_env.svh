@@ -4,6 +4,9 @@ class nct_env;
 
   virtual nct_ctrl_if ctrl;
   nct_random          rng;
+  nct_random          link_rng;
+  nct_random          apb_rng;
+  nct_random          trace_rng;
   nct_scoreboard      scoreboard;
   nct_ref_model       model;
   nct_link_driver     link;
@@ -23,11 +26,16 @@ class nct_env;
     this.seed = seed;
     this.ctrl = ctrl;
     rng = new(seed);
+
+    // Give each free-running agent a stream of its own, so that how long a phase lasts never moves the test's draws
+    link_rng = new(seed + 64'h1_0000_0000);
+    apb_rng = new(seed + 64'h2_0000_0000);
+    trace_rng = new(seed + 64'h3_0000_0000);
     scoreboard = new();
     model = new(scoreboard);
-    link = new(dn, up, model, rng);
-    apb = new(apb_pins, rng);
-    trace = new(trace_pins, scoreboard, rng);
+    link = new(dn, up, model, link_rng);
+    apb = new(apb_pins, apb_rng);
+    trace = new(trace_pins, scoreboard, trace_rng);
     host = new(link, rng);
     timeout_us = 400;
     queue_pairs = 0;
@@ -73,19 +81,42 @@ class nct_env;
 
   // ---------------------------------------------------------------- resets
 
+  // Drive a reset and wait until the design sees it
+  task drive_link_reset(bit asserted);
+    ctrl.lnk_rst_n <= !asserted;
+    wait (ctrl.lnk_rst_n_seen === !asserted);
+  endtask
+
+  task drive_core_reset(bit asserted);
+    ctrl.cor_rst_n <= !asserted;
+    wait (ctrl.cor_rst_n_seen === !asserted);
+  endtask
+
+  task drive_apb_reset(bit asserted);
+    ctrl.apb_rst_n <= !asserted;
+    wait (ctrl.apb_rst_n_seen === !asserted);
+  endtask
+
+  // Drive every reset together; the model starts the link timestamp when the link sees its release
+  task drive_resets(bit asserted);
+    ctrl.lnk_rst_n <= !asserted;
+    ctrl.cor_rst_n <= !asserted;
+    ctrl.apb_rst_n <= !asserted;
+    wait (ctrl.lnk_rst_n_seen === !asserted);
+    if (!asserted)
+      model.link_release(link.cycle);
+    wait (ctrl.cor_rst_n_seen === !asserted);
+    wait (ctrl.apb_rst_n_seen === !asserted);
+  endtask
+
   task power_on();
-    ctrl.lnk_rst_n = 1'b0;
-    ctrl.cor_rst_n = 1'b0;
-    ctrl.apb_rst_n = 1'b0;
     idle_test_pins();
     link.quiet();
     apb.quiet();
     trace.pins.ready <= 1'b0;
+    drive_resets(1);
     wait_ns(40);
-    ctrl.apb_rst_n = 1'b1;
-    ctrl.cor_rst_n = 1'b1;
-    ctrl.lnk_rst_n = 1'b1;
-    model.link_release(link.cycle);
+    drive_resets(0);
     wait_ns(30);
     trace.checking = 1;
     ctrl.x_check = 1'b1;
@@ -93,12 +124,12 @@ class nct_env;
   endtask
 
   function void idle_test_pins();
-    ctrl.scan_clk = 1'b0;
-    ctrl.scan_en = 1'b0;
-    ctrl.scan_in = 8'h00;
-    ctrl.test_mode = 1'b0;
-    ctrl.test_lnk_pulses = 2'd0;
-    ctrl.test_cor_pulses = 2'd0;
+    ctrl.scan_clk <= 1'b0;
+    ctrl.scan_en <= 1'b0;
+    ctrl.scan_in <= 8'h00;
+    ctrl.test_mode <= 1'b0;
+    ctrl.test_lnk_pulses <= 2'd0;
+    ctrl.test_cor_pulses <= 2'd0;
   endfunction
 
   // Read the fixed registers and wait for the page-map sweep
@@ -118,15 +149,15 @@ class nct_env;
     poll(12'h228, 32'h1, 32'h1, 100, "the page-map sweep");
   endtask
 
-  // Pulse the core reset; the model forgets the core at the falling edge
+  // Pulse the core reset; the model forgets the core when the design sees it asserted
   task core_reset(int ns);
-    ctrl.cor_rst_n = 1'b0;
+    drive_core_reset(1);
     trace.core_reset(1);
     model.core_reset();
     host.close_all();
     io_queues.delete();
     wait_ns(ns);
-    ctrl.cor_rst_n = 1'b1;
+    drive_core_reset(0);
     trace.core_reset(0);
   endtask
 
@@ -204,7 +235,7 @@ class nct_env;
         access_done = 1;
       end
     join_none
-    @(posedge apb.pins.penable);
+    @(posedge apb.pins.penable_seen);
   endtask
 
   task end_cut_access();

@@ -427,8 +427,11 @@ class nct_host;
 
   // Count-only traffic in either direction
   function void noise(int count);
-    for (int i = 0; i < count; i++)
-      link.send(nct_tlp::other(rng.chance(50), rng.below(3)));
+    for (int i = 0; i < count; i++) begin
+      bit upstream = rng.chance(50);
+      int kind = rng.below(3);
+      link.send(nct_tlp::other(upstream, kind));
+    end
   endfunction
 
 endclass

@@ -11,21 +11,21 @@ class nct_run_modes extends nct_env;
   // Shift with scan_clk at 10 ns; scan_en and the pulse counts change only while it is low
   task shift(int cycles);
     for (int i = 0; i < cycles; i++) begin
-      ctrl.scan_in = 8'(rng.below(256));
+      ctrl.scan_in <= 8'(rng.below(256));
       wait_ns(5);
-      ctrl.scan_clk = 1'b1;
+      ctrl.scan_clk <= 1'b1;
       wait_ns(5);
-      ctrl.scan_clk = 1'b0;
+      ctrl.scan_clk <= 1'b0;
     end
   endtask
 
   task capture(int lnk_pulses, int cor_pulses);
-    ctrl.test_lnk_pulses = 2'(lnk_pulses);
-    ctrl.test_cor_pulses = 2'(cor_pulses);
+    ctrl.test_lnk_pulses <= 2'(lnk_pulses);
+    ctrl.test_cor_pulses <= 2'(cor_pulses);
     shift(24);
-    ctrl.scan_en = 1'b0;
+    ctrl.scan_en <= 1'b0;
     wait_ns(100);
-    ctrl.scan_en = 1'b1;
+    ctrl.scan_en <= 1'b1;
     wait_ns(5);
   endtask
 
@@ -36,7 +36,7 @@ class nct_run_modes extends nct_env;
   int window_pulses;
 
   task open_window();
-    ctrl.scan_en = 1'b0;
+    ctrl.scan_en <= 1'b0;
     wait_ns(12);
     windows++;
     window_pulses = 0;
@@ -46,7 +46,7 @@ class nct_run_modes extends nct_env;
   task close_window();
     if (12 + 10 * window_pulses < 22)
       wait_ns(22 - 12 - 10 * window_pulses);
-    ctrl.scan_en = 1'b1;
+    ctrl.scan_en <= 1'b1;
     wait_ns(12);
   endtask
 
@@ -56,9 +56,9 @@ class nct_run_modes extends nct_env;
       close_window();
       open_window();
     end
-    ctrl.scan_clk = 1'b1;
+    ctrl.scan_clk <= 1'b1;
     wait_ns(5);
-    ctrl.scan_clk = 1'b0;
+    ctrl.scan_clk <= 1'b0;
     wait_ns(5);
     window_pulses++;
   endtask
@@ -113,11 +113,11 @@ class nct_run_modes extends nct_env;
     bit [31:0] first_time;
     bit [31:0] second_time;
     bit error;
-    ctrl.test_lnk_pulses = 2'(lnk_pulses);
-    ctrl.test_cor_pulses = 2'(cor_pulses);
-    ctrl.lnk_rst_n = 1'b0;
-    ctrl.cor_rst_n = 1'b0;
-    ctrl.apb_rst_n = 1'b0;
+    ctrl.test_lnk_pulses <= 2'(lnk_pulses);
+    ctrl.test_cor_pulses <= 2'(cor_pulses);
+    ctrl.lnk_rst_n <= 1'b0;
+    ctrl.cor_rst_n <= 1'b0;
+    ctrl.apb_rst_n <= 1'b0;
     windows = 0;
     for (int i = 0; i < 4; i++) begin
       open_window();
@@ -125,9 +125,9 @@ class nct_run_modes extends nct_env;
       apb_pulse(4);
       close_window();
     end
-    ctrl.lnk_rst_n = 1'b1;
-    ctrl.cor_rst_n = 1'b1;
-    ctrl.apb_rst_n = 1'b1;
+    ctrl.lnk_rst_n <= 1'b1;
+    ctrl.cor_rst_n <= 1'b1;
+    ctrl.apb_rst_n <= 1'b1;
 
     // Check that two link pulses and one core pulse end neither reset
     open_window();
@@ -176,16 +176,14 @@ class nct_run_modes extends nct_env;
     trace.checking = 0;
     ctrl.x_check = 1'b0;
     trace.core_reset(1);
-    ctrl.lnk_rst_n = 1'b0;
-    ctrl.cor_rst_n = 1'b0;
-    ctrl.apb_rst_n = 1'b0;
+    drive_resets(1);
     wait_ns(10);
-    ctrl.scan_en = 1'b1;
-    ctrl.test_mode = 1'b1;
+    ctrl.scan_en <= 1'b1;
+    ctrl.test_mode <= 1'b1;
     wait_ns(10);
-    ctrl.lnk_rst_n = 1'b1;
-    ctrl.cor_rst_n = 1'b1;
-    ctrl.apb_rst_n = 1'b1;
+    ctrl.lnk_rst_n <= 1'b1;
+    ctrl.cor_rst_n <= 1'b1;
+    ctrl.apb_rst_n <= 1'b1;
     capture(0, 0);
     capture(1, 2);
     capture(2, 1);
@@ -194,12 +192,12 @@ class nct_run_modes extends nct_env;
     stepped_capture();
 
     // Leave test mode with every domain in reset, then start again
-    ctrl.lnk_rst_n = 1'b0;
-    ctrl.cor_rst_n = 1'b0;
-    ctrl.apb_rst_n = 1'b0;
+    ctrl.lnk_rst_n <= 1'b0;
+    ctrl.cor_rst_n <= 1'b0;
+    ctrl.apb_rst_n <= 1'b0;
     wait_ns(10);
-    ctrl.test_mode = 1'b0;
-    ctrl.scan_en = 1'b0;
+    ctrl.test_mode <= 1'b0;
+    ctrl.scan_en <= 1'b0;
     wait_ns(20);
     model.apb_reset();
     model.link_reset();
@@ -207,10 +205,7 @@ class nct_run_modes extends nct_env;
     host.close_all();
     io_queues.delete();
     wait_ns(40);
-    ctrl.apb_rst_n = 1'b1;
-    ctrl.cor_rst_n = 1'b1;
-    ctrl.lnk_rst_n = 1'b1;
-    model.link_release(link.cycle);
+    drive_resets(0);
     trace.core_reset(0);
     wait_ns(30);
     trace.checking = 1;

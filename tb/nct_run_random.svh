@@ -14,10 +14,18 @@ class nct_run_random extends nct_env;
     int queues = rng.range(3, 8);
     bit [63:0] db_page = rng.chance(50) ? 64'h0000_0000_FEB0_1000 : 64'h0000_00C0_0004_0000;
 
-    configure(db_page, rng.below(3), rng.chance(70) ? 9 : 12);
+    int dstrd = rng.below(3);
+    int lba_shift = rng.chance(70) ? 9 : 12;
+
+    // Draw every argument before the call, because simulators order argument evaluation differently
+    configure(db_page, dstrd, lba_shift);
     open_queue(0, 32, 32, 0);
-    for (int q = 1; q <= queues; q++)
-      open_queue(q, sizes[rng.below(4)], sizes[rng.below(4)], rng.below(2));
+    for (int q = 1; q <= queues; q++) begin
+      int sq_count = sizes[rng.below(4)];
+      int cq_count = sizes[rng.below(4)];
+      int region = rng.below(2);
+      open_queue(q, sq_count, cq_count, region);
+    end
     set_tracer(1);
 
     link.spread = rng.range(0, 40);
@@ -27,7 +35,11 @@ class nct_run_random extends nct_env;
     nct_report::note($sformatf("%0d queues, spread %0d%%, idle beats %0d%%, ready %0d%%", queues, link.spread,
                                link.idle_beats, trace.ready_percent));
     for (int i = 0; i < 6; i++) begin
-      io_batch(rng.range(8, 24), rng.range(50, 90), rng.range(2, 8), chunks[rng.below(3)]);
+      int count = rng.range(8, 24);
+      int data_percent = rng.range(50, 90);
+      int max_pages = rng.range(2, 8);
+      int chunk = chunks[rng.below(3)];
+      io_batch(count, data_percent, max_pages, chunk);
       if (rng.chance(30))
         trace.mode = rng.chance(50) ? READY_HIGH : READY_RANDOM;
     end

@@ -38,7 +38,7 @@ class nct_run_reset_apb extends nct_env;
     wait_ns(100);
 
     // Keep the link quiet near both edges, where the disable is still crossing
-    ctrl.apb_rst_n = 1'b0;
+    drive_apb_reset(1);
     apb.abort();
     model.apb_reset();
     wait_ns(60);
@@ -50,7 +50,7 @@ class nct_run_reset_apb extends nct_env;
     wait_ns(60);
 
     // Release, then access the block in the very next APB cycle
-    ctrl.apb_rst_n = 1'b1;
+    drive_apb_reset(0);
     check(12'h000);
     for (bit [11:0] a = 12'h004; a <= 12'h018; a += 4)
       check(a);

@@ -63,7 +63,7 @@ class nct_run_reset_core extends nct_env;
     wait_states(12'h204, plain_states);
     start_cut_access(0, 12'h200, "across a core reset");
     wait_ns(2);
-    ctrl.cor_rst_n = 1'b0;
+    drive_core_reset(1);
     trace.core_reset(1);
     model.core_reset();
     host.close_all();
@@ -84,7 +84,7 @@ class nct_run_reset_core extends nct_env;
     trace.mode = READY_HIGH;
 
     // Release, then access a core register in the very next APB cycle
-    ctrl.cor_rst_n = 1'b1;
+    drive_core_reset(0);
     trace.core_reset(0);
     check_first_access(12'h200, plain_states, "core");
     wait_sweep();
@@ -98,13 +98,13 @@ class nct_run_reset_core extends nct_env;
     // A core reset shorter than one APB cycle during an access
     start_cut_access(0, 12'h21C, "across a 2 ns core reset");
     wait_ns(1);
-    ctrl.cor_rst_n = 1'b0;
+    drive_core_reset(1);
     trace.core_reset(1);
     model.core_reset();
     host.close_all();
     io_queues.delete();
     wait_ns(2);
-    ctrl.cor_rst_n = 1'b1;
+    drive_core_reset(0);
     trace.core_reset(0);
     end_cut_access();
     check(12'h200);

@@ -53,7 +53,7 @@ class nct_run_reset_link extends nct_env;
     wait_states(12'h104, plain_states);
     start_cut_access(0, 12'h100, "across a link reset");
     wait_ns(2);
-    ctrl.lnk_rst_n = 1'b0;
+    drive_link_reset(1);
     model.link_reset();
     end_cut_access();
 
@@ -70,7 +70,7 @@ class nct_run_reset_link extends nct_env;
     wait_ns(40);
 
     // Release, then access a link register in the very next APB cycle
-    ctrl.lnk_rst_n = 1'b1;
+    drive_link_reset(0);
     model.link_release(link.cycle);
     check_first_access(12'h100, plain_states, "link");
     check(12'h014);
@@ -107,10 +107,10 @@ class nct_run_reset_link extends nct_env;
     wait_states(12'h104, plain_states);
 
     first = scoreboard.history.size();
-    ctrl.lnk_rst_n = 1'b0;
+    drive_link_reset(1);
     model.link_reset();
     wait_ns(30);
-    ctrl.lnk_rst_n = 1'b1;
+    drive_link_reset(0);
     model.link_release(link.cycle);
     check_first_access(12'h100, plain_states, "link");
 

@@ -10,24 +10,26 @@ module nct_tb;
   logic lnk_clk = 1'b0;
   logic cor_clk = 1'b0;
   logic apb_clk = 1'b0;
-  real  lnk_half_ns = 0.5;
-  real  cor_half_ns = 0.588;
+  longint lnk_half_ps = 500;
+  longint cor_half_ps = 588;
+  localparam longint APB_HALF_PS = 5000;
 
+  // Half periods in whole picoseconds, so that the bench knows every edge exactly
   initial begin
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns) && period_ns > 0.0)
-      lnk_half_ns = period_ns / 2.0;
-    forever #(lnk_half_ns) lnk_clk = ~lnk_clk;
+      lnk_half_ps = longint'(period_ns * 500.0 + 0.5);
+    forever #(lnk_half_ps / 1000.0) lnk_clk = ~lnk_clk;
   end
 
   initial begin
     real period_ns;
     if ($value$plusargs("cor_period_ns=%f", period_ns) && period_ns > 0.0)
-      cor_half_ns = period_ns / 2.0;
-    forever #(cor_half_ns) cor_clk = ~cor_clk;
+      cor_half_ps = longint'(period_ns * 500.0 + 0.5);
+    forever #(cor_half_ps / 1000.0) cor_clk = ~cor_clk;
   end
 
-  always #5 apb_clk = ~apb_clk;
+  always #(APB_HALF_PS / 1000.0) apb_clk = ~apb_clk;
 
   // Bench interfaces
   nct_ctrl_if  ctrl (.lnk_clk(lnk_clk), .cor_clk(cor_clk), .apb_clk(apb_clk));
@@ -50,42 +52,54 @@ module nct_tb;
     ctrl.x_check = 1'b0;
   end
 
-  // Design inputs, copied from the bench interfaces at every lnk_clk edge.
-  // The drivers write the interfaces from class tasks; a simulator may not
-  // re-evaluate logic that such writes reach inside a flattened netlist,
-  // so the design reads copies that a module process writes. Drivers act
-  // just after an edge, so every copy is made before the edge that uses it.
-  logic lnk_rst_n;
-  logic pcs_dn_valid;
-  logic [255:0] pcs_dn_data;
-  logic [1:0] pcs_dn_sop;
-  logic [5:0] pcs_dn_sop_pos;
-  logic [1:0] pcs_dn_eop;
-  logic [5:0] pcs_dn_eop_pos;
-  logic pcs_dn_err;
-  logic pcs_up_valid;
-  logic [255:0] pcs_up_data;
-  logic [1:0] pcs_up_sop;
-  logic [5:0] pcs_up_sop_pos;
-  logic [1:0] pcs_up_eop;
-  logic [5:0] pcs_up_eop_pos;
-  logic pcs_up_err;
-  logic cor_rst_n;
-  logic trc_ready;
-  logic apb_rst_n;
-  logic apb_psel;
-  logic apb_penable;
-  logic apb_pwrite;
-  logic [11:0] apb_paddr;
-  logic [31:0] apb_pwdata;
-  logic scan_clk;
-  logic scan_en;
-  logic [7:0] scan_in;
-  logic test_mode;
-  logic [1:0] test_lnk_pulses;
-  logic [1:0] test_cor_pulses;
+  // Design inputs, copied from the bench interfaces. The drivers write the
+  // interfaces from class tasks, and a simulator may not re-evaluate logic
+  // that such writes reach inside a flattened netlist, so the design reads
+  // copies that module processes write.
+  //
+  // Each copy is made half a period away from the edge that samples it: the
+  // link inputs at the falling edge of lnk_clk, the core inputs at the falling
+  // edge of cor_clk and, in functional mode, the APB inputs at the falling
+  // edge of apb_clk. The scan and test inputs, and the APB inputs in test mode,
+  // where scan_clk clocks the APB domain, are copied when they change, moved
+  // to the first instant that is clear of every edge of lnk_clk, cor_clk and
+  // apb_clk, because they feed the OCCs' synchronizers and the clock muxes.
+  // The tests write these inputs at least 1 ns away from a scan_clk edge, and
+  // the move keeps that order. The benches write every input with a
+  // nonblocking assignment, so a copy made in the instant of a write takes
+  // the earlier value.
+  logic lnk_rst_n = 1'b0;
+  logic pcs_dn_valid = 1'b0;
+  logic [255:0] pcs_dn_data = '0;
+  logic [1:0] pcs_dn_sop = '0;
+  logic [5:0] pcs_dn_sop_pos = '0;
+  logic [1:0] pcs_dn_eop = '0;
+  logic [5:0] pcs_dn_eop_pos = '0;
+  logic pcs_dn_err = 1'b0;
+  logic pcs_up_valid = 1'b0;
+  logic [255:0] pcs_up_data = '0;
+  logic [1:0] pcs_up_sop = '0;
+  logic [5:0] pcs_up_sop_pos = '0;
+  logic [1:0] pcs_up_eop = '0;
+  logic [5:0] pcs_up_eop_pos = '0;
+  logic pcs_up_err = 1'b0;
+  logic cor_rst_n = 1'b0;
+  logic trc_ready = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic test_mode = 1'b0;
+  logic [1:0] test_lnk_pulses = '0;
+  logic [1:0] test_cor_pulses = '0;
 
-  always @(lnk_clk) begin
+  // Link inputs
+  always @(negedge lnk_clk) begin
     lnk_rst_n = ctrl.lnk_rst_n;
     pcs_dn_valid = dn.valid;
     pcs_dn_data = dn.data;
@@ -101,14 +115,38 @@ module nct_tb;
     pcs_up_eop = up.eop;
     pcs_up_eop_pos = up.eop_pos;
     pcs_up_err = up.err;
+  end
+
+  // Core inputs
+  always @(negedge cor_clk) begin
     cor_rst_n = ctrl.cor_rst_n;
     trc_ready = trc.ready;
+  end
+
+  // APB inputs
+  task automatic copy_apb();
     apb_rst_n = ctrl.apb_rst_n;
     apb_psel = apb.psel;
     apb_penable = apb.penable;
     apb_pwrite = apb.pwrite;
     apb_paddr = apb.paddr;
     apb_pwdata = apb.pwdata;
+  endtask
+
+  always @(negedge apb_clk)
+    if (!test_mode)
+      copy_apb();
+
+  always @(ctrl.apb_rst_n, apb.psel, apb.penable, apb.pwrite, apb.paddr, apb.pwdata)
+    if (test_mode) begin
+      #(clear_delay_ns());
+      copy_apb();
+    end
+
+  // Scan and test inputs
+  always @(ctrl.scan_clk, ctrl.scan_en, ctrl.scan_in, ctrl.test_mode, ctrl.test_lnk_pulses, ctrl.test_cor_pulses)
+  begin
+    #(clear_delay_ns());
     scan_clk = ctrl.scan_clk;
     scan_en = ctrl.scan_en;
     scan_in = ctrl.scan_in;
@@ -116,6 +154,29 @@ module nct_tb;
     test_lnk_pulses = ctrl.test_lnk_pulses;
     test_cor_pulses = ctrl.test_cor_pulses;
   end
+
+  // Delay from now to the first instant at least CLEAR_PS from every clock edge
+  localparam longint CLEAR_PS = 50;
+
+  function automatic bit near_edge(longint at_ps, longint half_ps);
+    longint phase = at_ps % half_ps;
+    return phase < CLEAR_PS || half_ps - phase < CLEAR_PS;
+  endfunction
+
+  function automatic realtime clear_delay_ns();
+    longint now_ps = longint'($realtime * 1000.0 + 0.5);
+    longint at_ps = now_ps;
+    while (near_edge(at_ps, lnk_half_ps) || near_edge(at_ps, cor_half_ps) || near_edge(at_ps, APB_HALF_PS))
+      at_ps++;
+    return (at_ps - now_ps) / 1000.0;
+  endfunction
+
+  // What the design sees, for the bench's timing
+  assign ctrl.lnk_rst_n_seen = lnk_rst_n;
+  assign ctrl.cor_rst_n_seen = cor_rst_n;
+  assign ctrl.apb_rst_n_seen = apb_rst_n;
+  assign trc.ready_seen = trc_ready;
+  assign apb.penable_seen = apb_penable;
 
   iocaste_nct dut (
     .lnk_clk        (lnk_clk),

@@ -24,9 +24,9 @@ typedef enum int {
   CLASS_DATA
 } map_class_t;
 
-// Inputs change this long after the edge. The design's clocks pass through
-// clock muxes and gates, so an input driven on the edge itself could reach a
-// register in the same edge's evaluation, depending on the simulator.
+// Drivers write the bench interfaces this long after the edge that they
+// follow, so that no write falls in the instant of a clock edge. The design
+// sees each write later, where nct_tb copies it.
 localparam realtime DRIVE_SKEW_NS = 0.05;
 
 localparam bit [3:0] RECORD_COMPLETED = 4'd1;

@@ -8,6 +8,7 @@ interface nct_trace_if (
 
   logic         valid;
   logic         ready;
+  logic         ready_seen;
   logic [127:0] data;
 
 endinterface

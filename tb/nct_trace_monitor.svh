@@ -58,7 +58,7 @@ class nct_trace_monitor;
       @(posedge pins.clk);
       cycle++;
       valid = pins.valid;
-      ready = pins.ready;
+      ready = pins.ready_seen;
       data = pins.data;
       if (checking) begin
         if ($isunknown(pins.valid))
