@@ -684,6 +684,167 @@ class nct_ref_model;
     push_event(gap);
   endfunction
 
+  // Timestamp of the held event that has count - 1 newer ones behind it
+  function bit [31:0] held_timestamp(int count);
+    if (count < 1 || count > fifo.size())
+      return 0;
+    return fifo[fifo.size() - count].timestamp;
+  endfunction
+
+  // Settle a held stream, one event per timestamp, with the records that the block sent for it. The block's
+  // timestamp of an event is the model's plus offset. A gap of n names its oldest lost event, and the FIFO
+  // loses events in link order, so the gap takes the n events from there; none of them may be an entry whose
+  // record came. An entry without a record outside every gap was lost at the lookup queue. A gap follows its
+  // last event, or one written entry later, which the merge may have loaded before the drop was counted.
+  function void release_stream(int offset, output int dropped, output int gaps, output int lookup_lost,
+                               output int first_drop);
+    model_event_t stream [$];
+    int position [bit [31:0]];
+    int entry_position [int];
+    bit written [];
+    bit lost [];
+    int gaps_after [int][$];
+    model_event_t gap_events [$];
+    int entries_seen = 0;
+    int entries_before = 0;
+    int counted = 0;
+    int last_member = -1;
+    trace_record_t r;
+
+    dropped = 0;
+    gaps = 0;
+    lookup_lost = 0;
+    first_drop = -1;
+    stream = fifo;
+    written = new[stream.size()];
+    lost = new[stream.size()];
+
+    // Index the stream by timestamp and completion entries by queue and CID
+    foreach (stream[i]) begin
+      if (position.exists(stream[i].timestamp)) begin
+        nct_report::fail($sformatf("model: stream events %0d and %0d share timestamp %0d",
+                                   position[stream[i].timestamp], i, stream[i].timestamp));
+        return;
+      end
+      position[stream[i].timestamp] = i;
+      if (stream[i].kind == EVENT_COMPLETION) begin
+        int key = stream[i].queue * 65536 + int'(stream[i].cid);
+        if (entry_position.exists(key)) begin
+          nct_report::fail($sformatf("model: stream events %0d and %0d are entries of queue %0d with CID %04h",
+                                     entry_position[key], i, stream[i].queue, stream[i].cid));
+          return;
+        end
+        entry_position[key] = i;
+      end else if (stream[i].kind != EVENT_DOORBELL) begin
+        nct_report::fail($sformatf("model: stream event %0d is of kind %s, not a doorbell or a completion entry", i,
+                                   stream[i].kind.name()));
+        return;
+      end
+    end
+
+    // Mark the entries whose records came
+    foreach (scoreboard.actual[k]) begin
+      int key;
+      r = scoreboard.actual[k];
+      if (r.kind == RECORD_GAP)
+        continue;
+      key = int'(r.cq) * 65536 + int'(r.cid);
+      if (!entry_position.exists(key) || written[entry_position[key]]) begin
+        nct_report::fail($sformatf("model: record %s matches no unrecorded completion entry of the stream",
+                                   nct_report::record_text(r)));
+        return;
+      end
+      written[entry_position[key]] = 1;
+    end
+
+    // Take each gap's lost events from its oldest one, in link order
+    foreach (scoreboard.actual[k]) begin
+      int first;
+      int count;
+      int members = 0;
+      int next_written;
+      int place;
+      model_event_t gap;
+      r = scoreboard.actual[k];
+      if (r.kind != RECORD_GAP) begin
+        entries_seen++;
+        continue;
+      end
+      count = int'(r.cid);
+      if (r.status[0] || count == 0 || !position.exists(r.latency - 32'(offset))) begin
+        nct_report::fail($sformatf("model: gap %0d (%s) names no event of the stream at offset %0d", gaps,
+                                   nct_report::record_text(r), offset));
+        return;
+      end
+      first = position[r.latency - 32'(offset)];
+      if (first <= last_member) begin
+        nct_report::fail($sformatf("model: gap %0d starts at stream event %0d, within or before gap %0d's events",
+                                   gaps, first + 1, gaps - 1));
+        return;
+      end
+      for (int i = first; members < count; i++) begin
+        if (i >= stream.size()) begin
+          nct_report::fail($sformatf("model: gap %0d of %0d events from stream event %0d runs past the stream", gaps,
+                                     count, first + 1));
+          return;
+        end
+        if (written[i]) begin
+          nct_report::fail($sformatf("model: gap %0d of %0d events from stream event %0d reaches event %0d, whose record came",
+                                     gaps, count, first + 1, i + 1));
+          return;
+        end
+        lost[i] = 1;
+        members++;
+        last_member = i;
+      end
+
+      // Place the gap after its last event, or after the next entry when the block sent that entry first
+      for (; counted <= last_member; counted++)
+        if (written[counted])
+          entries_before++;
+      next_written = last_member + 1;
+      while (next_written < stream.size() && stream[next_written].kind == EVENT_COMPLETION && !written[next_written])
+        next_written++;
+      if (entries_seen == entries_before)
+        place = last_member;
+      else if (entries_seen == entries_before + 1 && next_written < stream.size() && written[next_written])
+        place = next_written;
+      else begin
+        nct_report::fail($sformatf("model: gap %0d came after %0d stream records, its events end after %0d", gaps,
+                                   entries_seen, entries_before));
+        return;
+      end
+      gap = empty_event(EVENT_GAP, stream[first].timestamp);
+      gap.dropped = count;
+      gaps_after[place].push_back(gap_events.size());
+      gap_events.push_back(gap);
+      if (first_drop < 0)
+        first_drop = first;
+      dropped += count;
+      gaps++;
+    end
+
+    // Rebuild the FIFO from the written events and the gaps
+    fifo.delete();
+    foreach (stream[i]) begin
+      if (stream[i].kind == EVENT_COMPLETION && !written[i] && !lost[i])
+        lookup_lost++;
+      else if (!lost[i])
+        fifo.push_back(stream[i]);
+      if (gaps_after.exists(i)) begin
+        int placed [$] = gaps_after[i];
+        foreach (placed[g])
+          fifo.push_back(gap_events[placed[g]]);
+      end
+    end
+    events_written += 32'(gaps);
+    events_written -= 32'(dropped + lookup_lost);
+    events_dropped += 32'(dropped);
+    lookup_drops += 32'(lookup_lost);
+    hold = 0;
+    drain();
+  endfunction
+
   function void drain();
     model_event_t e;
     while (!hold && fifo.size() > 0) begin

@@ -172,6 +172,7 @@ class nct_run_burst extends nct_env;
     lookup_behind_install();
     every_tag(2);
     count_past_16_bits();
+    full_rate();
   endtask
 
   // Read a list page before the core installs it, and hold that lookup in the map's read stage while the
@@ -312,6 +313,194 @@ class nct_run_burst extends nct_env;
     end
     nct_report::note($sformatf("%0d downstream TLPs counted", model.dn_tlps));
     check(12'h100);
+  endtask
+
+  function bit [15:0] unused_cid(int q);
+    bit [15:0] id = host.cid(q);
+    while (model.table_holds(q, id))
+      id = host.cid(q);
+    return id;
+  endfunction
+
+  // Overflow the FIFO behind a stalled port and compare the block's timestamp of the oldest lost entry with
+  // the model's. A stalled core loses the newest entries, so the drop count names that entry.
+  task measure_offset(int q, output int offset);
+    nct_command entries [$];
+    bit [31:0] first_counts [3];
+    bit [31:0] dropped_after;
+    trace_record_t gap;
+    int dropped;
+    int lost;
+    int gaps;
+    int lookup_lost;
+    int first_drop;
+    offset = 0;
+    if (!scoreboard.idle() || model.fifo.size() != 0) begin
+      nct_report::fail("records or events are still outstanding before the overflow");
+      return;
+    end
+    for (int i = 0; i < 160; i++) begin
+      nct_command c = new(q, unused_cid(q), 8'h00);
+      entries.push_back(c);
+    end
+
+    // Fill the FIFO and the core behind a record held at the port
+    read(12'h10C, first_counts[0]);
+    read(12'h110, first_counts[1]);
+    read(12'h224, first_counts[2]);
+    trace.mode = READY_LOW;
+    model.set_hold(1);
+    cor_cycles(4);
+    host.complete(entries, 1);
+    settle_link();
+    wait_ns(200);
+    read(12'h110, dropped_after);
+    dropped = int'(dropped_after - first_counts[1]);
+    if (dropped < 1 || dropped > entries.size() - 128) begin
+      nct_report::fail($sformatf("%0d entries dropped out of %0d behind a stalled port, outside 1 to %0d", dropped,
+                                 entries.size(), entries.size() - 128));
+      return;
+    end
+
+    // Release the port and read the gap, which comes last
+    trace.mode = READY_HIGH;
+    wait_retired(first_counts[0], first_counts[2]);
+    gap = scoreboard.actual[scoreboard.actual.size() - 1];
+    if (gap.kind != RECORD_GAP || gap.cid != 16'(dropped)) begin
+      nct_report::fail($sformatf("the overflow of %0d entries ended with %s, not its gap", dropped,
+                                 nct_report::record_text(gap)));
+      return;
+    end
+    offset = int'(gap.latency - model.held_timestamp(dropped));
+    nct_report::note($sformatf("timestamp offset: the gap of %0d entries names link cycle %0d, the model %0d",
+                               dropped, gap.latency, model.held_timestamp(dropped)));
+
+    // Settle the overflow as the stream will be settled
+    model.release_stream(offset, lost, gaps, lookup_lost, first_drop);
+    if (lost != dropped || gaps != 1 || lookup_lost != 0)
+      nct_report::fail($sformatf("the model settled the overflow as %0d dropped in %0d gaps and %0d lookup losses",
+                                 lost, gaps, lookup_lost));
+    settle();
+  endtask
+
+  // Wait until the core has retired every event written since the given counts
+  task wait_retired(bit [31:0] written_before, bit [31:0] retired_before);
+    bit [31:0] written;
+    bit [31:0] retired;
+    for (int i = 0; i < 40; i++) begin
+      read(12'h10C, written);
+      read(12'h224, retired);
+      if (retired - retired_before == written - written_before) begin
+        wait_ns(100);
+        return;
+      end
+    end
+    nct_report::fail($sformatf("the core retired %0d of the %0d events written since the phase began",
+                               retired - retired_before, written - written_before));
+  endtask
+
+  // One TLP and so one event per link cycle for 20,000 cycles, with the trace port ready. Each group of four
+  // cycles carries a CQ head doorbell downstream in a random cycle and a single-entry completion write upstream
+  // in each of the other three. At 1.176 ns the core falls behind after about 800 events; which events the
+  // block loses then depends on timing, and the model takes it from the gap records and the missing entries.
+  //
+  // Keep doorbells to one in four. Every drop at a full FIFO costs the merge two cycles, the backlog grows, and
+  // the upstream lookup queue must be the one to overflow: its losses are entries, which the records name,
+  // whereas a doorbell that overflows its queue is counted in a later gap and no record shows which it was.
+  task full_rate();
+    localparam int CYCLES = 20000;
+    int stream_queues [3] = '{1, 2, 3};
+    bit [11:0] counted [6] = '{12'h100, 12'h104, 12'h10C, 12'h110, 12'h114, 12'h224};
+    bit [31:0] first_counts [6];
+    bit [31:0] last_counts [6];
+    bit [31:0] delta [6];
+    nct_tlp stream [$];
+    longint unsigned start;
+    int offset;
+    int dropped;
+    int gaps;
+    int lookup_lost;
+    int first_drop;
+
+    settle();
+    measure_offset(2, offset);
+    if (offset < -8 || offset > 8) begin
+      nct_report::fail($sformatf("the block's timestamps run %0d cycles from the model's, beyond 8", offset));
+      return;
+    end
+    if (!scoreboard.idle() || model.fifo.size() != 0) begin
+      nct_report::fail("records or events are still outstanding before the full-rate stream");
+      return;
+    end
+    foreach (counted[i])
+      read(counted[i], first_counts[i]);
+
+    // Queue the stream, one TLP per cycle from the start cycle on
+    start = link.cycle + 10;
+    for (int group = 0; group < CYCLES / 4; group++) begin
+      int doorbell_cycle = rng.below(4);
+      for (int k = 0; k < 4; k++) begin
+        int q = stream_queues[rng.below(3)];
+        nct_tlp tlp;
+        if (k == doorbell_cycle) begin
+          tlp = host.doorbell_tlp(q, 1, 16'(host.cq_tail[q]));
+          link.send(tlp);
+        end else begin
+          nct_command single [$];
+          nct_command entry = new(q, unused_cid(q), 8'h00);
+          entry.status = 15'(rng.below(32768));
+          single.push_back(entry);
+          host.complete(single, 1);
+          tlp = link.pending[1][link.pending[1].size() - 1];
+        end
+        tlp.not_before = start + longint'(4 * group + k);
+        stream.push_back(tlp);
+      end
+    end
+    nct_report::note($sformatf("full-rate stream of %0d TLPs from link cycle %0d", stream.size(), start));
+    model.set_hold(1);
+    settle_link();
+    wait_retired(first_counts[2], first_counts[5]);
+
+    // Check that every TLP left in its own cycle
+    foreach (stream[i])
+      if (stream[i].start_cycle != stream[i].not_before) begin
+        nct_report::fail($sformatf("stream TLP %0d started in link cycle %0d, planned for %0d", i + 1,
+                                   stream[i].start_cycle, stream[i].not_before));
+        return;
+      end
+    foreach (counted[i]) begin
+      read(counted[i], last_counts[i]);
+      delta[i] = last_counts[i] - first_counts[i];
+    end
+    if (delta[0] + delta[1] != 32'(CYCLES)) begin
+      nct_report::fail($sformatf("the block saw %0d TLPs over the stream of %0d", delta[0] + delta[1], CYCLES));
+      return;
+    end
+    nct_report::note($sformatf("stream sent: %0d events written, %0d dropped at the FIFO, %0d requests lost at the lookup queue",
+                               delta[2], delta[3], delta[4]));
+
+    // Learn the losses from the records, then check them against the counters
+    model.release_stream(offset, dropped, gaps, lookup_lost, first_drop);
+    if (delta[3] != 32'(dropped))
+      nct_report::fail($sformatf("EVENTS_DROPPED moved by %0d over the stream, its %0d gap records count %0d",
+                                 delta[3], gaps, dropped));
+    if (delta[4] != 32'(lookup_lost))
+      nct_report::fail($sformatf("LOOKUP_DROPS moved by %0d over the stream, %0d entries outside the gaps gave no record",
+                                 delta[4], lookup_lost));
+    if (delta[2] != 32'(CYCLES - dropped - lookup_lost + gaps))
+      nct_report::fail($sformatf("EVENTS_WRITTEN moved by %0d over %0d link cycles of one event each, with %0d dropped, %0d lost before the FIFO and %0d gaps",
+                                 delta[2], CYCLES, dropped, lookup_lost, gaps));
+    settle();
+    check(12'h10C);
+    check(12'h110);
+    check(12'h114);
+
+    $display("FIGURE fullrate_drops %0d", dropped);
+    nct_report::note($sformatf("NOTE full rate: %0d events in %0d link cycles, %s, %0d dropped in %0d gaps, %0d lost at the lookup queue",
+                               stream.size(), stream[stream.size() - 1].start_cycle - stream[0].start_cycle + 1,
+                               (first_drop < 0) ? "no drop" : $sformatf("first drop at event %0d", first_drop + 1),
+                               dropped, gaps, lookup_lost));
   endtask
 
 endclass
