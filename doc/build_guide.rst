@@ -142,6 +142,15 @@ twelve runs that pass in both simulators. The sign-off runs the locked
 testbench, unchanged, on each configuration's RTL, with coverage and mutants.
 Coverage is held to a bar of 90%, and CI runs it.
 
+The testbench changes every design input away from the edges of the clock
+that samples it, so its results do not depend on the simulator's event order
+(run 47). The ``burst`` run ends with a full-rate phase of 20,000 link
+cycles with one event each and prints ``FIGURE fullrate_drops``.
+``tests/run_periods.sh`` runs every run at ``cor_clk`` periods from 0.950 to
+1.200 ns in both simulators and compares the two simulators' logs; the
+workload run fails at 0.950 ns, where the core outruns the link and the
+retire measurement no longer holds (listed in run 47).
+
 OCC cases
 ~~~~~~~~~
 
@@ -278,7 +287,9 @@ Command                     Result
 
 ``tests/run_bench.sh --plusargs +cor_period_ns=T --out DIR`` runs the
 testbench at another core period, and ``tests/compare_runs.sh BEFORE AFTER``
-shows two sets of runs equal or fails.
+shows two sets of runs equal or fails. The grade's limits are in
+``signoff/iocaste_nct_1ghz.limits.toml`` (``cor_clk`` at 1.000 ns in every
+mode, no event dropped at full rate); no configuration includes them yet.
 
 Signing off
 -----------

@@ -390,10 +390,11 @@ smallest payload that the core takes at full rate is:
 ================ ================= ============================= ==========================
 
 At 1 GHz the core would retire events as fast as the link side can write them
-(one per ``lnk_clk`` cycle), so arrivals alone could never fill the FIFO, and
-only ``trc_ready`` stalls could. Every other clock and target would stay as it
-is. Release 1.2 is the 850 MHz part. The estimate of a 1 GHz grade on its
-layout is run 46.
+(one per ``lnk_clk`` cycle) while both clocks run at their nominal frequency,
+so arrivals alone would fill the FIFO only by the difference of the two clocks'
+frequency errors (see Clock tolerance below). Every other clock and target
+would stay as it is. Release 1.2 is the 850 MHz part. The estimate of a 1 GHz
+grade on its layout is run 46.
 
 Smaller TLPs arrive faster than the core retires them, and the FIFO absorbs the
 burst. The link side writes at most one event per ns, so the FIFO fills at no
@@ -402,7 +403,67 @@ pointer synchronizers, 124 free entries last 124 / 0.15 = 827 ns, so a burst of
 about 820 back-to-back events is taken without loss from an empty FIFO. While
 ``trc_ready`` is low the FIFO fills at the full arrival rate and absorbs a stall
 of about 170 ns at 0.745 events per ns. An event that finds the FIFO full is
-dropped and counted, and a gap event follows.
+dropped and counted in ``EVENTS_DROPPED``, and a gap event follows.
+
+Under sustained overload the losses are larger than the difference of the two
+rates. A drop takes two cycles of the link side's merge, the cycle of the drop
+and the cycle that loads the gap event into the FIFO, so the per-direction
+queues back up. Upstream requests then also find the lookup queue full and are
+lost there, counted in ``LOOKUP_DROPS`` and with no gap event.
+
+Full-rate run
+~~~~~~~~~~~~~
+
+The last phase of the testbench's ``burst`` run writes one event into the FIFO
+in every ``lnk_clk`` cycle for 20,000 cycles, with ``trc_ready`` high: in each
+group of four cycles, a CQ head doorbell downstream in one cycle and a
+single-entry completion write upstream in each of the other three. It prints
+``FIGURE fullrate_drops``, the events dropped at the FIFO, which the sign-off
+command reports as ``bench_fullrate_drops``. The figures below are from run
+47, on the RTL in ``rtl/`` as ``tests/run_periods.sh`` runs it, the same in
+Verilator and in the four-state simulator. Release 1.2's patched RTL drops
+1,419 events at 1.176 ns (first drop at event 851) and none at 1.000 ns. The
+first drop expected from an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
+
+================ ============ ================= ===================== ====================
+``cor_clk``      First drop,  First drop,       Dropped at the FIFO   Lost at the lookup
+period (ns)      expected     measured (event)  (one gap event each)  queue
+================ ============ ================= ===================== ====================
+1.176 (850 MHz)  829          842               1,433                 2,846
+1.000 (1 GHz)    none         none              0                     0
+1.010            12,524       12,484            38                    63
+1.050            2,604        2,608             414                   813
+1.100            1,364        1,372             846                   1,676
+1.200            744          758               1,603                 3,185
+================ ============ ================= ===================== ====================
+
+At 850 MHz the stream loses 4,279 of its 20,000 events, 21%, against the 15%
+that the rates alone give, for the reasons above. At 1 GHz no event is lost.
+
+Clock tolerance
+~~~~~~~~~~~~~~~
+
+The two clocks are never exactly equal. ``lnk_clk`` follows the observed
+link's transmitter, whose reference clock may be 300 ppm above its nominal
+100 MHz (*PCI Express Base Specification*, Revision 5.0, Electrical
+Sub-Block, Refclk specifications). Spread-spectrum clocking only lowers the
+link's frequency, by up to 5,000 ppm, so it can only help. The integration
+notes give no tolerance for the chip PLL that drives ``cor_clk``. This
+specification assumes that it runs from a reference within 300 ppm, with no
+spread spectrum, and gives the spread case as well.
+
+With the link at +300 ppm and the core at -300 ppm, a sustained stream of one
+event per ``lnk_clk`` cycle fills the FIFO at 600 ppm of 1 event per ns, so
+the 124 free entries last 124 / 0.0006 = 207,000 events, about 0.2 ms of
+back-to-back traffic. Were the chip PLL spread by -5,000 ppm, the rate would
+be 5,600 ppm and the FIFO would last about 22,000 events. The measured first
+drops in the table above follow the same formula to within 15 events.
+
+The 1 GHz grade's full-rate figure of 44-byte payloads needs no such budget.
+At 44 bytes both directions carry 62.6 / 64 = 0.978 TLPs per ns, or 0.9784 at
++300 ppm, against a core that retires 0.9997 events per ns at -300 ppm, a
+margin of 2.2% (1.7% with a core PLL spread by -5,000 ppm). The FIFO then
+fills only in bursts, as above.
 
 Byte counts
 ~~~~~~~~~~~

@@ -30,6 +30,7 @@ iocaste_nct_occ_clock,synth_cells,106678
 iocaste_nct_occ_clock,timed_endpoints,218006
 iocaste_nct_occ_clock,wire_length_um,952710
 iocaste_nct_sram_gates,bench_cqe_to_trace_cycles,6
+iocaste_nct_sram_gates,bench_fullrate_drops,1419
 iocaste_nct_sram_gates,bench_retire_per_kcycle,1000
 iocaste_nct_sram_gates,cell_area_um2,20953.7
 iocaste_nct_sram_gates,core_area_um2,51230
@@ -39,7 +40,7 @@ iocaste_nct_sram_gates,exceptions,51
 iocaste_nct_sram_gates,hold_slack_ns,0.004317
 iocaste_nct_sram_gates,max_delays_ns,1
 iocaste_nct_sram_gates,period_ns,1
-iocaste_nct_sram_gates,power_mw,58.5076
+iocaste_nct_sram_gates,power_mw,58.5188
 iocaste_nct_sram_gates,setup_slack_ns,0.088249
 iocaste_nct_sram_gates,synth_cells,108041
 iocaste_nct_sram_gates,timed_endpoints,218081

@@ -37,7 +37,10 @@ releases change it only by patches in `eco/`, applied to copies.
 Figures of release 1.2 (run 45, sign-off of `signoff/iocaste_nct_sram_gates.toml`
 and the project's checks on its layout); release 1.1's are in run 41 and
 release 1.0's in run 39. The block is flat, so every timing figure is of the
-one flat level.
+one flat level. Run 47 signed release 1.2 off again, whole, on the new
+testbench (SIGNOFF PASS): every figure below held, the power on the workload
+became 58.52 mW, and the new full-rate figure is 1,419 events dropped at
+850 MHz.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -77,6 +80,15 @@ SLVT 2.58%) brought func and capture to +3.7 ps with the flow's extraction and
 (+4.2%). The data support the ECO route. Release 1.2 stays the 850 MHz part,
 and nothing of the trial is released.
 
+Run 47 (`runs/47_testbench_clocks.rst`) readied the testbench for the grade.
+Every design input now changes away from the edges of the clock that samples
+it, and every run passes in both simulators at `cor_clk` periods of 1.000,
+1.010, 1.050, 1.100, 1.176 and 1.200 ns. The burst run ends with a full-rate
+stream of one event per link cycle for 20,000 cycles: no event is dropped
+at 1.000 ns, and 1,433 are dropped at 1.176 ns (first drop at event 842). The
+grade's limits are in `signoff/iocaste_nct_1ghz.limits.toml`, which no
+configuration includes yet.
+
 ## What is closed and what is open
 
 Closed: the documents in `doc/`, the protocol models, the RTL and its
@@ -88,11 +100,12 @@ record lists all of it and explains each open item.
 
 Open:
 
-- Mutant survivors of run 45's draws. Mutants 4 (`nct_lnk_events`),
+- Mutant survivors of runs 45 and 47. Mutants 4 (`nct_lnk_events`),
   5 (`nct_lnk_align`) and 23 (`nct_latency_hist`) of the all draw change
   nothing that the ports show in the functional mode, which the testbench runs.
-  Control mutant 94 (`nct_apb_regs`, line 126) differs only for an APB master
-  that breaks the protocol (read from the RTL, not proved, no test). Mutant 28
+  Run 45's control mutant 94 (`nct_apb_regs`, line 126) differs only for an
+  APB master that breaks the protocol (read from the RTL, not proved, no
+  test); run 47's draw no longer holds it, and caught 20 of 20. Mutant 28
   of the all draw ties the core OCC's scan select low (`nct_clk_select`) and
   is caught only by the OCC cases (56 of 60 fail, run 43), outside the locked
   testbench.
@@ -111,12 +124,23 @@ Open:
 - Release 1.0's shift ECO keeps its own copy of the route-the-changes
   procedure (its scripts stay as they were), and the grade's timing script
   repeats the clock report's reading of the kit's views.
-- 1 GHz grade (run 46): at equal core and link periods the testbench's
-  `reset_core` run fails (11 of 12 pass at `+cor_period_ns=1.000`), a race of
-  the testbench, which drives every input on `lnk_clk` edges; it must drive
-  core inputs clear of `cor_clk` edges before it is locked again for the
-  grade. The grade also needs its own `cor_clk` target, since the locked
-  limits name 1.176 ns.
+- 1 GHz grade: the layout's implementation and the grade's sign-off
+  configuration (which must include `signoff/iocaste_nct_1ghz.limits.toml`
+  alone) are still to come, and run 46's ECO trial leaves a thin margin
+  (+3.7 ps with the flow's extraction, +5.8 ps in the sign-off's check).
+- At `cor_clk` 0.950 ns, faster than `lnk_clk`, the workload run fails its
+  retire measurement in both simulators (949 per 1,000 cycles), because the
+  measurement relies on arrivals outrunning the core (run 47). It passes at
+  every period from 1.000 to 1.200 ns.
+- Under sustained overload a drop at the FIFO takes two cycles of the link
+  side's merge, so upstream requests are also lost at the lookup queue, with
+  no gap event: at 850 MHz the full-rate run loses 21% of its events against
+  the 15% that the rates give (run 47, the specification, section
+  Throughput). Release 1.0's and release 1.2's RTL drop 1,433 and 1,419
+  events in that run; the cause of the difference was not traced.
+- `make signoff-record` and `make signoff` name the hand-off views as
+  prerequisites before `flow/views.mk` defines them, so make does not build
+  them; run 47 ran `make views` first.
 - The power saving of release 1.2 is an estimate, on the kit's SRAM views and
   the workload's access rates (runs 42 and 45).
 
