@@ -261,7 +261,10 @@ goal of 61.39 mW.
 CI
 --
 
-CI_PLACEHOLDER
+CI on a clean clone of ``b394fc7`` with an empty HOME (``.ci/run``, which
+runs ``make ci``): 19 passed, 0 failed, in 1,294 s (21.6 minutes), with the
+full-rate phase in its bench lane. The commit after it changes only this
+record and the README.
 
 Not done here
 -------------

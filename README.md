@@ -85,7 +85,8 @@ Every design input now changes away from the edges of the clock that samples
 it, and every run passes in both simulators at `cor_clk` periods of 1.000,
 1.010, 1.050, 1.100, 1.176 and 1.200 ns. The burst run ends with a full-rate
 stream of one event per link cycle for 20,000 cycles: no event is dropped
-at 1.000 ns, and 1,433 are dropped at 1.176 ns (first drop at event 842). The
+at 1.000 ns, and 1,433 are dropped at 1.176 ns (first drop at event 842) on
+the RTL in `rtl/`, 1,419 on release 1.2's patched RTL. The
 grade's limits are in `signoff/iocaste_nct_1ghz.limits.toml`, which no
 configuration includes yet.
 
