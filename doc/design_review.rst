@@ -154,9 +154,10 @@ A status of covered means that the named test or run exists and passes.
        can miss every M5 strap, and one strap segment with its M6 run drops
        about 15 mV against 12.6 mV.
      - medium
-     - Each register file gets two VDD and VSS M5 pairs joined to its M4 pins,
-       the M7 supply pins stand at most 12 um apart over the column, and the
-       specification derives the drop (2.9 mV per rail).
+     - Each register file gets its own M5 pairs at a 2.7 um pitch joined to
+       its M4 pins (three over each, two over two event FIFO banks), the M7
+       supply pins stand 10.8 um apart, and the specification derives the
+       drop (at most 3.31 mV per rail).
      - sign-off ir and macros checks, estimate in the specification
      - covered: ir and macros pass, 9.18 mV on VDD and 7.02 mV on VSS, an
        estimate on the typical SRAM views (whole sign-off, run 37)

@@ -137,8 +137,11 @@ may be asserted alone, while the other domains run. It is synchronized inside
 the block, so the domain's clock must run for the reset to act. The domain
 comes out of reset on the fourth clock edge after the pin rises, or the fifth
 when the rise lands close to an edge. What a reset of each domain does at the
-ports is given in *Iocaste-NCT interface*, section Resets. After ``cor_rst_n`` the core sweeps the page map for 128 cycles and
-then discards the events left in the FIFO before it sends records again.
+ports is given in *Iocaste-NCT interface*, section Resets. After
+``cor_rst_n`` the core sweeps the page map, for the time that section gives,
+and then discards the events left in the FIFO before it
+sends records again, so allow that time between a core reset and the first
+trace that you expect from it.
 
 Test protocol
 -------------

@@ -31,7 +31,9 @@ Port               Width Meaning
 ================== ===== ========================================================
 
 A beat holds at most two TLP starts and two ends. Slot 0 is the earlier
-position when both bits are set. A TLP that starts in a beat and has not ended
+position when both bits are set, and a beat with one start or one end may
+carry it in either slot. ``pcs_*_err`` may be set only in a beat in which one
+TLP ends. A TLP that starts in a beat and has not ended
 continues in the next valid beat. Within a DW, TLP byte 4k+j lies in bits
 8j+7 to 8j, so byte 0 of the TLP is bits 7 to 0 of its first DW. Header
 fields therefore read big-endian across bytes, and payload DWs read as
@@ -128,14 +130,20 @@ Completions of device reads
   (RCB 64 or 128) are handled; the position of each completion within its
   request follows from the request's length and the completion's Byte Count.
   When two completions start in one beat and their tags have the same bit 0,
-  the first is treated as unknown, because each tag-log bank gives one read
-  per cycle.
+  the first is treated as unknown if its read targeted a submission queue or
+  list page, because each tag-log bank gives one read per cycle. This holds
+  unless the second continues into a later beat and the next cycle carries no
+  beat, in which case both are handled in full.
 
 Errored TLPs
-  A TLP that ends in a beat with ``pcs_*_err`` is counted in ``ERR_TLPS`` and
-  gives no event, because the link layer replays it. An event of a walked
-  TLP is given in the beat that carries its last DW, so the events that a long
-  walked completion gave in its earlier beats stand.
+  A TLP that ends in a beat with ``pcs_*_err`` gives no event, because the
+  link layer replays it. It is counted in ``DN_TLPS`` or ``UP_TLPS`` and in
+  ``ERR_TLPS`` and moves no other link counter, except that whether
+  ``PARTIAL`` counts it is free. Only completions that carry submission
+  entries or list data are walked. An event of a walked TLP is given in the
+  beat that carries its last DW, so the events that a long walked completion
+  gave in its earlier beats stand. A completion-entry write gives its events
+  after its last DW, so an errored one gives none.
 
 Upstream (device to host)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,10 +159,11 @@ Request            Page class   Result
 ================== ============ ==============================================
 MRd                SQ           each 64-byte entry of the completions is a
                                 submission entry event
-MRd                list (PRP)   each 32 bytes of the completions are one PRP
-                                event of up to four list entries
-MRd                list (SGL)   each 32 bytes are one SGL event of up to two
-                                descriptors
+MRd                list (PRP)   each 32 bytes of a completion's payload,
+                                counted from its first byte, are one PRP event
+                                of up to four list entries
+MRd                list (SGL)   each 32 bytes, counted the same way, are one
+                                SGL event of up to two descriptors
 MRd                data         one data event of Length x 4 bytes (device read)
 MWr                CQ           each 16-byte entry is a completion entry event,
                                 up to four per write; more are counted in
@@ -174,15 +183,17 @@ Event order
 ~~~~~~~~~~~
 
 Each event carries the 32-bit link timestamp of the first beat of its TLP.
-The timestamp counts ``lnk_clk`` cycles and is 0 in the first cycle after the
-link reset. The core receives events in
-timestamp order, downstream before upstream when equal. At most one event
-per cycle enters the event FIFO (128 deep). An event that finds the FIFO full
-is dropped and counted in ``EVENTS_DROPPED``; the link side then inserts a gap
+The timestamp counts ``lnk_clk`` cycles. The first beat taken after a link
+reset is the one sampled on the fifth ``lnk_clk`` edge after ``lnk_rst_n``
+rises (the sixth when the rise lands close to an edge), and its timestamp is
+0. The core receives events in timestamp order, downstream before upstream
+when equal. At most one event per cycle enters the event FIFO (128 deep). An
+event that finds the FIFO full is dropped and counted in ``EVENTS_DROPPED``; the link side then inserts a gap
 event, which carries the number dropped and the timestamp of the oldest event
 lost, as soon as the FIFO has room. The first enable after a link reset,
 power-on included, also gives a gap event, with the link-reset flag set and
-timestamp 0.
+timestamp 0. Drops not yet reported when the link is reset are discarded, and
+the link-reset gap carries a count of 0.
 
 What the core does with each event
 -----------------------------------
@@ -370,13 +381,18 @@ Address Name             Counts
 0x12C   TIMESTAMP        the current link timestamp
 ======= ================ =====================================================
 
+The last-page cache holds the last result read from the map, from the cycle
+it leaves the lookup until the core writes that page's set. Whether a request
+to the same page that comes before then is answered by the cache is free.
+
 Core domain (0x200 to 0xFFF)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ======= ================ ==== ================================================
 Address Name             Type Meaning
 ======= ================ ==== ================================================
-0x200   RECORDS          RO   records sent, gap records included
+0x200   RECORDS          RO   records taken at the trace port, gap records
+                              included
 0x204   UNTRACKED        RO   untracked records sent
 0x208   PHASE_ERRORS     RO   completion entries with a phase error
 0x20C   TAIL_ERRORS      RO   completion entries with a tail error
@@ -448,7 +464,8 @@ Each domain can be reset alone.
   ``trc_valid`` is low from the third ``cor_clk`` edge after ``cor_rst_n``
   falls, because the reset is asserted through the synchronizer. The core clears the command table, the queue state
   and registers, the counters, the histogram and the page map (a sweep of
-  about 530 cycles, one way of one set per cycle), and then discards every
+  512 writes, one way of one set per ``cor_clk`` cycle, with their handshake
+  about 530 cycles), and then discards every
   event in the FIFO. While the sweep runs,
   every link lookup misses.
 

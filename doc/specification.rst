@@ -140,12 +140,14 @@ so a pointer never jumps.
   unknown at once, so no completion of a read issued before the reset can be
   taken for submission entries. The link counters and the timestamp restart
   at 0. After the reset the link side writes a gap event with ``link_reset``
-  set, and the core turns it into a gap record.
+  set and a count of 0, because drops not yet reported are discarded, and the
+  core turns it into a gap record.
 
 ``cor_rst_n`` alone
   ``trc_valid`` goes low. The core clears the table valid bits, the queue state
   and registers, the slot owners, the counters and the histogram, and sweeps
-  the page map invalid in 128 cycles. The link side treats every lookup as a
+  the page map invalid, one way of one set per cycle, in the time that
+  *Iocaste-NCT interface*, section Resets, gives. The link side treats every lookup as a
   miss until the sweep is done. The core then discards the FIFO contents by
   stepping its read pointer one Gray count per cycle up to the synchronized
   write pointer, and accepts events after that.
@@ -179,8 +181,9 @@ Unit                     Domain     Job
                                     (3 or 4 DW, possibly across two beats) with registered
                                     one-hot selects
 ``nct_lnk_decode`` (x2)  lnk        decodes type, requester, tag, address and length, matches
-                                    doorbell writes, walks the whole payload of fetches that
-                                    the tag log marks and of completion-entry writes
+                                    doorbell writes, walks the payload of completions that the
+                                    tag log marks (submission entries, list data), gives the
+                                    entries of a completion-entry write after its last DW
 ``nct_tag_log``          lnk        256 device read tags in two banks of 128 by tag bit 0,
                                     written as pending at decode and then with the lookup
                                     result, read by downstream CplD
@@ -210,8 +213,10 @@ Unit                     Domain     Job
 ======================== ========== ==============================================================
 
 The link side makes at most one page-map lookup per cycle, reading all four
-ways at once and comparing them in the next cycle. A one-entry cache reuses the
-last result for a request to the same 4 KB page. Requests wait in a queue of
+ways at once and comparing them in the next cycle. A one-entry cache holds
+the last result read from the map, from the cycle it leaves the lookup until
+the core writes that page's set, and answers a request to the same 4 KB page
+(whether it answers one that comes before then is free). Requests wait in a queue of
 16, and a request that finds the queue full is dropped and counted, which
 leaves its tag unknown. A map write from the core holds back lookups into the
 set being written, so a lookup sees the set's old or new contents as a whole.
@@ -754,21 +759,22 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails on every row boundary (VDD every 0.54 um), M5
-straps 0.12 um wide with a VDD strap every 2.16 um, M6 straps 0.288 um wide
-with a VDD strap every 4.32 um, and M7 straps 0.544 um wide, which are the
-block's supply pins. Routing stops at M7. Over the crossing column the VDD M7
-straps are at most 12 um apart, and the VSS straps the same. Each register file
-gets its own grid of two VDD and two VSS M5 straps joined to its M4 supply
-pins, and the 256x128 and 64x256 macros get M5 straps at the standard pitch
-(seven and fifteen VDD straps).
+straps 0.12 um wide in VDD and VSS pairs every 5.4 um, M6 straps 0.288 um
+wide in pairs every 5.4 um, and M7 straps 0.544 um wide, a VDD and a VSS strap
+every 10.8 um, which are the block's supply pins. Routing stops at M7. Each
+register file gets its own M5 pairs at a 2.7 um pitch, joined to its M4 supply
+pins: three pairs over each, and two over banks 2 and 3 of the event FIFO.
+The 256x128 and 64x256 macros get M5 pairs at the standard pitch, three and
+six of them.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 The static drop must stay within 2% of 0.63 V, 12.6 mV, on each rail at the
-slow corner. Each 128x64 is charged at 2 mW, and each 256x128 and the 64x256
-at 4 mW. The estimate below is made from the strap pitch, before the grid is
-built, and the sign-off ir check replaces it.
+slow corner. The sign-off's ir check measures it on the routed layout (3.48 mV
+on VDD and 3.75 mV on VSS in run 45). The estimate below is worked on the
+pitches of the grid as built. Each 128x64 is charged at 2 mW, and each
+256x128 and the 64x256 at 4 mW.
 
 The ASAP7 technology LEF carries no layer resistance. The estimate takes the
 platform's resistance per micron at minimum width, which the flow's parasitic
@@ -799,19 +805,19 @@ over a span L. A via carries the current of the strap spans that it feeds. The
 estimate adds the worst drop of every step, which no single path reaches at
 once, so it errs high for the stated power.
 
-For one register file in the crossing column, per rail:
+For one register file, per rail:
 
 * current 2 mW / 0.63 V = 3.17 mA over 8.36 x 33.6 um, 11.3 uA/um2
-* M6: a 4.32 um band gives 11.3 x 4.32 = 48.8 uA/um, and over the 12 um
-  between M7 straps the drop is 48.8 uA/um x 1.32 ohm/um x 144 um2 / 8 =
-  1.16 mV
-* V6: 48.8 uA/um x 12 um = 0.586 mA through 1.03 ohm, 0.60 mV
-* M5: two VDD straps share 3.17 mA over 33.6 um, 47.2 uA/um, and over the
-  4.32 um between M6 straps the drop is 47.2 uA/um x 3.86 ohm/um x 18.7 um2 / 8
-  = 0.43 mV
-* V5: 47.2 uA/um x 4.32 um = 0.204 mA through 1.48 ohm, 0.30 mV
-* V4: 3.17 mA over 45 supply stripes x 2 straps, 35 uA through 11.8 ohm,
-  0.42 mV
+* M6: a 5.4 um band gives 11.3 x 5.4 = 61.0 uA/um, and over the 10.8 um
+  between M7 straps the drop is 61.0 uA/um x 1.32 ohm/um x 117 um2 / 8 =
+  1.17 mV
+* V6: 61.0 uA/um x 10.8 um = 0.659 mA through 1.03 ohm, 0.68 mV
+* M5: three VDD straps share 3.17 mA over 33.6 um, 31.4 uA/um, and over the
+  5.4 um between M6 straps the drop is 31.4 uA/um x 3.86 ohm/um x 29.2 um2 / 8
+  = 0.44 mV
+* V5: 31.4 uA/um x 5.4 um = 0.170 mA through 1.48 ohm, 0.25 mV
+* V4: 3.17 mA over 45 supply stripes x 3 straps, 23.5 uA through 11.8 ohm,
+  0.28 mV
 
 The same steps give, in mV per rail:
 
@@ -821,25 +827,28 @@ Step                         128x64       256x128      64x256
 Power, current               2 mW, 3.17   4 mW, 6.35   4 mW, 6.35
                              mA           mA           mA
 Density (uA/um2)             11.3         4.52         4.08
-VDD M5 straps over the macro 2            7            15
-M6, 12 um span               1.16         0.46         0.42
-V6                           0.60         0.24         0.22
-M5, 4.32 um span             0.43         0.10         0.08
-V5                           0.30         0.07         0.06
-V4 into the M4 pins          0.42         0.10         0.08
-Total                        2.90         0.97         0.86
+VDD M5 straps over the macro 3            3            6
+VDD M4 supply stripes        45           110          62
+M6, 10.8 um span             1.17         0.47         0.42
+V6                           0.68         0.27         0.25
+M5, 5.4 um span              0.44         0.35         0.32
+V5                           0.25         0.20         0.18
+V4 into the M4 pins          0.28         0.23         0.20
+Total                        2.82         1.52         1.37
 ============================ ============ ============ ============
 
+A register file with two pairs over it (banks 2 and 3 of the event FIFO)
+carries 47.2 uA/um in each M5 strap, which gives 0.66 mV in M5, 0.38 mV in V5
+and 0.42 mV in V4, 3.31 mV in all.
+
 For standard cells the drop scales with their power density. At 1 mW per
-1,000 um2 (1.59 uA/um2), with the M7 pitch of 12 um, the steps give 0.014 mV
-in the M1 and M2 rails over 2.16 um, 0.086 mV in the via stack to M5, 0.031 mV
-in M5, 0.022 mV in V5, 0.163 mV in M6 and 0.084 mV in V6, 0.40 mV in all. The
-limit therefore allows 31 mW per 1,000 um2 of cells. Where the M7 pitch is
-24 um the M6 and V6 steps grow to 0.651 and 0.169 mV, 0.97 mV in all, and the
-limit allows 13 mW per 1,000 um2. The crossing column's macros average
-4.8 mW per 1,000 um2 (16 mW in 50 x 67 um). Their worst drop of 2.9 mV leaves
-9.7 mV, room for cells of up to 24 mW per 1,000 um2 between them. The first
-power figure from the workload is checked against these densities.
+1,000 um2 (1.59 uA/um2) the steps give 0.087 mV in the M1 and M2 rails over
+the 5.4 um between M5 straps, 0.214 mV in the via stack to M5, 0.121 mV in
+M5, 0.069 mV in V5, 0.165 mV in M6 and 0.096 mV in V6, 0.75 mV in all. The
+limit therefore allows 16.8 mW per 1,000 um2 of cells. The crossing column's
+macros average 4.8 mW per 1,000 um2 (16 mW in 50 x 67 um). Their worst drop
+of 3.31 mV leaves 9.3 mV, room for cells of up to 12.4 mW per 1,000 um2
+between them.
 
 Implementation targets
 ----------------------
