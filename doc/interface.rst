@@ -348,7 +348,8 @@ Address Name         Type Meaning
 
 ``DB_PAGE``, ``CONFIG`` and the queue registers may be changed only while
 ``CTRL.enable`` is 0. While the tracer is disabled the link side ignores PCS
-beats and writes no events.
+beats and writes no events, and every tag is unknown, so a completion of a
+read issued before the tracer was enabled gives nothing.
 
 Link domain (0x100 to 0x1FF), read only
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -152,8 +152,8 @@ so a pointer never jumps.
 
 ``apb_rst_n`` alone
   The configuration returns to its reset values. The other domains see the
-  tracer disabled through their synchronizers, so the link side ignores beats
-  and writes no events.
+  tracer disabled through their synchronizers, so the link side ignores beats,
+  writes no events and sets every tag to unknown.
 
 Register access to the link and core domains uses a request and acknowledge
 handshake whose idle state is zero on both sides. Each target holds a
@@ -183,7 +183,8 @@ Unit                     Domain     Job
                                     the tag log marks and of completion-entry writes
 ``nct_tag_log``          lnk        256 device read tags in two banks of 128 by tag bit 0,
                                     written as pending at decode and then with the lookup
-                                    result, read by downstream CplD
+                                    result, read by downstream CplD, all set to unknown by a
+                                    link reset or a disable
 ``nct_page_map``         lnk, cor   4-way hashed map of 512 pages in 128 sets, read and
                                     compared on ``lnk_clk``, written from the core
 ``nct_lnk_events``       lnk        merges both directions oldest first (downstream first on a

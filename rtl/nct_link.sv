@@ -474,7 +474,7 @@ module nct_link
 
   nct_tag_log u_tag_log (
     .clk            (clk),
-    .rst            (rst),
+    .flush          (flush),
     .read_valid     (tag_read_valid),
     .read_tag       (tag_read_tag),
     .read_unresolved(tag_unresolved),

@@ -4,7 +4,7 @@ module nct_tag_log
   import nct_pkg::*;
 (
   input  logic             clk,
-  input  logic             rst,
+  input  logic             flush,
   // Completion reads
   input  logic [1:0]       read_valid,
   input  logic [1:0][7:0]  read_tag,
@@ -37,7 +37,7 @@ module nct_tag_log
   localparam logic [1:0] TAG_NONE = 2'd2;
   localparam logic [1:0] TAG_WALK = 2'd3;
 
-  // Tag state in flops, so that a reset forgets every tag at once
+  // Tag state in flops, so that a link reset or a disable forgets every tag at once
   logic [255:0][1:0] state;
   logic [1:0][1:0]   read_state;
   logic              read_conflict;
@@ -117,7 +117,7 @@ module nct_tag_log
 
   // Update the state, the newest request last
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (flush) begin
       state <= '0;
     end else begin
       for (int tag = 0; tag < 256; tag++) begin

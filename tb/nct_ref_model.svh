@@ -112,6 +112,7 @@ class nct_ref_model;
 
   function void apb_reset();
     enable = 0;
+    forget_tags();
     db_page = 0;
     dstrd = 0;
     lba_shift = 4'd9;
@@ -121,14 +122,7 @@ class nct_ref_model;
   function void link_reset();
     link_in_reset = 1;
     gap_pending = 1;
-    foreach (tags[i]) begin
-      tags[i].state = TAG_UNKNOWN;
-      tags[i].queue = 0;
-      tags[i].page_index = 0;
-      tags[i].command = 0;
-      tags[i].address = 0;
-      tags[i].bytes = 0;
-    end
+    forget_tags();
     cache_valid = 0;
     dn_tlps = 0;
     up_tlps = 0;
@@ -141,6 +135,18 @@ class nct_ref_model;
     cache_hits = 0;
     partial = 0;
     cqe_excess = 0;
+  endfunction
+
+  // Every tag is unknown after a link reset and while the tracer is disabled
+  function void forget_tags();
+    foreach (tags[i]) begin
+      tags[i].state = TAG_UNKNOWN;
+      tags[i].queue = 0;
+      tags[i].page_index = 0;
+      tags[i].command = 0;
+      tags[i].address = 0;
+      tags[i].bytes = 0;
+    end
   endfunction
 
   // Link domain released: the timestamp restarts, and the first event is a gap marked as a link reset
@@ -187,6 +193,8 @@ class nct_ref_model;
 
   function void set_enable(bit value);
     enable = value;
+    if (!value)
+      forget_tags();
     try_gap();
   endfunction
 

@@ -212,6 +212,38 @@ class nct_run_errors extends nct_env;
     expect_result("errored fetch, entry in the errored beat", first + 3, RECORD_UNTRACKED, 0, 0);
   endtask
 
+  // A read issued while the tracer is disabled leaves its tag unknown, also when the tag last fetched an entry
+  task tag_while_disabled(int q);
+    nct_command fetched [$];
+    bit [31:0] none [$];
+    bit [31:0] words [$];
+    bit [63:0] buffer = {8'h00, host.new_page(0), 12'h000};
+    bit [63:0] page = {8'h00, host.new_page(0), 12'h000};
+    host.submit(host.command(q, host.cid(q), 8'h00, LAYOUT_NONE, 0, 0, 0));
+    host.ring_sq(q);
+    host.fetch_some_tagged(q, 8'h33, fetched);
+    settle();
+
+    // Read a buffer on the same tag while disabled and answer it once enabled. The buffer reads as a write command.
+    set_tracer(0);
+    link.send(nct_tlp::memory(1, 0, buffer, 16, 8'h33, none));
+    settle_link();
+    set_tracer(1);
+    for (int i = 0; i < 16; i++)
+      words.push_back(rng.word());
+    words[0] = 32'h0000_0001;
+    words[6] = page[31:0];
+    words[7] = page[63:32];
+    host.answer(null, 8'h33, buffer, 64, 0, words);
+    settle_link();
+    drain_records();
+    check(12'h118);
+    check(12'h21C);
+    check(12'h220);
+    host.complete(fetched, 1);
+    settle();
+  endtask
+
   task body();
     nct_command fetched [$];
     nct_command list [$];
@@ -383,6 +415,10 @@ class nct_run_errors extends nct_env;
     for (int b = 0; b < 256; b++)
       if (rng.chance(10))
         check(12'h400 + 12'(4 * b));
+
+    // Tags across a disable
+    nct_report::note("tag read while the tracer is disabled");
+    tag_while_disabled(1);
   endtask
 
 endclass
