@@ -134,8 +134,9 @@ Completions of device reads
 Errored TLPs
   A TLP that ends in a beat with ``pcs_*_err`` is counted in ``ERR_TLPS`` and
   gives no event, because the link layer replays it. An event of a walked
-  TLP is given in the beat that carries its last DW, so the events that a long
-  walked completion gave in its earlier beats stand.
+  completion is judged by the beat that carries the event's last DW. An event
+  whose last DW came in an earlier beat stands, and an event with a DW in the
+  errored beat is lost.
 
 Upstream (device to host)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -177,7 +177,7 @@ Unit                     Domain     Job
 ``nct_lnk_capture`` (x2) lnk        registers each direction's PCS beat next to the pins
 ``nct_lnk_align`` (x2)   lnk        finds up to two TLP starts per beat and aligns each header
                                     (3 or 4 DW, possibly across two beats) with registered
-                                    one-hot selects
+                                    one-hot selects, and marks the words of an errored last beat
 ``nct_lnk_decode`` (x2)  lnk        decodes type, requester, tag, address and length, matches
                                     doorbell writes, walks the whole payload of fetches that
                                     the tag log marks and of completion-entry writes

@@ -120,24 +120,26 @@ module nct_link
   logic [1:0][7:0][31:0] dn_window_next;
   logic [1:0]            dn_window_valid;
   logic [1:0]            dn_window_bad;
+  logic [1:0][7:0]       dn_window_bad_words;
   logic [1:0][7:0][31:0] dn_window;
   logic [31:0]           dn_window_timestamp;
   logic                  dn_chunk_valid;
   logic [7:0][31:0]      dn_chunk;
   logic                  dn_chunk_last;
-  logic                  dn_chunk_bad;
+  logic [7:0]            dn_chunk_bad_words;
   logic                  dn_held_valid;
   logic [31:0]           dn_held_timestamp;
   logic [1:0]            up_window_load;
   logic [1:0][7:0][31:0] up_window_next;
   logic [1:0]            up_window_valid;
   logic [1:0]            up_window_bad;
+  logic [1:0][7:0]       up_window_bad_words;
   logic [1:0][7:0][31:0] up_window;
   logic [31:0]           up_window_timestamp;
   logic                  up_chunk_valid;
   logic [7:0][31:0]      up_chunk;
   logic                  up_chunk_last;
-  logic                  up_chunk_bad;
+  logic [7:0]            up_chunk_bad_words;
   logic                  up_held_valid;
   logic [31:0]           up_held_timestamp;
 
@@ -158,12 +160,13 @@ module nct_link
     .window_next        (dn_window_next),
     .window_valid       (dn_window_valid),
     .window_bad         (dn_window_bad),
+    .window_bad_words   (dn_window_bad_words),
     .window             (dn_window),
     .window_timestamp   (dn_window_timestamp),
     .chunk_valid        (dn_chunk_valid),
     .chunk              (dn_chunk),
     .chunk_last         (dn_chunk_last),
-    .chunk_bad          (dn_chunk_bad),
+    .chunk_bad_words    (dn_chunk_bad_words),
     .held_valid         (dn_held_valid),
     .held_timestamp     (dn_held_timestamp)
   );
@@ -185,12 +188,13 @@ module nct_link
     .window_next        (up_window_next),
     .window_valid       (up_window_valid),
     .window_bad         (up_window_bad),
+    .window_bad_words   (up_window_bad_words),
     .window             (up_window),
     .window_timestamp   (up_window_timestamp),
     .chunk_valid        (up_chunk_valid),
     .chunk              (up_chunk),
     .chunk_last         (up_chunk_last),
-    .chunk_bad          (up_chunk_bad),
+    .chunk_bad_words    (up_chunk_bad_words),
     .held_valid         (up_held_valid),
     .held_timestamp     (up_held_timestamp)
   );
@@ -247,12 +251,13 @@ module nct_link
     .window_next        (dn_window_next),
     .window_valid       (dn_window_valid),
     .window_bad         (dn_window_bad),
+    .window_bad_words   (dn_window_bad_words),
     .window             (dn_window),
     .window_timestamp   (dn_window_timestamp),
     .chunk_valid        (dn_chunk_valid),
     .chunk              (dn_chunk),
     .chunk_last         (dn_chunk_last),
-    .chunk_bad          (dn_chunk_bad),
+    .chunk_bad_words    (dn_chunk_bad_words),
     .tag_read_valid     (tag_read_valid),
     .tag_read_tag       (tag_read_tag),
     .tag_unresolved     (tag_unresolved),
@@ -339,12 +344,13 @@ module nct_link
     .window_next        (up_window_next),
     .window_valid       (up_window_valid),
     .window_bad         (up_window_bad),
+    .window_bad_words   (up_window_bad_words),
     .window             (up_window),
     .window_timestamp   (up_window_timestamp),
     .chunk_valid        (up_chunk_valid),
     .chunk              (up_chunk),
     .chunk_last         (up_chunk_last),
-    .chunk_bad          (up_chunk_bad),
+    .chunk_bad_words    (up_chunk_bad_words),
     .tag_read_valid     (unused_up_tag_read_valid),
     .tag_read_tag       (unused_up_tag_read_tag),
     .tag_unresolved     (2'b00),

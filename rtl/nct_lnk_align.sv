@@ -17,12 +17,13 @@ module nct_lnk_align (
   output logic [1:0][7:0][31:0] window_next,
   output logic [1:0]            window_valid,
   output logic [1:0]            window_bad,
+  output logic [1:0][7:0]       window_bad_words,
   output logic [1:0][7:0][31:0] window,
   output logic [31:0]           window_timestamp,
   output logic                  chunk_valid,
   output logic [7:0][31:0]      chunk,
   output logic                  chunk_last,
-  output logic                  chunk_bad,
+  output logic [7:0]            chunk_bad_words,
   output logic                  held_valid,
   output logic [31:0]           held_timestamp
 );
@@ -57,7 +58,9 @@ module nct_lnk_align (
   logic                  next_chunk_exists;
   logic                  next_chunk_closed;
   logic [1:0]            window_bad_next;
+  logic [1:0][7:0]       window_bad_words_next;
   logic                  chunk_last_next;
+  logic [7:0]            chunk_bad_words_next;
 
   assign view = {beat_data, previous_data};
 
@@ -162,13 +165,26 @@ module nct_lnk_align (
 
   assign chunk_last_next = chunk_closed || (beat_valid && beat_end && beat_end_position < open_position);
 
+  // Mark the words that lie in the errored last beat of their TLP. The words of a window or chunk
+  // at and above 8 minus its start position come from the newer beat.
+  always_comb begin
+    for (int word = 0; word < 8; word++) begin
+      for (int slot = 0; slot < 2; slot++)
+        window_bad_words_next[slot][word] = previous_closed[slot] ? previous_err
+                                          : beat_valid && beat_end && beat_err && 4'(previous_start_position[slot]) + 4'(word) >= 4'd8;
+      chunk_bad_words_next[word] = chunk_closed ? previous_err
+                                 : beat_valid && beat_end && beat_err && 4'(open_position) + 4'(word) >= 4'd8;
+    end
+  end
+
   always_ff @(posedge clk) begin
     window <= window_next;
     window_bad <= window_bad_next;
+    window_bad_words <= window_bad_words_next;
     window_timestamp <= previous_timestamp;
     chunk <= chunk_next;
     chunk_last <= chunk_last_next;
-    chunk_bad <= chunk_last_next && (chunk_closed ? previous_err : beat_err);
+    chunk_bad_words <= chunk_bad_words_next;
   end
 
   assign held_valid = previous_valid && ((|pending_start) || pending_chunk);

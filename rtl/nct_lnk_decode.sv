@@ -15,12 +15,13 @@ module nct_lnk_decode
   input  logic [1:0][7:0][31:0] window_next,
   input  logic [1:0]            window_valid,
   input  logic [1:0]            window_bad,
+  input  logic [1:0][7:0]       window_bad_words,
   input  logic [1:0][7:0][31:0] window,
   input  logic [31:0]           window_timestamp,
   input  logic                  chunk_valid,
   input  logic [7:0][31:0]      chunk,
   input  logic                  chunk_last,
-  input  logic                  chunk_bad,
+  input  logic [7:0]            chunk_bad_words,
   // Tag log reads by completions
   output logic [1:0]            tag_read_valid,
   output logic [1:0][7:0]       tag_read_tag,
@@ -172,11 +173,12 @@ module nct_lnk_decode
     event_t [1:0]          doorbell_events;
     ev_doorbell_t [1:0]    doorbell_payload;
 
+    // A walked completion is taken even when its last beat is errored, and each event checks its own last word
     always_comb begin
       for (int slot = 0; slot < 2; slot++) begin
-        completion[slot] = window_valid[slot] && !window_bad[slot] && completion_type[slot];
+        completion[slot] = window_valid[slot] && completion_type[slot];
         walk[slot] = completion[slot] && tag_walk[slot];
-        unknown[slot] = completion[slot] && (tag_unresolved[slot] || tag_lost[slot]);
+        unknown[slot] = completion[slot] && !window_bad[slot] && (tag_unresolved[slot] || tag_lost[slot]);
         fits[slot] = length[slot] <= 11'd5;
         byte_count[slot] = {window[slot][1][19:16], window[slot][1][31:24]};
         count_words[slot] = (byte_count[slot] == 12'd0) ? 11'd1024 : {1'b0, byte_count[slot][11:2]};
@@ -185,7 +187,7 @@ module nct_lnk_decode
       end
     end
 
-    assign start_valid = walk[last_slot] && !fits[last_slot];
+    assign start_valid = walk[last_slot] && !fits[last_slot] && !window_bad[last_slot];
 
     nct_lnk_walk u_walk (
       .clk              (clk),
@@ -193,6 +195,7 @@ module nct_lnk_decode
       .start_valid      (start_valid),
       .start_timestamp  (window_timestamp),
       .start_window     (window[last_slot]),
+      .start_bad_words  (window_bad_words[last_slot]),
       .start_length     (length[last_slot]),
       .start_list       (tag_list[last_slot]),
       .start_sgl        (tag_sgl[last_slot]),
@@ -204,10 +207,11 @@ module nct_lnk_decode
       .chunk_valid      (chunk_valid),
       .chunk            (chunk),
       .chunk_last       (chunk_last),
-      .chunk_bad        (chunk_bad),
+      .chunk_bad_words  (chunk_bad_words),
       .short_valid      (short_valid),
       .short_timestamp  (window_timestamp),
       .short_window     (window),
+      .short_bad_words  (window_bad_words),
       .short_length     (length),
       .short_sgl        (tag_sgl),
       .short_queue      (tag_queue),
@@ -318,7 +322,7 @@ module nct_lnk_decode
     assign payload_valid = track_valid && (take_chunk || (|window_valid));
     assign payload_slot = track_slot;
     assign payload_done = !take_chunk || chunk_last || (|window_valid);
-    assign payload_bad = take_chunk && chunk_last && chunk_bad;
+    assign payload_bad = take_chunk && chunk_last && (|chunk_bad_words);
 
     always_comb begin
       payload_write = '0;
@@ -362,7 +366,7 @@ module nct_lnk_decode
     assign walk_timestamp = '0;
 
     logic unused_inputs;
-    assign unused_inputs = ^{cfg_db_page, cfg_dstrd, window_load, window_next, window_timestamp, tag_unresolved, tag_walk, tag_lost,
+    assign unused_inputs = ^{cfg_db_page, cfg_dstrd, window_load, window_next, window_timestamp, window_bad_words, tag_unresolved, tag_walk, tag_lost,
                              tag_list, tag_sgl, tag_queue, tag_command, tag_start, chunk[4], chunk[0], window, completion_type, address[1][1:0], address[0][1:0]};
 
   end

@@ -8,6 +8,7 @@ module nct_lnk_walk
   input  logic                  start_valid,
   input  logic [31:0]           start_timestamp,
   input  logic [7:0][31:0]      start_window,
+  input  logic [7:0]            start_bad_words,
   input  logic [10:0]           start_length,
   input  logic                  start_list,
   input  logic                  start_sgl,
@@ -19,10 +20,11 @@ module nct_lnk_walk
   input  logic                  chunk_valid,
   input  logic [7:0][31:0]      chunk,
   input  logic                  chunk_last,
-  input  logic                  chunk_bad,
+  input  logic [7:0]            chunk_bad_words,
   input  logic [1:0]            short_valid,
   input  logic [31:0]           short_timestamp,
   input  logic [1:0][7:0][31:0] short_window,
+  input  logic [1:0][7:0]       short_bad_words,
   input  logic [1:0][10:0]      short_length,
   input  logic [1:0]            short_sgl,
   input  logic [1:0][4:0]       short_queue,
@@ -46,6 +48,7 @@ module nct_lnk_walk
   logic [7:0]         chunk_index;
   logic [7:0]         last_chunk;
   logic [7:0][31:0]   history;
+  logic [1:0]         history_bad;
   logic signed [11:0] remaining;
 
   // Submission entry tracking
@@ -87,6 +90,15 @@ module nct_lnk_walk
   ev_sqe_t            sqe;
   logic [1:0][7:0][31:0] short_words;
   logic [1:0][3:0]    short_available;
+  logic [1:0]         short_bad;
+
+  // Word that ends each event: history word 4 or 6 or chunk word 0 or 2 for a group, chunk word 4 or 6
+  // for the tail. History keeps the errored flags of its words 4 and 6 only.
+  logic [3:0]         group_end;
+  logic               tail_end_high;
+  logic               group_bad;
+  logic               tail_bad;
+  logic               entry_bad;
 
   // Take a list entry group of up to eight words
   function automatic event_t list_event(
@@ -150,6 +162,20 @@ module nct_lnk_walk
       group_count = words[3:0];
   endfunction
 
+  // Find the group word that ends the last whole entry or descriptor, as a one-hot of words 1, 3, 5 and 7
+  function automatic logic [3:0] group_last(input logic [3:0] available, input logic sgl_list);
+    if (sgl_list)
+      group_last = (available >= 4'd8) ? 4'b1000 : 4'b0010;
+    else if (available >= 4'd8)
+      group_last = 4'b1000;
+    else if (available >= 4'd6)
+      group_last = 4'b0100;
+    else if (available >= 4'd4)
+      group_last = 4'b0010;
+    else
+      group_last = 4'b0001;
+  endfunction
+
   // Place the first whole submission entry from the completion position
   // The entry phase needs only the low bits at once. The slot takes the full
   // difference a cycle later, because the tag-log read that gives the base
@@ -189,6 +215,12 @@ module nct_lnk_walk
   assign word9 = pick_word(view, entry_select, 2);
   assign word12 = pick_word(view, entry_select, 5);
 
+  // Drop an event whose last word lies in the errored last beat
+  assign group_bad = (group_end[0] && history_bad[0]) || (group_end[1] && history_bad[1])
+                  || (group_end[2] && chunk_bad_words[0]) || (group_end[3] && chunk_bad_words[2]);
+  assign tail_bad = tail_end_high ? chunk_bad_words[6] : chunk_bad_words[4];
+  assign entry_bad = |(entry_select & chunk_bad_words);
+
   always_comb begin
     sqe = '0;
     sqe.opcode = word0[7:0];
@@ -199,8 +231,8 @@ module nct_lnk_walk
     sqe.nlb = word12[15:0];
     sqe.queue = queue;
     sqe.slot = slot;
-    walk_valid[0] = take_chunk && !chunk_bad && (list ? group_ready : entry_ready);
-    walk_valid[1] = take_chunk && !chunk_bad && list && final_chunk && tail_ready;
+    walk_valid[0] = take_chunk && (list ? group_ready && !group_bad : entry_ready && !entry_bad);
+    walk_valid[1] = take_chunk && list && final_chunk && tail_ready && !tail_bad;
     walk_events[1] = list_event(tail_words, tail_available, sgl, queue, command, timestamp);
     if (list) begin
       walk_events[0] = list_event(group_words, group_available, sgl, queue, command, timestamp);
@@ -219,7 +251,8 @@ module nct_lnk_walk
       for (int word = 5; word < 8; word++)
         short_words[index][word] = 32'd0;
       short_available[index] = group_count({1'b0, short_length[index]});
-      short_event_valid[index] = short_valid[index] && short_available[index] >= (short_sgl[index] ? 4'd4 : 4'd2);
+      short_bad[index] = (short_available[index] >= 4'd4) ? short_bad_words[index][6] : short_bad_words[index][4];
+      short_event_valid[index] = short_valid[index] && !short_bad[index] && short_available[index] >= (short_sgl[index] ? 4'd4 : 4'd2);
       short_events[index] = list_event(short_words[index], short_available[index], short_sgl[index], short_queue[index], short_command[index], short_timestamp);
     end
   end
@@ -249,11 +282,14 @@ module nct_lnk_walk
       last_chunk <= start_last_word[10:3];
       // Words 0 to 2 hold the completion header, which no entry or list group reads
       history[7:3] <= start_window[7:3];
+      history_bad <= {start_bad_words[6], start_bad_words[4]};
       remaining <= {1'b0, start_length};
       final_chunk <= start_last_word[10:3] == 8'd1;
       lane_fits <= start_end_word[2:0] <= start_last_word[2:0];
       group_ready <= start_length >= (start_sgl ? 11'd4 : 11'd2);
       tail_ready <= start_length >= (start_sgl ? 11'd12 : 11'd10);
+      group_end <= group_last(group_count({1'b0, start_length}), start_sgl);
+      tail_end_high <= start_sgl || start_length >= 11'd12;
       entry_select <= 8'd1 << start_end_word[2:0];
       entry_wait <= 2'(start_end_word[5:3] - 3'd2);
       entry_emit <= 1'b0;
@@ -264,10 +300,13 @@ module nct_lnk_walk
     end else if (take_chunk) begin
       chunk_index <= chunk_index + 1'b1;
       history <= chunk;
+      history_bad <= {chunk_bad_words[6], chunk_bad_words[4]};
       remaining <= remaining - 12'sd8;
       final_chunk <= chunk_index + 8'd1 == last_chunk;
       group_ready <= remaining - 12'sd8 >= (sgl ? 12'sd4 : 12'sd2);
       tail_ready <= remaining - 12'sd8 >= (sgl ? 12'sd12 : 12'sd10);
+      group_end <= group_last(group_count(remaining - 12'sd8), sgl);
+      tail_end_high <= sgl || remaining - 12'sd8 >= 12'sd12;
       if (!list) begin
         if (entry_wait != 2'd0)
           entry_wait <= entry_wait - 1'b1;
@@ -301,6 +340,8 @@ module nct_lnk_walk
   assign active_timestamp = timestamp;
 
   logic unused_bits;
-  assign unused_bits = ^{slot_position[3:0], word0[13:8], word12[31:16], start_last_word[11], start_window[2:0]};
+  assign unused_bits = ^{slot_position[3:0], word0[13:8], word12[31:16], start_last_word[11], start_window[2:0],
+                         start_bad_words[7], start_bad_words[5], start_bad_words[3:0], short_bad_words[1][7], short_bad_words[1][5],
+                         short_bad_words[1][3:0], short_bad_words[0][7], short_bad_words[0][5], short_bad_words[0][3:0]};
 
 endmodule

@@ -109,8 +109,13 @@ class nct_link_driver;
         // Give an errored TLP a beat of its own, so that err names it alone
         if (next.error && (pos > 0 || ends > 0))
           break;
-        if (!next.error && spread > 0 && rng.chance(spread))
+        if (next.place >= 0) begin
+          if (pos > next.place)
+            break;
+          pos = next.place;
+        end else if (!next.error && spread > 0 && rng.chance(spread)) begin
           pos += rng.range(1, 3);
+        end
         if (pos >= 8)
           break;
         if (pos + next.dw.size() <= 8 && ends == 2)

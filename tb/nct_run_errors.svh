@@ -244,6 +244,63 @@ class nct_run_errors extends nct_env;
     settle();
   endtask
 
+  // Read a list in one completion whose last beat is errored, starting at DW place
+  function void read_errored(bit [63:0] address, int bytes, int place);
+    nct_tlp tlp;
+    void'(host.device_read(address, bytes, 0));
+    tlp = link.pending[0][link.pending[0].size() - 1];
+    tlp.error = 1;
+    tlp.place = place;
+  endfunction
+
+  task settle_events();
+    settle();
+    check(12'h10C);
+  endtask
+
+  // Walked completions over three or four beats with an errored last beat
+  task errored_walks(int q);
+    nct_command seven = host.command(q, host.cid(q), 8'h02, LAYOUT_PRP, 8, 4096, 0);
+    nct_command six = host.command(q, host.cid(q), 8'h02, LAYOUT_PRP, 7, 4096, 0);
+    nct_command three = host.command(q, host.cid(q), 8'h02, LAYOUT_SGL_SEGMENT, 3, 4096, 0);
+    nct_command eight = host.command(q, host.cid(q), 8'h02, LAYOUT_PRP, 9, 4096, 0);
+    nct_command fetched [$];
+    nct_tlp tlp;
+    host.submit(seven);
+    host.submit(six);
+    host.submit(three);
+    host.submit(eight);
+    host.ring_sq(q);
+    fetch_all('{q}, fetched);
+
+    // Seven entries from DW 6, whose first four end in the errored beat
+    read_errored(seven.list_address[0], 56, 6);
+    settle_events();
+
+    // Six entries and three descriptors from DW 3, whose first group ends a beat before the errored one
+    read_errored(six.list_address[0], 48, 3);
+    read_errored(three.list_address[0], 48, 3);
+    settle_events();
+
+    // Eight entries from DW 2 and from DW 3, and five DWs from DW 1, whose errored beat holds only the fifth
+    read_errored(eight.list_address[0], 64, 2);
+    read_errored(eight.list_address[0], 64, 3);
+    read_errored(six.list_address[0], 20, 1);
+    settle_events();
+
+    // One submission entry with a digest alone in the errored last beat
+    host.submit(host.command(q, host.cid(q), 8'h00, LAYOUT_NONE, 0, 0, 0));
+    host.ring_sq(q);
+    host.fetch_some(q, 1, 0, fetched);
+    tlp = link.pending[0][link.pending[0].size() - 1];
+    tlp.add_digest(rng.word());
+    tlp.error = 1;
+    tlp.place = 5;
+    settle_events();
+    host.complete(fetched, 1);
+    settle();
+  endtask
+
   task body();
     nct_command fetched [$];
     nct_command list [$];
@@ -416,9 +473,12 @@ class nct_run_errors extends nct_env;
       if (rng.chance(10))
         check(12'h400 + 12'(4 * b));
 
-    // Tags across a disable
+    // Tags across a disable and errored beats of walked completions
     nct_report::note("tag read while the tracer is disabled");
     tag_while_disabled(1);
+    nct_report::note("errored walked completions over three beats");
+    errored_walks(5);
+    nct_report::note("errored completions done");
   endtask
 
 endclass

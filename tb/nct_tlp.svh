@@ -13,6 +13,9 @@ class nct_tlp;
   // Set when a completion shares its first beat with a later one on the same tag-log bank
   bit               tag_conflict;
 
+  // DW of a beat at which the driver must start the TLP, or -1 to let the driver choose
+  int               place = -1;
+
   // A response waits for its request to pass, plus a delay in link cycles
   nct_tlp           after;
   int               after_delay;
@@ -113,6 +116,12 @@ class nct_tlp;
     twin.dw = dw;
     twin.error = error;
     return twin;
+  endfunction
+
+  // Set TD and append a digest DW
+  function void add_digest(bit [31:0] digest);
+    set_byte(2, get_byte(2) | 8'h80);
+    dw.push_back(digest);
   endfunction
 
   function bit [63:0] address();
