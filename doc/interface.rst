@@ -133,10 +133,10 @@ Completions of device reads
 
 Errored TLPs
   A TLP that ends in a beat with ``pcs_*_err`` is counted in ``ERR_TLPS`` and
-  gives no event, because the link layer replays it. An event of a walked
-  completion is judged by the beat that carries the event's last DW. An event
-  whose last DW came in an earlier beat stands, and an event with a DW in the
-  errored beat is lost.
+  gives no event, because the link layer replays it. The TLP ends with its
+  digest when TD is set. An event of a walked completion is judged by the beat
+  that carries the event's last DW. An event whose last DW came in an earlier
+  beat stands, and an event with a DW in the errored beat is lost.
 
 Upstream (device to host)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -77,6 +77,7 @@ module nct_lnk_decode
   logic [1:0]       read;
   logic [1:0]       write;
   logic [1:0]       completion_type;
+  logic [1:0]       digest;
   logic [1:0][9:0]  length_field;
   logic [1:0][10:0] length;
   logic [1:0][63:0] address;
@@ -87,6 +88,7 @@ module nct_lnk_decode
       read[slot] = window[slot][0][7:6] == 2'b00 && window[slot][0][4:0] == 5'b00000;
       write[slot] = window[slot][0][7:6] == 2'b01 && window[slot][0][4:0] == 5'b00000;
       completion_type[slot] = window[slot][0][7:5] == 3'b010 && window[slot][0][4:0] == 5'b01010;
+      digest[slot] = window[slot][0][23];
       length_field[slot] = {window[slot][0][17:16], window[slot][0][31:24]};
       length[slot] = (length_field[slot] == 10'd0) ? 11'd1024 : {1'b0, length_field[slot]};
       if (window[slot][0][5])
@@ -179,7 +181,7 @@ module nct_lnk_decode
         completion[slot] = window_valid[slot] && completion_type[slot];
         walk[slot] = completion[slot] && tag_walk[slot];
         unknown[slot] = completion[slot] && !window_bad[slot] && (tag_unresolved[slot] || tag_lost[slot]);
-        fits[slot] = length[slot] <= 11'd5;
+        fits[slot] = length[slot] < 11'd5 || (length[slot] == 11'd5 && !digest[slot]);
         byte_count[slot] = {window[slot][1][19:16], window[slot][1][31:24]};
         count_words[slot] = (byte_count[slot] == 12'd0) ? 11'd1024 : {1'b0, byte_count[slot][11:2]};
         short_valid[slot] = walk[slot] && fits[slot] && tag_list[slot];
@@ -291,7 +293,8 @@ module nct_lnk_decode
         request_length[slot] = length[slot];
         entries[slot] = length[slot][10:2];
         needs_slot[slot] = write[slot] && entries[slot] != 9'd0;
-        long_tlp[slot] = window[slot][0][5] ? length[slot] > 11'd4 : length[slot] > 11'd5;
+        long_tlp[slot] = window[slot][0][5] ? length[slot] > 11'd4 || (length[slot] == 11'd4 && digest[slot])
+                                            : length[slot] > 11'd5 || (length[slot] == 11'd5 && digest[slot]);
         request_valid[slot] = window_valid[slot] && !window_bad[slot] && (read[slot] || write[slot]);
         request_write[slot] = write[slot];
         request_page[slot] = address[slot][55:12];

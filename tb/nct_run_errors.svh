@@ -244,6 +244,73 @@ class nct_run_errors extends nct_env;
     settle();
   endtask
 
+  // Queue a TLP with a digest whose last beat is errored, from DW place of its first beat, then its clean replay
+  function void send_replayed(nct_tlp tlp, int place);
+    nct_tlp replay;
+    tlp.add_digest(rng.word());
+    replay = tlp.copy();
+    tlp.error = 1;
+    tlp.place = place;
+    link.send(tlp);
+    link.send(replay);
+  endfunction
+
+  // Errored writes of eight DWs and a digest from every start DW, to data pages below and above 4 GB and to a CQ
+  // above 4 GB
+  task digest_writes(int q);
+    nct_command below = host.command(q, host.cid(q), 8'h02, LAYOUT_PRP, 1, 4096, 0);
+    nct_command above = host.command(q, host.cid(q), 8'h02, LAYOUT_PRP, 1, 4096, 1);
+    nct_command fetched [$];
+    nct_command single [$];
+    bit [31:0] payload [$];
+    host.submit(below);
+    host.submit(above);
+    for (int i = 0; i < 8; i++)
+      host.submit(host.command(q, host.cid(q), 8'h00, LAYOUT_NONE, 0, 0, 0));
+    host.ring_sq(q);
+    fetch_all('{q}, fetched);
+    for (int place = 0; place < 8; place++) begin
+      payload.delete();
+      for (int i = 0; i < 5; i++)
+        payload.push_back(rng.word());
+      send_replayed(nct_tlp::memory(1, 1, below.dptr1 + 64'(32 * place), 5, 8'h00, payload), place);
+      void'(payload.pop_back());
+      send_replayed(nct_tlp::memory(1, 1, above.dptr1 + 64'(32 * place), 4, 8'h00, payload), place);
+      single.delete();
+      single.push_back(fetched[place + 2]);
+      host.complete(single, 1);
+      send_replayed(link.pending[1].pop_back(), place);
+    end
+    settle();
+    check(12'h824 + 12'(64 * q));
+    check(12'h10C);
+    single.delete();
+    single.push_back(below);
+    single.push_back(above);
+    host.complete(single, 2);
+    settle();
+  endtask
+
+  // Reads of the last 20 and the last 16 bytes of an eight-entry PRP list, answered with a digest and an errored
+  // last beat from every start DW, then replayed. Every four pairs settle, so that at most sixteen page installs
+  // are in flight.
+  task digest_lists(int q);
+    nct_command c = host.command(q, host.cid(q), 8'h02, LAYOUT_PRP, 9, 4096, 0);
+    nct_command fetched [$];
+    host.submit(c);
+    host.ring_sq(q);
+    fetch_all('{q}, fetched);
+    for (int words = 5; words >= 4; words--)
+      for (int place = 0; place < 8; place++) begin
+        void'(host.device_read(c.list_address[0] + 64'(64 - 4 * words), 4 * words, 0));
+        send_replayed(link.pending[0].pop_back(), place);
+        if (place % 4 == 3)
+          settle_events();
+      end
+    host.complete(fetched, 1);
+    settle();
+  endtask
+
   // Read a list in one completion whose last beat is errored, starting at DW place
   function void read_errored(bit [63:0] address, int bytes, int place);
     nct_tlp tlp;
@@ -473,9 +540,13 @@ class nct_run_errors extends nct_env;
       if (rng.chance(10))
         check(12'h400 + 12'(4 * b));
 
-    // Tags across a disable and errored beats of walked completions
+    // Tags across a disable, digests and errored beats of walked completions
     nct_report::note("tag read while the tracer is disabled");
     tag_while_disabled(1);
+    nct_report::note("errored writes with a digest");
+    digest_writes(4);
+    nct_report::note("errored list completions with a digest");
+    digest_lists(5);
     nct_report::note("errored walked completions over three beats");
     errored_walks(5);
     nct_report::note("errored completions done");
