@@ -137,13 +137,14 @@ Completions of device reads
 
 Errored TLPs
   A TLP that ends in a beat with ``pcs_*_err`` gives no event, because the
-  link layer replays it. It is counted in ``DN_TLPS`` or ``UP_TLPS`` and in
-  ``ERR_TLPS`` and moves no other link counter, except that whether
-  ``PARTIAL`` counts it is free. Only completions that carry submission
-  entries or list data are walked. An event of a walked TLP is given in the
-  beat that carries its last DW, so the events that a long walked completion
-  gave in its earlier beats stand. A completion-entry write gives its events
-  after its last DW, so an errored one gives none.
+  link layer replays it. The TLP ends with its digest when TD is set. It is
+  counted in ``DN_TLPS`` or ``UP_TLPS`` and in ``ERR_TLPS`` and moves no other
+  link counter, except that whether ``PARTIAL`` counts it is free. Only
+  completions that carry submission entries or list data are walked. An event
+  of a walked completion is judged by the beat that carries the event's last
+  DW, so an event whose last DW came in an earlier beat stands, and an event
+  with a DW in the errored beat is lost. A completion-entry write gives its
+  events after its last DW, so an errored one gives none.
 
 Upstream (device to host)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,7 +360,8 @@ Address Name         Type Meaning
 
 ``DB_PAGE``, ``CONFIG`` and the queue registers may be changed only while
 ``CTRL.enable`` is 0. While the tracer is disabled the link side ignores PCS
-beats and writes no events.
+beats and writes no events, and every tag is unknown, so a completion of a
+read issued before the tracer was enabled gives nothing.
 
 Link domain (0x100 to 0x1FF), read only
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
