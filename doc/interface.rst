@@ -187,8 +187,8 @@ timestamp 0.
 What the core does with each event
 -----------------------------------
 
-The core retires one event per ``cor_clk`` cycle whenever the FIFO holds one
-and the trace port is not stalled.
+The core retires one event per ``cor_clk`` cycle whenever the FIFO holds one,
+the trace port is not stalled and the install queue has room (below).
 
 Doorbell
   A submission-queue tail doorbell sets that queue's ``SQ_TAIL``, a
@@ -210,13 +210,18 @@ Submission entry
   transfer ends within PRP1's page, PRP2 is not used. If it ends within the
   next page, the page of PRP2 is a data page too. If it goes beyond, PRP2
   points to a PRP list whose page is installed as a list page. One pointer or
-  descriptor is one install request of up to 32 pages; a request that finds
-  the install queue full counts all its pages in ``INSTALL_FAILURES``. With
-  SGLs (PSDT 01b or 10b) DPTR is one descriptor: a data block (type 0h)
-  installs every page that it covers, up to 32; a segment or last segment
-  (type 2h or 3h) installs its page as an SGL list page. Commands of other
-  opcodes and of queue 0 install nothing, and neither does a command whose
-  insert failed.
+  descriptor is one install request of up to 32 pages. With SGLs (PSDT 01b
+  or 10b) DPTR is one descriptor: a data block (type 0h) installs every page
+  that it covers, up to 32; a segment or last segment (type 2h or 3h)
+  installs its page as an SGL list page. Commands of other opcodes and of
+  queue 0 install nothing, and neither does a command whose insert failed.
+
+  Install requests wait in a queue of 16 and are never dropped there. While
+  the queue is short of room, the core holds the next submission entry, PRP
+  or SGL event, and every event behind it, until the map writer has taken
+  enough requests. The writer installs about one page per 18 core cycles, so
+  a PRP list of 64 entries in one completion holds the core for about 800
+  cycles, and the event FIFO takes what arrives meanwhile.
 
 PRP and SGL events
   The valid list entries of a PRP event are installed as data pages of the
@@ -280,15 +285,14 @@ Page map
 
 The map holds 512 pages in four ways of 128 sets. Enabling a queue installs
 its submission queue pages (entries x 64 bytes, rounded up to pages) and
-completion queue pages (entries x 16 bytes) as queue pages. Command installs
-go through a queue of 16 requests and take several cycles each. An install
-takes a free way of the page's set and never evicts a live entry. An install
-that finds its set full or the install queue full is counted in
-``INSTALL_FAILURES`` and sets ``pages_incomplete`` in the command's record, or
-the queue's ``PAGES_INCOMPLETE`` bit. The pages of a command are freed after
-its completion record is sent. A page that two live commands share is held
-once, by the first command that installed it. Whether a page is held already
-is found from its set and a 16-bit tag, p[22:7] xor p[38:23] xor
+completion queue pages (entries x 16 bytes) as queue pages. An install takes
+a free way of the page's set and never evicts a live entry. An install that
+finds its set full is counted in ``INSTALL_FAILURES`` and sets
+``pages_incomplete`` in the command's record, or the queue's
+``PAGES_INCOMPLETE`` bit. The pages of a command are freed after its
+completion record is sent. A page that two live commands share is held once,
+by the first command that installed it. Whether a page is held already is
+found from its set and a 16-bit tag, p[22:7] xor p[38:23] xor
 {00000000000, p[43:39]}, which is exact for host addresses below 32 GB; above
 that, two pages can be taken as one, and the second is then not installed and
 not counted.

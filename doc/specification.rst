@@ -190,9 +190,11 @@ Unit                     Domain     Job
                                     tie), timestamps, writes one event per cycle, counts drops
 ``nct_event_fifo``       lnk to cor 128 x 256 bits on four 128x64 macros, Gray pointers
 ``nct_core_dispatch``    cor        reads one event per cycle with a prefetched macro read and
-                                    decodes it
+                                    decodes it, holds an event that brings installs while the
+                                    install queue is short of room
 ``nct_sqe_parse``        cor        parses submission entries, PRP lists and SGL data-block
-                                    descriptors, issues table inserts and page installs
+                                    descriptors, issues table inserts and page installs through
+                                    an install queue of 16 requests
 ``nct_queue_ctx``        cor        hot fields (SQ tail and head, CQ tail, head and phase) and
                                     byte counts in flops, cold fields in the 64x256 macro
 ``nct_cmd_table``        cor        512 commands in two ways of 256 sets, one hash per way, one
@@ -215,6 +217,29 @@ last result for a request to the same 4 KB page. Requests wait in a queue of
 16, and a request that finds the queue full is dropped and counted, which
 leaves its tag unknown. A map write from the core holds back lookups into the
 set being written, so a lookup sees the set's old or new contents as a whole.
+
+Page-map writes
+~~~~~~~~~~~~~~~
+
+The parser queues install requests, one per pointer or descriptor, in 16
+places. The dispatch loads an event that can bring requests only while the
+parser's registered room flag is set. The flag counts the queued requests,
+those being accepted and four for an event in the event register, and is set
+while they come to 8 or fewer. That leaves room for the event in the event
+register and the one being loaded, so the queue never refuses a request.
+While the flag is clear, the dispatch reads no further event until the one at
+the macro output has been loaded. A completion entry therefore never waits
+behind a held event, and its latency stays as in the pipeline table.
+
+The map writer takes one request at a time. For each page it reads the set's
+tag word from the spare context words, chooses a way (a dead slot of the same
+page, else a free or dead slot), raises its request, writes the entry once the
+grant arrives, writes the tag word back and waits for the grant to fall. Two
+synchronized round trips dominate, so a page takes about 18 core cycles, at a
+core period of 1.000 ns as at 1.176 ns (621 page writes of the map run). A page
+whose tag matches a live slot of its set is skipped. A completion
+marks its command's slots dead in the release engine, and a clean job clears
+the dead slots of one set under one grant.
 
 Core pipeline
 ~~~~~~~~~~~~~
@@ -239,6 +264,8 @@ Every event uses the same slots, and the single-port command table is accessed
 at most once per event, in cycle 3 (a read for a completion entry, a write for
 an insert). The histogram update runs beside the record path and never stalls it.
 When ``trc_ready`` is low the core holds the record and stops reading the FIFO.
+An event that brings page installs waits at the macro output while the install
+queue is short of room (see Page-map writes).
 
 Because one event retires per cycle, four hazards arise between neighbouring
 events. The Murphi model of the pipeline checks each of them with only these
@@ -510,8 +537,7 @@ the sets whose four ways hold queue pages, where no data page can go. Up to
 350 entries for data pages. At 1024 entries and 32 pairs the queues alone
 exceed the map.
 
-An install that finds its set full (or the install queue full) takes nothing
-and evicts nothing. It is counted in ``INSTALL_FAILURES``. A failed data or
+An install that finds its set full takes nothing and evicts nothing. It is counted in ``INSTALL_FAILURES``. A failed data or
 list page sets ``pages_incomplete`` in the command's record, and the data
 events to that page are not seen, so the queue's byte counts come out low. A
 failed queue page sets the queue's ``PAGES_INCOMPLETE`` bit, and fetches or
@@ -935,6 +961,11 @@ Limitations
   installed it. When a second command's PRP list lies in the same page (lists
   taken from one pool page), its list data is credited to the first command.
   This is open.
+* The map writer installs about one page per 18 core cycles. A PRP list of 64
+  entries in one completion holds the core's later events for about 800
+  cycles, so under sustained traffic the FIFO can fill and drop events (with a
+  gap record), and data that the device moves to a page before its install is
+  not counted.
 * Chained PRP lists are not followed. The last entry of a list page is taken as
   a data page.
 * At most four completion entries in one write are traced. Further entries are

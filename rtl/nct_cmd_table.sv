@@ -40,8 +40,6 @@ module nct_cmd_table
   output logic [7:0]            freed_set1,
   output logic [OVERFLOW_ENTRIES-1:0] freed_overflow,
 
-  input  logic                  flag_queue_full,
-  input  logic [CMD_BITS-1:0]   flag_queue_full_command,
   input  logic                  flag_set_full,
   input  logic [CMD_BITS-1:0]   flag_set_full_command,
 
@@ -231,13 +229,6 @@ module nct_cmd_table
       incomplete1 <= '0;
       overflow_incomplete <= '0;
     end else begin
-      if (flag_queue_full) begin
-        case (flag_queue_full_command[9:8])
-          2'd0: incomplete0[flag_queue_full_command[7:0]] <= 1'b1;
-          2'd1: incomplete1[flag_queue_full_command[7:0]] <= 1'b1;
-          default: overflow_incomplete[flag_queue_full_command[4:0]] <= 1'b1;
-        endcase
-      end
       if (flag_set_full) begin
         case (flag_set_full_command[9:8])
           2'd0: incomplete0[flag_set_full_command[7:0]] <= 1'b1;

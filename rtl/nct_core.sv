@@ -62,6 +62,7 @@ module nct_core
   logic [7:0]            key_set0;
   logic [7:0]            key_set1;
   logic                  port_stall;
+  logic                  install_room;
 
   nct_core_dispatch #(
     .QUEUE_PAIRS(QUEUE_PAIRS)
@@ -70,6 +71,7 @@ module nct_core
     .rst             (rst),
     .sweep_done      (map_ready),
     .port_stall      (port_stall),
+    .install_room    (install_room),
     .evt_rd_avail    (evt_rd_avail),
     .evt_rd_en       (evt_rd_en),
     .evt_rd_discard  (evt_rd_discard),
@@ -173,9 +175,6 @@ module nct_core
   logic                        freed_way1;
   logic [7:0]                  freed_set1;
   logic [OVERFLOW_ENTRIES-1:0] freed_overflow;
-  logic                        queue_full;
-  logic [CMD_BITS-1:0]         queue_full_command;
-  logic [7:0]                  queue_full_pages;
   logic                        flag_set_full;
   logic [CMD_BITS-1:0]         flag_set_full_command;
   logic [CMD_BITS-1:0]         query_command;
@@ -215,8 +214,6 @@ module nct_core
     .freed_way1              (freed_way1),
     .freed_set1              (freed_set1),
     .freed_overflow          (freed_overflow),
-    .flag_queue_full         (queue_full),
-    .flag_queue_full_command (queue_full_command),
     .flag_set_full           (flag_set_full),
     .flag_set_full_command   (flag_set_full_command),
     .query_command           (query_command),
@@ -242,6 +239,7 @@ module nct_core
     .event_prp          (event_prp),
     .event_sgl          (event_sgl),
     .event_payload      (event_payload),
+    .install_room       (install_room),
     .insert_done        (insert_done),
     .insert_command     (insert_command),
     .freed_way0         (freed_way0),
@@ -256,10 +254,7 @@ module nct_core
     .request_sgl        (request_sgl),
     .request_command    (request_command),
     .request_queue      (request_queue),
-    .request_taken      (request_taken),
-    .queue_full         (queue_full),
-    .queue_full_command (queue_full_command),
-    .queue_full_pages   (queue_full_pages)
+    .request_taken      (request_taken)
   );
 
   // Page-map writer
@@ -385,8 +380,6 @@ module nct_core
     .phase_error        (phase_error),
     .tail_error         (tail_error),
     .insert_failed      (insert_failed),
-    .queue_full         (queue_full),
-    .queue_full_pages   (queue_full_pages),
     .install_failure    (install_failure),
     .double_hit         (double_hit),
     .event_retired      (event_valid),

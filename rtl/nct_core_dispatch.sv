@@ -10,6 +10,7 @@ module nct_core_dispatch
 
   input  logic                  sweep_done,
   input  logic                  port_stall,
+  input  logic                  install_room,
 
   input  logic                  evt_rd_avail,
   output logic                  evt_rd_en,
@@ -41,6 +42,7 @@ module nct_core_dispatch
 
   dispatch_state_t state;
   logic            read_pending;
+  logic            load;
 
   // Sequence after reset
   always_ff @(posedge clk) begin
@@ -60,15 +62,17 @@ module nct_core_dispatch
     end
   end
 
-  // Read one event per cycle unless a record waits at the port
-  assign evt_rd_en = (state == RUN) && evt_rd_avail && !port_stall;
+  // Read one event per cycle unless a record waits at the port. While the install queue is short of
+  // room, read no further until the event just read is loaded, so that no completion entry waits behind
+  // an event held for installs.
+  assign evt_rd_en = (state == RUN) && evt_rd_avail && !port_stall && !(read_pending && !install_room);
   assign evt_rd_discard = (state == DISCARD) && evt_rd_avail;
 
   always_ff @(posedge clk) begin
     if (rst)
       read_pending <= 1'b0;
     else
-      read_pending <= evt_rd_en;
+      read_pending <= evt_rd_en || (read_pending && !load);
   end
 
   // Decode the event leaving the FIFO macro
@@ -89,6 +93,9 @@ module nct_core_dispatch
   assign fifo_sqe = ev_sqe_t'(fifo_event.payload);
   assign fifo_cqe = ev_cqe_t'(fifo_event.payload);
   assign kind = fifo_event.kind;
+
+  // Hold an event that brings page installs at the macro output, which keeps its word
+  assign load = read_pending && (install_room || !(kind == EV_SQE || kind == EV_PRP || kind == EV_SGL));
 
   // The set hashes are linear, so each set bit is the parity of a fixed subset of key bits.
   // Build the subsets from the shared hash once and give each bit a balanced XOR tree.
@@ -157,19 +164,19 @@ module nct_core_dispatch
       event_data <= 1'b0;
       event_gap <= 1'b0;
     end else begin
-      event_valid <= read_pending;
-      event_doorbell <= read_pending && kind == EV_DOORBELL;
-      event_sqe <= read_pending && kind == EV_SQE;
-      event_prp <= read_pending && kind == EV_PRP;
-      event_sgl <= read_pending && kind == EV_SGL;
-      event_cqe <= read_pending && kind == EV_CQE;
-      event_data <= read_pending && kind == EV_DATA;
-      event_gap <= read_pending && kind == EV_GAP;
+      event_valid <= load;
+      event_doorbell <= load && kind == EV_DOORBELL;
+      event_sqe <= load && kind == EV_SQE;
+      event_prp <= load && kind == EV_PRP;
+      event_sgl <= load && kind == EV_SGL;
+      event_cqe <= load && kind == EV_CQE;
+      event_data <= load && kind == EV_DATA;
+      event_gap <= load && kind == EV_GAP;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_pending) begin
+    if (load) begin
       event_timestamp <= fifo_event.timestamp;
       event_payload <= fifo_event.payload;
       key_queue <= next_queue;

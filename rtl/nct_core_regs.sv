@@ -18,8 +18,6 @@ module nct_core_regs
   input  logic                  phase_error,
   input  logic                  tail_error,
   input  logic                  insert_failed,
-  input  logic                  queue_full,
-  input  logic [7:0]            queue_full_pages,
   input  logic                  install_failure,
   input  logic                  double_hit,
   input  logic                  event_retired,
@@ -70,8 +68,7 @@ module nct_core_regs
       phase_errors <= phase_errors + 32'(phase_error);
       tail_errors <= tail_errors + 32'(tail_error);
       insert_failures <= insert_failures + 32'(insert_failed);
-      install_failures <= install_failures + (queue_full ? 32'(queue_full_pages) : 32'd0)
-                          + 32'(install_failure);
+      install_failures <= install_failures + 32'(install_failure);
       double_hits <= double_hits + 32'(double_hit);
       events <= events + 32'(event_retired);
     end

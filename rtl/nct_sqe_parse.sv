@@ -11,6 +11,7 @@ module nct_sqe_parse
   input  logic                  event_prp,
   input  logic                  event_sgl,
   input  logic [219:0]          event_payload,
+  output logic                  install_room,
 
   input  logic                  insert_done,
   input  logic [CMD_BITS-1:0]   insert_command,
@@ -28,11 +29,7 @@ module nct_sqe_parse
   output logic                  request_sgl,
   output logic [CMD_BITS-1:0]   request_command,
   output logic [QUEUE_BITS-1:0] request_queue,
-  input  logic                  request_taken,
-
-  output logic                  queue_full,
-  output logic [CMD_BITS-1:0]   queue_full_command,
-  output logic [7:0]            queue_full_pages
+  input  logic                  request_taken
 );
 
   localparam int DEPTH = 16;
@@ -192,41 +189,21 @@ module nct_sqe_parse
   logic [3:0]            head;
   logic [3:0]            tail;
   logic [4:0]            occupancy;
-  logic [4:0]            room;
   logic [2:0]            accepted;
   logic                  pop;
 
-  assign room = 5'(DEPTH) - occupancy;
-  assign accepted = 5'(push_wanted) > room ? room[2:0] : push_wanted;
+  // The core loads an event that can bring requests only while the room flag is set, so every
+  // request is accepted. The flag keeps room for two such events, the one in the core's event
+  // register and one more, and counts no pop, which keeps it off the writer's paths.
+  assign accepted = push_wanted;
   assign pop = occupancy != 5'd0 && (request_taken || !entry_valid[head]);
 
-  // Count the pages that find the queue full
-  logic [3:0] refused;
-  logic [5:0] refused_count [4];
-
   always_ff @(posedge clk) begin
-    if (rst) begin
-      refused <= 4'd0;
-      queue_full <= 1'b0;
-      queue_full_pages <= 8'd0;
-    end else begin
-      for (int slot = 0; slot < 4; slot++)
-        refused[slot] <= 3'(slot) >= accepted && 3'(slot) < push_wanted;
-      queue_full <= |refused;
-      queue_full_pages <= (refused[0] ? 8'(refused_count[0]) : 8'd0)
-                          + (refused[1] ? 8'(refused_count[1]) : 8'd0)
-                          + (refused[2] ? 8'(refused_count[2]) : 8'd0)
-                          + (refused[3] ? 8'(refused_count[3]) : 8'd0);
-    end
-  end
-
-  logic [CMD_BITS-1:0] refused_command;
-
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 4; slot++)
-      refused_count[slot] <= push_request[slot].count;
-    refused_command <= push_command;
-    queue_full_command <= refused_command;
+    if (rst)
+      install_room <= 1'b0;
+    else
+      install_room <= occupancy + 5'(accepted) + ((event_sqe || event_prp || event_sgl) ? 5'd4 : 5'd0)
+                      <= 5'(DEPTH - 8);
   end
 
   // Drop the queued requests of commands that have just completed

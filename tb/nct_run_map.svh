@@ -88,6 +88,8 @@ class nct_run_map extends nct_env;
     reuse_low_way();
     for (int offset = RACE_FIRST; offset <= RACE_LAST; offset++)
       install_race(offset);
+    long_lists();
+    installs_among_frees();
   endtask
 
   // A read command whose only data page is the given one
@@ -97,6 +99,104 @@ class nct_run_map extends nct_env;
     c.data_address[0] = c.dptr1;
     return c;
   endfunction
+
+  // An unused page in a set that no other page of the phase takes and that has a free way
+  function bit [43:0] page_in_new_set(ref int sets [$]);
+    bit [43:0] page;
+    do
+      page = host.new_page(0);
+    while (nct_ref_model::map_set(page) inside {sets} || model.set_fill(page) == 4);
+    sets.push_back(nct_ref_model::map_set(page));
+    return page;
+  endfunction
+
+  // A write of entries + 1 pages, PRP1 and a list at offset 0, every page in a set of its own
+  function nct_command long_write(int q, int entries);
+    nct_command c = new(q, host.cid(q), 8'h01);
+    int sets [$];
+    bit [63:0] address;
+    c.dptr1 = {8'h00, page_in_new_set(sets), 12'h000};
+    c.dptr2 = {8'h00, page_in_new_set(sets), 12'h000};
+    c.add_data(c.dptr1, 64);
+    for (int i = 0; i < entries; i++) begin
+      address = {8'h00, page_in_new_set(sets), 12'h000};
+      host.write_dw(c.dptr2 + 64'(8 * i), address[31:0]);
+      host.write_dw(c.dptr2 + 64'(8 * i + 4), address[63:32]);
+      c.add_data(address, 64);
+    end
+    c.list_address.push_back(c.dptr2);
+    c.list_bytes.push_back(8 * entries);
+    c.nlb = 16'(host.transfer_nlb(longint'(entries + 1) * 4096));
+    return c;
+  endfunction
+
+  // Lists of 20, 31 and 64 entries, read in one completion or split every 64 or 128 bytes. Every entry
+  // must be installed, and every page's data counted.
+  task long_lists();
+    int entries [3] = '{20, 31, 64};
+    int rcb [3] = '{64, 128, 0};
+    for (int k = 0; k < 3; k++) begin
+      nct_command c = long_write(1, entries[k]);
+      nct_command fetched [$];
+      nct_command single [$];
+      nct_report::note($sformatf("PRP list of %0d entries, RCB %0d", entries[k], rcb[k]));
+      host.submit(c);
+      host.ring_sq(1);
+      host.fetch_some(1, 1, 0, fetched);
+      settle_link();
+      sync_map();
+      void'(host.device_read(c.list_address[0], c.list_bytes[0], rcb[k]));
+      settle_link();
+      poll(12'h220, 32'hFFFF_FFFF, model.map_used, 60, $sformatf("PRP list of %0d entries, RCB %0d", entries[k],
+                                                                 rcb[k]));
+      check(12'h214);
+      host.transfer(c);
+      settle_link();
+      check(12'h820 + 12'(64 * 1));
+      single.push_back(c);
+      host.complete(single, 1);
+      host.ring_cq(1);
+      settle();
+    end
+  endtask
+
+  // Fetches of four commands and completions of four earlier ones, back to back, so that eight installs
+  // and eight frees reach the writer within a few cycles, four times over
+  task installs_among_frees();
+    nct_command fetched [$];
+    int sets [$];
+    nct_report::note("installs among frees: 20 commands of two data pages, fetched and completed four at a time");
+    for (int i = 0; i < 20; i++) begin
+      nct_command c = new(2, host.cid(2), 8'h02);
+      c.dptr1 = {8'h00, page_in_new_set(sets), 12'h000};
+      c.dptr2 = {8'h00, page_in_new_set(sets), 12'h000};
+      c.add_data(c.dptr1, 256);
+      c.add_data(c.dptr2, 256);
+      c.nlb = 16'(host.transfer_nlb(8192));
+      host.submit(c);
+    end
+    host.ring_sq(2);
+    host.fetch_some(2, 4, 0, fetched);
+    settle_link();
+    sync_map();
+    for (int round = 0; round < 4; round++) begin
+      nct_command done [$];
+      for (int i = 0; i < 4; i++)
+        done.push_back(fetched.pop_front());
+      host.fetch_some(2, 4, 0, fetched);
+      host.complete(done, 4);
+    end
+    settle_link();
+    poll(12'h220, 32'hFFFF_FFFF, model.map_used, 60, "installs among frees");
+    check(12'h214);
+    foreach (fetched[i])
+      host.transfer(fetched[i]);
+    settle_link();
+    check(12'h800 + 12'(64 * 2) + 12'h24);
+    host.complete(fetched, 4);
+    host.ring_cq(2);
+    settle();
+  endtask
 
   // Fill ways 0 to 2 of an empty set, free way 0 and install into it again
   task reuse_low_way();
