@@ -225,9 +225,9 @@ Submission entry
 
 PRP and SGL events
   The valid list entries of a PRP event are installed as data pages of the
-  command that owns the list page. The descriptors of an SGL event are
-  handled as a DPTR descriptor is. The last entry of a PRP list page is
-  treated as a data page; chained lists are not followed.
+  command that owns the list (Page map, below). The descriptors of an SGL
+  event are handled as a DPTR descriptor is. The last entry of a PRP list page
+  is treated as a data page; chained lists are not followed.
 
 Data event
   ``READ_BYTES`` (device reads) or ``WRITE_BYTES`` (device writes) of the
@@ -289,13 +289,27 @@ completion queue pages (entries x 16 bytes) as queue pages. An install takes
 a free way of the page's set and never evicts a live entry. An install that
 finds its set full is counted in ``INSTALL_FAILURES`` and sets
 ``pages_incomplete`` in the command's record, or the queue's
-``PAGES_INCOMPLETE`` bit. The pages of a command are freed after its
-completion record is sent. A page that two live commands share is held once,
-by the first command that installed it. Whether a page is held already is
-found from its set and a 16-bit tag, p[22:7] xor p[38:23] xor
-{00000000000, p[43:39]}, which is exact for host addresses below 32 GB; above
-that, two pages can be taken as one, and the second is then not installed and
-not counted.
+``PAGES_INCOMPLETE`` bit. The entries of a command are freed after its
+completion record is sent, and a free removes only that command's entries.
+
+A list page (PRP or SGL) is held once for each list in it, by the command
+that owns the list and with the list's start (address bits 11 to 3). A read
+of the page takes the list with the highest start at or below the read's
+address, before any other entry of the page. A read below every list's start
+takes the page's other entry if it has one, and otherwise misses. Lists of
+several live commands in one page (taken from a shared pool page) therefore
+each give their entries to their own command, as long as the lists do not
+overlap.
+
+Any other page is held once. An install of a page that is held already, as
+any kind, is skipped and not counted. A data page that two live commands
+share is therefore held by the first command that installed it. The device's
+data on that page counts for the first command's queue, and the page is freed
+with the first command, after which the device's data on it is not counted
+for either. Whether a page is held already is found from its set and a 16-bit
+tag, p[22:7] xor p[38:23] xor {00000000000, p[43:39]}, which is exact for host
+addresses below 32 GB; above that, two pages can be taken as one, and the
+second is then not installed and not counted.
 
 Trace record
 ------------
@@ -434,7 +448,8 @@ Where requests meet
   the value before or after the update; the order is free.
 * A page-map install and a lookup of the same set: the lookup waits for the
   install to finish, so it sees the old or the new contents as a whole.
-* Two installs of the same page for different commands: the first holds it.
+* Two installs of the same data page for different commands: the first holds
+  it. Two lists in one page each hold an entry.
 
 Resets
 ------

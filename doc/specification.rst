@@ -218,8 +218,28 @@ last result for a request to the same 4 KB page. Requests wait in a queue of
 leaves its tag unknown. A map write from the core holds back lookups into the
 set being written, so a lookup sees the set's old or new contents as a whole.
 
-Page-map writes
-~~~~~~~~~~~~~~~
+Page-map entries and writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each way of a set holds one 64-bit entry. The set supplies page bits 6 to 0,
+so the entry keeps only the rest of the page number.
+
+========= ====== ================================================================
+Field     Bits   Content
+========= ====== ================================================================
+page_high 36:0   page bits 43 to 7
+kind      39:37  0 free, 1 SQ, 2 CQ, 3 PRP list, 4 SGL list, 5 data
+queue     44:40  queue index
+aux       54:45  command index, or the page's index within its queue
+start     63:55  list pages: the list's start, address bits 11 to 3
+========= ====== ================================================================
+
+The read stage compares all four ways with the request's page and, for list
+entries, the start with the request's address. It also ranks the ways by
+{list, start}, so that the result stage takes the hitting way with the highest
+rank, the lower way on a tie. The one-entry cache keeps no result of a page
+that holds a list entry, because that result depends on the address within the
+page.
 
 The parser queues install requests, one per pointer or descriptor, in 16
 places. The dispatch loads an event that can bring requests only while the
@@ -236,8 +256,9 @@ tag word from the spare context words, chooses a way (a dead slot of the same
 page, else a free or dead slot), raises its request, writes the entry once the
 grant arrives, writes the tag word back and waits for the grant to fall. Two
 synchronized round trips dominate, so a page takes about 18 core cycles, at a
-core period of 1.000 ns as at 1.176 ns (621 page writes of the map run). A page
-whose tag matches a live slot of its set is skipped. A completion
+core period of 1.000 ns as at 1.176 ns (621 page writes of the map run). A list
+page is never a duplicate, because each list in it gets its own entry, and a
+data or queue page whose tag matches a live slot is skipped. A completion
 marks its command's slots dead in the release engine, and a clean job clears
 the dead slots of one set under one grant.
 
@@ -265,7 +286,7 @@ at most once per event, in cycle 3 (a read for a completion entry, a write for
 an insert). The histogram update runs beside the record path and never stalls it.
 When ``trc_ready`` is low the core holds the record and stops reading the FIFO.
 An event that brings page installs waits at the macro output while the install
-queue is short of room (see Page-map writes).
+queue is short of room (see Page-map entries and writes).
 
 Because one event retires per cycle, four hazards arise between neighbouring
 events. The Murphi model of the pipeline checks each of them with only these
@@ -957,10 +978,9 @@ synchronizer and the OCC control flops stay non-scan.
 Limitations
 -----------
 
-* A 4 KB page that two live commands share is held by the first command that
-  installed it. When a second command's PRP list lies in the same page (lists
-  taken from one pool page), its list data is credited to the first command.
-  This is open.
+* A data page that two live commands share is held by the first command that
+  installed it. The device's data on it counts for the first command's queue,
+  and after the first command completes it counts for neither.
 * The map writer installs about one page per 18 core cycles. A PRP list of 64
   entries in one completion holds the core's later events for about 800
   cycles, so under sustained traffic the FIFO can fill and drop events (with a

@@ -227,6 +227,7 @@ module nct_core
   logic [5:0]            request_count;
   logic                  request_list;
   logic                  request_sgl;
+  logic [8:0]            request_start;
   logic [CMD_BITS-1:0]   request_command;
   logic [QUEUE_BITS-1:0] request_queue;
   logic                  request_taken;
@@ -252,6 +253,7 @@ module nct_core
     .request_count      (request_count),
     .request_list       (request_list),
     .request_sgl        (request_sgl),
+    .request_start      (request_start),
     .request_command    (request_command),
     .request_queue      (request_queue),
     .request_taken      (request_taken)
@@ -277,6 +279,7 @@ module nct_core
     .request_count         (request_count),
     .request_list          (request_list),
     .request_sgl           (request_sgl),
+    .request_start         (request_start),
     .request_command       (request_command),
     .request_queue         (request_queue),
     .request_taken         (request_taken),

@@ -20,6 +20,7 @@ module nct_map_writer
   input  logic [5:0]                  request_count,
   input  logic                        request_list,
   input  logic                        request_sgl,
+  input  logic [8:0]                  request_start,
   input  logic [CMD_BITS-1:0]         request_command,
   input  logic [QUEUE_BITS-1:0]       request_queue,
   output logic                        request_taken,
@@ -112,8 +113,8 @@ module nct_map_writer
 
   logic [PAGE_BITS-1:0]  job_page;
   logic [5:0]            job_count;
-  page_class_t           job_class;
-  logic                  job_sgl;
+  entry_kind_t           job_kind;
+  logic [8:0]            job_start;
   logic [CMD_BITS-1:0]   job_aux;
   logic [QUEUE_BITS-1:0] job_queue;
   logic                  job_is_queue;
@@ -155,7 +156,8 @@ module nct_map_writer
   assign set_valid = slot_valid[4*page_set +: 4];
   assign set_dead = slot_dead[4*page_set +: 4];
 
-  // Choose a way: a dead slot of the same page, else a free or dead slot
+  // Choose a way: a dead slot of the same page, else a free or dead slot. A list page is held once
+  // for each list in it, so it is never a duplicate.
   logic [15:0] new_tag;
   logic [63:0] tag_lane;
   logic [3:0]  same_page;
@@ -173,7 +175,8 @@ module nct_map_writer
       same_page[way] = tag_lane[16*way +: 16] == new_tag;
   end
 
-  assign duplicate = |(set_valid & ~set_dead & same_page);
+  assign duplicate = job_kind != ENTRY_PRP_LIST && job_kind != ENTRY_SGL_LIST
+                     && |(set_valid & ~set_dead & same_page);
   assign usable = ~set_valid | set_dead;
   assign reusable = set_dead & same_page;
 
@@ -269,10 +272,8 @@ module nct_map_writer
   // Map write port
   map_entry_t install_entry;
 
-  assign install_entry = '{unused: 1'b0, sgl: job_sgl,
-                           aux: job_aux,
-                           queue: job_queue, page_class: job_class, valid: 1'b1,
-                           page: job_page};
+  assign install_entry = '{start: job_start, aux: job_aux, queue: job_queue, kind: job_kind,
+                           page_high: job_page[PAGE_BITS-1:7]};
 
   logic clean_write;
   logic page_write;
@@ -463,16 +464,21 @@ module nct_map_writer
         if (start_command) begin
           job_page <= request_page;
           job_count <= request_count;
-          job_class <= request_list ? PAGE_LIST : PAGE_DATA;
-          job_sgl <= request_sgl;
+          job_start <= request_start;
+          if (!request_list)
+            job_kind <= ENTRY_DATA;
+          else if (request_sgl)
+            job_kind <= ENTRY_SGL_LIST;
+          else
+            job_kind <= ENTRY_PRP_LIST;
           job_in_cq <= 1'b0;
         end
       end
       QUEUE_WAIT: begin
         job_page <= {memory_rdata[55:32], memory_rdata[31:12]};
         job_count <= 6'(sq_last_slot[job_index][9:6]) + 6'd1;
-        job_class <= PAGE_SQ;
-        job_sgl <= 1'b0;
+        job_kind <= ENTRY_SQ;
+        job_start <= 9'd0;
         job_cq_page <= {memory_rdata[119:96], memory_rdata[95:76]};
         job_cq_count <= 3'(cq_last_slot[job_index][9:8]) + 3'd1;
         job_in_cq <= 1'b0;
@@ -490,7 +496,7 @@ module nct_map_writer
         end else if (job_is_queue && !job_in_cq) begin
           job_page <= job_cq_page;
           job_count <= 6'(job_cq_count);
-          job_class <= PAGE_CQ;
+          job_kind <= ENTRY_CQ;
           job_in_cq <= 1'b1;
         end
       end

@@ -153,6 +153,10 @@ module nct_page_map
   logic                       read_advance;
   logic [3:0][63:0]           way_data;
   map_entry_t [3:0]           way_entry;
+  logic [3:0]                 way_list;
+  logic [3:0]                 way_page;
+  logic [3:0][9:0]            way_rank;
+  logic [3:0][3:0]            way_beats;
   way_result_t [3:0]          way_compare;
 
   // Result stage
@@ -160,6 +164,9 @@ module nct_page_map
   request_t                   stage_request;
   logic [1:0]                 stage_kind;
   way_result_t [3:0]          stage_ways;
+  logic [3:0][3:0]            stage_beats;
+  logic                       stage_list_page;
+  logic [3:0]                 chosen;
   way_result_t                selected;
   logic                       result_take;
 
@@ -362,13 +369,24 @@ module nct_page_map
   // Compare every way against the page. The macro output holds while this stage waits.
   assign way_entry = way_data;
 
+  // A list entry takes only reads at or above its start
   always_comb begin
     for (int way = 0; way < 4; way++) begin
-      way_compare[way].hit = way_entry[way].valid && way_entry[way].page == read_request.fields.page;
-      way_compare[way].page_class = way_entry[way].page_class;
+      way_list[way] = way_entry[way].kind == ENTRY_PRP_LIST || way_entry[way].kind == ENTRY_SGL_LIST;
+      way_page[way] = way_entry[way].kind != ENTRY_FREE
+                      && way_entry[way].page_high == read_request.fields.page[PAGE_BITS-1:7];
+      way_rank[way] = {way_list[way], way_entry[way].start};
+      way_compare[way].hit = way_page[way]
+                             && (!way_list[way] || way_entry[way].start <= read_request.fields.address[9:1]);
       way_compare[way].queue_index = way_entry[way].queue;
       way_compare[way].aux = way_entry[way].aux;
-      way_compare[way].sgl = way_entry[way].sgl;
+      way_compare[way].sgl = way_entry[way].kind == ENTRY_SGL_LIST;
+      case (way_entry[way].kind)
+        ENTRY_SQ: way_compare[way].page_class = PAGE_SQ;
+        ENTRY_CQ: way_compare[way].page_class = PAGE_CQ;
+        ENTRY_DATA: way_compare[way].page_class = PAGE_DATA;
+        default: way_compare[way].page_class = PAGE_LIST;
+      endcase
     end
     if (read_kind == KIND_CACHED) begin
       way_compare[0] = read_cached;
@@ -378,6 +396,16 @@ module nct_page_map
       for (int way = 0; way < 4; way++)
         way_compare[way].hit = 1'b0;
     end
+  end
+
+  // Rank the ways: a list before any other entry, a later list start first, then the lower way
+  always_comb begin
+    way_beats = '0;
+    for (int way = 0; way < 4; way++)
+      for (int other = way + 1; other < 4; other++) begin
+        way_beats[way][other] = way_rank[way] >= way_rank[other];
+        way_beats[other][way] = way_rank[way] < way_rank[other];
+      end
   end
 
   always_ff @(posedge clk) begin
@@ -394,14 +422,22 @@ module nct_page_map
       stage_request <= read_request;
       stage_kind <= read_kind;
       stage_ways <= way_compare;
+      stage_beats <= way_beats;
+      stage_list_page <= read_kind == KIND_READ && |(way_page & way_list);
     end
   end
 
-  // Take the lowest way that hits
+  // Take the way that hits and ranks above every other way that hits
   always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      chosen[way] = stage_ways[way].hit;
+      for (int other = 0; other < 4; other++)
+        if (other != way && stage_ways[other].hit && !stage_beats[way][other])
+          chosen[way] = 1'b0;
+    end
     selected = stage_ways[3];
     for (int way = 2; way >= 0; way--)
-      if (stage_ways[way].hit)
+      if (chosen[way])
         selected = stage_ways[way];
     selected.hit = |{stage_ways[3].hit, stage_ways[2].hit, stage_ways[1].hit, stage_ways[0].hit};
   end
@@ -423,8 +459,10 @@ module nct_page_map
   assign result_aux = selected.aux;
   assign result_sgl = selected.sgl;
 
-  // Keep the last read result unless its set is being written
-  assign cache_fill = result_take && stage_kind == KIND_READ && ready_sync && !(hold_active && (hold_all || hold_set == stage_request.set));
+  // Keep the last read result unless its set is being written. A page with a list entry is never kept,
+  // because its result depends on the address within the page.
+  assign cache_fill = result_take && stage_kind == KIND_READ && ready_sync && !stage_list_page
+                      && !(hold_active && (hold_all || hold_set == stage_request.set));
 
   always_ff @(posedge clk) begin
     if (flush || !ready_sync)

@@ -112,14 +112,23 @@ package nct_pkg;
     PAGE_DATA = 2'd3
   } page_class_t;
 
+  typedef enum logic [2:0] {
+    ENTRY_FREE     = 3'd0,
+    ENTRY_SQ       = 3'd1,
+    ENTRY_CQ       = 3'd2,
+    ENTRY_PRP_LIST = 3'd3,
+    ENTRY_SGL_LIST = 3'd4,
+    ENTRY_DATA     = 3'd5
+  } entry_kind_t;
+
+  // The set supplies page bits 6 to 0, so only the rest is kept. A list entry keeps the list's start
+  // (address bits 11 to 3), because each list in a page is held for its own command.
   typedef struct packed {
-    logic         unused;
-    logic         sgl;
+    logic [8:0]   start;
     logic [CMD_BITS-1:0] aux;
     logic [QUEUE_BITS-1:0] queue;
-    page_class_t  page_class;
-    logic         valid;
-    logic [PAGE_BITS-1:0] page;
+    entry_kind_t  kind;
+    logic [PAGE_BITS-8:0] page_high;
   } map_entry_t;
 
   // Trace record kinds

@@ -27,6 +27,7 @@ module nct_sqe_parse
   output logic [5:0]            request_count,
   output logic                  request_list,
   output logic                  request_sgl,
+  output logic [8:0]            request_start,
   output logic [CMD_BITS-1:0]   request_command,
   output logic [QUEUE_BITS-1:0] request_queue,
   input  logic                  request_taken
@@ -39,6 +40,7 @@ module nct_sqe_parse
     logic [5:0]           count;
     logic                 list;
     logic                 sgl;
+    logic [8:0]           start;
   } page_request_t;
 
   // One SGL descriptor as an install request
@@ -51,6 +53,7 @@ module nct_sqe_parse
     descriptor_request.page = descriptor.address[55:12];
     descriptor_request.list = descriptor.desc_type != 4'h0;
     descriptor_request.sgl = 1'b1;
+    descriptor_request.start = descriptor.desc_type != 4'h0 ? descriptor.address[11:3] : 9'd0;
     descriptor_request.count = pages > 21'd32 ? 6'd32 : pages[5:0];
     if (descriptor.desc_type != 4'h0)
       descriptor_request.count = 6'd1;
@@ -102,7 +105,7 @@ module nct_sqe_parse
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++)
-      raw_request[slot] = '{page: '0, count: 6'd1, list: 1'b0, sgl: 1'b0};
+      raw_request[slot] = '{page: '0, count: 6'd1, list: 1'b0, sgl: 1'b0, start: 9'd0};
     raw_valid = 4'd0;
 
     if (event_sqe && sqe_tracked) begin
@@ -112,6 +115,7 @@ module nct_sqe_parse
         raw_valid[0] = 1'b1;
         raw_request[1].page = sqe.dptr2[55:12];
         raw_request[1].list = transfer_large || transfer_end > 15'd8192;
+        raw_request[1].start = raw_request[1].list ? sqe.dptr2[11:3] : 9'd0;
         raw_valid[1] = transfer_large || transfer_end > 15'd4096;
       end else if (sqe.psdt != 2'b11) begin
         raw_request[0] = sqe_descriptor_request;
@@ -257,6 +261,7 @@ module nct_sqe_parse
   assign request_count = entry_request[head].count;
   assign request_list = entry_request[head].list;
   assign request_sgl = entry_request[head].sgl;
+  assign request_start = entry_request[head].start;
   assign request_command = entry_command[head];
   assign request_queue = entry_queue[head];
 

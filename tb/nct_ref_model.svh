@@ -155,7 +155,8 @@ class nct_ref_model;
     fifo.delete();
     hold = 0;
     foreach (map[set, way])
-      map[set][way] = '{valid: 0, page: 0, page_class: CLASS_SQ, queue: 0, aux: 0, sgl: 0, owner: 0};
+      map[set][way] = '{valid: 0, page: 0, page_class: CLASS_SQ, queue: 0, aux: 0, sgl: 0, owner: 0,
+                        start: 0};
     foreach (ways[way, set])
       ways[way][set] = '{valid: 0, id: 0, queue: 0, cid: 0, opcode: 0, timestamp: 0, pages_incomplete: 0,
                          generation: 0};
@@ -557,7 +558,7 @@ class nct_ref_model;
     model_event_t e;
     found = 0;
     if (address[63:56] == 0)
-      found = find_page(page, set, way);
+      found = match_page(page, address[11:3], set, way);
     if (found)
       slot = map[set][way];
     if (vague) begin
@@ -917,7 +918,7 @@ class nct_ref_model;
         if (finish <= 8192)
           void'(install(e.dptr2[55:12], CLASS_DATA, q, id, 0, 0));
         else
-          void'(install(e.dptr2[55:12], CLASS_LIST, q, id, 0, 0));
+          void'(install(e.dptr2[55:12], CLASS_LIST, q, id, 0, 0, e.dptr2[11:3]));
       end
     end else if (e.psdt == 2'b01 || e.psdt == 2'b10) begin
       descriptor(id, q, e.dptr1, e.dptr2[31:0], e.dptr2[63:60]);
@@ -935,7 +936,7 @@ class nct_ref_model;
       for (longint unsigned page = first; page <= last && page < first + 32; page++)
         void'(install(44'(page), CLASS_DATA, q, id, 0, 0));
     end else if (desc_type == 4'h2 || desc_type == 4'h3) begin
-      void'(install(address[55:12], CLASS_LIST, q, id, 1, 0));
+      void'(install(address[55:12], CLASS_LIST, q, id, 1, 0, address[11:3]));
     end
   endfunction
 
@@ -974,16 +975,37 @@ class nct_ref_model;
     return 0;
   endfunction
 
-  // Install a page; owner is a command, or 0 for a queue page
-  function bit install(bit [43:0] page, map_class_t page_class, int q, int owner, bit sgl, int aux);
+  // The entry that a read at qword offset within the page finds: a list entry only from its start on,
+  // the list with the latest start before any other entry, then the lowest way
+  function bit match_page(bit [43:0] page, int offset, output int set, output int way);
+    int rank = -1;
+    set = map_set(page);
+    way = 0;
+    for (int w = 0; w < 4; w++) begin
+      map_slot_t slot = map[set][w];
+      int slot_rank = (slot.page_class == CLASS_LIST) ? 512 + slot.start : 0;
+      if (slot.valid && slot.page == page && (slot.page_class != CLASS_LIST || slot.start <= offset)
+          && slot_rank > rank) begin
+        rank = slot_rank;
+        way = w;
+      end
+    end
+    return rank >= 0;
+  endfunction
+
+  // Install a page; owner is a command, or 0 for a queue page. A list page is held once for each list,
+  // by the list's start (qword offset), so it never counts as held already.
+  function bit install(bit [43:0] page, map_class_t page_class, int q, int owner, bit sgl, int aux,
+                       int start = 0);
     int set;
     int way;
-    if (find_page(page, set, way))
+    if (page_class != CLASS_LIST && find_page(page, set, way))
       return 1;
+    set = map_set(page);
     for (way = 0; way < 4; way++)
       if (!map[set][way].valid) begin
         map[set][way] = '{valid: 1, page: page, page_class: page_class, queue: q, aux: aux, sgl: sgl,
-                          owner: owner};
+                          owner: owner, start: start};
         map_used++;
         nct_report::debug($sformatf("model: page %011h installed in set %0d for command %0d of queue %0d", page, set,
                                     owner, q));

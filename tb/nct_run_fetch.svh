@@ -64,6 +64,23 @@ class nct_run_fetch extends nct_env;
     return c;
   endfunction
 
+  // A write of two pages whose last SGL segment of two data blocks lies at the given address
+  function nct_command segmented(int q, bit [63:0] segment);
+    nct_command c = host.command(q, host.cid(q), 8'h01, LAYOUT_NONE, 0, 0, 0);
+    c.psdt = 2'b01;
+    c.dptr1 = segment;
+    c.dptr2 = {4'h3, 28'h0, 32'd32};
+    for (int i = 0; i < 2; i++) begin
+      bit [63:0] address = {8'h00, host.new_page(0), 12'h000};
+      host.sgl_write(segment + 64'(16 * i), address, 4096, 4'h0);
+      c.add_data(address, 512);
+    end
+    c.list_address.push_back(segment);
+    c.list_bytes.push_back(32);
+    c.nlb = 16'(host.transfer_nlb(2 * 4096));
+    return c;
+  endfunction
+
   task fetch_one(nct_command c);
     nct_command fetched [$];
     host.submit(c);
@@ -118,7 +135,7 @@ class nct_run_fetch extends nct_env;
     read_bytes(2, value);
     if (value != sharer_bytes)
       nct_report::fail($sformatf("shared data page: queue 2 READ_BYTES grew by %0d, not 0", value - sharer_bytes));
-    nct_report::note("NOTE known limitation: a page that two live commands share is held by the first, which takes the other's byte count");
+    nct_report::note("NOTE known limitation: a data page that two live commands share is held by the first, which takes the other's byte count");
 
     // The owner's completion frees the page under the live sharer
     complete_one(owner);
@@ -128,39 +145,53 @@ class nct_run_fetch extends nct_env;
     check(12'h820 + 12'(64 * 2));
   endtask
 
-  // Two PRP lists in one pool page at offsets 000h and 100h
-  task shared_list_page();
+  // Two PRP lists, or two SGL segments, in one pool page at offsets 000h and 100h, each held for its own
+  // command
+  task shared_list_page(bit sgl);
     bit [43:0] pool = host.new_page(0);
-    nct_command owner = listed(1, 3, {8'h00, pool, 12'h000});
-    nct_command sharer = listed(2, 4, {8'h00, pool, 12'h100});
+    nct_command owner = sgl ? segmented(1, {8'h00, pool, 12'h000}) : listed(1, 3, {8'h00, pool, 12'h000});
+    nct_command sharer = sgl ? segmented(2, {8'h00, pool, 12'h100}) : listed(2, 3, {8'h00, pool, 12'h100});
+    string name = sgl ? "shared segment page" : "shared list page";
+    int bytes = 512 * owner.data_address.size();
     bit [31:0] owner_bytes;
     bit [31:0] sharer_bytes;
     bit [31:0] value;
+    nct_command fetched [$];
     fetch_one(owner);
-    fetch_one(sharer);
-    void'(host.device_read(owner.list_address[0], owner.list_bytes[0], 0));
+    host.submit(sharer);
+    host.ring_sq(2);
+    host.fetch_some(2, 1, 0, fetched);
     settle_link();
-    sync_map();
+    poll(12'h220, 32'hFFFF_FFFF, model.map_used, 60, {name, ": the second list's entry"});
     void'(host.device_read(sharer.list_address[0], sharer.list_bytes[0], 0));
     settle_link();
     sync_map();
+    void'(host.device_read(owner.list_address[0], owner.list_bytes[0], 0));
+    settle_link();
+    sync_map();
 
-    // Every page behind the sharer's list belongs to the owner, so their bytes go to queue 1
+    // Each list's pages count for the queue of its own command
     read_bytes(1, owner_bytes);
     read_bytes(2, sharer_bytes);
     host.transfer(owner);
     host.transfer(sharer);
     settle_link();
     read_bytes(1, value);
-    if (value - owner_bytes != 512 * 6)
-      nct_report::fail($sformatf("shared list page: queue 1 READ_BYTES grew by %0d, not %0d", value - owner_bytes,
-                                 512 * 6));
+    if (value - owner_bytes != bytes)
+      nct_report::fail($sformatf("%s: queue 1 READ_BYTES grew by %0d, not %0d", name, value - owner_bytes, bytes));
     read_bytes(2, value);
-    if (value - sharer_bytes != 512)
-      nct_report::fail($sformatf("shared list page: queue 2 READ_BYTES grew by %0d, not 512", value - sharer_bytes));
-    nct_report::note("NOTE known limitation: a second PRP list in a pool page that another live command holds is credited to that command");
+    if (value - sharer_bytes != bytes)
+      nct_report::fail($sformatf("%s: queue 2 READ_BYTES grew by %0d, not %0d", name, value - sharer_bytes, bytes));
 
+    // The owner's completion leaves the sharer's pages in place
     complete_one(owner);
+    read_bytes(2, sharer_bytes);
+    host.transfer(sharer);
+    settle_link();
+    read_bytes(2, value);
+    if (value - sharer_bytes != bytes)
+      nct_report::fail($sformatf("%s: after the owner completed, queue 2 READ_BYTES grew by %0d, not %0d", name,
+                                 value - sharer_bytes, bytes));
     complete_one(sharer);
   endtask
 
@@ -230,7 +261,8 @@ class nct_run_fetch extends nct_env;
 
     trace.mode = READY_HIGH;
     shared_data_page();
-    shared_list_page();
+    shared_list_page(0);
+    shared_list_page(1);
   endtask
 
 endclass

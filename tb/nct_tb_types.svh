@@ -107,6 +107,7 @@ typedef struct {
   int               aux;
   bit               sgl;
   int               owner;
+  int               start;
 } map_slot_t;
 
 typedef struct {
