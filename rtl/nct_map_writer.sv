@@ -464,7 +464,7 @@ module nct_map_writer
         if (start_command) begin
           job_page <= request_page;
           job_count <= request_count;
-          job_start <= request_start;
+          job_start <= request_list ? request_start : 9'd0;
           if (!request_list)
             job_kind <= ENTRY_DATA;
           else if (request_sgl)

@@ -158,15 +158,15 @@ module nct_page_map
   logic [3:0][9:0]            way_rank;
   logic [3:0][3:0]            way_beats;
   way_result_t [3:0]          way_compare;
+  logic [3:0]                 way_chosen;
 
   // Result stage
   logic                       stage_valid;
   request_t                   stage_request;
   logic [1:0]                 stage_kind;
   way_result_t [3:0]          stage_ways;
-  logic [3:0][3:0]            stage_beats;
+  logic [3:0]                 stage_chosen;
   logic                       stage_list_page;
-  logic [3:0]                 chosen;
   way_result_t                selected;
   logic                       result_take;
 
@@ -398,7 +398,8 @@ module nct_page_map
     end
   end
 
-  // Rank the ways: a list before any other entry, a later list start first, then the lower way
+  // Rank the ways: a list before any other entry, a later list start first, then the lower way. Choose
+  // here, so that the result stage keeps a plain one-hot select.
   always_comb begin
     way_beats = '0;
     for (int way = 0; way < 4; way++)
@@ -406,6 +407,12 @@ module nct_page_map
         way_beats[way][other] = way_rank[way] >= way_rank[other];
         way_beats[other][way] = way_rank[way] < way_rank[other];
       end
+    for (int way = 0; way < 4; way++) begin
+      way_chosen[way] = way_compare[way].hit;
+      for (int other = 0; other < 4; other++)
+        if (other != way && way_compare[other].hit && !way_beats[way][other])
+          way_chosen[way] = 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -422,22 +429,16 @@ module nct_page_map
       stage_request <= read_request;
       stage_kind <= read_kind;
       stage_ways <= way_compare;
-      stage_beats <= way_beats;
+      stage_chosen <= way_chosen;
       stage_list_page <= read_kind == KIND_READ && |(way_page & way_list);
     end
   end
 
-  // Take the way that hits and ranks above every other way that hits
+  // Take the chosen way
   always_comb begin
-    for (int way = 0; way < 4; way++) begin
-      chosen[way] = stage_ways[way].hit;
-      for (int other = 0; other < 4; other++)
-        if (other != way && stage_ways[other].hit && !stage_beats[way][other])
-          chosen[way] = 1'b0;
-    end
     selected = stage_ways[3];
     for (int way = 2; way >= 0; way--)
-      if (chosen[way])
+      if (stage_chosen[way])
         selected = stage_ways[way];
     selected.hit = |{stage_ways[3].hit, stage_ways[2].hit, stage_ways[1].hit, stage_ways[0].hit};
   end

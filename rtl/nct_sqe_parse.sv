@@ -53,7 +53,7 @@ module nct_sqe_parse
     descriptor_request.page = descriptor.address[55:12];
     descriptor_request.list = descriptor.desc_type != 4'h0;
     descriptor_request.sgl = 1'b1;
-    descriptor_request.start = descriptor.desc_type != 4'h0 ? descriptor.address[11:3] : 9'd0;
+    descriptor_request.start = descriptor.address[11:3];
     descriptor_request.count = pages > 21'd32 ? 6'd32 : pages[5:0];
     if (descriptor.desc_type != 4'h0)
       descriptor_request.count = 6'd1;
@@ -115,7 +115,7 @@ module nct_sqe_parse
         raw_valid[0] = 1'b1;
         raw_request[1].page = sqe.dptr2[55:12];
         raw_request[1].list = transfer_large || transfer_end > 15'd8192;
-        raw_request[1].start = raw_request[1].list ? sqe.dptr2[11:3] : 9'd0;
+        raw_request[1].start = sqe.dptr2[11:3];
         raw_valid[1] = transfer_large || transfer_end > 15'd4096;
       end else if (sqe.psdt != 2'b11) begin
         raw_request[0] = sqe_descriptor_request;
