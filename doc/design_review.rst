@@ -183,11 +183,14 @@ A status of covered means that the named test or run exists and passes.
        single map entry owned by the first, so the second command's list data
        is credited to the first.
      - medium
-     - None yet, the case is open. The first owner keeps the page, and the
-       specification states the limitation.
-     - fetch run (two PRP lists and two data buffers in one page; checks the
-       stated behaviour and prints the limitation)
-     - open (listed)
+     - Each list in a page is held as an entry of its own command, with the
+       list's start, and a read of the page takes the list with the highest
+       start at or below its address. A data page that two live commands
+       share stays with the first, and the specification lists that.
+     - fetch run (two PRP lists, and two SGL segments, in one pool page; two
+       data buffers in one page check the stated behaviour and print the
+       limitation)
+     - covered
    * - S4
      - A core or link reset shorter than one APB cycle during an access was not
        seen by the APB side, which then waited for an acknowledge that never
