@@ -219,9 +219,9 @@ Submission entry
   Install requests wait in a queue of 16 and are never dropped there. While
   the queue is short of room, the core holds the next submission entry, PRP
   or SGL event, and every event behind it, until the map writer has taken
-  enough requests. The writer installs about one page per 18 core cycles, so
-  a PRP list of 64 entries in one completion holds the core for about 800
-  cycles, and the event FIFO takes what arrives meanwhile.
+  enough requests. The writer installs about one page per 20 ns, so a PRP
+  list of 64 entries in one completion holds the core for about 800 cycles,
+  and the event FIFO takes what arrives meanwhile.
 
 PRP and SGL events
   The valid list entries of a PRP event are installed as data pages of the

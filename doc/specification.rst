@@ -236,10 +236,10 @@ start     63:55  list pages: the list's start, address bits 11 to 3
 
 The read stage compares all four ways with the request's page and, for list
 entries, the start with the request's address. It also ranks the ways by
-{list, start}, so that the result stage takes the hitting way with the highest
-rank, the lower way on a tie. The one-entry cache keeps no result of a page
-that holds a list entry, because that result depends on the address within the
-page.
+{list, start} and registers a one-hot choice of the hitting way with the
+highest rank, the lower way on a tie, which the result stage selects. The
+one-entry cache keeps no result of a page that holds a list entry, because
+that result depends on the address within the page.
 
 The parser queues install requests, one per pointer or descriptor, in 16
 places. The dispatch loads an event that can bring requests only while the
@@ -255,12 +255,12 @@ The map writer takes one request at a time. For each page it reads the set's
 tag word from the spare context words, chooses a way (a dead slot of the same
 page, else a free or dead slot), raises its request, writes the entry once the
 grant arrives, writes the tag word back and waits for the grant to fall. Two
-synchronized round trips dominate, so a page takes about 18 core cycles, at a
-core period of 1.000 ns as at 1.176 ns (621 page writes of the map run). A list
-page is never a duplicate, because each list in it gets its own entry, and a
-data or queue page whose tag matches a live slot is skipped. A completion
-marks its command's slots dead in the release engine, and a clean job clears
-the dead slots of one set under one grant.
+synchronized round trips dominate, so a page takes about 20 ns: 17 core cycles
+at 1.176 ns and 20 at 1.000 ns, over the 64 pages of one list in the map run.
+A list page is never a duplicate, because each list in it gets its own entry,
+and a data or queue page whose tag matches a live slot is skipped. A
+completion marks its command's slots dead in the release engine, and a clean
+job clears the dead slots of one set under one grant.
 
 Core pipeline
 ~~~~~~~~~~~~~
@@ -981,11 +981,11 @@ Limitations
 * A data page that two live commands share is held by the first command that
   installed it. The device's data on it counts for the first command's queue,
   and after the first command completes it counts for neither.
-* The map writer installs about one page per 18 core cycles. A PRP list of 64
-  entries in one completion holds the core's later events for about 800
-  cycles, so under sustained traffic the FIFO can fill and drop events (with a
-  gap record), and data that the device moves to a page before its install is
-  not counted.
+* The map writer installs about one page per 20 ns. A PRP list of 64 entries
+  in one completion holds the core's later events for about 800 cycles, so
+  under sustained traffic the FIFO can fill and drop events (with a gap
+  record), and data that the device moves to a page before its install is not
+  counted.
 * Chained PRP lists are not followed. The last entry of a list page is taken as
   a data page.
 * At most four completion entries in one write are traced. Further entries are
