@@ -216,12 +216,12 @@ Submission entry
   installs its page as an SGL list page. Commands of other opcodes and of
   queue 0 install nothing, and neither does a command whose insert failed.
 
-  Install requests wait in a queue of 16 and are never dropped there. While
-  the queue is short of room, the core holds the next submission entry, PRP
-  or SGL event, and every event behind it, until the map writer has taken
-  enough requests. The writer installs about one page per 20 ns, so a PRP
-  list of 64 entries in one completion holds the core for about 800 cycles,
-  and the event FIFO takes what arrives meanwhile.
+  Install requests wait in a queue of 16, which never refuses one. While the
+  queue is short of room, the core holds the next submission entry, PRP or
+  SGL event, and every event behind it, until the map writer has taken enough
+  requests. The writer installs about one page per 20 ns, so a PRP list of
+  64 entries in one completion holds the core for about 800 cycles, and the
+  event FIFO takes what arrives meanwhile.
 
 PRP and SGL events
   The valid list entries of a PRP event are installed as data pages of the
