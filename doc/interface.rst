@@ -199,8 +199,8 @@ the link-reset gap carries a count of 0.
 What the core does with each event
 -----------------------------------
 
-The core retires one event per ``cor_clk`` cycle whenever the FIFO holds one
-and the trace port is not stalled.
+The core retires one event per ``cor_clk`` cycle whenever the FIFO holds one,
+the trace port is not stalled and the install queue has room (below).
 
 Doorbell
   A submission-queue tail doorbell sets that queue's ``SQ_TAIL``, a
@@ -222,19 +222,24 @@ Submission entry
   transfer ends within PRP1's page, PRP2 is not used. If it ends within the
   next page, the page of PRP2 is a data page too. If it goes beyond, PRP2
   points to a PRP list whose page is installed as a list page. One pointer or
-  descriptor is one install request of up to 32 pages; a request that finds
-  the install queue full counts all its pages in ``INSTALL_FAILURES``. With
-  SGLs (PSDT 01b or 10b) DPTR is one descriptor: a data block (type 0h)
-  installs every page that it covers, up to 32; a segment or last segment
-  (type 2h or 3h) installs its page as an SGL list page. Commands of other
-  opcodes and of queue 0 install nothing, and neither does a command whose
-  insert failed.
+  descriptor is one install request of up to 32 pages. With SGLs (PSDT 01b
+  or 10b) DPTR is one descriptor: a data block (type 0h) installs every page
+  that it covers, up to 32; a segment or last segment (type 2h or 3h)
+  installs its page as an SGL list page. Commands of other opcodes and of
+  queue 0 install nothing, and neither does a command whose insert failed.
+
+  Install requests wait in a queue of 16, which never refuses one. While the
+  queue is short of room, the core holds the next submission entry, PRP or
+  SGL event, and every event behind it, until the map writer has taken enough
+  requests. The writer installs about one page per 20 ns, so a PRP list of
+  64 entries in one completion holds the core for about 800 cycles, and the
+  event FIFO takes what arrives meanwhile.
 
 PRP and SGL events
   The valid list entries of a PRP event are installed as data pages of the
-  command that owns the list page. The descriptors of an SGL event are
-  handled as a DPTR descriptor is. The last entry of a PRP list page is
-  treated as a data page; chained lists are not followed.
+  command that owns the list (Page map, below). The descriptors of an SGL
+  event are handled as a DPTR descriptor is. The last entry of a PRP list page
+  is treated as a data page; chained lists are not followed.
 
 Data event
   ``READ_BYTES`` (device reads) or ``WRITE_BYTES`` (device writes) of the
@@ -292,18 +297,31 @@ Page map
 
 The map holds 512 pages in four ways of 128 sets. Enabling a queue installs
 its submission queue pages (entries x 64 bytes, rounded up to pages) and
-completion queue pages (entries x 16 bytes) as queue pages. Command installs
-go through a queue of 16 requests and take several cycles each. An install
-takes a free way of the page's set and never evicts a live entry. An install
-that finds its set full or the install queue full is counted in
-``INSTALL_FAILURES`` and sets ``pages_incomplete`` in the command's record, or
-the queue's ``PAGES_INCOMPLETE`` bit. The pages of a command are freed after
-its completion record is sent. A page that two live commands share is held
-once, by the first command that installed it. Whether a page is held already
-is found from its set and a 16-bit tag, p[22:7] xor p[38:23] xor
-{00000000000, p[43:39]}, which is exact for host addresses below 32 GB; above
-that, two pages can be taken as one, and the second is then not installed and
-not counted.
+completion queue pages (entries x 16 bytes) as queue pages. An install takes
+a free way of the page's set and never evicts a live entry. An install that
+finds its set full is counted in ``INSTALL_FAILURES`` and sets
+``pages_incomplete`` in the command's record, or the queue's
+``PAGES_INCOMPLETE`` bit. The entries of a command are freed after its
+completion record is sent, and a free removes only that command's entries.
+
+A list page (PRP or SGL) is held once for each list in it, by the command
+that owns the list and with the list's start (address bits 11 to 3). A read
+of the page takes the list with the highest start at or below the read's
+address, before any other entry of the page. A read below every list's start
+takes the page's other entry if it has one, and otherwise misses. Lists of
+several live commands in one page (taken from a shared pool page) therefore
+each give their entries to their own command, as long as the lists do not
+overlap.
+
+Any other page is held once. An install of a page that is held already, as
+any kind, is skipped and not counted. A data page that two live commands
+share is therefore held by the first command that installed it. The device's
+data on that page counts for the first command's queue, and the page is freed
+with the first command, after which the device's data on it is not counted
+for either. Whether a page is held already is found from its set and a 16-bit
+tag, p[22:7] xor p[38:23] xor {00000000000, p[43:39]}, which is exact for host
+addresses below 32 GB; above that, two pages can be taken as one, and the
+second is then not installed and not counted.
 
 Trace record
 ------------
@@ -448,7 +466,8 @@ Where requests meet
   the value before or after the update; the order is free.
 * A page-map install and a lookup of the same set: the lookup waits for the
   install to finish, so it sees the old or the new contents as a whole.
-* Two installs of the same page for different commands: the first holds it.
+* Two installs of the same data page for different commands: the first holds
+  it. Two lists in one page each hold an entry.
 
 Resets
 ------

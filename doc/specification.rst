@@ -194,9 +194,11 @@ Unit                     Domain     Job
                                     tie), timestamps, writes one event per cycle, counts drops
 ``nct_event_fifo``       lnk to cor 128 x 256 bits on four 128x64 macros, Gray pointers
 ``nct_core_dispatch``    cor        reads one event per cycle with a prefetched macro read and
-                                    decodes it
+                                    decodes it, holds an event that brings installs while the
+                                    install queue is short of room
 ``nct_sqe_parse``        cor        parses submission entries, PRP lists and SGL data-block
-                                    descriptors, issues table inserts and page installs
+                                    descriptors, issues table inserts and page installs through
+                                    an install queue of 16 requests
 ``nct_queue_ctx``        cor        hot fields (SQ tail and head, CQ tail, head and phase) and
                                     byte counts in flops, cold fields in the 64x256 macro
 ``nct_cmd_table``        cor        512 commands in two ways of 256 sets, one hash per way, one
@@ -222,6 +224,50 @@ the core writes that page's set, and answers a request to the same 4 KB page
 leaves its tag unknown. A map write from the core holds back lookups into the
 set being written, so a lookup sees the set's old or new contents as a whole.
 
+Page-map entries and writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each way of a set holds one 64-bit entry. The set supplies page bits 6 to 0,
+so the entry keeps only the rest of the page number.
+
+========= ====== ================================================================
+Field     Bits   Content
+========= ====== ================================================================
+page_high 36:0   page bits 43 to 7
+kind      39:37  0 free, 1 SQ, 2 CQ, 3 PRP list, 4 SGL list, 5 data
+queue     44:40  queue index
+aux       54:45  command index, or the page's index within its queue
+start     63:55  list pages: the list's start, address bits 11 to 3
+========= ====== ================================================================
+
+The read stage compares all four ways with the request's page and, for list
+entries, the start with the request's address. It also ranks the ways by
+{list, start} and registers a one-hot choice of the hitting way with the
+highest rank, the lower way on a tie, which the result stage selects. The
+one-entry cache keeps no result of a page that holds a list entry, because
+that result depends on the address within the page.
+
+The parser queues install requests, one per pointer or descriptor, in 16
+places. The dispatch loads an event that can bring requests only while the
+parser's registered room flag is set. The flag counts the queued requests,
+those being accepted and four for an event in the event register, and is set
+while they come to 8 or fewer. That leaves room for the event in the event
+register and the one being loaded, so the queue never refuses a request.
+While the flag is clear, the dispatch reads no further event until the one at
+the macro output has been loaded. A completion entry therefore never waits
+behind a held event, and its latency stays as in the pipeline table.
+
+The map writer takes one request at a time. For each page it reads the set's
+tag word from the spare context words, chooses a way (a dead slot of the same
+page, else a free or dead slot), raises its request, writes the entry once the
+grant arrives, writes the tag word back and waits for the grant to fall. Two
+synchronized round trips dominate, so a page takes about 20 ns: 17 core cycles
+at 1.176 ns and 20 at 1.000 ns, over the 64 pages of one list in the map run.
+A list page is never a duplicate, because each list in it gets its own entry,
+and a data or queue page whose tag matches a live slot is skipped. A
+completion marks its command's slots dead in the release engine, and a clean
+job clears the dead slots of one set under one grant.
+
 Core pipeline
 ~~~~~~~~~~~~~
 
@@ -245,6 +291,8 @@ Every event uses the same slots, and the single-port command table is accessed
 at most once per event, in cycle 3 (a read for a completion entry, a write for
 an insert). The histogram update runs beside the record path and never stalls it.
 When ``trc_ready`` is low the core holds the record and stops reading the FIFO.
+An event that brings page installs waits at the macro output while the install
+queue is short of room (see Page-map entries and writes).
 
 Because one event retires per cycle, four hazards arise between neighbouring
 events. The Murphi model of the pipeline checks each of them with only these
@@ -516,8 +564,7 @@ the sets whose four ways hold queue pages, where no data page can go. Up to
 350 entries for data pages. At 1024 entries and 32 pairs the queues alone
 exceed the map.
 
-An install that finds its set full (or the install queue full) takes nothing
-and evicts nothing. It is counted in ``INSTALL_FAILURES``. A failed data or
+An install that finds its set full takes nothing and evicts nothing. It is counted in ``INSTALL_FAILURES``. A failed data or
 list page sets ``pages_incomplete`` in the command's record, and the data
 events to that page are not seen, so the queue's byte counts come out low. A
 failed queue page sets the queue's ``PAGES_INCOMPLETE`` bit, and fetches or
@@ -941,10 +988,14 @@ synchronizer and the OCC control flops stay non-scan.
 Limitations
 -----------
 
-* A 4 KB page that two live commands share is held by the first command that
-  installed it. When a second command's PRP list lies in the same page (lists
-  taken from one pool page), its list data is credited to the first command.
-  This is open.
+* A data page that two live commands share is held by the first command that
+  installed it. The device's data on it counts for the first command's queue,
+  and after the first command completes it counts for neither.
+* The map writer installs about one page per 20 ns. A PRP list of 64 entries
+  in one completion holds the core's later events for about 800 cycles, so
+  under sustained traffic the FIFO can fill and drop events (with a gap
+  record), and data that the device moves to a page before its install is not
+  counted.
 * Chained PRP lists are not followed. The last entry of a list page is taken as
   a data page.
 * At most four completion entries in one write are traced. Further entries are
