@@ -28,7 +28,7 @@ LOGS = $(ORFS_WORK)/logs/asap7/$(TOP)/$(VARIANT)
 
 include tools/tools.mk
 
-.PHONY: all synth equiv-synth floorplan place equiv-place picture model bench occ scan ci-flow ci
+.PHONY: all synth equiv-synth floorplan place equiv-place picture model bench powerup occ scan ci-flow ci
 .PHONY: cts grt route eco final signoff signoff-record clocks-cts clocks stats xcheck scan-final occ-final picture-routed FORCE
 
 all: place
@@ -200,6 +200,10 @@ model:
 
 bench:
 	tests/run_bench.sh
+
+# Power-up with lnk_clk stopped, from random register states in both simulators
+powerup:
+	tests/powerup/run.sh
 
 # Shift through every chain of the placed netlist, and two planted faults
 scan: $(RESULTS)/3_place.odb

@@ -151,6 +151,13 @@ cycles with one event each and prints ``FIGURE fullrate_drops``.
 workload run fails at 0.950 ns, where the core outruns the link and the
 retire measurement no longer holds (listed in run 47).
 
+``make powerup`` (``tests/powerup/run.sh``) builds the testbench with random
+initial register values and runs the start of the ``reset_link`` run, a
+power-on with ``lnk_clk`` stopped until the core and APB domains have left
+reset, from ten seeds in each simulator. It prints how many seeds failed, and
+passes only when none did. ``--files`` takes another file list, such as one
+that points at an older release's RTL.
+
 OCC cases
 ~~~~~~~~~
 

@@ -74,11 +74,12 @@ A status of covered means that the named test or run exists and passes.
        0. Five Gray bits changed at once, and the core could read 255 phantom
        words, among them a stale completion that moved a queue's tail.
      - high
-     - The pointers reset only when both domains are in reset. A reset of one
-       side holds its pointer, the core discards by stepping its read pointer,
-       and a link reset adds a gap event.
+     - A link reset never moves the write pointer, and a link reset adds a
+       gap event. A core reset clears both pointers through a request that
+       the read side holds until the write side answers, and the core then
+       discards by stepping its read pointer.
      - reset_link and reset_core runs, in mid-traffic with an access in the
-       first cycle after the reset
+       first cycle after the reset, and ``make powerup``
      - covered
    * - R6
      - ``scan_clk`` ran about 280 um to a link OCC in the middle of the link

@@ -136,8 +136,11 @@ Each reset is active low, may be asserted asynchronously for any length, and
 may be asserted alone, while the other domains run. It is synchronized inside
 the block, so the domain's clock must run for the reset to act. The domain
 comes out of reset on the fourth clock edge after the pin rises, or the fifth
-when the rise lands close to an edge. What a reset of each domain does at the
-ports is given in *Iocaste-NCT interface*, section Resets. After
+when the rise lands close to an edge. At power-on ``lnk_clk`` may start after
+the core and APB domains have left reset, as with a PCS whose clock starts
+after link training, provided that ``lnk_rst_n`` is held low until the clock
+runs. What a reset of each domain does at the ports is given in
+*Iocaste-NCT interface*, section Resets. After
 ``cor_rst_n`` the core sweeps the page map, for the time that section gives,
 and then discards the events left in the FIFO before it
 sends records again, so allow that time between a core reset and the first

@@ -61,10 +61,11 @@ constraint as in func. No mode uses ``set_clock_groups`` or a false path
 between whole clocks.
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most
-1.0 ns with ``set_false_path -hold``. The crossings are the Gray pointers of the
-event FIFO, the page-map write handshake, the APB request and acknowledge
-handshakes, the quasi-static configuration (changed only while the tracer is
-disabled), and the reset and ``scan_en`` synchronizers.
+1.0 ns with ``set_false_path -hold``. The crossings are the Gray pointers and
+the clear request and answer of the event FIFO, the page-map write handshake,
+the APB request and acknowledge handshakes, the quasi-static configuration
+(changed only while the tracer is disabled), and the reset and ``scan_en``
+synchronizers.
 
 On-chip clock control
 ~~~~~~~~~~~~~~~~~~~~~
@@ -124,14 +125,21 @@ Functional flops take the synchronized reset synchronously, so every one of
 them has a scan twin (no ASAP7 scan flop has an asynchronous reset). Because
 every flop of a domain sees its reset on the same edge, a reset pin edge near a
 clock edge cannot leave part of a register in reset and part out. This matters
-most for the FIFO pointers, which must hold their value through a reset of one
-side.
+most for the FIFO write pointer, which must hold its value through a link
+reset.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
 
-The event FIFO's Gray pointers are reset only when both domains are in reset,
-so a pointer never jumps.
+The event FIFO keeps its pointers in Gray form alone, which makes every
+power-up value a consistent pointer. The RAM address is the Gray code of the
+pointer modulo 128. A core reset clears both pointers through a request and an
+answer that cross between the two sides. The read side raises the request in
+its reset and holds it until the write side answers that its pointer is 0,
+which can be long after the reset when ``lnk_clk`` starts late. Until then the
+read side takes no word, the write side holds its pointer at 0, and the FIFO
+never reads full, so neither side decodes the other's jump as words. A link
+reset never moves a pointer.
 
 ``lnk_rst_n`` alone
   The link side ignores PCS beats, writes no events and holds its FIFO write
@@ -148,9 +156,10 @@ so a pointer never jumps.
   and registers, the slot owners, the counters and the histogram, and sweeps
   the page map invalid, one way of one set per cycle, in the time that
   *Iocaste-NCT interface*, section Resets, gives. The link side treats every lookup as a
-  miss until the sweep is done. The core then discards the FIFO contents by
-  stepping its read pointer one Gray count per cycle up to the synchronized
-  write pointer, and accepts events after that.
+  miss until the sweep is done. Events written before the pointers clear are
+  lost with them. The core then discards the events written since by stepping
+  its read pointer one Gray count per cycle up to the synchronized write
+  pointer, and accepts events after that.
 
 ``apb_rst_n`` alone
   The configuration returns to its reset values. The other domains see the

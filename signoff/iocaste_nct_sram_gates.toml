@@ -84,9 +84,9 @@ from = ["u_event_fifo.wr_gray", "u_event_fifo.rd_gray"]
 reason = "Gray-coded pointers of the event FIFO, of which one bit changes per word"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_lnk_rst_sync.reset_out", "u_cor_rst_sync.reset_out"]
-reason = "each side's synchronized reset, synchronized again into the other side of the event FIFO, so that the pointers reset only while both domains are in reset"
+scheme = "synchroniser"
+from = ["u_event_fifo.rd_clear", "u_event_fifo.wr_cleared"]
+reason = "request and answer of the pointer clear that follows a core reset, levels that each side holds until it sees the other's"
 
 # Crossings: page-map writes
 [[crossing]]

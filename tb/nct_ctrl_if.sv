@@ -21,6 +21,9 @@ interface nct_ctrl_if (
   logic       scan_clk;
   logic       x_check;
 
+  // Link clock held low while set
+  logic       lnk_clk_stop;
+
   // Resets as the design sees them
   logic       lnk_rst_n_seen;
   logic       cor_rst_n_seen;

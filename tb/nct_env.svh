@@ -109,7 +109,7 @@ class nct_env;
     wait (ctrl.apb_rst_n_seen === !asserted);
   endtask
 
-  task power_on();
+  virtual task power_on();
     idle_test_pins();
     link.quiet();
     apb.quiet();

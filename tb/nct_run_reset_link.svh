@@ -8,6 +8,35 @@ class nct_run_reset_link extends nct_env;
     timeout_us = 200;
   endfunction
 
+  // Power on with lnk_clk stopped, as behind a PCS whose clock starts after link training. The core and APB
+  // domains leave reset first, and the link clock starts later with lnk_rst_n still low.
+  task power_on();
+    nct_report::note("power-on with lnk_clk stopped");
+    ctrl.lnk_clk_stop <= 1'b1;
+    idle_test_pins();
+    link.quiet();
+    apb.quiet();
+    trace.pins.ready <= 1'b0;
+    ctrl.lnk_rst_n <= 1'b0;
+    drive_core_reset(1);
+    drive_apb_reset(1);
+    wait_ns(40);
+    drive_core_reset(0);
+    drive_apb_reset(0);
+    trace.checking = 1;
+    wait_ns(200);
+
+    // Start the link clock, then release its reset
+    nct_report::note("lnk_clk starts with lnk_rst_n low");
+    ctrl.lnk_clk_stop <= 1'b0;
+    lnk_cycles(20);
+    drive_link_reset(0);
+    model.link_release(link.cycle);
+    wait_ns(30);
+    ctrl.x_check = 1'b1;
+    start_up();
+  endtask
+
   task body();
     nct_command waiting [$];
     nct_command queued [$];
@@ -19,6 +48,14 @@ class nct_run_reset_link extends nct_env;
     int plain_states;
 
     setup(4, 64, 64);
+
+    // The first enable gives exactly one event, the gap with the link-reset flag
+    settle();
+    check(12'h10C);
+    check(12'h224);
+    if ($test$plusargs("powerup_only"))
+      return;
+
     trace.mode = READY_RANDOM;
     io_batch(12, 60, 3, 512);
 

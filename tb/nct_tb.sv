@@ -19,7 +19,7 @@ module nct_tb;
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns) && period_ns > 0.0)
       lnk_half_ps = longint'(period_ns * 500.0 + 0.5);
-    forever #(lnk_half_ps / 1000.0) lnk_clk = ~lnk_clk;
+    forever #(lnk_half_ps / 1000.0) lnk_clk = !lnk_clk && !ctrl.lnk_clk_stop;
   end
 
   initial begin
@@ -50,6 +50,7 @@ module nct_tb;
     ctrl.test_lnk_pulses = 2'd0;
     ctrl.test_cor_pulses = 2'd0;
     ctrl.x_check = 1'b0;
+    ctrl.lnk_clk_stop = 1'b0;
   end
 
   // Design inputs, copied from the bench interfaces. The drivers write the
