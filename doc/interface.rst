@@ -493,8 +493,11 @@ Each domain can be reset alone.
 ``apb_rst_n``
   Configuration returns to its reset values, so the tracer is disabled.
 
-An APB access to the link or core window while that domain is in reset, or
-when it is reset during the access, completes with ``apb_pslverr`` and read
-data 0. An access that finds the domain's reset just released waits up to 8
-``apb_clk`` cycles for the reset flag to clear before it gives up. A reset of any length is seen. The first access after a reset ends is
-served normally.
+An APB access to the link or core window completes with ``apb_pslverr`` and
+read data 0 when the domain's reset pin falls after the ``apb_clk`` edge that
+samples the access's setup phase. An access whose setup phase begins after the
+domain's reset has ended is served normally. An access set up while the
+domain is in reset waits up to 8 ``apb_clk`` cycles for the domain's
+``STATUS`` bit to clear, and completes with ``apb_pslverr`` and read data 0 if
+it has not. A reset pin that falls in the 4 ns before the sampling edge can
+end the access either way. A reset of any length is seen.

@@ -168,13 +168,18 @@ reset never moves a pointer.
 
 Register access to the link and core domains uses a request and acknowledge
 handshake whose idle state is zero on both sides. Each target holds a
-reset-seen flag from its reset until it sees the request low. The APB side
-synchronizes the flag and ends an outstanding access with ``apb_pslverr`` and
-read data 0. A reset shorter than one APB cycle is therefore still seen. The
-target ignores a request until it has seen it low after its reset, so a reset
-while idle never replays an access. No port accepts a transfer while the logic
-behind it is in reset: ``trc_valid`` is low, PCS beats are ignored, and an APB
-access to a domain in reset completes with ``apb_pslverr``.
+reset-seen flag from its reset until at least 32 cycles after it and until it
+sees the request low. The APB side synchronizes the flag and ends an
+outstanding access with ``apb_pslverr`` and read data 0. A reset shorter than
+one APB cycle is therefore still seen. The target ignores a request until it
+has seen it low after its reset, so a reset while idle never replays an access.
+The synchronized flag lags by two APB cycles and can first show in the cycle
+after a request is raised. Such a flag was set before the setup phase was
+sampled, and the target never starts that request. The APB side withdraws the
+request and raises it again once the flag clears. No port accepts a transfer
+while the logic behind it is in reset: ``trc_valid`` is low, PCS beats are
+ignored, and an APB access to a domain in reset completes with
+``apb_pslverr``.
 
 Units
 -----

@@ -66,6 +66,7 @@ module nct_apb_regs #(
   logic        target_reset_seen;
   logic [31:0] target_rdata;
   logic [2:0]  reset_wait;
+  logic        first_request;
   logic        access_error;
   logic [31:0] answer;
 
@@ -156,11 +157,17 @@ module nct_apb_regs #(
   // access that finds it high waits up to eight cycles for it to clear. An
   // access right after a reset is then served, and one to a domain still in
   // reset, or reset while req is high, ends with pslverr.
+  //
+  // A reset_seen that shows in the first cycle of a request raised at once
+  // was set before the setup phase was sampled. The target holds it and
+  // never starts that request, which is withdrawn and raised again once the
+  // flag clears.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_IDLE;
       target_core <= 1'b0;
       reset_wait <= 3'd0;
+      first_request <= 1'b0;
       lnk_acc_req <= 1'b0;
       cor_acc_req <= 1'b0;
       access_error <= 1'b0;
@@ -174,6 +181,7 @@ module nct_apb_regs #(
       case (state)
         STATE_IDLE: begin
           reset_wait <= 3'd0;
+          first_request <= 1'b1;
           access_error <= 1'b0;
           if (apb_psel && local_access) begin
             apb_prdata <= local_rdata;
@@ -192,14 +200,22 @@ module nct_apb_regs #(
             state <= STATE_DONE;
           end else if (target_reset_seen) begin
             reset_wait <= reset_wait + 3'd1;
+            first_request <= 1'b0;
           end else if (!target_ack) begin
             lnk_acc_req <= !target_core;
             cor_acc_req <= target_core;
             state <= STATE_REQUEST;
+          end else begin
+            first_request <= 1'b0;
           end
         end
         STATE_REQUEST: begin
-          if (target_reset_seen || target_ack) begin
+          first_request <= 1'b0;
+          if (target_reset_seen && first_request) begin
+            lnk_acc_req <= 1'b0;
+            cor_acc_req <= 1'b0;
+            state <= STATE_START;
+          end else if (target_reset_seen || target_ack) begin
             access_error <= target_reset_seen;
             answer <= target_rdata;
             lnk_acc_req <= 1'b0;

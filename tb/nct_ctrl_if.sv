@@ -24,6 +24,11 @@ interface nct_ctrl_if (
   // Link clock held low while set
   logic       lnk_clk_stop;
 
+  // Reset pulses shorter than a clock period, passed to the design on rst_pulse_change
+  logic       lnk_rst_pulse_n;
+  logic       cor_rst_pulse_n;
+  event       rst_pulse_change;
+
   // Resets as the design sees them
   logic       lnk_rst_n_seen;
   logic       cor_rst_n_seen;

@@ -12,6 +12,7 @@ class nct_run_reset_apb extends nct_env;
     nct_command waiting [$];
     nct_command queued [$];
     nct_command ignored [$];
+    int plain_states;
 
     configure(64'h0000_0040_0000_3000, 1, 9);
     open_queue(0, 32, 32, 0);
@@ -73,6 +74,46 @@ class nct_run_reset_apb extends nct_env;
     settle();
     trace.mode = READY_RANDOM;
     io_batch(16, 60, 3, 512);
+
+    // Link resets of 0.4 ns, each followed by a read whose setup phase the design sees 2.5 to 6.5 ns after the rise
+    wait_states(12'h104, plain_states);
+    for (int step = 0; step < 7; step++)
+      short_reset(3.0 + 0.5 * step, plain_states);
+
+    // A pulse that falls just after the setup phase is sampled cuts the access
+    short_reset(-6.0, plain_states);
+  endtask
+
+  // Pulse lnk_rst_n low from 0.1 ns to 0.5 ns after a rising edge, so that the domain leaves reset 3.5 ns after
+  // the rise, and read EVENTS_WRITTEN with psel reaching the design within 0.5 ns of setup_ns after the rise. The
+  // setup phase is sampled 5 ns after psel arrives, so a setup_ns below -5 cuts the access.
+  task short_reset(realtime setup_ns, int plain_states);
+    realtime setup_at;
+    realtime rise_at;
+    apb_cycles(1);
+    setup_at = $realtime + 15.0;
+    fork
+      begin
+        #(13.5 - setup_ns);
+        @(negedge ctrl.lnk_clk);
+        @(posedge ctrl.lnk_clk);
+        #0.1;
+        ctrl.lnk_rst_pulse_n = 1'b0;
+        -> ctrl.rst_pulse_change;
+        model.link_reset();
+        #0.4;
+        ctrl.lnk_rst_pulse_n = 1'b1;
+        -> ctrl.rst_pulse_change;
+        rise_at = $realtime;
+        model.link_release(link.cycle);
+        nct_report::note($sformatf("lnk_rst_n low for 0.4 ns, a read set up %.1f ns after the rise", setup_at - rise_at));
+      end
+    join_none
+    if (setup_ns > -5.0)
+      check_first_access(12'h10C, plain_states, "0.4 ns link");
+    else
+      expect_error(0, 12'h10C, "cut by a 0.4 ns link reset");
+    wait_ns(60);
   endtask
 
 endclass

@@ -111,9 +111,46 @@ class nct_run_reset_core extends nct_env;
     wait_sweep();
     wait_ns(400);
     check_cleared(4);
+
+    // Core resets of 0.47 ns, each followed by a read whose setup phase the design sees about 5 ns after the rise
+    wait_states(12'h204, plain_states);
+    repeat (2)
+      short_reset(plain_states);
+
     reopen(3);
     trace.mode = READY_RANDOM;
     io_batch(16, 80, 4, 512);
+  endtask
+
+  // Pulse cor_rst_n low from 0.13 ns to 0.6 ns after a rising edge, so that the domain leaves reset about 4.1 ns
+  // after the rise, and read RECORDS with psel reaching the design 4.4 to 5.6 ns after the rise
+  task short_reset(int plain_states);
+    realtime setup_at;
+    realtime rise_at;
+    apb_cycles(1);
+    setup_at = $realtime + 15.0;
+    fork
+      begin
+        #8.2;
+        @(negedge ctrl.cor_clk);
+        @(posedge ctrl.cor_clk);
+        #0.13;
+        ctrl.cor_rst_pulse_n = 1'b0;
+        -> ctrl.rst_pulse_change;
+        trace.core_reset(1);
+        model.core_reset();
+        host.close_all();
+        io_queues.delete();
+        #0.47;
+        ctrl.cor_rst_pulse_n = 1'b1;
+        -> ctrl.rst_pulse_change;
+        rise_at = $realtime;
+        trace.core_reset(0);
+        nct_report::note($sformatf("cor_rst_n low for 0.47 ns, a read set up %.1f ns after the rise", setup_at - rise_at));
+      end
+    join_none
+    check_first_access(12'h200, plain_states, "0.47 ns core");
+    wait_sweep();
   endtask
 
 endclass

@@ -51,6 +51,8 @@ module nct_tb;
     ctrl.test_cor_pulses = 2'd0;
     ctrl.x_check = 1'b0;
     ctrl.lnk_clk_stop = 1'b0;
+    ctrl.lnk_rst_pulse_n = 1'b1;
+    ctrl.cor_rst_pulse_n = 1'b1;
   end
 
   // Design inputs, copied from the bench interfaces. The drivers write the
@@ -101,7 +103,7 @@ module nct_tb;
 
   // Link inputs
   always @(negedge lnk_clk) begin
-    lnk_rst_n = ctrl.lnk_rst_n;
+    lnk_rst_n = ctrl.lnk_rst_n && ctrl.lnk_rst_pulse_n;
     pcs_dn_valid = dn.valid;
     pcs_dn_data = dn.data;
     pcs_dn_sop = dn.sop;
@@ -120,7 +122,7 @@ module nct_tb;
 
   // Core inputs
   always @(negedge cor_clk) begin
-    cor_rst_n = ctrl.cor_rst_n;
+    cor_rst_n = ctrl.cor_rst_n && ctrl.cor_rst_pulse_n;
     trc_ready = trc.ready;
   end
 
@@ -258,6 +260,15 @@ module nct_tb;
       end
     endcase
     env.run();
+  end
+
+  // Reset pulses shorter than a clock period, passed on at once. A run places their edges between clock edges
+  // and marks each with the event, because a simulator may not wake a module process on a write from a class.
+  // It comes last, because a process declared ahead of the run's initial block changes the seeds of the run's
+  // threads, and with them the built-in shuffle, in the four-state simulator.
+  always @(ctrl.rst_pulse_change) begin
+    lnk_rst_n = ctrl.lnk_rst_n && ctrl.lnk_rst_pulse_n;
+    cor_rst_n = ctrl.cor_rst_n && ctrl.cor_rst_pulse_n;
   end
 
 endmodule
