@@ -82,16 +82,18 @@ set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
-# The link and core domains are never captured at speed against each other, since
-# one OCC pulses at a time. Keep the functional bound on their crossings and drop
-# hold, rather than cutting them.
+# The link and core domains are never captured at speed against each other,
+# because the test protocol masks every capture between domains in each pattern.
+# Keep the functional bound on their crossings and drop hold, rather than cutting
+# them.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks lnk_clk] -to [get_clocks cor_clk]
 set_false_path -hold -from [get_clocks lnk_clk] -to [get_clocks cor_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cor_clk] -to [get_clocks lnk_clk]
 set_false_path -hold -from [get_clocks cor_clk] -to [get_clocks lnk_clk]
 
 # Bound the crossings between the APB domain, now on scan_clk, and the fast clocks
-# to one link period and drop hold, as in functional mode.
+# to one link period and drop hold, as in functional mode. Their captures are
+# masked in every pattern too.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks lnk_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks lnk_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks lnk_clk] -to [get_clocks scan_clk]

@@ -179,6 +179,12 @@ Capture
   give while ``scan_en`` is low. Raise ``scan_en`` again, with ``scan_clk`` low,
   only after both OCC gates have closed.
 
+Within a capture the two OCCs and ``scan_clk`` pulse in no fixed order, and
+the constraints time no capture between the link, core and APB domains. Mask
+every capture that a path from another of these domains feeds, in every
+pattern, as ATPG does for captures between clock domains. Captures within a
+domain are timed at the functional period.
+
 The wait follows from the OCC. The fall of ``scan_en`` reaches each OCC
 synchronizer within 1.0 ns (its bound in func). The first synchronizer flop
 samples it within one fast period, and one more period is allowed for a

@@ -54,9 +54,10 @@ In func, ``scan_en`` is an asynchronous input. Its paths into the OCC
 synchronizers are bounded by ``set_max_delay`` of 1.0 ns with
 ``set_false_path -hold``, so that it is timed in one mode only. The shift SDC
 also defines ``lnk_clk`` and ``cor_clk``, because each OCC's counter and
-synchronizer run on the raw fast clock. Paths between ``lnk_clk`` and
-``cor_clk`` are not captured at speed. A pattern pulses one fast domain at a
-time, so these paths carry no capture, and they keep the same bounded crossing
+synchronizer run on the raw fast clock. Paths between the link, core and APB
+domains are not captured at speed. Every capture between domains is masked in
+the patterns (see *Iocaste-NCT integration notes*, section Test protocol), so
+these paths carry no capture, and they keep the same bounded crossing
 constraint as in func. No mode uses ``set_clock_groups`` or a false path
 between whole clocks.
 
