@@ -136,8 +136,11 @@ Each reset is active low, may be asserted asynchronously for any length, and
 may be asserted alone, while the other domains run. It is synchronized inside
 the block, so the domain's clock must run for the reset to act. The domain
 comes out of reset on the fourth clock edge after the pin rises, or the fifth
-when the rise lands close to an edge. What a reset of each domain does at the
-ports is given in *Iocaste-NCT interface*, section Resets. After
+when the rise lands close to an edge. At power-on ``lnk_clk`` may start after
+the core and APB domains have left reset, as with a PCS whose clock starts
+after link training, provided that ``lnk_rst_n`` is held low until the clock
+runs. What a reset of each domain does at the ports is given in
+*Iocaste-NCT interface*, section Resets. After
 ``cor_rst_n`` the core sweeps the page map, for the time that section gives,
 and then discards the events left in the FIFO before it
 sends records again, so allow that time between a core reset and the first
@@ -175,6 +178,12 @@ Capture
   functional period. The APB domain captures on ``scan_clk`` pulses that you
   give while ``scan_en`` is low. Raise ``scan_en`` again, with ``scan_clk`` low,
   only after both OCC gates have closed.
+
+Within a capture the two OCCs and ``scan_clk`` pulse in no fixed order, and
+the constraints time no capture between the link, core and APB domains. Mask
+every capture that a path from another of these domains feeds, in every
+pattern, as ATPG does for captures between clock domains. Captures within a
+domain are timed at the functional period.
 
 The wait follows from the OCC. The fall of ``scan_en`` reaches each OCC
 synchronizer within 1.0 ns (its bound in func). The first synchronizer flop

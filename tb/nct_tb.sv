@@ -19,7 +19,7 @@ module nct_tb;
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns) && period_ns > 0.0)
       lnk_half_ps = longint'(period_ns * 500.0 + 0.5);
-    forever #(lnk_half_ps / 1000.0) lnk_clk = ~lnk_clk;
+    forever #(lnk_half_ps / 1000.0) lnk_clk = !lnk_clk && !ctrl.lnk_clk_stop;
   end
 
   initial begin
@@ -50,6 +50,9 @@ module nct_tb;
     ctrl.test_lnk_pulses = 2'd0;
     ctrl.test_cor_pulses = 2'd0;
     ctrl.x_check = 1'b0;
+    ctrl.lnk_clk_stop = 1'b0;
+    ctrl.lnk_rst_pulse_n = 1'b1;
+    ctrl.cor_rst_pulse_n = 1'b1;
   end
 
   // Design inputs, copied from the bench interfaces. The drivers write the
@@ -100,7 +103,7 @@ module nct_tb;
 
   // Link inputs
   always @(negedge lnk_clk) begin
-    lnk_rst_n = ctrl.lnk_rst_n;
+    lnk_rst_n = ctrl.lnk_rst_n && ctrl.lnk_rst_pulse_n;
     pcs_dn_valid = dn.valid;
     pcs_dn_data = dn.data;
     pcs_dn_sop = dn.sop;
@@ -119,7 +122,7 @@ module nct_tb;
 
   // Core inputs
   always @(negedge cor_clk) begin
-    cor_rst_n = ctrl.cor_rst_n;
+    cor_rst_n = ctrl.cor_rst_n && ctrl.cor_rst_pulse_n;
     trc_ready = trc.ready;
   end
 
@@ -257,6 +260,15 @@ module nct_tb;
       end
     endcase
     env.run();
+  end
+
+  // Reset pulses shorter than a clock period, passed on at once. A run places their edges between clock edges
+  // and marks each with the event, because a simulator may not wake a module process on a write from a class.
+  // It comes last, because a process declared ahead of the run's initial block changes the seeds of the run's
+  // threads, and with them the built-in shuffle, in the four-state simulator.
+  always @(ctrl.rst_pulse_change) begin
+    lnk_rst_n = ctrl.lnk_rst_n && ctrl.lnk_rst_pulse_n;
+    cor_rst_n = ctrl.cor_rst_n && ctrl.cor_rst_pulse_n;
   end
 
 endmodule
