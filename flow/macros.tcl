@@ -49,6 +49,19 @@ proc align_pin_track {inst orientation} {
   lassign [$inst getLocation] x y
   $inst setLocation [expr {$x + $shift}] $y
   $inst setPlacementStatus $status
+
+  # Block the M5 track one pitch inside that one, just within the pin column
+  # A via there needs an M4 patch that reaches the ends of the macro's own
+  # supply stripes, and the router took it where the outer track was busy.
+  set box [$inst getBBox]
+  if {$orientation in {R0 MX}} {
+    set inner [expr {[$box xMin] - $clearance + $pitch}]
+  } else {
+    set inner [expr {[$box xMax] + $clearance - $pitch}]
+  }
+  set half_width [expr {[$layer getWidth] / 2}]
+  odb::dbObstruction_create [ord::get_db_block] $layer [expr {$inner - $half_width}] [$box yMin] \
+    [expr {$inner + $half_width}] [$box yMax]
 }
 
 # Place a macro, stepping it down until it lies in the core and clear of
