@@ -219,8 +219,12 @@ module iocaste_nct #(
 
   // Event FIFO
   logic         evt_wr_valid;
+  logic [6:0]   evt_wr_addr;
   logic [255:0] evt_wr_data;
-  logic         evt_wr_full;
+  logic         evt_publish;
+  logic [7:0]   evt_wr_pointer;
+  logic [7:0]   evt_rd_pointer;
+  logic         evt_pointer_reset;
   logic         evt_rd_avail;
   logic         evt_rd_en;
   logic         evt_rd_discard;
@@ -256,8 +260,12 @@ module iocaste_nct #(
     .map_wr_data  (map_wr_data),
     .map_ready    (map_ready),
     .evt_wr_valid (evt_wr_valid),
+    .evt_wr_addr  (evt_wr_addr),
     .evt_wr_data  (evt_wr_data),
-    .evt_wr_full  (evt_wr_full),
+    .evt_publish  (evt_publish),
+    .evt_wr_pointer    (evt_wr_pointer),
+    .evt_rd_pointer    (evt_rd_pointer),
+    .evt_pointer_reset (evt_pointer_reset),
     .bus_valid    (lnk_bus_valid),
     .bus_addr     (lnk_bus_addr),
     .bus_done     (lnk_bus_done),
@@ -268,8 +276,12 @@ module iocaste_nct #(
     .wr_clk      (lnk_clk_gated),
     .wr_rst      (lnk_rst),
     .wr_valid    (evt_wr_valid),
+    .wr_addr     (evt_wr_addr),
     .wr_data     (evt_wr_data),
-    .wr_full     (evt_wr_full),
+    .wr_publish  (evt_publish),
+    .wr_pointer  (evt_wr_pointer),
+    .wr_read_pointer (evt_rd_pointer),
+    .wr_pointer_reset(evt_pointer_reset),
     .rd_clk      (cor_clk_gated),
     .rd_rst      (cor_rst),
     .rd_avail    (evt_rd_avail),

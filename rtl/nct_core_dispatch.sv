@@ -41,6 +41,11 @@ module nct_core_dispatch
 
   dispatch_state_t state;
   logic            read_pending;
+  logic            pair_read;
+  logic            skip_read;
+  logic            second_waiting;
+  logic            second_issue;
+  logic            second_pending;
 
   // Sequence after reset
   always_ff @(posedge clk) begin
@@ -60,20 +65,32 @@ module nct_core_dispatch
     end
   end
 
-  // Read one event per cycle unless a record waits at the port
-  assign evt_rd_en = (state == RUN) && evt_rd_avail && !port_stall;
+  // Read one entry per cycle unless a record waits at the port, and drop a skip entry. The second
+  // event of a pair is issued like a read, in place of one, so that as many events are in flight
+  // behind a stall as with single events, and the macro output holds until it is taken.
+  assign second_issue = (pair_read || second_waiting) && !port_stall;
+  assign evt_rd_en = (state == RUN) && evt_rd_avail && !port_stall && !pair_read && !second_waiting;
   assign evt_rd_discard = (state == DISCARD) && evt_rd_avail;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       read_pending <= 1'b0;
-    else
+      second_waiting <= 1'b0;
+      second_pending <= 1'b0;
+    end else begin
       read_pending <= evt_rd_en;
+      second_waiting <= (pair_read || second_waiting) && port_stall;
+      second_pending <= second_issue;
+    end
   end
 
   // Decode the event leaving the FIFO macro
+  event_t       entry;
+  event_pair_t  pair;
+  narrow_event_t half;
   event_t       fifo_event;
   event_kind_t  kind;
+  logic         taken;
 
   // The payload is a union of the event formats
   /* verilator lint_off UNUSEDSIGNAL */
@@ -85,7 +102,27 @@ module nct_core_dispatch
   logic [15:0]  next_cid;
   logic         next_in_range;
 
-  assign fifo_event = event_t'(evt_rd_data);
+  assign entry = event_t'(evt_rd_data);
+  assign pair = event_pair_t'(evt_rd_data);
+  assign pair_read = read_pending && entry.kind == EV_PAIR;
+  assign skip_read = read_pending && entry.kind == EV_SKIP;
+
+  logic unused_bits;
+  assign unused_bits = ^pair.kind;
+  assign half = second_pending ? pair.second : pair.first;
+
+  // Take a whole entry, or one half of a pair
+  always_comb begin
+    if (pair_read || second_pending) begin
+      fifo_event.kind = half.kind;
+      fifo_event.timestamp = half.timestamp;
+      fifo_event.payload = 220'(half.payload);
+    end else begin
+      fifo_event = entry;
+    end
+  end
+
+  assign taken = (read_pending && !skip_read) || second_pending;
   assign fifo_sqe = ev_sqe_t'(fifo_event.payload);
   assign fifo_cqe = ev_cqe_t'(fifo_event.payload);
   assign kind = fifo_event.kind;
@@ -157,19 +194,19 @@ module nct_core_dispatch
       event_data <= 1'b0;
       event_gap <= 1'b0;
     end else begin
-      event_valid <= read_pending;
-      event_doorbell <= read_pending && kind == EV_DOORBELL;
-      event_sqe <= read_pending && kind == EV_SQE;
-      event_prp <= read_pending && kind == EV_PRP;
-      event_sgl <= read_pending && kind == EV_SGL;
-      event_cqe <= read_pending && kind == EV_CQE;
-      event_data <= read_pending && kind == EV_DATA;
-      event_gap <= read_pending && kind == EV_GAP;
+      event_valid <= taken;
+      event_doorbell <= taken && kind == EV_DOORBELL;
+      event_sqe <= taken && kind == EV_SQE;
+      event_prp <= taken && kind == EV_PRP;
+      event_sgl <= taken && kind == EV_SGL;
+      event_cqe <= taken && kind == EV_CQE;
+      event_data <= taken && kind == EV_DATA;
+      event_gap <= taken && kind == EV_GAP;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_pending) begin
+    if (taken) begin
       event_timestamp <= fifo_event.timestamp;
       event_payload <= fifo_event.payload;
       key_queue <= next_queue;

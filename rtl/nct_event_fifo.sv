@@ -4,8 +4,12 @@ module nct_event_fifo (
   input  logic         wr_clk,
   input  logic         wr_rst,
   input  logic         wr_valid,
+  input  logic [6:0]   wr_addr,
   input  logic [255:0] wr_data,
-  output logic         wr_full,
+  input  logic         wr_publish,
+  output logic [7:0]   wr_pointer,
+  output logic [7:0]   wr_read_pointer,
+  output logic         wr_pointer_reset,
   input  logic         rd_clk,
   input  logic         rd_rst,
   output logic         rd_avail,
@@ -24,6 +28,7 @@ module nct_event_fifo (
   logic [POINTER_BITS-1:0] rd_gray_at_wr;
   logic                    rd_rst_at_wr;
   logic                    wr_push;
+  logic                    wr_store;
 
   logic [POINTER_BITS-1:0] rd_binary;
   logic [POINTER_BITS-1:0] rd_binary_next;
@@ -60,10 +65,26 @@ module nct_event_fifo (
     .q  (wr_rst_at_rd)
   );
 
-  // Write side
-  assign wr_full = wr_gray == {~rd_gray_at_wr[POINTER_BITS-1:POINTER_BITS-2], rd_gray_at_wr[POINTER_BITS-3:0]};
-  assign wr_push = wr_valid && !wr_full && !wr_rst;
+  // Write side. The link side stores entries at the addresses it has allocated, possibly out of
+  // order, and publishes them to the core one at a time in order.
+  assign wr_store = wr_valid && !wr_rst;
+  assign wr_push = wr_publish && !wr_rst;
   assign wr_binary_next = wr_binary + 1'b1;
+  assign wr_pointer = wr_binary;
+  assign wr_pointer_reset = wr_rst && rd_rst_at_wr;
+
+  // Convert the synchronized read pointer for the link side's room count, and register it to keep
+  // the conversion off the merge decision. The count it gives is one cycle late, so never too high.
+  logic [POINTER_BITS-1:0] rd_binary_at_wr;
+
+  always_comb begin
+    rd_binary_at_wr[POINTER_BITS-1] = rd_gray_at_wr[POINTER_BITS-1];
+    for (int bit_index = POINTER_BITS - 2; bit_index >= 0; bit_index--)
+      rd_binary_at_wr[bit_index] = rd_binary_at_wr[bit_index + 1] ^ rd_gray_at_wr[bit_index];
+  end
+
+  always_ff @(posedge wr_clk)
+    wr_read_pointer <= rd_binary_at_wr;
 
   // Reset a pointer only while both domains are in reset. A reset of one
   // domain alone holds it, because a jump of several Gray bits would be
@@ -98,8 +119,8 @@ module nct_event_fifo (
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     nct_rf_128x64 u_ram (
       .wr_clk (wr_clk),
-      .wr_en  (wr_push),
-      .wr_addr(wr_binary[ADDR_BITS-1:0]),
+      .wr_en  (wr_store),
+      .wr_addr(wr_addr),
       .wr_data(wr_data[64*bank +: 64]),
       .wr_mask({64{1'b1}}),
       .rd_clk (rd_clk),

@@ -32,8 +32,12 @@ module nct_link
   input  logic [63:0]  map_wr_data,
   input  logic         map_ready,
   output logic         evt_wr_valid,
+  output logic [6:0]   evt_wr_addr,
   output logic [255:0] evt_wr_data,
-  input  logic         evt_wr_full,
+  output logic         evt_publish,
+  input  logic [7:0]   evt_wr_pointer,
+  input  logic [7:0]   evt_rd_pointer,
+  input  logic         evt_pointer_reset,
   input  logic         bus_valid,
   input  logic [9:0]   bus_addr,
   output logic         bus_done,
@@ -213,6 +217,7 @@ module nct_link
   logic [1:0]       ignored_doorbells;
   logic             walk_active;
   logic [31:0]      walk_timestamp;
+  logic [7:0]       walk_bound;
 
   // Outputs that the downstream decode leaves idle
   logic [1:0]         unused_dn_request_valid;
@@ -290,7 +295,8 @@ module nct_link
     .partial_completions(partial_completions),
     .ignored_doorbells  (ignored_doorbells),
     .walk_active        (walk_active),
-    .walk_timestamp     (walk_timestamp)
+    .walk_timestamp     (walk_timestamp),
+    .walk_bound         (walk_bound)
   );
 
   // Upstream decode: page-map requests and read tags
@@ -325,6 +331,7 @@ module nct_link
   logic [1:0]         unused_up_ignored_doorbells;
   logic               unused_up_walk_active;
   logic [31:0]        unused_up_walk_timestamp;
+  logic [7:0]         unused_up_walk_bound;
   event_t [3:0]       unused_up_events;
 
   nct_lnk_decode #(
@@ -382,7 +389,8 @@ module nct_link
     .partial_completions(unused_up_partial_completions),
     .ignored_doorbells  (unused_up_ignored_doorbells),
     .walk_active        (unused_up_walk_active),
-    .walk_timestamp     (unused_up_walk_timestamp)
+    .walk_timestamp     (unused_up_walk_timestamp),
+    .walk_bound         (unused_up_walk_bound)
   );
 
   // Page map
@@ -402,14 +410,28 @@ module nct_link
   logic [4:0]       result_queue;
   logic [9:0]       result_aux;
   logic             result_sgl;
+  logic             second_valid;
+  logic [31:0]      second_timestamp;
+  logic             second_write;
+  logic [7:0]       second_tag;
+  logic [10:0]      second_length;
+  logic             second_hit;
+  page_class_t      second_class;
+  logic [4:0]       second_queue;
+  logic [9:0]       second_aux;
   logic [3:0]       slot_read;
   logic [3:0][63:0] slot_data;
   logic [1:0]       slot_release;
   logic [1:0][3:0]  slot_release_index;
   logic [1:0]       lookup_drops;
-  logic             cache_hit;
+  logic [1:0]       cache_hits;
   logic             map_oldest_valid;
   logic [31:0]      map_oldest_timestamp;
+  logic             map_oldest_write;
+  logic [10:0]      map_oldest_length;
+  logic             map_oldest_waits;
+  logic             map_later_valid;
+  logic [31:0]      map_later_timestamp;
 
   nct_page_map u_page_map (
     .clk               (clk),
@@ -457,20 +479,36 @@ module nct_link
     .result_queue      (result_queue),
     .result_aux        (result_aux),
     .result_sgl        (result_sgl),
+    .second_valid      (second_valid),
+    .second_timestamp  (second_timestamp),
+    .second_write      (second_write),
+    .second_tag        (second_tag),
+    .second_length     (second_length),
+    .second_hit        (second_hit),
+    .second_class      (second_class),
+    .second_queue      (second_queue),
+    .second_aux        (second_aux),
     .slot_read         (slot_read),
     .slot_data         (slot_data),
     .slot_release      (slot_release),
     .slot_release_index(slot_release_index),
     .drops             (lookup_drops),
-    .cache_hit         (cache_hit),
+    .cache_hits        (cache_hits),
     .oldest_valid      (map_oldest_valid),
-    .oldest_timestamp  (map_oldest_timestamp)
+    .oldest_timestamp  (map_oldest_timestamp),
+    .oldest_write      (map_oldest_write),
+    .oldest_length     (map_oldest_length),
+    .oldest_waits      (map_oldest_waits),
+    .later_valid       (map_later_valid),
+    .later_timestamp   (map_later_timestamp)
   );
 
   // Tag log
   logic resolve_valid;
+  logic resolve_second_valid;
 
   assign resolve_valid = result_valid && result_ready && !result_write;
+  assign resolve_second_valid = second_valid && result_ready && !second_write;
 
   nct_tag_log u_tag_log (
     .clk            (clk),
@@ -496,7 +534,9 @@ module nct_link
     .resolve_aux    (result_aux),
     .resolve_sgl    (result_sgl),
     .resolve_address(result_address),
-    .resolve_length (result_length)
+    .resolve_length (result_length),
+    .resolve_second_valid(resolve_second_valid),
+    .resolve_second_tag  (second_tag)
   );
 
   // Events, oldest work first in each age list
@@ -504,7 +544,7 @@ module nct_link
   logic [3:0][31:0] dn_age;
   logic [3:0]       up_age_valid;
   logic [3:0][31:0] up_age;
-  logic             events_written;
+  logic [1:0]       events_written;
   logic [2:0]       events_dropped;
   logic [7:0]       cqe_excess;
 
@@ -520,6 +560,7 @@ module nct_link
     .timestamp         (timestamp),
     .down_valid        (dn_event_valid),
     .down_events       (dn_events),
+    .walk_bound        (walk_bound),
     .result_valid      (result_valid),
     .result_ready      (result_ready),
     .result_timestamp  (result_timestamp),
@@ -534,6 +575,14 @@ module nct_link
     .result_class      (result_class),
     .result_queue      (result_queue),
     .result_aux        (result_aux),
+    .second_valid      (second_valid),
+    .second_timestamp  (second_timestamp),
+    .second_write      (second_write),
+    .second_length     (second_length),
+    .second_hit        (second_hit),
+    .second_class      (second_class),
+    .second_queue      (second_queue),
+    .second_aux        (second_aux),
     .slot_read         (slot_read),
     .slot_data         (slot_data),
     .slot_release      (slot_release),
@@ -542,9 +591,18 @@ module nct_link
     .down_age          (dn_age),
     .up_age_valid      (up_age_valid),
     .up_age            (up_age),
+    .up_oldest_write   (map_oldest_write),
+    .up_oldest_length  (map_oldest_length),
+    .up_oldest_waits   (map_oldest_waits),
+    .up_later_valid    (map_later_valid),
+    .up_later_timestamp(map_later_timestamp),
     .evt_wr_valid      (evt_wr_valid),
+    .evt_wr_addr       (evt_wr_addr),
     .evt_wr_data       (evt_wr_data),
-    .evt_wr_full       (evt_wr_full),
+    .evt_publish       (evt_publish),
+    .evt_wr_pointer    (evt_wr_pointer),
+    .evt_rd_pointer    (evt_rd_pointer),
+    .evt_pointer_reset (evt_pointer_reset),
     .written           (events_written),
     .dropped           (events_dropped),
     .cqe_excess        (cqe_excess)
@@ -571,7 +629,7 @@ module nct_link
     .lookup_drops       (lookup_drops),
     .unknown_completions(unknown_completions),
     .ignored_doorbells  (ignored_doorbells),
-    .cache_hits         (cache_hit),
+    .cache_hits         (cache_hits),
     .partial_completions(partial_completions),
     .cqe_excess         (cqe_excess),
     .bus_valid          (bus_valid),

@@ -64,7 +64,8 @@ module nct_lnk_decode
   output logic [1:0]            partial_completions,
   output logic [1:0]            ignored_doorbells,
   output logic                  walk_active,
-  output logic [31:0]           walk_timestamp
+  output logic [31:0]           walk_timestamp,
+  output logic [7:0]            walk_bound
 );
 
   // Address bytes are big-endian in the header
@@ -218,7 +219,8 @@ module nct_lnk_decode
       .short_events     (short_events),
       .partial          (walk_partial),
       .active           (walk_active),
-      .active_timestamp (walk_timestamp)
+      .active_timestamp (walk_timestamp),
+      .active_bound     (walk_bound)
     );
 
     // Doorbell events
@@ -360,6 +362,7 @@ module nct_lnk_decode
     assign ignored_doorbells = '0;
     assign walk_active = 1'b0;
     assign walk_timestamp = '0;
+    assign walk_bound = '0;
 
     logic unused_inputs;
     assign unused_inputs = ^{cfg_db_page, cfg_dstrd, window_load, window_next, window_timestamp, tag_unresolved, tag_walk, tag_lost,

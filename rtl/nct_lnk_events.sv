@@ -10,6 +10,7 @@ module nct_lnk_events
   // Downstream events, oldest first
   input  logic [3:0]       down_valid,
   input  event_t [3:0]     down_events,
+  input  logic [7:0]       walk_bound,
   // Lookup results
   input  logic             result_valid,
   output logic             result_ready,
@@ -25,6 +26,14 @@ module nct_lnk_events
   input  page_class_t      result_class,
   input  logic [4:0]       result_queue,
   input  logic [9:0]       result_aux,
+  input  logic             second_valid,
+  input  logic [31:0]      second_timestamp,
+  input  logic             second_write,
+  input  logic [10:0]      second_length,
+  input  logic             second_hit,
+  input  page_class_t      second_class,
+  input  logic [4:0]       second_queue,
+  input  logic [9:0]       second_aux,
   output logic [3:0]       slot_read,
   input  logic [3:0][63:0] slot_data,
   output logic [1:0]       slot_release,
@@ -34,12 +43,21 @@ module nct_lnk_events
   input  logic [3:0][31:0] down_age,
   input  logic [3:0]       up_age_valid,
   input  logic [3:0][31:0] up_age,
+  input  logic             up_oldest_write,
+  input  logic [10:0]      up_oldest_length,
+  input  logic             up_oldest_waits,
+  input  logic             up_later_valid,
+  input  logic [31:0]      up_later_timestamp,
   // Event FIFO
   output logic             evt_wr_valid,
+  output logic [6:0]       evt_wr_addr,
   output logic [255:0]     evt_wr_data,
-  input  logic             evt_wr_full,
+  output logic             evt_publish,
+  input  logic [7:0]       evt_wr_pointer,
+  input  logic [7:0]       evt_rd_pointer,
+  input  logic             evt_pointer_reset,
   // Counts
-  output logic             written,
+  output logic [1:0]       written,
   output logic [2:0]       dropped,
   output logic [7:0]       cqe_excess
 );
@@ -61,9 +79,38 @@ module nct_lnk_events
       timestamp <= timestamp + 1'b1;
   end
 
-  // Upstream events, one per cycle from each lookup result
+  // Reservations, one per direction, for a TLP whose events come after those of later TLPs of the
+  // other direction
+  logic       down_reserved;
+  logic       down_reserve_open;
+  logic [7:0] down_reserve_base;
+  logic [7:0] down_reserve_size;
+  logic [7:0] down_reserve_used;
+  logic [7:0] down_reserve_pushed;
+  logic [31:0] down_reserve_timestamp;
+  logic       up_reserved;
+  logic       up_reserve_waiting;
+  logic [7:0] up_reserve_base;
+  logic [7:0] up_reserve_size;
+  logic [7:0] up_reserve_used;
+  logic [2:0] up_reserve_left;
+  logic       reserve_down;
+  logic       reserve_up;
+  logic [7:0] reserve_base;
+
+  // Upstream events, up to two per cycle from one or two lookup results
+  localparam int UP_FIELD_BITS = 79;
+
+  typedef struct packed {
+    logic                     reserved;
+    logic                     cqe;
+    logic [TS_BITS-1:0]       timestamp;
+    logic [UP_FIELD_BITS-1:0] fields;
+  } up_entry_t;
+
   logic        serial_valid;
   logic        serial_cqe;
+  logic        serial_reserved;
   logic [31:0] serial_timestamp;
   logic [4:0]  serial_queue;
   logic [9:0]  serial_aux;
@@ -73,41 +120,53 @@ module nct_lnk_events
   logic        serial_has_slot;
   logic [3:0]  serial_slot;
   logic [2:0]  serial_count;
-  logic [1:0]  serial_index;
-  logic        serial_last;
+  logic        serial_extra;
+  logic [31:0] extra_timestamp;
+  logic [4:0]  extra_queue;
+  logic [9:0]  extra_aux;
+  logic        extra_write;
+  logic [10:0] extra_length;
+  logic [2:0]  serial_index;
+  logic [2:0]  serial_total;
+  logic [2:0]  serial_pushed;
   logic        serial_done;
   logic        serial_free;
   logic [8:0]  result_entries;
   logic [2:0]  result_cqe_count;
   logic [7:0]  result_cqe_excess;
   logic        result_good;
+  logic        result_cq_page;
   logic        result_cq;
   logic        result_data;
   logic        result_take;
-  logic [63:0] entry_words;
-  ev_data_t    data_payload;
-  ev_cqe_t     cqe_payload;
-  logic        up_accepted;
+  logic        second_data;
+  logic [1:0]  up_push_valid;
+  up_entry_t [1:0] up_push;
+  logic [1:0]  up_accepted;
 
   // Up to four completion entries per write, the rest are counted
   assign result_entries = result_length[10:2];
   assign result_cqe_count = (result_entries >= 9'd4) ? 3'd4 : result_entries[2:0];
   assign result_cqe_excess = (result_entries > 9'd4) ? 8'(result_entries - 9'd4) : 8'd0;
   assign result_good = !(result_has_slot && result_slot_bad);
-  assign result_cq = result_good && result_hit && result_write && result_class == PAGE_CQ && result_cqe_count != 3'd0;
+  assign result_cq_page = result_hit && result_write && result_class == PAGE_CQ && result_cqe_count != 3'd0;
+  assign result_cq = result_good && result_cq_page;
   assign result_data = result_good && result_hit && result_class == PAGE_DATA;
-  assign serial_last = !serial_cqe || 3'(serial_index) + 3'd1 == serial_count;
-  assign serial_done = serial_valid && up_accepted && serial_last;
+  assign second_data = second_valid && second_hit && second_class == PAGE_DATA;
+  assign serial_total = serial_count + 3'(serial_extra);
+  assign serial_pushed = 3'(up_accepted[0]) + 3'(up_accepted[1]);
+  assign serial_done = serial_valid && serial_index + serial_pushed == serial_total;
   assign serial_free = !serial_valid || serial_done;
 
-  // A result waits until the later entries of its write are in its slot
+  // A result waits until the later entries of its write are in its slot. The second result is
+  // taken with the first.
   assign result_ready = serial_free && (!result_has_slot || result_slot_ready);
   assign result_take = result_valid && result_ready;
 
   always_ff @(posedge clk) begin
     if (flush)
       serial_valid <= 1'b0;
-    else if (result_take && (result_cq || result_data))
+    else if (result_take && (result_cq || result_data || second_data))
       serial_valid <= 1'b1;
     else if (serial_done)
       serial_valid <= 1'b0;
@@ -116,6 +175,7 @@ module nct_lnk_events
   always_ff @(posedge clk) begin
     if (result_take) begin
       serial_cqe <= result_cq;
+      serial_reserved <= up_reserve_waiting;
       serial_timestamp <= result_timestamp;
       serial_queue <= result_queue;
       serial_aux <= result_aux;
@@ -124,10 +184,16 @@ module nct_lnk_events
       serial_entry <= result_address[9:2];
       serial_has_slot <= result_has_slot;
       serial_slot <= result_slot;
-      serial_count <= result_cqe_count;
-      serial_index <= 2'd0;
-    end else if (serial_valid && up_accepted) begin
-      serial_index <= serial_index + 1'b1;
+      serial_count <= result_cq ? result_cqe_count : 3'(result_data);
+      serial_extra <= second_data;
+      extra_timestamp <= second_timestamp;
+      extra_queue <= second_queue;
+      extra_aux <= second_aux;
+      extra_write <= second_write;
+      extra_length <= second_length;
+      serial_index <= 3'd0;
+    end else if (serial_valid) begin
+      serial_index <= serial_index + serial_pushed;
     end
   end
 
@@ -139,62 +205,82 @@ module nct_lnk_events
   assign slot_release_index[1] = result_slot;
   assign cqe_excess = (result_take && result_cq) ? result_cqe_excess : 8'd0;
 
-  // Queued events keep only the payload bits that their kinds use. The widest are the 79 of a
-  // completion entry and the 217 of an SGL event, and the padding above them is rebuilt as zero.
-  localparam int UP_FIELD_BITS = 79;
-  localparam int DOWN_FIELD_BITS = 217;
-
-  typedef struct packed {
-    logic                       cqe;
-    logic [TS_BITS-1:0]         timestamp;
-    logic [UP_FIELD_BITS-1:0]   fields;
-  } up_entry_t;
-
-  typedef struct packed {
-    logic [2:0]                 kind;
-    logic [TS_BITS-1:0]         timestamp;
-    logic [DOWN_FIELD_BITS-1:0] fields;
-  } queued_event_t;
-
-  up_entry_t up_push;
-
-  // Build the data or completion entry fields
-  assign entry_words = slot_data[serial_index];
+  // Build the next two events of the results being sent
+  logic [1:0][2:0] event_index;
+  ev_data_t  [1:0] data_payload;
+  ev_cqe_t   [1:0] cqe_payload;
+  logic [1:0][63:0] entry_words;
 
   always_comb begin
-    data_payload = '0;
-    data_payload.bytes = {serial_length, 2'b00};
-    data_payload.queue = serial_queue;
-    data_payload.cmd = serial_aux;
-    data_payload.is_write = serial_write;
-    cqe_payload = '0;
-    cqe_payload.cid = entry_words[47:32];
-    cqe_payload.status = entry_words[63:49];
-    cqe_payload.phase = entry_words[48];
-    cqe_payload.sq_head = entry_words[15:0];
-    cqe_payload.sqid = entry_words[31:16];
-    cqe_payload.cq = serial_queue;
-    cqe_payload.cq_slot = {serial_aux[1:0], serial_entry + 8'(serial_index)};
-    up_push.cqe = serial_cqe;
-    up_push.timestamp = serial_timestamp;
-    if (serial_cqe)
-      up_push.fields = UP_FIELD_BITS'(cqe_payload);
-    else
-      up_push.fields = UP_FIELD_BITS'(data_payload);
+    for (int port = 0; port < 2; port++) begin
+      event_index[port] = serial_index + 3'(port);
+      entry_words[port] = slot_data[event_index[port][1:0]];
+      data_payload[port] = '0;
+      cqe_payload[port] = '0;
+      cqe_payload[port].cid = entry_words[port][47:32];
+      cqe_payload[port].status = entry_words[port][63:49];
+      cqe_payload[port].phase = entry_words[port][48];
+      cqe_payload[port].sq_head = entry_words[port][15:0];
+      cqe_payload[port].sqid = entry_words[port][31:16];
+      cqe_payload[port].cq = serial_queue;
+      cqe_payload[port].cq_slot = {serial_aux[1:0], serial_entry + 8'(event_index[port])};
+      up_push[port].reserved = serial_reserved && event_index[port] < serial_count;
+      if (event_index[port] < serial_count) begin
+        data_payload[port].bytes = {serial_length, 2'b00};
+        data_payload[port].queue = serial_queue;
+        data_payload[port].cmd = serial_aux;
+        data_payload[port].is_write = serial_write;
+        up_push[port].cqe = serial_cqe;
+        up_push[port].timestamp = serial_timestamp;
+      end else begin
+        data_payload[port].bytes = {extra_length, 2'b00};
+        data_payload[port].queue = extra_queue;
+        data_payload[port].cmd = extra_aux;
+        data_payload[port].is_write = extra_write;
+        up_push[port].cqe = 1'b0;
+        up_push[port].timestamp = extra_timestamp;
+      end
+      if (up_push[port].cqe)
+        up_push[port].fields = UP_FIELD_BITS'(cqe_payload[port]);
+      else
+        up_push[port].fields = UP_FIELD_BITS'(data_payload[port]);
+      up_push_valid[port] = serial_valid && event_index[port] < serial_total;
+    end
   end
 
-  // Per-direction queues. Doorbells wait in a deeper queue of their own, so that a burst of them
-  // does not overflow. Every downstream event keeps its place in the order as a number.
-  localparam int ORDER_BITS = 5;
+  logic [1:0]      up_head_valid;
+  up_entry_t [1:0] up_head;
+  logic [1:0]      up_pop;
+
+  nct_lnk_queue #(
+    .WIDTH($bits(up_entry_t)),
+    .DEPTH(4),
+    .PORTS(2)
+  ) u_up_queue (
+    .clk          (clk),
+    .flush        (flush),
+    .push_valid   (up_push_valid),
+    .push_data    (up_push),
+    .push_accepted(up_accepted),
+    .pop_count    (up_pop),
+    .head_valid   (up_head_valid),
+    .head_data    (up_head)
+  );
+
+  // Downstream queues. Wide events keep only the payload bits that their kinds use, 217 for an SGL
+  // event. Doorbells wait in a deeper queue of their own, and a queue of one bit per event keeps
+  // the order in which the two were filled.
+  localparam int DOWN_FIELD_BITS = 217;
   localparam int DOORBELL_DEPTH = 16;
 
   typedef struct packed {
-    logic [ORDER_BITS-1:0] order;
-    queued_event_t         content;
+    logic                       reserved;
+    logic [2:0]                 kind;
+    logic [TS_BITS-1:0]         timestamp;
+    logic [DOWN_FIELD_BITS-1:0] fields;
   } wide_entry_t;
 
   typedef struct packed {
-    logic [ORDER_BITS-1:0] order;
     logic [31:0]           timestamp;
     logic                  is_cq;
     logic [4:0]            queue_index;
@@ -204,55 +290,45 @@ module nct_lnk_events
   logic [3:0]                  wide_valid;
   wide_entry_t [3:0]           wide_push;
   logic [3:0]                  wide_accepted;
-  logic                        wide_head_valid;
-  wide_entry_t                 wide_head;
-  logic                        wide_waiting;
-  logic                        wide_next;
+  logic [1:0]                  wide_head_valid;
+  wide_entry_t [1:0]           wide_head;
+  logic [1:0]                  wide_pop;
   logic [1:0]                  bell_valid;
   bell_entry_t [1:0]           bell_push;
   logic [1:0]                  bell_accepted;
-  logic                        bell_head_valid;
-  bell_entry_t                 bell_head;
-  logic                        bell_waiting;
+  logic [1:0]                  bell_head_valid;
+  bell_entry_t [1:0]           bell_head;
+  logic [1:0]                  bell_pop;
   logic [3:0]                  down_accepted;
-  logic [3:0][ORDER_BITS-1:0]  push_order;
-  logic [ORDER_BITS-1:0]       order_count;
-  logic [ORDER_BITS-1:0]       next_push;
-  logic [ORDER_BITS-1:0]       next_pop;
-  logic                        bell_next;
-  ev_doorbell_t                bell_payload;
-  logic                        down_head_valid;
-  queued_event_t               down_head;
-  logic                        down_pop;
-  logic                        down_busy;
-  logic                        up_head_valid;
-  up_entry_t                   up_entry;
-  queued_event_t               up_head;
-  logic                        up_pop;
-  logic                        up_waiting;
-  logic                        up_busy;
+  logic [3:0]                  down_is_bell;
+  logic [1:0]                  order_valid;
+  logic [1:0]                  order_bell;
+  logic [1:0]                  order_pop;
+  logic                        walk_reserved;
+  logic [2:0]                  walk_pushed;
 
-  // Number the accepted events in arrival order
+  // Walked events count against the walk's reservation from the cycle in which it is made
+  assign walk_reserved = reserve_down || (down_reserve_open && down_age_valid[0] && down_age[0] == down_reserve_timestamp);
+
+  // Note the queue of each accepted event in arrival order
   always_comb begin
-    order_count = next_push;
     for (int port = 0; port < 4; port++) begin
       wide_valid[port] = down_valid[port] && down_events[port].kind != EV_DOORBELL;
-      wide_push[port].content.kind = 3'(down_events[port].kind);
-      wide_push[port].content.timestamp = down_events[port].timestamp;
-      wide_push[port].content.fields = DOWN_FIELD_BITS'(down_events[port].payload);
-      down_accepted[port] = wide_accepted[port] || (port >= 2 && bell_accepted[port % 2]);
-      push_order[port] = order_count;
-      wide_push[port].order = order_count;
-      order_count = order_count + ORDER_BITS'(down_accepted[port]);
+      wide_push[port].reserved = port < 2 && walk_reserved;
+      wide_push[port].kind = 3'(down_events[port].kind);
+      wide_push[port].timestamp = down_events[port].timestamp;
+      wide_push[port].fields = DOWN_FIELD_BITS'(down_events[port].payload);
+      down_is_bell[port] = port >= 2 && bell_accepted[port % 2];
+      down_accepted[port] = wide_accepted[port] || down_is_bell[port];
     end
     for (int slot = 0; slot < 2; slot++) begin
       bell_valid[slot] = down_valid[slot + 2] && down_events[slot + 2].kind == EV_DOORBELL;
-      bell_push[slot].order = push_order[slot + 2];
       bell_push[slot].timestamp = down_events[slot + 2].timestamp;
       bell_push[slot].is_cq = down_events[slot + 2].payload[21];
       bell_push[slot].queue_index = down_events[slot + 2].payload[20:16];
       bell_push[slot].value = down_events[slot + 2].payload[15:0];
     end
+    walk_pushed = 3'(wide_accepted[0] && walk_reserved) + 3'(wide_accepted[1] && walk_reserved);
   end
 
   nct_lnk_queue #(
@@ -265,10 +341,27 @@ module nct_lnk_events
     .push_valid   (wide_valid),
     .push_data    (wide_push),
     .push_accepted(wide_accepted),
-    .pop          (down_pop && wide_next),
+    .pop_count    (wide_pop),
     .head_valid   (wide_head_valid),
-    .head_data    (wide_head),
-    .waiting      (wide_waiting)
+    .head_data    (wide_head)
+  );
+
+  // Every accepted event has a place here, since the queue holds as many as the other two
+  logic [3:0] unused_order_accepted;
+
+  nct_lnk_queue #(
+    .WIDTH(1),
+    .DEPTH(DOORBELL_DEPTH + 4),
+    .PORTS(4)
+  ) u_order_queue (
+    .clk          (clk),
+    .flush        (flush),
+    .push_valid   (down_accepted),
+    .push_data    (down_is_bell),
+    .push_accepted(unused_order_accepted),
+    .pop_count    (order_pop),
+    .head_valid   (order_valid),
+    .head_data    (order_bell)
   );
 
   nct_lnk_queue #(
@@ -281,80 +374,93 @@ module nct_lnk_events
     .push_valid   (bell_valid),
     .push_data    (bell_push),
     .push_accepted(bell_accepted),
-    .pop          (down_pop && bell_next),
+    .pop_count    (bell_pop),
     .head_valid   (bell_head_valid),
-    .head_data    (bell_head),
-    .waiting      (bell_waiting)
+    .head_data    (bell_head)
   );
 
-  always_ff @(posedge clk) begin
-    if (flush) begin
-      next_push <= '0;
-      next_pop <= '0;
-    end else begin
-      next_push <= order_count;
-      next_pop <= next_pop + ORDER_BITS'(down_pop);
-    end
-  end
+  // The downstream head is whichever queue holds the next number. Two doorbells in a row can leave
+  // together.
+  logic                  bell_next;
+  logic                  wide_next;
+  logic                  bell_pair;
+  logic                  down_head_valid;
+  logic                  down_head_reserved;
+  logic [31:0]           down_head_timestamp;
+  logic [31:0]           down_second_timestamp;
+  narrow_event_t [1:0]   bell_events;
+  event_t                wide_event;
 
-  // The downstream head is whichever queue holds the next number. While the next event is still
-  // on its way to a head register, the direction is busy and the other one waits.
-  assign bell_next = bell_head_valid && bell_head.order == next_pop;
-  assign wide_next = wide_head_valid && wide_head.order == next_pop;
+  assign bell_next = order_valid[0] && order_bell[0];
+  assign wide_next = order_valid[0] && !order_bell[0];
+  assign bell_pair = bell_next && order_valid[1] && order_bell[1];
   assign down_head_valid = bell_next || wide_next;
-  assign down_busy = !down_head_valid && (wide_head_valid || wide_waiting || bell_head_valid || bell_waiting);
-  assign up_busy = !up_head_valid && up_waiting;
+  assign down_head_reserved = wide_next && wide_head[0].reserved;
+  assign down_head_timestamp = bell_next ? bell_head[0].timestamp : wide_head[0].timestamp;
+  assign down_second_timestamp = bell_head[1].timestamp;
 
   always_comb begin
-    bell_payload = '0;
-    bell_payload.value = bell_head.value;
-    bell_payload.queue = bell_head.queue_index;
-    bell_payload.is_cq = bell_head.is_cq;
-    if (bell_next) begin
-      down_head.kind = 3'(EV_DOORBELL);
-      down_head.timestamp = bell_head.timestamp;
-      down_head.fields = DOWN_FIELD_BITS'(bell_payload);
-    end else begin
-      down_head = wide_head.content;
+    for (int index = 0; index < 2; index++) begin
+      bell_events[index].kind = EV_DOORBELL;
+      bell_events[index].timestamp = bell_head[index].timestamp;
+      bell_events[index].payload = NARROW_PAYLOAD_BITS'({bell_head[index].is_cq, bell_head[index].queue_index,
+                                                         bell_head[index].value});
+    end
+    wide_event.kind = event_kind_t'({1'b0, wide_head[0].kind});
+    wide_event.timestamp = wide_head[0].timestamp;
+    wide_event.payload = 220'(wide_head[0].fields);
+  end
+
+  // Rebuild the upstream heads
+  narrow_event_t [1:0] up_events;
+  logic                up_pair;
+
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      up_events[index].kind = up_head[index].cqe ? EV_CQE : EV_DATA;
+      up_events[index].timestamp = up_head[index].timestamp;
+      up_events[index].payload = NARROW_PAYLOAD_BITS'(up_head[index].fields);
     end
   end
 
-  nct_lnk_queue #(
-    .WIDTH($bits(up_entry_t)),
-    .DEPTH(2),
-    .PORTS(1)
-  ) u_up_queue (
-    .clk          (clk),
-    .flush        (flush),
-    .push_valid   (serial_valid),
-    .push_data    (up_push),
-    .push_accepted(up_accepted),
-    .pop          (up_pop),
-    .head_valid   (up_head_valid),
-    .head_data    (up_entry),
-    .waiting      (up_waiting)
-  );
+  assign up_pair = up_head_valid[1] && up_head[1].reserved == up_head[0].reserved;
 
-  // Rebuild the upstream head
-  assign up_head.kind = up_entry.cqe ? 3'(EV_CQE) : 3'(EV_DATA);
-  assign up_head.timestamp = up_entry.timestamp;
-  assign up_head.fields = DOWN_FIELD_BITS'(up_entry.fields);
-
-  // Oldest timestamp that each direction may still produce
+  // Oldest timestamp that each direction may still produce. A reserved TLP no longer holds the
+  // other direction back.
   logic [31:0] down_horizon;
   logic [31:0] up_horizon;
+  logic        up_horizon_waits;
+  logic [7:0]  up_horizon_need;
+  logic [8:0]  oldest_entries;
 
   always_ff @(posedge clk) begin
     down_horizon <= timestamp;
-    for (int stage = 3; stage >= 0; stage--)
+    for (int stage = 3; stage >= 1; stage--)
       if (down_age_valid[stage])
         down_horizon <= down_age[stage];
+    if (down_age_valid[0] && !walk_reserved)
+      down_horizon <= down_age[0];
     up_horizon <= timestamp;
-    for (int stage = 3; stage >= 0; stage--)
+    for (int stage = 3; stage >= 1; stage--)
       if (up_age_valid[stage])
         up_horizon <= up_age[stage];
-    if (serial_valid)
+    if (up_reserve_waiting) begin
+      if (up_later_valid)
+        up_horizon <= up_later_timestamp;
+    end else if (up_age_valid[0]) begin
+      up_horizon <= up_age[0];
+    end
+    if (serial_valid && !serial_reserved)
       up_horizon <= serial_timestamp;
+  end
+
+  // Note whether the upstream horizon is a write whose result waits for its last beat, and the places
+  // that it needs: at most four completion entries, two to an entry
+  assign oldest_entries = up_oldest_length[10:2];
+
+  always_ff @(posedge clk) begin
+    up_horizon_waits <= up_age_valid[0] && up_oldest_waits && !up_reserve_waiting && !(serial_valid && !serial_reserved);
+    up_horizon_need <= !up_oldest_write ? 8'd1 : (oldest_entries >= 9'd3) ? 8'd2 : 8'd1;
   end
 
   // Gap state
@@ -367,45 +473,183 @@ module nct_lnk_events
   ev_gap_t     gap_payload;
   event_t      gap_event;
 
-  // Choose the oldest of the gap and both heads, downstream first on a tie
+  // Choose the oldest of the gap and both heads, downstream first on a tie. Reserved events are
+  // written at their own places first.
   logic [31:0] down_bound;
   logic [31:0] up_bound;
   logic        gap_ok;
   logic        down_ok;
   logic        up_ok;
+  logic        down_pair_ok;
+  logic        up_pair_ok;
+  logic        up_head_reserved;
+  logic        down_normal;
+  logic        up_normal;
 
-  assign down_bound = down_head_valid ? down_head.timestamp : down_horizon;
-  assign up_bound = up_head_valid ? up_head.timestamp : up_horizon;
+  assign up_head_reserved = up_head_valid[0] && up_head[0].reserved;
+  assign down_normal = down_head_valid && !down_head_reserved;
+  assign up_normal = up_head_valid[0] && !up_head_reserved;
+  assign down_bound = down_normal ? down_head_timestamp : down_horizon;
+  assign up_bound = up_normal ? up_head[0].timestamp : up_horizon;
   assign gap_open = gap_pending && !gap_in_output;
-  assign gap_ok = enable && !down_busy && !up_busy && gap_open && not_after(gap_timestamp, down_bound)
+  assign gap_ok = enable && !down_head_reserved && !up_head_reserved && gap_open && not_after(gap_timestamp, down_bound)
                && not_after(gap_timestamp, up_bound);
-  assign down_ok = enable && !up_busy && down_head_valid && !(gap_open && not_after(gap_timestamp, down_head.timestamp))
-                && not_after(down_head.timestamp, up_bound);
-  assign up_ok = enable && !down_busy && up_head_valid && !(gap_open && not_after(gap_timestamp, up_head.timestamp))
-              && !not_after(down_bound, up_head.timestamp);
+  assign down_ok = enable && !up_head_reserved && down_normal && !(gap_open && not_after(gap_timestamp, down_head_timestamp))
+                && not_after(down_head_timestamp, up_bound);
+  assign up_ok = enable && !down_head_reserved && up_normal && !(gap_open && not_after(gap_timestamp, up_head[0].timestamp))
+              && !not_after(down_bound, up_head[0].timestamp);
+  assign down_pair_ok = bell_pair && !(gap_open && not_after(gap_timestamp, down_second_timestamp))
+                     && not_after(down_second_timestamp, up_bound);
+  assign up_pair_ok = up_pair && !(gap_open && not_after(gap_timestamp, up_head[1].timestamp))
+                   && !not_after(down_bound, up_head[1].timestamp);
+
+  // Room in the FIFO, counted from the core's read pointer
+  logic [7:0] allocated;
+  logic [7:0] used;
+  logic       full;
+
+  assign used = allocated - evt_rd_pointer;
+  assign full = used[7];
 
   // Output register, which drops an event at a full FIFO and holds a gap
-  logic        output_valid;
-  logic        output_active;
-  logic        output_gap;
-  queued_event_t output_event;
-  event_t      output_word;
-  logic        output_write;
-  logic        output_drop;
-  logic        output_stuck;
-  logic        output_free;
-  logic        load;
-  logic        merge_drop;
+  logic          output_valid;
+  logic          output_active;
+  logic          output_gap;
+  logic          output_placed;
+  logic [6:0]    output_address;
+  logic [255:0]  output_entry;
+  logic [1:0]    output_events;
+  logic [31:0]   output_timestamp;
+  logic          output_write;
+  logic          output_drop;
+  logic          output_stuck;
+  logic          output_free;
+  logic          load;
+  logic          merge_drop;
+  logic          down_take;
+  logic          up_take;
 
+  // Reserved places are filled first, in the order of their own TLP, then ended with skip entries
+  // once the TLP has given all it will
+  logic place_down;
+  logic place_up;
+  logic skip_down;
+  logic skip_up;
+  logic down_skip_armed;
+  logic up_skip_armed;
+  logic placing;
+
+  assign place_down = down_head_reserved;
+  assign place_up = !place_down && up_head_reserved && (up_pair || up_reserve_left == 3'd1);
+  assign skip_down = !place_down && !place_up && down_skip_armed;
+  assign skip_up = !place_down && !place_up && !down_skip_armed && up_skip_armed;
+  assign placing = place_down || place_up || skip_down || skip_up;
+
+  // A gap held at a full FIFO gives way to a reserved place, whose room is already counted
   assign output_active = output_valid && enable;
-  assign output_write = output_active && !evt_wr_full;
-  assign output_drop = output_active && !output_gap && evt_wr_full;
-  assign output_stuck = output_active && output_gap && evt_wr_full;
-  assign output_free = !output_valid || output_write || output_drop;
-  assign load = output_free && !output_drop && (gap_ok || down_ok || up_ok);
-  assign merge_drop = output_stuck && (down_ok || up_ok);
-  assign down_pop = (load || merge_drop) && down_ok;
-  assign up_pop = (load || merge_drop) && up_ok;
+  assign output_write = output_active && (output_placed || !full);
+  assign output_drop = output_active && !output_placed && !output_gap && full;
+  assign output_stuck = output_active && output_gap && full;
+  assign output_free = !output_valid || output_write || output_drop || (output_stuck && placing);
+
+  // Reserve places for a TLP that holds the other direction's oldest event back for long: a walked
+  // completion downstream, or a write upstream whose result waits for its last beat. The write is
+  // the one that set the registered horizon, unless its result is taken in this cycle.
+  logic [7:0] up_reserve_need;
+
+  assign up_reserve_need = up_horizon_need;
+  assign reserve_down = enable && !down_reserved && output_free && !placing && down_age_valid[0]
+                     && down_horizon == down_age[0] && !down_head_valid && up_normal
+                     && not_after(down_horizon, up_head[0].timestamp)
+                     && !(gap_open && not_after(gap_timestamp, down_horizon))
+                     && 9'(used) + 9'(output_write && !output_placed) + 9'(walk_bound) <= 9'd128;
+  assign reserve_up = enable && !up_reserved && output_free && !placing && !reserve_down && up_horizon_waits
+                   && !result_take && !serial_valid && !up_head_valid[0] && down_normal && !not_after(down_head_timestamp, up_horizon)
+                   && !(gap_open && not_after(gap_timestamp, up_horizon))
+                   && 9'(used) + 9'(output_write && !output_placed) + 9'(up_reserve_need) <= 9'd128;
+
+  // Merge, pairing two narrow events of one direction. An entry that may find the FIFO full
+  // carries one event, so that a gap names a run of events in link order.
+  logic        down_two;
+  logic        up_two;
+  logic        pair_room;
+  event_pair_t pair_entry;
+  logic [255:0] normal_entry;
+  logic [1:0]  normal_events;
+  logic [31:0] normal_timestamp;
+  logic        normal;
+
+  assign pair_room = !full && !(used == 8'd127 && output_write && !output_placed);
+  assign down_two = pair_room && down_ok && down_pair_ok;
+  assign up_two = pair_room && !down_ok && up_ok && up_pair_ok;
+
+  always_comb begin
+    pair_entry.kind = EV_PAIR;
+    pair_entry.first = down_ok ? bell_events[0] : up_events[0];
+    pair_entry.second = down_ok ? bell_events[1] : up_events[1];
+    normal_timestamp = down_ok ? down_head_timestamp : up_head[0].timestamp;
+    normal_events = (down_two || up_two) ? 2'd2 : 2'd1;
+    if (down_two || up_two)
+      normal_entry = pair_entry;
+    else if (down_ok && wide_next)
+      normal_entry = wide_event;
+    else if (down_ok)
+      normal_entry = {EV_DOORBELL, bell_events[0].timestamp, 220'(bell_events[0].payload)};
+    else
+      normal_entry = {up_events[0].kind, up_events[0].timestamp, 220'(up_events[0].payload)};
+  end
+
+  // Entries written at reserved places
+  event_pair_t  up_pair_entry;
+  logic [255:0] placed_entry;
+  logic [7:0]   placed_pointer;
+  logic [1:0]   placed_events;
+
+  always_comb begin
+    up_pair_entry.kind = EV_PAIR;
+    up_pair_entry.first = up_events[0];
+    up_pair_entry.second = up_events[1];
+    if (place_down) begin
+      placed_entry = wide_event;
+      placed_pointer = down_reserve_base + down_reserve_used;
+      placed_events = 2'd1;
+    end else if (place_up) begin
+      placed_entry = up_pair ? up_pair_entry : {up_events[0].kind, up_events[0].timestamp, 220'(up_events[0].payload)};
+      placed_pointer = up_reserve_base + up_reserve_used;
+      placed_events = up_pair ? 2'd2 : 2'd1;
+    end else begin
+      placed_entry = {EV_SKIP, 252'd0};
+      placed_pointer = skip_down ? down_reserve_base + down_reserve_used : up_reserve_base + up_reserve_used;
+      placed_events = 2'd0;
+    end
+  end
+
+  assign normal = gap_ok || down_ok || up_ok;
+  assign load = output_free && !output_drop && (placing || normal) && !reserve_down && !reserve_up;
+  assign merge_drop = output_stuck && !placing && (down_ok || up_ok);
+  assign down_take = ((load && !placing && !gap_ok) || merge_drop) && down_ok;
+  assign up_take = ((load && !placing && !gap_ok) || merge_drop) && up_ok && !down_ok;
+
+  // Pop what was taken
+  always_comb begin
+    wide_pop = 2'd0;
+    bell_pop = 2'd0;
+    up_pop = 2'd0;
+    if (load && place_down)
+      wide_pop = 2'd1;
+    if (load && place_up)
+      up_pop = up_pair ? 2'd2 : 2'd1;
+    if (down_take) begin
+      if (wide_next)
+        wide_pop = 2'd1;
+      else
+        bell_pop = (down_two && !merge_drop) ? 2'd2 : 2'd1;
+    end
+    if (up_take)
+      up_pop = (up_two && !merge_drop) ? 2'd2 : 2'd1;
+  end
+
+  assign order_pop = wide_pop + bell_pop;
 
   always_ff @(posedge clk) begin
     if (flush)
@@ -418,8 +662,12 @@ module nct_lnk_events
 
   always_ff @(posedge clk) begin
     if (load) begin
-      output_gap <= gap_ok;
-      output_event <= down_ok ? down_head : up_head;
+      output_placed <= placing;
+      output_gap <= !placing && gap_ok;
+      output_address <= placed_pointer[6:0];
+      output_entry <= placing ? placed_entry : normal_entry;
+      output_events <= placing ? placed_events : gap_ok ? 2'd1 : normal_events;
+      output_timestamp <= normal_timestamp;
     end
   end
 
@@ -432,12 +680,124 @@ module nct_lnk_events
     gap_event.payload = gap_payload;
   end
 
-  assign output_word.kind = event_kind_t'({1'b0, output_event.kind});
-  assign output_word.timestamp = output_event.timestamp;
-  assign output_word.payload = 220'(output_event.fields);
+  assign evt_wr_valid = output_write;
+  assign evt_wr_addr = output_placed ? output_address : allocated[6:0];
+  assign evt_wr_data = output_gap ? gap_event : output_entry;
 
-  assign evt_wr_valid = output_active;
-  assign evt_wr_data = output_gap ? gap_event : output_word;
+  // Allocate, reserve and publish. The core sees an entry once every entry before it is written,
+  // so the write pointer stops at the first reserved place still open.
+  logic [7:0] first_open;
+  logic [7:0] down_open_distance;
+  logic [7:0] up_open_distance;
+  logic [7:0] allocated_distance;
+  logic [7:0] open_distance;
+
+  assign down_open_distance = down_reserve_base + down_reserve_used - evt_wr_pointer;
+  assign up_open_distance = up_reserve_base + up_reserve_used - evt_wr_pointer;
+  assign allocated_distance = allocated - evt_wr_pointer;
+
+  always_comb begin
+    open_distance = allocated_distance;
+    if (down_reserved && down_reserve_used != down_reserve_size && down_open_distance < open_distance)
+      open_distance = down_open_distance;
+    if (up_reserved && up_reserve_used != up_reserve_size && up_open_distance < open_distance)
+      open_distance = up_open_distance;
+    first_open = evt_wr_pointer + open_distance;
+  end
+
+  assign evt_publish = open_distance != 8'd0;
+
+  // A reservation starts behind the entry written in the same cycle
+  assign reserve_base = allocated + 8'(output_write && !output_placed);
+
+  // A flush gives up the open places and the entries behind them
+  always_ff @(posedge clk) begin
+    if (evt_pointer_reset)
+      allocated <= '0;
+    else if (flush)
+      allocated <= first_open;
+    else if (reserve_down)
+      allocated <= reserve_base + walk_bound;
+    else if (reserve_up)
+      allocated <= reserve_base + up_reserve_need;
+    else if (output_write && !output_placed)
+      allocated <= allocated + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      down_reserved <= 1'b0;
+      down_reserve_open <= 1'b0;
+    end else if (reserve_down) begin
+      down_reserved <= 1'b1;
+      down_reserve_open <= 1'b1;
+    end else begin
+      if (down_reserve_open && !walk_reserved)
+        down_reserve_open <= 1'b0;
+      if (down_reserved && !down_reserve_open && down_reserve_used == down_reserve_size)
+        down_reserved <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reserve_down) begin
+      down_reserve_base <= reserve_base;
+      down_reserve_size <= walk_bound;
+      down_reserve_used <= '0;
+      down_reserve_pushed <= 8'(walk_pushed);
+      down_reserve_timestamp <= down_age[0];
+    end else begin
+      if (load && (place_down || skip_down))
+        down_reserve_used <= down_reserve_used + 1'b1;
+      down_reserve_pushed <= down_reserve_pushed + 8'(walk_pushed);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      up_reserved <= 1'b0;
+      up_reserve_waiting <= 1'b0;
+    end else if (reserve_up) begin
+      up_reserved <= 1'b1;
+      up_reserve_waiting <= 1'b1;
+    end else begin
+      if (result_take)
+        up_reserve_waiting <= 1'b0;
+      if (up_reserved && !up_reserve_waiting && up_reserve_left == 3'd0 && up_reserve_used == up_reserve_size)
+        up_reserved <= 1'b0;
+    end
+  end
+
+  // Events still to come for the up reservation, known once its result is taken
+  always_ff @(posedge clk) begin
+    if (reserve_up) begin
+      up_reserve_base <= reserve_base;
+      up_reserve_size <= up_reserve_need;
+      up_reserve_used <= '0;
+      up_reserve_left <= 3'd0;
+    end else begin
+      if (up_reserve_waiting && result_take)
+        up_reserve_left <= result_cq ? result_cqe_count : 3'(result_data);
+      else if (load && place_up)
+        up_reserve_left <= up_reserve_left - (up_pair ? 3'd2 : 3'd1);
+      if (load && (place_up || skip_up))
+        up_reserve_used <= up_reserve_used + 1'b1;
+    end
+  end
+
+  // Arm a skip entry from the state of the cycle before, and pause after each one, so that the
+  // comparisons stay off the merge decision
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      down_skip_armed <= 1'b0;
+      up_skip_armed <= 1'b0;
+    end else begin
+      down_skip_armed <= down_reserved && !down_reserve_open && down_reserve_pushed == down_reserve_used
+                      && down_reserve_used != down_reserve_size && !(load && (place_down || skip_down));
+      up_skip_armed <= up_reserved && !up_reserve_waiting && up_reserve_left == 3'd0
+                    && up_reserve_used != up_reserve_size && !(load && (place_up || skip_up));
+    end
+  end
 
   // Count drops and keep the oldest lost timestamp for the gap. An event dropped at the output is
   // older than any pending gap, and a queue overflow is younger than one, so no comparison is needed.
@@ -451,7 +811,7 @@ module nct_lnk_events
   logic [16:0] gap_sum;
 
   always_comb begin
-    drop_count = 3'(output_drop) + 3'(merge_drop);
+    drop_count = (output_drop ? 3'(output_events) : 3'd0) + 3'(merge_drop);
     overflow_found = 1'b0;
     overflow_timestamp = down_events[0].timestamp;
     for (int port = 0; port < 4; port++) begin
@@ -464,7 +824,7 @@ module nct_lnk_events
     end
   end
 
-  assign drop_timestamp = output_drop ? output_event.timestamp : overflow_timestamp;
+  assign drop_timestamp = output_drop ? output_timestamp : overflow_timestamp;
   assign gap_written = output_write && output_gap;
 
   // Add drops to the count one cycle late to keep the merge decision off the adder. Drops in the
@@ -495,18 +855,19 @@ module nct_lnk_events
         if (output_drop || (!gap_pending && overflow_found))
           gap_timestamp <= drop_timestamp;
       end
-      if (!enable || gap_written)
+      if (!enable || gap_written || (load && placing))
         gap_in_output <= 1'b0;
       else if (load && gap_ok)
         gap_in_output <= 1'b1;
     end
   end
 
-  assign written = output_write;
+  assign written = output_write ? output_events : 2'd0;
 
   logic unused_bits;
-  assign unused_bits = ^{result_address[1:0], data_payload[219:UP_FIELD_BITS], cqe_payload[219:UP_FIELD_BITS],
-                         bell_payload[219:DOWN_FIELD_BITS]};
+  assign unused_bits = ^{result_address[1:0], data_payload[1][219:UP_FIELD_BITS], data_payload[0][219:UP_FIELD_BITS],
+                         cqe_payload[1][219:UP_FIELD_BITS], cqe_payload[0][219:UP_FIELD_BITS], up_oldest_length[1:0],
+                         wide_head_valid, wide_head[1], bell_head_valid, placed_pointer[7], unused_order_accepted};
   assign dropped = drop_count;
 
 endmodule

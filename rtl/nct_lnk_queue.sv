@@ -1,4 +1,4 @@
-// Event queue with several push ports
+// Event queue with several push ports and two heads
 
 module nct_lnk_queue #(
   parameter int WIDTH = 256,
@@ -10,65 +10,61 @@ module nct_lnk_queue #(
   input  logic [PORTS-1:0]            push_valid,
   input  logic [PORTS-1:0][WIDTH-1:0] push_data,
   output logic [PORTS-1:0]            push_accepted,
-  input  logic                        pop,
-  output logic                        head_valid,
-  output logic [WIDTH-1:0]            head_data,
-  output logic                        waiting
+  input  logic [1:0]                  pop_count,
+  output logic [1:0]                  head_valid,
+  output logic [1:0][WIDTH-1:0]       head_data
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
-  localparam int COUNT_BITS = POINTER_BITS + 2;
+  localparam int COUNT_BITS = $clog2(DEPTH) + 2;
 
-  logic [DEPTH-1:0][WIDTH-1:0]        entries;
-  logic [POINTER_BITS-1:0]            write_pointer;
-  logic [POINTER_BITS-1:0]            read_pointer;
-  logic [COUNT_BITS-1:0]              count;
-  logic [COUNT_BITS-1:0]              accepted_count;
-  logic [PORTS-1:0][POINTER_BITS-1:0] position;
-  logic                               head_load;
+  logic [DEPTH-1:0][WIDTH-1:0]      entries;
+  logic [DEPTH-1:0][WIDTH-1:0]      filled;
+  logic [COUNT_BITS-1:0]            count;
+  logic [COUNT_BITS-1:0]            accepted_count;
+  logic [PORTS-1:0][COUNT_BITS-1:0] position;
 
-  // Accept pushes in port order while there is room
+  // Accept pushes in port order while there is room. The pops of this cycle make no room, so that
+  // acceptance and placement stay off the merge decision.
   always_comb begin
     accepted_count = '0;
     for (int port = 0; port < PORTS; port++) begin
-      position[port] = write_pointer + accepted_count[POINTER_BITS-1:0];
+      position[port] = count + accepted_count;
       push_accepted[port] = push_valid[port] && (count + accepted_count < COUNT_BITS'(DEPTH));
       if (push_accepted[port])
         accepted_count = accepted_count + 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PORTS; port++)
-      if (push_accepted[port])
-        entries[position[port]] <= push_data[port];
-  end
-
-  // Keep the oldest entry in a register of its own, so that the reader starts from a flop
-  assign head_load = (!head_valid || pop) && count != '0;
-
-  always_ff @(posedge clk) begin
-    if (flush) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
-      head_valid <= 1'b0;
-    end else begin
-      write_pointer <= write_pointer + accepted_count[POINTER_BITS-1:0];
-      read_pointer <= read_pointer + POINTER_BITS'(head_load);
-      count <= count + accepted_count - COUNT_BITS'(head_load);
-      if (head_load)
-        head_valid <= 1'b1;
-      else if (pop)
-        head_valid <= 1'b0;
+  // Place the pushes behind the entries held, then shift out the pops last. Entry 0 is the oldest,
+  // so both heads come straight from flops.
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      filled[index] = entries[index];
+      for (int port = 0; port < PORTS; port++)
+        if (push_accepted[port] && position[port] == COUNT_BITS'(index))
+          filled[index] = push_data[port];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load)
-      head_data <= entries[read_pointer];
+    for (int index = 0; index < DEPTH; index++) begin
+      if (pop_count == 2'd2 && index + 2 < DEPTH)
+        entries[index] <= filled[index + 2];
+      else if (pop_count == 2'd1 && index + 1 < DEPTH)
+        entries[index] <= filled[index + 1];
+      else
+        entries[index] <= filled[index];
+    end
   end
 
-  assign waiting = count != '0;
+  always_ff @(posedge clk) begin
+    if (flush)
+      count <= '0;
+    else
+      count <= count + accepted_count - COUNT_BITS'(pop_count);
+  end
+
+  assign head_valid = {count > COUNT_BITS'(1), count != '0};
+  assign head_data = {entries[1], entries[0]};
 
 endmodule

@@ -7,12 +7,12 @@ module nct_lnk_regs (
   input  logic [1:0]  down_tlps,
   input  logic [1:0]  up_tlps,
   input  logic [1:0]  error_tlps,
-  input  logic        events_written,
+  input  logic [1:0]  events_written,
   input  logic [2:0]  events_dropped,
   input  logic [1:0]  lookup_drops,
   input  logic [1:0]  unknown_completions,
   input  logic [1:0]  ignored_doorbells,
-  input  logic        cache_hits,
+  input  logic [1:0]  cache_hits,
   input  logic [1:0]  partial_completions,
   input  logic [7:0]  cqe_excess,
   input  logic        bus_valid,
@@ -39,7 +39,6 @@ module nct_lnk_regs (
   // Widest increment of each counter in one cycle
   function automatic int increment_bits(input int counter);
     case (counter)
-      3, 8: increment_bits = 1;
       4: increment_bits = 3;
       10: increment_bits = 8;
       default: increment_bits = 2;

@@ -33,7 +33,8 @@ module nct_lnk_walk
   output event_t [1:0]          short_events,
   output logic                  partial,
   output logic                  active,
-  output logic [31:0]           active_timestamp
+  output logic [31:0]           active_timestamp,
+  output logic [7:0]            active_bound
 );
 
   // Walk state, with the flags of the coming chunk in flops so that the event valids start from them
@@ -299,6 +300,12 @@ module nct_lnk_walk
   assign partial = partial_check && (partial_phase || {7'd0, skip} > length || (length[3:0] - skip) != 4'd0);
 
   assign active_timestamp = timestamp;
+
+  // Events that the walk can still give, at most
+  logic [11:0] words_left;
+
+  assign words_left = remaining[11] ? 12'd0 : remaining;
+  assign active_bound = list ? 8'((words_left + 12'd7) >> 3) : 8'(((words_left + 12'd15) >> 4) + 12'd1);
 
   logic unused_bits;
   assign unused_bits = ^{slot_position[3:0], word0[13:8], word12[31:16], start_last_word[11], start_window[2:0]};

@@ -52,6 +52,16 @@ module nct_page_map
   output logic [4:0]            result_queue,
   output logic [9:0]            result_aux,
   output logic                  result_sgl,
+  // A second result behind the first, for a request without a slot answered from the cache
+  output logic                  second_valid,
+  output logic [31:0]           second_timestamp,
+  output logic                  second_write,
+  output logic [7:0]            second_tag,
+  output logic [10:0]           second_length,
+  output logic                  second_hit,
+  output page_class_t           second_class,
+  output logic [4:0]            second_queue,
+  output logic [9:0]            second_aux,
   // Completion entry slots
   input  logic [3:0]            slot_read,
   output logic [3:0][63:0]      slot_data,
@@ -59,9 +69,14 @@ module nct_page_map
   input  logic [1:0][3:0]       slot_release_index,
   // Status
   output logic [1:0]            drops,
-  output logic                  cache_hit,
+  output logic [1:0]            cache_hits,
   output logic                  oldest_valid,
-  output logic [31:0]           oldest_timestamp
+  output logic [31:0]           oldest_timestamp,
+  output logic                  oldest_write,
+  output logic [10:0]           oldest_length,
+  output logic                  oldest_waits,
+  output logic                  later_valid,
+  output logic [31:0]           later_timestamp
 );
 
   localparam int QUEUE_DEPTH = 16;
@@ -92,6 +107,15 @@ module nct_page_map
     logic        sgl;
   } way_result_t;
 
+  // What a second request keeps after its issue
+  typedef struct packed {
+    logic        cached;
+    logic        write;
+    logic [7:0]  tag;
+    logic [10:0] length;
+    logic [31:0] timestamp;
+  } second_t;
+
   localparam logic [1:0] KIND_READ = 2'd0;
   localparam logic [1:0] KIND_CACHED = 2'd1;
   localparam logic [1:0] KIND_MISS = 2'd2;
@@ -107,6 +131,7 @@ module nct_page_map
   logic [4:0]                 count;
   waiting_t [1:0]             incoming;
   logic [4:0]                 accepted_count;
+  logic [1:0]                 loaded;
 
   // Completion entry slots
   logic [SLOTS-1:0]           slot_ready;
@@ -134,15 +159,20 @@ module nct_page_map
   way_result_t                cache_result;
   logic                       cache_fill;
 
-  // Issue stage, with the oldest request in a register of its own
+  // Issue stage, with the two oldest requests in registers of their own
   request_t                   head;
   logic                       head_valid;
-  logic                       head_load;
+  request_t                   next;
+  logic                       next_valid;
+  logic [1:0]                 kept;
   logic [4:0]                 waiting;
   logic                       head_miss;
   logic                       head_cached;
   logic                       head_blocked;
+  logic                       next_miss;
+  logic                       next_cached;
   logic                       issue;
+  logic                       issue_next;
   logic                       read_enable;
 
   // Read stage, during the macro output cycle
@@ -150,6 +180,8 @@ module nct_page_map
   request_t                   read_request;
   logic [1:0]                 read_kind;
   way_result_t                read_cached;
+  logic                       read_second_valid;
+  second_t                    read_second;
   logic                       read_advance;
   logic [3:0][63:0]           way_data;
   map_entry_t [3:0]           way_entry;
@@ -162,13 +194,16 @@ module nct_page_map
   way_result_t [3:0]          stage_ways;
   way_result_t                selected;
   logic                       result_take;
+  logic                       stage_second_valid;
+  second_t                    stage_second;
+  way_result_t                stage_cached;
 
   // Accept requests in order while the queue and the slots have room. Results leave in request
   // order, so the slots are taken and given back in turn.
   assign slot_free = 5'(SLOTS) - slot_used;
 
-  // The head register counts as one of the 16 places
-  assign waiting = count + 5'(head_valid);
+  // The head registers count as two of the 16 places
+  assign waiting = count + 5'(head_valid) + 5'(next_valid);
 
   always_comb begin
     request_accepted[0] = request_valid[0] && waiting < 5'(QUEUE_DEPTH) && (!request_needs_slot[0] || slot_free != 5'd0);
@@ -198,28 +233,35 @@ module nct_page_map
       entries[4'(write_pointer + 4'(request_accepted[0]))] <= incoming[1];
   end
 
+  // Refill the head registers behind what was issued, oldest first
+  assign kept = 2'(head_valid) + 2'(next_valid) - 2'(issue) - 2'(issue_next);
+  assign loaded = (kept == 2'd2 || count == 5'd0) ? 2'd0 : (kept == 2'd0 && count != 5'd1) ? 2'd2 : 2'd1;
+
   always_ff @(posedge clk) begin
     if (flush) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
       head_valid <= 1'b0;
+      next_valid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + accepted_count[3:0];
-      read_pointer <= read_pointer + 4'(head_load);
-      count <= count + accepted_count - 5'(head_load);
-      if (head_load)
-        head_valid <= 1'b1;
-      else if (issue)
-        head_valid <= 1'b0;
+      read_pointer <= read_pointer + 4'(loaded);
+      count <= count + accepted_count - 5'(loaded);
+      head_valid <= kept != 2'd0 || loaded != 2'd0;
+      next_valid <= kept + loaded == 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head.set <= map_set(entries[read_pointer].page);
-      head.fields <= entries[read_pointer];
-    end
+    if (issue && next_valid && !issue_next)
+      head <= next;
+    else if (kept == 2'd0 && loaded != 2'd0)
+      head <= {map_set(entries[read_pointer].page), entries[read_pointer]};
+    if (kept == 2'd1 && loaded != 2'd0)
+      next <= {map_set(entries[read_pointer].page), entries[read_pointer]};
+    else if (kept == 2'd0 && loaded == 2'd2)
+      next <= {map_set(entries[4'(read_pointer + 4'd1)].page), entries[4'(read_pointer + 4'd1)]};
   end
 
   // Keep completion entries until their events are out. The slot of a result is the one after
@@ -327,15 +369,20 @@ module nct_page_map
     );
   end
 
-  // Issue the oldest request: a forced miss, a cache hit or a read of all ways
-  assign head_load = (!head_valid || issue) && count != 5'd0;
+  // Issue the oldest request: a forced miss, a cache hit or a read of all ways. The next request
+  // goes with it when neither has a slot and the next one needs no read of the ways and no tag-log
+  // entry, so that a run of cache hits is answered two per cycle.
   assign head_miss = head.fields.force_miss || !ready_sync;
   assign head_cached = cache_valid && cache_page == head.fields.page;
   assign head_blocked = hold_active && (hold_all || hold_set == head.set);
+  assign next_miss = next.fields.force_miss || !ready_sync;
+  assign next_cached = cache_valid && cache_page == next.fields.page
+                    && !(cache_result.hit && (cache_result.page_class == PAGE_SQ || cache_result.page_class == PAGE_LIST));
   assign read_advance = !stage_valid || result_take;
   assign issue = !flush && head_valid && (!read_valid || read_advance) && (head_miss || head_cached || !head_blocked);
+  assign issue_next = issue && next_valid && !head.fields.has_slot && !next.fields.has_slot && (next_miss || next_cached);
   assign read_enable = issue && !head_miss && !head_cached;
-  assign cache_hit = issue && !head_miss && head_cached;
+  assign cache_hits = 2'(issue && !head_miss && head_cached) + 2'(issue_next && !next_miss);
 
   always_ff @(posedge clk) begin
     if (flush)
@@ -344,6 +391,17 @@ module nct_page_map
       read_valid <= 1'b1;
     else if (read_advance)
       read_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_second_valid <= issue_next;
+      read_second.cached <= !next_miss;
+      read_second.write <= next.fields.write;
+      read_second.tag <= next.fields.tag;
+      read_second.length <= next.fields.length;
+      read_second.timestamp <= next.fields.timestamp;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -394,6 +452,9 @@ module nct_page_map
       stage_request <= read_request;
       stage_kind <= read_kind;
       stage_ways <= way_compare;
+      stage_second_valid <= read_second_valid;
+      stage_second <= read_second;
+      stage_cached <= read_cached;
     end
   end
 
@@ -423,6 +484,16 @@ module nct_page_map
   assign result_aux = selected.aux;
   assign result_sgl = selected.sgl;
 
+  assign second_valid = stage_valid && stage_second_valid;
+  assign second_timestamp = stage_second.timestamp;
+  assign second_write = stage_second.write;
+  assign second_tag = stage_second.tag;
+  assign second_length = stage_second.length;
+  assign second_hit = stage_second.cached && stage_cached.hit;
+  assign second_class = stage_cached.page_class;
+  assign second_queue = stage_cached.queue_index;
+  assign second_aux = stage_cached.aux;
+
   // Keep the last read result unless its set is being written
   assign cache_fill = result_take && stage_kind == KIND_READ && ready_sync && !(hold_active && (hold_all || hold_set == stage_request.set));
 
@@ -443,20 +514,49 @@ module nct_page_map
     end
   end
 
-  // Oldest request not yet answered
+  // Oldest request not yet answered, whether its result waits for the end of its write, and the
+  // oldest request behind it
+  waiting_t oldest;
+
   always_comb begin
     oldest_valid = stage_valid || read_valid || head_valid || count != 5'd0;
-    if (stage_valid)
-      oldest_timestamp = stage_request.fields.timestamp;
-    else if (read_valid)
-      oldest_timestamp = read_request.fields.timestamp;
-    else if (head_valid)
-      oldest_timestamp = head.fields.timestamp;
-    else
-      oldest_timestamp = entries[read_pointer].timestamp;
+    if (stage_valid) begin
+      oldest = stage_request.fields;
+      later_valid = stage_second_valid || read_valid || head_valid || count != 5'd0;
+      if (stage_second_valid)
+        later_timestamp = stage_second.timestamp;
+      else if (read_valid)
+        later_timestamp = read_request.fields.timestamp;
+      else if (head_valid)
+        later_timestamp = head.fields.timestamp;
+      else
+        later_timestamp = entries[read_pointer].timestamp;
+    end else if (read_valid) begin
+      oldest = read_request.fields;
+      later_valid = read_second_valid || head_valid || count != 5'd0;
+      if (read_second_valid)
+        later_timestamp = read_second.timestamp;
+      else if (head_valid)
+        later_timestamp = head.fields.timestamp;
+      else
+        later_timestamp = entries[read_pointer].timestamp;
+    end else if (head_valid) begin
+      oldest = head.fields;
+      later_valid = next_valid || count != 5'd0;
+      later_timestamp = next_valid ? next.fields.timestamp : entries[read_pointer].timestamp;
+    end else begin
+      oldest = entries[read_pointer];
+      later_valid = count > 5'd1;
+      later_timestamp = entries[4'(read_pointer + 4'd1)].timestamp;
+    end
+    oldest_timestamp = oldest.timestamp;
+    oldest_write = oldest.write;
+    oldest_length = oldest.length;
+    oldest_waits = oldest.has_slot && !slot_ready[slot_head];
   end
 
   logic unused_bits;
-  assign unused_bits = ^{stage_request.fields.force_miss, slot_release_index};
+  assign unused_bits = ^{stage_request.fields.force_miss, slot_release_index, stage_cached.sgl, oldest.page, oldest.force_miss,
+                         oldest.address, oldest.tag};
 
 endmodule

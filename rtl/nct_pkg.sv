@@ -24,7 +24,9 @@ package nct_pkg;
     EV_SGL      = 4'd4,
     EV_CQE      = 4'd5,
     EV_DATA     = 4'd6,
-    EV_GAP      = 4'd7
+    EV_GAP      = 4'd7,
+    EV_PAIR     = 4'd8,
+    EV_SKIP     = 4'd9
   } event_kind_t;
 
   // Event payloads, each padded to 220 bits
@@ -103,6 +105,22 @@ package nct_pkg;
     logic [TS_BITS-1:0] timestamp;
     logic [219:0] payload;
   } event_t;
+
+  // Doorbells, completion entries, data and gap events also fit in half a FIFO entry, so that two of
+  // them can share one write
+  localparam int NARROW_PAYLOAD_BITS = 90;
+
+  typedef struct packed {
+    event_kind_t  kind;
+    logic [TS_BITS-1:0] timestamp;
+    logic [NARROW_PAYLOAD_BITS-1:0] payload;
+  } narrow_event_t;
+
+  typedef struct packed {
+    event_kind_t   kind;
+    narrow_event_t first;
+    narrow_event_t second;
+  } event_pair_t;
 
   // Page map entry, one 64-bit word of a way
   typedef enum logic [1:0] {

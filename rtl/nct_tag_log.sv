@@ -29,7 +29,10 @@ module nct_tag_log
   input  logic [9:0]       resolve_aux,
   input  logic             resolve_sgl,
   input  logic [9:0]       resolve_address,
-  input  logic [10:0]      resolve_length
+  input  logic [10:0]      resolve_length,
+  // A second result in the same cycle, never a walk
+  input  logic             resolve_second_valid,
+  input  logic [7:0]       resolve_second_tag
 );
 
   localparam logic [1:0] TAG_UNKNOWN = 2'd0;
@@ -125,6 +128,8 @@ module nct_tag_log
           state[tag] <= pending_unknown[1] ? TAG_UNKNOWN : TAG_PENDING;
         else if (pending_valid[0] && pending_tag[0] == tag[7:0])
           state[tag] <= pending_unknown[0] ? TAG_UNKNOWN : TAG_PENDING;
+        else if (resolve_second_valid && resolve_second_tag == tag[7:0])
+          state[tag] <= TAG_NONE;
         else if (resolve_valid && resolve_tag == tag[7:0])
           state[tag] <= resolve_walk ? TAG_WALK : TAG_NONE;
       end
