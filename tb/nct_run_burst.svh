@@ -172,7 +172,51 @@ class nct_run_burst extends nct_env;
     lookup_behind_install();
     every_tag(2);
     count_past_16_bits();
+    small_tlp_bursts();
     full_rate();
+  endtask
+
+  // Bursts of small TLPs at five per four beats, faster than one event per cycle, into an empty FIFO with
+  // the trace port ready: 512-byte reads of the eight installed pages of a write command, then CQ head
+  // doorbells. Nothing may be lost.
+  task small_tlp_bursts();
+    nct_command reader = host.command(1, host.cid(1), 8'h01, LAYOUT_SGL_BLOCK, 8, 512, 0);
+    nct_command single [$];
+    bit [31:0] none [$];
+    longint unsigned start;
+
+    single.push_back(reader);
+    fetch_each(single);
+    settle();
+    link.requests_per_beat = 2;
+    start = link.cycle + 20;
+    for (int i = 0; i < 128; i++) begin
+      bit [63:0] address = {reader.data_address[(i / 8) % 8][63:12], 12'(512 * (i % 8))};
+      nct_tlp request = nct_tlp::memory(1, 0, address, 128, 8'(host.tag()), none);
+      request.not_before = start + longint'(4 * i / 5);
+      link.send(request);
+    end
+    settle();
+    link.requests_per_beat = 1;
+    nct_report::note("128 reads at five per four beats: checking the drop counters and the bytes read");
+    check(12'h110);
+    check(12'h114);
+    check(12'h820 + 12'(64 * 1));
+
+    start = link.cycle + 20;
+    for (int i = 0; i < 130; i++) begin
+      nct_tlp doorbell = host.doorbell_tlp(2, 1, 16'(host.cq_tail[2]));
+      doorbell.not_before = start + longint'(4 * i / 5);
+      link.send(doorbell);
+    end
+    settle();
+    nct_report::note("130 doorbells at five per four beats: checking the drop counters");
+    check(12'h110);
+    check(12'h10C);
+
+    host.complete(single, 1);
+    host.ring_cq(1);
+    settle();
   endtask
 
   // Read a list page before the core installs it, and hold that lookup in the map's read stage while the

@@ -231,6 +231,130 @@ class nct_run_fetch extends nct_env;
     trace.mode = READY_HIGH;
     shared_data_page();
     shared_list_page();
+    behind_long_tlps();
+  endtask
+
+  // Send a device write of the given size to a data page in 40 cycles, when the reads queued before it
+  // have been looked up
+  function nct_tlp long_write(nct_command sink, int bytes);
+    nct_tlp write = host.device_write(sink.data_address[0], bytes);
+    write.not_before = link.cycle + 40;
+    return write;
+  endfunction
+
+  // Start the TLPs queued in one direction from the given one on one beat after the given TLP starts
+  function void one_beat_after(nct_tlp leader, int direction, int first);
+    for (int i = first; i < link.pending[direction].size(); i++) begin
+      link.pending[direction][i].after = null;
+      link.pending[direction][i].not_before = leader.not_before + 1;
+    end
+  endfunction
+
+  // Check that nothing was lost in front of the FIFO
+  task check_nothing_lost(string what);
+    nct_report::note($sformatf("%s: checking the drop counters", what));
+    check(12'h110);
+    check(12'h114);
+    check(12'h118);
+  endtask
+
+  // Events of one direction behind a long TLP of the other, with the core idle, the FIFO empty and the
+  // trace port ready. Every event waits and reaches the FIFO in order.
+  task behind_long_tlps();
+    nct_command sink = host.command(2, host.cid(2), 8'h02, LAYOUT_PRP, 1, 512, 0);
+    nct_command segments [$];
+    nct_command fetched [$];
+    nct_command single [$];
+    nct_tlp write;
+    int first;
+
+    // A fresh queue, so that its fetches start on a page
+    set_tracer(0);
+    open_queue(4, 64, 64, 0);
+    set_tracer(1);
+    fetch_one(sink);
+    settle();
+
+    // Completion writes, one per beat, behind a 4 KB submission completion
+    for (int i = 0; i < 64; i++)
+      host.submit(host.command(4, host.cid(4), 8'h00, LAYOUT_NONE, 0, 0, 0));
+    host.ring_sq(4);
+    settle_link();
+    host.fetch_some(4, 64, 0, fetched);
+    write = link.pending[0][link.pending[0].size() - 1];
+    write.after = null;
+    write.not_before = link.cycle + 40;
+    first = link.pending[1].size();
+    host.complete(fetched[0:31], 1);
+    one_beat_after(write, 1, first);
+    settle();
+    check_nothing_lost("32 completion writes behind a 4 KB submission completion");
+    host.complete(fetched[32:63], 4);
+    host.ring_cq(4);
+    settle();
+
+    // Submission entries in one completion behind a 256-byte and a 1 KB write
+    for (int round = 0; round < 2; round++) begin
+      int count = (round == 0) ? 6 : 16;
+      int bytes = (round == 0) ? 256 : 1024;
+      fetched.delete();
+      for (int i = 0; i < count; i++)
+        host.submit(host.command(4, host.cid(4), 8'h00, LAYOUT_NONE, 0, 0, 0));
+      host.ring_sq(4);
+      settle_link();
+      first = link.pending[0].size();
+      host.fetch_some(4, count, 0, fetched);
+      write = long_write(sink, bytes);
+      one_beat_after(write, 0, first);
+      settle();
+      check_nothing_lost($sformatf("%0d submission entries behind a %0d-byte write", count, bytes));
+      host.complete(fetched, 4);
+      host.ring_cq(4);
+      settle();
+    end
+
+    // Four 64-byte SGL segments behind a 256-byte write, two events each
+    for (int i = 0; i < 4; i++)
+      host.submit(host.command(1, host.cid(1), 8'h02, LAYOUT_SGL_SEGMENT, 6, 512, 0));
+    host.ring_sq(1);
+    while (segments.size() < 4) begin
+      int count = 4 - segments.size();
+      if (count > host.sq_entries[1] - host.fetch_head[1])
+        count = host.sq_entries[1] - host.fetch_head[1];
+      if (count > 64 - host.fetch_head[1] % 64)
+        count = 64 - host.fetch_head[1] % 64;
+      host.fetch_some(1, count, 0, segments);
+    end
+    settle_link();
+    sync_map();
+    foreach (segments[i])
+      void'(host.device_read(segments[i].list_address[0], segments[i].list_bytes[0], 0));
+    settle_link();
+    sync_map();
+    first = link.pending[0].size();
+    foreach (segments[i])
+      void'(host.device_read(segments[i].list_address[1], segments[i].list_bytes[1], 0));
+    write = long_write(sink, 256);
+    one_beat_after(write, 0, first);
+    settle();
+    check_nothing_lost("four SGL segments behind a 256-byte write");
+    host.complete(segments, 4);
+    host.ring_cq(1);
+    settle();
+
+    // Doorbells, two per beat, behind a 1 KB write
+    first = link.pending[0].size();
+    for (int i = 0; i < 24; i++)
+      link.send(host.doorbell_tlp(1 + i % 2, 1, 16'(host.cq_tail[1 + i % 2])));
+    write = long_write(sink, 1024);
+    one_beat_after(write, 0, first);
+    settle();
+    check_nothing_lost("24 doorbells behind a 1 KB write");
+
+    single.push_back(sink);
+    host.complete(single, 1);
+    host.ring_cq(2);
+    settle();
   endtask
 
 endclass
