@@ -624,7 +624,23 @@ module nct_lnk_events
     end
   end
 
-  assign normal = gap_ok || down_ok || up_ok;
+  // After a drop, write the gap and then hold further events until 16 entries are free. Under
+  // sustained overload the losses then come in runs that share one gap record, since every gap
+  // record takes a core cycle that an event would otherwise have had.
+  localparam logic [7:0] RESUME_USED = 8'd112;
+
+  logic drop_hold;
+
+  always_ff @(posedge clk) begin
+    if (flush)
+      drop_hold <= 1'b0;
+    else if (output_drop)
+      drop_hold <= 1'b1;
+    else if (used <= RESUME_USED)
+      drop_hold <= 1'b0;
+  end
+
+  assign normal = gap_ok || ((down_ok || up_ok) && !drop_hold);
   assign load = output_free && !output_drop && (placing || normal) && !reserve_down && !reserve_up;
   assign merge_drop = output_stuck && !placing && (down_ok || up_ok);
   assign down_take = ((load && !placing && !gap_ok) || merge_drop) && down_ok;
