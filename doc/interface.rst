@@ -141,10 +141,16 @@ Upstream (device to host)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every MRd and MWr is looked up in the page map by its address page (bits 55 to
-12; an address with any of bits 63 to 56 set misses). At most one lookup is
-made per cycle; requests wait in a queue of 16. A request that finds the queue
-full is counted in ``LOOKUP_DROPS``; its tag is then unknown, so its
-completion gives nothing.
+12; an address with any of bits 63 to 56 set misses). Requests wait in a queue
+of 16 and are answered in order, one map read per cycle. A request that is
+answered from the last-page cache, or misses for its address, can be answered
+in the same cycle as the request before it, provided that neither is an MWr of
+4 DW or more and the cached page is not an SQ or list page. A run of reads of
+one page is therefore answered at two per cycle, whereas requests to different
+pages, and writes that carry completion entries, are answered at one per
+cycle, and a stream of them faster than that fills the queue. A request that
+finds the queue full is counted in ``LOOKUP_DROPS``; its tag is then unknown,
+so its completion gives nothing.
 
 ================== ============ ==============================================
 Request            Page class   Result
@@ -173,22 +179,41 @@ to 4.
 Event order
 ~~~~~~~~~~~
 
-Each event carries the 32-bit link timestamp of the first beat of its TLP.
-The timestamp counts ``lnk_clk`` cycles and is 0 in the first cycle after the
-link reset. The core receives events in
-timestamp order, downstream before upstream when equal. At most one event
-per cycle enters the event FIFO (128 deep). An event that finds the FIFO full
-is dropped and counted in ``EVENTS_DROPPED``; the link side then inserts a gap
+Each event carries the 32-bit link timestamp of the first beat of its TLP. The
+timestamp counts ``lnk_clk`` cycles and is 0 in the first cycle after the link
+reset. The core receives events in timestamp order, downstream before upstream
+when equal. The event FIFO has 128 entries, and one entry enters it per cycle.
+An entry holds one event, or two doorbells, completion entries or data events
+of one direction that follow each other, so up to two events enter per cycle.
+
+A walked completion, or an upstream write whose lookup waits for its last
+beat, can hold the other direction's events back for the length of the TLP.
+These events wait in the FIFO: entries are reserved for the events that the
+long TLP can still give, and the other direction's events are written behind
+them. The core reads an entry only once every entry before it is written.
+Reserved entries that the TLP leaves unused are skip entries, which the core
+reads and drops. A walked completion needs an entry for every event it can
+still give, and a write one or two. Until they fit, the other direction waits
+in front of the FIFO.
+
+Events that arrive faster than the FIFO takes them wait in queues of 16
+doorbells, 4 other downstream events and 4 upstream events, and the lookup
+queue behind them. An event that finds the FIFO full, or its queue full, is
+dropped and counted in ``EVENTS_DROPPED``; the link side then inserts a gap
 event, which carries the number dropped and the timestamp of the oldest event
-lost, as soon as the FIFO has room. The first enable after a link reset,
-power-on included, also gives a gap event, with the link-reset flag set and
-timestamp 0.
+lost, as soon as the FIFO has room. After a drop at a full FIFO, further events
+wait until 16 entries are free. The first enable after a link reset, power-on
+included, also gives a gap event, with the link-reset flag set and timestamp 0.
+A link reset, or clearing ``CTRL.enable``, gives up the entries still reserved
+and the events written behind them, which ``EVENTS_WRITTEN`` has already
+counted.
 
 What the core does with each event
 -----------------------------------
 
 The core retires one event per ``cor_clk`` cycle whenever the FIFO holds one
-and the trace port is not stalled.
+and the trace port is not stalled. A skip entry takes a cycle and gives no
+event.
 
 Doorbell
   A submission-queue tail doorbell sets that queue's ``SQ_TAIL``, a
@@ -360,7 +385,7 @@ Address Name             Counts
 0x104   UP_TLPS          upstream TLPs seen
 0x108   ERR_TLPS         TLPs ended with ``pcs_*_err``
 0x10C   EVENTS_WRITTEN   events written to the FIFO, gap events included
-0x110   EVENTS_DROPPED   events lost to a full FIFO
+0x110   EVENTS_DROPPED   events lost to a full FIFO or queue
 0x114   LOOKUP_DROPS     requests lost to a full lookup queue
 0x118   UNKNOWN_CPL      completions with an unknown or pending tag
 0x11C   DB_IGNORED       doorbell writes at a bad offset or queue
@@ -439,7 +464,8 @@ Each domain can be reset alone.
 
 ``lnk_rst_n``
   The link side ignores PCS beats, writes no events and keeps the FIFO write
-  pointer. Events already queued stay valid. All tags become unknown, so
+  pointer. Events already queued stay valid, except those behind a reserved
+  entry (Event order above). All tags become unknown, so
   completions of reads issued before the reset give nothing. The link counters
   and the timestamp restart at 0. After the reset, the first event is a gap
   event with the link-reset flag set.

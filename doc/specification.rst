@@ -6,9 +6,10 @@ NVMe traffic on it into 128-bit trace records. The PCS to the south delivers
 each direction as 256-bit beats on ``lnk_clk``. The link side registers the
 beats, finds up to two TLP starts in each, decodes the headers, logs the tags
 of device reads and classifies every device read and write through the page
-map. It reduces each TLP of interest to one or more 256-bit events, stamps them
-with a 32-bit nanosecond counter and writes them in arrival order, one per
-cycle, into a 128-deep two-clock FIFO.
+map. It reduces each TLP of interest to one or more events, stamps them with a
+32-bit nanosecond counter and writes them in timestamp order into a
+128-entry two-clock FIFO, one 256-bit entry per cycle and up to two events to
+an entry.
 
 The core reads one event per ``cor_clk`` cycle. It parses submission entries,
 PRP lists and SGL descriptors, keeps the queue contexts and a table of
@@ -187,10 +188,12 @@ Unit                     Domain     Job
 ``nct_page_map``         lnk, cor   4-way hashed map of 512 pages in 128 sets, read and
                                     compared on ``lnk_clk``, written from the core
 ``nct_lnk_events``       lnk        merges both directions oldest first (downstream first on a
-                                    tie), timestamps, writes one event per cycle, counts drops
-``nct_event_fifo``       lnk to cor 128 x 256 bits on four 128x64 macros, Gray pointers
-``nct_core_dispatch``    cor        reads one event per cycle with a prefetched macro read and
-                                    decodes it
+                                    tie), timestamps, pairs narrow events, reserves entries behind
+                                    a long TLP, writes one entry per cycle, counts drops
+``nct_event_fifo``       lnk to cor 128 x 256 bits on four 128x64 macros, written at the link
+                                    side's addresses, Gray pointers published in order
+``nct_core_dispatch``    cor        reads one entry per cycle with a prefetched macro read, takes
+                                    a pair's events in two cycles, drops skip entries, decodes
 ``nct_sqe_parse``        cor        parses submission entries, PRP lists and SGL data-block
                                     descriptors, issues table inserts and page installs
 ``nct_queue_ctx``        cor        hot fields (SQ tail and head, CQ tail, head and phase) and
@@ -209,12 +212,31 @@ Unit                     Domain     Job
 ``nct_rst_sync`` (x3)    each       reset synchronizer
 ======================== ========== ==============================================================
 
-The link side makes at most one page-map lookup per cycle, reading all four
+The link side makes at most one page-map read per cycle, reading all four
 ways at once and comparing them in the next cycle. A one-entry cache reuses the
 last result for a request to the same 4 KB page. Requests wait in a queue of
-16, and a request that finds the queue full is dropped and counted, which
-leaves its tag unknown. A map write from the core holds back lookups into the
-set being written, so a lookup sees the set's old or new contents as a whole.
+16 whose two oldest sit in registers. The second is issued with the first
+when neither carries completion entries and the second needs no read of the
+ways and no tag-log entry, and its result travels beside the first, so cache
+hits are answered two per cycle. A request that finds the queue full is
+dropped and counted, which leaves its tag unknown. A map write from the core
+holds back lookups into the set being written, so a lookup sees the set's old
+or new contents as a whole.
+
+The event merge keeps a queue per direction (16 doorbells and 4 other events
+downstream, 4 events upstream). Two narrow events of one direction in a row
+leave together as a pair. When a walked completion, or an upstream write whose
+result waits for its last beat, holds back the other direction's oldest
+event, the merge reserves FIFO entries for the long TLP's remaining events: the
+walker's bound (one per 16 words of submission entries plus one, one per 8
+words of list) or, for a write, two entries if it has three or more
+completion entries and one otherwise. The other direction's events are then
+written behind the reserved entries, and the long TLP's events fill them as
+they come. Entries left over are written as skip entries once the TLP has
+ended. The FIFO publishes its write pointer to the core one entry at a time,
+up to the first reserved entry still open, so the Gray pointer still moves one
+step per cycle. An entry that may find the FIFO full carries a single event,
+so that a gap still names a run of events in link order.
 
 Core pipeline
 ~~~~~~~~~~~~~
@@ -239,6 +261,9 @@ Every event uses the same slots, and the single-port command table is accessed
 at most once per event, in cycle 3 (a read for a completion entry, a write for
 an insert). The histogram update runs beside the record path and never stalls it.
 When ``trc_ready`` is low the core holds the record and stops reading the FIFO.
+The second event of a pair is issued in place of a read, in the cycle after the
+first, and takes its cycle 1 from the macro output that the first left, so as
+many events are in flight behind a stall as with single events.
 
 Because one event retires per cycle, four hazards arise between neighbouring
 events. The Murphi model of the pipeline checks each of them with only these
@@ -315,6 +340,12 @@ Kind            Field             Bits      Content
 
 A submission entry event is about 221 bits of content. PRP-list data gives one
 event per four entries (32 bytes), and an SGL segment one per two descriptors.
+Doorbells, completion entries, data events and gaps need at most 79 payload
+bits, so such an event also fits in half an entry. A pair entry (kind 8) holds
+the older of two events in bits 251 to 126 and the younger in bits 125 to 0,
+each as its kind (4 bits), timestamp (32 bits) and payload (90 bits). Only
+doorbells, completion entries and data events are paired. A skip entry
+(kind 9) fills a reserved entry that no event took, and carries nothing.
 
 Memories
 --------
@@ -389,27 +420,31 @@ smallest payload that the core takes at full rate is:
 1 GHz            1.0 per ns        44 bytes (0.978 TLPs per ns)  40 bytes (1.043 TLPs per ns)
 ================ ================= ============================= ==========================
 
-At 1 GHz the core would retire events as fast as the link side can write them
-(one per ``lnk_clk`` cycle) while both clocks run at their nominal frequency,
-so arrivals alone would fill the FIFO only by the difference of the two clocks'
-frequency errors (see Clock tolerance below). Every other clock and target
-would stay as it is. Release 1.2 is the 850 MHz part. The estimate of a 1 GHz
+At 1 GHz the core would retire events as fast as the link side writes single
+events (one entry per ``lnk_clk`` cycle) while both clocks run at their nominal
+frequency, so such traffic alone would fill the FIFO only by the difference of
+the two clocks' frequency errors (see Clock tolerance below). Every other clock
+and target would stay as it is. Release 1.2 is the 850 MHz part. The estimate of a 1 GHz
 grade on its layout is run 46.
 
 Smaller TLPs arrive faster than the core retires them, and the FIFO absorbs the
-burst. The link side writes at most one event per ns, so the FIFO fills at no
-more than 1.0 - 0.85 = 0.15 events per ns. Allowing four entries for the
-pointer synchronizers, 124 free entries last 124 / 0.15 = 827 ns, so a burst of
-about 820 back-to-back events is taken without loss from an empty FIFO. While
-``trc_ready`` is low the FIFO fills at the full arrival rate and absorbs a stall
-of about 170 ns at 0.745 events per ns. An event that finds the FIFO full is
-dropped and counted in ``EVENTS_DROPPED``, and a gap event follows.
+burst. The link side writes one entry per ns, which holds one event or two
+narrow ones. Allowing four entries for the pointer synchronizers, 124 free
+entries take single events, which fill the FIFO at 1.0 - 0.85 = 0.15 entries
+per ns, for 124 / 0.15 = 827 ns, a burst of about 820 events. Narrow events in
+pairs, two per ns, fill it at 1.0 - 0.85 / 2 = 0.575 entries per ns, for
+216 ns and about 430 events. While ``trc_ready`` is low the FIFO fills at the
+arrival rate and absorbs a stall of at least 170 ns at 0.745 events per ns. An
+event that finds the FIFO full is dropped and counted in ``EVENTS_DROPPED``,
+and a gap event follows.
 
 Under sustained overload the losses are larger than the difference of the two
-rates. A drop takes two cycles of the link side's merge, the cycle of the drop
-and the cycle that loads the gap event into the FIFO, so the per-direction
-queues back up. Upstream requests then also find the lookup queue full and are
-lost there, counted in ``LOOKUP_DROPS`` and with no gap event.
+rates, because every gap record takes a core cycle that an event would
+otherwise have had. After a drop, the link side writes the gap event and then
+holds further events until 16 entries are free, so that losses come in runs
+rather than one gap record each. Meanwhile the per-direction queues back up,
+and upstream requests find the lookup queue full and are lost there, counted in
+``LOOKUP_DROPS`` and with no gap event.
 
 Full-rate run
 ~~~~~~~~~~~~~
@@ -419,9 +454,9 @@ in every ``lnk_clk`` cycle for 20,000 cycles, with ``trc_ready`` high: in each
 group of four cycles, a CQ head doorbell downstream in one cycle and a
 single-entry completion write upstream in each of the other three. It prints
 ``FIGURE fullrate_drops``, the events dropped at the FIFO, which the sign-off
-command reports as ``bench_fullrate_drops``. The figures below are from run
-47, on the RTL in ``rtl/`` as ``tests/run_periods.sh`` runs it, the same in
-Verilator and in the four-state simulator. Release 1.2's patched RTL drops
+command reports as ``bench_fullrate_drops``. The figures below are on the RTL
+in ``rtl/`` as ``tests/run_periods.sh`` runs it, the same in Verilator and in
+the four-state simulator. Release 1.2's patched RTL drops
 1,419 events at 1.176 ns (first drop at event 851) and none at 1.000 ns. The
 first drop expected from an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
 
@@ -429,16 +464,16 @@ first drop expected from an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
 ``cor_clk``      First drop,  First drop,       Dropped at the FIFO   Lost at the lookup
 period (ns)      expected     measured (event)  (one gap event each)  queue
 ================ ============ ================= ===================== ====================
-1.176 (850 MHz)  829          842               1,433                 2,846
+1.176 (850 MHz)  829          831               257                   2,817
 1.000 (1 GHz)    none         none              0                     0
-1.010            12,524       12,484            38                    63
-1.050            2,604        2,608             414                   813
-1.100            1,364        1,372             846                   1,676
-1.200            744          758               1,603                 3,185
+1.010            12,524       12,335            40                    70
+1.050            2,604        2,633             167                   801
+1.100            1,364        1,394             239                   1,646
+1.200            744          747               270                   3,155
 ================ ============ ================= ===================== ====================
 
-At 850 MHz the stream loses 4,279 of its 20,000 events, 21%, against the 15%
-that the rates alone give, for the reasons above. At 1 GHz no event is lost.
+At 850 MHz the stream loses 3,074 of its 20,000 events, 15.4%, against the 15%
+that the rates alone give. At 1 GHz no event is lost.
 
 Clock tolerance
 ~~~~~~~~~~~~~~~
@@ -457,7 +492,8 @@ event per ``lnk_clk`` cycle fills the FIFO at 600 ppm of 1 event per ns, so
 the 124 free entries last 124 / 0.0006 = 207,000 events, about 0.2 ms of
 back-to-back traffic. Were the chip PLL spread by -5,000 ppm, the rate would
 be 5,600 ppm and the FIFO would last about 22,000 events. The measured first
-drops in the table above follow the same formula to within 15 events.
+drops in the table above fall within three FIFO entries of the same formula,
+which is 190 events at 1.010 ns.
 
 The 1 GHz grade's full-rate figure of 44-byte payloads needs no such budget.
 At 44 bytes both directions carry 62.6 / 64 = 0.978 TLPs per ns, or 0.9784 at
