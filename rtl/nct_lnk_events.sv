@@ -665,7 +665,8 @@ module nct_lnk_events
       up_pop = (up_two && !merge_drop) ? 2'd2 : 2'd1;
   end
 
-  assign order_pop = wide_pop + bell_pop;
+  // Only one of the two queues gives events in a cycle
+  assign order_pop = wide_pop | bell_pop;
 
   always_ff @(posedge clk) begin
     if (flush)

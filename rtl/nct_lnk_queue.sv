@@ -20,6 +20,7 @@ module nct_lnk_queue #(
   logic [DEPTH-1:0][WIDTH-1:0]      entries;
   logic [DEPTH-1:0][WIDTH-1:0]      filled;
   logic [COUNT_BITS-1:0]            count;
+  logic [COUNT_BITS-1:0]            count_next;
   logic [COUNT_BITS-1:0]            accepted_count;
   logic [PORTS-1:0][COUNT_BITS-1:0] position;
 
@@ -57,14 +58,19 @@ module nct_lnk_queue #(
     end
   end
 
+  // Keep the head flags in flops of their own, so that the merge starts from them
+  assign count_next = count + accepted_count - COUNT_BITS'(pop_count);
+
   always_ff @(posedge clk) begin
-    if (flush)
+    if (flush) begin
       count <= '0;
-    else
-      count <= count + accepted_count - COUNT_BITS'(pop_count);
+      head_valid <= '0;
+    end else begin
+      count <= count_next;
+      head_valid <= {count_next > COUNT_BITS'(1), count_next != '0};
+    end
   end
 
-  assign head_valid = {count > COUNT_BITS'(1), count != '0};
   assign head_data = {entries[1], entries[0]};
 
 endmodule
