@@ -154,9 +154,10 @@ A status of covered means that the named test or run exists and passes.
        can miss every M5 strap, and one strap segment with its M6 run drops
        about 15 mV against 12.6 mV.
      - medium
-     - Each register file gets two VDD and VSS M5 pairs joined to its M4 pins,
-       the M7 supply pins stand at most 12 um apart over the column, and the
-       specification derives the drop (2.9 mV per rail).
+     - Each register file gets its own M5 pairs at a 2.7 um pitch joined to
+       its M4 pins (three over each, two over two event FIFO banks), the M7
+       supply pins stand 10.8 um apart, and the specification derives the
+       drop (at most 3.31 mV per rail).
      - sign-off ir and macros checks, estimate in the specification
      - covered: ir and macros pass, 9.18 mV on VDD and 7.02 mV on VSS, an
        estimate on the typical SRAM views (whole sign-off, run 37)
@@ -183,11 +184,14 @@ A status of covered means that the named test or run exists and passes.
        single map entry owned by the first, so the second command's list data
        is credited to the first.
      - medium
-     - None yet, the case is open. The first owner keeps the page, and the
-       specification states the limitation.
-     - fetch run (two PRP lists and two data buffers in one page; checks the
-       stated behaviour and prints the limitation)
-     - open (listed)
+     - Each list in a page is held as an entry of its own command, with the
+       list's start, and a read of the page takes the list with the highest
+       start at or below its address. A data page that two live commands
+       share stays with the first, and the specification lists that.
+     - fetch run (two PRP lists, and two SGL segments, in one pool page; two
+       data buffers in one page check the stated behaviour and print the
+       limitation)
+     - covered
    * - S4
      - A core or link reset shorter than one APB cycle during an access was not
        seen by the APB side, which then waited for an acknowledge that never

@@ -31,7 +31,9 @@ Port               Width Meaning
 ================== ===== ========================================================
 
 A beat holds at most two TLP starts and two ends. Slot 0 is the earlier
-position when both bits are set. A TLP that starts in a beat and has not ended
+position when both bits are set, and a beat with one start or one end may
+carry it in either slot. ``pcs_*_err`` may be set only in a beat in which one
+TLP ends. A TLP that starts in a beat and has not ended
 continues in the next valid beat. Within a DW, TLP byte 4k+j lies in bits
 8j+7 to 8j, so byte 0 of the TLP is bits 7 to 0 of its first DW. Header
 fields therefore read big-endian across bytes, and payload DWs read as
@@ -128,14 +130,21 @@ Completions of device reads
   (RCB 64 or 128) are handled; the position of each completion within its
   request follows from the request's length and the completion's Byte Count.
   When two completions start in one beat and their tags have the same bit 0,
-  the first is treated as unknown, because each tag-log bank gives one read
-  per cycle.
+  the first is treated as unknown if its read targeted a submission queue or
+  list page, because each tag-log bank gives one read per cycle. This holds
+  unless the second continues into a later beat and the next cycle carries no
+  beat, in which case both are handled in full.
 
 Errored TLPs
-  A TLP that ends in a beat with ``pcs_*_err`` is counted in ``ERR_TLPS`` and
-  gives no event, because the link layer replays it. An event of a walked
-  TLP is given in the beat that carries its last DW, so the events that a long
-  walked completion gave in its earlier beats stand.
+  A TLP that ends in a beat with ``pcs_*_err`` gives no event, because the
+  link layer replays it. The TLP ends with its digest when TD is set. It is
+  counted in ``DN_TLPS`` or ``UP_TLPS`` and in ``ERR_TLPS`` and moves no other
+  link counter, except that whether ``PARTIAL`` counts it is free. Only
+  completions that carry submission entries or list data are walked. An event
+  of a walked completion is judged by the beat that carries the event's last
+  DW, so an event whose last DW came in an earlier beat stands, and an event
+  with a DW in the errored beat is lost. A completion-entry write gives its
+  events after its last DW, so an errored one gives none.
 
 Upstream (device to host)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,10 +166,11 @@ Request            Page class   Result
 ================== ============ ==============================================
 MRd                SQ           each 64-byte entry of the completions is a
                                 submission entry event
-MRd                list (PRP)   each 32 bytes of the completions are one PRP
-                                event of up to four list entries
-MRd                list (SGL)   each 32 bytes are one SGL event of up to two
-                                descriptors
+MRd                list (PRP)   each 32 bytes of a completion's payload,
+                                counted from its first byte, are one PRP event
+                                of up to four list entries
+MRd                list (SGL)   each 32 bytes, counted the same way, are one
+                                SGL event of up to two descriptors
 MRd                data         one data event of Length x 4 bytes (device read)
 MWr                CQ           each 16-byte entry is a completion entry event,
                                 up to four per write; more are counted in
@@ -179,9 +189,11 @@ to 4.
 Event order
 ~~~~~~~~~~~
 
-Each event carries the 32-bit link timestamp of the first beat of its TLP. The
-timestamp counts ``lnk_clk`` cycles and is 0 in the first cycle after the link
-reset. The core receives events in timestamp order, downstream before upstream
+Each event carries the 32-bit link timestamp of the first beat of its TLP.
+The timestamp counts ``lnk_clk`` cycles. The first beat taken after a link
+reset is the one sampled on the fifth ``lnk_clk`` edge after ``lnk_rst_n``
+rises (the sixth when the rise lands close to an edge), and its timestamp is
+0. The core receives events in timestamp order, downstream before upstream
 when equal. The event FIFO has 128 entries, and one entry enters it per cycle.
 An entry holds one event, or two doorbells, completion entries or data events
 of one direction that follow each other, so up to two events enter per cycle.
@@ -204,16 +216,17 @@ event, which carries the number dropped and the timestamp of the oldest event
 lost, as soon as the FIFO has room. After a drop at a full FIFO, further events
 wait until 16 entries are free. The first enable after a link reset, power-on
 included, also gives a gap event, with the link-reset flag set and timestamp 0.
-A link reset, or clearing ``CTRL.enable``, gives up the entries still reserved
-and the events written behind them, which ``EVENTS_WRITTEN`` has already
-counted.
+Drops not yet reported when the link is reset are discarded, and the
+link-reset gap carries a count of 0. A link reset, or clearing
+``CTRL.enable``, gives up the entries still reserved and the events written
+behind them, which ``EVENTS_WRITTEN`` has already counted.
 
 What the core does with each event
 -----------------------------------
 
-The core retires one event per ``cor_clk`` cycle whenever the FIFO holds one
-and the trace port is not stalled. A skip entry takes a cycle and gives no
-event.
+The core retires one event per ``cor_clk`` cycle whenever the FIFO holds one,
+the trace port is not stalled and the install queue has room (below). A skip
+entry takes a cycle and gives no event.
 
 Doorbell
   A submission-queue tail doorbell sets that queue's ``SQ_TAIL``, a
@@ -235,19 +248,24 @@ Submission entry
   transfer ends within PRP1's page, PRP2 is not used. If it ends within the
   next page, the page of PRP2 is a data page too. If it goes beyond, PRP2
   points to a PRP list whose page is installed as a list page. One pointer or
-  descriptor is one install request of up to 32 pages; a request that finds
-  the install queue full counts all its pages in ``INSTALL_FAILURES``. With
-  SGLs (PSDT 01b or 10b) DPTR is one descriptor: a data block (type 0h)
-  installs every page that it covers, up to 32; a segment or last segment
-  (type 2h or 3h) installs its page as an SGL list page. Commands of other
-  opcodes and of queue 0 install nothing, and neither does a command whose
-  insert failed.
+  descriptor is one install request of up to 32 pages. With SGLs (PSDT 01b
+  or 10b) DPTR is one descriptor: a data block (type 0h) installs every page
+  that it covers, up to 32; a segment or last segment (type 2h or 3h)
+  installs its page as an SGL list page. Commands of other opcodes and of
+  queue 0 install nothing, and neither does a command whose insert failed.
+
+  Install requests wait in a queue of 16, which never refuses one. While the
+  queue is short of room, the core holds the next submission entry, PRP or
+  SGL event, and every event behind it, until the map writer has taken enough
+  requests. The writer installs about one page per 20 ns, so a PRP list of
+  64 entries in one completion holds the core for about 800 cycles, and the
+  event FIFO takes what arrives meanwhile.
 
 PRP and SGL events
   The valid list entries of a PRP event are installed as data pages of the
-  command that owns the list page. The descriptors of an SGL event are
-  handled as a DPTR descriptor is. The last entry of a PRP list page is
-  treated as a data page; chained lists are not followed.
+  command that owns the list (Page map, below). The descriptors of an SGL
+  event are handled as a DPTR descriptor is. The last entry of a PRP list page
+  is treated as a data page; chained lists are not followed.
 
 Data event
   ``READ_BYTES`` (device reads) or ``WRITE_BYTES`` (device writes) of the
@@ -305,18 +323,31 @@ Page map
 
 The map holds 512 pages in four ways of 128 sets. Enabling a queue installs
 its submission queue pages (entries x 64 bytes, rounded up to pages) and
-completion queue pages (entries x 16 bytes) as queue pages. Command installs
-go through a queue of 16 requests and take several cycles each. An install
-takes a free way of the page's set and never evicts a live entry. An install
-that finds its set full or the install queue full is counted in
-``INSTALL_FAILURES`` and sets ``pages_incomplete`` in the command's record, or
-the queue's ``PAGES_INCOMPLETE`` bit. The pages of a command are freed after
-its completion record is sent. A page that two live commands share is held
-once, by the first command that installed it. Whether a page is held already
-is found from its set and a 16-bit tag, p[22:7] xor p[38:23] xor
-{00000000000, p[43:39]}, which is exact for host addresses below 32 GB; above
-that, two pages can be taken as one, and the second is then not installed and
-not counted.
+completion queue pages (entries x 16 bytes) as queue pages. An install takes
+a free way of the page's set and never evicts a live entry. An install that
+finds its set full is counted in ``INSTALL_FAILURES`` and sets
+``pages_incomplete`` in the command's record, or the queue's
+``PAGES_INCOMPLETE`` bit. The entries of a command are freed after its
+completion record is sent, and a free removes only that command's entries.
+
+A list page (PRP or SGL) is held once for each list in it, by the command
+that owns the list and with the list's start (address bits 11 to 3). A read
+of the page takes the list with the highest start at or below the read's
+address, before any other entry of the page. A read below every list's start
+takes the page's other entry if it has one, and otherwise misses. Lists of
+several live commands in one page (taken from a shared pool page) therefore
+each give their entries to their own command, as long as the lists do not
+overlap.
+
+Any other page is held once. An install of a page that is held already, as
+any kind, is skipped and not counted. A data page that two live commands
+share is therefore held by the first command that installed it. The device's
+data on that page counts for the first command's queue, and the page is freed
+with the first command, after which the device's data on it is not counted
+for either. Whether a page is held already is found from its set and a 16-bit
+tag, p[22:7] xor p[38:23] xor {00000000000, p[43:39]}, which is exact for host
+addresses below 32 GB; above that, two pages can be taken as one, and the
+second is then not installed and not counted.
 
 Trace record
 ------------
@@ -373,7 +404,8 @@ Address Name         Type Meaning
 
 ``DB_PAGE``, ``CONFIG`` and the queue registers may be changed only while
 ``CTRL.enable`` is 0. While the tracer is disabled the link side ignores PCS
-beats and writes no events.
+beats and writes no events, and every tag is unknown, so a completion of a
+read issued before the tracer was enabled gives nothing.
 
 Link domain (0x100 to 0x1FF), read only
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,13 +427,18 @@ Address Name             Counts
 0x12C   TIMESTAMP        the current link timestamp
 ======= ================ =====================================================
 
+The last-page cache holds the last result read from the map, from the cycle
+it leaves the lookup until the core writes that page's set. Whether a request
+to the same page that comes before then is answered by the cache is free.
+
 Core domain (0x200 to 0xFFF)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ======= ================ ==== ================================================
 Address Name             Type Meaning
 ======= ================ ==== ================================================
-0x200   RECORDS          RO   records sent, gap records included
+0x200   RECORDS          RO   records taken at the trace port, gap records
+                              included
 0x204   UNTRACKED        RO   untracked records sent
 0x208   PHASE_ERRORS     RO   completion entries with a phase error
 0x20C   TAIL_ERRORS      RO   completion entries with a tail error
@@ -455,7 +492,8 @@ Where requests meet
   the value before or after the update; the order is free.
 * A page-map install and a lookup of the same set: the lookup waits for the
   install to finish, so it sees the old or the new contents as a whole.
-* Two installs of the same page for different commands: the first holds it.
+* Two installs of the same data page for different commands: the first holds
+  it. Two lists in one page each hold an entry.
 
 Resets
 ------
@@ -474,7 +512,8 @@ Each domain can be reset alone.
   ``trc_valid`` is low from the third ``cor_clk`` edge after ``cor_rst_n``
   falls, because the reset is asserted through the synchronizer. The core clears the command table, the queue state
   and registers, the counters, the histogram and the page map (a sweep of
-  about 530 cycles, one way of one set per cycle), and then discards every
+  512 writes, one way of one set per ``cor_clk`` cycle, with their handshake
+  about 530 cycles), and then discards every
   event in the FIFO. While the sweep runs,
   every link lookup misses.
 

@@ -141,20 +141,22 @@ so a pointer never jumps.
   unknown at once, so no completion of a read issued before the reset can be
   taken for submission entries. The link counters and the timestamp restart
   at 0. After the reset the link side writes a gap event with ``link_reset``
-  set, and the core turns it into a gap record.
+  set and a count of 0, because drops not yet reported are discarded, and the
+  core turns it into a gap record.
 
 ``cor_rst_n`` alone
   ``trc_valid`` goes low. The core clears the table valid bits, the queue state
   and registers, the slot owners, the counters and the histogram, and sweeps
-  the page map invalid in 128 cycles. The link side treats every lookup as a
+  the page map invalid, one way of one set per cycle, in the time that
+  *Iocaste-NCT interface*, section Resets, gives. The link side treats every lookup as a
   miss until the sweep is done. The core then discards the FIFO contents by
   stepping its read pointer one Gray count per cycle up to the synchronized
   write pointer, and accepts events after that.
 
 ``apb_rst_n`` alone
   The configuration returns to its reset values. The other domains see the
-  tracer disabled through their synchronizers, so the link side ignores beats
-  and writes no events.
+  tracer disabled through their synchronizers, so the link side ignores beats,
+  writes no events and sets every tag to unknown.
 
 Register access to the link and core domains uses a request and acknowledge
 handshake whose idle state is zero on both sides. Each target holds a
@@ -178,13 +180,15 @@ Unit                     Domain     Job
 ``nct_lnk_capture`` (x2) lnk        registers each direction's PCS beat next to the pins
 ``nct_lnk_align`` (x2)   lnk        finds up to two TLP starts per beat and aligns each header
                                     (3 or 4 DW, possibly across two beats) with registered
-                                    one-hot selects
+                                    one-hot selects, and marks the words of an errored last beat
 ``nct_lnk_decode`` (x2)  lnk        decodes type, requester, tag, address and length, matches
-                                    doorbell writes, walks the whole payload of fetches that
-                                    the tag log marks and of completion-entry writes
+                                    doorbell writes, walks the payload of completions that the
+                                    tag log marks (submission entries, list data), gives the
+                                    entries of a completion-entry write after its last DW
 ``nct_tag_log``          lnk        256 device read tags in two banks of 128 by tag bit 0,
                                     written as pending at decode and then with the lookup
-                                    result, read by downstream CplD
+                                    result, read by downstream CplD, all set to unknown by a
+                                    link reset or a disable
 ``nct_page_map``         lnk, cor   4-way hashed map of 512 pages in 128 sets, read and
                                     compared on ``lnk_clk``, written from the core
 ``nct_lnk_events``       lnk        merges both directions oldest first (downstream first on a
@@ -193,9 +197,12 @@ Unit                     Domain     Job
 ``nct_event_fifo``       lnk to cor 128 x 256 bits on four 128x64 macros, written at the link
                                     side's addresses, Gray pointers published in order
 ``nct_core_dispatch``    cor        reads one entry per cycle with a prefetched macro read, takes
-                                    a pair's events in two cycles, drops skip entries, decodes
+                                    a pair's events in two cycles, drops skip entries, decodes,
+                                    holds an event that brings installs while the install queue
+                                    is short of room
 ``nct_sqe_parse``        cor        parses submission entries, PRP lists and SGL data-block
-                                    descriptors, issues table inserts and page installs
+                                    descriptors, issues table inserts and page installs through
+                                    an install queue of 16 requests
 ``nct_queue_ctx``        cor        hot fields (SQ tail and head, CQ tail, head and phase) and
                                     byte counts in flops, cold fields in the 64x256 macro
 ``nct_cmd_table``        cor        512 commands in two ways of 256 sets, one hash per way, one
@@ -213,12 +220,14 @@ Unit                     Domain     Job
 ======================== ========== ==============================================================
 
 The link side makes at most one page-map read per cycle, reading all four
-ways at once and comparing them in the next cycle. A one-entry cache reuses the
-last result for a request to the same 4 KB page. Requests wait in a queue of
-16 whose two oldest sit in registers. The second is issued with the first
-when neither carries completion entries and the second needs no read of the
-ways and no tag-log entry, and its result travels beside the first, so cache
-hits are answered two per cycle. A request that finds the queue full is
+ways at once and comparing them in the next cycle. A one-entry cache holds
+the last result read from the map, from the cycle it leaves the lookup until
+the core writes that page's set, and answers a request to the same 4 KB page
+(whether it answers one that comes before then is free). Requests wait in a
+queue of 16 whose two oldest sit in registers. The second is issued with the
+first when neither carries completion entries and the second needs no read of
+the ways and no tag-log entry, and its result travels beside the first, so
+cache hits are answered two per cycle. A request that finds the queue full is
 dropped and counted, which leaves its tag unknown. A map write from the core
 holds back lookups into the set being written, so a lookup sees the set's old
 or new contents as a whole.
@@ -237,6 +246,50 @@ ended. The FIFO publishes its write pointer to the core one entry at a time,
 up to the first reserved entry still open, so the Gray pointer still moves one
 step per cycle. An entry that may find the FIFO full carries a single event,
 so that a gap still names a run of events in link order.
+
+Page-map entries and writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each way of a set holds one 64-bit entry. The set supplies page bits 6 to 0,
+so the entry keeps only the rest of the page number.
+
+========= ====== ================================================================
+Field     Bits   Content
+========= ====== ================================================================
+page_high 36:0   page bits 43 to 7
+kind      39:37  0 free, 1 SQ, 2 CQ, 3 PRP list, 4 SGL list, 5 data
+queue     44:40  queue index
+aux       54:45  command index, or the page's index within its queue
+start     63:55  list pages: the list's start, address bits 11 to 3
+========= ====== ================================================================
+
+The read stage compares all four ways with the request's page and, for list
+entries, the start with the request's address. It also ranks the ways by
+{list, start} and registers a one-hot choice of the hitting way with the
+highest rank, the lower way on a tie, which the result stage selects. The
+one-entry cache keeps no result of a page that holds a list entry, because
+that result depends on the address within the page.
+
+The parser queues install requests, one per pointer or descriptor, in 16
+places. The dispatch loads an event that can bring requests only while the
+parser's registered room flag is set. The flag counts the queued requests,
+those being accepted and four for an event in the event register, and is set
+while they come to 8 or fewer. That leaves room for the event in the event
+register and the one being loaded, so the queue never refuses a request.
+While the flag is clear, the dispatch reads no further event until the one at
+the macro output has been loaded. A completion entry therefore never waits
+behind a held event, and its latency stays as in the pipeline table.
+
+The map writer takes one request at a time. For each page it reads the set's
+tag word from the spare context words, chooses a way (a dead slot of the same
+page, else a free or dead slot), raises its request, writes the entry once the
+grant arrives, writes the tag word back and waits for the grant to fall. Two
+synchronized round trips dominate, so a page takes about 20 ns: 17 core cycles
+at 1.176 ns and 20 at 1.000 ns, over the 64 pages of one list in the map run.
+A list page is never a duplicate, because each list in it gets its own entry,
+and a data or queue page whose tag matches a live slot is skipped. A
+completion marks its command's slots dead in the release engine, and a clean
+job clears the dead slots of one set under one grant.
 
 Core pipeline
 ~~~~~~~~~~~~~
@@ -263,7 +316,9 @@ an insert). The histogram update runs beside the record path and never stalls it
 When ``trc_ready`` is low the core holds the record and stops reading the FIFO.
 The second event of a pair is issued in place of a read, in the cycle after the
 first, and takes its cycle 1 from the macro output that the first left, so as
-many events are in flight behind a stall as with single events.
+many events are in flight behind a stall as with single events. An event that
+brings page installs waits at the macro output while the install queue is
+short of room (see Page-map entries and writes).
 
 Because one event retires per cycle, four hazards arise between neighbouring
 events. The Murphi model of the pipeline checks each of them with only these
@@ -456,9 +511,9 @@ single-entry completion write upstream in each of the other three. It prints
 ``FIGURE fullrate_drops``, the events dropped at the FIFO, which the sign-off
 command reports as ``bench_fullrate_drops``. The figures below are on the RTL
 in ``rtl/`` as ``tests/run_periods.sh`` runs it, the same in Verilator and in
-the four-state simulator. Release 1.2's patched RTL drops
-1,419 events at 1.176 ns (first drop at event 851) and none at 1.000 ns. The
-first drop expected from an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
+the four-state simulator. Release 1.2's patched RTL drops 1,419 events at 1.176
+ns (first drop at event 851) and none at 1.000 ns. The first drop expected from
+an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
 
 ================ ============ ================= ===================== ====================
 ``cor_clk``      First drop,  First drop,       Dropped at the FIFO   Lost at the lookup
@@ -546,8 +601,7 @@ the sets whose four ways hold queue pages, where no data page can go. Up to
 350 entries for data pages. At 1024 entries and 32 pairs the queues alone
 exceed the map.
 
-An install that finds its set full (or the install queue full) takes nothing
-and evicts nothing. It is counted in ``INSTALL_FAILURES``. A failed data or
+An install that finds its set full takes nothing and evicts nothing. It is counted in ``INSTALL_FAILURES``. A failed data or
 list page sets ``pages_incomplete`` in the command's record, and the data
 events to that page are not seen, so the queue's byte counts come out low. A
 failed queue page sets the queue's ``PAGES_INCOMPLETE`` bit, and fetches or
@@ -790,21 +844,22 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails on every row boundary (VDD every 0.54 um), M5
-straps 0.12 um wide with a VDD strap every 2.16 um, M6 straps 0.288 um wide
-with a VDD strap every 4.32 um, and M7 straps 0.544 um wide, which are the
-block's supply pins. Routing stops at M7. Over the crossing column the VDD M7
-straps are at most 12 um apart, and the VSS straps the same. Each register file
-gets its own grid of two VDD and two VSS M5 straps joined to its M4 supply
-pins, and the 256x128 and 64x256 macros get M5 straps at the standard pitch
-(seven and fifteen VDD straps).
+straps 0.12 um wide in VDD and VSS pairs every 5.4 um, M6 straps 0.288 um
+wide in pairs every 5.4 um, and M7 straps 0.544 um wide, a VDD and a VSS strap
+every 10.8 um, which are the block's supply pins. Routing stops at M7. Each
+register file gets its own M5 pairs at a 2.7 um pitch, joined to its M4 supply
+pins: three pairs over each, and two over banks 2 and 3 of the event FIFO.
+The 256x128 and 64x256 macros get M5 pairs at the standard pitch, three and
+six of them.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 The static drop must stay within 2% of 0.63 V, 12.6 mV, on each rail at the
-slow corner. Each 128x64 is charged at 2 mW, and each 256x128 and the 64x256
-at 4 mW. The estimate below is made from the strap pitch, before the grid is
-built, and the sign-off ir check replaces it.
+slow corner. The sign-off's ir check measures it on the routed layout (3.48 mV
+on VDD and 3.75 mV on VSS in run 45). The estimate below is worked on the
+pitches of the grid as built. Each 128x64 is charged at 2 mW, and each
+256x128 and the 64x256 at 4 mW.
 
 The ASAP7 technology LEF carries no layer resistance. The estimate takes the
 platform's resistance per micron at minimum width, which the flow's parasitic
@@ -835,19 +890,19 @@ over a span L. A via carries the current of the strap spans that it feeds. The
 estimate adds the worst drop of every step, which no single path reaches at
 once, so it errs high for the stated power.
 
-For one register file in the crossing column, per rail:
+For one register file, per rail:
 
 * current 2 mW / 0.63 V = 3.17 mA over 8.36 x 33.6 um, 11.3 uA/um2
-* M6: a 4.32 um band gives 11.3 x 4.32 = 48.8 uA/um, and over the 12 um
-  between M7 straps the drop is 48.8 uA/um x 1.32 ohm/um x 144 um2 / 8 =
-  1.16 mV
-* V6: 48.8 uA/um x 12 um = 0.586 mA through 1.03 ohm, 0.60 mV
-* M5: two VDD straps share 3.17 mA over 33.6 um, 47.2 uA/um, and over the
-  4.32 um between M6 straps the drop is 47.2 uA/um x 3.86 ohm/um x 18.7 um2 / 8
-  = 0.43 mV
-* V5: 47.2 uA/um x 4.32 um = 0.204 mA through 1.48 ohm, 0.30 mV
-* V4: 3.17 mA over 45 supply stripes x 2 straps, 35 uA through 11.8 ohm,
-  0.42 mV
+* M6: a 5.4 um band gives 11.3 x 5.4 = 61.0 uA/um, and over the 10.8 um
+  between M7 straps the drop is 61.0 uA/um x 1.32 ohm/um x 117 um2 / 8 =
+  1.17 mV
+* V6: 61.0 uA/um x 10.8 um = 0.659 mA through 1.03 ohm, 0.68 mV
+* M5: three VDD straps share 3.17 mA over 33.6 um, 31.4 uA/um, and over the
+  5.4 um between M6 straps the drop is 31.4 uA/um x 3.86 ohm/um x 29.2 um2 / 8
+  = 0.44 mV
+* V5: 31.4 uA/um x 5.4 um = 0.170 mA through 1.48 ohm, 0.25 mV
+* V4: 3.17 mA over 45 supply stripes x 3 straps, 23.5 uA through 11.8 ohm,
+  0.28 mV
 
 The same steps give, in mV per rail:
 
@@ -857,25 +912,28 @@ Step                         128x64       256x128      64x256
 Power, current               2 mW, 3.17   4 mW, 6.35   4 mW, 6.35
                              mA           mA           mA
 Density (uA/um2)             11.3         4.52         4.08
-VDD M5 straps over the macro 2            7            15
-M6, 12 um span               1.16         0.46         0.42
-V6                           0.60         0.24         0.22
-M5, 4.32 um span             0.43         0.10         0.08
-V5                           0.30         0.07         0.06
-V4 into the M4 pins          0.42         0.10         0.08
-Total                        2.90         0.97         0.86
+VDD M5 straps over the macro 3            3            6
+VDD M4 supply stripes        45           110          62
+M6, 10.8 um span             1.17         0.47         0.42
+V6                           0.68         0.27         0.25
+M5, 5.4 um span              0.44         0.35         0.32
+V5                           0.25         0.20         0.18
+V4 into the M4 pins          0.28         0.23         0.20
+Total                        2.82         1.52         1.37
 ============================ ============ ============ ============
 
+A register file with two pairs over it (banks 2 and 3 of the event FIFO)
+carries 47.2 uA/um in each M5 strap, which gives 0.66 mV in M5, 0.38 mV in V5
+and 0.42 mV in V4, 3.31 mV in all.
+
 For standard cells the drop scales with their power density. At 1 mW per
-1,000 um2 (1.59 uA/um2), with the M7 pitch of 12 um, the steps give 0.014 mV
-in the M1 and M2 rails over 2.16 um, 0.086 mV in the via stack to M5, 0.031 mV
-in M5, 0.022 mV in V5, 0.163 mV in M6 and 0.084 mV in V6, 0.40 mV in all. The
-limit therefore allows 31 mW per 1,000 um2 of cells. Where the M7 pitch is
-24 um the M6 and V6 steps grow to 0.651 and 0.169 mV, 0.97 mV in all, and the
-limit allows 13 mW per 1,000 um2. The crossing column's macros average
-4.8 mW per 1,000 um2 (16 mW in 50 x 67 um). Their worst drop of 2.9 mV leaves
-9.7 mV, room for cells of up to 24 mW per 1,000 um2 between them. The first
-power figure from the workload is checked against these densities.
+1,000 um2 (1.59 uA/um2) the steps give 0.087 mV in the M1 and M2 rails over
+the 5.4 um between M5 straps, 0.214 mV in the via stack to M5, 0.121 mV in
+M5, 0.069 mV in V5, 0.165 mV in M6 and 0.096 mV in V6, 0.75 mV in all. The
+limit therefore allows 16.8 mW per 1,000 um2 of cells. The crossing column's
+macros average 4.8 mW per 1,000 um2 (16 mW in 50 x 67 um). Their worst drop
+of 3.31 mV leaves 9.3 mV, room for cells of up to 12.4 mW per 1,000 um2
+between them.
 
 Implementation targets
 ----------------------
@@ -967,10 +1025,14 @@ synchronizer and the OCC control flops stay non-scan.
 Limitations
 -----------
 
-* A 4 KB page that two live commands share is held by the first command that
-  installed it. When a second command's PRP list lies in the same page (lists
-  taken from one pool page), its list data is credited to the first command.
-  This is open.
+* A data page that two live commands share is held by the first command that
+  installed it. The device's data on it counts for the first command's queue,
+  and after the first command completes it counts for neither.
+* The map writer installs about one page per 20 ns. A PRP list of 64 entries
+  in one completion holds the core's later events for about 800 cycles, so
+  under sustained traffic the FIFO can fill and drop events (with a gap
+  record), and data that the device moves to a page before its install is not
+  counted.
 * Chained PRP lists are not followed. The last entry of a list page is taken as
   a data page.
 * At most four completion entries in one write are traced. Further entries are

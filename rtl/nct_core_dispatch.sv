@@ -10,6 +10,7 @@ module nct_core_dispatch
 
   input  logic                  sweep_done,
   input  logic                  port_stall,
+  input  logic                  install_room,
 
   input  logic                  evt_rd_avail,
   output logic                  evt_rd_en,
@@ -46,6 +47,7 @@ module nct_core_dispatch
   logic            second_waiting;
   logic            second_issue;
   logic            second_pending;
+  logic            load;
 
   // Sequence after reset
   always_ff @(posedge clk) begin
@@ -65,11 +67,14 @@ module nct_core_dispatch
     end
   end
 
-  // Read one entry per cycle unless a record waits at the port, and drop a skip entry. The second
-  // event of a pair is issued like a read, in place of one, so that as many events are in flight
-  // behind a stall as with single events, and the macro output holds until it is taken.
+  // Read one entry per cycle unless a record waits at the port, and drop a skip entry. While the
+  // install queue is short of room, read no further until the event just read is loaded, so that no
+  // completion entry waits behind an event held for installs. The second event of a pair is issued
+  // like a read, in place of one, so that as many events are in flight behind a stall as with single
+  // events, and the macro output holds until it is taken.
   assign second_issue = (pair_read || second_waiting) && !port_stall;
-  assign evt_rd_en = (state == RUN) && evt_rd_avail && !port_stall && !pair_read && !second_waiting;
+  assign evt_rd_en = (state == RUN) && evt_rd_avail && !port_stall && !pair_read && !second_waiting
+                  && !(read_pending && !install_room);
   assign evt_rd_discard = (state == DISCARD) && evt_rd_avail;
 
   always_ff @(posedge clk) begin
@@ -78,7 +83,7 @@ module nct_core_dispatch
       second_waiting <= 1'b0;
       second_pending <= 1'b0;
     end else begin
-      read_pending <= evt_rd_en;
+      read_pending <= evt_rd_en || (read_pending && !load && !skip_read);
       second_waiting <= (pair_read || second_waiting) && port_stall;
       second_pending <= second_issue;
     end
@@ -122,7 +127,10 @@ module nct_core_dispatch
     end
   end
 
-  assign taken = (read_pending && !skip_read) || second_pending;
+  // Hold an event that brings page installs at the macro output, which keeps its word. The events of
+  // a pair bring none.
+  assign load = read_pending && !skip_read && (install_room || !(kind == EV_SQE || kind == EV_PRP || kind == EV_SGL));
+  assign taken = load || second_pending;
   assign fifo_sqe = ev_sqe_t'(fifo_event.payload);
   assign fifo_cqe = ev_cqe_t'(fifo_event.payload);
   assign kind = fifo_event.kind;

@@ -11,6 +11,7 @@ module nct_sqe_parse
   input  logic                  event_prp,
   input  logic                  event_sgl,
   input  logic [219:0]          event_payload,
+  output logic                  install_room,
 
   input  logic                  insert_done,
   input  logic [CMD_BITS-1:0]   insert_command,
@@ -26,13 +27,10 @@ module nct_sqe_parse
   output logic [5:0]            request_count,
   output logic                  request_list,
   output logic                  request_sgl,
+  output logic [8:0]            request_start,
   output logic [CMD_BITS-1:0]   request_command,
   output logic [QUEUE_BITS-1:0] request_queue,
-  input  logic                  request_taken,
-
-  output logic                  queue_full,
-  output logic [CMD_BITS-1:0]   queue_full_command,
-  output logic [7:0]            queue_full_pages
+  input  logic                  request_taken
 );
 
   localparam int DEPTH = 16;
@@ -42,6 +40,7 @@ module nct_sqe_parse
     logic [5:0]           count;
     logic                 list;
     logic                 sgl;
+    logic [8:0]           start;
   } page_request_t;
 
   // One SGL descriptor as an install request
@@ -54,6 +53,7 @@ module nct_sqe_parse
     descriptor_request.page = descriptor.address[55:12];
     descriptor_request.list = descriptor.desc_type != 4'h0;
     descriptor_request.sgl = 1'b1;
+    descriptor_request.start = descriptor.address[11:3];
     descriptor_request.count = pages > 21'd32 ? 6'd32 : pages[5:0];
     if (descriptor.desc_type != 4'h0)
       descriptor_request.count = 6'd1;
@@ -105,7 +105,7 @@ module nct_sqe_parse
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++)
-      raw_request[slot] = '{page: '0, count: 6'd1, list: 1'b0, sgl: 1'b0};
+      raw_request[slot] = '{page: '0, count: 6'd1, list: 1'b0, sgl: 1'b0, start: 9'd0};
     raw_valid = 4'd0;
 
     if (event_sqe && sqe_tracked) begin
@@ -115,6 +115,7 @@ module nct_sqe_parse
         raw_valid[0] = 1'b1;
         raw_request[1].page = sqe.dptr2[55:12];
         raw_request[1].list = transfer_large || transfer_end > 15'd8192;
+        raw_request[1].start = sqe.dptr2[11:3];
         raw_valid[1] = transfer_large || transfer_end > 15'd4096;
       end else if (sqe.psdt != 2'b11) begin
         raw_request[0] = sqe_descriptor_request;
@@ -192,41 +193,21 @@ module nct_sqe_parse
   logic [3:0]            head;
   logic [3:0]            tail;
   logic [4:0]            occupancy;
-  logic [4:0]            room;
   logic [2:0]            accepted;
   logic                  pop;
 
-  assign room = 5'(DEPTH) - occupancy;
-  assign accepted = 5'(push_wanted) > room ? room[2:0] : push_wanted;
+  // The core loads an event that can bring requests only while the room flag is set, so every
+  // request is accepted. The flag keeps room for two such events, the one in the core's event
+  // register and one more, and counts no pop, which keeps it off the writer's paths.
+  assign accepted = push_wanted;
   assign pop = occupancy != 5'd0 && (request_taken || !entry_valid[head]);
 
-  // Count the pages that find the queue full
-  logic [3:0] refused;
-  logic [5:0] refused_count [4];
-
   always_ff @(posedge clk) begin
-    if (rst) begin
-      refused <= 4'd0;
-      queue_full <= 1'b0;
-      queue_full_pages <= 8'd0;
-    end else begin
-      for (int slot = 0; slot < 4; slot++)
-        refused[slot] <= 3'(slot) >= accepted && 3'(slot) < push_wanted;
-      queue_full <= |refused;
-      queue_full_pages <= (refused[0] ? 8'(refused_count[0]) : 8'd0)
-                          + (refused[1] ? 8'(refused_count[1]) : 8'd0)
-                          + (refused[2] ? 8'(refused_count[2]) : 8'd0)
-                          + (refused[3] ? 8'(refused_count[3]) : 8'd0);
-    end
-  end
-
-  logic [CMD_BITS-1:0] refused_command;
-
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 4; slot++)
-      refused_count[slot] <= push_request[slot].count;
-    refused_command <= push_command;
-    queue_full_command <= refused_command;
+    if (rst)
+      install_room <= 1'b0;
+    else
+      install_room <= occupancy + 5'(accepted) + ((event_sqe || event_prp || event_sgl) ? 5'd4 : 5'd0)
+                      <= 5'(DEPTH - 8);
   end
 
   // Drop the queued requests of commands that have just completed
@@ -280,6 +261,7 @@ module nct_sqe_parse
   assign request_count = entry_request[head].count;
   assign request_list = entry_request[head].list;
   assign request_sgl = entry_request[head].sgl;
+  assign request_start = entry_request[head].start;
   assign request_command = entry_command[head];
   assign request_queue = entry_queue[head];
 

@@ -212,6 +212,162 @@ class nct_run_errors extends nct_env;
     expect_result("errored fetch, entry in the errored beat", first + 3, RECORD_UNTRACKED, 0, 0);
   endtask
 
+  // A read issued while the tracer is disabled leaves its tag unknown, also when the tag last fetched an entry
+  task tag_while_disabled(int q);
+    nct_command fetched [$];
+    bit [31:0] none [$];
+    bit [31:0] words [$];
+    bit [63:0] buffer = {8'h00, host.new_page(0), 12'h000};
+    bit [63:0] page = {8'h00, host.new_page(0), 12'h000};
+    host.submit(host.command(q, host.cid(q), 8'h00, LAYOUT_NONE, 0, 0, 0));
+    host.ring_sq(q);
+    host.fetch_some_tagged(q, 8'h33, fetched);
+    settle();
+
+    // Read a buffer on the same tag while disabled and answer it once enabled. The buffer reads as a write command.
+    set_tracer(0);
+    link.send(nct_tlp::memory(1, 0, buffer, 16, 8'h33, none));
+    settle_link();
+    set_tracer(1);
+    for (int i = 0; i < 16; i++)
+      words.push_back(rng.word());
+    words[0] = 32'h0000_0001;
+    words[6] = page[31:0];
+    words[7] = page[63:32];
+    host.answer(null, 8'h33, buffer, 64, 0, words);
+    settle_link();
+    drain_records();
+    check(12'h118);
+    check(12'h21C);
+    check(12'h220);
+    host.complete(fetched, 1);
+    settle();
+  endtask
+
+  // Queue a TLP with a digest whose last beat is errored, from DW place of its first beat, then its clean replay
+  function void send_replayed(nct_tlp tlp, int place);
+    nct_tlp replay;
+    tlp.add_digest(rng.word());
+    replay = tlp.copy();
+    tlp.error = 1;
+    tlp.place = place;
+    link.send(tlp);
+    link.send(replay);
+  endfunction
+
+  // Errored writes of eight DWs and a digest from every start DW, to data pages below and above 4 GB and to a CQ
+  // above 4 GB
+  task digest_writes(int q);
+    nct_command below = host.command(q, host.cid(q), 8'h02, LAYOUT_PRP, 1, 4096, 0);
+    nct_command above = host.command(q, host.cid(q), 8'h02, LAYOUT_PRP, 1, 4096, 1);
+    nct_command fetched [$];
+    nct_command single [$];
+    bit [31:0] payload [$];
+    host.submit(below);
+    host.submit(above);
+    for (int i = 0; i < 8; i++)
+      host.submit(host.command(q, host.cid(q), 8'h00, LAYOUT_NONE, 0, 0, 0));
+    host.ring_sq(q);
+    fetch_all('{q}, fetched);
+    for (int place = 0; place < 8; place++) begin
+      payload.delete();
+      for (int i = 0; i < 5; i++)
+        payload.push_back(rng.word());
+      send_replayed(nct_tlp::memory(1, 1, below.dptr1 + 64'(32 * place), 5, 8'h00, payload), place);
+      void'(payload.pop_back());
+      send_replayed(nct_tlp::memory(1, 1, above.dptr1 + 64'(32 * place), 4, 8'h00, payload), place);
+      single.delete();
+      single.push_back(fetched[place + 2]);
+      host.complete(single, 1);
+      send_replayed(link.pending[1].pop_back(), place);
+    end
+    settle();
+    check(12'h824 + 12'(64 * q));
+    check(12'h10C);
+    single.delete();
+    single.push_back(below);
+    single.push_back(above);
+    host.complete(single, 2);
+    settle();
+  endtask
+
+  // Reads of the last 20 and the last 16 bytes of an eight-entry PRP list, answered with a digest and an errored
+  // last beat from every start DW, then replayed. Every four pairs settle, so that at most sixteen page installs
+  // are in flight.
+  task digest_lists(int q);
+    nct_command c = host.command(q, host.cid(q), 8'h02, LAYOUT_PRP, 9, 4096, 0);
+    nct_command fetched [$];
+    host.submit(c);
+    host.ring_sq(q);
+    fetch_all('{q}, fetched);
+    for (int words = 5; words >= 4; words--)
+      for (int place = 0; place < 8; place++) begin
+        void'(host.device_read(c.list_address[0] + 64'(64 - 4 * words), 4 * words, 0));
+        send_replayed(link.pending[0].pop_back(), place);
+        if (place % 4 == 3)
+          settle_events();
+      end
+    host.complete(fetched, 1);
+    settle();
+  endtask
+
+  // Read a list in one completion whose last beat is errored, starting at DW place
+  function void read_errored(bit [63:0] address, int bytes, int place);
+    nct_tlp tlp;
+    void'(host.device_read(address, bytes, 0));
+    tlp = link.pending[0][link.pending[0].size() - 1];
+    tlp.error = 1;
+    tlp.place = place;
+  endfunction
+
+  task settle_events();
+    settle();
+    check(12'h10C);
+  endtask
+
+  // Walked completions over three or four beats with an errored last beat
+  task errored_walks(int q);
+    nct_command seven = host.command(q, host.cid(q), 8'h02, LAYOUT_PRP, 8, 4096, 0);
+    nct_command six = host.command(q, host.cid(q), 8'h02, LAYOUT_PRP, 7, 4096, 0);
+    nct_command three = host.command(q, host.cid(q), 8'h02, LAYOUT_SGL_SEGMENT, 3, 4096, 0);
+    nct_command eight = host.command(q, host.cid(q), 8'h02, LAYOUT_PRP, 9, 4096, 0);
+    nct_command fetched [$];
+    nct_tlp tlp;
+    host.submit(seven);
+    host.submit(six);
+    host.submit(three);
+    host.submit(eight);
+    host.ring_sq(q);
+    fetch_all('{q}, fetched);
+
+    // Seven entries from DW 6, whose first four end in the errored beat
+    read_errored(seven.list_address[0], 56, 6);
+    settle_events();
+
+    // Six entries and three descriptors from DW 3, whose first group ends a beat before the errored one
+    read_errored(six.list_address[0], 48, 3);
+    read_errored(three.list_address[0], 48, 3);
+    settle_events();
+
+    // Eight entries from DW 2 and from DW 3, and five DWs from DW 1, whose errored beat holds only the fifth
+    read_errored(eight.list_address[0], 64, 2);
+    read_errored(eight.list_address[0], 64, 3);
+    read_errored(six.list_address[0], 20, 1);
+    settle_events();
+
+    // One submission entry with a digest alone in the errored last beat
+    host.submit(host.command(q, host.cid(q), 8'h00, LAYOUT_NONE, 0, 0, 0));
+    host.ring_sq(q);
+    host.fetch_some(q, 1, 0, fetched);
+    tlp = link.pending[0][link.pending[0].size() - 1];
+    tlp.add_digest(rng.word());
+    tlp.error = 1;
+    tlp.place = 5;
+    settle_events();
+    host.complete(fetched, 1);
+    settle();
+  endtask
+
   task body();
     nct_command fetched [$];
     nct_command list [$];
@@ -383,6 +539,17 @@ class nct_run_errors extends nct_env;
     for (int b = 0; b < 256; b++)
       if (rng.chance(10))
         check(12'h400 + 12'(4 * b));
+
+    // Tags across a disable, digests and errored beats of walked completions
+    nct_report::note("tag read while the tracer is disabled");
+    tag_while_disabled(1);
+    nct_report::note("errored writes with a digest");
+    digest_writes(4);
+    nct_report::note("errored list completions with a digest");
+    digest_lists(5);
+    nct_report::note("errored walked completions over three beats");
+    errored_walks(5);
+    nct_report::note("errored completions done");
   endtask
 
 endclass
