@@ -177,19 +177,29 @@ class nct_run_burst extends nct_env;
   endtask
 
   // Bursts of small TLPs at five per four beats, faster than one event per cycle, into an empty FIFO with
-  // the trace port ready: 512-byte reads of the eight installed pages of a write command, then CQ head
-  // doorbells. Nothing may be lost.
+  // the trace port ready: 512-byte reads of the eight installed pages of a write command, with a fetch
+  // outstanding across them, then CQ head doorbells. Nothing may be lost.
   task small_tlp_bursts();
     nct_command reader = host.command(1, host.cid(1), 8'h01, LAYOUT_SGL_BLOCK, 8, 512, 0);
     nct_command single [$];
+    nct_command pending [$];
     bit [31:0] none [$];
     longint unsigned start;
 
     single.push_back(reader);
     fetch_each(single);
     settle();
+
+    // A fetch whose completion comes after the reads, so that its tag must outlast their lookups
+    for (int i = 0; i < 2; i++)
+      host.submit(host.command(2, host.cid(2), 8'h00, LAYOUT_NONE, 0, 0, 0));
+    host.ring_sq(2);
+    settle_link();
+    host.fetch_some(2, 2, 0, pending);
     link.requests_per_beat = 2;
     start = link.cycle + 20;
+    link.pending[0][link.pending[0].size() - 1].after = null;
+    link.pending[0][link.pending[0].size() - 1].not_before = start + 120;
     for (int i = 0; i < 128; i++) begin
       bit [63:0] address = {reader.data_address[(i / 8) % 8][63:12], 12'(512 * (i % 8))};
       nct_tlp request = nct_tlp::memory(1, 0, address, 128, 8'(host.tag()), none);
@@ -216,6 +226,8 @@ class nct_run_burst extends nct_env;
 
     host.complete(single, 1);
     host.ring_cq(1);
+    host.complete(pending, 2);
+    host.ring_cq(2);
     settle();
   endtask
 

@@ -282,9 +282,10 @@ class nct_run_fetch extends nct_env;
     end
   endfunction
 
-  // Check that nothing was lost in front of the FIFO
+  // Check that nothing was lost in front of the FIFO, and that each event was written once
   task check_nothing_lost(string what);
-    nct_report::note($sformatf("%s: checking the drop counters", what));
+    nct_report::note($sformatf("%s: checking the event counters", what));
+    check(12'h10C);
     check(12'h110);
     check(12'h114);
     check(12'h118);
@@ -296,6 +297,7 @@ class nct_run_fetch extends nct_env;
     nct_command sink = host.command(2, host.cid(2), 8'h02, LAYOUT_PRP, 1, 512, 0);
     nct_command segments [$];
     nct_command fetched [$];
+    nct_command listed_pair [$];
     nct_command single [$];
     nct_tlp write;
     int first;
@@ -374,14 +376,25 @@ class nct_run_fetch extends nct_env;
     host.ring_cq(1);
     settle();
 
-    // Doorbells, two per beat, behind a 1 KB write
+    // Doorbells, two per beat, behind a 1 KB write, with two short PRP-list completions among them, so
+    // that both downstream queues hold events while they wait
+    listed_pair.push_back(make(2, 8'h01, LAYOUT_PRP, 3));
+    listed_pair.push_back(make(2, 8'h01, LAYOUT_PRP, 3));
+    fetch_each(listed_pair);
+    sync_map();
     first = link.pending[0].size();
-    for (int i = 0; i < 24; i++)
+    for (int i = 0; i < 24; i++) begin
       link.send(host.doorbell_tlp(1 + i % 2, 1, 16'(host.cq_tail[1 + i % 2])));
+      if (i == 3 || i == 11)
+        void'(host.device_read(listed_pair[i / 8].list_address[0], listed_pair[i / 8].list_bytes[0], 0));
+    end
     write = long_write(sink, 1024);
     one_beat_after(write, 0, first);
     settle();
-    check_nothing_lost("24 doorbells behind a 1 KB write");
+    check_nothing_lost("24 doorbells and two list completions behind a 1 KB write");
+    host.complete(listed_pair, 2);
+    host.ring_cq(2);
+    settle();
 
     single.push_back(sink);
     host.complete(single, 1);
