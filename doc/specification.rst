@@ -519,12 +519,12 @@ an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
 ``cor_clk``      First drop,  First drop,       Dropped at the FIFO   Lost at the lookup
 period (ns)      expected     measured (event)  (one gap event each)  queue
 ================ ============ ================= ===================== ====================
-1.176 (850 MHz)  829          825               254                   2,817
+1.176 (850 MHz)  829          849               255                   2,816
 1.000 (1 GHz)    none         none              0                     0
-1.010            12,524       12,354            40                    71
-1.050            2,604        2,564             169                   798
-1.100            1,364        1,353             239                   1,648
-1.200            744          746               271                   3,157
+1.010            12,524       12,370            39                    72
+1.050            2,604        2,597             168                   796
+1.100            1,364        1,360             238                   1,647
+1.200            744          743               273                   3,157
 ================ ============ ================= ===================== ====================
 
 At 850 MHz the stream loses 3,071 of its 20,000 events, 15.4%, against the 15%
@@ -547,8 +547,8 @@ event per ``lnk_clk`` cycle fills the FIFO at 600 ppm of 1 event per ns, so
 the 124 free entries last 124 / 0.0006 = 207,000 events, about 0.2 ms of
 back-to-back traffic. Were the chip PLL spread by -5,000 ppm, the rate would
 be 5,600 ppm and the FIFO would last about 22,000 events. The measured first
-drops in the table above fall within two FIFO entries of the same formula,
-which is 170 events at 1.010 ns.
+drops in the table above fall within three FIFO entries of the same formula,
+which is 150 events at 1.010 ns.
 
 The 1 GHz grade's full-rate figure of 44-byte payloads needs no such budget.
 At 44 bytes both directions carry 62.6 / 64 = 0.978 TLPs per ns, or 0.9784 at

@@ -309,9 +309,18 @@ class nct_run_burst extends nct_env;
       for (int i = 0; i < count; i++)
         host.fetch_some_tagged(q, first + i, fetched);
       held = link.pending[0][link.pending[0].size() - count];
+
+      // A second read in the same beat, which misses for its address, is answered beside the first,
+      // and its tag-log update must leave the held tags alone. The fetches go first, one per beat.
+      while (link.pending[1].size() > 0)
+        lnk_cycles(1);
+      link.requests_per_beat = 2;
       miss = host.device_read({8'h00, host.new_page(1), 12'h000}, 64, 0, (first + count) % 256);
+      void'(host.device_read({8'hFF, host.new_page(1), 12'h000}, 64, 0, (first + count + 1) % 256));
       held.after = miss;
       held.after_delay = 30;
+      settle_link();
+      link.requests_per_beat = 1;
       settle();
       host.complete(fetched, 4);
       host.ring_cq(q);
