@@ -4,8 +4,12 @@ module nct_event_fifo (
   input  logic         wr_clk,
   input  logic         wr_rst,
   input  logic         wr_valid,
+  input  logic [6:0]   wr_addr,
   input  logic [255:0] wr_data,
-  output logic         wr_full,
+  input  logic         wr_publish,
+  output logic [7:0]   wr_pointer,
+  output logic [7:0]   wr_read_pointer,
+  output logic         wr_pointer_reset,
   input  logic         rd_clk,
   input  logic         rd_rst,
   output logic         rd_avail,
@@ -21,11 +25,11 @@ module nct_event_fifo (
   logic [POINTER_BITS-1:0] wr_binary;
   logic [POINTER_BITS-1:0] wr_binary_next;
   logic [POINTER_BITS-1:0] wr_gray;
-  logic [ADDR_BITS-1:0]    wr_address;
   logic [POINTER_BITS-1:0] rd_gray_at_wr;
   logic                    rd_clear_at_wr;
   logic                    wr_cleared;
   logic                    wr_push;
+  logic                    wr_store;
 
   logic [POINTER_BITS-1:0] rd_binary;
   logic [POINTER_BITS-1:0] rd_binary_next;
@@ -65,8 +69,8 @@ module nct_event_fifo (
   );
 
   // Keep only the Gray pointers in flops, because then every power-up value
-  // is a consistent pointer. The RAM address is the Gray code of the pointer
-  // modulo 128 (bit 6 is the XOR of the two top bits), which needs no decoder.
+  // is a consistent pointer. The read address is the decoded pointer modulo
+  // 128, as the link side allocates write addresses in binary.
   always_comb begin
     for (int bit_index = 0; bit_index < POINTER_BITS; bit_index++) begin
       wr_binary[bit_index] = ^(wr_gray >> bit_index);
@@ -74,14 +78,29 @@ module nct_event_fifo (
     end
   end
 
-  assign wr_address = {wr_gray[ADDR_BITS] ^ wr_gray[ADDR_BITS-1], wr_gray[ADDR_BITS-2:0]};
-  assign rd_address = {rd_gray[ADDR_BITS] ^ rd_gray[ADDR_BITS-1], rd_gray[ADDR_BITS-2:0]};
+  assign rd_address = rd_binary[ADDR_BITS-1:0];
 
-  // Write side, with full masked during a clear while the read pointer jumps
-  assign wr_full = !rd_clear_at_wr
-                   && wr_gray == {~rd_gray_at_wr[POINTER_BITS-1:POINTER_BITS-2], rd_gray_at_wr[POINTER_BITS-3:0]};
-  assign wr_push = wr_valid && !wr_full && !wr_rst;
+  // Write side. The link side stores entries at the addresses it has allocated, possibly out of
+  // order, and publishes them to the core one at a time in order. A clear holds the pointer at 0,
+  // and the link side restarts its allocation while it lasts.
+  assign wr_store = wr_valid && !wr_rst;
+  assign wr_push = wr_publish && !wr_rst && !rd_clear_at_wr;
   assign wr_binary_next = wr_binary + 1'b1;
+  assign wr_pointer = wr_binary;
+  assign wr_pointer_reset = rd_clear_at_wr;
+
+  // Convert the synchronized read pointer for the link side's room count, and register it to keep
+  // the conversion off the merge decision. The count it gives is one cycle late, so never too high.
+  logic [POINTER_BITS-1:0] rd_binary_at_wr;
+
+  always_comb begin
+    rd_binary_at_wr[POINTER_BITS-1] = rd_gray_at_wr[POINTER_BITS-1];
+    for (int bit_index = POINTER_BITS - 2; bit_index >= 0; bit_index--)
+      rd_binary_at_wr[bit_index] = rd_binary_at_wr[bit_index + 1] ^ rd_gray_at_wr[bit_index];
+  end
+
+  always_ff @(posedge wr_clk)
+    wr_read_pointer <= rd_binary_at_wr;
 
   // Clear both pointers after every core reset, which discards the contents
   // anyway. The read side asks until the write side answers, because lnk_clk
@@ -124,8 +143,8 @@ module nct_event_fifo (
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     nct_rf_128x64 u_ram (
       .wr_clk (wr_clk),
-      .wr_en  (wr_push),
-      .wr_addr(wr_address),
+      .wr_en  (wr_store),
+      .wr_addr(wr_addr),
       .wr_data(wr_data[64*bank +: 64]),
       .wr_mask({64{1'b1}}),
       .rd_clk (rd_clk),

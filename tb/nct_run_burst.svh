@@ -172,7 +172,63 @@ class nct_run_burst extends nct_env;
     lookup_behind_install();
     every_tag(2);
     count_past_16_bits();
+    small_tlp_bursts();
     full_rate();
+  endtask
+
+  // Bursts of small TLPs at five per four beats, faster than one event per cycle, into an empty FIFO with
+  // the trace port ready: 512-byte reads of the eight installed pages of a write command, with a fetch
+  // outstanding across them, then CQ head doorbells. Nothing may be lost.
+  task small_tlp_bursts();
+    nct_command reader = host.command(1, host.cid(1), 8'h01, LAYOUT_SGL_BLOCK, 8, 512, 0);
+    nct_command single [$];
+    nct_command pending [$];
+    bit [31:0] none [$];
+    longint unsigned start;
+
+    single.push_back(reader);
+    fetch_each(single);
+    settle();
+
+    // A fetch whose completion comes after the reads, so that its tag must outlast their lookups
+    for (int i = 0; i < 2; i++)
+      host.submit(host.command(2, host.cid(2), 8'h00, LAYOUT_NONE, 0, 0, 0));
+    host.ring_sq(2);
+    settle_link();
+    host.fetch_some(2, 2, 0, pending);
+    link.requests_per_beat = 2;
+    start = link.cycle + 20;
+    link.pending[0][link.pending[0].size() - 1].after = null;
+    link.pending[0][link.pending[0].size() - 1].not_before = start + 120;
+    for (int i = 0; i < 128; i++) begin
+      bit [63:0] address = {reader.data_address[(i / 8) % 8][63:12], 12'(512 * (i % 8))};
+      nct_tlp request = nct_tlp::memory(1, 0, address, 128, 8'(host.tag()), none);
+      request.not_before = start + longint'(4 * i / 5);
+      link.send(request);
+    end
+    settle();
+    link.requests_per_beat = 1;
+    nct_report::note("128 reads at five per four beats: checking the drop counters and the bytes read");
+    check(12'h110);
+    check(12'h114);
+    check(12'h820 + 12'(64 * 1));
+
+    start = link.cycle + 20;
+    for (int i = 0; i < 130; i++) begin
+      nct_tlp doorbell = host.doorbell_tlp(2, 1, 16'(host.cq_tail[2]));
+      doorbell.not_before = start + longint'(4 * i / 5);
+      link.send(doorbell);
+    end
+    settle();
+    nct_report::note("130 doorbells at five per four beats: checking the drop counters");
+    check(12'h110);
+    check(12'h10C);
+
+    host.complete(single, 1);
+    host.ring_cq(1);
+    host.complete(pending, 2);
+    host.ring_cq(2);
+    settle();
   endtask
 
   // Read a list page before the core installs it, and hold that lookup in the map's read stage while the
@@ -253,9 +309,18 @@ class nct_run_burst extends nct_env;
       for (int i = 0; i < count; i++)
         host.fetch_some_tagged(q, first + i, fetched);
       held = link.pending[0][link.pending[0].size() - count];
+
+      // A second read in the same beat, which misses for its address, is answered beside the first,
+      // and its tag-log update must leave the held tags alone. The fetches go first, one per beat.
+      while (link.pending[1].size() > 0)
+        lnk_cycles(1);
+      link.requests_per_beat = 2;
       miss = host.device_read({8'h00, host.new_page(1), 12'h000}, 64, 0, (first + count) % 256);
+      void'(host.device_read({8'hFF, host.new_page(1), 12'h000}, 64, 0, (first + count + 1) % 256));
       held.after = miss;
       held.after_delay = 30;
+      settle_link();
+      link.requests_per_beat = 1;
       settle();
       host.complete(fetched, 4);
       host.ring_cq(q);
