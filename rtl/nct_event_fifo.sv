@@ -68,14 +68,12 @@ module nct_event_fifo (
     .q  (wr_cleared_at_rd)
   );
 
-  // Keep only the Gray pointers in flops, because then every power-up value
-  // is a consistent pointer. The read address is the decoded pointer modulo
-  // 128, as the link side allocates write addresses in binary.
+  // Keep only the Gray form of the read pointer in flops, because then every
+  // power-up value is a consistent pointer. The read address is the decoded
+  // pointer modulo 128, as the link side allocates write addresses in binary.
   always_comb begin
-    for (int bit_index = 0; bit_index < POINTER_BITS; bit_index++) begin
-      wr_binary[bit_index] = ^(wr_gray >> bit_index);
+    for (int bit_index = 0; bit_index < POINTER_BITS; bit_index++)
       rd_binary[bit_index] = ^(rd_gray >> bit_index);
-    end
   end
 
   assign rd_address = rd_binary[ADDR_BITS-1:0];
@@ -105,11 +103,17 @@ module nct_event_fifo (
   // Clear both pointers after every core reset, which discards the contents
   // anyway. The read side asks until the write side answers, because lnk_clk
   // may start long after the core reset.
+  // The write pointer keeps its binary form in flops too, because the link
+  // side's merge reads it in the same cycle. The clear sets both forms before
+  // the core reads, so a power-up value in which they disagree never counts.
   always_ff @(posedge wr_clk) begin
-    if (rd_clear_at_wr)
+    if (rd_clear_at_wr) begin
+      wr_binary <= '0;
       wr_gray <= '0;
-    else if (wr_push)
+    end else if (wr_push) begin
+      wr_binary <= wr_binary_next;
       wr_gray <= wr_binary_next ^ (wr_binary_next >> 1);
+    end
   end
 
   // Answer one cycle after the pointer reads 0, to keep the answer behind the
