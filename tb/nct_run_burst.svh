@@ -173,7 +173,66 @@ class nct_run_burst extends nct_env;
     every_tag(2);
     count_past_16_bits();
     small_tlp_bursts();
+    held_doorbell_runs();
     full_rate();
+  endtask
+
+  // Hold a run of 15 SQ doorbells and a one-entry fetch completion in the downstream queues behind older
+  // upstream reads, with the entry at each place in the run. An event put out of turn in the queues is
+  // lost or repeated, which the drop counter and the queue registers show.
+  task held_doorbell_runs();
+    nct_command reader = host.command(1, host.cid(1), 8'h01, LAYOUT_SGL_BLOCK, 8, 512, 0);
+    nct_command single [$];
+    nct_command fetched [$];
+
+    single.push_back(reader);
+    fetch_each(single);
+    settle();
+
+    nct_report::note("a submission entry at each place in a run of 15 doorbells, held behind upstream reads");
+    for (int place = 0; place < 16; place++)
+      held_run(reader, place, fetched);
+    settle();
+    check(12'h110);
+    check(12'h10C);
+    check(12'h21C);
+    for (bit [11:0] a = 12'h000; a <= 12'h024; a += 4)
+      check(12'h800 + 12'(64 * 2) + a);
+
+    host.complete(single, 1);
+    host.ring_cq(1);
+    host.complete(fetched, 4);
+    host.ring_cq(2);
+    settle();
+  endtask
+
+  // Send 24 reads of the reader's pages two to a beat, so that the lookups fall 12 cycles behind, then
+  // the doorbells with the fetch completion among them. Every downstream event is younger than every read.
+  task held_run(nct_command reader, int place, ref nct_command fetched [$]);
+    nct_tlp entry;
+    bit [31:0] none [$];
+    longint unsigned start;
+
+    host.submit(host.command(2, host.cid(2), 8'h00, LAYOUT_NONE, 0, 0, 0));
+    host.fetch_some(2, 1, 0, fetched);
+    entry = link.pending[0].pop_back();
+    settle_link();
+
+    link.requests_per_beat = 2;
+    start = link.cycle + 20;
+    for (int i = 0; i < 24; i++) begin
+      nct_tlp request = nct_tlp::memory(1, 0, {reader.data_address[i % 8][63:12], 12'h000}, 16, 8'(host.tag()), none);
+      request.not_before = start + longint'(i / 2);
+      link.send(request);
+    end
+    for (int i = 0; i < 16; i++) begin
+      nct_tlp next = (i == place) ? entry : host.doorbell_tlp(2, 0, 16'(host.sq_tail[2]));
+      next.after = null;
+      next.not_before = start + 12;
+      link.send(next);
+    end
+    settle_link();
+    link.requests_per_beat = 1;
   endtask
 
   // Bursts of small TLPs at five per four beats, faster than one event per cycle, into an empty FIFO with
