@@ -334,22 +334,17 @@ xcheck: $(RESULTS)/6_final.gds
 	tests/xcheck/run.sh --bad reset
 	tests/xcheck/run.sh --bad cut
 
-# Sign-off of release 1.2's layout, whole and with the release bars; releases
-# 1.0 and 1.1, whose whole sign-offs stand in runs 39 and 41, are rebuilt and
-# compared with their frozen files and views; then the project's own checks
-# on release 1.2's layout. Every step runs, and the target fails at the end if
-# any of them failed.
-RELEASE_CHECKS = lock,rebuilt,frozen
-
-# Whole sign-off of release 1.2 that writes its figures into runs/signoff.csv
+# Sign-off of release 1.3's layout, whole and with the release bars, then the
+# project's own checks on it. Every step runs, and the target fails at the end
+# if any of them failed. Releases 1.0 to 1.2 are signed off at their own
+# commits (README).
+# Whole sign-off of release 1.3 that writes its figures into runs/signoff.csv
 signoff-record: $(GATES_RESULTS)/6_final.gds $(GATES_NETLIST) $(VIEW_LEF) $(VIEW_LIBERTY)
-	signoff run signoff/iocaste_nct_sram_gates.toml -j $(SIGNOFF_CORES) --record --out $(GATES_SIGNOFF_OUT)
+	signoff run signoff/iocaste_nct_repairs.toml -j $(SIGNOFF_CORES) --record --out $(GATES_SIGNOFF_OUT)
 
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(GATES_RESULTS)/6_final.gds $(GATES_NETLIST) $(ECO_NETLIST)
+signoff: $(GATES_RESULTS)/6_final.gds $(GATES_NETLIST)
 	@status=0; \
-	signoff run signoff/iocaste_nct_sram_gates.toml -j $(SIGNOFF_CORES) --release $(SIGNOFF_FLAGS) --out $(GATES_SIGNOFF_OUT) || status=1; \
-	signoff run signoff/iocaste_nct_occ_clock.toml -j $(SIGNOFF_CORES) --only $(RELEASE_CHECKS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	signoff run signoff/iocaste_nct.toml -j $(SIGNOFF_CORES) --only $(RELEASE_CHECKS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/iocaste_nct_repairs.toml -j $(SIGNOFF_CORES) --release $(SIGNOFF_FLAGS) --out $(GATES_SIGNOFF_OUT) || status=1; \
 	for check in clocks-gates stats-gates xcheck-gates occ-gates occ-final-gates scan-final-gates equiv-occ equiv-occ-fault gate-check gate-check-fault; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \

@@ -8,7 +8,7 @@ GATES_VARIANT = sram_gates
 GATES_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/$(GATES_VARIANT)
 GATES_LOGS = $(ORFS_WORK)/logs/asap7/$(TOP)/$(GATES_VARIANT)
 GATES_DEF = $(GATES_RESULTS)/6_final.def
-GATES_SIGNOFF_OUT = build/signoff/iocaste_nct_sram_gates
+GATES_SIGNOFF_OUT = build/signoff/iocaste_nct_repairs
 
 # Gate sizes, the first placed first; each gate keeps the size whose arrival
 # at its macro pin lies nearest release 1.1's. The DC gates have the drive of

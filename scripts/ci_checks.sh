@@ -63,7 +63,7 @@ step patched_rtl make eco-rtl
 (
   step signoff_sources signoff run signoff/iocaste_nct.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
   step eco_sources signoff run signoff/iocaste_nct_occ_clock.toml --only lock,design,bench -j 8 --out build/signoff/ci_eco
-  step gates_sources signoff run signoff/iocaste_nct_sram_gates.toml --only lock,design,bench -j 8 --out build/signoff/ci_gates
+  step gates_sources signoff run signoff/iocaste_nct_repairs.toml --only lock,design,bench -j 8 --out build/signoff/ci_gates
 ) &
 sources=$!
 lanes+=("$sources")
