@@ -308,7 +308,7 @@ FINAL_DEF = $(RESULTS)/6_final.def
 SIGNOFF_OUT = build/signoff/iocaste_nct
 SIGNOFF_CORES = 8
 
-# Extra options of the sign-off run of release 1.2. A run under --release
+# Extra options of the sign-off run of release 1.3. A run under --release
 # compares its figures with runs/signoff.csv and cannot write them, so the
 # record is written by make signoff-record, a whole run of its own.
 SIGNOFF_FLAGS =

@@ -2,10 +2,11 @@ Building and signing off Iocaste-NCT
 ====================================
 
 Iocaste-NCT is built from the RTL in ``rtl/`` to a routed and filled GDS by
-the make file at the top of the repository. Release 1.0 is the flow's own
-layout. Release 1.1 is the shift clock ECO on release 1.0's routed layout, and
-release 1.2 is the macro clock gate ECO on release 1.1's, so a build of
-release 1.2 builds the two layouts before it. Each stage records a fingerprint
+the make file at the top of the repository. Release 1.3's layout is one run
+of the flow: its own stages on ``rtl/`` (the variant ``base``), then the shift
+clock stage (variant ``occ_clock``) and the macro clock gate stage (variant
+``sram_gates``), scripted stages that releases 1.1 and 1.2 first ran as ECOs
+on release 1.0's layout. Each stage records a fingerprint
 of its inputs (file contents, tool version and settings) and is redone only
 when that changes, never for a date alone. The flow runs at 4 threads, so that
 runs repeat exactly.
@@ -27,7 +28,7 @@ You need:
 Building the layout
 -------------------
 
-Release 1.0's layout is built in stages. Each target builds the stages before
+The flow's own stages build the first part of the layout. Each target builds the stages before
 it when they are out of date.
 
 ======================== ==================================================
@@ -47,19 +48,21 @@ Command                  Result
 ``make route``           detailed route and fill cells
 ``make eco``             the flow's shift ECO on the routed layout (padding,
                          hold and slew)
-``make final``           reports, DEF, netlist and GDS of release 1.0
+``make final``           reports, DEF, netlist and GDS of the flow's own
+                         stages, the start of the clock stage
 ======================== ==================================================
 
 The results are in ``build/flow/orfs/results/asap7/iocaste_nct/base``. The
 flow from the floorplan to the GDS takes about 10 minutes at 4 threads, and
 each ECO about 3.
 
-The releases and their ECOs
----------------------------
+The RTL, its patches and the later stages
+-----------------------------------------
 
-The RTL in ``rtl/`` is release 1.0's and is frozen. An RTL change needs a
-reason from a report, a review or a failing test. Releases 1.1 and 1.2 change
-the RTL only by patches in ``eco/``, which the make file applies to copies:
+The RTL in ``rtl/`` is release 1.3's. An RTL change needs a reason from a
+report, a review or a failing test. The OCC and macro clock gate changes stay
+as patches in ``eco/``, which the make file applies to copies, because the
+flow's own stages take the RTL without them:
 
 ======================== =====================================================
 Command                  Result
@@ -69,61 +72,58 @@ Command                  Result
                          ``build/gates/rtl`` with the OCC patch and then the
                          gate patch (``eco/sram_clock_gates.patch``)
 ``make gates-rtl``       ``build/gates/rtl`` alone
-``make eco-synth``       synthesis of release 1.1's patched copy
-``make gates-synth``     synthesis of release 1.2's patched copy
-``make gate-estimate``   the power estimate of run 42, from a whole sign-off of
-                         release 1.1 and its routed netlist, written to
-                         ``runs/42_gate_estimate.tsv``
+``make eco-synth``       synthesis of the copy with the OCC patch
+``make gates-synth``     synthesis of the copy with both patches, which the
+                         sign-off reads``
 ======================== =====================================================
 
-Each ECO starts from a copy of the previous release's final database in a
-flow variant of its own, and the earlier layout stays as it is:
+Each later stage starts from a copy of the stage before's final database in
+a flow variant of its own:
 
 ======================== =====================================================
 Command                  Result
 ======================== =====================================================
-``make eco-clock``       release 1.1's clock ECO (``flow/eco_occ_clock.tcl``)
-                         on release 1.0's layout, in the variant ``occ_clock``
-``make final-eco``       reports, DEF, netlist and GDS of release 1.1
-``make eco-gates``       release 1.2's gate ECO (``flow/eco_sram_gates.tcl``
-                         and ``flow/eco_sram_gates_shift.tcl``) on release
-                         1.1's layout, in the variant ``sram_gates``
-``make final-gates``     reports, DEF, netlist and GDS of release 1.2
+``make eco-clock``       the clock stage (``flow/eco_occ_clock.tcl``), in the
+                         variant ``occ_clock``
+``make final-eco``       its reports, DEF, netlist and GDS
+``make eco-gates``       the gate stage (``flow/eco_sram_gates.tcl`` and
+                         ``flow/eco_sram_gates_shift.tcl``), in the variant
+                         ``sram_gates``
+``make final-gates``     reports, DEF, netlist and GDS of release 1.3
 ======================== =====================================================
 
-The gate ECO puts a gate in place of each macro pin's leaf buffer, makes the
+The gate stage puts a gate in place of each macro pin's leaf buffer, makes the
 gates' input drivers larger where their other loads would arrive later, and
 sizes each gate for its pin's release arrival. It then repairs hold in func
 and in shift and slew once, and routes only the nets whose pins changed. The
 log reports each incremental global route's congestion markers and each macro
-pin's arrival against release 1.1's. The clock ECO works the same way, and
-both share the procedures in ``flow/eco_procs.tcl``. Release 1.0's shift ECO
-(``flow/eco_shift.tcl``) keeps its own copy of the route-the-changes
-procedure, because release 1.0's scripts stay as they were.
+pin's arrival against the clock stage's. The clock stage works the same way,
+and both share the procedures in ``flow/eco_procs.tcl``. The flow's own shift
+ECO (``flow/eco_shift.tcl``) keeps its own copy of the route-the-changes
+procedure.
 
-Releases 1.0 and 1.1 stay buildable, and ``make final`` and
-``make final-eco`` give the same final DEFs as their releases.
+Releases 1.0 to 1.2 were built from release 1.0's RTL and are rebuilt at
+their own commits (README). The targets that served them alone, ``make
+gate-estimate``, ``make views-release``, ``make views-release-1.1`` and the
+grade targets of ``flow/grade.mk``, run at commit ``a670675``, on release
+1.2's layout, and are not part of the build or CI here.
 
 Hand-off views
 --------------
 
 ``make views`` builds the six hand-off views into ``build/views`` from release
-1.2's final routed database: the GDS, the netlist, the LEF, Liberty at SS and
+1.3's final routed database: the GDS, the netlist, the LEF, Liberty at SS and
 FF, SPEF at SS, TT and FF, and an SDC for each mode. *Iocaste-NCT integration
 notes* describes them.
 
 ========================== ===================================================
 Command                    Result
 ========================== ===================================================
-``make views``             release 1.2's views, and the abstract checked
+``make views``             release 1.3's views, and the abstract checked
                            against the pin orders and the die
 ``make views-commit``      the LEF and Liberty copied into ``views/``, where
-                           release 1.2's sign-off compares them with the ones
+                           release 1.3's sign-off compares them with the ones
                            that it rebuilds
-``make views-release``     release 1.0's views, which its configuration
-                           compares with ``views/release_1.0``
-``make views-release-1.1`` release 1.1's views, which its configuration
-                           compares with ``views/release_1.1``
 ``make views-check``       the abstract's check on an abstract with two
                            swapped pins, which must fail
 ========================== ===================================================
@@ -169,13 +169,13 @@ also run the cases on a planted bug and expect them to fail.
 Command                                         Cases
 =============================================== ==================================================
 ``make occ``                                    on ``rtl/``, with the planted extra pulse
-``make occ-eco``, ``make occ-gates``            on release 1.1's and release 1.2's patched RTL,
-                                                with the planted extra pulse
-``make occ-final``, ``make occ-final-eco``,     on each OCC's cone of the routed netlist of
-``make occ-final-gates``                        release 1.0, 1.1 or 1.2, with the capture gates
-                                                held open
-``make equiv-occ``                              the OCC proofs: the patched OCC against release
-                                                1.0's, each netlist against the other's
+``make occ-eco``, ``make occ-gates``            on the copy with the OCC patch and on the copy
+                                                with both patches, with the planted extra pulse
+``make occ-final``, ``make occ-final-eco``,     on each OCC's cone of the routed netlist of the
+``make occ-final-gates``                        flow's stages, the clock stage or release 1.3,
+                                                with the capture gates held open
+``make equiv-occ``                              the OCC proofs: the patched OCC against the
+                                                unpatched one, each netlist against the other's
                                                 reference, with ``test_mode`` held low and with
                                                 every input free
 ``make equiv-occ-fault``                        the same proofs on a patched OCC with two selects
@@ -188,12 +188,13 @@ Scan
 ``make scan`` shifts through every chain of the placed netlist and then
 checks two planted faults, a cut chain and a chain map of the wrong length.
 ``make scan-final``, ``make scan-final-eco`` and ``make scan-final-gates``
-shift through the routed netlist of release 1.0, 1.1 or 1.2.
+shift through the routed netlist of the flow's stages, the clock stage or
+release 1.3.
 
 The wrapper gate check
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make gate-check`` binds a checker into every SRAM wrapper of release 1.2's
+``make gate-check`` binds a checker into every SRAM wrapper of release 1.3's
 patched RTL and compares read data, written words and clock-pin edges with an
 ungated copy through all twelve testbench runs. A clock edge at a macro pin
 must come only with an access. ``make gate-check-fault`` plants three faults,
@@ -204,7 +205,7 @@ The unknown-state check
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make xcheck``, ``make xcheck-eco`` and ``make xcheck-gates`` simulate the
-routed netlist of release 1.0, 1.1 or 1.2 in four states and fail if a control
+routed netlist of the flow's stages, the clock stage or release 1.3 in four states and fail if a control
 output is unknown after reset. Each then checks two planted faults, a reset
 never asserted and one cut at ``trc_valid``.
 
@@ -234,7 +235,7 @@ stopped before writing them.
 Planted faults
 ~~~~~~~~~~~~~~
 
-Every project check is seen to fail on a planted fault. Release 1.2's
+Every project check is seen to fail on a planted fault. Release 1.3's
 sign-off configuration lists eleven of them as a ``[[fault]]`` on its own
 layout, so that the whole sign-off plants each in a copy and sees the check
 fail with its text:
@@ -263,9 +264,10 @@ OCC with two selects swapped (``make equiv-occ-fault``).
 Estimate of a 1 GHz core grade
 ------------------------------
 
-``flow/grade.mk`` measures release 1.2's layout against ``cor_clk`` at
-1.000 ns (run 46). It reads release 1.2's final layout and builds it with
-``make final-gates`` only where it is missing. Nothing it makes is a release.
+``flow/grade.mk`` measured release 1.2's layout against ``cor_clk`` at
+1.000 ns (run 46). Its targets read release 1.2's layout and its sign-off
+configuration, so they run at commit ``a670675``. Nothing they make is a
+release.
 
 =========================== ====================================================
 Command                     Result
@@ -307,10 +309,17 @@ release has its own configuration:
 ======= ========================================= =========================
 Release Configuration                             Whole sign-off
 ======= ========================================= =========================
-1.2     ``signoff/iocaste_nct_sram_gates.toml``   run 45
-1.1     ``signoff/iocaste_nct_occ_clock.toml``    run 41
-1.0     ``signoff/iocaste_nct.toml``              runs 39 and 41
+1.3     ``signoff/iocaste_nct_repairs.toml``      run 48
+1.2     ``signoff/iocaste_nct_sram_gates.toml``   runs 45 and 47, at ``cb19971``
+1.1     ``signoff/iocaste_nct_occ_clock.toml``    run 41, at ``8233f53``
+1.0     ``signoff/iocaste_nct.toml``              runs 39 and 41, at ``c0edc9e``
 ======= ========================================= =========================
+
+The configurations of releases 1.0 to 1.2 stay in the tree. At this commit
+their designs are the repaired RTL, so CI uses two of them for checks of the
+sources alone (``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` and
+``size``, and the early check of the placed layout), and their layouts are
+signed off at the commits named.
 
 Record and release runs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,21 +328,17 @@ A run under ``--release`` compares its figures with ``runs/signoff.csv`` and
 may not write them (run 44), so you sign off a release in two steps:
 
 1. In the working copy, ``make signoff-record`` runs
-   ``signoff run signoff/iocaste_nct_sram_gates.toml --record``, a whole
+   ``signoff run signoff/iocaste_nct_repairs.toml --record``, a whole
    sign-off that writes its figures into ``runs/signoff.csv``. Commit the
    record.
 2. In a clean clone of that commit, ``make signoff`` rebuilds everything and
-   runs release 1.2's configuration under ``--release``.
+   runs release 1.3's configuration under ``--release``.
 
-``make signoff`` builds release 1.0's layout to the GDS, the OCC patch and its
-synthesis, the clock ECO on release 1.0's routed database and its GDS, the
-gate patch and its synthesis, the gate ECO on release 1.1's routed database
-and its GDS, and the views of the three layouts. It then runs
-``signoff run signoff/iocaste_nct_sram_gates.toml --release`` whole, with the
-``rebuilt`` check of the committed views and the planted faults, and
-``signoff/iocaste_nct_occ_clock.toml`` and ``signoff/iocaste_nct.toml`` with
-``--only lock,rebuilt,frozen``. Last it runs the project's checks of release
-1.2's layout:
+``make signoff`` builds release 1.3's layout to the GDS through its three
+stages, the patched copies and their synthesis, and the views. It then runs
+``signoff run signoff/iocaste_nct_repairs.toml --release`` whole, with the
+``rebuilt`` check of the committed views and the planted faults. Last it runs
+the project's checks of release 1.3's layout:
 
 * ``make clocks-gates`` and ``make stats-gates``,
 * ``make xcheck-gates``,
@@ -363,16 +368,17 @@ machine with ``tools/installed.sh`` and runs the test command::
 ``make ci`` runs ``scripts/ci_checks.sh``. It builds the patched copies of the
 RTL, then runs
 ``signoff run signoff/iocaste_nct.toml --only lock,design,bench,coverage,mutants``
-and ``--only lock,design,bench`` of release 1.1's and release 1.2's
-configurations on their patched RTL. It also runs:
+and ``--only lock,design,bench`` of release 1.1's configuration on the copy
+with the OCC patch and of release 1.3's on the copy with both patches. It also runs:
 
 * the sign-off size check on the synthesized netlist,
 * the flow through global placement with its checks (unconstrained
   endpoints, constraints that match nothing, illegal macros, unconnected
   supplies),
 * the equivalence of the placed netlist with the RTL,
+* the power-up check from random states (``make powerup``),
 * ``signoff run --early`` on the placed DEF,
-* the OCC cases on release 1.0's RTL and on the patched RTL, and the OCC
+* the OCC cases on ``rtl/`` and on the patched RTL, and the OCC
   proofs with their failing case,
 * the wrapper gate check through the twelve testbench runs with its three
   planted faults,
@@ -397,7 +403,7 @@ Layout of the repository
 ================= ===========================================================
 Folder            Contents
 ================= ===========================================================
-``rtl/``          the SystemVerilog of release 1.0, one module per file, top
+``rtl/``          the SystemVerilog of release 1.3, one module per file, top
                   ``iocaste_nct``
 ``models/``       behavioural models of the three SRAM macros
 ``tb/``,          the testbench, its reference model and runner, the OCC,
@@ -407,20 +413,19 @@ Folder            Contents
 ``model/``        the Murphi protocol models
 ``constraints/``  the SDC of the func, shift and capture modes
 ``flow/``         floorplan, macro, pin, power-grid, scan, OCC and clock-tree
-                  scripts, the flow settings, and the ECOs of releases 1.1
-                  (``eco.mk``, ``eco_occ_clock.tcl``) and 1.2
+                  scripts, the flow settings, and the clock stage
+                  (``eco.mk``, ``eco_occ_clock.tcl``) and gate stage
                   (``eco_gates.mk``, ``eco_sram_gates*.tcl``) with their
                   shared procedures
-``eco/``          the OCC patch of release 1.1 and the gate patch of release
-                  1.2, and the make rules that apply them to copies of
+``eco/``          the OCC patch and the macro clock gate patch, and the make rules that apply them to copies of
                   ``rtl/`` and check them
 ``tools/``        the tool layer: make include, synthesis script,
                   equivalence jobs and versions
-``signoff/``      the sign-off configurations of releases 1.0, 1.1 and 1.2,
+``signoff/``      the sign-off configurations of releases 1.0 to 1.3,
                   the locked limits and the pending list
-``views/``        the committed LEF and Liberty views of release 1.2,
-                  generated by ``make views``, and those of releases 1.0 and
-                  1.1 in ``views/release_1.0`` and ``views/release_1.1``
+``views/``        the committed LEF and Liberty views of release 1.3,
+                  generated by ``make views``, and those of releases 1.0 to
+                  1.2 in ``views/release_1.0`` to ``views/release_1.2``
 ``scripts/``      the floorplan check, clock report, layout statistics, power
                   estimate, CI steps, layout pictures and the specification's
                   table generators

@@ -10,15 +10,11 @@ each is placed in R0 so that the pin orders below hold.
 Views
 -----
 
-The hand-off views are those of release 1.2, the layout of the macro clock
-gate ECO on release 1.1's routed block. ``make views`` writes them into
-``build/views`` from the ECO's final database, and checks the abstract against
-the pin orders. The ECOs keep every pin, the outline and every cell of release
-1.0 in place but for the cells that they name, so the abstract's pins and
-obstructions are release 1.0's. Release 1.0's and 1.1's own views are kept in
-``views/release_1.0`` and ``views/release_1.1``, and ``make views-release``
-and ``make views-release-1.1`` build them again into ``build/views_release``
-and ``build/views_release_1_1``. To make views
+The hand-off views are those of release 1.3. ``make views`` writes them into
+``build/views`` from the final database of its layout, and checks the
+abstract against the pin orders. Release 1.0's, 1.1's and 1.2's own views are
+kept in ``views/release_1.0``, ``views/release_1.1`` and
+``views/release_1.2``, and are built again at those releases' commits. To make views
 from a finished results folder without running any stage of the flow, name it
 in ``VIEWS_FROM``. ``make views-commit`` copies the abstract and the two timing
 models into ``views/``, and sign-off compares those copies with the ones that
@@ -28,11 +24,11 @@ starts with a note that it is generated and by which script.
 ============================ ================= ============ ===========================================
 File                         Corner or mode    Target       Content
 ============================ ================= ============ ===========================================
-``iocaste_nct.gds``          none              views        the merged layout, 452.844 um by 114.48 um
+``iocaste_nct.gds``          none              views        the merged layout, 461.268 um by 116.64 um
 ``iocaste_nct.lef``          none              views,       the abstract: size, the 788 signal pins on
                                                views-commit M5 (south and north) and M6 (west) as the
                                                             pin orders place them, obstructions over
-                                                            the die on M1 to M7, and 42 ``VDD`` and 42
+                                                            the die on M1 to M7, and 42 ``VDD`` and 43
                                                             ``VSS`` straps on M7 as supply pins
 ``iocaste_nct_SS.lib``       SS, 0.63 V, 100 C views,       the timing model of the functional mode,
                                                views-commit with the port arcs and the clock insertion
@@ -75,7 +71,7 @@ Supply, power and IR drop
 -------------------------
 
 The block has one supply (VDD and VSS), 0.7 V nominal and 0.63 V at the slow
-corner. Its M7 straps are the supply pins, 42 for each rail, and your grid
+corner. Its M7 straps are the supply pins, 42 for VDD and 43 for VSS, and your grid
 should land on them along their length.
 
 On the workload test at SS the block draws 58.51 mW, 36.43 mW of it

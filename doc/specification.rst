@@ -525,7 +525,7 @@ group of four cycles, a CQ head doorbell downstream in one cycle and a
 single-entry completion write upstream in each of the other three. It prints
 ``FIGURE fullrate_drops``, the events dropped at the FIFO, which the sign-off
 command reports as ``bench_fullrate_drops``. The figures below are on the RTL
-in ``rtl/`` as ``tests/run_periods.sh`` runs it, the same in Verilator and in
+in ``rtl/`` as ``tests/run_periods.sh`` runs it (run 48), the same in Verilator and in
 the four-state simulator. Release 1.2's patched RTL drops 1,419 events at 1.176
 ns (first drop at event 851) and none at 1.000 ns. The first drop expected from
 an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
@@ -703,13 +703,18 @@ The macro height binds while A stays below 4 x 84.24\ :sup:`2` x 0.52 - 7,455 =
 computes the figures from the netlist that it reads.
 
 The synthesized netlist replaces the estimate. With every flop counted at its
-scan twin, run 15 of the run records gives A = 19,182 um2:
+scan twin, release 1.3's netlist (run 48) gives A = 20,198 um2:
 
-* core area = (19,182 + 7,455) / 0.52 = 51,225 um2
-* height at 4:1 = sqrt(51,225 / 4) = 113.2 um, above 84.24 um, so the 4:1 shape
-  sets the height, rounded up to 420 rows (113.40 um)
-* width = 451.76 um (8,366 sites), a core of 451.76 x 113.40 um and a die of
-  452.84 x 114.48 um
+* core area = (20,198 + 7,455) / 0.52 = 53,179 um2
+* height at 4:1 = sqrt(53,179 / 4) = 115.3 um, above 84.24 um, so the 4:1 shape
+  sets the height, rounded up to 428 rows (115.56 um)
+* width = 460.19 um (8,522 sites), a core of 460.19 x 115.56 um and a die of
+  461.27 x 116.64 um (53,802 um2)
+
+The outline goal of 51,842 um2 was set at RTL freeze from release 1.0's
+netlist (A = 19,182 um2, run 15, a die of 452.84 x 114.48 um). The repairs of
+release 1.3 add logic, and at the same utilization and strip the die is 3.8%
+larger than that goal, which ``signoff/pending`` lists.
 
 From west to east the core holds:
 

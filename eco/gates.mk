@@ -59,7 +59,7 @@ occ-gates: $(GATES_STAMPS)/rtl.done
 	OCC_BUILD_DIR=build/occ_gates tests/occ/run.sh --rtl $(GATES_RTL_DIR) --bug
 
 # Estimate of the gated block's power on the workload, from a whole sign-off
-# run of release 1.1 and its routed netlist; each gate is charged as the
+# run of release 1.1 and its routed netlist, which runs at commit a670675; each gate is charged as the
 # largest size that the ECO may place
 GATE_ESTIMATE_FROM ?= build/signoff/iocaste_nct_occ_clock
 GATE_ESTIMATE_CELL = ICGx8DC_ASAP7_75t_SL

@@ -6,8 +6,8 @@ include tools/occ.mk
 
 ECO_DIR = build/eco
 ECO_STAMPS = $(ECO_DIR)/stamps
-# Release 1.1 applies the OCC patch alone; release 1.2 adds the macro clock
-# gates after it (eco/gates.mk)
+# The clock stage takes the OCC patch alone; the gate stage adds the macro
+# clock gates after it (eco/gates.mk)
 ECO_PATCHES = eco/occ_one_cell.patch
 ECO_RTL_DIR = $(ECO_DIR)/rtl
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -68,7 +68,7 @@ $(ECO_NETLIST): $(ECO_STAMPS)/synth.sha
 
 eco-synth: $(ECO_NETLIST)
 
-# The patched netlist against release 1.0's reference, read as it stands, which
+# The patched netlist against the unpatched RTL's reference, read as it stands, which
 # shows that synthesis changed the function nowhere
 equiv-eco-synth: $(ECO_NETLIST)
 	@$(call equivalence_command,synth,$(ECO_EQUIVALENCE)/block,$(SYNTH_DIR)/reference.v,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages)
@@ -83,8 +83,8 @@ occ-eco-netlist: $(ECO_NETLIST)
 	OCC_BUILD_DIR=build/occ_eco_netlist tests/occ/run.sh --netlist $(ECO_NETLIST)
 	OCC_BUILD_DIR=build/occ_eco_netlist tests/occ/run.sh --netlist $(ECO_NETLIST) --bug
 
-# The same on release 1.0's synthesized netlist, read as it stands
-# It names no prerequisite, because one would run the release's synthesis stamp.
+# The same on the unpatched synthesized netlist, read as it stands
+# It names no prerequisite, because one would run the flow's synthesis stamp.
 occ-release-netlist:
 	OCC_BUILD_DIR=build/occ_eco_release_netlist tests/occ/run.sh --netlist $(NETLIST)
 	OCC_BUILD_DIR=build/occ_eco_release_netlist tests/occ/run.sh --netlist $(NETLIST) --bug

@@ -1,8 +1,8 @@
-# Shift clock ECO on release 1.0's layout
+# Shift clock stage on the flow's routed layout
 
 .PHONY: eco-clock final-eco clocks-eco stats-eco xcheck-eco occ-final-eco scan-final-eco signoff-eco picture-eco
 
-# The ECO works in a flow variant of its own, from a copy of the released
+# The stage works in a flow variant of its own, from a copy of the flow's
 # final database
 ECO_VARIANT = occ_clock
 ECO_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/$(ECO_VARIANT)

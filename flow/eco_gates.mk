@@ -1,9 +1,9 @@
-# Macro clock gate ECO on release 1.1's layout
+# Macro clock gate stage on the clock stage's layout
 
 .PHONY: eco-gates final-gates clocks-gates stats-gates xcheck-gates occ-final-gates scan-final-gates picture-gates
 
-# The ECO works in a flow variant of its own, from a copy of release 1.1's
-# final database
+# The stage works in a flow variant of its own, from a copy of the clock
+# stage's final database
 GATES_VARIANT = sram_gates
 GATES_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/$(GATES_VARIANT)
 GATES_LOGS = $(ORFS_WORK)/logs/asap7/$(TOP)/$(GATES_VARIANT)
@@ -11,7 +11,7 @@ GATES_DEF = $(GATES_RESULTS)/6_final.def
 GATES_SIGNOFF_OUT = build/signoff/iocaste_nct_repairs
 
 # Gate sizes, the first placed first; each gate keeps the size whose arrival
-# at its macro pin lies nearest release 1.1's. The DC gates have the drive of
+# at its macro pin lies nearest the clock stage's. The DC gates have the drive of
 # the BUFx6f leaf buffers that they replace, and ICGx5 has 9 ps more delay at
 # a macro pin's load.
 ECO_GATE_CELLS = ICGx5p33DC_ASAP7_75t_SL ICGx4DC_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL

@@ -2,7 +2,7 @@
 
 .PHONY: views views-check views-commit views-release views-release-1.1
 
-# The views come from the macro clock gate ECO's final database (release 1.2),
+# The views come from the macro clock gate stage's final database (release 1.3),
 # whose stages run first when it is out of date. Name a finished results folder in VIEWS_FROM to make
 # them from its layout as it stands, without running any stage.
 VIEWS_FROM ?= $(GATES_RESULTS)
@@ -103,14 +103,14 @@ views-commit: $(VIEW_LEF) $(VIEW_LIBERTY)
 	@mkdir -p views
 	cp $^ views/
 
-# Release 1.0's views, which its sign-off configuration compares with the
-# copies kept in views/release_1.0
+# Views of the flow's own stages and of the clock stage. At commit a670675
+# these were release 1.0's and 1.1's, compared with views/release_1.0 and
+# views/release_1.1; release 1.3's sign-off reads neither
 views-release: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views VIEWS_FROM=$(RESULTS) VIEWS=build/views_release VIEWS_WORK=build/views_release_work
 
-# Release 1.1's views, compared with the copies kept in views/release_1.1
 views-release-1.1: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_RESULTS) VIEWS=build/views_release_1_1 VIEWS_WORK=build/views_release_1_1_work
 
 # Sign-off compares the committed views with these
-signoff: $(VIEW_LEF) $(VIEW_LIBERTY) views-release views-release-1.1
+signoff: $(VIEW_LEF) $(VIEW_LIBERTY)

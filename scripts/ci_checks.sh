@@ -12,7 +12,7 @@ floorplan="${FLOORPLAN_DEF:-$results/2_floorplan.def}"
 placed="${PLACED_DEF:-$results/3_place.def}"
 
 # Steps in the order of the summary
-keys=(patched_rtl signoff_sources eco_sources gates_sources gate_check occ_check occ_eco equiv_occ ci_flow signoff_size equiv_place scan_shift
+keys=(patched_rtl signoff_sources eco_sources gates_sources powerup gate_check occ_check occ_eco equiv_occ ci_flow signoff_size equiv_place scan_shift
   signoff_early floorplan_check floorplan_case layout_stats layout_stats_case unknown_outputs unknown_outputs_case)
 
 # Run one step, and count a failure as open only where signoff/pending lists its key
@@ -93,6 +93,7 @@ wait "$flow"
 # Checks of the placed layout and netlist, one thread each, with their bad cases
 (
   step gate_check bash -c "make gate-check && make gate-check-fault"
+  step powerup make powerup
   step scan_shift make scan
   step floorplan_check python3 scripts/check_floorplan.py --placed "$placed" --floorplan "$floorplan" --config flow/config.mk
   step layout_stats scripts/layout_stats.sh --def "$placed"
