@@ -106,27 +106,26 @@ domain is at most 350 ps, to match the PCS and the trace controller.
 
 The insertion that the PCS (``lnk_clk``), the trace controller (``cor_clk``)
 and the control fabric (``apb_clk``) see, from the clock pin to the latest
-register or macro pin, with the sign-off parasitics of release 1.2's layout
-(run 45):
+register or macro pin, with the sign-off parasitics of release 1.3's layout
+(run 48):
 
 ======== ========== ============ ============ =========== ===========
 Mode     Domain     Clock        SS (ps)      FF (ps)     Skew, SS
 ======== ========== ============ ============ =========== ===========
-func     link       ``lnk_clk``  267.1        173.3       39.2
-func     core       ``cor_clk``  306.8        208.9       29.2
-func     APB        ``apb_clk``  194.8        126.8       4.1
-capture  link       ``lnk_clk``  278.3        179.8       39.2
-capture  core       ``cor_clk``  318.5        215.4       29.2
-capture  APB        ``scan_clk`` 326.8        206.5       4.1
-shift    all        ``scan_clk`` 334.4        226.4       39.2
+func     link       ``lnk_clk``  271.8        181.7       44.0
+func     core       ``cor_clk``  301.0        204.6       36.9
+func     APB        ``apb_clk``  188.7        124.8       5.6
+capture  link       ``lnk_clk``  283.1        188.3       44.0
+capture  core       ``cor_clk``  312.0        210.8       36.9
+capture  APB        ``scan_clk`` 322.2        205.0       5.6
+shift    all        ``scan_clk`` 344.1        236.3       44.0
 ======== ========== ============ ============ =========== ===========
 
 In shift every register is clocked from ``scan_clk``, so shift is one domain.
 Every domain meets the 350 ps insertion limit and the 80 ps skew limit in
-every mode. Release 1.0 measured 390.5 ps of insertion in shift at SS (run
-39), over the limit, and release 1.1 333.3 ps (run 41). Release 1.2's gates
-keep each SRAM clock pin within a few picoseconds of release 1.1's arrival,
-so these figures are within 2 ps of release 1.1's.
+every mode. The flow's own stages leave 391.5 ps of insertion in shift at SS
+(flow extraction, run 48), over the limit, and the shift clock stage brings
+it under.
 
 Each reset is active low, may be asserted asynchronously for any length, and
 may be asserted alone, while the other domains run. It is synchronized inside

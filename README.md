@@ -17,6 +17,7 @@ two.
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
+| 1.3 (not released) | this commit | ten functional repairs, laid out from the RTL in one run of the flow with the clock and gate stages | open: SIGNOFF FAIL on mutants (24 of 30), die area open, run 48 |
 | 1.2 | `cb19971` | a clock gate in front of each of the 25 SRAM clock pins, on release 1.1's routed layout | SIGNOFF PASS under `--release`, run 45 |
 | 1.1 | `8233f53` | the shift clock ECO on release 1.0's layout | SIGNOFF PASS, run 41 |
 | 1.0 | `c0edc9e` (no tag) | the first layout | SIGNOFF PASS, runs 39 and 41 |
@@ -101,6 +102,11 @@ record lists all of it and explains each open item.
 
 Open:
 
+- Release 1.3 (run 48, `runs/48_repairs.rst`): the RTL in `rtl/` now holds
+  ten functional repairs with their tests, and its layout passed 28 sign-off
+  checks. The mutant check fails (24 of 30, bar 26), the die is 3.8% over
+  the outline goal (53,802 um2), and no release run was made, so release 1.2
+  (`cb19971`) stays the signed-off part. Both are in `signoff/pending`.
 - Mutant survivors of runs 45 and 47. Mutants 4 (`nct_lnk_events`),
   5 (`nct_lnk_align`) and 23 (`nct_latency_hist`) of the all draw change
   nothing that the ports show in the functional mode, which the testbench runs.
