@@ -90,6 +90,7 @@ class nct_run_map extends nct_env;
       install_race(offset);
     long_lists();
     installs_among_frees();
+    frees_while_queued();
   endtask
 
   // A read command whose only data page is the given one
@@ -196,6 +197,59 @@ class nct_run_map extends nct_env;
     host.complete(fetched, 4);
     host.ring_cq(2);
     settle();
+  endtask
+
+  // A 32-page block ahead of four one-page reads, of which the first and third complete while their
+  // requests still wait behind the block. Whichever install queue entry the first read takes, each
+  // completed read then has a queued neighbour of a live one, and a free must drop only its own request.
+  task frees_while_queued();
+    nct_command block;
+    nct_command reads [$];
+    nct_command fetched [$];
+    nct_command done [$];
+    nct_command rest [$];
+    nct_tlp response;
+    nct_tlp completion;
+    int sets [$];
+    nct_report::note("frees while queued: two of four one-page reads complete behind a 32-page install");
+
+    // Keep the reads out of the block's sets
+    block = host.command(3, host.cid(3), 8'h02, LAYOUT_SGL_BLOCK, 32, 64, 0);
+    foreach (block.data_address[i])
+      sets.push_back(nct_ref_model::map_set(block.data_address[i][55:12]));
+    host.submit(block);
+    for (int i = 0; i < 4; i++) begin
+      reads.push_back(on_page(3, page_in_new_set(sets)));
+      host.submit(reads[i]);
+    end
+
+    // Fetch all five in one completion and complete the first and third read right behind it
+    host.ring_sq(3);
+    host.fetch_some(3, 5, 0, fetched);
+    response = link.pending[0][link.pending[0].size() - 1];
+    done.push_back(reads[0]);
+    done.push_back(reads[2]);
+    host.complete(done, 2);
+    completion = link.pending[1][link.pending[1].size() - 1];
+    completion.after = response;
+    completion.after_delay = 1;
+    settle();
+    check(12'h214);
+
+    // Count the data of the live reads
+    host.transfer(reads[1]);
+    host.transfer(reads[3]);
+    settle_link();
+    check(12'h800 + 12'(64 * 3) + 12'h24);
+
+    // Complete the rest and see that no page is left
+    rest.push_back(reads[1]);
+    rest.push_back(reads[3]);
+    rest.push_back(block);
+    host.complete(rest, 4);
+    host.ring_cq(3);
+    settle();
+    check(12'h220);
   endtask
 
   // Fill ways 0 to 2 of an empty set, free way 0 and install into it again
