@@ -10,15 +10,11 @@ each is placed in R0 so that the pin orders below hold.
 Views
 -----
 
-The hand-off views are those of release 1.2, the layout of the macro clock
-gate ECO on release 1.1's routed block. ``make views`` writes them into
-``build/views`` from the ECO's final database, and checks the abstract against
-the pin orders. The ECOs keep every pin, the outline and every cell of release
-1.0 in place but for the cells that they name, so the abstract's pins and
-obstructions are release 1.0's. Release 1.0's and 1.1's own views are kept in
-``views/release_1.0`` and ``views/release_1.1``, and ``make views-release``
-and ``make views-release-1.1`` build them again into ``build/views_release``
-and ``build/views_release_1_1``. To make views
+The hand-off views are those of release 1.3. ``make views`` writes them into
+``build/views`` from the final database of its layout, and checks the
+abstract against the pin orders. Release 1.0's, 1.1's and 1.2's own views are
+kept in ``views/release_1.0``, ``views/release_1.1`` and
+``views/release_1.2``, and are built again at those releases' commits. To make views
 from a finished results folder without running any stage of the flow, name it
 in ``VIEWS_FROM``. ``make views-commit`` copies the abstract and the two timing
 models into ``views/``, and sign-off compares those copies with the ones that
@@ -28,11 +24,11 @@ starts with a note that it is generated and by which script.
 ============================ ================= ============ ===========================================
 File                         Corner or mode    Target       Content
 ============================ ================= ============ ===========================================
-``iocaste_nct.gds``          none              views        the merged layout, 452.844 um by 114.48 um
+``iocaste_nct.gds``          none              views        the merged layout, 461.268 um by 116.64 um
 ``iocaste_nct.lef``          none              views,       the abstract: size, the 788 signal pins on
                                                views-commit M5 (south and north) and M6 (west) as the
                                                             pin orders place them, obstructions over
-                                                            the die on M1 to M7, and 42 ``VDD`` and 42
+                                                            the die on M1 to M7, and 42 ``VDD`` and 43
                                                             ``VSS`` straps on M7 as supply pins
 ``iocaste_nct_SS.lib``       SS, 0.63 V, 100 C views,       the timing model of the functional mode,
                                                views-commit with the port arcs and the clock insertion
@@ -75,7 +71,7 @@ Supply, power and IR drop
 -------------------------
 
 The block has one supply (VDD and VSS), 0.7 V nominal and 0.63 V at the slow
-corner. Its M7 straps are the supply pins, 42 for each rail, and your grid
+corner. Its M7 straps are the supply pins, 42 for VDD and 43 for VSS, and your grid
 should land on them along their length.
 
 On the workload test at SS the block draws 58.51 mW, 36.43 mW of it
@@ -110,27 +106,26 @@ domain is at most 350 ps, to match the PCS and the trace controller.
 
 The insertion that the PCS (``lnk_clk``), the trace controller (``cor_clk``)
 and the control fabric (``apb_clk``) see, from the clock pin to the latest
-register or macro pin, with the sign-off parasitics of release 1.2's layout
-(run 45):
+register or macro pin, with the sign-off parasitics of release 1.3's layout
+(run 48):
 
 ======== ========== ============ ============ =========== ===========
 Mode     Domain     Clock        SS (ps)      FF (ps)     Skew, SS
 ======== ========== ============ ============ =========== ===========
-func     link       ``lnk_clk``  267.1        173.3       39.2
-func     core       ``cor_clk``  306.8        208.9       29.2
-func     APB        ``apb_clk``  194.8        126.8       4.1
-capture  link       ``lnk_clk``  278.3        179.8       39.2
-capture  core       ``cor_clk``  318.5        215.4       29.2
-capture  APB        ``scan_clk`` 326.8        206.5       4.1
-shift    all        ``scan_clk`` 334.4        226.4       39.2
+func     link       ``lnk_clk``  271.8        181.7       44.0
+func     core       ``cor_clk``  301.0        204.6       36.9
+func     APB        ``apb_clk``  188.7        124.8       5.6
+capture  link       ``lnk_clk``  283.1        188.3       44.0
+capture  core       ``cor_clk``  312.0        210.8       36.9
+capture  APB        ``scan_clk`` 322.2        205.0       5.6
+shift    all        ``scan_clk`` 344.1        236.3       44.0
 ======== ========== ============ ============ =========== ===========
 
 In shift every register is clocked from ``scan_clk``, so shift is one domain.
 Every domain meets the 350 ps insertion limit and the 80 ps skew limit in
-every mode. Release 1.0 measured 390.5 ps of insertion in shift at SS (run
-39), over the limit, and release 1.1 333.3 ps (run 41). Release 1.2's gates
-keep each SRAM clock pin within a few picoseconds of release 1.1's arrival,
-so these figures are within 2 ps of release 1.1's.
+every mode. The flow's own stages leave 391.5 ps of insertion in shift at SS
+(flow extraction, run 48), over the limit, and the shift clock stage brings
+it under.
 
 Each reset is active low, may be asserted asynchronously for any length, and
 may be asserted alone, while the other domains run. It is synchronized inside
