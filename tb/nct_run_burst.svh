@@ -174,6 +174,7 @@ class nct_run_burst extends nct_env;
     count_past_16_bits();
     small_tlp_bursts();
     held_doorbell_runs();
+    held_list_tails();
     full_rate();
   endtask
 
@@ -204,6 +205,106 @@ class nct_run_burst extends nct_env;
     host.complete(fetched, 4);
     host.ring_cq(2);
     settle();
+  endtask
+
+  // Fill the downstream order queue to its last place behind older upstream reads, then hold one or two
+  // events with a walked PRP list completion behind them, whose last events take the queue's third place,
+  // two in a cycle or the tail alone. Since the queue's places above its count keep the doorbell marks of
+  // the full queue, an event put at the wrong place there is read as a doorbell.
+  task held_list_tails();
+    nct_command reader = host.command(1, host.cid(1), 8'h01, LAYOUT_SGL_BLOCK, 8, 512, 0);
+    nct_command readers [$];
+    nct_command single [$];
+    nct_command shorts [$];
+    nct_command walked [$];
+    nct_tlp held [$];
+
+    readers.push_back(reader);
+    fetch_each(readers);
+    settle();
+
+    // Four PRP lists of two entries each, whose completions fit in one window
+    for (int i = 0; i < 4; i++)
+      shorts.push_back(host.command(2, host.cid(2), 8'h01, LAYOUT_PRP, 3, 512, 0));
+    fetch_each(shorts);
+    settle();
+    foreach (shorts[i])
+      held.push_back(held_list_read(shorts[i]));
+    for (int i = 0; i < 16; i++)
+      held.push_back(host.doorbell_tlp(2, 0, 16'(host.sq_tail[2])));
+    nct_report::note("the downstream order queue filled with four list completions and sixteen doorbells");
+    held_window(reader, 26, 12, held);
+    sync_map();
+    check(12'h114);
+    check(12'h110);
+    check(12'h10C);
+
+    nct_report::note("walked list completions of 5 to 7 entries behind one or two held events");
+    for (int bells = 1; bells <= 2; bells++)
+      for (int entries = 5; entries <= 7; entries++) begin
+        nct_command c = host.command(2, host.cid(2), 8'h01, LAYOUT_PRP, entries + 1, 512, 0);
+        single.delete();
+        single.push_back(c);
+        fetch_each(single);
+        settle();
+        held.delete();
+        held.push_back(held_list_read(c));
+        for (int i = 0; i < bells; i++)
+          held.push_front(host.doorbell_tlp(2, 0, 16'(host.sq_tail[2])));
+        held_window(reader, 24, 12, held);
+        sync_map();
+        check(12'h10C);
+        walked.push_back(c);
+      end
+    check(12'h110);
+    check(12'h10C);
+    check(12'h21C);
+
+    // Every data page of the lists is counted under its command
+    foreach (shorts[i])
+      host.transfer(shorts[i]);
+    foreach (walked[i])
+      host.transfer(walked[i]);
+    settle_link();
+    for (bit [11:0] a = 12'h000; a <= 12'h024; a += 4)
+      check(12'h800 + 12'(64 * 2) + a);
+
+    host.complete(readers, 1);
+    host.ring_cq(1);
+    host.complete(shorts, 4);
+    host.complete(walked, 4);
+    host.ring_cq(2);
+    settle();
+  endtask
+
+  // Send the device's read of a command's first list and keep back its completion
+  function nct_tlp held_list_read(nct_command c);
+    nct_tlp completion;
+    void'(host.device_read(c.list_address[0], c.list_bytes[0], 0));
+    completion = link.pending[0].pop_back();
+    completion.after = null;
+    return completion;
+  endfunction
+
+  // Send reads of the reader's pages two to a beat, so that the lookups fall behind, and the held downstream
+  // TLPs from the given beat on, younger than the reads before them
+  task held_window(nct_command reader, int reads, int delay, nct_tlp held [$]);
+    bit [31:0] none [$];
+    longint unsigned start;
+    settle_link();
+    link.requests_per_beat = 2;
+    start = link.cycle + 20;
+    for (int i = 0; i < reads; i++) begin
+      nct_tlp request = nct_tlp::memory(1, 0, {reader.data_address[i % 8][63:12], 12'h000}, 16, 8'(host.tag()), none);
+      request.not_before = start + longint'(i / 2);
+      link.send(request);
+    end
+    foreach (held[i]) begin
+      held[i].not_before = start + longint'(delay);
+      link.send(held[i]);
+    end
+    settle_link();
+    link.requests_per_beat = 1;
   endtask
 
   // Send 24 reads of the reader's pages two to a beat, so that the lookups fall 12 cycles behind, then
