@@ -90,7 +90,7 @@ class nct_run_map extends nct_env;
       install_race(offset);
     long_lists();
     installs_among_frees();
-    frees_while_queued();
+    frees_while_queued_rounds();
   endtask
 
   // A read command whose only data page is the given one
@@ -199,9 +199,16 @@ class nct_run_map extends nct_env;
     settle();
   endtask
 
-  // A 32-page block ahead of four one-page reads, of which the first and third complete while their
-  // requests still wait behind the block. Whichever install queue entry the first read takes, each
-  // completed read then has a queued neighbour of a live one, and a free must drop only its own request.
+  // A 32-page block ahead of four one-page reads, of which the second and fourth complete while the
+  // requests of all four still wait behind the block. A free must drop only its own request, so each
+  // live read ahead of a completed one in the install queue keeps its request. A round takes five
+  // install queue entries: ten rounds put a live read ahead of a completed one at every entry of the
+  // queue, wherever its tail starts.
+  task frees_while_queued_rounds();
+    for (int round = 0; round < 10; round++)
+      frees_while_queued();
+  endtask
+
   task frees_while_queued();
     nct_command block;
     nct_command reads [$];
@@ -211,7 +218,7 @@ class nct_run_map extends nct_env;
     nct_tlp response;
     nct_tlp completion;
     int sets [$];
-    nct_report::note("frees while queued: two of four one-page reads complete behind a 32-page install");
+    nct_report::note("frees while queued: the second and fourth of four one-page reads complete behind a 32-page install");
 
     // Keep the reads out of the block's sets
     block = host.command(3, host.cid(3), 8'h02, LAYOUT_SGL_BLOCK, 32, 64, 0);
@@ -223,12 +230,12 @@ class nct_run_map extends nct_env;
       host.submit(reads[i]);
     end
 
-    // Fetch all five in one completion and complete the first and third read right behind it
+    // Fetch all five in one completion and complete the second and fourth read right behind it
     host.ring_sq(3);
     host.fetch_some(3, 5, 0, fetched);
     response = link.pending[0][link.pending[0].size() - 1];
-    done.push_back(reads[0]);
-    done.push_back(reads[2]);
+    done.push_back(reads[1]);
+    done.push_back(reads[3]);
     host.complete(done, 2);
     completion = link.pending[1][link.pending[1].size() - 1];
     completion.after = response;
@@ -237,15 +244,15 @@ class nct_run_map extends nct_env;
     check(12'h214);
 
     // Count the data of the live reads
-    host.transfer(reads[1]);
-    host.transfer(reads[3]);
+    host.transfer(reads[0]);
+    host.transfer(reads[2]);
     settle_link();
     check(12'h800 + 12'(64 * 3) + 12'h24);
 
     // Complete the rest and see that no page is left
-    rest.push_back(reads[1]);
-    rest.push_back(reads[3]);
     rest.push_back(block);
+    rest.push_back(reads[0]);
+    rest.push_back(reads[2]);
     host.complete(rest, 4);
     host.ring_cq(3);
     settle();
