@@ -1,4 +1,5 @@
-# Macro clock gate ECO on release 1.1's layout
+# Macro clock gate ECO on the routed layout that the gate stage starts from (6_0_release): the clock stage's
+# result for release 1.3, release 1.1's final layout for release 1.2
 
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
