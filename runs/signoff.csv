@@ -30,7 +30,7 @@ iocaste_nct_occ_clock,synth_cells,106678
 iocaste_nct_occ_clock,timed_endpoints,218006
 iocaste_nct_occ_clock,wire_length_um,952710
 iocaste_nct_repairs,bench_cqe_to_trace_cycles,6
-iocaste_nct_repairs,bench_fullrate_drops,254
+iocaste_nct_repairs,bench_fullrate_drops,253
 iocaste_nct_repairs,bench_retire_per_kcycle,1000
 iocaste_nct_repairs,cell_area_um2,22114.2
 iocaste_nct_repairs,core_area_um2,53179.3
