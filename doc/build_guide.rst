@@ -309,7 +309,7 @@ release has its own configuration:
 ======= ========================================= =========================
 Release Configuration                             Whole sign-off
 ======= ========================================= =========================
-1.3     ``signoff/iocaste_nct_repairs.toml``      run 48
+1.3     ``signoff/iocaste_nct_repairs.toml``      run 48 at ``69cc3af``, run 49 at ``3cde3ab``
 1.2     ``signoff/iocaste_nct_sram_gates.toml``   runs 45 and 47, at ``cb19971``
 1.1     ``signoff/iocaste_nct_occ_clock.toml``    run 41, at ``8233f53``
 1.0     ``signoff/iocaste_nct.toml``              runs 39 and 41, at ``c0edc9e``
@@ -350,10 +350,12 @@ the project's checks of release 1.3's layout:
 Every step runs, and the target fails at the end if any of them failed. Set
 ``SIGNOFF_CORES`` to the cores that the sign-off command may use, and pass
 further options of the release run in ``SIGNOFF_FLAGS``. With
-``SIGNOFF_CORES=12`` the target took 85.6 minutes in run 45.
+``SIGNOFF_CORES=12`` the target took 85.6 minutes in run 45 and 84.9
+minutes in run 49.
 
 For a release run, clone the commit into a clean folder and run with an empty
-HOME, as runs 41, 44 and 45 did. Runs 44 and 45 placed the clone beside the
+HOME, as runs 41, 44 and 45 did (run 49 ran in a clean clone with the
+session's HOME). Runs 44 and 45 placed the clone beside the
 locked limits. In run 41 the clone did not lie beside them, and the ``lock``
 check had nothing to compare there (N/A).
 

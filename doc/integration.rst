@@ -74,18 +74,20 @@ The block has one supply (VDD and VSS), 0.7 V nominal and 0.63 V at the slow
 corner. Its M7 straps are the supply pins, 42 for VDD and 43 for VSS, and your grid
 should land on them along their length.
 
-On the workload test at SS the block draws 58.51 mW, 36.43 mW of it
-in the SRAMs (sign-off of release 1.2, run 45). Release 1.1 drew 120.1 mW, 97.8
-mW of it in the SRAMs (run 41): release 1.2 gates each SRAM clock pin with its
-port's enable, and the kit's SRAM views charge energy on every clock edge
-whatever the enables. A memory whose idle cycles already cost little would
-save less on silicon, and a workload that keeps the event FIFO busy in every
-cycle saves nothing on its ports, so budget the chip's power with the real
-memories' figures. With ideal supplies on the M7 straps, the block's
-static drop below M7 is 3.48 mV (0.55%) on VDD and 3.75 mV (0.60%) on
-VSS. Of the chip's budget of 2% of the slow corner's supply (12.6 mV), the
-block therefore takes 30% on the worse rail, and the drop of the chip's own grid above
-M7 adds to it.
+On the workload test at SS the block draws 59.05 mW, 36.42 mW of it in the
+SRAMs (sign-off of release 1.3, run 49). Each SRAM clock pin is gated with
+its port's enable, and the kit's SRAM views charge energy on every clock edge
+whatever the enables: without the gates (release 1.1) the block drew 120.1
+mW, 97.8 mW of it in the SRAMs (run 41). A memory whose idle cycles already
+cost little would save less on silicon, and a workload that keeps the event
+FIFO busy in every cycle saves nothing on its ports, so budget the chip's
+power with the real memories' figures. With ideal supplies on the M7 straps,
+the block's static drop below M7 is 5.33 mV (0.85%) on VDD and 3.93 mV
+(0.62%) on VSS (run 49). The worst VDD point lies at the core clock's first
+trunk buffer, beside the command table near the west edge. Of the chip's
+budget of 2% of the slow corner's supply (12.6 mV), the block therefore takes
+42% on the worse rail, and the drop of the chip's own grid above M7 adds to
+it.
 
 Clocks and resets
 -----------------

@@ -525,24 +525,26 @@ group of four cycles, a CQ head doorbell downstream in one cycle and a
 single-entry completion write upstream in each of the other three. It prints
 ``FIGURE fullrate_drops``, the events dropped at the FIFO, which the sign-off
 command reports as ``bench_fullrate_drops``. The figures below are on the RTL
-in ``rtl/`` as ``tests/run_periods.sh`` runs it (run 48), the same in Verilator and in
-the four-state simulator. Release 1.2's patched RTL drops 1,419 events at 1.176
-ns (first drop at event 851) and none at 1.000 ns. The first drop expected from
+in ``rtl/`` as ``tests/run_periods.sh`` runs it (run 49), the same in Verilator
+and in the four-state simulator. The patched copy of the same RTL, which the
+sign-off's bench check runs, drops 253 (run 49). Release 1.2's patched RTL
+dropped 1,419 events at 1.176 ns (first drop at event 851) and none at 1.000
+ns. The first drop expected from
 an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
 
 ================ ============ ================= ===================== ====================
 ``cor_clk``      First drop,  First drop,       Dropped at the FIFO   Lost at the lookup
 period (ns)      expected     measured (event)  (one gap event each)  queue
 ================ ============ ================= ===================== ====================
-1.176 (850 MHz)  829          849               255                   2,816
+1.176 (850 MHz)  829          835               255                   2,809
 1.000 (1 GHz)    none         none              0                     0
-1.010            12,524       12,370            39                    72
-1.050            2,604        2,597             168                   796
-1.100            1,364        1,360             238                   1,647
-1.200            744          743               273                   3,157
+1.010            12,524       12,306            39                    71
+1.050            2,604        2,627             167                   799
+1.100            1,364        1,359             239                   1,648
+1.200            744          756               272                   3,149
 ================ ============ ================= ===================== ====================
 
-At 850 MHz the stream loses 3,071 of its 20,000 events, 15.4%, against the 15%
+At 850 MHz the stream loses 3,064 of its 20,000 events, 15.3%, against the 15%
 that the rates alone give. At 1 GHz no event is lost.
 
 Clock tolerance
@@ -876,8 +878,12 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The static drop must stay within 2% of 0.63 V, 12.6 mV, on each rail at the
-slow corner. The sign-off's ir check measures it on the routed layout (3.48 mV
-on VDD and 3.75 mV on VSS in run 45). The estimate below is worked on the
+slow corner. The sign-off's ir check measures it on the routed layout: 5.33
+mV on VDD and 3.93 mV on VSS on release 1.3 (run 49), 3.48 and 3.75 mV on
+release 1.2 (run 45). Release 1.3's worst VDD point is at the core clock's
+first trunk buffer, a BUFx24 beside the command table near the west edge,
+whose current in its short row the per-area estimate below does not cover.
+The estimate below is worked on the
 pitches of the grid as built. Each 128x64 is charged at 2 mW, and each
 256x128 and the 64x256 at 4 mW.
 

@@ -47,3 +47,4 @@ run,date,commit,stage,threads,wns_lnk_ps,wns_cor_ps,tns_ps,hold_ff_ps,overflow,d
 46,2026-12-22,1df7b36,estimate of a 1 GHz core grade on release 1.2 (no release): release at cor_clk 1.000 ns with sign-off parasitics; sizing and threshold-swap ECO trial (8 threads) to +3.7 ps (flow extraction) and +5.8 ps (sign-off timing check); 60.97 mW; route ECO,4,not recorded,-85.2 (release at 1.000 ns); +3.7 (ECO trial),-3715.7 (release); 0.0 (ECO trial),4.5 (release); 5.1 (ECO trial),4 congestion markers before and after the ECO trial (release 1.0's),0,not recorded,not recorded,126355
 47,2026-12-22,cbcdd11,testbench clear of clock edges with a full-rate phase (no layout change; final-gates rebuilt release 1.2 unchanged at 4 threads); whole sign-off of release 1.2 on it with --record: SIGNOFF PASS; bench_fullrate_drops 1419; 58.52 mW on the workload,4,77.6,85.0,0.0,4.3,4 edges at global route (release 1.0's; none added by the ECOs),0,20953.7,48.28,132583
 48,2026-12-23,69cc3af,release 1.3 laid out from the repaired RTL (flow plus clock and gate stages); whole sign-off with --record: SIGNOFF FAIL on mutants 24/30 and die area open; 59.05 mW,4,not recorded,not recorded,0.0,1.1,7 edges at global route,0,22114,48.77,136804
+49,2026-12-23,3cde3ab,release run of release 1.3 (make signoff from a clean clone: flow plus clock and gate stages at 4 threads; sign-off --release at 12 threads): SIGNOFF FAIL on goals (die area 53802 um2 listed in signoff/pending) alone; 30 passed; mutants 26/30; 59.05 mW,4,not recorded,not recorded,0.0,1.1,7 edges at global route,0,22114,48.77,136804
