@@ -135,6 +135,66 @@ drop at event 835) and loses 2,809 at the lookup queue; the table is in the
 specification, section Full-rate run. The sign-off's bench check runs the
 patched copy and reports 253.
 
+Sign-off excerpt
+----------------
+
+The check lines and verdict of the release run, from its output::
+
+  signoff 1.6d: iocaste_nct_repairs (block, asap7); logs in build/signoff/iocaste_nct_repairs
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  rebuilt      3 of 3 items passed, 1 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 46 s
+  PASS  placement    4 of 4 items passed, 55 s
+  PASS  structure    7 of 7 items passed, 80 s
+  PASS  grid         7 of 7 items passed, 88 s
+  PASS  bench        18 of 18 items passed, 115 s
+  PASS  design       14 of 14 items passed, 246 s
+  PASS  coverage     3 of 3 items passed, 320 s
+  PASS  crossings    16 of 16 items passed, 320 s
+  PASS  equiv        6 of 6 items passed, 353 s
+  PASS  lvs          7 of 7 items passed, 571 s
+  PASS  electrical   15 of 15 items passed, 863 s
+  PASS  parasitics   3 of 3 items passed, 866 s
+  PASS  slack        49 of 49 items passed, 874 s
+  PASS  corners      14 of 14 items passed, 874 s
+  PASS  macros       15 of 15 items passed, 1314 s
+  PASS  rtl          7 of 7 items passed, 2370 s
+  PASS  power        5 of 5 items passed, 2412 s
+  PASS  ir           2 of 2 items passed, 3258 s
+  PASS  drc          3 of 3 items passed, 3455 s
+  PASS  routing      6 of 6 items passed, 3662 s
+  PASS  mutants      2 of 2 items passed, 3748 s
+  PASS  clocks       21 of 21 items passed, 3811 s
+  PASS  exceptions   3 of 3 items passed, 3811 s
+  PASS  sdc          35 of 35 items passed, 3814 s
+  PASS  gatesim      24 of 24 items passed, 3829 s
+  PASS  constrained  26 of 26 items passed, 4053 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  FAIL  goals        2 of 3 items passed, 0 s
+  PASS  faults       11 of 11 items passed, 358 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL iocaste_nct_repairs (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+  fail die_area_um2: 53802 (at most 51842) [open: ... the pending row, cut here]
+
+Clock report, summary rows at SS (``make clocks-gates`` in the same run)::
+
+  mode     corner domain   kind         clock      sinks  buffers  levels  fanout      min     mean      max  insertion    skew status reason
+  func     SS     lnk      tree         lnk_clk    14580      490       9      29    227.8    256.8    271.8      271.8    44.0 PASS   -
+  func     SS     cor      tree         cor_clk    16630      430       8      64    264.1    287.4    301.0      301.0    36.9 PASS   -
+  func     SS     apb      tree         apb_clk      193       16       6      21    183.1    186.7    188.7      188.7     5.6 PASS   -
+  func     SS     lnk_occ  occ_control  lnk_clk        7        1       1       8     30.5     30.6     30.7       30.7     0.2 PASS   -
+  func     SS     cor_occ  occ_control  cor_clk        7        2       2       8     93.2     93.3     93.3       93.3     0.2 PASS   -
+  shift    SS     all      tree         scan_clk   31403      936      12      64    300.1    327.9    344.1      344.1    44.0 PASS   -
+  shift    SS     lnk_occ  occ_control  lnk_clk        7        1       1       8     30.5     30.6     30.7       30.7     0.2 PASS   -
+  shift    SS     cor_occ  occ_control  cor_clk        7        2       2       8     93.2     93.3     93.3       93.3     0.2 PASS   -
+  capture  SS     lnk      tree         lnk_clk    14580      490       9      29    239.1    268.0    283.1      283.1    44.0 PASS   -
+  capture  SS     cor      tree         cor_clk    16630      430       8      64    275.1    298.4    312.0      312.0    36.9 PASS   -
+  capture  SS     apb      tree         scan_clk     193       16      12      21    316.6    320.2    322.2      322.2     5.6 PASS   -
+  capture  SS     lnk_occ  occ_control  lnk_clk        7        1       1       8     30.5     30.6     30.7       30.7     0.2 PASS   -
+  capture  SS     cor_occ  occ_control  cor_clk        7        2       2       8     93.2     93.3     93.3       93.3     0.2 PASS   -
+
 What stays open
 ---------------
 
