@@ -35,14 +35,15 @@ releases 1.0 to 1.2 are in `views/release_1.0` to `views/release_1.2`.
 Only SIGNOFF PASS is signed off. Release 1.3's repairs add logic, and at the
 specification's 52% starting utilization in its 4:1 strip, both kept, the die
 is 53,802 um2 against the outline goal of 51,842 um2; `signoff/pending` lists
-the miss, and a run under `--release` accepts no pending item. Every other check of run 49 passed. Release 1.2 (`cb19971`) stays the
-last release with SIGNOFF PASS.
+the miss, and a run under `--release` accepts no pending item. Every other
+check of run 49 passed. Release 1.2 (`cb19971`) stays the last release with
+SIGNOFF PASS.
 
-Scripts and targets that served releases 1.0 to 1.2 alone (the ECOs on
-release 1.0's and release 1.1's layouts, `make gate-estimate`,
-`make views-release`, `make views-release-1.1` and the grade targets of
-`flow/grade.mk`) stay in the tree, outside the build and CI; they run at
-commit `a670675`, and each release rebuilds at its own commit above.
+Releases 1.0 to 1.2 rebuild at their own commits above, with their ECOs on
+release 1.0's and release 1.1's layouts. The targets that served them alone
+(`make gate-estimate`, `make views-release`, `make views-release-1.1` and the
+grade targets of `flow/grade.mk`) stay in the tree, outside the build and CI,
+and run at commit `a670675`.
 
 ## Targets
 
