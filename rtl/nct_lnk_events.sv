@@ -88,7 +88,7 @@ module nct_lnk_events
   logic [7:0] down_reserve_base;
   logic [7:0] down_reserve_size;
   logic [7:0] down_reserve_used;
-  logic [7:0] down_reserve_pushed;
+  logic [7:0] down_reserve_given;
   logic [31:0] down_reserve_timestamp;
   logic       up_reserved;
   logic       up_reserve_waiting;
@@ -763,12 +763,13 @@ module nct_lnk_events
       down_reserve_base <= reserve_base;
       down_reserve_size <= walk_bound;
       down_reserve_used <= '0;
-      down_reserve_pushed <= 8'(walk_pushed);
+      down_reserve_given <= 8'(walk_pushed);
       down_reserve_timestamp <= down_age[0];
     end else begin
       if (load && (place_down || skip_down))
         down_reserve_used <= down_reserve_used + 1'b1;
-      down_reserve_pushed <= down_reserve_pushed + 8'(walk_pushed);
+      // Count each skip entry as given too, so that a walk several events short arms one skip entry after another
+      down_reserve_given <= down_reserve_given + 8'(walk_pushed) + 8'(load && skip_down);
     end
   end
 
@@ -811,7 +812,7 @@ module nct_lnk_events
       down_skip_armed <= 1'b0;
       up_skip_armed <= 1'b0;
     end else begin
-      down_skip_armed <= down_reserved && !down_reserve_open && down_reserve_pushed == down_reserve_used
+      down_skip_armed <= down_reserved && !down_reserve_open && down_reserve_given == down_reserve_used
                       && down_reserve_used != down_reserve_size && !(load && (place_down || skip_down));
       up_skip_armed <= up_reserved && !up_reserve_waiting && up_reserve_left == 3'd0
                     && up_reserve_used != up_reserve_size && !(load && (place_up || skip_up));

@@ -368,6 +368,51 @@ class nct_run_errors extends nct_env;
     settle();
   endtask
 
+  // A walked submission completion from DW 0 whose errored last beat loses its last entry, with
+  // single-entry completion writes upstream from its third beat on, one every other beat. The writes
+  // wait behind the walk in reserved entries, and the entries that the walk leaves unused, one for the
+  // lost entry and one of the bound, must be closed by skip entries. The entries that stand complete
+  // in those writes, the rest in one write after 10 us.
+  task errored_walk_behind(int count, int writes);
+    nct_command fetched [$];
+    nct_command single [$];
+    nct_command later [$];
+    nct_tlp completion;
+    longint unsigned start;
+    nct_report::note($sformatf("%0d submission entries in a completion with an errored last beat, %0d completion writes behind it",
+                               count, writes));
+    for (int i = 0; i < count; i++)
+      host.submit(host.command(1, host.cid(1), 8'h00, LAYOUT_NONE, 0, 0, 0));
+    host.ring_sq(1);
+    settle_link();
+    host.fetch_some(1, count, 0, fetched);
+    completion = link.pending[0][link.pending[0].size() - 1];
+    start = link.cycle + 60;
+    completion.after = null;
+    completion.not_before = start;
+    completion.place = 0;
+    completion.error = 1;
+    for (int i = 0; i < writes; i++) begin
+      single.delete();
+      single.push_back(fetched[i]);
+      host.complete(single, 1);
+      link.pending[1][link.pending[1].size() - 1].not_before = start + 2 + longint'(2 * i);
+    end
+    settle_link();
+    drain_records();
+    check(12'h21C);
+    for (int i = writes; i < count - 1; i++)
+      later.push_back(fetched[i]);
+    if (later.size() > 0) begin
+      wait_ns(10000);
+      host.complete(later, 1);
+      host.ring_cq(1);
+      settle();
+    end
+    check(12'h10C);
+    check(12'h21C);
+  endtask
+
   task body();
     nct_command fetched [$];
     nct_command list [$];
@@ -549,6 +594,12 @@ class nct_run_errors extends nct_env;
     digest_lists(5);
     nct_report::note("errored walked completions over three beats");
     errored_walks(5);
+
+    // Walked completions with an errored last beat and completion writes behind them
+    reopen_queue(1, 64, 1024);
+    errored_walk_behind(16, 6);
+    errored_walk_behind(8, 6);
+    errored_walk_behind(4, 3);
     nct_report::note("errored completions done");
   endtask
 
