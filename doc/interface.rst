@@ -212,10 +212,11 @@ Events that arrive faster than the FIFO takes them wait in queues of 16
 doorbells, 4 other downstream events and 4 upstream events, and the lookup
 queue behind them. An event that finds the FIFO full, or its queue full, is
 dropped and counted in ``EVENTS_DROPPED``; the link side then inserts a gap
-event, which carries the number dropped and the timestamp of the oldest event
-lost, as soon as the FIFO has room. After a drop at a full FIFO, further events
-wait until 16 entries are free. The first enable after a link reset, power-on
-included, also gives a gap event, with the link-reset flag set and timestamp 0.
+event, which carries the number of events it counts and the oldest timestamp
+among them, as soon as the FIFO has room. After a drop at a full FIFO, further
+events wait until 16 entries are free. The first enable after a link reset,
+power-on included, also gives a gap event, with the link-reset flag set and
+timestamp 0.
 Drops not yet reported when the link is reset are discarded, and the
 link-reset gap carries a count of 0. A link reset, or clearing
 ``CTRL.enable``, gives up the entries still reserved and the events written

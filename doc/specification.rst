@@ -262,6 +262,11 @@ up to the first reserved entry still open, so the Gray pointer still moves one
 step per cycle. An entry that may find the FIFO full carries a single event,
 so that a gap still names a run of events in link order.
 
+A gap counts the drops up to two cycles before it is written, and later ones go
+into the next gap. It carries the oldest timestamp among the events it counts.
+Note that a walked event carries its completion's first beat, so an event that
+overflows a queue can be older than the events that the gap already counts.
+
 Page-map entries and writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -819,16 +819,13 @@ module nct_lnk_events
     end
   end
 
-  // Count drops and keep the oldest lost timestamp for the gap. An event dropped at the output is
-  // older than any pending gap, and a queue overflow is younger than one, so no comparison is needed.
+  // Count drops and note the oldest lost timestamp of each source: the event dropped at the output or
+  // in the merge, and the first event that a downstream queue refused. Ports are oldest first.
   logic [2:0]  drop_count;
+  logic        early_found;
+  logic [31:0] early_timestamp;
   logic        overflow_found;
   logic [31:0] overflow_timestamp;
-  logic [31:0] drop_timestamp;
-  logic        gap_written;
-  logic [2:0]  late_count;
-  logic [31:0] late_timestamp;
-  logic [16:0] gap_sum;
 
   always_comb begin
     drop_count = (output_drop ? 3'(output_events) : 3'd0) + 3'(merge_drop);
@@ -844,16 +841,41 @@ module nct_lnk_events
     end
   end
 
-  assign drop_timestamp = output_drop ? output_timestamp : overflow_timestamp;
-  assign gap_written = output_write && output_gap;
+  assign early_found = output_drop || merge_drop;
+  assign early_timestamp = output_drop ? output_timestamp : normal_timestamp;
 
-  // Add drops to the count one cycle late to keep the merge decision off the adder. Drops in the
-  // cycle before a gap is written go into the next gap.
+  // Take the drops into the gap one cycle late, with their count, to keep the merge decision off the
+  // adder and the comparisons. Drops in the cycle before a gap is written go into the next gap.
+  logic        gap_written;
+  logic [2:0]  late_count;
+  logic        late_early;
+  logic [31:0] late_early_timestamp;
+  logic        late_overflow;
+  logic [31:0] late_overflow_timestamp;
+  logic        late_found;
+  logic        early_first;
+  logic        gap_kept;
+  logic        gap_holds;
+  logic [31:0] late_oldest;
+  logic [16:0] gap_sum;
+
   always_ff @(posedge clk) begin
     late_count <= rst ? 3'd0 : drop_count;
-    late_timestamp <= drop_timestamp;
+    late_early <= !rst && early_found;
+    late_overflow <= !rst && overflow_found;
+    late_early_timestamp <= early_timestamp;
+    late_overflow_timestamp <= overflow_timestamp;
   end
 
+  // Keep the oldest timestamp of every event that the gap counts. A walked event carries its TLP's
+  // start, so a later drop can be older than the gap.
+  assign gap_written = output_write && output_gap;
+  assign gap_holds = gap_pending && !gap_written;
+  assign late_found = late_early || late_overflow;
+  assign early_first = late_early && (!late_overflow || not_after(late_early_timestamp, late_overflow_timestamp));
+  assign late_oldest = early_first ? late_early_timestamp : late_overflow_timestamp;
+  assign gap_kept = gap_holds && (!late_early || not_after(gap_timestamp, late_early_timestamp))
+                 && (!late_overflow || not_after(gap_timestamp, late_overflow_timestamp));
   assign gap_sum = {1'b0, gap_count} + 17'(late_count);
 
   always_ff @(posedge clk) begin
@@ -864,17 +886,15 @@ module nct_lnk_events
       gap_timestamp <= '0;
       gap_in_output <= 1'b0;
     end else begin
+      gap_pending <= gap_holds || late_found;
       if (gap_written) begin
-        gap_pending <= late_count != 3'd0 || output_drop || overflow_found;
         gap_reset <= 1'b0;
         gap_count <= 16'(late_count);
-        gap_timestamp <= (late_count != 3'd0) ? late_timestamp : drop_timestamp;
       end else begin
-        gap_pending <= gap_pending || output_drop || overflow_found;
         gap_count <= gap_sum[16] ? 16'hFFFF : gap_sum[15:0];
-        if (output_drop || (!gap_pending && overflow_found))
-          gap_timestamp <= drop_timestamp;
       end
+      if (late_found && !gap_kept)
+        gap_timestamp <= late_oldest;
       if (flush || gap_written || (load && placing))
         gap_in_output <= 1'b0;
       else if (load && gap_ok)

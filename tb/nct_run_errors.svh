@@ -16,10 +16,13 @@ class nct_run_errors extends nct_env;
     settle();
   endtask
 
-  // Entries without commands, one per beat, against a stalled port
-  task overflow(int q, int count);
+  // Entries without commands, one per beat, against a stalled port. The gap names the oldest lost
+  // entry, and its timestamp less the model's gives the offset of the block's timestamps.
+  task overflow(int q, int count, output int offset);
     nct_command dummies [$];
     bit [31:0] value;
+    bit [31:0] oldest;
+    trace_record_t gap;
     int dropped;
     for (int i = 0; i < count; i++) begin
       nct_command c = new(q, 16'(16'hC000 + i), 8'h00);
@@ -40,10 +43,106 @@ class nct_run_errors extends nct_env;
     nct_report::note($sformatf("FIFO overflow dropped %0d of %0d events", dropped, count));
     if (dropped < 1 || dropped > count - 128)
       nct_report::fail($sformatf("%0d events dropped out of %0d, outside 1 to %0d", dropped, count, count - 128));
+    oldest = model.held_timestamp(dropped);
     model.release_overflow(dropped);
     trace.mode = READY_HIGH;
     settle();
     check(12'h10C);
+    gap = scoreboard.history[scoreboard.history.size() - 1];
+    if (gap.kind != RECORD_GAP || gap.cid != 16'(dropped))
+      nct_report::fail($sformatf("the overflow of %0d entries ended with %s, not its gap", dropped,
+                                 nct_report::record_text(gap)));
+    offset = int'(gap.latency - oldest);
+    nct_report::note($sformatf("timestamp offset: the gap names link cycle %0d, the model %0d", gap.latency, oldest));
+  endtask
+
+  // Wait until the core has retired every event written since the given counts
+  task wait_retired(bit [31:0] written_before, bit [31:0] retired_before);
+    bit [31:0] written;
+    bit [31:0] retired;
+    for (int i = 0; i < 40; i++) begin
+      read(12'h10C, written);
+      read(12'h224, retired);
+      if (retired - retired_before == written - written_before) begin
+        wait_ns(100);
+        return;
+      end
+    end
+    nct_report::fail($sformatf("the core retired %0d of the %0d events written since the phase began",
+                               retired - retired_before, written - written_before));
+  endtask
+
+  // A CQ head doorbell and then single-entry completion writes, one a beat, against a stalled port that is
+  // ready again after 400 ns, while the writes still come. The FIFO fills and drops in runs, each with its
+  // gap. The model takes the losses from the gap records, each of which must name the oldest event that
+  // it counts, and checks them against the counters.
+  task stream_after_stall(int q, int count, int offset);
+    bit [11:0] counted [5] = '{12'h10C, 12'h110, 12'h114, 12'h224, 12'h104};
+    bit [31:0] first_counts [5];
+    bit [31:0] delta [5];
+    bit [31:0] value;
+    bit [15:0] id = 16'hA000;
+    nct_tlp doorbell;
+    longint unsigned start;
+    int dropped;
+    int gaps;
+    int lookup_lost;
+    int first_drop;
+    settle();
+    if (!scoreboard.idle() || model.fifo.size() != 0) begin
+      nct_report::fail("records or events are still outstanding before the stream");
+      return;
+    end
+    foreach (counted[i])
+      read(counted[i], first_counts[i]);
+    trace.mode = READY_LOW;
+    model.set_hold(1);
+    cor_cycles(4);
+
+    // Queue the doorbell and the writes, one TLP per cycle
+    start = link.cycle + 10;
+    doorbell = host.doorbell_tlp(q, 1, 16'(host.cq_tail[q]));
+    doorbell.not_before = start;
+    link.send(doorbell);
+    for (int i = 0; i < count; i++) begin
+      nct_command single [$];
+      nct_command entry;
+      while (model.table_holds(q, id))
+        id++;
+      entry = new(q, id, 8'h00);
+      id++;
+      single.push_back(entry);
+      host.complete(single, 1);
+      link.pending[1][link.pending[1].size() - 1].not_before = start + 1 + longint'(i);
+    end
+    nct_report::note($sformatf("stream of %0d completion writes from link cycle %0d, the port ready again after 400 ns",
+                               count, start + 1));
+    while (link.cycle < start + 401)
+      lnk_cycles(1);
+    trace.mode = READY_HIGH;
+    settle_link();
+    wait_retired(first_counts[0], first_counts[3]);
+    foreach (counted[i]) begin
+      read(counted[i], value);
+      delta[i] = value - first_counts[i];
+    end
+    if (delta[4] != 32'(count))
+      nct_report::fail($sformatf("the block saw %0d upstream TLPs over the stream of %0d", delta[4], count));
+
+    // Learn the losses from the gap records, then check them against the counters
+    model.release_stream(offset, dropped, gaps, lookup_lost, first_drop);
+    nct_report::note($sformatf("stream: %0d events written, %0d dropped at the FIFO in %0d gaps, %0d lost at the lookup queue",
+                               delta[0], dropped, gaps, lookup_lost));
+    if (delta[1] != 32'(dropped))
+      nct_report::fail($sformatf("EVENTS_DROPPED moved by %0d over the stream, its %0d gap records count %0d",
+                                 delta[1], gaps, dropped));
+    if (delta[2] != 32'(lookup_lost))
+      nct_report::fail($sformatf("LOOKUP_DROPS moved by %0d over the stream, %0d entries outside the gaps gave no record",
+                                 delta[2], lookup_lost));
+    settle();
+    check(12'h10C);
+    check(12'h110);
+    check(12'h114);
   endtask
 
   function nct_command flush(bit [15:0] cid);
@@ -421,6 +520,7 @@ class nct_run_errors extends nct_env;
     nct_tlp tlp;
     bit [31:0] words [$];
     int saved_queues [$];
+    int offset;
 
     configure(64'h0000_0000_FEB0_1000, 0, 9);
     open_queue(0, 32, 32, 0);
@@ -465,8 +565,11 @@ class nct_run_errors extends nct_env;
     settle();
     check(12'h818 + 12'(64 * 3));
 
-    // FIFO overflow and the gap record
-    overflow(2, 200);
+    // FIFO overflow and the gap record, then a long stream against a stalled port
+    overflow(2, 200, offset);
+    if (offset < -8 || offset > 8)
+      nct_report::fail($sformatf("the block's timestamps run %0d cycles from the model's, beyond 8", offset));
+    stream_after_stall(2, 800, offset);
     submit_fetch(2, 4, fetched);
     host.complete(fetched, 2);
     settle();
