@@ -247,7 +247,7 @@ dropped and counted, which leaves its tag unknown. A map write from the core
 holds back lookups into the set being written, so a lookup sees the set's old
 or new contents as a whole.
 
-The event merge keeps a queue per direction (16 doorbells and 4 other events
+The event merge keeps a queue per direction (16 doorbells and 8 other events
 downstream, 4 events upstream). Two narrow events of one direction in a row
 leave together as a pair. When a walked completion, or an upstream write whose
 result waits for its last beat, holds back the other direction's oldest
@@ -261,6 +261,31 @@ ended. The FIFO publishes its write pointer to the core one entry at a time,
 up to the first reserved entry still open, so the Gray pointer still moves one
 step per cycle. An entry that may find the FIFO full carries a single event,
 so that a gap still names a run of events in link order.
+
+The downstream queue of other events is sized for a walk that waits behind an
+upstream TLP while the FIFO is nearly empty. An upstream TLP reaches the head
+of its queue 9 cycles after its first beat: capture, two cycles of alignment
+and decode, four cycles in the page map (queue head, way read, compare,
+result), the serializer and the queue. The merge takes it in that cycle. A
+walked completion that starts at DW 0 of a beat gives its first event to the
+queue 4 cycles after its first beat, and one event per cycle after that (two in
+its last chunk). If the upstream TLP starts one cycle before the completion, the
+walk's first event can leave 5 cycles after it entered, so 5 events wait. A
+sixth enters in the cycle the first leaves, because a pop frees its place only
+in the next cycle, so the queue needs 6 places. A completion-entry write whose
+last beat comes one or two beats after its first is looked up that much later,
+and the reservation that lets the walk pass it waits until older upstream
+events have left the serializer. The two places above 6 cover that, or a short
+list completion that entered the queue just before the walk. Upstream requests
+that come faster than one per cycle back up in the lookup queue and make the
+wait longer. A walk's events that then find the queue full are dropped and
+counted.
+
+Upstream events wait for the downstream direction only behind a walked
+completion, which the reservation covers, because a downstream TLP reaches the
+merge sooner than an upstream one (a doorbell 4 cycles after its first beat).
+The upstream queue never drops an event. When it is full, the serializer holds
+the next lookup result and requests wait in the lookup queue.
 
 A gap counts the drops up to two cycles before it is written, and later ones go
 into the next gap. It carries the oldest timestamp among the events it counts.

@@ -271,9 +271,11 @@ module nct_lnk_events
 
   // Downstream queues. Wide events keep only the payload bits that their kinds use, 217 for an SGL
   // event. Doorbells wait in a deeper queue of their own, and a queue of one bit per event keeps
-  // the order in which the two were filled.
+  // the order in which the two were filled. A walk's events wait in the wide queue while an upstream
+  // TLP that started before the walk is still being looked up, up to eight of them.
   localparam int DOWN_FIELD_BITS = 217;
   localparam int DOORBELL_DEPTH = 16;
+  localparam int WIDE_DEPTH = 8;
 
   typedef struct packed {
     logic                       reserved;
@@ -335,7 +337,7 @@ module nct_lnk_events
 
   nct_lnk_queue #(
     .WIDTH($bits(wide_entry_t)),
-    .DEPTH(4),
+    .DEPTH(WIDE_DEPTH),
     .PORTS(4)
   ) u_down_queue (
     .clk          (clk),
@@ -353,7 +355,7 @@ module nct_lnk_events
 
   nct_lnk_queue #(
     .WIDTH(1),
-    .DEPTH(DOORBELL_DEPTH + 4),
+    .DEPTH(DOORBELL_DEPTH + WIDE_DEPTH),
     .PORTS(4)
   ) u_order_queue (
     .clk          (clk),

@@ -264,6 +264,7 @@ class nct_run_fetch extends nct_env;
     shared_list_page(0);
     shared_list_page(1);
     behind_long_tlps();
+    lists_behind_upstream();
   endtask
 
   // Send a device write of the given size to a data page in 40 cycles, when the reads queued before it
@@ -396,6 +397,101 @@ class nct_run_fetch extends nct_env;
     host.ring_cq(2);
     settle();
 
+    single.push_back(sink);
+    host.complete(single, 1);
+    host.ring_cq(2);
+    settle();
+  endtask
+
+  // A completion entry for a CID that no live command holds
+  bit [15:0] stray_cid = 16'hD000;
+
+  function nct_command stray_entry(int q);
+    nct_command entry;
+    while (model.table_holds(q, stray_cid))
+      stray_cid++;
+    entry = new(q, stray_cid, 8'h00);
+    stray_cid++;
+    return entry;
+  endfunction
+
+  // Queue one upstream TLP of the given kind to start in the given cycle: a single-entry completion write,
+  // a 16-byte device write or a 64-byte device read of a data page, answered long after
+  function void upstream_at(int kind, nct_command sink, longint unsigned cycle);
+    nct_command single [$];
+    nct_tlp tlp;
+    case (kind)
+      0: begin
+        single.push_back(stray_entry(1));
+        host.complete(single, 1);
+        tlp = link.pending[1][link.pending[1].size() - 1];
+      end
+      1: tlp = host.device_write(sink.data_address[0], 16);
+      default: begin
+        tlp = host.device_read(sink.data_address[0], 64, 0);
+        link.pending[0][link.pending[0].size() - 1].after_delay = 300;
+      end
+    endcase
+    tlp.not_before = cycle;
+  endfunction
+
+  // Walked PRP lists of 31 entries, eight events in nine beats, whose completion starts at DW 0 one cycle
+  // after an upstream TLP. Until that TLP's result reaches the merge, the list's events wait in front of
+  // the FIFO, which is empty. Upstream come single-entry completion writes, 16-byte device writes or
+  // 64-byte device reads every 8 cycles, or a stream of 0.75 events per ns: a CQ head doorbell downstream
+  // and two completion writes upstream in every four cycles. Last, the other way round, completion writes
+  // one a beat from the list's second beat on wait behind it.
+  task lists_behind_upstream();
+    string names [5] = '{"completion writes", "16-byte device writes", "64-byte device reads", "a stream of 0.75 events per ns",
+                         "completion writes one a beat behind it"};
+    nct_command sink = host.command(2, host.cid(2), 8'h02, LAYOUT_PRP, 1, 512, 0);
+    nct_command single [$];
+    fetch_one(sink);
+    settle();
+    for (int kind = 0; kind < 5; kind++) begin
+      nct_command c = host.command(1, host.cid(1), 8'h01, LAYOUT_PRP, 32, 512, 0);
+      nct_tlp completion;
+      longint unsigned start;
+      string what = (kind < 4) ? $sformatf("a 31-entry PRP list behind %s", names[kind])
+                               : $sformatf("a 31-entry PRP list with %s", names[kind]);
+      nct_report::note(what);
+      fetch_one(c);
+      settle();
+
+      // Hold the list's completion for a planned start, after the read's lookup
+      start = link.cycle + 100;
+      void'(host.device_read(c.list_address[0], c.list_bytes[0], 0));
+      completion = link.pending[0][link.pending[0].size() - 1];
+      completion.after = null;
+      completion.not_before = start;
+      completion.place = 0;
+      if (kind < 3) begin
+        for (int k = -3; k <= 4; k++)
+          upstream_at(kind, sink, start - 1 + longint'(8 * k));
+      end else if (kind == 4) begin
+        for (int k = 1; k <= 24; k++)
+          upstream_at(0, sink, start + longint'(k));
+      end else begin
+        for (int group = -12; group < 12; group++) begin
+          nct_tlp doorbell = host.doorbell_tlp(1, 1, 16'(host.cq_tail[1]));
+          upstream_at(0, sink, start - 1 + longint'(4 * group));
+          upstream_at(0, sink, start + 1 + longint'(4 * group));
+          doorbell.not_before = start + 2 + longint'(4 * group);
+          link.send(doorbell);
+        end
+      end
+      settle_link();
+      wait_ns(200);
+      check_nothing_lost(what);
+      settle();
+      check(12'h220);
+
+      // Move the data and complete the command
+      host.transfer(c);
+      settle_link();
+      check(12'h820 + 12'(64 * 1));
+      complete_one(c);
+    end
     single.push_back(sink);
     host.complete(single, 1);
     host.ring_cq(2);
