@@ -88,7 +88,7 @@ module nct_lnk_events
   logic [7:0] down_reserve_base;
   logic [7:0] down_reserve_size;
   logic [7:0] down_reserve_used;
-  logic [7:0] down_reserve_pushed;
+  logic [7:0] down_reserve_given;
   logic [31:0] down_reserve_timestamp;
   logic       up_reserved;
   logic       up_reserve_waiting;
@@ -271,9 +271,11 @@ module nct_lnk_events
 
   // Downstream queues. Wide events keep only the payload bits that their kinds use, 217 for an SGL
   // event. Doorbells wait in a deeper queue of their own, and a queue of one bit per event keeps
-  // the order in which the two were filled.
+  // the order in which the two were filled. A walk's events wait in the wide queue while an upstream
+  // TLP that started before the walk is still being looked up, up to eight of them.
   localparam int DOWN_FIELD_BITS = 217;
   localparam int DOORBELL_DEPTH = 16;
+  localparam int WIDE_DEPTH = 8;
 
   typedef struct packed {
     logic                       reserved;
@@ -335,7 +337,7 @@ module nct_lnk_events
 
   nct_lnk_queue #(
     .WIDTH($bits(wide_entry_t)),
-    .DEPTH(4),
+    .DEPTH(WIDE_DEPTH),
     .PORTS(4)
   ) u_down_queue (
     .clk          (clk),
@@ -353,7 +355,7 @@ module nct_lnk_events
 
   nct_lnk_queue #(
     .WIDTH(1),
-    .DEPTH(DOORBELL_DEPTH + 4),
+    .DEPTH(DOORBELL_DEPTH + WIDE_DEPTH),
     .PORTS(4)
   ) u_order_queue (
     .clk          (clk),
@@ -763,12 +765,13 @@ module nct_lnk_events
       down_reserve_base <= reserve_base;
       down_reserve_size <= walk_bound;
       down_reserve_used <= '0;
-      down_reserve_pushed <= 8'(walk_pushed);
+      down_reserve_given <= 8'(walk_pushed);
       down_reserve_timestamp <= down_age[0];
     end else begin
       if (load && (place_down || skip_down))
         down_reserve_used <= down_reserve_used + 1'b1;
-      down_reserve_pushed <= down_reserve_pushed + 8'(walk_pushed);
+      // Count each skip entry as given too, so that a walk several events short arms one skip entry after another
+      down_reserve_given <= down_reserve_given + 8'(walk_pushed) + 8'(load && skip_down);
     end
   end
 
@@ -811,23 +814,20 @@ module nct_lnk_events
       down_skip_armed <= 1'b0;
       up_skip_armed <= 1'b0;
     end else begin
-      down_skip_armed <= down_reserved && !down_reserve_open && down_reserve_pushed == down_reserve_used
+      down_skip_armed <= down_reserved && !down_reserve_open && down_reserve_given == down_reserve_used
                       && down_reserve_used != down_reserve_size && !(load && (place_down || skip_down));
       up_skip_armed <= up_reserved && !up_reserve_waiting && up_reserve_left == 3'd0
                     && up_reserve_used != up_reserve_size && !(load && (place_up || skip_up));
     end
   end
 
-  // Count drops and keep the oldest lost timestamp for the gap. An event dropped at the output is
-  // older than any pending gap, and a queue overflow is younger than one, so no comparison is needed.
+  // Count drops and note the oldest lost timestamp of each source: the event dropped at the output or
+  // in the merge, and the first event that a downstream queue refused. Ports are oldest first.
   logic [2:0]  drop_count;
+  logic        early_found;
+  logic [31:0] early_timestamp;
   logic        overflow_found;
   logic [31:0] overflow_timestamp;
-  logic [31:0] drop_timestamp;
-  logic        gap_written;
-  logic [2:0]  late_count;
-  logic [31:0] late_timestamp;
-  logic [16:0] gap_sum;
 
   always_comb begin
     drop_count = (output_drop ? 3'(output_events) : 3'd0) + 3'(merge_drop);
@@ -843,16 +843,41 @@ module nct_lnk_events
     end
   end
 
-  assign drop_timestamp = output_drop ? output_timestamp : overflow_timestamp;
-  assign gap_written = output_write && output_gap;
+  assign early_found = output_drop || merge_drop;
+  assign early_timestamp = output_drop ? output_timestamp : normal_timestamp;
 
-  // Add drops to the count one cycle late to keep the merge decision off the adder. Drops in the
-  // cycle before a gap is written go into the next gap.
+  // Take the drops into the gap one cycle late, with their count, to keep the merge decision off the
+  // adder and the comparisons. Drops in the cycle before a gap is written go into the next gap.
+  logic        gap_written;
+  logic [2:0]  late_count;
+  logic        late_early;
+  logic [31:0] late_early_timestamp;
+  logic        late_overflow;
+  logic [31:0] late_overflow_timestamp;
+  logic        late_found;
+  logic        early_first;
+  logic        gap_kept;
+  logic        gap_holds;
+  logic [31:0] late_oldest;
+  logic [16:0] gap_sum;
+
   always_ff @(posedge clk) begin
     late_count <= rst ? 3'd0 : drop_count;
-    late_timestamp <= drop_timestamp;
+    late_early <= !rst && early_found;
+    late_overflow <= !rst && overflow_found;
+    late_early_timestamp <= early_timestamp;
+    late_overflow_timestamp <= overflow_timestamp;
   end
 
+  // Keep the oldest timestamp of every event that the gap counts. A walked event carries its TLP's
+  // start, so a later drop can be older than the gap.
+  assign gap_written = output_write && output_gap;
+  assign gap_holds = gap_pending && !gap_written;
+  assign late_found = late_early || late_overflow;
+  assign early_first = late_early && (!late_overflow || not_after(late_early_timestamp, late_overflow_timestamp));
+  assign late_oldest = early_first ? late_early_timestamp : late_overflow_timestamp;
+  assign gap_kept = gap_holds && (!late_early || not_after(gap_timestamp, late_early_timestamp))
+                 && (!late_overflow || not_after(gap_timestamp, late_overflow_timestamp));
   assign gap_sum = {1'b0, gap_count} + 17'(late_count);
 
   always_ff @(posedge clk) begin
@@ -863,17 +888,15 @@ module nct_lnk_events
       gap_timestamp <= '0;
       gap_in_output <= 1'b0;
     end else begin
+      gap_pending <= gap_holds || late_found;
       if (gap_written) begin
-        gap_pending <= late_count != 3'd0 || output_drop || overflow_found;
         gap_reset <= 1'b0;
         gap_count <= 16'(late_count);
-        gap_timestamp <= (late_count != 3'd0) ? late_timestamp : drop_timestamp;
       end else begin
-        gap_pending <= gap_pending || output_drop || overflow_found;
         gap_count <= gap_sum[16] ? 16'hFFFF : gap_sum[15:0];
-        if (output_drop || (!gap_pending && overflow_found))
-          gap_timestamp <= drop_timestamp;
       end
+      if (late_found && !gap_kept)
+        gap_timestamp <= late_oldest;
       if (flush || gap_written || (load && placing))
         gap_in_output <= 1'b0;
       else if (load && gap_ok)
