@@ -81,6 +81,7 @@ module nct_page_map
 
   localparam int QUEUE_DEPTH = 16;
   localparam int SLOTS = 16;
+  localparam int CACHE_PAGES = 8;
 
   // A waiting request leaves out its set, which the head register adds from the page
   typedef struct packed {
@@ -107,9 +108,18 @@ module nct_page_map
     logic        sgl;
   } way_result_t;
 
+  // A kept result has no SGL flag, because no page with a list entry is kept
+  typedef struct packed {
+    logic        hit;
+    page_class_t page_class;
+    logic [4:0]  queue_index;
+    logic [9:0]  aux;
+  } cached_t;
+
   // What a second request keeps after its issue
   typedef struct packed {
     logic        cached;
+    cached_t     result;
     logic        write;
     logic [7:0]  tag;
     logic [10:0] length;
@@ -152,18 +162,35 @@ module nct_page_map
   logic                       hold_active;
   logic                       in_flight;
 
-  // Last-page cache
-  logic                       cache_valid;
-  logic [43:0]                cache_page;
-  logic [6:0]                 cache_set;
-  way_result_t                cache_result;
-  logic                       cache_fill;
+  // Page cache, filled oldest first
+  logic [CACHE_PAGES-1:0]       cache_valid;
+  logic [CACHE_PAGES-1:0][43:0] cache_page;
+  cached_t [CACHE_PAGES-1:0]    cache_result;
+  logic [CACHE_PAGES-1:0]       cache_tag_log;
+  logic [$clog2(CACHE_PAGES)-1:0] cache_victim;
+  logic                         cache_fill;
+  logic [CACHE_PAGES-1:0]       fill_select;
+  logic [43:0]                  fill_page;
+  cached_t                      fill_result;
 
   // Issue stage, with the two oldest requests in registers of their own
   request_t                   head;
   logic                       head_valid;
   request_t                   next;
   logic                       next_valid;
+  request_t [1:0]             load_request;
+  logic [1:0][CACHE_PAGES-1:0] load_equal;
+  logic [1:0]                 fill_load_equal;
+  logic [CACHE_PAGES-1:0]     head_equal;
+  logic [CACHE_PAGES-1:0]     next_equal;
+  logic [CACHE_PAGES-1:0]     head_equal_kept;
+  logic [CACHE_PAGES-1:0]     next_equal_kept;
+  logic                       fill_head_equal;
+  logic                       fill_next_equal;
+  logic [CACHE_PAGES-1:0]     head_hits;
+  logic [CACHE_PAGES-1:0]     next_hits;
+  cached_t                    head_result;
+  cached_t                    next_result;
   logic [1:0]                 kept;
   logic [4:0]                 waiting;
   logic                       head_miss;
@@ -179,7 +206,8 @@ module nct_page_map
   logic                       read_valid;
   request_t                   read_request;
   logic [1:0]                 read_kind;
-  way_result_t                read_cached;
+  cached_t                    read_cached;
+  logic                       read_filled;
   logic                       read_second_valid;
   second_t                    read_second;
   logic                       read_advance;
@@ -196,6 +224,7 @@ module nct_page_map
   logic                       stage_valid;
   request_t                   stage_request;
   logic [1:0]                 stage_kind;
+  logic                       stage_filled;
   way_result_t [3:0]          stage_ways;
   logic [3:0]                 stage_chosen;
   logic                       stage_list_page;
@@ -203,7 +232,6 @@ module nct_page_map
   logic                       result_take;
   logic                       stage_second_valid;
   second_t                    stage_second;
-  way_result_t                stage_cached;
 
   // Accept requests in order while the queue and the slots have room. Results leave in request
   // order, so the slots are taken and given back in turn.
@@ -260,15 +288,52 @@ module nct_page_map
     end
   end
 
+  assign load_request[0] = {map_set(entries[read_pointer].page), entries[read_pointer]};
+  assign load_request[1] = {map_set(entries[4'(read_pointer + 4'd1)].page), entries[4'(read_pointer + 4'd1)]};
+
   always_ff @(posedge clk) begin
     if (issue && next_valid && !issue_next)
       head <= next;
     else if (kept == 2'd0 && loaded != 2'd0)
-      head <= {map_set(entries[read_pointer].page), entries[read_pointer]};
+      head <= load_request[0];
     if (kept == 2'd1 && loaded != 2'd0)
-      next <= {map_set(entries[read_pointer].page), entries[read_pointer]};
+      next <= load_request[0];
     else if (kept == 2'd0 && loaded == 2'd2)
-      next <= {map_set(entries[4'(read_pointer + 4'd1)].page), entries[4'(read_pointer + 4'd1)]};
+      next <= load_request[1];
+  end
+
+  // Compare a request with every cached page as it enters the head registers, and keep the compare
+  // current while it waits there. A fill replaces the victim entry at the same edge, so that entry's
+  // bit takes the compare with the filled page instead. Invalid entries are masked at the issue.
+  assign fill_page = stage_request.fields.page;
+  assign fill_select = cache_fill ? CACHE_PAGES'(1) << cache_victim : '0;
+  assign fill_head_equal = head.fields.page == fill_page;
+  assign fill_next_equal = next.fields.page == fill_page;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      fill_load_equal[port] = load_request[port].fields.page == fill_page;
+      for (int index = 0; index < CACHE_PAGES; index++)
+        load_equal[port][index] = fill_select[index] ? fill_load_equal[port]
+                                                     : load_request[port].fields.page == cache_page[index];
+    end
+    head_equal_kept = (head_equal & ~fill_select) | (fill_head_equal ? fill_select : '0);
+    next_equal_kept = (next_equal & ~fill_select) | (fill_next_equal ? fill_select : '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue && next_valid && !issue_next)
+      head_equal <= next_equal_kept;
+    else if (kept == 2'd0 && loaded != 2'd0)
+      head_equal <= load_equal[0];
+    else
+      head_equal <= head_equal_kept;
+    if (kept == 2'd1 && loaded != 2'd0)
+      next_equal <= load_equal[0];
+    else if (kept == 2'd0 && loaded == 2'd2)
+      next_equal <= load_equal[1];
+    else
+      next_equal <= next_equal_kept;
   end
 
   // Keep completion entries until their events are out. The slot of a result is the one after
@@ -326,6 +391,11 @@ module nct_page_map
   );
 
   assign hold_active = hold_state != HOLD_IDLE;
+
+  function automatic logic set_held(input logic [6:0] set);
+    set_held = hold_active && (hold_all || hold_set == set);
+  endfunction
+
   assign in_flight = (read_valid && read_kind == KIND_READ && (hold_all || read_request.set == hold_set))
                   || (stage_valid && stage_kind == KIND_READ && (hold_all || stage_request.set == hold_set));
 
@@ -378,13 +448,27 @@ module nct_page_map
 
   // Issue the oldest request: a forced miss, a cache hit or a read of all ways. The next request
   // goes with it when neither has a slot and the next one needs no read of the ways and no tag-log
-  // entry, so that a run of cache hits is answered two per cycle.
+  // entry, so that cache hits are answered two per cycle.
   assign head_miss = head.fields.force_miss || !ready_sync;
-  assign head_cached = cache_valid && cache_page == head.fields.page;
+  assign head_hits = head_equal & cache_valid;
+  assign head_cached = |head_hits;
   assign head_blocked = hold_active && (hold_all || hold_set == head.set);
   assign next_miss = next.fields.force_miss || !ready_sync;
-  assign next_cached = cache_valid && cache_page == next.fields.page
-                    && !(cache_result.hit && (cache_result.page_class == PAGE_SQ || cache_result.page_class == PAGE_LIST));
+  assign next_hits = next_equal & cache_valid & ~cache_tag_log;
+  assign next_cached = |next_hits;
+
+  // Take the cached results, at most one entry of a page being valid
+  always_comb begin
+    head_result = '0;
+    next_result = '0;
+    for (int index = 0; index < CACHE_PAGES; index++) begin
+      cache_tag_log[index] = cache_result[index].hit
+                             && (cache_result[index].page_class == PAGE_SQ || cache_result[index].page_class == PAGE_LIST);
+      head_result = head_result | ({$bits(cached_t){head_hits[index]}} & cache_result[index]);
+      next_result = next_result | ({$bits(cached_t){next_hits[index]}} & cache_result[index]);
+    end
+  end
+
   assign read_advance = !stage_valid || result_take;
   assign issue = !flush && head_valid && (!read_valid || read_advance) && (head_miss || head_cached || !head_blocked);
   assign issue_next = issue && next_valid && !head.fields.has_slot && !next.fields.has_slot && (next_miss || next_cached);
@@ -404,6 +488,7 @@ module nct_page_map
     if (issue) begin
       read_second_valid <= issue_next;
       read_second.cached <= !next_miss;
+      read_second.result <= next_result;
       read_second.write <= next.fields.write;
       read_second.tag <= next.fields.tag;
       read_second.length <= next.fields.length;
@@ -414,7 +499,8 @@ module nct_page_map
   always_ff @(posedge clk) begin
     if (issue) begin
       read_request <= head;
-      read_cached <= cache_result;
+      read_cached <= head_result;
+      read_filled <= cache_fill && fill_head_equal;
       if (head_miss)
         read_kind <= KIND_MISS;
       else if (head_cached)
@@ -447,7 +533,7 @@ module nct_page_map
       endcase
     end
     if (read_kind == KIND_CACHED) begin
-      way_compare[0] = read_cached;
+      way_compare[0] = {read_cached, 1'b0};
       for (int way = 1; way < 4; way++)
         way_compare[way].hit = 1'b0;
     end else if (read_kind == KIND_MISS) begin
@@ -486,12 +572,12 @@ module nct_page_map
     if (read_valid && read_advance) begin
       stage_request <= read_request;
       stage_kind <= read_kind;
+      stage_filled <= read_filled || (cache_fill && read_request.fields.page == fill_page);
       stage_ways <= way_compare;
       stage_chosen <= way_chosen;
       stage_list_page <= read_kind == KIND_READ && |(way_page & way_list);
       stage_second_valid <= read_second_valid;
       stage_second <= read_second;
-      stage_cached <= read_cached;
     end
   end
 
@@ -526,31 +612,43 @@ module nct_page_map
   assign second_write = stage_second.write;
   assign second_tag = stage_second.tag;
   assign second_length = stage_second.length;
-  assign second_hit = stage_second.cached && stage_cached.hit;
-  assign second_class = stage_cached.page_class;
-  assign second_queue = stage_cached.queue_index;
-  assign second_aux = stage_cached.aux;
+  assign second_hit = stage_second.cached && stage_second.result.hit;
+  assign second_class = stage_second.result.page_class;
+  assign second_queue = stage_second.result.queue_index;
+  assign second_aux = stage_second.result.aux;
 
-  // Keep the last read result unless its set is being written. A page with a list entry is never kept,
-  // because its result depends on the address within the page.
-  assign cache_fill = result_take && stage_kind == KIND_READ && ready_sync && !stage_list_page
-                      && !(hold_active && (hold_all || hold_set == stage_request.set));
+  // Keep each read result in the oldest filled entry unless its set is being written. A page with a
+  // list entry is never kept, because its result depends on the address within the page. A read whose
+  // page was filled after its issue fills nothing, so that a page has one entry at most.
+  assign cache_fill = result_take && stage_kind == KIND_READ && ready_sync && !stage_list_page && !stage_filled
+                      && !set_held(stage_request.set);
+  assign fill_result = {selected.hit, selected.page_class, selected.queue_index, selected.aux};
 
   always_ff @(posedge clk) begin
-    if (flush || !ready_sync)
-      cache_valid <= 1'b0;
-    else if (cache_fill)
-      cache_valid <= 1'b1;
-    else if (hold_active && (hold_all || hold_set == cache_set))
-      cache_valid <= 1'b0;
+    if (flush || !ready_sync) begin
+      cache_valid <= '0;
+    end else begin
+      for (int index = 0; index < CACHE_PAGES; index++)
+        if (fill_select[index])
+          cache_valid[index] <= 1'b1;
+        else if (set_held(map_set(cache_page[index])))
+          cache_valid[index] <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (cache_fill) begin
-      cache_page <= stage_request.fields.page;
-      cache_set <= stage_request.set;
-      cache_result <= selected;
-    end
+    if (flush)
+      cache_victim <= '0;
+    else if (cache_fill)
+      cache_victim <= cache_victim + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < CACHE_PAGES; index++)
+      if (fill_select[index]) begin
+        cache_page[index] <= fill_page;
+        cache_result[index] <= fill_result;
+      end
   end
 
   // Oldest request not yet answered, whether its result waits for the end of its write, and the
@@ -595,7 +693,7 @@ module nct_page_map
   end
 
   logic unused_bits;
-  assign unused_bits = ^{stage_request.fields.force_miss, slot_release_index, stage_cached.sgl, oldest.page, oldest.force_miss,
+  assign unused_bits = ^{stage_request.fields.force_miss, slot_release_index, oldest.page, oldest.force_miss,
                          oldest.address, oldest.tag};
 
 endmodule

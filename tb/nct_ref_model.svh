@@ -17,8 +17,9 @@ class nct_ref_model;
   longint unsigned  link_epoch;
   int               link_generation;
   tag_entry_t       tags [256];
-  bit               cache_valid;
-  bit [43:0]        cache_page;
+  bit               cache_valid [8];
+  bit [43:0]        cache_page [8];
+  int               cache_victim;
   bit [31:0]        dn_tlps;
   bit [31:0]        up_tlps;
   bit [31:0]        err_tlps;
@@ -123,7 +124,7 @@ class nct_ref_model;
     link_in_reset = 1;
     gap_pending = 1;
     forget_tags();
-    cache_valid = 0;
+    clear_cache();
     dn_tlps = 0;
     up_tlps = 0;
     err_tlps = 0;
@@ -178,7 +179,7 @@ class nct_ref_model;
     clear_core_counters();
     table_used = 0;
     map_used = 0;
-    cache_valid = 0;
+    clear_cache();
   endfunction
 
   function void clear_core_counters();
@@ -580,10 +581,8 @@ class nct_ref_model;
       end
       return;
     end
-    if (cache_valid && cache_page == page)
-      cache_hits++;
-    cache_valid = 1;
-    cache_page = page;
+    if (address[63:56] == 0)
+      cache_lookup(page, set);
     if (!write) begin
       tags[tag].state = TAG_NONE;
       tags[tag].address = address;
@@ -655,7 +654,7 @@ class nct_ref_model;
   function void end_vague(int drops, int completions_per_request);
     model_event_t e;
     vague = 0;
-    cache_valid = 0;
+    clear_cache();
     lookup_drops += 32'(drops);
     unknown_cpl += 32'(drops * completions_per_request);
     if (vague_data_requests > 0)
@@ -985,6 +984,34 @@ class nct_ref_model;
 
   // The entry that a read at qword offset within the page finds: a list entry only from its start on,
   // the list with the latest start before any other entry, then the lowest way
+  // ---------------------------------------------------------------- page cache
+
+  // Eight pages, filled oldest first, without pages that hold a list entry
+  function void cache_lookup(bit [43:0] page, int set);
+    foreach (cache_valid[i])
+      if (cache_valid[i] && cache_page[i] == page) begin
+        cache_hits++;
+        return;
+      end
+    foreach (map[set][way])
+      if (map[set][way].valid && map[set][way].page == page && map[set][way].page_class == CLASS_LIST)
+        return;
+    cache_valid[cache_victim] = 1;
+    cache_page[cache_victim] = page;
+    cache_victim = (cache_victim + 1) % 8;
+  endfunction
+
+  function void drop_cached_set(int set);
+    foreach (cache_valid[i])
+      if (map_set(cache_page[i]) == set)
+        cache_valid[i] = 0;
+  endfunction
+
+  function void clear_cache();
+    foreach (cache_valid[i])
+      cache_valid[i] = 0;
+  endfunction
+
   function bit match_page(bit [43:0] page, int offset, output int set, output int way);
     int rank = -1;
     set = map_set(page);
@@ -1017,7 +1044,7 @@ class nct_ref_model;
         map_used++;
         nct_report::debug($sformatf("model: page %011h installed in set %0d for command %0d of queue %0d", page, set,
                                     owner, q));
-        cache_valid = 0;
+        drop_cached_set(set);
         return 1;
       end
     install_failures++;
@@ -1043,7 +1070,7 @@ class nct_ref_model;
         nct_report::debug($sformatf("model: page %011h of command %0d freed", map[set][way].page, id));
         map[set][way].valid = 0;
         map_used--;
-        cache_valid = 0;
+        drop_cached_set(set);
       end
   endfunction
 
@@ -1073,7 +1100,7 @@ class nct_ref_model;
       if (map[set][way].valid && map[set][way].owner == 0 && map[set][way].queue == q) begin
         map[set][way].valid = 0;
         map_used--;
-        cache_valid = 0;
+        drop_cached_set(set);
       end
   endfunction
 
