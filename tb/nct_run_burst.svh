@@ -173,6 +173,7 @@ class nct_run_burst extends nct_env;
     every_tag(2);
     count_past_16_bits();
     small_tlp_bursts();
+    pages_in_turn();
     held_doorbell_runs();
     held_list_tails();
     full_rate();
@@ -388,6 +389,51 @@ class nct_run_burst extends nct_env;
     host.ring_cq(1);
     host.complete(pending, 2);
     host.ring_cq(2);
+    settle();
+  endtask
+
+  // Reads of the eight installed pages of a write command, taken in turn at five per four beats into an
+  // empty FIFO with the trace port ready, so that no read goes to the page of the read before it. Every read
+  // after the first round is a cache hit, and nothing may be lost.
+  task pages_in_turn();
+    nct_command reader = host.command(1, host.cid(1), 8'h01, LAYOUT_SGL_BLOCK, 8, 512, 0);
+    nct_command single [$];
+    bit [31:0] none [$];
+    bit [31:0] hits_before;
+    bit [31:0] hits_after;
+    bit [31:0] model_hits;
+    longint unsigned start;
+
+    single.push_back(reader);
+    fetch_each(single);
+    settle();
+
+    // Send 128 reads, page i % 8 at offset 512 x (i / 8 % 8)
+    read(12'h120, hits_before);
+    model_hits = model.cache_hits;
+    link.requests_per_beat = 2;
+    start = link.cycle + 20;
+    for (int i = 0; i < 128; i++) begin
+      bit [63:0] address = {reader.data_address[i % 8][63:12], 12'(512 * ((i / 8) % 8))};
+      nct_tlp request = nct_tlp::memory(1, 0, address, 128, 8'(host.tag()), none);
+      request.not_before = start + longint'(4 * i / 5);
+      link.send(request);
+    end
+    settle();
+    link.requests_per_beat = 1;
+    nct_report::note("128 reads of eight pages in turn at five per four beats: checking the drop counters, the bytes read and the cache hits");
+    check(12'h110);
+    check(12'h114);
+    check(12'h820 + 12'(64 * 1));
+    read(12'h120, hits_after);
+    nct_report::note($sformatf("CACHE_HITS moved by %0d over the reads, the model gives %0d", hits_after - hits_before,
+                               model.cache_hits - model_hits));
+    if (hits_after - hits_before != model.cache_hits - model_hits)
+      nct_report::fail($sformatf("CACHE_HITS moved by %0d over reads of eight pages in turn, the model gives %0d",
+                                 hits_after - hits_before, model.cache_hits - model_hits));
+
+    host.complete(single, 1);
+    host.ring_cq(1);
     settle();
   endtask
 
