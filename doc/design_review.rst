@@ -117,7 +117,7 @@ A status of covered means that the named test or run exists and passes.
        submission entries.
      - medium
      - Tags are written as pending at decode, so a dropped lookup leaves the
-       tag unknown. A one-entry cache serves repeated pages, and the 16-deep
+       tag unknown. An eight-page cache serves repeated pages, and the 16-deep
        lookup queue counts its drops.
      - burst run
      - covered

@@ -151,15 +151,16 @@ Upstream (device to host)
 
 Every MRd and MWr is looked up in the page map by its address page (bits 55 to
 12; an address with any of bits 63 to 56 set misses). Requests wait in a queue
-of 16 and are answered in order, one map read per cycle. A request that is
-answered from the last-page cache, or misses for its address, can be answered
-in the same cycle as the request before it, provided that neither is an MWr of
-4 DW or more and the cached page is not an SQ or list page. A run of reads of
-one page is therefore answered at two per cycle, whereas requests to different
-pages, and writes that carry completion entries, are answered at one per
-cycle, and a stream of them faster than that fills the queue. A request that
-finds the queue full is counted in ``LOOKUP_DROPS``; its tag is then unknown,
-so its completion gives nothing.
+of 16 and are answered in order, one map read per cycle. The page cache keeps
+the results of the last eight pages read from the map (see the link domain's
+registers below). A request that is answered from the cache, or misses for its
+address, can be answered in the same cycle as the request before it, provided
+that neither is an MWr of 4 DW or more and the cached page is not an SQ or
+list page. Reads that go to eight pages or fewer in turn are therefore
+answered at two per cycle, whereas requests to more pages in turn, and writes
+that carry completion entries, are answered at one per cycle (see Event
+order). A request that finds the queue full is counted in ``LOOKUP_DROPS``;
+its tag is then unknown, so its completion gives nothing.
 
 ================== ============ ==============================================
 Request            Page class   Result
@@ -220,6 +221,15 @@ Drops not yet reported when the link is reset are discarded, and the
 link-reset gap carries a count of 0. A link reset, or clearing
 ``CTRL.enable``, gives up the entries still reserved and the events written
 behind them, which ``EVENTS_WRITTEN`` has already counted.
+
+Upstream requests that each need a map read are taken at one per cycle, the
+limit of the map's single read port. This holds for requests to more than
+eight pages in turn (see Upstream). A stream of them faster than one per cycle
+fills the lookup queue of 16, and a request that finds it full is lost before
+it gives an event, so no gap event marks it. From an empty queue, a run of 64
+3-DW MRds to 16 pages in turn at 1.25 per ns (five per four beats) loses none,
+and a run of 128 loses 13. At the link's peak of 1.57 MRds per ns the queue
+takes a run of 36.
 
 What the core does with each event
 -----------------------------------
@@ -421,15 +431,17 @@ Address Name             Counts
 0x114   LOOKUP_DROPS     requests lost to a full lookup queue
 0x118   UNKNOWN_CPL      completions with an unknown or pending tag
 0x11C   DB_IGNORED       doorbell writes at a bad offset or queue
-0x120   CACHE_HITS       lookups answered by the last-page cache
+0x120   CACHE_HITS       lookups answered by the page cache
 0x124   PARTIAL          completions with a partial submission entry
 0x128   CQE_EXCESS       completion entries beyond four in one write
 0x12C   TIMESTAMP        the current link timestamp
 ======= ================ =====================================================
 
-The last-page cache holds the last result read from the map, from the cycle
-it leaves the lookup until the core writes that page's set. Whether a request
-to the same page that comes before then is answered by the cache is free.
+The page cache holds the results of the last eight pages read from the map,
+each from the cycle it leaves the lookup until the core writes that page's
+set or a newer page takes its entry, the oldest filled first. A page that
+holds a list entry is never kept. Whether a request that comes before every
+lookup ahead of it has left is answered by the cache is free.
 
 Core domain (0x200 to 0xFFF)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -235,17 +235,37 @@ Unit                     Domain     Job
 ======================== ========== ==============================================================
 
 The link side makes at most one page-map read per cycle, reading all four
-ways at once and comparing them in the next cycle. A one-entry cache holds
-the last result read from the map, from the cycle it leaves the lookup until
-the core writes that page's set, and answers a request to the same 4 KB page
-(whether it answers one that comes before then is free). Requests wait in a
-queue of 16 whose two oldest sit in registers. The second is issued with the
-first when neither carries completion entries and the second needs no read of
-the ways and no tag-log entry, and its result travels beside the first, so
-cache hits are answered two per cycle. A request that finds the queue full is
-dropped and counted, which leaves its tag unknown. A map write from the core
-holds back lookups into the set being written, so a lookup sees the set's old
-or new contents as a whole.
+ways at once and comparing them in the next cycle. Each way's macro has one
+read port, and a lookup takes all four. A page cache of eight entries in flops
+keeps the results of the last eight pages read from the map, each from the
+cycle it leaves the lookup until the core writes that page's set, and answers
+later requests to those 4 KB pages (whether it answers one that comes before
+then is free). A fill replaces the oldest filled entry, and a read whose page
+was filled while it was in flight fills nothing, so a page has one entry at
+most. A link reset or a disable clears the cache, and it stays empty while
+the map is not ready.
+
+Requests wait in a queue of 16 whose two oldest sit in registers. A request
+compares its page with every cache entry as it is loaded into these
+registers, and the result is kept current against fills while it waits, so
+the issue stage only masks it with the entries' valid bits. The second is
+issued with the first when neither carries completion entries and the second
+needs no read of the ways and no tag-log entry, and its result travels beside
+the first, so cache hits are answered two per cycle. A request that finds the
+queue full is dropped and counted, which leaves its tag unknown. A map write
+from the core holds back lookups into the set being written and drops the
+cache entries of that set, and a result read before the write fills no entry,
+so a lookup sees the set's old or new contents as a whole.
+
+Requests to eight pages or fewer in turn are therefore answered at up to two
+per cycle, faster than the link carries MRds (1.57 per ns at most). Requests
+to more pages in turn than the cache holds each need a map read and are
+answered at one per cycle, the limit of the macros' single read port. A
+stream of them faster than that fills the queue and loses requests. In the
+testbench, from an empty queue, 3-DW MRds to 16 pages in turn at five per four
+beats (1.25 per ns) lose none in a run of 64 and 13 in a run of 128, and at
+1.57 per ns the queue takes a run of 36. A deeper queue would only lengthen
+the run that fits, at 108 flops per place, so the queue stays at 16.
 
 The event merge keeps a queue per direction (16 doorbells and 4 other events
 downstream, 4 events upstream). Two narrow events of one direction in a row
@@ -282,8 +302,8 @@ The read stage compares all four ways with the request's page and, for list
 entries, the start with the request's address. It also ranks the ways by
 {list, start} and registers a one-hot choice of the hitting way with the
 highest rank, the lower way on a tie, which the result stage selects. The
-one-entry cache keeps no result of a page that holds a list entry, because
-that result depends on the address within the page.
+page cache keeps no result of a page that holds a list entry, because that
+result depends on the address within the page.
 
 The parser queues install requests, one per pointer or descriptor, in 16
 places. The dispatch loads an event that can bring requests only while the
@@ -1059,6 +1079,9 @@ Limitations
   under sustained traffic the FIFO can fill and drop events (with a gap
   record), and data that the device moves to a page before its install is not
   counted.
+* Device requests to more than eight pages in turn are answered at one per
+  cycle, the limit of the map's read port, and a stream of them faster than
+  that is lost in part at the lookup queue (see Units).
 * Chained PRP lists are not followed. The last entry of a list page is taken as
   a data page.
 * At most four completion entries in one write are traced. Further entries are

@@ -1,4 +1,4 @@
-// Read-request bursts, a full lookup queue and the last-page cache
+// Read-request bursts, a full lookup queue and the page cache
 
 class nct_run_burst extends nct_env;
 
@@ -135,7 +135,7 @@ class nct_run_burst extends nct_env;
     check(12'h118);
     check(12'h21C);
 
-    // Last-page cache, with requests far enough apart that none waits on another
+    // Page cache, with requests far enough apart that none waits on another
     read(12'h120, hits_before);
     model_hits = model.cache_hits;
     void'(host.device_read({8'h00, host.new_page(1), 12'h000}, 64, 0));
