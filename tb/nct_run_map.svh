@@ -91,6 +91,9 @@ class nct_run_map extends nct_env;
     long_lists();
     installs_among_frees();
     frees_while_queued_rounds();
+    reopen_queue(1, 16, 1024);
+    list_in_stream(31);
+    list_in_stream(64);
   endtask
 
   // A read command whose only data page is the given one
@@ -159,6 +162,116 @@ class nct_run_map extends nct_env;
       host.ring_cq(1);
       settle();
     end
+  endtask
+
+  // A CID of the queue that the command table does not hold
+  function bit [15:0] unused_cid(int q);
+    bit [15:0] id = host.cid(q);
+    while (model.table_holds(q, id))
+      id = host.cid(q);
+    return id;
+  endfunction
+
+  // A write's PRP list completes 1.2 us into a 6 us stream of three events every four link cycles (0.75 a ns):
+  // a CQ head doorbell downstream and two single-entry completion writes upstream. Upstream stays quiet from
+  // 16 cycles before the list's completion to 20 after its start. The core must install every entry and
+  // still keep up with the stream, so no event may be dropped at the FIFO and no lookup lost.
+  task list_in_stream(int entries);
+    localparam int CYCLES = 6000;
+    localparam int LIST_AT = 1200;
+    nct_command c;
+    nct_command fetched [$];
+    nct_command single [$];
+    nct_tlp request;
+    nct_tlp tlp;
+    bit [31:0] words [$];
+    bit [31:0] none [$];
+    bit [31:0] dropped_before;
+    bit [31:0] lost_before;
+    bit [31:0] dropped_after;
+    bit [31:0] lost_after;
+    bit [7:0] list_tag;
+    longint unsigned start;
+    int completions = 0;
+
+    // Fetch the write, so that its list page is installed
+    nct_report::note($sformatf("PRP list of %0d entries in a stream of 0.75 events a ns", entries));
+    trace.mode = READY_HIGH;
+    c = long_write(1, entries);
+    host.submit(c);
+    host.ring_sq(1);
+    host.fetch_some(1, 1, 0, fetched);
+    settle();
+    read(12'h110, dropped_before);
+    read(12'h114, lost_before);
+
+    // Issue the device's read of the list now and hold its completion back
+    list_tag = 8'(host.tag());
+    for (int i = 0; i < c.list_bytes[0] / 4; i++)
+      words.push_back(host.read_dw(c.list_address[0] + 64'(4 * i)));
+    request = nct_tlp::memory(1, 0, c.list_address[0], c.list_bytes[0] / 4, list_tag, none);
+    link.send(request);
+    settle_link();
+
+    // Queue the stream and the list's completion in link order
+    model.set_hold(1);
+    start = link.cycle + 10;
+    for (int group = 0; group < CYCLES / 4; group++) begin
+      int doorbell_cycle = rng.below(4);
+      int first_entry = rng.below(4);
+      int second_entry = (first_entry + 1 + rng.below(3)) % 4;
+      if (4 * group == LIST_AT) begin
+        host.answer(request, list_tag, c.list_address[0], c.list_bytes[0], 0, words);
+        tlp = link.pending[0][link.pending[0].size() - 1];
+        tlp.not_before = start + longint'(LIST_AT);
+      end
+      tlp = host.doorbell_tlp(1, 1, 16'(host.cq_tail[1]));
+      tlp.not_before = start + longint'(4 * group + doorbell_cycle);
+      link.send(tlp);
+      for (int k = 0; k < 4; k++) begin
+        int cycle = 4 * group + k;
+        nct_command entry;
+        if ((k != first_entry && k != second_entry) || (cycle >= LIST_AT - 16 && cycle < LIST_AT + 20))
+          continue;
+        entry = new(1, unused_cid(1), 8'h00);
+        single.delete();
+        single.push_back(entry);
+        host.complete(single, 1);
+        tlp = link.pending[1][link.pending[1].size() - 1];
+        tlp.not_before = start + longint'(cycle);
+        completions++;
+      end
+    end
+    settle_link();
+
+    // Nothing may be lost on the way in
+    read(12'h110, dropped_after);
+    read(12'h114, lost_after);
+    nct_report::note($sformatf("stream of %0d doorbells and %0d completion entries sent: %0d events dropped at the FIFO, %0d lost at the lookup queue",
+                               CYCLES / 4, completions, dropped_after - dropped_before, lost_after - lost_before));
+    if (dropped_after != dropped_before || lost_after != lost_before) begin
+      nct_report::fail($sformatf("PRP list of %0d entries in a stream of 0.75 events a ns: %0d events dropped at the FIFO and %0d lost at the lookup queue, the model gives none",
+                                 entries, dropped_after - dropped_before, lost_after - lost_before));
+      return;
+    end
+
+    // Compare the records and the counters, and see every entry installed
+    model.set_hold(0);
+    settle();
+    check(12'h110);
+    check(12'h114);
+    check(12'h214);
+    check(12'h220);
+
+    // Count the data and complete the write
+    host.transfer(c);
+    settle_link();
+    check(12'h820 + 12'(64 * 1));
+    single.delete();
+    single.push_back(c);
+    host.complete(single, 1);
+    host.ring_cq(1);
+    settle();
   endtask
 
   // Fetches of four commands and completions of four earlier ones, back to back, so that eight installs
