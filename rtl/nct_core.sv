@@ -20,6 +20,8 @@ module nct_core
   output logic [3:0]   map_wr_way,
   output logic [6:0]   map_wr_set,
   output logic [63:0]  map_wr_data,
+  output logic [7:0][6:0] map_batch_set,
+  output logic [7:0]   map_batch_valid,
   output logic         map_ready,
 
   output logic         trc_valid,
@@ -273,6 +275,8 @@ module nct_core
     .map_wr_way            (map_wr_way),
     .map_wr_set            (map_wr_set),
     .map_wr_data           (map_wr_data),
+    .map_batch_set         (map_batch_set),
+    .map_batch_valid       (map_batch_valid),
     .map_ready             (map_ready),
     .request_valid         (request_valid),
     .request_page          (request_page),

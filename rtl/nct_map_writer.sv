@@ -13,6 +13,8 @@ module nct_map_writer
   output logic [3:0]                  map_wr_way,
   output logic [6:0]                  map_wr_set,
   output logic [63:0]                 map_wr_data,
+  output logic [7:0][6:0]             map_batch_set,
+  output logic [7:0]                  map_batch_valid,
   output logic                        map_ready,
 
   input  logic                        request_valid,
@@ -60,6 +62,7 @@ module nct_map_writer
   localparam int OWNERS = QUEUE_OWNER + 32;
   localparam int OWNER_BITS = CMD_BITS;
   localparam int INDEX_BITS = QUEUE_PAIRS > 1 ? $clog2(QUEUE_PAIRS) : 1;
+  localparam int BUFFER = 8;
 
   // Page tag kept in the spare context words, from page bits 43 to 7; exact below page 2^23
   function automatic logic [15:0] page_tag(input logic [PAGE_BITS-8:0] upper);
@@ -86,28 +89,18 @@ module nct_map_writer
   logic [OWNER_BITS-1:0] release_owner;
   logic                  release_busy;
 
-  // Install job
-  typedef enum logic [4:0] {
-    WAIT_LOW,
-    SWEEP_REQUEST,
-    SWEEP_WRITE,
-    SWEEP_RELEASE,
+  // Preparation of the map writes
+  typedef enum logic [2:0] {
+    SWEEP,
     IDLE,
     QUEUE_READ,
     QUEUE_WAIT,
-    PAGE_START,
+    PAGE_READ,
     PAGE_TAG,
-    PAGE_REQUEST,
-    PAGE_WRITE,
-    PAGE_RELEASE,
-    PAGE_NEXT,
-    CLEAN_REQUEST,
-    CLEAN_WRITE,
-    CLEAN_RELEASE
+    CLEAN
   } writer_state_t;
 
   writer_state_t         state;
-  logic [8:0]            sweep_slot;
   logic                  prefer_clean;
   logic [QUEUE_PAIRS-1:0] queue_waiting;
 
@@ -123,12 +116,7 @@ module nct_map_writer
   logic [2:0]            job_cq_count;
   logic                  job_in_cq;
   logic [6:0]            page_set;
-  logic [1:0]            page_way;
-  logic                  page_way_was_valid;
-  logic                  tag_pending;
-  logic                  tag_read;
   logic [6:0]            clean_set;
-  logic [1:0]            clean_way;
 
   logic [OWNER_BITS-1:0] job_owner;
   logic                  job_queue_enabled;
@@ -149,7 +137,31 @@ module nct_map_writer
     endcase
   endfunction
 
-  // Slots of the job's set
+  // Write buffer, drained in batches under one grant each
+  logic [BUFFER-1:0][3:0] buffer_ways;
+  logic [BUFFER-1:0][6:0] buffer_set;
+  map_entry_t [BUFFER-1:0] buffer_entry;
+  logic [BUFFER-1:0]      buffer_fresh;
+  logic [2:0]             buffer_head;
+  logic [2:0]             buffer_tail;
+  logic [3:0]             buffer_count;
+  logic [BUFFER-1:0]      buffer_held;
+  logic                   buffer_room;
+  logic                   push;
+  logic [3:0]             push_ways;
+  logic [6:0]             push_set;
+  map_entry_t             push_entry;
+  logic                   push_fresh;
+  logic                   pop;
+
+  assign buffer_room = buffer_count != 4'(BUFFER) || pop;
+
+  always_comb begin
+    for (int index = 0; index < BUFFER; index++)
+      buffer_held[index] = 4'(3'(index) - buffer_head) < buffer_count;
+  end
+
+  // Slots of the page's set
   logic [3:0] set_valid;
   logic [3:0] set_dead;
 
@@ -161,34 +173,42 @@ module nct_map_writer
   logic [15:0] new_tag;
   logic [63:0] tag_lane;
   logic [3:0]  same_page;
+  logic        not_list;
   logic        duplicate;
+  logic        reused;
   logic [3:0]  usable;
   logic [3:0]  reusable;
+  logic [3:0]  first_usable;
   logic [1:0]  chosen_way;
   logic        chosen_found;
 
   assign new_tag = page_tag(job_page[PAGE_BITS-1:7]);
   assign tag_lane = memory_rdata[64*page_set[1:0] +: 64];
+  assign not_list = job_kind != ENTRY_PRP_LIST && job_kind != ENTRY_SGL_LIST;
 
   always_comb begin
     for (int way = 0; way < MAP_WAYS; way++)
       same_page[way] = tag_lane[16*way +: 16] == new_tag;
   end
 
-  assign duplicate = job_kind != ENTRY_PRP_LIST && job_kind != ENTRY_SGL_LIST
-                     && |(set_valid & ~set_dead & same_page);
+  assign duplicate = not_list && |(set_valid & ~set_dead & same_page);
   assign usable = ~set_valid | set_dead;
   assign reusable = set_dead & same_page;
+  assign reused = |reusable;
+  assign chosen_found = |usable;
+
+  always_comb begin
+    first_usable = 4'd0;
+    for (int way = MAP_WAYS - 1; way >= 0; way--)
+      if (usable[way])
+        first_usable = 4'd1 << way;
+  end
 
   always_comb begin
     chosen_way = 2'd0;
-    chosen_found = 1'b0;
-    for (int way = MAP_WAYS - 1; way >= 0; way--) begin
-      if (usable[way]) begin
+    for (int way = MAP_WAYS - 1; way >= 0; way--)
+      if (first_usable[way])
         chosen_way = 2'(way);
-        chosen_found = 1'b1;
-      end
-    end
     for (int way = MAP_WAYS - 1; way >= 0; way--)
       if (reusable[way])
         chosen_way = 2'(way);
@@ -222,14 +242,24 @@ module nct_map_writer
     .found (want_queue),
     .index (first_queue)
   );
+
+  // The tag word is read in one cycle and written back in the next, which ends the page. The last
+  // page of a job picks the next job in that cycle.
+  logic tag_written;
+  logic last_page;
+  logic pick;
   logic start_clean;
   logic start_queue;
   logic start_command;
+  logic queue_job_open;
 
-  assign start_clean = state == IDLE && want_clean
-                       && (prefer_clean || !(want_queue || request_valid));
-  assign start_queue = state == IDLE && !start_clean && want_queue;
-  assign start_command = state == IDLE && !start_clean && !want_queue && request_valid;
+  assign tag_written = state == PAGE_TAG && memory_grant;
+  assign last_page = job_count <= 6'd1 && !(job_is_queue && !job_in_cq);
+  assign pick = state == IDLE || (tag_written && last_page);
+
+  assign start_clean = pick && want_clean && (prefer_clean || !(want_queue || request_valid));
+  assign start_queue = pick && !start_clean && want_queue && !queue_job_open;
+  assign start_command = pick && !start_clean && !want_queue && request_valid;
   assign request_taken = start_command;
 
   // Installs wait while released owners are still being compared
@@ -238,202 +268,246 @@ module nct_map_writer
 
   assign query_command = job_aux;
   assign page_drop = job_is_queue ? !job_queue_enabled : (job_cancelled || !query_valid);
-  assign page_ready = !page_drop && !release_busy;
+  assign page_ready = !page_drop && !release_busy && buffer_room;
 
-  // Context memory: queue bases, then page tags
+  // An install goes ahead unless its command was freed or its queue disabled
+  logic install_live;
+  logic install;
+
+  assign install_live = !job_cancelled && (!job_is_queue || job_queue_enabled);
+  assign install = tag_written && install_live && !duplicate && chosen_found;
+
+  // Write the new tag into the first usable way unless a dead slot of the page is taken, whose tag
+  // already matches. Only the page compare comes from the word just read.
   logic [255:0] updated_tag_word;
+  logic [3:0]   tag_ways;
+
+  assign tag_ways = (install_live && chosen_found && !duplicate && !reused) ? first_usable : 4'd0;
 
   always_comb begin
     updated_tag_word = memory_rdata;
     for (int lane = 0; lane < 4; lane++)
       for (int way = 0; way < MAP_WAYS; way++)
-        if (page_set[1:0] == 2'(lane) && page_way == 2'(way))
+        if (page_set[1:0] == 2'(lane) && tag_ways[way])
           updated_tag_word[64*lane + 16*way +: 16] = new_tag;
   end
 
+  // Context memory: queue bases, then page tags
   logic [4:0] job_word;
 
   assign job_word = 5'(map_set(job_page) >> 2);
-  assign memory_request = (state == QUEUE_READ)
-                          || (state == PAGE_START && page_ready)
-                          || (state == PAGE_RELEASE && tag_pending);
-  assign memory_write = state == PAGE_RELEASE && tag_read;
+  assign memory_request = state == QUEUE_READ || (state == PAGE_READ && page_ready) || state == PAGE_TAG;
+  assign memory_write = state == PAGE_TAG;
   assign memory_wdata = updated_tag_word;
 
   always_comb begin
     if (state == QUEUE_READ)
       memory_address = {1'b0, job_queue};
-    else if (state == PAGE_START)
+    else if (state == PAGE_READ)
       memory_address = {1'b1, job_word};
     else
       memory_address = {1'b1, page_set[6:2]};
   end
 
-  // Map write port
+  // Prepared writes: an install, or the dead ways of one set cleared together
   map_entry_t install_entry;
 
   assign install_entry = '{start: job_start, aux: job_aux, queue: job_queue, kind: job_kind,
                            page_high: job_page[PAGE_BITS-1:7]};
 
-  logic clean_write;
-  logic page_write;
+  logic [3:0] clean_ways;
 
-  assign clean_write = state == CLEAN_WRITE && slot_dead[4*clean_set + 32'(clean_way)];
-  assign page_write = state == PAGE_WRITE && !job_cancelled
-                      && (!job_is_queue || job_queue_enabled);
-
-  logic request_next;
+  assign clean_ways = slot_dead[4*clean_set +: 4];
 
   always_comb begin
-    request_next = 1'b0;
-    map_wr_way = 4'd0;
-    map_wr_set = page_set;
-    map_wr_data = 64'd0;
-    case (state)
-      SWEEP_REQUEST: request_next = 1'b1;
-      SWEEP_WRITE: begin
-        request_next = 1'b1;
-        map_wr_way = 4'd1 << sweep_slot[1:0];
-        map_wr_set = sweep_slot[8:2];
-      end
-      PAGE_REQUEST: request_next = 1'b1;
-      PAGE_WRITE: begin
-        request_next = 1'b1;
-        map_wr_way = page_write ? 4'd1 << page_way : 4'd0;
-        map_wr_data = install_entry;
-      end
-      CLEAN_REQUEST: begin
-        request_next = 1'b1;
-        map_wr_set = clean_set;
-      end
-      CLEAN_WRITE: begin
-        request_next = 1'b1;
-        map_wr_set = clean_set;
-        map_wr_way = clean_write ? 4'd1 << clean_way : 4'd0;
-      end
-      CLEAN_RELEASE: map_wr_set = clean_set;
-      default: ;
-    endcase
+    push = 1'b0;
+    push_ways = 4'd1 << chosen_way;
+    push_set = page_set;
+    push_entry = install_entry;
+    push_fresh = !set_valid[chosen_way];
+    if (state == CLEAN) begin
+      push = buffer_room;
+      push_ways = clean_ways;
+      push_set = clean_set;
+      push_entry = '0;
+      push_fresh = 1'b0;
+    end else if (install) begin
+      push = 1'b1;
+    end
   end
 
-  // Drive the request from a flop, because the link side synchronizes it
   always_ff @(posedge clk) begin
-    if (rst)
-      map_wr_req <= 1'b0;
-    else
-      map_wr_req <= request_next;
+    if (push) begin
+      buffer_ways[buffer_tail] <= push_ways;
+      buffer_set[buffer_tail] <= push_set;
+      buffer_entry[buffer_tail] <= push_entry;
+      buffer_fresh[buffer_tail] <= push_fresh;
+    end
   end
 
-  // Writer sequence
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= WAIT_LOW;
-      sweep_slot <= 9'd0;
+      buffer_head <= 3'd0;
+      buffer_tail <= 3'd0;
+      buffer_count <= 4'd0;
+    end else begin
+      buffer_head <= buffer_head + 3'(pop);
+      buffer_tail <= buffer_tail + 3'(push);
+      buffer_count <= buffer_count + 4'(push) - 4'(pop);
+    end
+  end
+
+  // Write handshake. A batch is every buffered write when the request rises, and its sets stay in
+  // registers for the link side until the grant falls. The writes start in the cycle that the grant
+  // is seen. After a reset the sweep frees every slot under one grant, while the link side holds
+  // every set.
+  typedef enum logic [1:0] {
+    HAND_LOW,
+    HAND_IDLE,
+    HAND_REQUEST,
+    HAND_RELEASE
+  } hand_state_t;
+
+  hand_state_t hand_state;
+  logic [3:0]  batch_left;
+  logic [8:0]  sweep_slot;
+  logic        raise;
+  logic        writing;
+  logic        writes_pending;
+
+  assign raise = map_ready && buffer_count != 4'd0
+                 && (hand_state == HAND_IDLE || (hand_state == HAND_RELEASE && !grant));
+  assign writing = hand_state == HAND_REQUEST && grant;
+  assign pop = writing && map_ready;
+  assign writes_pending = buffer_count != 4'd0 || hand_state != HAND_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hand_state <= HAND_LOW;
+      map_wr_req <= 1'b0;
       map_ready <= 1'b0;
+      map_batch_valid <= '0;
+      sweep_slot <= 9'd0;
+      batch_left <= 4'd0;
+    end else begin
+      case (hand_state)
+        HAND_LOW:
+          if (!grant) begin
+            map_wr_req <= 1'b1;
+            hand_state <= HAND_REQUEST;
+          end
+        HAND_REQUEST:
+          if (writing && !map_ready) begin
+            sweep_slot <= sweep_slot + 9'd1;
+            if (sweep_slot == 9'(SLOTS - 1)) begin
+              map_wr_req <= 1'b0;
+              hand_state <= HAND_RELEASE;
+            end
+          end else if (writing) begin
+            batch_left <= batch_left - 4'd1;
+            if (batch_left == 4'd1) begin
+              map_wr_req <= 1'b0;
+              hand_state <= HAND_RELEASE;
+            end
+          end
+        HAND_RELEASE:
+          if (!grant) begin
+            map_ready <= 1'b1;
+            hand_state <= HAND_IDLE;
+          end
+        default:
+          hand_state <= HAND_IDLE;
+      endcase
+      if (raise) begin
+        map_wr_req <= 1'b1;
+        map_batch_valid <= buffer_held;
+        batch_left <= buffer_count;
+        hand_state <= HAND_REQUEST;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (raise)
+      map_batch_set <= buffer_set;
+  end
+
+  // Map write port
+  always_comb begin
+    map_wr_way = 4'd0;
+    map_wr_set = buffer_set[buffer_head];
+    map_wr_data = buffer_entry[buffer_head];
+    if (writing && !map_ready) begin
+      map_wr_way = 4'd1 << sweep_slot[1:0];
+      map_wr_set = sweep_slot[8:2];
+      map_wr_data = 64'd0;
+    end else if (writing) begin
+      map_wr_way = buffer_ways[buffer_head];
+    end
+  end
+
+  // Preparation sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= SWEEP;
       prefer_clean <= 1'b0;
       job_cancelled <= 1'b0;
-      tag_pending <= 1'b0;
-      tag_read <= 1'b0;
     end else begin
       if (freed(job_aux) && !job_is_queue)
         job_cancelled <= 1'b1;
 
       case (state)
-        WAIT_LOW:
-          if (!grant)
-            state <= SWEEP_REQUEST;
-        SWEEP_REQUEST:
-          if (grant)
-            state <= SWEEP_WRITE;
-        SWEEP_WRITE: begin
-          sweep_slot <= sweep_slot + 9'd1;
-          if (sweep_slot == 9'(SLOTS - 1))
-            state <= SWEEP_RELEASE;
-        end
-        SWEEP_RELEASE:
-          if (!grant) begin
-            map_ready <= 1'b1;
+        SWEEP:
+          if (map_ready)
             state <= IDLE;
-          end
-
-        IDLE: begin
-          if (start_clean) begin
-            prefer_clean <= 1'b0;
-            state <= CLEAN_REQUEST;
-          end else if (start_queue) begin
-            prefer_clean <= 1'b1;
-            job_cancelled <= 1'b0;
-            state <= QUEUE_READ;
-          end else if (start_command) begin
-            prefer_clean <= 1'b1;
-            job_cancelled <= freed(request_command);
-            state <= PAGE_START;
-          end
-        end
 
         QUEUE_READ:
           if (memory_grant)
             state <= QUEUE_WAIT;
         QUEUE_WAIT:
-          state <= PAGE_START;
+          state <= PAGE_READ;
 
-        PAGE_START:
+        PAGE_READ:
           if (page_drop)
             state <= IDLE;
           else if (memory_grant)
             state <= PAGE_TAG;
+
         PAGE_TAG:
-          if (duplicate || !chosen_found)
-            state <= PAGE_NEXT;
-          else
-            state <= PAGE_REQUEST;
-        PAGE_REQUEST:
-          if (grant)
-            state <= PAGE_WRITE;
-        PAGE_WRITE: begin
-          tag_pending <= page_write;
-          tag_read <= 1'b0;
-          state <= PAGE_RELEASE;
-        end
-
-        // Read the tag word again and write it back merged in the next cycle
-        PAGE_RELEASE: begin
-          if (tag_pending) begin
-            if (!tag_read)
-              tag_read <= memory_grant;
-            else if (memory_grant)
-              tag_pending <= 1'b0;
-            else
-              tag_read <= 1'b0;
-          end
-          if (!grant && !tag_pending)
-            state <= PAGE_NEXT;
-        end
-        PAGE_NEXT:
-          if (job_count > 6'd1)
-            state <= PAGE_START;
-          else if (job_is_queue && !job_in_cq)
-            state <= PAGE_START;
+          if (!memory_grant)
+            state <= PAGE_READ;
+          else if (!last_page)
+            state <= PAGE_READ;
           else
             state <= IDLE;
 
-        CLEAN_REQUEST:
-          if (grant)
-            state <= CLEAN_WRITE;
-        CLEAN_WRITE:
-          if (clean_way == 2'd3)
-            state <= CLEAN_RELEASE;
-        CLEAN_RELEASE:
-          if (!grant)
+        CLEAN:
+          if (buffer_room)
             state <= IDLE;
 
-        default:
-          state <= IDLE;
+        default: ;
       endcase
+
+      if (start_clean) begin
+        prefer_clean <= 1'b0;
+        state <= CLEAN;
+      end else if (start_queue) begin
+        prefer_clean <= 1'b1;
+        job_cancelled <= 1'b0;
+        state <= QUEUE_READ;
+      end else if (start_command) begin
+        prefer_clean <= 1'b1;
+        job_cancelled <= freed(request_command);
+        state <= PAGE_READ;
+      end
     end
   end
 
   // Job owner
+  logic next_page;
+
+  assign next_page = tag_written && !last_page;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       job_is_queue <= 1'b0;
@@ -447,7 +521,7 @@ module nct_map_writer
       job_is_queue <= 1'b0;
       job_queue <= request_queue;
       job_aux <= request_command;
-    end else if (state == PAGE_NEXT && job_is_queue) begin
+    end else if (next_page && job_is_queue) begin
       if (job_count > 6'd1)
         job_aux <= job_aux + CMD_BITS'(1);
       else
@@ -457,56 +531,48 @@ module nct_map_writer
 
   // Job registers
   always_ff @(posedge clk) begin
-    case (state)
-      IDLE: begin
-        clean_set <= first_dead_set;
-        clean_way <= 2'd0;
-        if (start_command) begin
-          job_page <= request_page;
-          job_count <= request_count;
-          job_start <= request_list ? request_start : 9'd0;
-          if (!request_list)
-            job_kind <= ENTRY_DATA;
-          else if (request_sgl)
-            job_kind <= ENTRY_SGL_LIST;
-          else
-            job_kind <= ENTRY_PRP_LIST;
-          job_in_cq <= 1'b0;
-        end
+    if (start_clean)
+      clean_set <= first_dead_set;
+    if (start_command) begin
+      job_page <= request_page;
+      job_count <= request_count;
+      job_start <= request_list ? request_start : 9'd0;
+      if (!request_list)
+        job_kind <= ENTRY_DATA;
+      else if (request_sgl)
+        job_kind <= ENTRY_SGL_LIST;
+      else
+        job_kind <= ENTRY_PRP_LIST;
+      job_in_cq <= 1'b0;
+    end
+    if (state == QUEUE_WAIT) begin
+      job_page <= {memory_rdata[55:32], memory_rdata[31:12]};
+      job_count <= 6'(sq_last_slot[job_index][9:6]) + 6'd1;
+      job_kind <= ENTRY_SQ;
+      job_start <= 9'd0;
+      job_cq_page <= {memory_rdata[119:96], memory_rdata[95:76]};
+      job_cq_count <= 3'(cq_last_slot[job_index][9:8]) + 3'd1;
+      job_in_cq <= 1'b0;
+    end
+    if (state == PAGE_READ)
+      page_set <= map_set(job_page);
+    if (next_page) begin
+      if (job_count > 6'd1) begin
+        job_count <= job_count - 6'd1;
+        job_page <= job_page + PAGE_BITS'(1);
+      end else begin
+        job_page <= job_cq_page;
+        job_count <= 6'(job_cq_count);
+        job_kind <= ENTRY_CQ;
+        job_in_cq <= 1'b1;
       end
-      QUEUE_WAIT: begin
-        job_page <= {memory_rdata[55:32], memory_rdata[31:12]};
-        job_count <= 6'(sq_last_slot[job_index][9:6]) + 6'd1;
-        job_kind <= ENTRY_SQ;
-        job_start <= 9'd0;
-        job_cq_page <= {memory_rdata[119:96], memory_rdata[95:76]};
-        job_cq_count <= 3'(cq_last_slot[job_index][9:8]) + 3'd1;
-        job_in_cq <= 1'b0;
-      end
-      PAGE_START:
-        page_set <= map_set(job_page);
-      PAGE_TAG: begin
-        page_way <= chosen_way;
-        page_way_was_valid <= set_valid[chosen_way];
-      end
-      PAGE_NEXT: begin
-        if (job_count > 6'd1) begin
-          job_count <= job_count - 6'd1;
-          job_page <= job_page + PAGE_BITS'(1);
-        end else if (job_is_queue && !job_in_cq) begin
-          job_page <= job_cq_page;
-          job_count <= 6'(job_cq_count);
-          job_kind <= ENTRY_CQ;
-          job_in_cq <= 1'b1;
-        end
-      end
-      CLEAN_WRITE:
-        clean_way <= clean_way + 2'd1;
-      default: ;
-    endcase
+    end
   end
 
-  // Queues waiting for their pages
+  // Queues waiting for their pages, and the queue being installed until its writes are out. A queue
+  // job waits for the previous one's writes, so that its flag clears only once its pages are in the map.
+  logic [QUEUE_BITS-1:0] queue_job;
+
   always_ff @(posedge clk) begin
     if (rst)
       queue_waiting <= '0;
@@ -515,22 +581,34 @@ module nct_map_writer
                        & ~(start_queue ? QUEUE_PAIRS'(1) << first_queue : '0);
   end
 
-  logic page_job_active;
+  logic queue_job_running;
 
-  assign page_job_active = state == QUEUE_READ || state == QUEUE_WAIT || state == PAGE_START
-                           || state == PAGE_TAG || state == PAGE_REQUEST || state == PAGE_WRITE
-                           || state == PAGE_RELEASE || state == PAGE_NEXT;
+  assign queue_job_running = job_is_queue && (state == QUEUE_READ || state == QUEUE_WAIT
+                                              || state == PAGE_READ || state == PAGE_TAG);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      queue_job_open <= 1'b0;
+    else if (start_queue)
+      queue_job_open <= 1'b1;
+    else if (!queue_job_running && !writes_pending)
+      queue_job_open <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_queue)
+      queue_job <= first_queue;
+  end
 
   always_comb begin
     for (int q = 0; q < QUEUE_PAIRS; q++)
-      queue_installing[q] = queue_waiting[q]
-                            || (page_job_active && job_is_queue && 32'(job_queue) == q);
+      queue_installing[q] = queue_waiting[q] || (queue_job_open && 32'(queue_job) == q);
   end
 
   // Failed installs
   logic failed;
 
-  assign failed = state == PAGE_TAG && !duplicate && !chosen_found;
+  assign failed = tag_written && !duplicate && !chosen_found;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -593,12 +671,19 @@ module nct_map_writer
 
   assign release_busy = |release_pending || release_active;
 
-  // Slot state updates
+  // Slot state follows the prepared writes; the count of used slots follows the map writes
   logic [8:0] page_slot;
-  logic [8:0] clean_slot;
+  logic       popped_clean;
+  logic [2:0] popped_cleared;
 
-  assign page_slot = {page_set, page_way};
-  assign clean_slot = {clean_set, clean_way};
+  assign page_slot = {page_set, chosen_way};
+  assign popped_clean = buffer_entry[buffer_head].kind == ENTRY_FREE;
+
+  always_comb begin
+    popped_cleared = 3'd0;
+    for (int way = 0; way < MAP_WAYS; way++)
+      popped_cleared = popped_cleared + 3'(buffer_ways[buffer_head][way]);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -611,22 +696,29 @@ module nct_map_writer
             && slot_owner[slot] == release_owner)
           slot_dead[slot] <= 1'b1;
 
-      if (page_write) begin
+      if (install) begin
         slot_valid[page_slot] <= 1'b1;
         slot_dead[page_slot] <= release_active && release_owner == job_owner;
       end
 
-      if (clean_write) begin
-        slot_valid[clean_slot] <= 1'b0;
-        slot_dead[clean_slot] <= 1'b0;
+      if (state == CLEAN && push) begin
+        for (int way = 0; way < MAP_WAYS; way++) begin
+          if (clean_ways[way]) begin
+            slot_valid[4*clean_set + way] <= 1'b0;
+            slot_dead[4*clean_set + way] <= 1'b0;
+          end
+        end
       end
 
-      map_used <= map_used + 32'(page_write && !page_way_was_valid) - 32'(clean_write);
+      if (pop && popped_clean)
+        map_used <= map_used - 32'(popped_cleared);
+      else if (pop)
+        map_used <= map_used + 32'(buffer_fresh[buffer_head]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (page_write)
+    if (install)
       slot_owner[page_slot] <= job_owner;
   end
 

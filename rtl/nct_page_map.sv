@@ -13,6 +13,8 @@ module nct_page_map
   input  logic [3:0]            map_wr_way,
   input  logic [6:0]            map_wr_set,
   input  logic [63:0]           map_wr_data,
+  input  logic [7:0][6:0]       map_batch_set,
+  input  logic [7:0]            map_batch_valid,
   input  logic                  map_ready,
   // Requests, in order
   input  logic [1:0]            request_valid,
@@ -147,7 +149,8 @@ module nct_page_map
   logic                       request_sync;
   logic                       ready_sync;
   logic [1:0]                 hold_state;
-  logic [6:0]                 hold_set;
+  logic [7:0][6:0]            hold_set;
+  logic [7:0]                 hold_valid;
   logic                       hold_all;
   logic                       hold_active;
   logic                       in_flight;
@@ -326,10 +329,22 @@ module nct_page_map
   );
 
   assign hold_active = hold_state != HOLD_IDLE;
-  assign in_flight = (read_valid && read_kind == KIND_READ && (hold_all || read_request.set == hold_set))
-                  || (stage_valid && stage_kind == KIND_READ && (hold_all || stage_request.set == hold_set));
 
-  // The set is sampled once the synchronized request is seen, and the core holds it until the grant falls
+  // Whether a set is one of those being written
+  function automatic logic set_held(input logic [6:0] set);
+    logic listed;
+    listed = 1'b0;
+    for (int index = 0; index < 8; index++)
+      if (hold_valid[index] && hold_set[index] == set)
+        listed = 1'b1;
+    set_held = hold_active && (hold_all || listed);
+  endfunction
+
+  assign in_flight = (read_valid && read_kind == KIND_READ && set_held(read_request.set))
+                  || (stage_valid && stage_kind == KIND_READ && set_held(stage_request.set));
+
+  // The batch's sets are sampled once the synchronized request is seen, and the core holds them until
+  // the grant falls
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_state <= HOLD_IDLE;
@@ -339,7 +354,8 @@ module nct_page_map
         HOLD_IDLE: begin
           if (request_sync) begin
             hold_state <= HOLD_WAIT;
-            hold_set <= map_wr_set;
+            hold_set <= map_batch_set;
+            hold_valid <= map_batch_valid;
             hold_all <= !ready_sync;
           end
         end
@@ -381,7 +397,7 @@ module nct_page_map
   // entry, so that a run of cache hits is answered two per cycle.
   assign head_miss = head.fields.force_miss || !ready_sync;
   assign head_cached = cache_valid && cache_page == head.fields.page;
-  assign head_blocked = hold_active && (hold_all || hold_set == head.set);
+  assign head_blocked = set_held(head.set);
   assign next_miss = next.fields.force_miss || !ready_sync;
   assign next_cached = cache_valid && cache_page == next.fields.page
                     && !(cache_result.hit && (cache_result.page_class == PAGE_SQ || cache_result.page_class == PAGE_LIST));
@@ -534,14 +550,14 @@ module nct_page_map
   // Keep the last read result unless its set is being written. A page with a list entry is never kept,
   // because its result depends on the address within the page.
   assign cache_fill = result_take && stage_kind == KIND_READ && ready_sync && !stage_list_page
-                      && !(hold_active && (hold_all || hold_set == stage_request.set));
+                      && !set_held(stage_request.set);
 
   always_ff @(posedge clk) begin
     if (flush || !ready_sync)
       cache_valid <= 1'b0;
     else if (cache_fill)
       cache_valid <= 1'b1;
-    else if (hold_active && (hold_all || hold_set == cache_set))
+    else if (set_held(cache_set))
       cache_valid <= 1'b0;
   end
 
