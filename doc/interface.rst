@@ -257,9 +257,9 @@ Submission entry
   Install requests wait in a queue of 16, which never refuses one. While the
   queue is short of room, the core holds the next submission entry, PRP or
   SGL event, and every event behind it, until the map writer has taken enough
-  requests. The writer installs about one page per 20 ns, so a PRP list of
-  64 entries in one completion holds the core for about 800 cycles, and the
-  event FIFO takes what arrives meanwhile.
+  requests. The writer installs a page in about 3 ns (2.5 ``cor_clk``
+  cycles), so a PRP list of 64 entries in one completion holds the core for
+  about 110 cycles, and the event FIFO takes what arrives meanwhile.
 
 PRP and SGL events
   The valid list entries of a PRP event are installed as data pages of the

@@ -223,9 +223,9 @@ Unit                     Domain     Job
 ``nct_cmd_table``        cor        512 commands in two ways of 256 sets, one hash per way, one
                                     way per 256x128 macro, valid bits in flops, 32-entry overflow
                                     store in flops
-``nct_map_writer``       cor        installs and removes map entries through a request and
-                                    grant handshake, keeps each slot's owner (command index and
-                                    generation) in flops
+``nct_map_writer``       cor        prepares map writes into a buffer of 8 and writes them in
+                                    batches, each under one request and grant, keeps each slot's
+                                    owner (command index and generation) in flops
 ``nct_latency_hist``     cor        256 saturating 32-bit bins, two per 64-bit word,
                                     read-modify-write with forwarding
 ``nct_trace_out``        cor        builds the record, output register with valid and ready
@@ -243,9 +243,9 @@ queue of 16 whose two oldest sit in registers. The second is issued with the
 first when neither carries completion entries and the second needs no read of
 the ways and no tag-log entry, and its result travels beside the first, so
 cache hits are answered two per cycle. A request that finds the queue full is
-dropped and counted, which leaves its tag unknown. A map write from the core
-holds back lookups into the set being written, so a lookup sees the set's old
-or new contents as a whole.
+dropped and counted, which leaves its tag unknown. A batch of map writes from
+the core holds back lookups into the sets being written, so a lookup sees a
+set's old or new contents as a whole.
 
 The event merge keeps a queue per direction (16 doorbells and 4 other events
 downstream, 4 events upstream). Two narrow events of one direction in a row
@@ -295,16 +295,42 @@ While the flag is clear, the dispatch reads no further event until the one at
 the macro output has been loaded. A completion entry therefore never waits
 behind a held event, and its latency stays as in the pipeline table.
 
-The map writer takes one request at a time. For each page it reads the set's
-tag word from the spare context words, chooses a way (a dead slot of the same
-page, else a free or dead slot), raises its request, writes the entry once the
-grant arrives, writes the tag word back and waits for the grant to fall. Two
-synchronized round trips dominate, so a page takes about 20 ns: 17 core cycles
-at 1.176 ns and 20 at 1.000 ns, over the 64 pages of one list in the map run.
-A list page is never a duplicate, because each list in it gets its own entry,
-and a data or queue page whose tag matches a live slot is skipped. A
-completion marks its command's slots dead in the release engine, and a clean
-job clears the dead slots of one set under one grant.
+The map writer prepares a page in two core cycles. It reads the set's tag word
+from the spare context words, chooses a way (a dead slot of the same page, else
+a free or dead slot), and in the next cycle writes the tag word back and sets
+the slot's state and owner in flops. The prepared write (way, set and entry)
+goes into a write buffer of 8 places. A list page is never a duplicate,
+because each list in it gets its own entry, and a data or queue page whose tag
+matches a live slot is skipped. A completion marks its command's slots dead in
+the release engine, and a clean job clears the dead ways of one set with one
+buffered write. Because the slot state is set when a write is prepared, a
+second page of the same set sees the first before either is written, and a
+slot prepared for a command that is freed before its write ends dead like any
+other, until a clean job clears it. ``MAP_USED`` counts the writes as they
+reach the map.
+
+The buffered writes reach the map in batches. Whenever the buffer holds writes
+and no batch is open, the writer copies the sets of every buffered write into
+registers of their own and raises its request. The link side samples the sets
+when it first sees the synchronized request, waits until no read of any of
+them is in flight, holds back lookups into them (a cached result in one of
+them is dropped) and grants. The writer then writes the batch, one entry per
+core cycle from the cycle in which it sees the grant, and drops the request.
+The sets stay in their registers until the grant falls. Preparation goes on
+meanwhile, so the next batch collects while one is written. A batch costs two
+synchronized round trips besides its writes, about 10 core cycles, and a page
+takes about 3 ns over a long list: 2.5 core cycles at 1.176 ns and 2.7 at
+1.000 ns, over the 64 pages of one list in the map run. After a core reset the
+sweep frees every slot under one grant, while the link side holds every set
+and takes every lookup as a miss.
+
+While a list's pages install, the dispatch holds the list's later events at
+the install queue's room flag. A list of N entries in one completion holds the
+core's later events for about 2.4 (N - 16) core cycles at 1.176 ns: 36 cycles
+for 31 entries, 110 for 64 and 150 for 80. These figures are measured with the
+map run's phase that completes a list inside a stream of 0.75 events per ns.
+That stream loses no event with lists of up to 80 entries, and 13 events with
+a list of 96.
 
 Core pipeline
 ~~~~~~~~~~~~~
@@ -1054,9 +1080,10 @@ Limitations
 * A data page that two live commands share is held by the first command that
   installed it. The device's data on it counts for the first command's queue,
   and after the first command completes it counts for neither.
-* The map writer installs about one page per 20 ns. A PRP list of 64 entries
-  in one completion holds the core's later events for about 800 cycles, so
-  under sustained traffic the FIFO can fill and drop events (with a gap
+* A PRP list in one completion holds the core's later events while its pages
+  install, for about 2.4 core cycles for each entry beyond 16 (see Page-map
+  entries and writes). Under a stream of 0.75 events per ns a list of more
+  than 80 entries can fill the FIFO, which then drops events (with a gap
   record), and data that the device moves to a page before its install is not
   counted.
 * Chained PRP lists are not followed. The last entry of a list page is taken as
