@@ -340,8 +340,10 @@ module nct_page_map
     set_held = hold_active && (hold_all || listed);
   endfunction
 
-  assign in_flight = (read_valid && read_kind == KIND_READ && set_held(read_request.set))
-                  || (stage_valid && stage_kind == KIND_READ && set_held(stage_request.set));
+  always_comb begin
+    in_flight = (read_valid && read_kind == KIND_READ && set_held(read_request.set))
+             || (stage_valid && stage_kind == KIND_READ && set_held(stage_request.set));
+  end
 
   // The batch's sets are sampled once the synchronized request is seen, and the core holds them until
   // the grant falls
@@ -397,7 +399,11 @@ module nct_page_map
   // entry, so that a run of cache hits is answered two per cycle.
   assign head_miss = head.fields.force_miss || !ready_sync;
   assign head_cached = cache_valid && cache_page == head.fields.page;
-  assign head_blocked = set_held(head.set);
+
+  always_comb begin
+    head_blocked = set_held(head.set);
+  end
+
   assign next_miss = next.fields.force_miss || !ready_sync;
   assign next_cached = cache_valid && cache_page == next.fields.page
                     && !(cache_result.hit && (cache_result.page_class == PAGE_SQ || cache_result.page_class == PAGE_LIST));
@@ -549,8 +555,10 @@ module nct_page_map
 
   // Keep the last read result unless its set is being written. A page with a list entry is never kept,
   // because its result depends on the address within the page.
-  assign cache_fill = result_take && stage_kind == KIND_READ && ready_sync && !stage_list_page
-                      && !set_held(stage_request.set);
+  always_comb begin
+    cache_fill = result_take && stage_kind == KIND_READ && ready_sync && !stage_list_page
+                 && !set_held(stage_request.set);
+  end
 
   always_ff @(posedge clk) begin
     if (flush || !ready_sync)
