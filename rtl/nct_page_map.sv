@@ -13,6 +13,8 @@ module nct_page_map
   input  logic [3:0]            map_wr_way,
   input  logic [6:0]            map_wr_set,
   input  logic [63:0]           map_wr_data,
+  input  logic [7:0][6:0]       map_batch_set,
+  input  logic [7:0]            map_batch_valid,
   input  logic                  map_ready,
   // Requests, in order
   input  logic [1:0]            request_valid,
@@ -157,7 +159,8 @@ module nct_page_map
   logic                       request_sync;
   logic                       ready_sync;
   logic [1:0]                 hold_state;
-  logic [6:0]                 hold_set;
+  logic [7:0][6:0]            hold_set;
+  logic [7:0]                 hold_valid;
   logic                       hold_all;
   logic                       hold_active;
   logic                       in_flight;
@@ -392,14 +395,23 @@ module nct_page_map
 
   assign hold_active = hold_state != HOLD_IDLE;
 
+  // Whether a set is one of those being written
   function automatic logic set_held(input logic [6:0] set);
-    set_held = hold_active && (hold_all || hold_set == set);
+    logic listed;
+    listed = 1'b0;
+    for (int index = 0; index < 8; index++)
+      if (hold_valid[index] && hold_set[index] == set)
+        listed = 1'b1;
+    set_held = hold_active && (hold_all || listed);
   endfunction
 
-  assign in_flight = (read_valid && read_kind == KIND_READ && (hold_all || read_request.set == hold_set))
-                  || (stage_valid && stage_kind == KIND_READ && (hold_all || stage_request.set == hold_set));
+  always_comb begin
+    in_flight = (read_valid && read_kind == KIND_READ && set_held(read_request.set))
+             || (stage_valid && stage_kind == KIND_READ && set_held(stage_request.set));
+  end
 
-  // The set is sampled once the synchronized request is seen, and the core holds it until the grant falls
+  // The batch's sets are sampled once the synchronized request is seen, and the core holds them until
+  // the grant falls
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_state <= HOLD_IDLE;
@@ -409,7 +421,8 @@ module nct_page_map
         HOLD_IDLE: begin
           if (request_sync) begin
             hold_state <= HOLD_WAIT;
-            hold_set <= map_wr_set;
+            hold_set <= map_batch_set;
+            hold_valid <= map_batch_valid;
             hold_all <= !ready_sync;
           end
         end
@@ -452,7 +465,11 @@ module nct_page_map
   assign head_miss = head.fields.force_miss || !ready_sync;
   assign head_hits = head_equal & cache_valid;
   assign head_cached = |head_hits;
-  assign head_blocked = hold_active && (hold_all || hold_set == head.set);
+
+  always_comb begin
+    head_blocked = set_held(head.set);
+  end
+
   assign next_miss = next.fields.force_miss || !ready_sync;
   assign next_hits = next_equal & cache_valid & ~cache_tag_log;
   assign next_cached = |next_hits;
@@ -620,8 +637,11 @@ module nct_page_map
   // Keep each read result in the oldest filled entry unless its set is being written. A page with a
   // list entry is never kept, because its result depends on the address within the page. A read whose
   // page was filled after its issue fills nothing, so that a page has one entry at most.
-  assign cache_fill = result_take && stage_kind == KIND_READ && ready_sync && !stage_list_page && !stage_filled
-                      && !set_held(stage_request.set);
+  always_comb begin
+    cache_fill = result_take && stage_kind == KIND_READ && ready_sync && !stage_list_page && !stage_filled
+                 && !set_held(stage_request.set);
+  end
+
   assign fill_result = {selected.hit, selected.page_class, selected.queue_index, selected.aux};
 
   always_ff @(posedge clk) begin
