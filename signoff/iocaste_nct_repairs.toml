@@ -1,4 +1,4 @@
-# Iocaste-NCT sign-off configuration of release 1.3
+# Iocaste-NCT sign-off configuration of release 1.4
 include = "signoff/iocaste_nct.limits.toml"
 design = "build/gates/design.json"
 
@@ -77,9 +77,9 @@ reason = "request, grant and sweep-done level of the page-map write handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_map_writer.state", "u_core.u_map_writer.page_set", "u_core.u_map_writer.clean_set", "u_core.u_map_writer.sweep_slot"]
-to = ["u_link.u_page_map.hold_set"]
-reason = "the set being written, held by the core until the grant falls, and taken by the link when its synchronized request is seen"
+from = ["u_core.u_map_writer.map_batch_set", "u_core.u_map_writer.map_batch_valid"]
+to = ["u_link.u_page_map.hold_set", "u_link.u_page_map.hold_valid"]
+reason = "the sets of a batch of map writes and their valid bits, loaded as the request rises and held by the core until the grant falls, and taken by the link when its synchronized request is seen"
 
 # Crossings: register access from APB
 [[crossing]]
@@ -136,7 +136,7 @@ reason = "accesses are whole words, and the APB slave starts each access in its 
 [power]
 workload = "test=workload"
 
-# Hand-off views of release 1.3, committed and built by make views
+# Hand-off views of release 1.4, committed and built by make views
 [[rebuilt]]
 committed = "views/iocaste_nct.lef"
 built = "build/views/iocaste_nct.lef"
