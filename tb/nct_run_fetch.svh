@@ -265,6 +265,7 @@ class nct_run_fetch extends nct_env;
     shared_list_page(1);
     behind_long_tlps();
     lists_behind_upstream();
+    lists_behind_late_upstream();
   endtask
 
   // Send a device write of the given size to a data page in 40 cycles, when the reads queued before it
@@ -491,6 +492,129 @@ class nct_run_fetch extends nct_env;
       settle_link();
       check(12'h820 + 12'(64 * 1));
       complete_one(c);
+    end
+    single.push_back(sink);
+    host.complete(single, 1);
+    host.ring_cq(2);
+    settle();
+  endtask
+
+  // Queue the upstream TLP that leads a list completion, placed where its end falls latest:
+  // a 64-byte MRd of a page above 4 GB whose 4-DW header starts at the given DW, or a write of the given
+  // number of completion entries to queue 1, whose CQ lies above 4 GB, ending at DW 0 of its last beat
+  function void leader_at(int entries, int place, nct_command far_sink, longint unsigned cycle);
+    nct_command strays [$];
+    nct_tlp tlp;
+    if (entries == 0) begin
+      tlp = host.device_read(far_sink.data_address[0], 64, 0);
+      link.pending[0][link.pending[0].size() - 1].after_delay = 300;
+      tlp.place = place;
+    end else begin
+      for (int i = 0; i < entries; i++)
+        strays.push_back(stray_entry(1));
+      host.complete(strays, entries);
+      tlp = link.pending[1][link.pending[1].size() - 1];
+      if (tlp.length_dws() != 4 * entries)
+        nct_report::fail($sformatf("the leading write carries %0d DW, not %0d", tlp.length_dws(), 4 * entries));
+      tlp.place = (81 - tlp.dw.size()) % 8;
+    end
+    tlp.not_before = cycle;
+  endfunction
+
+  // Walked PRP lists of 25, 26 or 31 entries whose completion starts at DW 0 one cycle after an upstream
+  // TLP that reaches the merge late: an MRd whose 4-DW header ends in its second beat, or a completion
+  // write of 4, 8 or 16 entries over 4, 6 or 10 beats. A list of 25 or 26 entries gives two events in its
+  // last beat. Then a 25-entry list behind a 5-entry list completion, both behind a write of 3 or 4
+  // completion entries two cycles earlier, whose result takes two FIFO entries ahead of the walk. Last,
+  // some of these in the stream of 0.75 events per ns. With the FIFO empty and the trace port ready, no
+  // event may be lost.
+  task lists_behind_late_upstream();
+    int list_entries [14] = '{25, 26, 25, 31, 25, 31, 26, 31, 25, 25, 25, 25, 25, 26};
+    int leader_entries [14] = '{0, 0, 0, 4, 4, 8, 16, 16, 3, 4, 0, 3, 4, 8};
+    int leader_place [14] = '{5, 6, 7, 0, 0, 0, 0, 0, 0, 0, 5, 0, 0, 0};
+    int leader_lead [14] = '{1, 1, 1, 1, 1, 1, 1, 1, 2, 2, 1, 2, 2, 1};
+    bit short_first [14] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 0, 1, 1, 0};
+    bit with_stream [14] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1};
+    nct_command sink = host.command(2, host.cid(2), 8'h02, LAYOUT_PRP, 1, 512, 1);
+    nct_command single [$];
+    fetch_one(sink);
+    settle();
+    for (int index = 0; index < 14; index++) begin
+      nct_command c = host.command(1, host.cid(1), 8'h01, LAYOUT_PRP, list_entries[index] + 1, 512, 0);
+      nct_command in_front;
+      nct_tlp completion;
+      longint unsigned start;
+      string what;
+      if (leader_entries[index] == 0)
+        what = $sformatf("a %0d-entry PRP list behind an MRd with its 4-DW header at DW %0d", list_entries[index],
+                         leader_place[index]);
+      else
+        what = $sformatf("a %0d-entry PRP list behind a write of %0d completion entries", list_entries[index],
+                         leader_entries[index]);
+      if (short_first[index])
+        what = {what, $sformatf(" %0d cycles ahead, after a 5-entry list completion", leader_lead[index])};
+      if (with_stream[index])
+        what = {what, " in a stream of 0.75 events per ns"};
+      nct_report::note(what);
+      fetch_one(c);
+      if (short_first[index]) begin
+        in_front = host.command(1, host.cid(1), 8'h01, LAYOUT_PRP, 6, 512, 0);
+        fetch_one(in_front);
+      end
+      settle();
+
+      // Keep the leading write in one piece
+      if (host.cq_tail[1] + 48 + leader_entries[index] > host.cq_entries[1]) begin
+        while (host.cq_tail[1] != 0)
+          upstream_at(0, sink, link.cycle);
+        settle();
+      end
+
+      // Hold the list completions for a planned start, after the reads' lookups. The 5-entry list
+      // completion takes the beat before and the first DW of the walk's beat.
+      start = link.cycle + 100;
+      if (short_first[index]) begin
+        void'(host.device_read(in_front.list_address[0], in_front.list_bytes[0], 0));
+        completion = link.pending[0][link.pending[0].size() - 1];
+        completion.after = null;
+        completion.not_before = start - 1;
+        completion.place = 0;
+      end
+      void'(host.device_read(c.list_address[0], c.list_bytes[0], 0));
+      completion = link.pending[0][link.pending[0].size() - 1];
+      completion.after = null;
+      completion.not_before = start;
+      completion.place = short_first[index] ? -1 : 0;
+      if (!with_stream[index]) begin
+        leader_at(leader_entries[index], leader_place[index], sink, start - longint'(leader_lead[index]));
+      end else begin
+        for (int group = -12; group < 12; group++) begin
+          nct_tlp doorbell = host.doorbell_tlp(1, 1, 16'(host.cq_tail[1]));
+          if (group == 0)
+            leader_at(leader_entries[index], leader_place[index], sink, start - longint'(leader_lead[index]));
+          else
+            upstream_at(0, sink, start - 1 + longint'(4 * group));
+          upstream_at(0, sink, start + 1 + longint'(4 * group));
+          doorbell.not_before = start + 2 + longint'(4 * group);
+          link.send(doorbell);
+        end
+      end
+      settle_link();
+      wait_ns(200);
+      check_nothing_lost(what);
+      check(12'h128);
+      settle();
+      check(12'h220);
+
+      // Move the data and complete the commands
+      host.transfer(c);
+      if (short_first[index])
+        host.transfer(in_front);
+      settle_link();
+      check(12'h820 + 12'(64 * 1));
+      complete_one(c);
+      if (short_first[index])
+        complete_one(in_front);
     end
     single.push_back(sink);
     host.complete(single, 1);
