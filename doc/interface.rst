@@ -210,7 +210,7 @@ still give, and a write one or two. Until they fit, the other direction waits
 in front of the FIFO.
 
 Events that arrive faster than the FIFO takes them wait in queues of 16
-doorbells, 8 other downstream events and 4 upstream events, and the lookup
+doorbells, 9 other downstream events and 4 upstream events, and the lookup
 queue behind them. An event that finds the FIFO full, or its queue full, is
 dropped and counted in ``EVENTS_DROPPED``; the link side then inserts a gap
 event, which carries the number of events it counts and the oldest timestamp

@@ -267,7 +267,7 @@ beats (1.25 per ns) lose none in a run of 64 and 13 in a run of 128, and at
 1.57 per ns the queue takes a run of 36. A deeper queue would only lengthen
 the run that fits, at 108 flops per place, so the queue stays at 16.
 
-The event merge keeps a queue per direction (16 doorbells and 8 other events
+The event merge keeps a queue per direction (16 doorbells and 9 other events
 downstream, 4 events upstream). Two narrow events of one direction in a row
 leave together as a pair. When a walked completion, or an upstream write whose
 result waits for its last beat, holds back the other direction's oldest
@@ -286,20 +286,35 @@ The downstream queue of other events is sized for a walk that waits behind an
 upstream TLP while the FIFO is nearly empty. An upstream TLP reaches the head
 of its queue 9 cycles after its first beat: capture, two cycles of alignment
 and decode, four cycles in the page map (queue head, way read, compare,
-result), the serializer and the queue. The merge takes it in that cycle. A
-walked completion that starts at DW 0 of a beat gives its first event to the
-queue 4 cycles after its first beat, and one event per cycle after that (two in
-its last chunk). If the upstream TLP starts one cycle before the completion, the
-walk's first event can leave 5 cycles after it entered, so 5 events wait. A
-sixth enters in the cycle the first leaves, because a pop frees its place only
-in the next cycle, so the queue needs 6 places. A completion-entry write whose
-last beat comes one or two beats after its first is looked up that much later,
-and the reservation that lets the walk pass it waits until older upstream
-events have left the serializer. The two places above 6 cover that, or a short
-list completion that entered the queue just before the walk. Upstream requests
-that come faster than one per cycle back up in the lookup queue and make the
-wait longer. A walk's events that then find the queue full are dropped and
-counted.
+result), the serializer and the queue. This also holds for a 4-DW header that
+starts at DW 5 to 7 and ends in the next beat. The merge takes the TLP in that
+cycle. A walked completion that starts at DW 0 of a beat gives its first event
+to the queue 4 cycles after its first beat, and one event per cycle after that.
+If the upstream TLP starts one cycle before the completion, the walk's first
+event can leave 5 cycles after it entered, so 5 events wait. A sixth enters in
+the cycle the first leaves, because a pop frees its place only in the next
+cycle, so this needs 6 places. The cases below each add one place:
+
+* A list that ends one or two entries past a multiple of four (25 or 26
+  entries, for example) gives two events in its last beat, and that beat can
+  come in the cycle the first event leaves.
+* A short list completion (5 entries, for example) that fills the beat before
+  the walk and the start of the walk's first beat places its two events in the
+  queue ahead of the walk, so the walk's first event leaves one cycle later.
+* A completion-entry write of three or four entries whose last beat arrives
+  before its lookup ends gives a pair and a single event, which take two FIFO
+  entries ahead of the walk.
+
+The queue therefore has 9 places. In the testbench, a 25-entry list behind a
+5-entry list completion and a three-entry write that starts two cycles earlier
+needs all 9. A write whose last beat comes later adds nothing, whatever the
+number of beats, because the merge reserves the write's entries while its
+result waits for that beat, and the walk then passes it. A write of more than
+four entries gives four events at most, like a write of four. With the stream
+of 0.75 events per ns in the testbench, these cases also need no more than 9
+places. Upstream requests that come faster than one per cycle back up in the
+lookup queue and make the wait longer. A walk's events that then find the queue full are
+dropped and counted.
 
 Upstream events wait for the downstream direction only behind a walked
 completion, which the reservation covers, because a downstream TLP reaches the
