@@ -156,9 +156,15 @@ module nct_map_writer
 
   assign buffer_room = buffer_count != 4'(BUFFER) || pop;
 
+  // Take each place's distance from the head modulo 8 before the compare, so that a batch that wraps
+  // past the last place lists every set
+  logic [BUFFER-1:0][2:0] buffer_distance;
+
   always_comb begin
-    for (int index = 0; index < BUFFER; index++)
-      buffer_held[index] = 4'(3'(index) - buffer_head) < buffer_count;
+    for (int index = 0; index < BUFFER; index++) begin
+      buffer_distance[index] = 3'(index) - buffer_head;
+      buffer_held[index] = 4'(buffer_distance[index]) < buffer_count;
+    end
   end
 
   // Slots of the page's set
@@ -361,6 +367,27 @@ module nct_map_writer
   // registers for the link side until the grant falls. The writes start in the cycle that the grant
   // is seen. After a reset the sweep frees every slot under one grant, while the link side holds
   // every set.
+  //
+  // Raise a request only once the request has been low for 8 cycles and the grant is seen low. A
+  // link reset or a core reset can end a grant before the link side sees the request fall, and the
+  // link side can then still grant the old request for up to 4 lnk_clk cycles (two synchronizer
+  // flops, one edge of sampling and the grant register), which takes 3 more cor_clk cycles to get
+  // here (7.5 ns in all). The 9.4 ns wait lets that grant end here first, and the link side sees
+  // the low request and samples the new sets.
+  localparam int QUIET_CYCLES = 8;
+
+  logic [2:0] quiet_count;
+  logic       quiet;
+
+  assign quiet = quiet_count == 3'(QUIET_CYCLES - 1) && !grant;
+
+  always_ff @(posedge clk) begin
+    if (rst || map_wr_req)
+      quiet_count <= 3'd0;
+    else if (quiet_count != 3'(QUIET_CYCLES - 1))
+      quiet_count <= quiet_count + 3'd1;
+  end
+
   typedef enum logic [1:0] {
     HAND_LOW,
     HAND_IDLE,
@@ -375,8 +402,8 @@ module nct_map_writer
   logic        writing;
   logic        writes_pending;
 
-  assign raise = map_ready && buffer_count != 4'd0
-                 && (hand_state == HAND_IDLE || (hand_state == HAND_RELEASE && !grant));
+  assign raise = map_ready && buffer_count != 4'd0 && quiet
+                 && (hand_state == HAND_IDLE || hand_state == HAND_RELEASE);
   assign writing = hand_state == HAND_REQUEST && grant;
   assign pop = writing && map_ready;
   assign writes_pending = buffer_count != 4'd0 || hand_state != HAND_IDLE;
@@ -392,7 +419,7 @@ module nct_map_writer
     end else begin
       case (hand_state)
         HAND_LOW:
-          if (!grant) begin
+          if (quiet) begin
             map_wr_req <= 1'b1;
             hand_state <= HAND_REQUEST;
           end

@@ -126,6 +126,69 @@ class nct_run_reset_link extends nct_env;
     settle();
     io_batch(12, 60, 3, 512);
     case_m4();
+    batch_resets();
+    io_batch(12, 60, 3, 512);
+  endtask
+
+  // Link resets at each core cycle across the map writes of an 8-page install, while device writes to
+  // other pages of the same sets look the sets up. The request synchronizer is made to see the request's
+  // fall late, so that a short low request would be missed.
+  task batch_resets();
+    ctrl.map_sync_lag = 1'b1;
+    for (int offset = 0; offset < 32; offset++)
+      batch_reset(offset);
+    ctrl.map_sync_lag = 1'b0;
+
+    // The link counters count only TLPs that the link took, which near a reset edge the model cannot tell, so
+    // restart them with a reset while the link is quiet
+    drive_link_reset(1);
+    model.link_reset();
+    wait_ns(30);
+    drive_link_reset(0);
+    model.link_release(link.cycle);
+    settle();
+  endtask
+
+  task batch_reset(int offset);
+    nct_command c = host.command(1, host.cid(1), 8'h01, LAYOUT_SGL_BLOCK, 8, 64, 0);
+    nct_command fetched [$];
+    nct_command single [$];
+    bit [43:0] others [$];
+    nct_report::note($sformatf("link reset %0d core cycles into the map writes of an 8-page install", offset));
+
+    // More pages than the page cache holds, so that every device write reads the map
+    for (int i = 0; i < 24; i++)
+      others.push_back(host.new_page_in_set(nct_ref_model::map_set(c.data_address[i % 8][55:12]), 0));
+    host.submit(c);
+    host.ring_sq(1);
+    host.fetch_some(1, 1, 0, fetched);
+    for (int i = 0; i < 320; i++)
+      void'(host.device_write({8'h00, others[i % 24], 12'h000}, 4));
+
+    // Pulse lnk_rst_n for 0.5 ns
+    @(posedge ctrl.map_request);
+    cor_cycles(offset);
+    #0.3;
+    ctrl.lnk_rst_pulse_n = 1'b0;
+    -> ctrl.rst_pulse_change;
+    model.link_reset();
+    #0.5;
+    ctrl.lnk_rst_pulse_n = 1'b1;
+    -> ctrl.rst_pulse_change;
+    model.link_release(link.cycle);
+
+    // Every page is installed once and classifies the command's data
+    settle();
+    check(12'h214);
+    check(12'h220);
+    host.transfer(c);
+    settle_link();
+    check(12'h860);
+    single.push_back(c);
+    host.complete(single, 1);
+    host.ring_cq(1);
+    settle();
+    check(12'h220);
   endtask
 
   // Protocol model case M4: a command fetched before a link reset completes after it
