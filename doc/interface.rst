@@ -268,9 +268,9 @@ Submission entry
   Install requests wait in a queue of 16, which never refuses one. While the
   queue is short of room, the core holds the next submission entry, PRP or
   SGL event, and every event behind it, until the map writer has taken enough
-  requests. The writer installs a page in about 3 ns (2.5 ``cor_clk``
-  cycles), so a PRP list of 64 entries in one completion holds the core for
-  about 110 cycles, and the event FIFO takes what arrives meanwhile.
+  requests. The writer installs a page in about 3 ns, so a PRP list in one
+  completion holds the core for about 3 ns for each entry beyond 16, and the
+  event FIFO takes what arrives meanwhile.
 
 PRP and SGL events
   The valid list entries of a PRP event are installed as data pages of the
@@ -439,8 +439,9 @@ Address Name             Counts
 ======= ================ =====================================================
 
 The page cache holds the results of the last eight pages read from the map,
-each from the cycle it leaves the lookup until the core writes that page's
-set or a newer page takes its entry, the oldest filled first. A page that
+each from the cycle it leaves the lookup until the link side samples a batch
+of map writes to that page's set, or a newer page takes its entry, the oldest
+filled first. A page that
 holds a list entry is never kept. Whether a request that comes before every
 lookup ahead of it has left is answered by the cache is free.
 
@@ -459,7 +460,7 @@ Address Name             Type Meaning
 0x214   INSTALL_FAILURES RO   page installs that failed
 0x218   DOUBLE_HITS      RO   completions that matched two entries
 0x21C   TABLE_USED       RO   live commands in the table
-0x220   MAP_USED         RO   live page-map entries, queue pages included
+0x220   MAP_USED         RO   page-map entries written and not yet cleared
 0x224   EVENTS           RO   events retired
 0x228   CORE_STATUS      RO   bit 0: page-map sweep done
 0x230   CORE_CTRL        WO   bit 0: clear the histogram; bit 1: clear 0x200 to 0x218, 0x224 and the byte counts
@@ -486,8 +487,9 @@ Offset Name         Type Meaning
 ====== ============ ==== ======================================================
 
 Setting QCTRL.enable installs the queue's pages and sets SQ_TAIL, SQ_HEAD,
-CQ_HEAD and the expected tail to 0 and the expected phase to 1. Clearing it
-removes the queue's pages. Queues must be physically contiguous.
+CQ_HEAD and the expected tail to 0 and the expected phase to 1.
+``QCTRL.installing`` then reads 1 until the queue's last page write is in the
+map and its batch's grant has fallen. Clearing it removes the queue's pages. Queues must be physically contiguous.
 
 Where requests meet
 -------------------
@@ -504,7 +506,11 @@ Where requests meet
 * An APB read of a histogram bin in the cycle that the bin is updated returns
   the value before or after the update; the order is free.
 * A page-map install and a lookup of the same set: the lookup waits for the
-  install to finish, so it sees the old or the new contents as a whole.
+  whole batch of writes that holds the install, so it sees every write of the
+  batch to that set or none of them.
+* A fill of the page cache and a batch of writes to the page's set: a result
+  read before the batch fills no entry, and an entry emptied by the batch is
+  refilled only in its turn.
 * Two installs of the same data page for different commands: the first holds
   it. Two lists in one page each hold an entry.
 
@@ -519,7 +525,8 @@ Each domain can be reset alone.
   entry (Event order above). All tags become unknown, so
   completions of reads issued before the reset give nothing. The link counters
   and the timestamp restart at 0. After the reset, the first event is a gap
-  event with the link-reset flag set.
+  event with the link-reset flag set. Page installs under way finish after
+  the reset.
 
 ``cor_rst_n``
   ``trc_valid`` is low from the third ``cor_clk`` edge after ``cor_rst_n``
@@ -528,7 +535,8 @@ Each domain can be reset alone.
   512 writes, one way of one set per ``cor_clk`` cycle, with their handshake
   about 530 cycles), and then discards every
   event in the FIFO. While the sweep runs,
-  every link lookup misses.
+  every link lookup misses. A batch of page-map writes cut by the reset is
+  lost with the page map.
 
 ``apb_rst_n``
   Configuration returns to its reset values, so the tracer is disabled.

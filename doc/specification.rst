@@ -151,14 +151,23 @@ reset never moves a pointer.
   taken for submission entries. The link counters and the timestamp restart
   at 0. After the reset the link side writes a gap event with ``link_reset``
   set and a count of 0, because drops not yet reported are discarded, and the
-  core turns it into a gap record.
+  core turns it into a gap record. A reset during a batch of map writes ends
+  the grant and the hold. The writer pauses, because it writes only while it
+  sees the grant. Its request and the batch's sets stay unchanged, so after
+  the reset the link side samples the same batch again and grants, and the
+  writer finishes it. The writes that the writer makes in the 3 core cycles
+  before it sees the grant fall reach sets that no lookup can read, because
+  the lookup queue is empty after the reset.
 
 ``cor_rst_n`` alone
   ``trc_valid`` goes low. The core clears the table valid bits, the queue state
   and registers, the slot owners, the counters and the histogram, and sweeps
   the page map invalid, one way of one set per cycle, in the time that
   *Iocaste-NCT interface*, section Resets, gives. The link side treats every lookup as a
-  miss until the sweep is done. Events written before the pointers clear are
+  miss until the sweep is done. The sweep's request rises 8 core cycles after
+  the reset ends, so a grant that the link side still gives for a batch cut
+  by the reset ends before it, and the link side samples the sweep with every
+  set held. Events written before the pointers clear are
   lost with them. The core then discards the events written since by stepping
   its read pointer one Gray count per cycle up to the synchronized write
   pointer, and accepts events after that.
@@ -238,9 +247,9 @@ The link side makes at most one page-map read per cycle, reading all four
 ways at once and comparing them in the next cycle. Each way's macro has one
 read port, and a lookup takes all four. A page cache of eight entries in flops
 keeps the results of the last eight pages read from the map, each from the
-cycle it leaves the lookup until the core writes that page's set, and answers
-later requests to those 4 KB pages (whether it answers one that comes before
-then is free). A fill replaces the oldest filled entry, and a read whose page
+cycle it leaves the lookup until the link side samples a batch of map writes
+to that page's set, and answers later requests to those 4 KB pages (whether it
+answers one that comes before then is free). A fill replaces the oldest filled entry, and a read whose page
 was filled while it was in flight fills nothing, so a page has one entry at
 most. A link reset or a disable clears the cache, and it stays empty while
 the map is not ready.
@@ -253,9 +262,14 @@ issued with the first when neither carries completion entries and the second
 needs no read of the ways and no tag-log entry, and its result travels beside
 the first, so cache hits are answered two per cycle. A request that finds the
 queue full is dropped and counted, which leaves its tag unknown. A batch of
-map writes from the core holds back lookups into the sets being written and
-drops the cache entries of those sets, and a result read before the writes
-fills no entry, so a lookup sees a set's old or new contents as a whole.
+map writes from the core holds back lookups into the sets being written from
+the cycle in which the link side samples them until the grant falls. It drops
+the cache entries of those sets in that cycle, and a result read before the
+writes fills no entry. A lookup into such a set therefore waits for the whole
+batch and sees every write of the batch to that set or none of them. An
+emptied entry is not refilled ahead of the other entries, since fills keep
+taking the oldest filled entry. Two writes to one set within a batch are
+written in buffer order, and no lookup of that set comes between them.
 
 Requests to eight pages or fewer in turn are therefore answered at up to two
 per cycle, faster than the link carries MRds (1.57 per ns at most). Requests
@@ -357,16 +371,28 @@ buffered write. Because the slot state is set when a write is prepared, a
 second page of the same set sees the first before either is written, and a
 slot prepared for a command that is freed before its write ends dead like any
 other, until a clean job clears it. ``MAP_USED`` counts the writes as they
-reach the map.
+reach the map: an install into a free slot adds one and a clean write takes
+off the ways that it clears. A dead slot is counted until its clean write
+reaches the map, and it goes on classifying traffic until then. A queue's
+``QCTRL.installing`` clears once its last write is in the map and the grant of
+its batch has fallen.
 
 The buffered writes reach the map in batches. Whenever the buffer holds writes
 and no batch is open, the writer copies the sets of every buffered write into
 registers of their own and raises its request. The link side samples the sets
-when it first sees the synchronized request, waits until no read of any of
-them is in flight, holds back lookups into them (a cached result in one of
-them is dropped) and grants. The writer then writes the batch, one entry per
-core cycle from the cycle in which it sees the grant, and drops the request.
-The sets stay in their registers until the grant falls. Preparation goes on
+when it first sees the synchronized request, and from that cycle it holds
+back lookups into them and drops their cached results. It grants once no read
+of those sets is in flight. The writer then writes the batch, one entry per
+core cycle in which it sees the grant, and drops the request. The sets stay in
+their registers until the grant falls.
+
+The writer raises a request only after its previous request has been low for
+8 core cycles (9.4 ns) and it sees the grant low. A link or core reset can end
+a grant before the link side sees the request fall, and the link side can
+then still grant the old request for up to 4 ``lnk_clk`` cycles, which the
+grant's synchronizer takes 3 ``cor_clk`` cycles to pass on (7.5 ns in all). The
+wait lets that grant end first, so the link side always sees the request low
+and samples the new batch's sets. Preparation goes on
 meanwhile, so the next batch collects while one is written. A batch costs two
 synchronized round trips besides its writes, about 10 core cycles, and a page
 takes about 3 ns over a long list: 2.5 core cycles at 1.176 ns and 2.7 at
@@ -375,12 +401,10 @@ sweep frees every slot under one grant, while the link side holds every set
 and takes every lookup as a miss.
 
 While a list's pages install, the dispatch holds the list's later events at
-the install queue's room flag. A list of N entries in one completion holds the
-core's later events for about 2.4 (N - 16) core cycles at 1.176 ns: 36 cycles
-for 31 entries, 110 for 64 and 150 for 80. These figures are measured with the
-map run's phase that completes a list inside a stream of 0.75 events per ns.
-That stream loses no event with lists of up to 80 entries, and 13 events with
-a list of 96.
+the install queue's room flag, for about 3 ns for each list entry beyond the
+16 that the install queue takes. The map run completes lists of 31 and 64
+entries inside a stream of 0.75 events per ns and checks that no event is
+lost.
 
 Core pipeline
 ~~~~~~~~~~~~~
@@ -1131,11 +1155,10 @@ Limitations
   installed it. The device's data on it counts for the first command's queue,
   and after the first command completes it counts for neither.
 * A PRP list in one completion holds the core's later events while its pages
-  install, for about 2.4 core cycles for each entry beyond 16 (see Page-map
-  entries and writes). Under a stream of 0.75 events per ns a list of more
-  than 80 entries can fill the FIFO, which then drops events (with a gap
-  record), and data that the device moves to a page before its install is not
-  counted.
+  install, for about 3 ns for each entry beyond 16 (see Page-map entries and
+  writes). Under a dense stream of events a long enough list can fill the
+  FIFO, which then drops events (with a gap record), and data that the device
+  moves to a page before its install is not counted.
 * Device requests to more than eight pages in turn are answered at one per
   cycle, the limit of the map's read port, and a stream of them faster than
   that is lost in part at the lookup queue (see Units).
