@@ -174,6 +174,8 @@ class nct_run_burst extends nct_env;
     count_past_16_bits();
     small_tlp_bursts();
     pages_in_turn();
+    for (int round = 0; round < 2; round++)
+      cached_pages_rewritten();
     held_doorbell_runs();
     held_list_tails();
     full_rate();
@@ -432,6 +434,91 @@ class nct_run_burst extends nct_env;
       nct_report::fail($sformatf("CACHE_HITS moved by %0d over reads of eight pages in turn, the model gives %0d",
                                  hits_after - hits_before, model.cache_hits - model_hits));
 
+    host.complete(single, 1);
+    host.ring_cq(1);
+    settle();
+  endtask
+
+  // Compare the move of CACHE_HITS since the given counts with the model's
+  task check_hits(bit [31:0] hits_before, bit [31:0] model_before, string what);
+    bit [31:0] hits_after;
+    read(12'h120, hits_after);
+    if (hits_after - hits_before != model.cache_hits - model_before)
+      nct_report::fail($sformatf("CACHE_HITS moved by %0d over %s, the model gives %0d", hits_after - hits_before,
+                                 what, model.cache_hits - model_before));
+  endtask
+
+  // Read two data pages of a write command into the page cache, then have the core write their sets while
+  // both stay cached: first an install of another command's page into the first page's set, then the clean
+  // job after the command completes. Each later read must go to the map again. Both sets have bit 4 clear,
+  // so that a cache which drops the wrong set keeps a stale result, seen in the hits and bytes read.
+  task cached_pages_rewritten();
+    nct_command writer = host.command(1, host.cid(1), 8'h01, LAYOUT_PRP, 2, 512, 0);
+    nct_command neighbour;
+    nct_command single [$];
+    bit [31:0] hits_before;
+    bit [31:0] model_hits;
+    int sets [2];
+    nct_tlp request;
+
+    // Choose the command by its pages' sets
+    forever begin
+      foreach (sets[i])
+        sets[i] = nct_ref_model::map_set(writer.data_address[i][55:12]);
+      if (sets[0][4] == 0 && sets[1][4] == 0 && sets[0] != sets[1])
+        break;
+      writer = host.command(1, writer.cid, 8'h01, LAYOUT_PRP, 2, 512, 0);
+    end
+    nct_report::note($sformatf("pages %011h and %011h in sets %0d and %0d, cached and then rewritten",
+                               writer.data_address[0][55:12], writer.data_address[1][55:12], sets[0], sets[1]));
+    single.push_back(writer);
+    fetch_each(single);
+    settle();
+
+    // Read each page twice, spaced, so that the second read hits the cache
+    read(12'h120, hits_before);
+    model_hits = model.cache_hits;
+    for (int i = 0; i < 4; i++) begin
+      request = host.device_read(writer.data_address[i % 2] + 64'(512 * (i / 2)), 512, 256);
+      request.not_before = link.cycle + 64'(150 * (i + 1));
+    end
+    settle();
+    check_hits(hits_before, model_hits, "reads of two new pages");
+    check(12'h820 + 12'(64 * 1));
+
+    // Install a page of another command into the first page's set, then read the first page
+    neighbour = host.command(1, host.cid(1), 8'h01, LAYOUT_PRP, 1, 512, 0);
+    neighbour.dptr1 = {8'h00, host.new_page_in_set(sets[0], 0), 12'h000};
+    neighbour.data_address[0] = neighbour.dptr1;
+    single.delete();
+    single.push_back(neighbour);
+    fetch_each(single);
+    settle();
+    read(12'h120, hits_before);
+    model_hits = model.cache_hits;
+    void'(host.device_read(writer.data_address[0] + 64'h400, 512, 256));
+    settle();
+    check_hits(hits_before, model_hits, "a read of a cached page after an install into its set");
+    check(12'h820 + 12'(64 * 1));
+
+    // Complete the command, so that the clean job clears both sets, and read both pages again
+    single.delete();
+    single.push_back(writer);
+    host.complete(single, 1);
+    host.ring_cq(1);
+    settle();
+    read(12'h120, hits_before);
+    model_hits = model.cache_hits;
+    for (int i = 0; i < 2; i++) begin
+      request = host.device_read(writer.data_address[i] + 64'h600, 512, 256);
+      request.not_before = link.cycle + 64'(150 * (i + 1));
+    end
+    settle();
+    check_hits(hits_before, model_hits, "reads of cached pages after their command completed");
+    check(12'h820 + 12'(64 * 1));
+
+    single.delete();
+    single.push_back(neighbour);
     host.complete(single, 1);
     host.ring_cq(1);
     settle();
