@@ -6,7 +6,10 @@ plan alone, by working concrete cases through it. R1 to R12 come from the first
 review and S1 to S5 from a second one. G1 to G6 come from the review of
 release 1.2's macro clock gates, before they were built, by a reviewer who got
 the requirements, the specification's clocking and memory sections and the
-plan of the change. The specification includes every fix.
+plan of the change. H1 to H13 come from the review of release 1.4's changes
+to the event merge, the page cache and the map writes, after they were
+written, by a reviewer who got the requirements and the changed
+specification and interface. The specification includes every fix.
 A status of covered means that the named test or run exists and passes.
 
 .. list-table::
@@ -332,4 +335,117 @@ A status of covered means that the named test or run exists and passes.
      - ``make clocks-gates`` (run 45), before and after table in the run
        record
      - covered
-
+   * - H1
+     - A lookup into a set that a batch of map writes holds stops the in-
+       order lookup queue for about 18 ns (a batch of eight). A device
+       reading the pages being installed at 1.25 requests per ns then loses
+       requests at the lookup queue, and a walk behind such a request can
+       overflow the downstream queue.
+     - high
+     - None in release 1.4: the hold is the handshake's cost for a two-clock
+       macro. The specification states the hold and the losses under
+       Limitations, as an estimate.
+     - none
+     - open
+   * - H2
+     - The derivation of the downstream queue's depth missed cases: a list
+       whose last beat gives two events, a split header, completion-entry
+       writes over several beats.
+     - medium
+     - Each case was run in the testbench. The split header and writes over
+       several beats add nothing, because the merge reserves entries for a
+       write that waits for its last beat. The last beat of two events, a
+       short list completion ahead of the walk and a write of three or four
+       entries that ends before its lookup add one place each, so the queue
+       has 9 places. The derivation is rewritten.
+     - fetch run, phase of walked lists behind late upstream TLPs (14 cases)
+     - covered
+   * - H3
+     - A link reset in the last cycles of a batch: the writer dropped and
+       raised its request within one core cycle, so the link side could miss
+       the low pulse and grant the next batch with the old batch's sets held.
+     - high
+     - The writer raises a request only after its request has been low for 8
+       core cycles and it sees the grant low. After its own reset the link
+       side samples the batch whose request is still high, which is right,
+       because the writer holds that batch's sets.
+     - reset_link run (link resets across a batch's writes), page-map clock
+       check; neither was seen to fail on the old handshake, whose fault the
+       macro model does not show
+     - fixed, not shown failing
+   * - H4
+     - A core reset in the middle of a batch: a late grant of the old batch
+       could reach the writer after it raised the sweep's request.
+     - medium
+     - The same wait before any request, the sweep's included. The outcome is
+       stated in both Resets sections.
+     - reset_core run (no new phase)
+     - fixed, untested
+   * - H5
+     - A gap carries the oldest timestamp it counts, which can be older than
+       an event already written, against the timestamp order.
+     - medium
+     - The interface states gap records as an exception to the order.
+     - errors run, gap timestamps checked against the stream
+     - covered
+   * - H6
+     - The order in which reserved entries, skip entries, gaps and other
+       events take the FIFO's one write per cycle was not stated.
+     - medium
+     - Stated in the specification and the interface.
+     - read from the RTL
+     - covered
+   * - H7
+     - The reservation's size and the count of skip entries were not stated,
+       and a walk that loses events could keep its reservation open.
+     - medium
+     - A walk is reserved only while none of its direction's events waits,
+       and each skip entry counts with the events given, so every lost event
+       gets a skip entry. Skip entries are not counted in EVENTS_WRITTEN.
+     - errors run, errored walks with the other direction behind
+     - covered
+   * - H8
+     - The wording let the hold-back start only at the grant, which reads in
+       flight could starve.
+     - medium
+     - Not a fault of the design: lookups into the sampled sets are held back
+       from the sampling cycle. The wording is fixed.
+     - map run
+     - covered
+   * - H9
+     - A cache fill in the cycle in which a request is loaded into the head
+       registers.
+     - medium
+     - Not a fault: the load's compare takes the filled page for the entry
+       being filled. The specification says so.
+     - burst run
+     - covered
+   * - H10
+     - Outcomes of the page cache against batches, refills and two writes to
+       one set in a batch were unclear.
+     - low
+     - Stated in the interface.
+     - burst and map runs
+     - covered
+   * - H11
+     - Figures of the writer's rate and the core's hold had no named run.
+     - low
+     - The figures from an uncommitted probe were removed. The rate is given
+       as an estimate from the synchronizers' depths.
+     - none
+     - covered
+   * - H12
+     - When QCTRL.installing clears, what MAP_USED counts, and how long a
+       freed command's pages still classify traffic were not stated.
+     - low
+     - Stated. The time from a completion to its clean write is stated, not
+       derived.
+     - map run
+     - covered in part
+   * - H13
+     - The added flops were not counted against the outline.
+     - low
+     - Run 50's synthesis and die are in the specification, section Sizing,
+       and the die-area miss in signoff/pending.
+     - run 50
+     - covered

@@ -207,7 +207,15 @@ them. The core reads an entry only once every entry before it is written.
 Reserved entries that the TLP leaves unused are skip entries, which the core
 reads and drops. A walked completion needs an entry for every event it can
 still give, and a write one or two. Until they fit, the other direction waits
-in front of the FIFO.
+in front of the FIFO. A walk's entries are reserved only while none of its
+direction's events waits in front of the FIFO, so they cover every event the
+walk gives from then on. An event that the walk loses, to an errored beat or a
+full queue, leaves its entry to a skip entry too. Skip entries are not counted
+in ``EVENTS_WRITTEN``.
+
+The FIFO takes one entry per cycle, in this order: the long TLP's next event
+at its reserved entry (downstream before upstream), a skip entry, and then
+the gap or the oldest event of either direction.
 
 Events that arrive faster than the FIFO takes them wait in queues of 16
 doorbells, 9 other downstream events and 4 upstream events, and the lookup
@@ -222,6 +230,12 @@ Drops not yet reported when the link is reset are discarded, and the
 link-reset gap carries a count of 0. A link reset, or clearing
 ``CTRL.enable``, gives up the entries still reserved and the events written
 behind them, which ``EVENTS_WRITTEN`` has already counted.
+
+A gap counts drops up to two cycles before it is written, and later drops go
+into the next gap. Because a walked event carries its completion's first beat,
+a drop can be older than events already written. A gap record can therefore
+carry a timestamp older than the event written before it, which is an
+exception to the timestamp order above.
 
 Upstream requests that each need a map read are taken at one per cycle, the
 limit of the map's single read port. This holds for requests to more than
@@ -268,8 +282,8 @@ Submission entry
   Install requests wait in a queue of 16, which never refuses one. While the
   queue is short of room, the core holds the next submission entry, PRP or
   SGL event, and every event behind it, until the map writer has taken enough
-  requests. The writer installs a page in about 3 ns, so a PRP list in one
-  completion holds the core for about 3 ns for each entry beyond 16, and the
+  requests. The writer installs a page in about 3.4 ns, so a PRP list in one
+  completion holds the core for about 3.4 ns for each entry beyond 16, and the
   event FIFO takes what arrives meanwhile.
 
 PRP and SGL events

@@ -291,7 +291,13 @@ words of list) or, for a write, two entries if it has three or more
 completion entries and one otherwise. The other direction's events are then
 written behind the reserved entries, and the long TLP's events fill them as
 they come. Entries left over are written as skip entries once the TLP has
-ended. The FIFO publishes its write pointer to the core one entry at a time,
+ended. A walk's entries are reserved only while no downstream event waits in
+the queue, and every event that the walk gives from then on counts against
+them. Each skip entry counts with the events given, so a walk that is several
+events short (an errored beat, or events dropped at a full queue) arms one skip
+entry after another until its reservation closes. The FIFO takes one entry per
+cycle: a reserved entry's event (downstream first), then a skip entry, then
+the gap or the oldest head. The FIFO publishes its write pointer to the core one entry at a time,
 up to the first reserved entry still open, so the Gray pointer still moves one
 step per cycle. An entry that may find the FIFO full carries a single event,
 so that a gap still names a run of events in link order.
@@ -327,8 +333,9 @@ result waits for that beat, and the walk then passes it. A write of more than
 four entries gives four events at most, like a write of four. With the stream
 of 0.75 events per ns in the testbench, these cases also need no more than 9
 places. Upstream requests that come faster than one per cycle back up in the
-lookup queue and make the wait longer. A walk's events that then find the queue full are
-dropped and counted.
+lookup queue and make the wait longer. A walk's events that then find the
+queue full are dropped and counted. So does a lookup into a set that a batch
+of map writes holds (see Page-map entries and writes).
 
 Upstream events wait for the downstream direction only behind a walked
 completion, which the reservation covers, because a downstream TLP reaches the
@@ -339,7 +346,9 @@ the next lookup result and requests wait in the lookup queue.
 A gap counts the drops up to two cycles before it is written, and later ones go
 into the next gap. It carries the oldest timestamp among the events it counts.
 Note that a walked event carries its completion's first beat, so an event that
-overflows a queue can be older than the events that the gap already counts.
+overflows a queue can be older than the events that the gap already counts,
+and older than events already written. Such a gap record is out of timestamp
+order, which the interface states as an exception.
 
 Page-map entries and writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,17 +416,27 @@ a grant before the link side sees the request fall, and the link side can
 then still grant the old request for up to 4 ``lnk_clk`` cycles, which the
 grant's synchronizer takes 3 ``cor_clk`` cycles to pass on (7.5 ns in all). The
 wait lets that grant end first, so the link side always sees the request low
-and samples the new batch's sets. Preparation goes on
-meanwhile, so the next batch collects while one is written. A batch costs two
-synchronized round trips besides its writes, about 10 core cycles, and a page
-takes about 3 ns over a long list: 2.5 core cycles at 1.176 ns and 2.7 at
-1.000 ns, over the 64 pages of one list in the map run. After a core reset the
-sweep frees every slot under one grant, while the link side holds every set
-and takes every lookup as a miss.
+and samples the new batch's sets. Preparation goes on meanwhile, so the next
+batch collects while one is written. A batch of eight costs about 27 ns: about
+3 ns until the link side samples the request, up to 2 ns for reads in flight,
+3.5 ns until the writer sees the grant, 9.4 ns of writes and the 9.4 ns wait.
+Over a long list the batches therefore set the rate, about 3.4 ns a page, and
+the two core cycles of preparation do not. This is an estimate from the
+synchronizers' depths, not a measurement. After a core reset the sweep frees
+every slot under one grant, while the link side holds every set and takes
+every lookup as a miss.
+
+A lookup into a set that a batch holds waits at the head of the lookup queue
+from the sampling cycle until the link side sees the request fall, about
+8.5 + 1.2 n ns for a batch of n writes (18 ns for eight), and every request behind
+it waits too, because results leave in request order. A device that reads the
+pages being installed at more than one request per cycle can fill the lookup
+queue in that time, and a walk held behind such a request can overflow the
+downstream queue. Neither is covered by a test.
 
 While a list's pages install, the dispatch holds the list's later events at
-the install queue's room flag, for about 3 ns for each list entry beyond the
-16 that the install queue takes. The map run completes lists of 31 and 64
+the install queue's room flag, for about 3.4 ns for each list entry beyond
+the 16 that the install queue takes (the estimate above). The map run completes lists of 31 and 64
 entries inside a stream of 0.75 events per ns and checks that no event is
 lost.
 
@@ -820,18 +839,18 @@ The macro height binds while A stays below 4 x 84.24\ :sup:`2` x 0.52 - 7,455 =
 computes the figures from the netlist that it reads.
 
 The synthesized netlist replaces the estimate. With every flop counted at its
-scan twin, release 1.3's netlist (run 48) gives A = 20,198 um2:
+scan twin, release 1.4's netlist (run 50) gives A = 22,164 um2:
 
-* core area = (20,198 + 7,455) / 0.52 = 53,179 um2
-* height at 4:1 = sqrt(53,179 / 4) = 115.3 um, above 84.24 um, so the 4:1 shape
-  sets the height, rounded up to 428 rows (115.56 um)
-* width = 460.19 um (8,522 sites), a core of 460.19 x 115.56 um and a die of
-  461.27 x 116.64 um (53,802 um2)
+* core area = (22,164 + 7,455) / 0.52 = 56,959 um2
+* height at 4:1 = sqrt(56,959 / 4) = 119.3 um, above 84.24 um, so the 4:1 shape
+  sets the height, rounded up to 442 rows (119.34 um)
+* width = 477.31 um (8,839 sites), a core of 477.31 x 119.34 um and a die of
+  478.39 x 120.42 um (57,607 um2)
 
 The outline goal of 51,842 um2 was set at RTL freeze from release 1.0's
 netlist (A = 19,182 um2, run 15, a die of 452.84 x 114.48 um). The repairs of
-release 1.3 add logic, and at the same utilization and strip the die is 3.8%
-larger than that goal, which ``signoff/pending`` lists.
+releases 1.3 and 1.4 add logic, and at the same utilization and strip the die
+is 11.1% larger than that goal, which ``signoff/pending`` lists.
 
 From west to east the core holds:
 
@@ -1170,13 +1189,17 @@ Limitations
   installed it. The device's data on it counts for the first command's queue,
   and after the first command completes it counts for neither.
 * A PRP list in one completion holds the core's later events while its pages
-  install, for about 3 ns for each entry beyond 16 (see Page-map entries and
+  install, for about 3.4 ns for each entry beyond 16 (see Page-map entries and
   writes). Under a dense stream of events a long enough list can fill the
   FIFO, which then drops events (with a gap record), and data that the device
   moves to a page before its install is not counted.
 * Device requests to more than eight pages in turn are answered at one per
   cycle, the limit of the map's read port, and a stream of them faster than
   that is lost in part at the lookup queue (see Units).
+* A lookup into a set that a batch of map writes holds stops the lookup queue
+  for up to about 18 ns (see Page-map entries and writes), so device requests
+  to pages being installed can be lost at the lookup queue, and a walk behind
+  them at its queue, at rates that lose nothing otherwise.
 * Chained PRP lists are not followed. The last entry of a list page is taken as
   a data page.
 * At most four completion entries in one write are traced. Further entries are
