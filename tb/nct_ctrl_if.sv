@@ -29,12 +29,6 @@ interface nct_ctrl_if (
   logic       cor_rst_pulse_n;
   event       rst_pulse_change;
 
-  // Page-map request synchronizer that sees a fall of the request late
-  logic       map_sync_lag;
-
-  // The core's page-map write request, to time resets against a batch
-  logic       map_request;
-
   // Resets as the design sees them
   logic       lnk_rst_n_seen;
   logic       cor_rst_n_seen;

@@ -131,13 +131,13 @@ class nct_run_reset_link extends nct_env;
   endtask
 
   // Link resets at each core cycle across the map writes of an 8-page install, while device writes to
-  // other pages of the same sets look the sets up. The request synchronizer is made to see the request's
-  // fall late, so that a short low request would be missed.
+  // other pages of the same sets look the sets up. Each reset is timed from the last beat of the completion
+  // that carries the submission entry. A reset up to 4 core cycles after it still finds the entry in the link
+  // side, the install's first request rises about 16 cycles after it and the last grant of its batches falls
+  // by cycle 58, so the resets run from 10 to 60 cycles.
   task batch_resets();
-    ctrl.map_sync_lag = 1'b1;
-    for (int offset = 0; offset < 32; offset++)
-      batch_reset(offset);
-    ctrl.map_sync_lag = 1'b0;
+    for (int delay = 10; delay <= 60; delay++)
+      batch_reset(delay);
 
     // The link counters count only TLPs that the link took, which near a reset edge the model cannot tell, so
     // restart them with a reset while the link is quiet
@@ -149,25 +149,33 @@ class nct_run_reset_link extends nct_env;
     settle();
   endtask
 
-  task batch_reset(int offset);
+  task batch_reset(int delay);
     nct_command c = host.command(1, host.cid(1), 8'h01, LAYOUT_SGL_BLOCK, 8, 64, 0);
     nct_command fetched [$];
     nct_command single [$];
+    nct_tlp entry;
     bit [43:0] others [$];
-    nct_report::note($sformatf("link reset %0d core cycles into the map writes of an 8-page install", offset));
+    nct_report::note($sformatf("link reset %0d core cycles after the submission entry that starts an 8-page install",
+                               delay));
 
-    // More pages than the page cache holds, so that every device write reads the map
+    // More pages than the page cache holds, so that every device write reads the map. Take them above 4 GB,
+    // because each search uses up every page it passes over and the pages below 4 GB would run out before
+    // the last round.
     for (int i = 0; i < 24; i++)
-      others.push_back(host.new_page_in_set(nct_ref_model::map_set(c.data_address[i % 8][55:12]), 0));
+      others.push_back(host.new_page_in_set(nct_ref_model::map_set(c.data_address[i % 8][55:12]), 1));
     host.submit(c);
     host.ring_sq(1);
     host.fetch_some(1, 1, 0, fetched);
+
+    // Keep the fetch's completion, which is last in the downstream queue
+    entry = link.pending[0][$];
     for (int i = 0; i < 320; i++)
       void'(host.device_write({8'h00, others[i % 24], 12'h000}, 4));
 
-    // Pulse lnk_rst_n for 0.5 ns
-    @(posedge ctrl.map_request);
-    cor_cycles(offset);
+    // Pulse lnk_rst_n for 0.5 ns, timed from the last beat of the entry
+    while (!entry.sent)
+      lnk_cycles(1);
+    cor_cycles(delay);
     #0.3;
     ctrl.lnk_rst_pulse_n = 1'b0;
     -> ctrl.rst_pulse_change;

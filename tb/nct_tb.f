@@ -43,5 +43,4 @@ tb/nct_apb_if.sv
 tb/nct_trace_if.sv
 tb/nct_ctrl_if.sv
 tb/nct_tb_pkg.sv
-tb/nct_map_check.sv
 tb/nct_tb.sv

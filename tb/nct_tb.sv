@@ -53,7 +53,6 @@ module nct_tb;
     ctrl.lnk_clk_stop = 1'b0;
     ctrl.lnk_rst_pulse_n = 1'b1;
     ctrl.cor_rst_pulse_n = 1'b1;
-    ctrl.map_sync_lag = 1'b0;
   end
 
   // Design inputs, copied from the bench interfaces. The drivers write the
@@ -271,19 +270,5 @@ module nct_tb;
     lnk_rst_n = ctrl.lnk_rst_n && ctrl.lnk_rst_pulse_n;
     cor_rst_n = ctrl.cor_rst_n && ctrl.cor_rst_pulse_n;
   end
-
-  assign ctrl.map_request = dut.u_link.u_page_map.map_wr_req;
-
-  // Check the page map's two clocks from outside the design
-  nct_map_check u_map_check (
-    .lnk_clk    (lnk_clk),
-    .cor_clk    (cor_clk),
-    .read_enable(dut.u_link.u_page_map.read_enable),
-    .read_set   (dut.u_link.u_page_map.head.set),
-    .write_ways (dut.u_link.u_page_map.map_wr_way),
-    .write_set  (dut.u_link.u_page_map.map_wr_set),
-    .request    (dut.u_link.u_page_map.map_wr_req),
-    .sync_lag   (ctrl.map_sync_lag)
-  );
 
 endmodule

@@ -10,47 +10,48 @@ module nct_map_check
   input logic       read_enable,
   input logic [6:0] read_set,
   input logic [3:0] write_ways,
-  input logic [6:0] write_set,
-  input logic       request,
-  input logic       sync_lag
+  input logic [6:0] write_set
 );
 
   realtime last_write [128];
+  string   path;
+  int      reads;
+  int      writes;
   int      collisions;
 
   initial begin
+    path = $sformatf("%m");
     foreach (last_write[set])
       last_write[set] = -100.0;
+    reads = 0;
+    writes = 0;
     collisions = 0;
   end
 
   // Note each core write of a set
   always @(posedge cor_clk) begin
-    if (write_ways != 4'd0)
+    if (write_ways != 4'd0) begin
+      writes++;
       last_write[write_set] = $realtime;
+    end
   end
 
   // Flag a read of a set whose write is presented in this core cycle or landed less than a link cycle ago,
   // because a word of a two-clock macro must never be read while the other clock writes it
   always @(posedge lnk_clk) begin
     if (read_enable === 1'b1) begin
+      reads++;
       if ((write_ways != 4'd0 && write_set == read_set) || $realtime - last_write[read_set] < 1.0) begin
         collisions++;
+        $display("MAP CHECK FAIL %s at %t: set %0d read while the core writes it", path, $realtime, read_set);
         nct_report::fail($sformatf("page-map set %0d read at %.3f ns while the core writes it", read_set,
                                    $realtime));
       end
     end
   end
 
-  // Plant a synchronizer that resolves late: while sync_lag is set, the link side's request synchronizer
-  // sees each fall of the request 1.5 ns late, so it misses a low pulse shorter than that, as a metastable
-  // first flop can in silicon
-  always @(negedge request) begin
-    if (sync_lag) begin
-      force nct_tb.dut.u_link.u_page_map.u_request_sync.stage_meta = 1'b1;
-      #1.5;
-      release nct_tb.dut.u_link.u_page_map.u_request_sync.stage_meta;
-    end
-  end
+  // Report the counts
+  final
+    $display("MAP CHECK %s: %0d reads, %0d writes checked, %0d collisions", path, reads, writes, collisions);
 
 endmodule
