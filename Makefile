@@ -29,6 +29,7 @@ LOGS = $(ORFS_WORK)/logs/asap7/$(TOP)/$(VARIANT)
 include tools/tools.mk
 
 .PHONY: all synth equiv-synth floorplan place equiv-place picture model bench powerup occ scan ci-flow ci
+.PHONY: map-check map-check-fault
 .PHONY: cts grt route eco final signoff signoff-record clocks-cts clocks stats xcheck scan-final occ-final picture-routed FORCE
 
 all: place
@@ -216,6 +217,14 @@ occ:
 	tests/occ/run.sh
 	tests/occ/run.sh --bug
 
+# Page-map reads against core writes through every testbench run, and the
+# planted batch wrap fault that the check must catch
+map-check:
+	tests/mapcheck/run.sh
+
+map-check-fault:
+	tests/mapcheck/run.sh --fault tests/mapcheck/batch_wrap.patch
+
 # Clock trees, with timing repaired on them, then the shift balance and hold
 # repair in shift. Sessions that time shift read a copy of its constraints
 # alone, named here.
@@ -345,7 +354,7 @@ signoff-record: $(GATES_RESULTS)/6_final.gds $(GATES_NETLIST) $(VIEW_LEF) $(VIEW
 signoff: $(GATES_RESULTS)/6_final.gds $(GATES_NETLIST)
 	@status=0; \
 	signoff run signoff/iocaste_nct_repairs.toml -j $(SIGNOFF_CORES) --release $(SIGNOFF_FLAGS) --out $(GATES_SIGNOFF_OUT) || status=1; \
-	for check in clocks-gates stats-gates xcheck-gates occ-gates occ-final-gates scan-final-gates equiv-occ equiv-occ-fault gate-check gate-check-fault; do \
+	for check in clocks-gates stats-gates xcheck-gates occ-gates occ-final-gates scan-final-gates equiv-occ equiv-occ-fault gate-check gate-check-fault map-check map-check-fault; do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -201,6 +201,15 @@ must come only with an access. ``make gate-check-fault`` plants three faults,
 each of which must be caught: a register file's read gate on the write
 enable, a gate held open and a single-port gate on the write enable.
 
+The page-map collision check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make map-check`` binds a checker into the page map of ``rtl/`` and fails if
+any of the twelve testbench runs reads a set in the core cycle that writes it,
+or less than a link cycle after the write. ``make map-check-fault`` runs the
+same check on a copy whose map writer leaves a wrapped batch's entries out of
+``map_batch_valid``, and passes only if the check flags a collision there.
+
 The unknown-state check
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -345,7 +354,8 @@ the project's checks of release 1.3's layout:
 * ``make occ-gates`` and ``make occ-final-gates``,
 * ``make equiv-occ`` and ``make equiv-occ-fault``,
 * ``make scan-final-gates``,
-* ``make gate-check`` and ``make gate-check-fault``.
+* ``make gate-check`` and ``make gate-check-fault``,
+* ``make map-check`` and ``make map-check-fault``.
 
 Every step runs, and the target fails at the end if any of them failed. Set
 ``SIGNOFF_CORES`` to the cores that the sign-off command may use, and pass

@@ -555,7 +555,9 @@ buffers. The single-port macros have no mask.
 
 A word of a two-clock macro is never read while the other clock writes it. The
 FIFO reads only words whose write pointer has been synchronized, and the page
-map uses its write handshake.
+map uses its write handshake. A checker bound into the page map flags a read of
+a set in the core cycle that writes it or less than a link cycle after, through
+all twelve testbench runs (``make map-check``).
 
 Release 1.2 gates each macro clock pin with the port's own enable, because
 the kit's views charge energy on every clock edge whatever the enables, and
