@@ -53,6 +53,9 @@ give_up() {
   exit 1
 }
 
+# Shared steps: planting a fault and building the bound bench
+source "$root/tests/bound_bench.sh"
+
 # Check the sources
 [ -f "$rtl/nct_page_map.sv" ] || give_up "no page map in $rtl"
 rtl="$(cd "$rtl" && pwd)"
@@ -60,44 +63,11 @@ echo "mapcheck: sources from $rtl"
 
 # Plant the fault in a copy
 if [ -n "$fault" ]; then
-  [ -f "$fault" ] || give_up "no patch $fault"
-  rm -rf "$work/rtl"
-  cp -r "$rtl" "$work/rtl"
-  rtl="$(cd "$work/rtl" && pwd)"
-  echo "mapcheck: $(head -n 1 "$fault")"
-  expected=$(sed -n 's/^expect: //p' "$fault" | head -n 1)
-  [ -n "$expected" ] || give_up "$fault has no 'expect:' line"
-  if ! patch --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -p2 -d "$rtl" \
-      < "$fault" > "$work/patch.log" 2>&1; then
-    cat "$work/patch.log"
-    give_up "$(basename "$fault") does not apply to $rtl"
-  fi
+  plant_fault mapcheck "$fault"
 fi
 
-# Behavioural models of the kit cells that the RTL instantiates
-cells=tests/cells
-
-# List the sources: the bench's list on DIR, the models, the checker and its bind
-files="$work/files.f"
-sed -e "s#^-y rtl\$#-y $rtl#" -e "s#^rtl/#$rtl/#" tb/nct_tb.f > "$files"
-if grep -Eq '^(-y +)?rtl(/|$)' "$files" || ! grep -qxF -- "-y $rtl" "$files"; then
-  give_up "could not point tb/nct_tb.f at $rtl"
-fi
-for model in models/*.sv; do
-  grep -qxF "$model" "$files" || echo "$model" >> "$files"
-done
-echo "$here/nct_map_check.sv" >> "$files"
-echo "$here/nct_map_bind.sv" >> "$files"
-
-# Build the bench once
-echo "mapcheck: building the bench in Verilator in $work/verilator"
-build_started=$SECONDS
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -f "$files" -y "$cells" +libext+.v \
-    --top nct_tb -Mdir "$work/verilator" > "$work/build.log" 2>&1; then
-  tail -20 "$work/build.log"
-  give_up "the build failed, see $work/build.log"
-fi
-echo "mapcheck: built in $((SECONDS - build_started)) s"
+# Build the bench with the checker bound in
+build_bound_bench mapcheck "$here/nct_map_check.sv" "$here/nct_map_bind.sv"
 
 passed=0
 failed=0
