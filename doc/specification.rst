@@ -661,7 +661,7 @@ group of four cycles, a CQ head doorbell downstream in one cycle and a
 single-entry completion write upstream in each of the other three. It prints
 ``FIGURE fullrate_drops``, the events dropped at the FIFO, which the sign-off
 command reports as ``bench_fullrate_drops``. The figures below are on the RTL
-in ``rtl/`` as ``tests/run_periods.sh`` runs it (run 49), the same in Verilator
+in ``rtl/`` as ``tests/run_periods.sh`` runs it (run 50), the same in Verilator
 and in the four-state simulator. The patched copy of the same RTL, which the
 sign-off's bench check runs, drops 253 (run 49). Release 1.2's patched RTL
 dropped 1,419 events at 1.176 ns (first drop at event 851) and none at 1.000
@@ -672,15 +672,15 @@ an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
 ``cor_clk``      First drop,  First drop,       Dropped at the FIFO   Lost at the lookup
 period (ns)      expected     measured (event)  (one gap event each)  queue
 ================ ============ ================= ===================== ====================
-1.176 (850 MHz)  829          835               255                   2,809
+1.176 (850 MHz)  829          836               254                   2,811
 1.000 (1 GHz)    none         none              0                     0
-1.010            12,524       12,306            39                    71
-1.050            2,604        2,627             167                   799
-1.100            1,364        1,359             239                   1,648
-1.200            744          756               272                   3,149
+1.010            12,524       12,289            40                    74
+1.050            2,604        2,624             168                   801
+1.100            1,364        1,363             239                   1,646
+1.200            744          758               271                   3,151
 ================ ============ ================= ===================== ====================
 
-At 850 MHz the stream loses 3,064 of its 20,000 events, 15.3%, against the 15%
+At 850 MHz the stream loses 3,065 of its 20,000 events, 15.3%, against the 15%
 that the rates alone give. At 1 GHz no event is lost.
 
 Clock tolerance
