@@ -318,7 +318,7 @@ release has its own configuration:
 ======= ========================================= =========================
 Release Configuration                             Whole sign-off
 ======= ========================================= =========================
-1.4     ``signoff/iocaste_nct_repairs.toml``      run 50 at ``COMMIT14``
+1.4     ``signoff/iocaste_nct_repairs.toml``      run 50 at ``43240ff``
 1.3     ``signoff/iocaste_nct_repairs.toml``      run 48 at ``69cc3af``, run 49 at ``3cde3ab``
 1.2     ``signoff/iocaste_nct_sram_gates.toml``   runs 45 and 47, at ``cb19971``
 1.1     ``signoff/iocaste_nct_occ_clock.toml``    run 41, at ``8233f53``

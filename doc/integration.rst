@@ -10,11 +10,11 @@ each is placed in R0 so that the pin orders below hold.
 Views
 -----
 
-The hand-off views are those of release 1.3. ``make views`` writes them into
+The hand-off views are those of release 1.4. ``make views`` writes them into
 ``build/views`` from the final database of its layout, and checks the
-abstract against the pin orders. Release 1.0's, 1.1's and 1.2's own views are
-kept in ``views/release_1.0``, ``views/release_1.1`` and
-``views/release_1.2``, and are built again at those releases' commits. To make views
+abstract against the pin orders. Release 1.0's to 1.3's own views are kept
+in ``views/release_1.0`` to ``views/release_1.3``, and are built again at
+those releases' commits. To make views
 from a finished results folder without running any stage of the flow, name it
 in ``VIEWS_FROM``. ``make views-commit`` copies the abstract and the two timing
 models into ``views/``, and sign-off compares those copies with the ones that
@@ -74,19 +74,19 @@ The block has one supply (VDD and VSS), 0.7 V nominal and 0.63 V at the slow
 corner. Its M7 straps are the supply pins, 42 for VDD and 43 for VSS, and your grid
 should land on them along their length.
 
-On the workload test at SS the block draws 59.05 mW, 36.42 mW of it in the
-SRAMs (sign-off of release 1.3, run 49). Each SRAM clock pin is gated with
+On the workload test at SS the block draws 60.11 mW (sign-off of release
+1.4, run 50; release 1.3 drew 59.05 mW, 36.42 mW of it in the SRAMs, run 49). Each SRAM clock pin is gated with
 its port's enable, and the kit's SRAM views charge energy on every clock edge
 whatever the enables: without the gates (release 1.1) the block drew 120.1
 mW, 97.8 mW of it in the SRAMs (run 41). A memory whose idle cycles already
 cost little would save less on silicon, and a workload that keeps the event
 FIFO busy in every cycle saves nothing on its ports, so budget the chip's
 power with the real memories' figures. With ideal supplies on the M7 straps,
-the block's static drop below M7 is 5.33 mV (0.85%) on VDD and 3.93 mV
-(0.62%) on VSS (run 49). The worst VDD point lies at the core clock's first
+the block's static drop below M7 is 3.45 mV (0.55%) on VDD and on VSS (run
+50). The worst VDD point lies at the core clock's first
 trunk buffer, beside the command table near the west edge. Of the chip's
 budget of 2% of the slow corner's supply (12.6 mV), the block therefore takes
-42% on the worse rail, and the drop of the chip's own grid above M7 adds to
+27% on either rail, and the drop of the chip's own grid above M7 adds to
 it.
 
 Clocks and resets
@@ -108,19 +108,19 @@ domain is at most 350 ps, to match the PCS and the trace controller.
 
 The insertion that the PCS (``lnk_clk``), the trace controller (``cor_clk``)
 and the control fabric (``apb_clk``) see, from the clock pin to the latest
-register or macro pin, with the sign-off parasitics of release 1.3's layout
-(run 48):
+register or macro pin, with the sign-off parasitics of release 1.4's layout
+(run 50):
 
 ======== ========== ============ ============ =========== ===========
 Mode     Domain     Clock        SS (ps)      FF (ps)     Skew, SS
 ======== ========== ============ ============ =========== ===========
-func     link       ``lnk_clk``  271.8        181.7       44.0
-func     core       ``cor_clk``  301.0        204.6       36.9
-func     APB        ``apb_clk``  188.7        124.8       5.6
-capture  link       ``lnk_clk``  283.1        188.3       44.0
-capture  core       ``cor_clk``  312.0        210.8       36.9
-capture  APB        ``scan_clk`` 322.2        205.0       5.6
-shift    all        ``scan_clk`` 344.1        236.3       44.0
+func     link       ``lnk_clk``  280.0        187.9       29.3
+func     core       ``cor_clk``  313.9        212.5       34.9
+func     APB        ``apb_clk``  213.0        139.9       10.4
+capture  link       ``lnk_clk``  291.3        194.5       29.3
+capture  core       ``cor_clk``  325.1        218.7       34.9
+capture  APB        ``scan_clk`` 326.8        209.5       10.4
+shift    all        ``scan_clk`` 348.3        239.0       40.6
 ======== ========== ============ ============ =========== ===========
 
 In shift every register is clocked from ``scan_clk``, so shift is one domain.

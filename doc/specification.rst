@@ -663,7 +663,7 @@ single-entry completion write upstream in each of the other three. It prints
 command reports as ``bench_fullrate_drops``. The figures below are on the RTL
 in ``rtl/`` as ``tests/run_periods.sh`` runs it (run 50), the same in Verilator
 and in the four-state simulator. The patched copy of the same RTL, which the
-sign-off's bench check runs, drops 253 (run 49). Release 1.2's patched RTL
+sign-off's bench check runs, drops 255 (run 50). Release 1.2's patched RTL
 dropped 1,419 events at 1.176 ns (first drop at event 851) and none at 1.000
 ns. The first drop expected from
 an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
@@ -1014,11 +1014,12 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The static drop must stay within 2% of 0.63 V, 12.6 mV, on each rail at the
-slow corner. The sign-off's ir check measures it on the routed layout: 5.33
-mV on VDD and 3.93 mV on VSS on release 1.3 (run 49), 3.48 and 3.75 mV on
-release 1.2 (run 45). Release 1.3's worst VDD point is at the core clock's
-first trunk buffer, a BUFx24 beside the command table near the west edge,
-whose current in its short row the per-area estimate below does not cover.
+slow corner. The sign-off's ir check measures it on the routed layout: 3.45
+mV on VDD and on VSS on release 1.4 (run 50), 5.33 and 3.93 mV on release 1.3
+(run 49), 3.48 and 3.75 mV on release 1.2 (run 45). The worst point of both
+rails on release 1.4, and of VDD on release 1.3, is at the core clock's first
+trunk buffer, beside the command table near the west edge, whose current in
+its short row the per-area estimate below does not cover.
 The estimate below is worked on the
 pitches of the grid as built. Each 128x64 is charged at 2 mW, and each
 256x128 and the 64x256 at 4 mW.

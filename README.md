@@ -11,33 +11,44 @@ configures the block and reads its counters and histogram. The block is one
 flat level, `iocaste_nct`, in ASAP7 with 14 SRAM macros, and the chip carries
 two.
 
-![Routed layout of release 1.3, run 49 (the same final DEF as run 48): cells by unit (link green, core yellow, event FIFO magenta, APB cyan)](runs/routed_gates.png)
+![Routed layout of release 1.4, run 50: cells by unit (link green, core yellow, event FIFO magenta, APB cyan)](runs/routed_gates.png)
 
 ## Releases
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
+| 1.4 | `43240ff` | five mends of the event intake and the page installs, and two faults found on the way, laid out from the RTL in one run of the flow with its clock and gate stages | release run 50 under way; record run 50 (whole sign-off with `--record`, working copy): every layout check passed, `goals` open on the die area (11.1% over the outline goal, listed in `signoff/pending`) |
 | 1.3 | `3cde3ab` | ten functional repairs in the RTL, laid out from the RTL in one run of the flow with its clock and gate stages | release run 49: SIGNOFF FAIL under `--release` on the die area alone (3.8% over the outline goal, listed in `signoff/pending`); 30 checks passed, every project check passed |
 | 1.2 | `cb19971` | a clock gate in front of each of the 25 SRAM clock pins, on release 1.1's routed layout | SIGNOFF PASS under `--release`, run 45 |
 | 1.1 | `8233f53` | the shift clock ECO on release 1.0's layout | SIGNOFF PASS, run 41 |
 | 1.0 | `c0edc9e` (no tag) | the first layout | SIGNOFF PASS, runs 39 and 41 |
 
-Release 1.3 mends ten faults of release 1.2's function and test protocol
-(`runs/48_repairs.rst` gives each cause, its mend, its test and the figures
-before and after): events lost or invented at the link side, errored TLPs
-taken as good, page installs lost, the event FIFO's pointers at power-on, and
-APB accesses just after a short reset. The RTL in `rtl/` is release 1.3's. The
-OCC and macro clock gate patches in `eco/` apply to a copy of it, and the
-layout is one run of the flow: the flow's stages, the shift clock stage and
-the macro clock gate stage. The views in `views/` are release 1.3's; those of
-releases 1.0 to 1.2 are in `views/release_1.0` to `views/release_1.2`.
+Release 1.4 mends five faults of release 1.3's event intake and page installs
+(`runs/50_release_1_4.rst` gives each cause, its mend, its test and the
+figures before and after): a FIFO that stopped after an errored walked
+completion, walked list events lost behind an older upstream request, device
+reads to pages in turn lost at the lookup queue, the core held for a few
+hundred cycles while page installs waited, and gap records with a wrong
+timestamp. The downstream event queue has 9 places, the page map keeps the
+results of eight pages in flops, and the map writer prepares a page in two
+core cycles and writes up to eight under one grant of the write handshake.
+A review of the changed plan (`doc/design_review.rst`, H1 to H13) and a
+collision check bound into the page map found two more faults, which are
+mended too. Release 1.3 (`runs/48_repairs.rst`, `runs/49_release_1_3.rst`)
+mended ten faults of release 1.2.
 
-Only SIGNOFF PASS is signed off. Release 1.3's repairs add logic, and at the
+The RTL in `rtl/` is release 1.4's. The OCC and macro clock gate patches in
+`eco/` apply to a copy of it, and the layout is one run of the flow: the
+flow's stages, the shift clock stage and the macro clock gate stage. The views
+in `views/` are release 1.4's; those of releases 1.0 to 1.3 are in
+`views/release_1.0` to `views/release_1.3`.
+
+Only SIGNOFF PASS is signed off. Releases 1.3 and 1.4 add logic, and at the
 specification's 52% starting utilization in its 4:1 strip, both kept, the die
-is 53,802 um2 against the outline goal of 51,842 um2; `signoff/pending` lists
-the miss, and a run under `--release` accepts no pending item. Every other
-check of run 49 passed. Release 1.2 (`cb19971`) stays the last release with
-SIGNOFF PASS.
+is 57,607 um2 against the outline goal of 51,842 um2 (11.1% over);
+`signoff/pending` lists the miss, and a run under `--release` accepts no
+pending item. Release 1.2 (`cb19971`) stays the last release with SIGNOFF
+PASS.
 
 Releases 1.0 to 1.2 rebuild at their own commits above, with their ECOs on
 release 1.0's and release 1.1's layouts. The targets that served them alone
@@ -47,37 +58,40 @@ and run at commit `a670675`.
 
 ## Targets
 
-Figures of release 1.3 (run 49, the release run of
-`signoff/iocaste_nct_repairs.toml` and the project's checks on its layout,
-from a clean clone of `3cde3ab`); release 1.2's are in runs 45 and 47,
-release 1.1's in run 41 and release 1.0's in run 39. The block is flat, so
-every timing figure is of the one flat level.
+Figures of release 1.4 (run 50): the whole sign-off of
+`signoff/iocaste_nct_repairs.toml` with `--record` and the project's checks
+on the layout in the working copy, and the release run of the same
+configuration from a clean clone of `43240ff`, whose layout is built again
+with the same settings. Release 1.3's figures are in runs 48 and 49, release
+1.2's in runs 45 and 47, release 1.1's in run 41 and release 1.0's in run 39.
+The block is flat, so every timing figure is of the one flat level.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS and FF in func, shift and capture | no negative slack, routed | func +48.6 ps at SS, +353.6 at FF (+253.8 at TT); shift +437.5, +721.9; capture +46.8, +353.6 | sign-off, run 49 |
-| Hold at SS and FF in func, shift and capture | no negative slack, routed | +17.7 ps at SS and +1.1 at FF in every mode (func +11.4 at TT) | sign-off, run 49 |
-| Insertion delay per domain, func and capture | 350 ps at SS | func: link 271.8, core 301.0, APB 188.7; capture: link 283.1, core 312.0, APB 322.2 | clock report, run 49 |
-| Insertion delay, shift (all registers and macros as one domain) | 350 ps at SS | 344.1 ps at SS, 236.3 at FF (release 1.2: 334.4 at SS) | clock report, run 49 |
-| Skew per domain, func and capture | 80 ps | 0.2 to 44.0 ps at SS, 0.2 to 30.1 ps at FF | clock report, run 49 |
-| Skew, shift | 80 ps | 44.0 ps at SS, 38.2 at FF | clock report, run 49 |
-| Power on the workload at SS | reported | 59.05 mW, 36.42 mW of it in the SRAMs (release 1.2: 58.52 and 36.43) | sign-off, run 49 |
-| Events retired per 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload run, run 49 |
-| Completion entry, FIFO read to trace port | at most 9 core cycles | 6 | testbench, workload run, run 49 |
-| Full-rate stream at 850 MHz | dropped events counted | 253 dropped at the FIFO on the patched RTL (release 1.2: 1,419) | sign-off bench, run 49 |
-| OCC pulses and switching | exact 0, 1, 2 pulses, no runt | 60 of 60 cases pass on the patched RTL and on each OCC's cone of the routed netlist, switching between shift and capture in both directions included | `make occ-gates`, `make occ-final-gates`, run 49 |
-| Clock gating and pulse width at every gate | no violation | the sign-off times every gate's enable (clock-gating checks) in its setup and hold, and every pulse-width item passes | sign-off, run 49 |
-| Gated wrappers against ungated ones | same read data, memory words and clock edges only at accesses | 12 of 12 testbench runs, 178,725 reads and 112,068 writes compared; 3 of 3 planted faults caught | `make gate-check`, `make gate-check-fault`, run 49 |
-| Control outputs after reset, four states | none unknown | none | `make xcheck-gates`, run 49 |
-| Outline | die at most 51,842 um2 | **open**: 461.27 x 116.64 um, 53,802 um2, 3.8% over (release 1.2: 51,842) | sign-off goal, run 49; `signoff/pending` |
-| Floorplan | 4:1 strip, 52% starting utilization | core 460.19 x 115.56 um, 52.0% from the synthesized netlist | the specification, section Sizing (run 48) |
-| Utilization of the core, routed | reported | 48.77% (logic and taps over core less macros) | `scripts/layout_stats.sh`, run 49 |
-| SLVT share of cells | at most 28% | 1.82% | `scripts/layout_stats.sh`, run 49 |
-| Routing layers | M1 to M7 | M2 to M7, no router violation | run 49 |
-| Static IR drop per rail | at most 2% (12.6 mV) | 5.33 mV (0.85%) on VDD, 3.93 mV (0.62%) on VSS, static, with ideal supplies on the M7 pins; an estimate, as the SRAMs' power is | sign-off, run 49 |
-| Scan | eight chains, none across a domain | 8 chains, shift passes on the routed netlist | `make scan-final-gates`, run 49 |
-| Mutants | sign-off bars | 26 of 30 of the all draw, 18 of 20 of the control draw; line coverage 98.6%, branch 96.2% | sign-off, run 49 |
-| Cells | about 50,000 planned, corrected to about 130,000 placed cells (the specification, section Sizing) | 116,411 synthesized, 136,804 routed logic cells | sign-off size check and `scripts/layout_stats.sh`, run 49 |
+| Setup at SS and FF in func, shift and capture | no negative slack, routed | func +38.3 ps at SS, +351.9 at FF (+257.3 at TT); shift +440.1, +717.5; capture +38.3, +351.9 | sign-off, run 50 |
+| Hold at SS and FF in func, shift and capture | no negative slack, routed | func and capture +19.3 ps at SS, shift +16.8; +4.1 at FF in every mode (func +11.3 at TT) | sign-off, run 50 |
+| Insertion delay per domain, func and capture | 350 ps at SS | func: link 280.0, core 313.9, APB 213.0; capture: link 291.3, core 325.1, APB 326.8 | clock report, run 50 |
+| Insertion delay, shift (all registers and macros as one domain) | 350 ps at SS | 348.3 ps at SS, 239.0 at FF (release 1.3: 344.1 at SS) | clock report, run 50 |
+| Skew per domain, func and capture | 80 ps | 0.1 to 34.9 ps at SS, 0.1 to 29.4 ps at FF | clock report, run 50 |
+| Skew, shift | 80 ps | 40.6 ps at SS, 36.6 at FF | clock report, run 50 |
+| Power on the workload at SS | reported | 60.11 mW (release 1.3: 59.05) | sign-off, run 50 |
+| Events retired per 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload run, run 50 |
+| Completion entry, FIFO read to trace port | at most 9 core cycles | 6 | testbench, workload run, run 50 |
+| Full-rate stream at 850 MHz | dropped events counted | 255 dropped at the FIFO on the patched RTL (release 1.3: 253, before two test phases moved the stream's start) | sign-off bench, run 50 |
+| OCC pulses and switching | exact 0, 1, 2 pulses, no runt | 60 of 60 cases pass on the patched RTL and on each OCC's cone of the routed netlist | `make occ-gates`, `make occ-final-gates`, run 50 |
+| Clock gating and pulse width at every gate | no violation | the sign-off times every gate's enable in its setup and hold, and every pulse-width item passes | sign-off, run 50 |
+| Gated wrappers against ungated ones | same read data, memory words and clock edges only at accesses | 12 of 12 testbench runs; 3 of 3 planted faults caught | `make gate-check`, `make gate-check-fault`, run 50 |
+| Page-map reads against the core's writes | no read of a set while the core writes it | 12 of 12 testbench runs, 19,811 reads and 15,335 writes checked; the planted wrap fault caught | `make map-check`, `make map-check-fault`, run 50 |
+| Control outputs after reset, four states | none unknown | none | `make xcheck-gates`, run 50 |
+| Outline | die at most 51,842 um2 | **open**: 478.39 x 120.42 um, 57,607 um2, 11.1% over (release 1.3: 53,802) | sign-off goal, run 50; `signoff/pending` |
+| Floorplan | 4:1 strip, 52% starting utilization | core 477.31 x 119.34 um, 52.0% from the synthesized netlist | the specification, section Sizing (run 50) |
+| Utilization of the core, routed | reported | 49.50% (logic and taps over core less macros) | `scripts/layout_stats.sh`, run 50 |
+| SLVT share of cells | at most 28% | 3.76% | `scripts/layout_stats.sh`, run 50 |
+| Routing layers | M1 to M7 | M2 to M7, no router violation | run 50 |
+| Static IR drop per rail | at most 2% (12.6 mV) | 3.45 mV (0.55%) on VDD and on VSS, static, with ideal supplies on the M7 pins; an estimate, as the SRAMs' power is | sign-off, run 50 |
+| Scan | eight chains, none across a domain | 8 chains, shift passes on the routed netlist | `make scan-final-gates`, run 50 |
+| Mutants | sign-off bars | 26 of 30 of the all draw, 17 of 20 of the control draw | sign-off source checks, run 50 |
+| Cells | about 50,000 planned, corrected to about 130,000 placed cells (the specification, section Sizing) | 127,142 synthesized, 151,929 routed logic cells | sign-off size check and `scripts/layout_stats.sh`, run 50 |
 
 ## 1 GHz core grade (estimate, no release)
 
@@ -90,8 +104,8 @@ threshold swaps only (280 cells, 13 moved by legalization, no hold buffer,
 SLVT 2.58%) brought func and capture to +3.7 ps with the flow's extraction and
 +5.8 ps in the sign-off command's timing check, at 60.97 mW on the workload
 (+4.2%). The data support the ECO route. Nothing of the trial is released,
-and release 1.3's layout, with its thinner setup margin (+46.8 ps at
-1.176 ns), has not been timed at 1.000 ns.
+and neither release 1.3's nor release 1.4's layout (+38.3 ps at 1.176 ns)
+has been timed at 1.000 ns.
 
 Run 47 (`runs/47_testbench_clocks.rst`) readied the testbench for the grade.
 Every design input now changes away from the edges of the clock that samples
@@ -99,8 +113,8 @@ it, and every run passes in both simulators at `cor_clk` periods of 1.000,
 1.010, 1.050, 1.100, 1.176 and 1.200 ns. The burst run ends with a full-rate
 stream of one event per link cycle for 20,000 cycles: no event is dropped
 at 1.000 ns. At 1.176 ns release 1.2's patched RTL dropped 1,419; release
-1.3's RTL in `rtl/` drops 255 (first drop at event 835) and its patched copy
-253 (run 49). The
+1.4's RTL in `rtl/` drops 254 (first drop at event 836) and its patched copy
+255 (run 50). The
 grade's limits are in `signoff/iocaste_nct_1ghz.limits.toml`, which no
 configuration includes yet.
 
@@ -110,40 +124,58 @@ Closed: the documents in `doc/`, the protocol models, the RTL and its
 testbench, coverage and mutants, the constraints of the three modes, the flow
 to the GDS with both equivalence checks and its clock and gate stages, setup,
 hold and the clock limits in every mode at SS and FF, the hand-off views, the
-project's checks with their planted faults, and CI. The ten repairs of
-release 1.3: every item is mended with a test that
-fails on release 1.2 and passes on release 1.3 in both simulators
-(`runs/48_repairs.rst`), and run 49 (`runs/49_release_1_3.rst`) made the
-release run.
+project's checks with their planted faults, and CI. The five mends of release
+1.4: each is mended with a test phase that fails on release 1.3 and passes on
+release 1.4 in both simulators (one of them, the errored walk, was seen to fail
+in Verilator with a later phase left out, because that phase stops the run
+first on release 1.3), and run 50 (`runs/50_release_1_4.rst`) laid the
+release out once and made its record and release runs.
 
 Open:
 
-- Outline: release 1.3's die is 53,802 um2, 3.8% over the outline goal of
-  51,842 um2, because the repairs add logic and the specification's 52%
-  starting utilization and 4:1 strip are kept (`signoff/pending`). Under
-  `--release` this one item makes run 49 SIGNOFF FAIL, so release 1.3 is not
-  signed off; release 1.2 (`cb19971`) is the last release with SIGNOFF PASS.
-- Hold at FF is +1.1 ps in every mode on release 1.3, against +4.3 ps on
-  release 1.2; it passes, with the thinnest margin of the releases.
-- Static IR drop: 5.33 mV on VDD at the core clock's first trunk buffer near
-  the west edge, above the specification's grid estimate of 3.31 mV, which
-  takes cells by their power per area; within the 2% limit (run 49).
-- Mutant survivors of run 49's draws. Mutants 3 (`nct_lnk_events`, line 327),
-  4 (`nct_lnk_align`, line 116) and 24 (`nct_latency_hist`, line 31) of the
-  all draw change nothing that the ports show in the functional mode, which
-  the testbench runs (read from the RTL, not proved). Mutant 28 ties the core
-  OCC's scan select low (`nct_clk_select`) and is caught only by the OCC
-  cases, outside the locked testbench. The control draw leaves 94
-  (`nct_apb_regs`, line 127), 95 (`nct_page_map`, line 329) and 105
-  (`nct_lnk_events`, line 465), with no test written for them. The sign-off
-  bars are met (26 of 30 and 18 of 20).
+- Outline: release 1.4's die is 57,607 um2, 11.1% over the outline goal of
+  51,842 um2, because releases 1.3 and 1.4 add logic and the specification's
+  52% starting utilization and 4:1 strip are kept (`signoff/pending`). Under
+  `--release` this item makes the release run SIGNOFF FAIL, so release 1.4 is
+  not signed off; release 1.2 (`cb19971`) is the last release with SIGNOFF
+  PASS.
+- Shift insertion is 348.3 ps at SS, 1.7 ps inside the 350 ps limit (release
+  1.3: 344.1), and hold at FF is +4.1 ps in every mode.
+- The batch hold of the map writes (review finding H1): a lookup into a set
+  that a batch holds stops the in-order lookup queue for up to about 18 ns,
+  so device requests to the pages being installed can be lost at the lookup
+  queue at rates that lose nothing otherwise, and a walk behind them can
+  overflow its queue. It is stated in the specification, section Limitations,
+  as an estimate, and no test covers it.
+- The mended handshake's wait before a new request (H3, H4) rests on a
+  derivation. Its test phase (link resets across a batch's writes) and the
+  page-map collision check pass, but neither was seen to fail on the old
+  handshake, whose fault the macro model does not show. No core-reset phase
+  across a batch or the sweep was written.
+- The downstream queue's depth of 9 rests on a sweep of cases in the
+  testbench, not a proof. In a measurement-only build with a queue of 16 and
+  probes, the scoreboard once received a gap where a completion record was
+  due; it was not followed up.
+- The collision check catches the batch wrap fault only in the reset_link
+  run, and the testbench alone, without the bound check, does not.
+- Mutant survivors of run 50's draws: 3 (`nct_lnk_events`, line 329), 4
+  (`nct_lnk_align`, line 116), 24 (`nct_latency_hist`, line 31) and 28
+  (`nct_clk_select`, caught by the OCC cases only) of the all draw, as in run
+  49; the control draw leaves 100 (`nct_lnk_queue`, line 55), 104
+  (`nct_lnk_events`, line 467) and 108 (`nct_map_writer`, line 525), with no
+  test written for them. The bars are met (26 of 30, 17 of 20).
+- A PRP list holds the core's later events while its pages install, about
+  3.4 ns for each entry beyond 16 (an estimate), so a long list in a dense
+  stream can still fill the FIFO; the map run checks lists of 31 and 64
+  entries in a stream of 0.75 events per ns.
+- Device requests to more than eight pages in turn are answered at one per
+  cycle, the limit of the map's read port, and a stream of them faster than
+  that is lost in part at the lookup queue (the specification, Units).
 - Untested: a link reset or a disable of the tracer while a FIFO reservation
-  behind a long TLP is open, and skip entries after an errored long TLP.
-- Global routing of release 1.3 ends with 7 gcell edges over capacity by one
-  track (horizontal, in the channels at x = 61, 244, 277 and 293 um).
+  behind a long TLP is open.
+- Global routing ends with 11 congestion markers (7 on release 1.3).
   Detailed routing leaves no violation, and the sign-off's `routing` and
-  `drc` checks pass. Starting detailed routing without overflow is a working
-  rule, not an item of the specification's sign-off.
+  `drc` checks pass.
 - The command table loses inserts at high occupancy (about 30% of inserts in
   steady state at 512 outstanding commands), a property of the planned two-way
   table (the specification, section Command-table occupancy).
@@ -159,15 +191,16 @@ Open:
   check).
 - At `cor_clk` 0.950 ns, faster than `lnk_clk`, the workload run fails its
   retire measurement in both simulators (949 per 1,000 cycles), because the
-  measurement relies on arrivals outrunning the core (runs 47 to 49). It
+  measurement relies on arrivals outrunning the core (runs 47 to 50). It
   passes at every period from 1.000 to 1.200 ns.
 - Under sustained overload upstream requests are also lost at the lookup
-  queue, with no gap event: at 850 MHz the full-rate run loses 3,064 of its
-  20,000 events (255 at the FIFO, 2,809 at the lookup queue), against the 15%
-  that the rates give (run 49, the specification, section Full-rate run).
+  queue, with no gap event: at 850 MHz the full-rate run loses 3,065 of its
+  20,000 events (254 at the FIFO, 2,811 at the lookup queue) on `rtl/`,
+  against the 15% that the rates give (run 50, the specification, section
+  Full-rate run).
 - `make signoff-record` names the hand-off views before `flow/views.mk`
   defines them, so it does not build them: run `make views` first. `make
-  signoff` gets them from `flow/views.mk` and built them in run 49.
+  signoff` gets them from `flow/views.mk` and built them in run 50.
 - The power saving of the macro clock gates is an estimate, on the kit's SRAM
   views and the workload's access rates (runs 42 and 45).
 
@@ -181,10 +214,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-CI stops at placement. `make final-gates` builds release 1.3's layout to the
-GDS, `make bench` runs the twelve testbench runs, and `make signoff` builds
-release 1.3's layout and views and runs its release sign-off and the
-project's checks (84.9 minutes at `SIGNOFF_CORES=12` in run 49).
+CI stops at placement. `make final-gates` builds release 1.4's layout to the
+GDS (14 minutes at 4 threads in run 50), `make bench` runs the twelve
+testbench runs, and `make signoff` builds release 1.4's layout and views and
+runs its release sign-off and the project's checks (84.9 minutes at
+`SIGNOFF_CORES=12` in run 49).
 `doc/build_guide.rst` describes every target, the sign-off runs, CI and the
 planted faults, and `tools/README.rst` gives the tools and which runs each
 step. The specification and the other documents are in `doc/`. The records
