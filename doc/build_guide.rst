@@ -361,11 +361,11 @@ the project's checks of release 1.4's layout:
 Every step runs, and the target fails at the end if any of them failed. Set
 ``SIGNOFF_CORES`` to the cores that the sign-off command may use, and pass
 further options of the release run in ``SIGNOFF_FLAGS``. With
-``SIGNOFF_CORES=12`` the target took 85.6 minutes in run 45 and 84.9
-minutes in run 49.
+``SIGNOFF_CORES=12`` the target took 85.6 minutes in run 45, 84.9
+minutes in run 49 and 101.4 minutes in run 50.
 
 For a release run, clone the commit into a clean folder and run with an empty
-HOME, as runs 41, 44 and 45 did (run 49 ran in a clean clone with the
+HOME, as runs 41, 44, 45 and 50 did (run 49 ran in a clean clone with the
 session's HOME). Runs 44 and 45 placed the clone beside the
 locked limits. In run 41 the clone did not lie beside them, and the ``lock``
 check had nothing to compare there (N/A).

@@ -170,9 +170,52 @@ measurement at 0.950 ns (949 per 1,000 cycles), as in runs 47 to 49.
 Release run
 -----------
 
-The release run of ``43240ff`` was under way at this commit. Its clean
-clone's flow gave the working copy's final DEF (``a872e560...``) in 13.2
-minutes.
+The release run of ``43240ff``: the clean clone's flow gave the working
+copy's final DEF (``a872e560...``) in 13.2 minutes. Then ``signoff run
+signoff/iocaste_nct_repairs.toml -j 12 --release`` inside ``make signoff``:
+**SIGNOFF FAIL**, 30 checks passed, ``goals`` failed on ``die_area_um2``
+alone (57,607 um2 against 51,842), the item that ``signoff/pending`` lists and
+that a run under ``--release`` does not accept; ``frozen``, ``antenna`` and
+``levels`` were N/A. ``record`` passed (18 of 18 figures within 2%) and
+``rebuilt`` passed on the committed views. Every project check inside ``make signoff`` passed: the clock report, the layout statistics, the unknown-state check with its planted faults, the OCC cases (60 of 60) and proofs, scan shift through 8 chains, the wrapper gate check (3 of 3 planted faults) and the page-map collision check (19,811 reads and 15,335 writes, the planted wrap fault caught). ``make signoff`` took 101.4 minutes and exited with the sign-off command's failure.
+
+Check lines of the release run::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 55 s
+    PASS  placement    4 of 4 items passed, 63 s
+    PASS  structure    7 of 7 items passed, 95 s
+    PASS  grid         7 of 7 items passed, 101 s
+    PASS  bench        18 of 18 items passed, 107 s
+    PASS  design       14 of 14 items passed, 273 s
+    PASS  coverage     3 of 3 items passed, 347 s
+    PASS  crossings    16 of 16 items passed, 360 s
+    PASS  equiv        6 of 6 items passed, 378 s
+    PASS  lvs          7 of 7 items passed, 634 s
+    PASS  electrical   15 of 15 items passed, 1041 s
+    PASS  parasitics   3 of 3 items passed, 1046 s
+    PASS  slack        49 of 49 items passed, 1056 s
+    PASS  corners      14 of 14 items passed, 1057 s
+    PASS  rtl          7 of 7 items passed, 2372 s
+    PASS  macros       15 of 15 items passed, 3439 s
+    PASS  power        5 of 5 items passed, 3717 s
+    PASS  exceptions   3 of 3 items passed, 4508 s
+    PASS  clocks       21 of 21 items passed, 4508 s
+    PASS  sdc          35 of 35 items passed, 4511 s
+    PASS  ir           2 of 2 items passed, 4645 s
+    PASS  drc          3 of 3 items passed, 4715 s
+    PASS  constrained  26 of 26 items passed, 4722 s
+    PASS  routing      6 of 6 items passed, 4914 s
+    PASS  gatesim      24 of 24 items passed, 4985 s
+    PASS  mutants      2 of 2 items passed, 4988 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    FAIL  goals        2 of 3 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 304 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL iocaste_nct_repairs (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
 
 What was not done or stays open
 -------------------------------

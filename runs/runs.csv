@@ -48,4 +48,4 @@ run,date,commit,stage,threads,wns_lnk_ps,wns_cor_ps,tns_ps,hold_ff_ps,overflow,d
 47,2026-12-22,cbcdd11,testbench clear of clock edges with a full-rate phase (no layout change; final-gates rebuilt release 1.2 unchanged at 4 threads); whole sign-off of release 1.2 on it with --record: SIGNOFF PASS; bench_fullrate_drops 1419; 58.52 mW on the workload,4,77.6,85.0,0.0,4.3,4 edges at global route (release 1.0's; none added by the ECOs),0,20953.7,48.28,132583
 48,2026-12-23,69cc3af,release 1.3 laid out from the repaired RTL (flow plus clock and gate stages); whole sign-off with --record: SIGNOFF FAIL on mutants 24/30 and die area open; 59.05 mW,4,not recorded,not recorded,0.0,1.1,7 edges at global route,0,22114,48.77,136804
 49,2026-12-23,3cde3ab,release run of release 1.3 (make signoff from a clean clone: flow plus clock and gate stages at 4 threads; sign-off --release at 12 threads): SIGNOFF FAIL on goals (die area 53802 um2 listed in signoff/pending) alone; 30 passed; mutants 26/30; 59.05 mW,4,not recorded,not recorded,0.0,1.1,7 edges at global route,0,22114,48.77,136804
-50,2026-12-24,43240ff,release 1.4 laid out from the RTL (flow plus clock and gate stages at 4 threads); whole sign-off with --record in the working copy: every layout check passed and goals open on the die area (57607 um2); source checks renewed with --record: mutants 26/30 and 17/20; 60.11 mW,4,not recorded,not recorded,0.0,4.1,11 congestion markers at global route,0,24311,49.50,151929
+50,2026-12-24,43240ff,release 1.4 laid out from the RTL (flow plus clock and gate stages at 4 threads); record run with --record in the working copy; release run (make signoff from a clean clone with an empty HOME; sign-off --release at 12 threads): SIGNOFF FAIL on goals (die area 57607 um2 listed in signoff/pending) alone; 30 passed; mutants 26/30; 60.11 mW,4,not recorded,not recorded,0.0,4.1,11 congestion markers at global route,0,24311,49.50,151929

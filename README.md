@@ -17,7 +17,7 @@ two.
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
-| 1.4 | `43240ff` | five mends of the event intake and the page installs, and two faults found on the way, laid out from the RTL in one run of the flow with its clock and gate stages | release run 50 under way; record run 50 (whole sign-off with `--record`, working copy): every layout check passed, `goals` open on the die area (11.1% over the outline goal, listed in `signoff/pending`) |
+| 1.4 | `43240ff` | five mends of the event intake and the page installs, and two faults found on the way, laid out from the RTL in one run of the flow with its clock and gate stages | release run 50: SIGNOFF FAIL under `--release` on the die area alone (11.1% over the outline goal, listed in `signoff/pending`); 30 checks passed, record 18 of 18; every project check passed (clock report, statistics, unknown-state check, OCC cases 60/60 and proofs, scan shift, wrapper gate check 3/3 faults, page-map collision check with its fault) |
 | 1.3 | `3cde3ab` | ten functional repairs in the RTL, laid out from the RTL in one run of the flow with its clock and gate stages | release run 49: SIGNOFF FAIL under `--release` on the die area alone (3.8% over the outline goal, listed in `signoff/pending`); 30 checks passed, every project check passed |
 | 1.2 | `cb19971` | a clock gate in front of each of the 25 SRAM clock pins, on release 1.1's routed layout | SIGNOFF PASS under `--release`, run 45 |
 | 1.1 | `8233f53` | the shift clock ECO on release 1.0's layout | SIGNOFF PASS, run 41 |
@@ -217,8 +217,8 @@ The test command, which CI runs through `.ci/run`, is:
 CI stops at placement. `make final-gates` builds release 1.4's layout to the
 GDS (14 minutes at 4 threads in run 50), `make bench` runs the twelve
 testbench runs, and `make signoff` builds release 1.4's layout and views and
-runs its release sign-off and the project's checks (84.9 minutes at
-`SIGNOFF_CORES=12` in run 49).
+runs its release sign-off and the project's checks (101.4 minutes at
+`SIGNOFF_CORES=12` in run 50).
 `doc/build_guide.rst` describes every target, the sign-off runs, CI and the
 planted faults, and `tools/README.rst` gives the tools and which runs each
 step. The specification and the other documents are in `doc/`. The records
