@@ -99,6 +99,7 @@ module nct_lnk_events
   logic       reserve_down;
   logic       reserve_up;
   logic [7:0] reserve_base;
+  logic       up_first;
 
   // Upstream events, up to two per cycle from one or two lookup results
   localparam int UP_FIELD_BITS = 79;
@@ -520,7 +521,8 @@ module nct_lnk_events
   logic          output_active;
   logic          output_gap;
   logic          output_placed;
-  logic [6:0]    output_address;
+  logic          output_first;
+  logic [7:0]    output_address;
   logic [255:0]  output_entry;
   logic [1:0]    output_events;
   logic [31:0]   output_timestamp;
@@ -684,8 +686,9 @@ module nct_lnk_events
   always_ff @(posedge clk) begin
     if (load) begin
       output_placed <= placing;
+      output_first <= up_first ^ (place_down || skip_down);
       output_gap <= !placing && gap_ok;
-      output_address <= placed_pointer[6:0];
+      output_address <= placed_pointer;
       output_entry <= placing ? placed_entry : normal_entry;
       output_events <= placing ? placed_events : gap_ok ? 2'd1 : normal_events;
       output_timestamp <= normal_timestamp;
@@ -702,7 +705,7 @@ module nct_lnk_events
   end
 
   assign evt_wr_valid = output_write;
-  assign evt_wr_addr = output_placed ? output_address : allocated[6:0];
+  assign evt_wr_addr = output_placed ? output_address[6:0] : allocated[6:0];
   assign evt_wr_data = output_gap ? gap_event : output_entry;
 
   // Allocate, reserve and publish. The core sees an entry once every entry before it is written,
@@ -712,6 +715,7 @@ module nct_lnk_events
   logic [7:0] up_open_distance;
   logic [7:0] allocated_distance;
   logic [7:0] open_distance;
+  logic       held_first;
 
   assign down_open_distance = down_reserve_base + down_reserve_used - evt_wr_pointer;
   assign up_open_distance = up_reserve_base + up_reserve_used - evt_wr_pointer;
@@ -721,12 +725,18 @@ module nct_lnk_events
     open_distance = allocated_distance;
     if (down_reserved && down_reserve_used != down_reserve_size && down_open_distance < open_distance)
       open_distance = down_open_distance;
-    if (up_reserved && up_reserve_used != up_reserve_size && up_open_distance < open_distance)
+    up_first = up_reserved && up_reserve_used != up_reserve_size && up_open_distance < open_distance;
+    if (up_first)
       open_distance = up_open_distance;
     first_open = evt_wr_pointer + open_distance;
   end
 
-  assign evt_publish = open_distance != 8'd0;
+  // A place counts as used once its entry is loaded, a cycle before the write. In a flush cycle that
+  // write never happens (the FIFO ignores writes during a link reset, and the output register writes
+  // nothing while disabled), so when the held place was the first one open, the flush gives it up too
+  // and nothing is published in that cycle.
+  assign held_first = output_valid && output_placed && output_first;
+  assign evt_publish = open_distance != 8'd0 && !(flush && held_first);
 
   // A reservation starts behind the entry written in the same cycle
   assign reserve_base = allocated + 8'(output_write && !output_placed);
@@ -736,7 +746,7 @@ module nct_lnk_events
     if (evt_pointer_reset)
       allocated <= '0;
     else if (flush)
-      allocated <= first_open;
+      allocated <= held_first ? output_address : first_open;
     else if (reserve_down)
       allocated <= reserve_base + walk_bound;
     else if (reserve_up)
@@ -909,7 +919,7 @@ module nct_lnk_events
   logic unused_bits;
   assign unused_bits = ^{result_address[1:0], data_payload[1][219:UP_FIELD_BITS], data_payload[0][219:UP_FIELD_BITS],
                          cqe_payload[1][219:UP_FIELD_BITS], cqe_payload[0][219:UP_FIELD_BITS], up_oldest_length[1:0],
-                         wide_head_valid, wide_head[1], bell_head_valid, placed_pointer[7], unused_order_accepted};
+                         wide_head_valid, wide_head[1], bell_head_valid, unused_order_accepted};
   assign dropped = drop_count;
 
 endmodule
