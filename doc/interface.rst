@@ -228,8 +228,12 @@ power-on included, also gives a gap event, with the link-reset flag set and
 timestamp 0.
 Drops not yet reported when the link is reset are discarded, and the
 link-reset gap carries a count of 0. A link reset, or clearing
-``CTRL.enable``, gives up the entries still reserved and the events written
-behind them, which ``EVENTS_WRITTEN`` has already counted.
+``CTRL.enable``, gives up the first reserved entry not yet written and every
+entry after it: the long TLP's events still to come and the events written
+behind them, which ``EVENTS_WRITTEN`` has already counted. A reserved entry
+whose write falls in the first cycle of the reset or the disable is not
+written, so it is given up with them. The core receives every entry before
+it, and never an entry that was not written.
 
 A gap counts drops up to two cycles before it is written, and later drops go
 into the next gap. Because a walked event carries its completion's first beat,
@@ -535,8 +539,8 @@ Each domain can be reset alone.
 
 ``lnk_rst_n``
   The link side ignores PCS beats, writes no events and keeps the FIFO write
-  pointer. Events already queued stay valid, except those behind a reserved
-  entry (Event order above). All tags become unknown, so
+  pointer. Events already queued stay valid, except those that a reservation
+  gives up (Event order above). All tags become unknown, so
   completions of reads issued before the reset give nothing. The link counters
   and the timestamp restart at 0. After the reset, the first event is a gap
   event with the link-reset flag set. Page installs under way finish after

@@ -145,7 +145,8 @@ reset never moves a pointer.
 
 ``lnk_rst_n`` alone
   The link side ignores PCS beats, writes no events and holds its FIFO write
-  pointer. Events already queued stay valid. The state of every tag (unknown,
+  pointer. Events already queued stay valid, except the entries that the event
+  merge gives up with a reservation (see Units). The state of every tag (unknown,
   pending or classified) is kept in flops, and the reset sets each one to
   unknown at once, so no completion of a read issued before the reset can be
   taken for submission entries. The link counters and the timestamp restart
@@ -301,6 +302,16 @@ the gap or the oldest head. The FIFO publishes its write pointer to the core one
 up to the first reserved entry still open, so the Gray pointer still moves one
 step per cycle. An entry that may find the FIFO full carries a single event,
 so that a gap still names a run of events in link order.
+
+A link reset or a disable ends both reservations and moves the link side's
+allocation back to the first reserved entry still open, so every entry from
+there on is written again and the core never reads one that was not written.
+A reserved entry counts as used once its event is loaded into the output
+register, a cycle before the write. In the first cycle of a link reset the
+FIFO ignores writes, and in the first cycle of a disable the output register
+writes nothing, so a reserved entry held in the output register in that cycle
+still counts as open. A core reset clears the pointers and starts the
+allocation again at 0.
 
 The downstream queue of other events is sized for a walk that waits behind an
 upstream TLP while the FIFO is nearly empty. An upstream TLP reaches the head
