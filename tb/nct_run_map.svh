@@ -105,11 +105,13 @@ class nct_run_map extends nct_env;
   endfunction
 
   // An unused page in a set that no other page of the phase takes and that has a free way
+  //
+  // Keep this a plain while loop. Verilator loses the page and the pushed set when the loop is a do-while
+  // whose condition reads the ref queue.
   function bit [43:0] page_in_new_set(ref int sets [$]);
-    bit [43:0] page;
-    do
+    bit [43:0] page = host.new_page(0);
+    while (nct_ref_model::map_set(page) inside {sets} || model.set_fill(page) == 4)
       page = host.new_page(0);
-    while (nct_ref_model::map_set(page) inside {sets} || model.set_fill(page) == 4);
     sets.push_back(nct_ref_model::map_set(page));
     return page;
   endfunction
