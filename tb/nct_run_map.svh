@@ -94,6 +94,7 @@ class nct_run_map extends nct_env;
     reopen_queue(1, 16, 1024);
     list_in_stream(31);
     list_in_stream(64);
+    list_in_stream(96);
   endtask
 
   // A read command whose only data page is the given one
@@ -175,9 +176,10 @@ class nct_run_map extends nct_env;
   endfunction
 
   // A write's PRP list completes 1.2 us into a 6 us stream of three events every four link cycles (0.75 a ns):
-  // a CQ head doorbell downstream and two single-entry completion writes upstream. Upstream stays quiet from
-  // 16 cycles before the list's completion to 20 after its start. The core must install every entry and
-  // still keep up with the stream, so no event may be dropped at the FIFO and no lookup lost.
+  // a CQ head doorbell downstream and two single-entry completion writes upstream. The host cuts the list's
+  // completion every 512 bytes, and upstream stays quiet from 16 cycles before it to 20 after its start. The
+  // core must install every entry and still keep up with the stream, so no event may be dropped at the FIFO
+  // and no lookup lost.
   task list_in_stream(int entries);
     localparam int CYCLES = 6000;
     localparam int LIST_AT = 1200;
@@ -192,6 +194,10 @@ class nct_run_map extends nct_env;
     bit [31:0] lost_before;
     bit [31:0] dropped_after;
     bit [31:0] lost_after;
+    bit [31:0] used_before;
+    bit [31:0] used_after;
+    bit [31:0] failures_before;
+    bit [31:0] failures_after;
     bit [7:0] list_tag;
     longint unsigned start;
     int completions = 0;
@@ -206,6 +212,8 @@ class nct_run_map extends nct_env;
     settle();
     read(12'h110, dropped_before);
     read(12'h114, lost_before);
+    read(12'h214, failures_before);
+    read(12'h220, used_before);
 
     // Issue the device's read of the list now and hold its completion back
     list_tag = 8'(host.tag());
@@ -223,9 +231,10 @@ class nct_run_map extends nct_env;
       int first_entry = rng.below(4);
       int second_entry = (first_entry + 1 + rng.below(3)) % 4;
       if (4 * group == LIST_AT) begin
-        host.answer(request, list_tag, c.list_address[0], c.list_bytes[0], 0, words);
-        tlp = link.pending[0][link.pending[0].size() - 1];
-        tlp.not_before = start + longint'(LIST_AT);
+        int first = link.pending[0].size();
+        host.answer(request, list_tag, c.list_address[0], c.list_bytes[0], 512, words);
+        for (int i = first; i < link.pending[0].size(); i++)
+          link.pending[0][i].not_before = start + longint'(LIST_AT);
       end
       tlp = host.doorbell_tlp(1, 1, 16'(host.cq_tail[1]));
       tlp.not_before = start + longint'(4 * group + doorbell_cycle);
@@ -249,11 +258,16 @@ class nct_run_map extends nct_env;
     // Nothing may be lost on the way in
     read(12'h110, dropped_after);
     read(12'h114, lost_after);
-    nct_report::note($sformatf("stream of %0d doorbells and %0d completion entries sent: %0d events dropped at the FIFO, %0d lost at the lookup queue",
-                               CYCLES / 4, completions, dropped_after - dropped_before, lost_after - lost_before));
+    read(12'h214, failures_after);
+    read(12'h220, used_after);
+    nct_report::note($sformatf("stream of %0d doorbells and %0d completion entries sent: %0d of %0d entries installed (%0d failed), %0d events dropped at the FIFO, %0d lost at the lookup queue",
+                               CYCLES / 4, completions, used_after - used_before, entries,
+                               failures_after - failures_before, dropped_after - dropped_before,
+                               lost_after - lost_before));
     if (dropped_after != dropped_before || lost_after != lost_before) begin
-      nct_report::fail($sformatf("PRP list of %0d entries in a stream of 0.75 events a ns: %0d events dropped at the FIFO and %0d lost at the lookup queue, the model gives none",
-                                 entries, dropped_after - dropped_before, lost_after - lost_before));
+      nct_report::fail($sformatf("PRP list of %0d entries in a stream of 0.75 events a ns: %0d of %0d entries installed, %0d events dropped at the FIFO and %0d lost at the lookup queue, the model gives none",
+                                 entries, used_after - used_before, entries, dropped_after - dropped_before,
+                                 lost_after - lost_before));
       return;
     end
 
