@@ -669,6 +669,14 @@ class nct_ref_model;
         tags[i].state = TAG_NONE;
   endfunction
 
+  // Take a queue's count of read data events over a stretch from the block, for reads that met their page's
+  // install and so may count or not. The model gave model_reads events of the given size.
+  function void recount_reads(int q, int model_reads, int block_reads, int bytes);
+    events_written += 32'(block_reads - model_reads);
+    events += 32'(block_reads - model_reads);
+    queues[q].read_bytes += 32'((block_reads - model_reads) * bytes);
+  endfunction
+
   // ---------------------------------------------------------------- FIFO
 
   function void set_hold(bit value);

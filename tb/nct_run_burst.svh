@@ -179,6 +179,7 @@ class nct_run_burst extends nct_env;
     held_doorbell_runs();
     held_list_tails();
     full_rate();
+    reads_during_installs();
   endtask
 
   // Hold a run of 15 SQ doorbells and a one-entry fetch completion in the downstream queues behind older
@@ -437,6 +438,174 @@ class nct_run_burst extends nct_env;
     host.complete(single, 1);
     host.ring_cq(1);
     settle();
+  endtask
+
+  // A write's PRP list of 31 entries completes while the device reads at five per four beats: seven reads of
+  // every eight go to four installed pages of queue 1 in turn, the eighth to the next of the list's pages. The
+  // batches of map writes that install the list must lose no read at the lookup queue, and no event at the
+  // FIFO. The list's completion starts at several offsets from the first read, once with a second list behind
+  // it. A first round sends the eighth reads to pages that nobody installs.
+  task reads_during_installs();
+    nct_command reader = host.command(1, host.cid(1), 8'h01, LAYOUT_SGL_BLOCK, 8, 512, 0);
+    nct_command single [$];
+    int offsets [5] = '{-8, 16, 48, 104, 152};
+
+    single.push_back(reader);
+    fetch_each(single);
+    settle();
+
+    read_round(reader, 0, 0, 0);
+    foreach (offsets[i])
+      read_round(reader, 1, offsets[i], 0);
+    read_round(reader, 2, 0, 40);
+
+    host.complete(single, 1);
+    host.ring_cq(1);
+    settle();
+  endtask
+
+  // Send 400 reads, with the completions of the given number of queue 2 lists at the given link cycles from
+  // the first read, and check what the block counted
+  task read_round(nct_command reader, int lists, int first_at, int second_at);
+    localparam int READS = 400;
+    nct_command writers [$];
+    nct_command fetched [$];
+    nct_tlp completions [$];
+    nct_tlp reads [$];
+    bit [63:0] pages [$];
+    bit [31:0] none [$];
+    bit [11:0] counted [4] = '{12'h114, 12'h110, 12'h860, 12'h8A0};
+    bit [31:0] first_counts [4];
+    bit [31:0] last_counts [4];
+    bit [31:0] model_bytes;
+    bit [7:0] list_tags [$];
+    longint unsigned start;
+    longint unsigned installed;
+    int eighth_reads = 0;
+    int late_reads = 0;
+    int counted_reads;
+    string what;
+
+    // Fetch the writes and issue the reads of their lists, whose completions are held back
+    for (int k = 0; k < lists; k++) begin
+      writers.push_back(host.command(2, host.cid(2), 8'h01, LAYOUT_PRP, 32, 512, 0));
+      fetched.push_back(writers[k]);
+    end
+    fetch_each(fetched);
+    settle();
+    foreach (writers[k]) begin
+      bit [31:0] words [$];
+      nct_tlp request;
+      list_tags.push_back(8'(host.tag()));
+      for (int i = 0; i < writers[k].list_bytes[0] / 4; i++)
+        words.push_back(host.read_dw(writers[k].list_address[0] + 64'(4 * i)));
+      request = nct_tlp::memory(1, 0, writers[k].list_address[0], writers[k].list_bytes[0] / 4, list_tags[k],
+                                none);
+      link.send(request);
+      settle_link();
+      host.answer(request, list_tags[k], writers[k].list_address[0], writers[k].list_bytes[0], 0, words);
+      completions.push_back(link.pending[0].pop_back());
+      for (int i = 1; i <= 31; i++)
+        pages.push_back(writers[k].data_address[i]);
+    end
+    if (lists == 0)
+      for (int i = 0; i < 31; i++)
+        pages.push_back({8'h00, host.new_page(0), 12'h000});
+    what = (lists == 0) ? "reads with no install" :
+           (lists == 1) ? $sformatf("reads during a list's installs, its completion %0d cycles from the first read",
+                                    first_at) :
+           $sformatf("reads during two lists' installs, their completions %0d and %0d cycles from the first read",
+                     first_at, second_at);
+    foreach (counted[i])
+      read(counted[i], first_counts[i]);
+    model_bytes = model.queues[2].read_bytes;
+
+    // Queue the reads, two a beat at most, and the list completions among them
+    link.requests_per_beat = 2;
+    start = link.cycle + 40;
+    foreach (completions[k]) begin
+      completions[k].after = null;
+      completions[k].not_before = start + longint'((k == 0) ? first_at : second_at);
+      link.send(completions[k]);
+    end
+    for (int i = 0; i < READS; i++) begin
+      bit [63:0] address;
+      int read_tag = host.tag();
+      nct_tlp request;
+      while (8'(read_tag) inside {list_tags})
+        read_tag = host.tag();
+      if (i % 8 == 7) begin
+        address = {pages[eighth_reads % pages.size()][63:12], 12'(512 * ((eighth_reads / pages.size()) % 8))};
+        eighth_reads++;
+      end else begin
+        int own = i - i / 8;
+        address = {reader.data_address[own % 4][63:12], 12'(512 * ((own / 4) % 8))};
+      end
+      request = nct_tlp::memory(1, 0, address, 128, 8'(read_tag), none);
+      request.not_before = start + longint'(4 * i / 5);
+      link.send(request);
+      if (i % 8 == 7)
+        reads.push_back(request);
+    end
+    fork
+      settle_link();
+      if (lists > 0)
+        watch_installs(completions, installed);
+    join
+    link.requests_per_beat = 1;
+
+    // Nothing may be lost, and every read of queue 1 counts
+    foreach (counted[i])
+      read(counted[i], last_counts[i]);
+    counted_reads = int'((last_counts[3] - first_counts[3]) / 512);
+    if (lists > 0)
+      foreach (reads[i])
+        if (reads[i].start_cycle > installed)
+          late_reads++;
+    nct_report::note($sformatf("%s: %0d of %0d reads lost at the lookup queue, %0d events dropped at the FIFO, queue 1's READ_BYTES %0d of %0d, %0d of queue 2's %0d reads counted (%0d after every install)",
+                               what, last_counts[0] - first_counts[0], READS, last_counts[1] - first_counts[1],
+                               last_counts[2] - first_counts[2], 512 * (READS - eighth_reads), counted_reads,
+                               (lists > 0) ? eighth_reads : 0, late_reads));
+    if (last_counts[0] != first_counts[0] || last_counts[1] != first_counts[1]
+        || last_counts[2] - first_counts[2] != 32'(512 * (READS - eighth_reads)))
+      nct_report::fail($sformatf("%s: LOOKUP_DROPS +%0d, EVENTS_DROPPED +%0d, queue 1's READ_BYTES %0d of %0d",
+                                 what, last_counts[0] - first_counts[0], last_counts[1] - first_counts[1],
+                                 last_counts[2] - first_counts[2], 512 * (READS - eighth_reads)));
+
+    // A read of queue 2's page counts if the page was installed before it, and may count while it installs
+    if (lists == 0 && last_counts[3] != first_counts[3])
+      nct_report::fail($sformatf("%s: queue 2's READ_BYTES moved by %0d", what, last_counts[3] - first_counts[3]));
+    if (lists > 0 && ((last_counts[3] - first_counts[3]) % 512 != 0 || counted_reads < late_reads
+                      || counted_reads > eighth_reads))
+      nct_report::fail($sformatf("%s: queue 2's READ_BYTES moved by %0d, not 512 for each of %0d to %0d reads",
+                                 what, last_counts[3] - first_counts[3], late_reads, eighth_reads));
+    model.recount_reads(2, int'((model.queues[2].read_bytes - model_bytes) / 512), counted_reads, 512);
+    settle();
+    for (int i = 0; i < 4; i++)
+      check(counted[i]);
+    check(12'h214);
+    check(12'h220);
+
+    host.complete(writers, 1);
+    host.ring_cq(2);
+    settle();
+  endtask
+
+  // Poll MAP_USED once the list completions have gone, and give the link cycle by which the map held every
+  // page of the lists
+  task watch_installs(nct_tlp completions [$], output longint unsigned installed);
+    bit [31:0] value;
+    installed = '1;
+    foreach (completions[k])
+      while (!completions[k].sent)
+        lnk_cycles(1);
+    for (int i = 0; i < 40; i++) begin
+      read(12'h220, value);
+      if (value == model.map_used) begin
+        installed = link.cycle;
+        return;
+      end
+    end
   endtask
 
   // Compare the move of CACHE_HITS since the given counts with the model's
