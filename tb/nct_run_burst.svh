@@ -174,6 +174,8 @@ class nct_run_burst extends nct_env;
     count_past_16_bits();
     small_tlp_bursts();
     pages_in_turn();
+    if ($test$plusargs("pages_in_turn_16"))
+      sixteen_pages_in_turn();
     for (int round = 0; round < 2; round++)
       cached_pages_rewritten();
     held_doorbell_runs();
@@ -434,6 +436,59 @@ class nct_run_burst extends nct_env;
     if (hits_after - hits_before != model.cache_hits - model_hits)
       nct_report::fail($sformatf("CACHE_HITS moved by %0d over reads of eight pages in turn, the model gives %0d",
                                  hits_after - hits_before, model.cache_hits - model_hits));
+
+    host.complete(single, 1);
+    host.ring_cq(1);
+    settle();
+  endtask
+
+  // Runs of 32, 64 and 128 reads of sixteen pages in turn at five per four beats, each from an empty lookup
+  // queue, must lose nothing. Every read needs a map read, and the map's single read port makes one a cycle,
+  // so the run of 128 overflows the queue. The phase runs only with +pages_in_turn_16.
+  task sixteen_pages_in_turn();
+    nct_command reader = host.command(1, host.cid(1), 8'h01, LAYOUT_SGL_BLOCK, 16, 512, 0);
+    nct_command single [$];
+    int lengths [3] = '{32, 64, 128};
+
+    single.push_back(reader);
+    fetch_each(single);
+    settle();
+
+    foreach (lengths[r]) begin
+      bit [31:0] none [$];
+      bit [31:0] lost_before;
+      bit [31:0] lost_after;
+      bit [31:0] bytes_before;
+      bit [31:0] bytes_after;
+      longint unsigned start;
+
+      // Send the run, page i % 16 at offset 512 x (i / 16 % 8)
+      read(12'h114, lost_before);
+      read(12'h860, bytes_before);
+      link.requests_per_beat = 2;
+      start = link.cycle + 20;
+      for (int i = 0; i < lengths[r]; i++) begin
+        bit [63:0] address = {reader.data_address[i % 16][63:12], 12'(512 * ((i / 16) % 8))};
+        nct_tlp request = nct_tlp::memory(1, 0, address, 128, 8'(host.tag()), none);
+        request.not_before = start + longint'(4 * i / 5);
+        link.send(request);
+      end
+      settle_link();
+      link.requests_per_beat = 1;
+
+      // Nothing may be lost at the lookup queue
+      read(12'h114, lost_after);
+      read(12'h860, bytes_after);
+      nct_report::note($sformatf("%0d reads of sixteen pages in turn: %0d lost at the lookup queue, READ_BYTES %0d of %0d",
+                                 lengths[r], lost_after - lost_before, bytes_after - bytes_before, 512 * lengths[r]));
+      if (lost_after != lost_before || bytes_after - bytes_before != 32'(512 * lengths[r]))
+        nct_report::fail($sformatf("%0d reads of sixteen pages in turn at five per four beats: LOOKUP_DROPS +%0d, queue 1's READ_BYTES %0d of %0d",
+                                   lengths[r], lost_after - lost_before, bytes_after - bytes_before,
+                                   512 * lengths[r]));
+      settle();
+      check(12'h114);
+      check(12'h860);
+    end
 
     host.complete(single, 1);
     host.ring_cq(1);
