@@ -205,10 +205,11 @@ The page-map collision check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make map-check`` binds a checker into the page map of ``rtl/`` and fails if
-any of the twelve testbench runs reads a set in the core cycle that writes it,
-or less than a link cycle after the write. ``make map-check-fault`` runs the
-same check on a copy whose map writer leaves a wrapped batch's entries out of
-``map_batch_valid``, and passes only if the check flags a collision there.
+any of the twelve testbench runs reads a word (one way of a set) in the core
+cycle that writes it, or less than a link cycle after the write.
+``make map-check-fault`` runs the same check on a copy whose map writer leaves
+a wrapped batch's entries out of ``map_batch_ways``, and passes only if the
+check flags a collision there.
 
 The unknown-state check
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -286,8 +286,8 @@ Submission entry
   Install requests wait in a queue of 16, which never refuses one. While the
   queue is short of room, the core holds the next submission entry, PRP or
   SGL event, and every event behind it, until the map writer has taken enough
-  requests. The writer installs a page in about 3.4 ns, so a PRP list in one
-  completion holds the core for about 3.4 ns for each entry beyond 16, and the
+  requests. The writer installs a page in about 3.5 ns, so a PRP list in one
+  completion holds the core for about 3.5 ns for each entry beyond 16, and the
   event FIFO takes what arrives meanwhile.
 
 PRP and SGL events
@@ -523,12 +523,15 @@ Where requests meet
 * Back-to-back completions that fall in one histogram bin: both are counted.
 * An APB read of a histogram bin in the cycle that the bin is updated returns
   the value before or after the update; the order is free.
-* A page-map install and a lookup of the same set: the lookup waits for the
-  whole batch of writes that holds the install, so it sees every write of the
-  batch to that set or none of them.
+* A page-map install and a lookup of the same set: a lookup during the batch
+  of writes that holds the install is not held back. It sees none of the
+  batch's writes to that set, and from the cycle after the link side samples
+  the batch it takes the ways being written as empty. A lookup issued more
+  than a cycle after the grant falls sees all of them.
 * A fill of the page cache and a batch of writes to the page's set: a result
-  read before the batch fills no entry, and an entry emptied by the batch is
-  refilled only in its turn.
+  that leaves while the batch holds the set, or that was read with ways left
+  out, fills no entry, and an entry emptied by the batch is refilled only in
+  its turn.
 * Two installs of the same data page for different commands: the first holds
   it. Two lists in one page each hold an entry.
 

@@ -262,15 +262,23 @@ the issue stage only masks it with the entries' valid bits. The second is
 issued with the first when neither carries completion entries and the second
 needs no read of the ways and no tag-log entry, and its result travels beside
 the first, so cache hits are answered two per cycle. A request that finds the
-queue full is dropped and counted, which leaves its tag unknown. A batch of
-map writes from the core holds back lookups into the sets being written from
-the cycle in which the link side samples them until the grant falls. It drops
-the cache entries of those sets in that cycle, and a result read before the
-writes fills no entry. A lookup into such a set therefore waits for the whole
-batch and sees every write of the batch to that set or none of them. An
+queue full is dropped and counted, which leaves its tag unknown.
+
+A batch of map writes from the core never holds a lookup back. Each way is a
+macro of its own, so only the words being written need protection. From the
+cycle after the link side samples a batch until the grant falls, a lookup
+reads only the ways of its set that the batch does not write, with the read
+enable of each way's macro, and takes the written ways as empty (no hit, not
+chosen). A lookup during a batch therefore sees its set without the ways being
+written, the same for every write of the batch to that set. The head register
+compares its set with the batch's sets and ways as it is loaded and again in
+every cycle that it waits, so the issue stage takes the held ways from a
+register, one cycle after the batch is sampled or ends. While the batch is
+held, the cache entries of its sets are dropped, and a result fills no entry
+if its set is held when it leaves or if it was read with ways left out. An
 emptied entry is not refilled ahead of the other entries, since fills keep
-taking the oldest filled entry. Two writes to one set within a batch are
-written in buffer order, and no lookup of that set comes between them.
+taking the oldest filled entry. Two writes to one word within a batch are
+written in buffer order, and no lookup reads the word between them.
 
 Requests to eight pages or fewer in turn are therefore answered at up to two
 per cycle, faster than the link carries MRds (1.57 per ns at most). Requests
@@ -345,8 +353,7 @@ four entries gives four events at most, like a write of four. With the stream
 of 0.75 events per ns in the testbench, these cases also need no more than 9
 places. Upstream requests that come faster than one per cycle back up in the
 lookup queue and make the wait longer. A walk's events that then find the
-queue full are dropped and counted. So does a lookup into a set that a batch
-of map writes holds (see Page-map entries and writes).
+queue full are dropped and counted.
 
 Upstream events wait for the downstream direction only behind a walked
 completion, which the reservation covers, because a downstream TLP reaches the
@@ -413,13 +420,14 @@ reaches the map, and it goes on classifying traffic until then. A queue's
 its batch has fallen.
 
 The buffered writes reach the map in batches. Whenever the buffer holds writes
-and no batch is open, the writer copies the sets of every buffered write into
-registers of their own and raises its request. The link side samples the sets
-when it first sees the synchronized request, and from that cycle it holds
-back lookups into them and drops their cached results. It grants once no read
-of those sets is in flight. The writer then writes the batch, one entry per
-core cycle in which it sees the grant, and drops the request. The sets stay in
-their registers until the grant falls.
+and no batch is open, the writer copies the set and the way mask of every
+buffered write into registers of their own and raises its request. The link
+side samples these (set, ways) pairs when it first sees the synchronized
+request, and lookups leave out the written ways from the next cycle on (see
+Units). A read issued before then may have read a word that the batch writes,
+so the link side grants only once no such read is in flight. The writer then
+writes the batch, one entry per core cycle in which it sees the grant, and
+drops the request. The pairs stay in their registers until the grant falls.
 
 The writer raises a request only after its previous request has been low for
 8 core cycles (9.4 ns) and it sees the grant low. A link or core reset can end
@@ -428,25 +436,18 @@ then still grant the old request for up to 4 ``lnk_clk`` cycles, which the
 grant's synchronizer takes 3 ``cor_clk`` cycles to pass on (7.5 ns in all). The
 wait lets that grant end first, so the link side always sees the request low
 and samples the new batch's sets. Preparation goes on meanwhile, so the next
-batch collects while one is written. A batch of eight costs about 27 ns: about
-3 ns until the link side samples the request, up to 2 ns for reads in flight,
-3.5 ns until the writer sees the grant, 9.4 ns of writes and the 9.4 ns wait.
-Over a long list the batches therefore set the rate, about 3.4 ns a page, and
-the two core cycles of preparation do not. This is an estimate from the
+batch collects while one is written. A batch of eight costs about 28 ns: about
+3 ns until the link side samples the request, 1 ns to compare the held ways,
+up to 2 ns for reads issued before then, 3.5 ns until the writer sees the
+grant, 9.4 ns of writes and the 9.4 ns wait. Over a long list the batches
+therefore set the rate, about 3.5 ns a page, and the two core cycles of
+preparation do not. This is an estimate from the
 synchronizers' depths, not a measurement. After a core reset the sweep frees
 every slot under one grant, while the link side holds every set and takes
 every lookup as a miss.
 
-A lookup into a set that a batch holds waits at the head of the lookup queue
-from the sampling cycle until the link side sees the request fall, about
-8.5 + 1.2 n ns for a batch of n writes (18 ns for eight), and every request behind
-it waits too, because results leave in request order. A device that reads the
-pages being installed at more than one request per cycle can fill the lookup
-queue in that time, and a walk held behind such a request can overflow the
-downstream queue. Neither is covered by a test.
-
 While a list's pages install, the dispatch holds the list's later events at
-the install queue's room flag, for about 3.4 ns for each list entry beyond
+the install queue's room flag, for about 3.5 ns for each list entry beyond
 the 16 that the install queue takes (the estimate above). The map run completes lists of 31 and 64
 entries inside a stream of 0.75 events per ns and checks that no event is
 lost.
@@ -586,8 +587,8 @@ buffers. The single-port macros have no mask.
 A word of a two-clock macro is never read while the other clock writes it. The
 FIFO reads only words whose write pointer has been synchronized, and the page
 map uses its write handshake. A checker bound into the page map flags a read of
-a set in the core cycle that writes it or less than a link cycle after, through
-all twelve testbench runs (``make map-check``).
+a word (one way of a set) in the core cycle that writes it or less than a link
+cycle after, through all twelve testbench runs (``make map-check``).
 
 Release 1.2 gates each macro clock pin with the port's own enable, because
 the kit's views charge energy on every clock edge whatever the enables, and
@@ -1203,17 +1204,13 @@ Limitations
   installed it. The device's data on it counts for the first command's queue,
   and after the first command completes it counts for neither.
 * A PRP list in one completion holds the core's later events while its pages
-  install, for about 3.4 ns for each entry beyond 16 (see Page-map entries and
+  install, for about 3.5 ns for each entry beyond 16 (see Page-map entries and
   writes). Under a dense stream of events a long enough list can fill the
   FIFO, which then drops events (with a gap record), and data that the device
   moves to a page before its install is not counted.
 * Device requests to more than eight pages in turn are answered at one per
   cycle, the limit of the map's read port, and a stream of them faster than
   that is lost in part at the lookup queue (see Units).
-* A lookup into a set that a batch of map writes holds stops the lookup queue
-  for up to about 18 ns (see Page-map entries and writes), so device requests
-  to pages being installed can be lost at the lookup queue, and a walk behind
-  them at its queue, at rates that lose nothing otherwise.
 * Chained PRP lists are not followed. The last entry of a list page is taken as
   a data page.
 * At most four completion entries in one write are traced. Further entries are

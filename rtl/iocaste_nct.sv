@@ -215,8 +215,8 @@ module iocaste_nct #(
   logic [3:0]  map_wr_way;
   logic [6:0]  map_wr_set;
   logic [63:0] map_wr_data;
-  logic [7:0][6:0] map_batch_set;
-  logic [7:0]  map_batch_valid;
+  logic [nct_pkg::MAP_BATCH-1:0][6:0] map_batch_set;
+  logic [nct_pkg::MAP_BATCH-1:0][3:0] map_batch_ways;
   logic        map_ready;
 
   // Event FIFO
@@ -261,7 +261,7 @@ module iocaste_nct #(
     .map_wr_set   (map_wr_set),
     .map_wr_data  (map_wr_data),
     .map_batch_set(map_batch_set),
-    .map_batch_valid(map_batch_valid),
+    .map_batch_ways(map_batch_ways),
     .map_ready    (map_ready),
     .evt_wr_valid (evt_wr_valid),
     .evt_wr_addr  (evt_wr_addr),
@@ -311,7 +311,7 @@ module iocaste_nct #(
     .map_wr_set    (map_wr_set),
     .map_wr_data   (map_wr_data),
     .map_batch_set (map_batch_set),
-    .map_batch_valid(map_batch_valid),
+    .map_batch_ways(map_batch_ways),
     .map_ready     (map_ready),
     .trc_valid     (trc_valid),
     .trc_ready     (trc_ready),

@@ -13,8 +13,8 @@ module nct_map_writer
   output logic [3:0]                  map_wr_way,
   output logic [6:0]                  map_wr_set,
   output logic [63:0]                 map_wr_data,
-  output logic [7:0][6:0]             map_batch_set,
-  output logic [7:0]                  map_batch_valid,
+  output logic [MAP_BATCH-1:0][6:0]   map_batch_set,
+  output logic [MAP_BATCH-1:0][3:0]   map_batch_ways,
   output logic                        map_ready,
 
   input  logic                        request_valid,
@@ -62,7 +62,8 @@ module nct_map_writer
   localparam int OWNERS = QUEUE_OWNER + 32;
   localparam int OWNER_BITS = CMD_BITS;
   localparam int INDEX_BITS = QUEUE_PAIRS > 1 ? $clog2(QUEUE_PAIRS) : 1;
-  localparam int BUFFER = 8;
+  localparam int BUFFER = MAP_BATCH;
+  localparam int PLACE_BITS = $clog2(BUFFER);
 
   // Page tag kept in the spare context words, from page bits 43 to 7; exact below page 2^23
   function automatic logic [15:0] page_tag(input logic [PAGE_BITS-8:0] upper);
@@ -142,9 +143,9 @@ module nct_map_writer
   logic [BUFFER-1:0][6:0] buffer_set;
   map_entry_t [BUFFER-1:0] buffer_entry;
   logic [BUFFER-1:0]      buffer_fresh;
-  logic [2:0]             buffer_head;
-  logic [2:0]             buffer_tail;
-  logic [3:0]             buffer_count;
+  logic [PLACE_BITS-1:0]  buffer_head;
+  logic [PLACE_BITS-1:0]  buffer_tail;
+  logic [PLACE_BITS:0]    buffer_count;
   logic [BUFFER-1:0]      buffer_held;
   logic                   buffer_room;
   logic                   push;
@@ -154,16 +155,16 @@ module nct_map_writer
   logic                   push_fresh;
   logic                   pop;
 
-  assign buffer_room = buffer_count != 4'(BUFFER) || pop;
+  assign buffer_room = buffer_count != (PLACE_BITS+1)'(BUFFER) || pop;
 
-  // Take each place's distance from the head modulo 8 before the compare, so that a batch that wraps
-  // past the last place lists every set
-  logic [BUFFER-1:0][2:0] buffer_distance;
+  // Take each place's distance from the head modulo the buffer size before the compare, so that a batch
+  // that wraps past the last place lists every set
+  logic [BUFFER-1:0][PLACE_BITS-1:0] buffer_distance;
 
   always_comb begin
     for (int index = 0; index < BUFFER; index++) begin
-      buffer_distance[index] = 3'(index) - buffer_head;
-      buffer_held[index] = 4'(buffer_distance[index]) < buffer_count;
+      buffer_distance[index] = PLACE_BITS'(index) - buffer_head;
+      buffer_held[index] = (PLACE_BITS+1)'(buffer_distance[index]) < buffer_count;
     end
   end
 
@@ -353,18 +354,18 @@ module nct_map_writer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      buffer_head <= 3'd0;
-      buffer_tail <= 3'd0;
-      buffer_count <= 4'd0;
+      buffer_head <= '0;
+      buffer_tail <= '0;
+      buffer_count <= '0;
     end else begin
-      buffer_head <= buffer_head + 3'(pop);
-      buffer_tail <= buffer_tail + 3'(push);
-      buffer_count <= buffer_count + 4'(push) - 4'(pop);
+      buffer_head <= buffer_head + PLACE_BITS'(pop);
+      buffer_tail <= buffer_tail + PLACE_BITS'(push);
+      buffer_count <= buffer_count + (PLACE_BITS+1)'(push) - (PLACE_BITS+1)'(pop);
     end
   end
 
-  // Write handshake. A batch is every buffered write when the request rises, and its sets stay in
-  // registers for the link side until the grant falls. The writes start in the cycle that the grant
+  // Write handshake. A batch is every buffered write when the request rises, and its sets and ways
+  // stay in registers for the link side until the grant falls. The writes start in the cycle that the grant
   // is seen. After a reset the sweep frees every slot under one grant, while the link side holds
   // every set.
   //
@@ -396,26 +397,26 @@ module nct_map_writer
   } hand_state_t;
 
   hand_state_t hand_state;
-  logic [3:0]  batch_left;
+  logic [PLACE_BITS:0] batch_left;
   logic [8:0]  sweep_slot;
   logic        raise;
   logic        writing;
   logic        writes_pending;
 
-  assign raise = map_ready && buffer_count != 4'd0 && quiet
+  assign raise = map_ready && buffer_count != '0 && quiet
                  && (hand_state == HAND_IDLE || hand_state == HAND_RELEASE);
   assign writing = hand_state == HAND_REQUEST && grant;
   assign pop = writing && map_ready;
-  assign writes_pending = buffer_count != 4'd0 || hand_state != HAND_IDLE;
+  assign writes_pending = buffer_count != '0 || hand_state != HAND_IDLE;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hand_state <= HAND_LOW;
       map_wr_req <= 1'b0;
       map_ready <= 1'b0;
-      map_batch_valid <= '0;
+      map_batch_ways <= '0;
       sweep_slot <= 9'd0;
-      batch_left <= 4'd0;
+      batch_left <= '0;
     end else begin
       case (hand_state)
         HAND_LOW:
@@ -431,8 +432,8 @@ module nct_map_writer
               hand_state <= HAND_RELEASE;
             end
           end else if (writing) begin
-            batch_left <= batch_left - 4'd1;
-            if (batch_left == 4'd1) begin
+            batch_left <= batch_left - 1'b1;
+            if (batch_left == (PLACE_BITS+1)'(1)) begin
               map_wr_req <= 1'b0;
               hand_state <= HAND_RELEASE;
             end
@@ -447,7 +448,8 @@ module nct_map_writer
       endcase
       if (raise) begin
         map_wr_req <= 1'b1;
-        map_batch_valid <= buffer_held;
+        for (int index = 0; index < BUFFER; index++)
+          map_batch_ways[index] <= buffer_held[index] ? buffer_ways[index] : 4'd0;
         batch_left <= buffer_count;
         hand_state <= HAND_REQUEST;
       end

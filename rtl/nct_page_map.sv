@@ -13,8 +13,8 @@ module nct_page_map
   input  logic [3:0]            map_wr_way,
   input  logic [6:0]            map_wr_set,
   input  logic [63:0]           map_wr_data,
-  input  logic [7:0][6:0]       map_batch_set,
-  input  logic [7:0]            map_batch_valid,
+  input  logic [MAP_BATCH-1:0][6:0] map_batch_set,
+  input  logic [MAP_BATCH-1:0][3:0] map_batch_ways,
   input  logic                  map_ready,
   // Requests, in order
   input  logic [1:0]            request_valid,
@@ -133,8 +133,9 @@ module nct_page_map
   localparam logic [1:0] KIND_MISS = 2'd2;
 
   localparam logic [1:0] HOLD_IDLE = 2'd0;
-  localparam logic [1:0] HOLD_WAIT = 2'd1;
-  localparam logic [1:0] HOLD_GRANT = 2'd2;
+  localparam logic [1:0] HOLD_SAMPLE = 2'd1;
+  localparam logic [1:0] HOLD_WAIT = 2'd2;
+  localparam logic [1:0] HOLD_GRANT = 2'd3;
 
   // Request queue
   waiting_t [QUEUE_DEPTH-1:0] entries;
@@ -159,10 +160,12 @@ module nct_page_map
   logic                       request_sync;
   logic                       ready_sync;
   logic [1:0]                 hold_state;
-  logic [7:0][6:0]            hold_set;
-  logic [7:0]                 hold_valid;
+  logic [MAP_BATCH-1:0][6:0]  hold_set;
+  logic [MAP_BATCH-1:0][3:0]  hold_ways;
   logic                       hold_all;
   logic                       hold_active;
+  logic                       hold_sample;
+  logic                       hold_current;
   logic                       in_flight;
 
   // Page cache, filled oldest first
@@ -198,17 +201,20 @@ module nct_page_map
   logic [4:0]                 waiting;
   logic                       head_miss;
   logic                       head_cached;
-  logic                       head_blocked;
+  logic [3:0]                 head_held;
   logic                       next_miss;
   logic                       next_cached;
   logic                       issue;
   logic                       issue_next;
   logic                       read_enable;
+  logic [3:0]                 way_read;
 
   // Read stage, during the macro output cycle
   logic                       read_valid;
   request_t                   read_request;
   logic [1:0]                 read_kind;
+  logic [3:0]                 read_held;
+  logic                       read_current;
   cached_t                    read_cached;
   logic                       read_filled;
   logic                       read_second_valid;
@@ -227,6 +233,8 @@ module nct_page_map
   logic                       stage_valid;
   request_t                   stage_request;
   logic [1:0]                 stage_kind;
+  logic                       stage_masked;
+  logic                       stage_current;
   logic                       stage_filled;
   way_result_t [3:0]          stage_ways;
   logic [3:0]                 stage_chosen;
@@ -394,24 +402,35 @@ module nct_page_map
   );
 
   assign hold_active = hold_state != HOLD_IDLE;
+  assign hold_sample = hold_state == HOLD_IDLE && request_sync;
 
-  // Whether a set is one of those being written
-  function automatic logic set_held(input logic [6:0] set);
-    logic listed;
-    listed = 1'b0;
-    for (int index = 0; index < 8; index++)
-      if (hold_valid[index] && hold_set[index] == set)
-        listed = 1'b1;
-    set_held = hold_active && (hold_all || listed);
+  // Ways of a set that the sampled batch writes
+  function automatic logic [3:0] held_ways(input logic [6:0] set);
+    logic [3:0] ways;
+    ways = 4'd0;
+    for (int index = 0; index < MAP_BATCH; index++)
+      if (hold_set[index] == set)
+        ways = ways | hold_ways[index];
+    if (hold_all)
+      ways = 4'hF;
+    held_ways = hold_active ? ways : 4'd0;
   endfunction
 
+  function automatic logic set_held(input logic [6:0] set);
+    set_held = |held_ways(set);
+  endfunction
+
+  // The head's held ways are compared one cycle after the batch is sampled, so a read issued before then
+  // counts as in flight until it leaves, whatever it read. The grant waits for every such read.
+  assign hold_current = hold_state == HOLD_WAIT || hold_state == HOLD_GRANT;
+
   always_comb begin
-    in_flight = (read_valid && read_kind == KIND_READ && set_held(read_request.set))
-             || (stage_valid && stage_kind == KIND_READ && set_held(stage_request.set));
+    in_flight = (read_valid && read_kind == KIND_READ && !read_current)
+             || (stage_valid && stage_kind == KIND_READ && !stage_current);
   end
 
-  // The batch's sets are sampled once the synchronized request is seen, and the core holds them until
-  // the grant falls
+  // The batch's sets and ways are sampled once the synchronized request is seen, and the core holds them
+  // until the grant falls
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_state <= HOLD_IDLE;
@@ -420,11 +439,17 @@ module nct_page_map
       case (hold_state)
         HOLD_IDLE: begin
           if (request_sync) begin
-            hold_state <= HOLD_WAIT;
+            hold_state <= HOLD_SAMPLE;
             hold_set <= map_batch_set;
-            hold_valid <= map_batch_valid;
+            hold_ways <= map_batch_ways;
             hold_all <= !ready_sync;
           end
+        end
+        HOLD_SAMPLE: begin
+          if (!request_sync)
+            hold_state <= HOLD_IDLE;
+          else
+            hold_state <= HOLD_WAIT;
         end
         HOLD_WAIT: begin
           if (!request_sync) begin
@@ -453,22 +478,29 @@ module nct_page_map
       .wr_data(map_wr_data),
       .wr_mask({64{1'b1}}),
       .rd_clk (clk),
-      .rd_en  (read_enable),
+      .rd_en  (way_read[way]),
       .rd_addr(head.set),
       .rd_data(way_data[way])
     );
   end
 
-  // Issue the oldest request: a forced miss, a cache hit or a read of all ways. The next request
-  // goes with it when neither has a slot and the next one needs no read of the ways and no tag-log
-  // entry, so that cache hits are answered two per cycle.
+  // Compare a request with the batch's sets as it enters the head register, and again in every cycle
+  // that it stays there, so the held ways follow a batch that is sampled or ends
+  always_ff @(posedge clk) begin
+    if (issue && next_valid && !issue_next)
+      head_held <= held_ways(next.set);
+    else if (kept == 2'd0 && loaded != 2'd0)
+      head_held <= held_ways(load_request[0].set);
+    else
+      head_held <= held_ways(head.set);
+  end
+
+  // Issue the oldest request: a forced miss, a cache hit or a read of the ways that no batch holds. The
+  // next request goes with it when neither has a slot and the next one needs no read of the ways and no
+  // tag-log entry, so that cache hits are answered two per cycle.
   assign head_miss = head.fields.force_miss || !ready_sync;
   assign head_hits = head_equal & cache_valid;
   assign head_cached = |head_hits;
-
-  always_comb begin
-    head_blocked = set_held(head.set);
-  end
 
   assign next_miss = next.fields.force_miss || !ready_sync;
   assign next_hits = next_equal & cache_valid & ~cache_tag_log;
@@ -487,9 +519,10 @@ module nct_page_map
   end
 
   assign read_advance = !stage_valid || result_take;
-  assign issue = !flush && head_valid && (!read_valid || read_advance) && (head_miss || head_cached || !head_blocked);
+  assign issue = !flush && head_valid && (!read_valid || read_advance);
   assign issue_next = issue && next_valid && !head.fields.has_slot && !next.fields.has_slot && (next_miss || next_cached);
   assign read_enable = issue && !head_miss && !head_cached;
+  assign way_read = read_enable ? ~head_held : 4'd0;
   assign cache_hits = 2'(issue && !head_miss && head_cached) + 2'(issue_next && !next_miss);
 
   always_ff @(posedge clk) begin
@@ -499,6 +532,13 @@ module nct_page_map
       read_valid <= 1'b1;
     else if (read_advance)
       read_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue)
+      read_current <= hold_current;
+    else if (hold_sample)
+      read_current <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -516,6 +556,7 @@ module nct_page_map
   always_ff @(posedge clk) begin
     if (issue) begin
       read_request <= head;
+      read_held <= head_held;
       read_cached <= head_result;
       read_filled <= cache_fill && fill_head_equal;
       if (head_miss)
@@ -527,14 +568,15 @@ module nct_page_map
     end
   end
 
-  // Compare every way against the page. The macro output holds while this stage waits.
+  // Compare every way read against the page. A held way is not read, and its macro output is ignored.
+  // The macro output holds while this stage waits.
   assign way_entry = way_data;
 
   // A list entry takes only reads at or above its start
   always_comb begin
     for (int way = 0; way < 4; way++) begin
       way_list[way] = way_entry[way].kind == ENTRY_PRP_LIST || way_entry[way].kind == ENTRY_SGL_LIST;
-      way_page[way] = way_entry[way].kind != ENTRY_FREE
+      way_page[way] = !read_held[way] && way_entry[way].kind != ENTRY_FREE
                       && way_entry[way].page_high == read_request.fields.page[PAGE_BITS-1:7];
       way_rank[way] = {way_list[way], way_entry[way].start};
       way_compare[way].hit = way_page[way]
@@ -577,6 +619,13 @@ module nct_page_map
   end
 
   always_ff @(posedge clk) begin
+    if (hold_sample)
+      stage_current <= 1'b0;
+    else if (read_valid && read_advance)
+      stage_current <= read_current;
+  end
+
+  always_ff @(posedge clk) begin
     if (flush)
       stage_valid <= 1'b0;
     else if (read_valid && read_advance)
@@ -589,6 +638,7 @@ module nct_page_map
     if (read_valid && read_advance) begin
       stage_request <= read_request;
       stage_kind <= read_kind;
+      stage_masked <= |read_held;
       stage_filled <= read_filled || (cache_fill && read_request.fields.page == fill_page);
       stage_ways <= way_compare;
       stage_chosen <= way_chosen;
@@ -634,12 +684,13 @@ module nct_page_map
   assign second_queue = stage_second.result.queue_index;
   assign second_aux = stage_second.result.aux;
 
-  // Keep each read result in the oldest filled entry unless its set is being written. A page with a
-  // list entry is never kept, because its result depends on the address within the page. A read whose
-  // page was filled after its issue fills nothing, so that a page has one entry at most.
+  // Keep each read result in the oldest filled entry unless its set is being written or it was read
+  // without the held ways. A page with a list entry is never kept, because its result depends on the
+  // address within the page. A read whose page was filled after its issue fills nothing, so that a page
+  // has one entry at most.
   always_comb begin
     cache_fill = result_take && stage_kind == KIND_READ && ready_sync && !stage_list_page && !stage_filled
-                 && !set_held(stage_request.set);
+                 && !stage_masked && !set_held(stage_request.set);
   end
 
   assign fill_result = {selected.hit, selected.page_class, selected.queue_index, selected.aux};

@@ -77,9 +77,9 @@ reason = "request, grant and sweep-done level of the page-map write handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_map_writer.map_batch_set", "u_core.u_map_writer.map_batch_valid"]
-to = ["u_link.u_page_map.hold_set", "u_link.u_page_map.hold_valid"]
-reason = "the sets of a batch of map writes and their valid bits, loaded as the request rises and held by the core until the grant falls, and taken by the link when its synchronized request is seen"
+from = ["u_core.u_map_writer.map_batch_set", "u_core.u_map_writer.map_batch_ways"]
+to = ["u_link.u_page_map.hold_set", "u_link.u_page_map.hold_ways"]
+reason = "the set and way mask of each write in a batch of map writes, loaded as the request rises and held by the core until the grant falls, and taken by the link when its synchronized request is seen"
 
 # Crossings: register access from APB
 [[crossing]]
