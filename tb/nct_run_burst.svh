@@ -613,9 +613,11 @@ class nct_run_burst extends nct_env;
     foreach (counted[i])
       read(counted[i], last_counts[i]);
     counted_reads = int'((last_counts[3] - first_counts[3]) / 512);
-    if (lists > 0)
+
+    // Count the reads after the last batch, whose grant falls a few cycles after its last write reaches the map
+    if (lists > 0 && installed != '1)
       foreach (reads[i])
-        if (reads[i].start_cycle > installed)
+        if (reads[i].start_cycle > installed + 16)
           late_reads++;
     nct_report::note($sformatf("%s: %0d of %0d reads lost at the lookup queue, %0d events dropped at the FIFO, queue 1's READ_BYTES %0d of %0d, %0d of queue 2's %0d reads counted (%0d after every install)",
                                what, last_counts[0] - first_counts[0], READS, last_counts[1] - first_counts[1],
