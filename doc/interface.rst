@@ -283,12 +283,13 @@ Submission entry
   installs its page as an SGL list page. Commands of other opcodes and of
   queue 0 install nothing, and neither does a command whose insert failed.
 
-  Install requests wait in a queue of 16, which never refuses one. While the
+  Install requests wait in a queue of 32, which never refuses one. While the
   queue is short of room, the core holds the next submission entry, PRP or
   SGL event, and every event behind it, until the map writer has taken enough
-  requests. The writer installs a page in about 3.5 ns, so a PRP list in one
-  completion holds the core for about 3.5 ns for each entry beyond 16, and the
-  event FIFO takes what arrives meanwhile.
+  requests. The writer installs a page every two ``cor_clk`` cycles (2.35 ns),
+  so a PRP list in one completion holds the core for about 2.35 ns for each
+  entry beyond 30, and the event FIFO takes what arrives meanwhile. Under a
+  stream of 0.75 events per ns, lists of up to about 108 entries lose nothing.
 
 PRP and SGL events
   The valid list entries of a PRP event are installed as data pages of the

@@ -227,13 +227,13 @@ Unit                     Domain     Job
                                     is short of room
 ``nct_sqe_parse``        cor        parses submission entries, PRP lists and SGL data-block
                                     descriptors, issues table inserts and page installs through
-                                    an install queue of 16 requests
+                                    an install queue of 32 requests
 ``nct_queue_ctx``        cor        hot fields (SQ tail and head, CQ tail, head and phase) and
                                     byte counts in flops, cold fields in the 64x256 macro
 ``nct_cmd_table``        cor        512 commands in two ways of 256 sets, one hash per way, one
                                     way per 256x128 macro, valid bits in flops, 32-entry overflow
                                     store in flops
-``nct_map_writer``       cor        prepares map writes into a buffer of 8 and writes them in
+``nct_map_writer``       cor        prepares map writes into a buffer of 16 and writes them in
                                     batches, each under one request and grant, keeps each slot's
                                     owner (command index and generation) in flops
 ``nct_latency_hist``     cor        256 saturating 32-bit bins, two per 64-bit word,
@@ -391,12 +391,15 @@ highest rank, the lower way on a tie, which the result stage selects. The
 page cache keeps no result of a page that holds a list entry, because that
 result depends on the address within the page.
 
-The parser queues install requests, one per pointer or descriptor, in 16
+The parser queues install requests, one per pointer or descriptor, in 32
 places. The dispatch loads an event that can bring requests only while the
 parser's registered room flag is set. The flag counts the queued requests,
-those being accepted and four for an event in the event register, and is set
-while they come to 8 or fewer. That leaves room for the event in the event
-register and the one being loaded, so the queue never refuses a request.
+those being accepted and four for an event in the event register. It is set
+while they come to 24 or fewer, which leaves room for the event in the event
+register and two more: the one being loaded as the flag is computed and the
+one loaded in the next cycle. After a cycle in which the flag was clear, no
+such event was loaded, so it is set while they come to 28 or fewer. The queue
+therefore never refuses a request.
 While the flag is clear, the dispatch reads no further event until the one at
 the macro output has been loaded. A completion entry therefore never waits
 behind a held event, and its latency stays as in the pipeline table.
@@ -405,7 +408,7 @@ The map writer prepares a page in two core cycles. It reads the set's tag word
 from the spare context words, chooses a way (a dead slot of the same page, else
 a free or dead slot), and in the next cycle writes the tag word back and sets
 the slot's state and owner in flops. The prepared write (way, set and entry)
-goes into a write buffer of 8 places. A list page is never a duplicate,
+goes into a write buffer of 16 places. A list page is never a duplicate,
 because each list in it gets its own entry, and a data or queue page whose tag
 matches a live slot is skipped. A completion marks its command's slots dead in
 the release engine, and a clean job clears the dead ways of one set with one
@@ -435,22 +438,36 @@ a grant before the link side sees the request fall, and the link side can
 then still grant the old request for up to 4 ``lnk_clk`` cycles, which the
 grant's synchronizer takes 3 ``cor_clk`` cycles to pass on (7.5 ns in all). The
 wait lets that grant end first, so the link side always sees the request low
-and samples the new batch's sets. Preparation goes on meanwhile, so the next
-batch collects while one is written. A batch of eight costs about 28 ns: about
-3 ns until the link side samples the request, 1 ns to compare the held ways,
-up to 2 ns for reads issued before then, 3.5 ns until the writer sees the
-grant, 9.4 ns of writes and the 9.4 ns wait. Over a long list the batches
-therefore set the rate, about 3.5 ns a page, and the two core cycles of
-preparation do not. This is an estimate from the
-synchronizers' depths, not a measurement. After a core reset the sweep frees
-every slot under one grant, while the link side holds every set and takes
-every lookup as a miss.
+and samples the new batch's sets. After a core reset the sweep frees every
+slot under one grant, while the link side holds every set and takes every
+lookup as a miss.
+
+Preparation goes on while a batch is written, so the next batch collects
+meanwhile. A batch of n writes takes about 15 + 1.18 n ns from one request to
+the next: about 7 ns until the writer sees the grant (the request's
+synchronizer, the sampling cycle, 1 ns to compare the held ways, the grant
+register and the grant's synchronizer), n core cycles of writes, and the wait
+of 8 core cycles, which begins with the last write. The writer prepares a
+page every 2.35 ns, so the batches keep up with preparation once 15 + 1.18 n
+is at most 2.35 n, from n = 13 on. The buffer must also take the writes
+prepared before a batch's writes begin (3 or 4 in 7 ns), so it has 16 places.
+Over a long list the batches then settle at about 13 writes every 30.6 ns, and
+preparation sets the writer's rate, 2.35 ns a page. The batches of the map
+run's list of 96 entries settle at exactly that.
 
 While a list's pages install, the dispatch holds the list's later events at
-the install queue's room flag, for about 3.5 ns for each list entry beyond
-the 16 that the install queue takes (the estimate above). The map run completes lists of 31 and 64
-entries inside a stream of 0.75 events per ns and checks that no event is
-lost.
+the install queue's room flag. The install queue takes about 30 of the list's
+entries, and the writer takes one more every 2.35 ns, so the hold lasts about
+2.35 (n - 30) ns for a list of n entries. The map run measures 79 ns for 64
+entries and 155 ns for 96. Meanwhile the stream of 0.75 events per ns in the
+map run fills the FIFO at about 0.68 entries per ns, because some completion
+entries leave in pairs. The FIFO's 124 free entries (four allow for the
+pointer synchronizers) therefore last 182 ns, the hold of a list of
+30 + 182 / 2.35 = 107 entries. In the testbench a list of 108 entries passes
+the stream without loss (the FIFO peaks at 124 entries), and a list of 112
+entries loses 2 events at the FIFO and 2 requests at the lookup queue. The map
+run passes lists of 31, 64 and 96 entries inside the stream and checks that no
+event is lost.
 
 Core pipeline
 ~~~~~~~~~~~~~
@@ -1204,10 +1221,11 @@ Limitations
   installed it. The device's data on it counts for the first command's queue,
   and after the first command completes it counts for neither.
 * A PRP list in one completion holds the core's later events while its pages
-  install, for about 3.5 ns for each entry beyond 16 (see Page-map entries and
-  writes). Under a dense stream of events a long enough list can fill the
-  FIFO, which then drops events (with a gap record), and data that the device
-  moves to a page before its install is not counted.
+  install, for about 2.35 ns for each entry beyond 30 (see Page-map entries
+  and writes). A stream of 0.75 events per ns passes lists of up to about 108
+  entries. A longer list, or a denser stream, fills the FIFO, which then drops
+  events (with a gap record), and data that the device moves to a page before
+  its install is not counted.
 * Device requests to more than eight pages in turn are answered at one per
   cycle, the limit of the map's read port, and a stream of them faster than
   that is lost in part at the lookup queue (see Units).

@@ -12,7 +12,7 @@ package nct_pkg;
   localparam int RECORD_BITS = 128;
   localparam int MAP_SETS = 128;
   localparam int MAP_WAYS = 4;
-  localparam int MAP_BATCH = 8;
+  localparam int MAP_BATCH = 16;
   localparam int TABLE_SETS = 256;
   localparam int OVERFLOW_ENTRIES = 32;
 

@@ -33,7 +33,7 @@ module nct_sqe_parse
   input  logic                  request_taken
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 32;
 
   typedef struct packed {
     logic [PAGE_BITS-1:0] page;
@@ -190,24 +190,30 @@ module nct_sqe_parse
   logic [CMD_BITS-1:0]   entry_command [DEPTH];
   logic [QUEUE_BITS-1:0] entry_queue [DEPTH];
   logic [DEPTH-1:0]      entry_valid;
-  logic [3:0]            head;
-  logic [3:0]            tail;
-  logic [4:0]            occupancy;
+  logic [4:0]            head;
+  logic [4:0]            tail;
+  logic [5:0]            occupancy;
   logic [2:0]            accepted;
   logic                  pop;
 
   // The core loads an event that can bring requests only while the room flag is set, so every
-  // request is accepted. The flag keeps room for two such events, the one in the core's event
-  // register and one more, and counts no pop, which keeps it off the writer's paths.
+  // request is accepted. The flag counts the queue, the requests being accepted and four for an event in
+  // the core's event register. It keeps room for one more event after a cycle in which it was clear,
+  // since the core loaded none then, and else for two. It counts no pop, which keeps it off the writer's
+  // paths.
+  logic [5:0] reserved;
+
   assign accepted = push_wanted;
-  assign pop = occupancy != 5'd0 && (request_taken || !entry_valid[head]);
+  assign pop = occupancy != 6'd0 && (request_taken || !entry_valid[head]);
+  assign reserved = occupancy + 6'(accepted) + ((event_sqe || event_prp || event_sgl) ? 6'd4 : 6'd0);
 
   always_ff @(posedge clk) begin
     if (rst)
       install_room <= 1'b0;
+    else if (install_room)
+      install_room <= reserved <= 6'(DEPTH - 8);
     else
-      install_room <= occupancy + 5'(accepted) + ((event_sqe || event_prp || event_sgl) ? 5'd4 : 5'd0)
-                      <= 5'(DEPTH - 8);
+      install_room <= reserved <= 6'(DEPTH - 4);
   end
 
   // Drop the queued requests of commands that have just completed
@@ -222,32 +228,32 @@ module nct_sqe_parse
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
-      head <= 4'd0;
-      tail <= 4'd0;
-      occupancy <= 5'd0;
+      head <= 5'd0;
+      tail <= 5'd0;
+      occupancy <= 6'd0;
     end else begin
       for (int entry = 0; entry < DEPTH; entry++) begin
-        logic [3:0] offset;
-        offset = 4'(entry) - tail;
+        logic [4:0] offset;
+        offset = 5'(entry) - tail;
         if (entry_valid[entry] && freed(entry_command[entry]))
           entry_valid[entry] <= 1'b0;
-        if (5'(offset) < 5'(accepted))
+        if (offset < 5'(accepted))
           entry_valid[entry] <= 1'b1;
       end
       if (pop)
         entry_valid[head] <= 1'b0;
-      tail <= tail + 4'(accepted);
+      tail <= tail + 5'(accepted);
       if (pop)
-        head <= head + 4'd1;
-      occupancy <= occupancy + 5'(accepted) - 5'(pop);
+        head <= head + 5'd1;
+      occupancy <= occupancy + 6'(accepted) - 6'(pop);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      logic [3:0] offset;
-      offset = 4'(entry) - tail;
-      if (5'(offset) < 5'(accepted)) begin
+      logic [4:0] offset;
+      offset = 5'(entry) - tail;
+      if (offset < 5'(accepted)) begin
         entry_request[entry] <= push_request[offset[1:0]];
         entry_command[entry] <= push_command;
         entry_queue[entry] <= push_queue;
@@ -256,7 +262,7 @@ module nct_sqe_parse
   end
 
   // Head of the queue
-  assign request_valid = occupancy != 5'd0 && entry_valid[head];
+  assign request_valid = occupancy != 6'd0 && entry_valid[head];
   assign request_page = entry_request[head].page;
   assign request_count = entry_request[head].count;
   assign request_list = entry_request[head].list;
