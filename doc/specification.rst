@@ -458,13 +458,13 @@ run's list of 96 entries settle at exactly that.
 While a list's pages install, the dispatch holds the list's later events at
 the install queue's room flag. The install queue takes about 30 of the list's
 entries, and the writer takes one more every 2.35 ns, so the hold lasts about
-2.35 (n - 30) ns for a list of n entries. The map run measures 79 ns for 64
-entries and 155 ns for 96. Meanwhile the stream of 0.75 events per ns in the
+2.35 (n - 30) ns for a list of n entries, 79 ns for 64 entries and 155 ns for
+96 in the map run. Meanwhile the stream of 0.75 events per ns in the
 map run fills the FIFO at about 0.68 entries per ns, because some completion
 entries leave in pairs. The FIFO's 124 free entries (four allow for the
 pointer synchronizers) therefore last 182 ns, the hold of a list of
-30 + 182 / 2.35 = 107 entries. In the testbench a list of 108 entries passes
-the stream without loss (the FIFO peaks at 124 entries), and a list of 112
+30 + 182 / 2.35 = 107 entries. With the map run's stream, a list of 108
+entries passes without loss (the FIFO peaks at 124 entries), and a list of 112
 entries loses 2 events at the FIFO and 2 requests at the lookup queue. The map
 run passes lists of 31, 64 and 96 entries inside the stream and checks that no
 event is lost.
