@@ -498,8 +498,9 @@ class nct_run_burst extends nct_env;
   // A write's PRP list of 31 entries completes while the device reads at five per four beats: seven reads of
   // every eight go to four installed pages of queue 1 in turn, the eighth to the next of the list's pages. The
   // batches of map writes that install the list must lose no read at the lookup queue, and no event at the
-  // FIFO. The list's completion starts at several offsets from the first read, once with a second list behind
-  // it. A first round sends the eighth reads to pages that nobody installs.
+  // FIFO. The list's completion starts at several offsets from the first read. A first round sends the eighth
+  // reads to pages that nobody installs, and a last one to the pages of two lists of 15 entries, 80 cycles
+  // apart, whose installs hold the core only briefly.
   task reads_during_installs();
     nct_command reader = host.command(1, host.cid(1), 8'h01, LAYOUT_SGL_BLOCK, 8, 512, 0);
     nct_command single [$];
@@ -509,19 +510,19 @@ class nct_run_burst extends nct_env;
     fetch_each(single);
     settle();
 
-    read_round(reader, 0, 0, 0);
+    read_round(reader, 0, 31, 0, 0);
     foreach (offsets[i])
-      read_round(reader, 1, offsets[i], 0);
-    read_round(reader, 2, 0, 40);
+      read_round(reader, 1, 31, offsets[i], 0);
+    read_round(reader, 2, 15, 0, 80);
 
     host.complete(single, 1);
     host.ring_cq(1);
     settle();
   endtask
 
-  // Send 400 reads, with the completions of the given number of queue 2 lists at the given link cycles from
-  // the first read, and check what the block counted
-  task read_round(nct_command reader, int lists, int first_at, int second_at);
+  // Send 400 reads, with the completions of the given number of queue 2 lists of the given length at the given
+  // link cycles from the first read, and check what the block counted
+  task read_round(nct_command reader, int lists, int entries, int first_at, int second_at);
     localparam int READS = 400;
     nct_command writers [$];
     nct_command fetched [$];
@@ -543,7 +544,7 @@ class nct_run_burst extends nct_env;
 
     // Fetch the writes and issue the reads of their lists, whose completions are held back
     for (int k = 0; k < lists; k++) begin
-      writers.push_back(host.command(2, host.cid(2), 8'h01, LAYOUT_PRP, 32, 512, 0));
+      writers.push_back(host.command(2, host.cid(2), 8'h01, LAYOUT_PRP, entries + 1, 512, 0));
       fetched.push_back(writers[k]);
     end
     fetch_each(fetched);
@@ -560,17 +561,17 @@ class nct_run_burst extends nct_env;
       settle_link();
       host.answer(request, list_tags[k], writers[k].list_address[0], writers[k].list_bytes[0], 0, words);
       completions.push_back(link.pending[0].pop_back());
-      for (int i = 1; i <= 31; i++)
+      for (int i = 1; i <= entries; i++)
         pages.push_back(writers[k].data_address[i]);
     end
     if (lists == 0)
       for (int i = 0; i < 31; i++)
         pages.push_back({8'h00, host.new_page(0), 12'h000});
     what = (lists == 0) ? "reads with no install" :
-           (lists == 1) ? $sformatf("reads during a list's installs, its completion %0d cycles from the first read",
-                                    first_at) :
-           $sformatf("reads during two lists' installs, their completions %0d and %0d cycles from the first read",
-                     first_at, second_at);
+           (lists == 1) ? $sformatf("reads during the installs of a list of %0d entries, its completion %0d cycles from the first read",
+                                    entries, first_at) :
+           $sformatf("reads during the installs of two lists of %0d entries, their completions %0d and %0d cycles from the first read",
+                     entries, first_at, second_at);
     foreach (counted[i])
       read(counted[i], first_counts[i]);
     model_bytes = model.queues[2].read_bytes;
