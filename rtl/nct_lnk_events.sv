@@ -271,11 +271,12 @@ module nct_lnk_events
 
   // Downstream queues. Wide events keep only the payload bits that their kinds use, 217 for an SGL
   // event. Doorbells wait in a deeper queue of their own, and a queue of one bit per event keeps
-  // the order in which the two were filled. A walk's events wait in the wide queue while an upstream
-  // TLP that started before the walk is still being looked up, up to nine of them.
+  // the order in which the two were filled. A walk's events wait in the wide queue while upstream
+  // TLPs that started before the walk are still being looked up, up to 23 of them behind a full
+  // lookup queue.
   localparam int DOWN_FIELD_BITS = 217;
   localparam int DOORBELL_DEPTH = 16;
-  localparam int WIDE_DEPTH = 9;
+  localparam int WIDE_DEPTH = 23;
 
   typedef struct packed {
     logic                       reserved;

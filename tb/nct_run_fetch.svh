@@ -266,6 +266,13 @@ class nct_run_fetch extends nct_env;
     behind_long_tlps();
     lists_behind_upstream();
     lists_behind_late_upstream();
+
+    // One block per page from here on, so that a list of 64 entries serves a write of 65 blocks
+    set_tracer(0);
+    configure(64'h0000_0000_FEB0_1000, 0, 12);
+    set_tracer(1);
+    list_behind_queued_reads();
+    lists_behind_full_lookup();
   endtask
 
   // Send a device write of the given size to a data page in 40 cycles, when the reads queued before it
@@ -620,6 +627,152 @@ class nct_run_fetch extends nct_env;
     host.complete(single, 1);
     host.ring_cq(2);
     settle();
+  endtask
+
+  // Queue 512-byte MRds with 3-DW headers to the pages of a command in turn, one in each of the given cycles
+  function void reads_in_turn(nct_command reader, longint unsigned cycles [$]);
+    bit [31:0] none [$];
+    int pages = reader.data_address.size();
+    foreach (cycles[i]) begin
+      bit [63:0] address = {reader.data_address[i % pages][63:12], 12'(512 * ((i / pages) % 8))};
+      nct_tlp request = nct_tlp::memory(1, 0, address, 128, 8'(host.tag()), none);
+      request.not_before = cycles[i];
+      link.send(request);
+    end
+  endfunction
+
+  // A write command whose sixteen data pages below 4 GB are installed, so that every read of them in turn
+  // takes a map read
+  task sixteen_pages(output nct_command reader);
+    reader = host.command(1, host.cid(1), 8'h01, LAYOUT_PRP, 16, 512, 0);
+    fetch_one(reader);
+    void'(host.device_read(reader.list_address[0], reader.list_bytes[0], 0));
+    settle_link();
+    sync_map();
+  endtask
+
+  // Read a command's list and hold the completion for a planned cycle and DW (-1 for the first free DW), after
+  // the read's lookup
+  function void hold_list(nct_command c, longint unsigned cycle, int place);
+    nct_tlp completion;
+    void'(host.device_read(c.list_address[0], c.list_bytes[0], 0));
+    completion = link.pending[0][link.pending[0].size() - 1];
+    completion.after = null;
+    completion.not_before = cycle;
+    completion.place = place;
+  endfunction
+
+  // Check the drop counters, the installs and the bytes read, then move the listed commands' data and complete
+  // every command
+  task check_list_and_reads(string what, nct_command reader, nct_command listed_commands [$]);
+    wait_ns(200);
+    nct_report::note($sformatf("%s: checking the drop counters, the installs and the bytes read", what));
+    check(12'h110);
+    check(12'h114);
+    check(12'h10C);
+    settle();
+    check(12'h220);
+    check(12'h820 + 12'(64 * 1));
+    foreach (listed_commands[i]) begin
+      host.transfer(listed_commands[i]);
+      settle_link();
+      check(12'h820 + 12'(64 * listed_commands[i].queue));
+      complete_one(listed_commands[i]);
+    end
+    complete_one(reader);
+  endtask
+
+  // A walked list of 64 entries whose completion starts at DW 0 while MRds to sixteen pages in turn, each of
+  // which takes a map read, back the lookup queue up: 48 of them at five per four beats, the completion 30
+  // beats after the first. The walk's events wait until every read that started before the completion has
+  // been looked up. With the FIFO nearly empty and the trace port ready, nothing may be lost.
+  task list_behind_queued_reads();
+    string what = "a 64-entry PRP list 30 beats into 48 MRds to sixteen pages at five per four beats";
+    nct_command reader;
+    nct_command c;
+    nct_command listed_commands [$];
+    longint unsigned cycles [$];
+    longint unsigned start;
+    nct_report::note(what);
+    sixteen_pages(reader);
+    c = host.command(2, host.cid(2), 8'h01, LAYOUT_PRP, 65, 512, 0);
+    fetch_one(c);
+    settle();
+
+    start = link.cycle + 100;
+    hold_list(c, start + 30, 0);
+    for (int i = 0; i < 48; i++)
+      cycles.push_back(start + longint'(4 * i / 5));
+    link.requests_per_beat = 2;
+    reads_in_turn(reader, cycles);
+    settle_link();
+    link.requests_per_beat = 1;
+    listed_commands.push_back(c);
+    check_list_and_reads(what, reader, listed_commands);
+  endtask
+
+  // Cycles of reads at two per beat, and the cycle in which the walked completion starts, counted from the
+  // first read
+  localparam int FULL_LOOKUP_FILL = 13;
+  localparam int FULL_LOOKUP_START = 20;
+
+  // The longest wait of a walk: its completion starts while the lookup queue is full of MRds that each take a
+  // map read. The reads come two per beat until the queue holds 16 and then one per beat, which the lookup
+  // takes, so none is lost. The cases of the shorter wait come on top: a write of three completion entries one
+  // cycle before the completion, a 5-entry list completion that fills the beat before the walk, and a list
+  // of 93 entries, which gives two events in its last beat.
+  task lists_behind_full_lookup();
+    string what = "a 93-entry PRP list behind a full lookup queue of MRds, a 3-entry completion write and a 5-entry list";
+    nct_command reader;
+    nct_command c;
+    nct_command in_front;
+    nct_command strays [$];
+    nct_command listed_commands [$];
+    longint unsigned cycles [$];
+    longint unsigned start;
+    nct_tlp write;
+    int at;
+    nct_report::note(what);
+    sixteen_pages(reader);
+    c = host.command(2, host.cid(2), 8'h01, LAYOUT_PRP, 94, 512, 0);
+    fetch_one(c);
+    in_front = host.command(2, host.cid(2), 8'h01, LAYOUT_PRP, 6, 512, 0);
+    fetch_one(in_front);
+    settle();
+
+    // Keep the write in one piece
+    if (host.cq_tail[2] + 3 > host.cq_entries[2]) begin
+      while (host.cq_tail[2] != 0)
+        complete_one(stray_entry(2));
+    end
+
+    start = link.cycle + 100;
+    hold_list(in_front, start + FULL_LOOKUP_START - 1, 0);
+    hold_list(c, start + FULL_LOOKUP_START, -1);
+    for (int i = 0; i < 2 * FULL_LOOKUP_FILL; i++)
+      cycles.push_back(start + longint'(i / 2));
+    for (int i = FULL_LOOKUP_FILL; i < FULL_LOOKUP_START + 24; i++)
+      if (i < FULL_LOOKUP_START - 1 || i > FULL_LOOKUP_START + 1)
+        cycles.push_back(start + longint'(i));
+    link.requests_per_beat = 2;
+    reads_in_turn(reader, cycles);
+
+    // The write goes in among the reads, in the place of those of the three cycles that it takes on the link
+    for (int i = 0; i < 3; i++)
+      strays.push_back(stray_entry(2));
+    host.complete(strays, 3);
+    write = link.pending[1].pop_back();
+    write.not_before = start + FULL_LOOKUP_START - 1;
+    at = link.pending[1].size();
+    for (int i = link.pending[1].size() - 1; i >= 0; i--)
+      if (link.pending[1][i].not_before >= write.not_before)
+        at = i;
+    link.pending[1].insert(at, write);
+    settle_link();
+    link.requests_per_beat = 1;
+    listed_commands.push_back(c);
+    listed_commands.push_back(in_front);
+    check_list_and_reads(what, reader, listed_commands);
   endtask
 
 endclass
