@@ -218,7 +218,7 @@ at its reserved entry (downstream before upstream), a skip entry, and then
 the gap or the oldest event of either direction.
 
 Events that arrive faster than the FIFO takes them wait in queues of 16
-doorbells, 9 other downstream events and 4 upstream events, and the lookup
+doorbells, 23 other downstream events and 4 upstream events, and the lookup
 queue behind them. An event that finds the FIFO full, or its queue full, is
 dropped and counted in ``EVENTS_DROPPED``; the link side then inserts a gap
 event, which carries the number of events it counts and the oldest timestamp

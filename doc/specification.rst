@@ -281,7 +281,7 @@ beats (1.25 per ns) lose none in a run of 64 and 13 in a run of 128, and at
 1.57 per ns the queue takes a run of 36. A deeper queue would only lengthen
 the run that fits, at 108 flops per place, so the queue stays at 16.
 
-The event merge keeps a queue per direction (16 doorbells and 9 other events
+The event merge keeps a queue per direction (16 doorbells and 23 other events
 downstream, 4 events upstream). Two narrow events of one direction in a row
 leave together as a pair. When a walked completion, or an upstream write whose
 result waits for its last beat, holds back the other direction's oldest
@@ -302,40 +302,65 @@ up to the first reserved entry still open, so the Gray pointer still moves one
 step per cycle. An entry that may find the FIFO full carries a single event,
 so that a gap still names a run of events in link order.
 
-The downstream queue of other events is sized for a walk that waits behind an
-upstream TLP while the FIFO is nearly empty. An upstream TLP reaches the head
-of its queue 9 cycles after its first beat: capture, two cycles of alignment
-and decode, four cycles in the page map (queue head, way read, compare,
-result), the serializer and the queue. This also holds for a 4-DW header that
-starts at DW 5 to 7 and ends in the next beat. The merge takes the TLP in that
-cycle. A walked completion that starts at DW 0 of a beat gives its first event
-to the queue 4 cycles after its first beat, and one event per cycle after that.
-If the upstream TLP starts one cycle before the completion, the walk's first
-event can leave 5 cycles after it entered, so 5 events wait. A sixth enters in
-the cycle the first leaves, because a pop frees its place only in the next
-cycle, so this needs 6 places. The cases below each add one place:
+The downstream queue of other events is sized for a walk that waits behind the
+upstream requests that started before it, while the FIFO has room. Every event
+of a walk carries its completion's first beat, so the walk waits for those
+requests alone, in the lookup queue of 16 and the stages behind it. Each one
+that takes a map read leaves the lookup one cycle after the one ahead of it.
+
+With one upstream TLP ahead and an empty lookup queue, the TLP reaches the head
+of its upstream queue 9 cycles after its first beat: capture, two cycles of
+alignment and decode, four cycles in the page map (queue head, way read,
+compare, result), the serializer and the queue. This also holds for a 4-DW
+header that starts at DW 5 to 7 and ends in the next beat. The merge takes the
+TLP in that cycle. A walked completion that starts at DW 0 of a beat gives its
+first event to the queue 4 cycles after its first beat, and one event per cycle
+after that. If the upstream TLP starts one cycle before the completion, the
+walk's first event can leave 5 cycles after it entered, so 5 events wait. A
+sixth enters in the cycle the first leaves, because a pop frees its place only
+in the next cycle, so this needs 6 places.
+
+The wait is longest when the lookup queue is full of requests that each take a
+map read. The last request that started before the completion then enters the
+queue as its sixteenth (the two head registers count among the 16) and issues
+15 cycles after it is accepted, 13 cycles later than from an empty queue. The
+walk's first event leaves 18 cycles after it entered, so the queue needs 19
+places. The cases below add to both waits:
 
 * A list that ends one or two entries past a multiple of four (25 or 26
   entries, for example) gives two events in its last beat, and that beat can
-  come in the cycle the first event leaves.
+  come in the cycle the first event leaves. This adds one place.
 * A short list completion (5 entries, for example) that fills the beat before
   the walk and the start of the walk's first beat places its two events in the
-  queue ahead of the walk, so the walk's first event leaves one cycle later.
+  queue ahead of the walk. Behind one upstream TLP the walk's first event then
+  leaves one cycle later, which adds one place. Behind a full lookup queue the
+  two events also take two of the FIFO's write cycles from the requests ahead,
+  which adds two places.
 * A completion-entry write of three or four entries whose last beat arrives
   before its lookup ends gives a pair and a single event, which take two FIFO
-  entries ahead of the walk.
+  entries ahead of the walk. Behind a full lookup queue its result also holds
+  the serializer for two cycles, which delays the requests behind it. Either
+  way it adds one place.
 
-The queue therefore has 9 places. In the testbench, a 25-entry list behind a
+The queue therefore has 23 places. In the testbench, a 25-entry list behind a
 5-entry list completion and a three-entry write that starts two cycles earlier
-needs all 9. A write whose last beat comes later adds nothing, whatever the
-number of beats, because the merge reserves the write's entries while its
-result waits for that beat, and the walk then passes it. A write of more than
-four entries gives four events at most, like a write of four. With the stream
-of 0.75 events per ns in the testbench, these cases also need no more than 9
-places. Upstream requests that come faster than one per cycle back up in the
-lookup queue and make the wait longer. A walk's events that then find the
-queue full are dropped and counted. So does a lookup into a set that a batch
-of map writes holds (see Page-map entries and writes).
+needs 9 of them. A 93-entry list behind a full lookup queue of reads to
+sixteen pages in turn, with a three-entry write one cycle earlier and a
+5-entry list completion ahead of it, needs all 23. A write whose last beat
+comes later adds nothing, whatever the number of beats, because the merge
+reserves the write's entries while its result waits for that beat, and the
+walk then passes it. A write of more than four entries gives four events at
+most, like a write of four. With the stream of 0.75 events per ns in the
+testbench, the cases behind one upstream TLP also need no more than 9 places.
+
+Each further write of three or four completion entries among the requests
+ahead holds the serializer for a second cycle and makes the wait one cycle
+longer, and so does each cycle for which a batch of map writes holds a lookup
+(see Page-map entries and writes). A walk's events that then find the queue
+full are dropped and counted. Reserving FIFO entries for the requests ahead,
+as for a long TLP, would not shorten the wait where their events take every
+FIFO write cycle, and a second walk would still wait behind the first
+reservation, so the queue is deepened instead, at 253 flops per place.
 
 Upstream events wait for the downstream direction only behind a walked
 completion, which the reservation covers, because a downstream TLP reaches the
@@ -1203,6 +1228,9 @@ Limitations
   for up to about 18 ns (see Page-map entries and writes), so device requests
   to pages being installed can be lost at the lookup queue, and a walk behind
   them at its queue, at rates that lose nothing otherwise.
+* A walk that starts while the lookup queue holds two or more writes of three
+  or four completion entries waits one cycle longer for each beyond the first,
+  and can lose events at its queue (see Units).
 * Chained PRP lists are not followed. The last entry of a list page is taken as
   a data page.
 * At most four completion entries in one write are traced. Further entries are
