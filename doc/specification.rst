@@ -1254,7 +1254,19 @@ Limitations
   its install is not counted.
 * Device requests to more than eight pages in turn are answered at one per
   cycle, the limit of the map's read port, and a stream of them faster than
-  that is lost in part at the lookup queue (see Units).
+  that is lost in part at the lookup queue (see Units), while the FIFO still
+  has room. The burst run checks the case of sixteen pages in turn only when
+  started by hand with ``+pages_in_turn_16``, and it fails there (13 of 128
+  reads lost).
+* A walked completion takes the FIFO's one write per cycle with one wide event
+  per beat, so upstream requests that arrive meanwhile wait in the lookup
+  queue. Behind a list completion, 48 reads at 1.25 per ns lose none behind 16
+  entries, 2 behind 32, 10 behind 64 and 22 behind 128, while the FIFO has
+  room (trials of run 51).
+* Doorbells that arrive while the lookup queue is full of requests that each
+  take a map read wait behind the older requests in a queue of 16. At 0.8
+  doorbells per ns, a run of 40 needs 25 places and loses events at that
+  queue while the FIFO has room (trials of run 51).
 * A walk that starts while the lookup queue holds two or more writes of three
   or four completion entries waits one cycle longer for each beyond the first,
   and can lose events at its queue (see Units).
