@@ -342,11 +342,12 @@ A status of covered means that the named test or run exists and passes.
        requests at the lookup queue, and a walk behind such a request can
        overflow the downstream queue.
      - high
-     - None in release 1.4: the hold is the handshake's cost for a two-clock
-       macro. The specification states the hold and the losses under
-       Limitations, as an estimate.
-     - none
-     - open
+     - None in release 1.4. Release 1.5 holds no lookup: a batch passes the
+       ways it writes with each set, the link side leaves those words out of
+       the reads of a held set, and the read sees them as empty (run 51).
+     - burst run, phase ``reads_during_installs`` (fails on release 1.4 with
+       18 requests lost at the lookup queue)
+     - covered
    * - H2
      - The derivation of the downstream queue's depth missed cases: a list
        whose last beat gives two events, a split header, completion-entry
@@ -357,7 +358,8 @@ A status of covered means that the named test or run exists and passes.
        write that waits for its last beat. The last beat of two events, a
        short list completion ahead of the walk and a write of three or four
        entries that ends before its lookup add one place each, so the queue
-       has 9 places. The derivation is rewritten.
+       has 9 places. The derivation is rewritten. Release 1.5 derives the
+       depth behind a full lookup queue instead, 23 places (run 51).
      - fetch run, phase of walked lists behind late upstream TLPs (14 cases)
      - covered
    * - H3
