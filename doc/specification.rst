@@ -716,9 +716,9 @@ group of four cycles, a CQ head doorbell downstream in one cycle and a
 single-entry completion write upstream in each of the other three. It prints
 ``FIGURE fullrate_drops``, the events dropped at the FIFO, which the sign-off
 command reports as ``bench_fullrate_drops``. The figures below are on the RTL
-in ``rtl/`` as ``tests/run_periods.sh`` runs it (run 50), the same in Verilator
+in ``rtl/`` as ``tests/run_periods.sh`` runs it (run 51), the same in Verilator
 and in the four-state simulator. The patched copy of the same RTL, which the
-sign-off's bench check runs, drops 255 (run 50). Release 1.2's patched RTL
+sign-off's bench check runs, drops 251 (run 51). Release 1.2's patched RTL
 dropped 1,419 events at 1.176 ns (first drop at event 851) and none at 1.000
 ns. The first drop expected from
 an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
@@ -727,15 +727,15 @@ an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
 ``cor_clk``      First drop,  First drop,       Dropped at the FIFO   Lost at the lookup
 period (ns)      expected     measured (event)  (one gap event each)  queue
 ================ ============ ================= ===================== ====================
-1.176 (850 MHz)  829          836               254                   2,811
+1.176 (850 MHz)  829          836               253                   2,811
 1.000 (1 GHz)    none         none              0                     0
 1.010            12,524       12,289            40                    74
 1.050            2,604        2,624             168                   801
 1.100            1,364        1,363             239                   1,646
-1.200            744          758               271                   3,151
+1.200            744          762               271                   3,151
 ================ ============ ================= ===================== ====================
 
-At 850 MHz the stream loses 3,065 of its 20,000 events, 15.3%, against the 15%
+At 850 MHz the stream loses 3,064 of its 20,000 events, 15.3%, against the 15%
 that the rates alone give. At 1 GHz no event is lost.
 
 Clock tolerance
@@ -896,18 +896,18 @@ The macro height binds while A stays below 4 x 84.24\ :sup:`2` x 0.52 - 7,455 =
 computes the figures from the netlist that it reads.
 
 The synthesized netlist replaces the estimate. With every flop counted at its
-scan twin, release 1.4's netlist (run 50) gives A = 22,164 um2:
+scan twin, release 1.5's netlist (run 51) gives A = 26,069 um2:
 
-* core area = (22,164 + 7,455) / 0.52 = 56,959 um2
-* height at 4:1 = sqrt(56,959 / 4) = 119.3 um, above 84.24 um, so the 4:1 shape
-  sets the height, rounded up to 442 rows (119.34 um)
-* width = 477.31 um (8,839 sites), a core of 477.31 x 119.34 um and a die of
-  478.39 x 120.42 um (57,607 um2)
+* core area = (26,069 + 7,455) / 0.52 = 64,470 um2
+* height at 4:1 = sqrt(64,470 / 4) = 127.0 um, above 84.24 um, so the 4:1 shape
+  sets the height, rounded up to 471 rows (127.17 um)
+* width = 507.01 um (9,389 sites), a core of 507.01 x 127.17 um and a die of
+  508.09 x 128.25 um (65,162 um2)
 
 The outline goal of 51,842 um2 was set at RTL freeze from release 1.0's
 netlist (A = 19,182 um2, run 15, a die of 452.84 x 114.48 um). The repairs of
-releases 1.3 and 1.4 add logic, and at the same utilization and strip the die
-is 11.1% larger than that goal, which ``signoff/pending`` lists.
+releases 1.3 to 1.5 add logic, and at the same utilization and strip the die
+is 25.7% larger than that goal, which ``signoff/pending`` lists.
 
 From west to east the core holds:
 
@@ -1218,8 +1218,14 @@ Planned placed cells, corrected about 130,000    sum of the two above
 =============================== ================ ======================
 
 The specification's limit of 100,000 synthesized cells, which the sign-off
-size check allows 1.5 times, is met. The function was not cut to approach the
-first plan.
+size check allows 1.5 times, was met up to release 1.4 (127,142 cells, run
+50). Release 1.5's mends add queues in front of the event FIFO: the
+downstream queue of 23 wide events (about 15,800 cells more than with 9
+places) and the map writer's batches of 16 with an install queue of 32 (about
+6,600 more). Its netlist has 150,240 cells by the size check's count (run
+51), 0.16% above the 150,000 that the check allows, with ``QUEUE_PAIRS``
+already at its floor of 16, and ``signoff/pending`` lists the miss. The
+function was not cut to approach the first plan.
 
 Scan
 ----
