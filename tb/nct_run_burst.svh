@@ -182,6 +182,7 @@ class nct_run_burst extends nct_env;
     held_list_tails();
     full_rate();
     reads_during_installs();
+    reads_beside_batches();
   endtask
 
   // Hold a run of 15 SQ doorbells and a one-entry fetch completion in the downstream queues behind older
@@ -1086,6 +1087,190 @@ class nct_run_burst extends nct_env;
                                stream.size(), stream[stream.size() - 1].start_cycle - stream[0].start_cycle + 1,
                                (first_drop < 0) ? "no drop" : $sformatf("first drop at event %0d", first_drop + 1),
                                dropped, gaps, lookup_lost));
+  endtask
+
+  // For each bit of the set, a batch of map writes installs a list's pages into the first way of empty sets
+  // while the device reads sixteen pages of queue 1 in turn, each in the first way of the set that differs
+  // from a list page's set in that bit alone. No batch holds a set of the reads, so every read must find its
+  // page, and since the cache keeps eight pages, every read takes a map read. The read sets have even parity,
+  // so no read set is a list set in any round, and a read set two bits from a list set is read too.
+  task reads_beside_batches();
+    localparam int PAGES = 16;
+    nct_command reader;
+    nct_command single [$];
+    int read_sets [$];
+    bit near [int];
+    int found;
+
+    // Choose even sets that are empty in the model with every set one bit away
+    for (int set = 0; set < 128 && read_sets.size() < PAGES; set++) begin
+      bit free = $countones(set) % 2 == 0 && set_empty(set);
+      for (int b = 0; b < 7; b++)
+        free &= set_empty(set ^ (1 << b));
+      if (free)
+        read_sets.push_back(set);
+    end
+    if (read_sets.size() < PAGES) begin
+      nct_report::fail($sformatf("only %0d empty sets of even parity with empty neighbours, %0d needed",
+                                 read_sets.size(), PAGES));
+      return;
+    end
+    foreach (read_sets[i]) begin
+      near[read_sets[i]] = 1;
+      for (int b = 0; b < 7; b++)
+        near[read_sets[i] ^ (1 << b)] = 1;
+    end
+
+    // Install the reader's pages, each the first of its set
+    reader = command_in_sets(1, read_sets, near);
+    single.push_back(reader);
+    fetch_each(single);
+    host.read_list(reader, 0, 128);
+    settle();
+    found = 0;
+    foreach (read_sets[i])
+      if (model.map[read_sets[i]][0].valid && model.map[read_sets[i]][0].page == reader.data_address[i + 1][55:12])
+        found++;
+    if (found != PAGES) begin
+      nct_report::fail($sformatf("%0d of the reader's %0d pages are in the first way of their sets", found, PAGES));
+      return;
+    end
+
+    // Run every bit twice, since the list's pages take other places in the write buffer the second time
+    for (int pass = 0; pass < 2; pass++)
+      for (int b = 0; b < 7; b++)
+        batch_neighbour_round(reader, read_sets, near, b);
+
+    host.complete(single, 1);
+    host.ring_cq(1);
+    settle();
+  endtask
+
+  function bit set_empty(int set);
+    foreach (model.map[set][way])
+      if (model.map[set][way].valid)
+        return 0;
+    return 1;
+  endfunction
+
+  // A write command with a PRP list of pages in the given sets, whose first page and list page lie outside
+  // the sets to avoid
+  function nct_command command_in_sets(int q, int sets [$], bit avoid [int]);
+    nct_command c = host.command(q, host.cid(q), 8'h01, LAYOUT_PRP, sets.size() + 1, 512, 0);
+    while (avoid.exists(nct_ref_model::map_set(c.dptr1[55:12]))
+           || avoid.exists(nct_ref_model::map_set(c.list_address[0][55:12])))
+      c = host.command(q, c.cid, 8'h01, LAYOUT_PRP, sets.size() + 1, 512, 0);
+    foreach (sets[i]) begin
+      bit [63:0] address = {8'h00, host.new_page_in_set(sets[i], 0), 12'h000};
+      host.write_dw(c.list_address[0] + 64'(8 * i), address[31:0]);
+      host.write_dw(c.list_address[0] + 64'(8 * i + 4), address[63:32]);
+      c.data_address[i + 1] = address;
+    end
+    return c;
+  endfunction
+
+  // Install a list of queue 2 into the sets one bit away from the read sets while the reads go on, one a cycle
+  task batch_neighbour_round(nct_command reader, int read_sets [$], bit near [int], int flipped);
+    localparam int READS = 256;
+    bit [11:0] counted [4] = '{12'h114, 12'h110, 12'h860, 12'h8A0};
+    bit [31:0] first_counts [4];
+    bit [31:0] last_counts [4];
+    int list_sets [$];
+    nct_command writer;
+    nct_command single [$];
+    nct_tlp completions [$];
+    nct_tlp reads [$];
+    bit [31:0] words [$];
+    bit [31:0] none [$];
+    bit [7:0] list_tag;
+    nct_tlp request;
+    longint unsigned start;
+    longint unsigned installed;
+    string what;
+    int pages = read_sets.size();
+
+    foreach (read_sets[i]) begin
+      list_sets.push_back(read_sets[i] ^ (1 << flipped));
+      if (!set_empty(list_sets[i])) begin
+        nct_report::fail($sformatf("set %0d is not empty before the installs into it", list_sets[i]));
+        return;
+      end
+    end
+    what = $sformatf("reads of %0d pages in turn while a list installs into the sets that differ in bit %0d",
+                     pages, flipped);
+
+    // Fetch the write and send the device's read of its list, whose completion is held back
+    writer = command_in_sets(2, list_sets, near);
+    single.push_back(writer);
+    fetch_each(single);
+    settle();
+    list_tag = 8'(host.tag());
+    for (int i = 0; i < writer.list_bytes[0] / 4; i++)
+      words.push_back(host.read_dw(writer.list_address[0] + 64'(4 * i)));
+    request = nct_tlp::memory(1, 0, writer.list_address[0], writer.list_bytes[0] / 4, list_tag, none);
+    link.send(request);
+    settle_link();
+    host.answer(request, list_tag, writer.list_address[0], writer.list_bytes[0], 0, words);
+    completions.push_back(link.pending[0].pop_back());
+    foreach (counted[i])
+      read(counted[i], first_counts[i]);
+
+    // Read the pages in turn, one a cycle, with the list's completion in the first beats. Every sixth cycle
+    // carries a write of three completion entries instead. Its result holds the serializer for a second cycle,
+    // so the read two behind it waits in the head register, which compares the batch's sets again in every
+    // cycle that it waits.
+    start = link.cycle + 40;
+    completions[0].after = null;
+    completions[0].not_before = start + 16;
+    link.send(completions[0]);
+    for (int i = 0; i < READS; i++) begin
+      int read_tag = host.tag();
+      while (8'(read_tag) == list_tag)
+        read_tag = host.tag();
+      if (i % 5 == 4) begin
+        nct_command entries [$];
+        for (int k = 0; k < 3; k++) begin
+          nct_command entry = new(1, unused_cid(1), 8'h00);
+          entries.push_back(entry);
+        end
+        host.complete(entries, 3);
+        link.pending[1][link.pending[1].size() - 1].not_before = start + longint'(i + i / 5);
+      end
+      request = nct_tlp::memory(1, 0, {reader.data_address[1 + i % pages][63:12], 12'(512 * ((i / pages) % 8))},
+                                128, 8'(read_tag), none);
+      request.not_before = start + longint'(i + (i + 1) / 5);
+      link.send(request);
+      reads.push_back(request);
+    end
+    fork
+      settle_link();
+      watch_installs(completions, installed);
+    join
+
+    // Nothing may be lost, and every read counts for queue 1
+    foreach (counted[i])
+      read(counted[i], last_counts[i]);
+    nct_report::note($sformatf("%s: installs seen by link cycle %0d, reads from %0d to %0d; %0d lost at the lookup queue, %0d dropped at the FIFO, queue 1's READ_BYTES %0d of %0d",
+                               what, installed, reads[0].start_cycle, reads[READS - 1].start_cycle,
+                               last_counts[0] - first_counts[0], last_counts[1] - first_counts[1],
+                               last_counts[2] - first_counts[2], 512 * READS));
+    if (last_counts[0] != first_counts[0] || last_counts[1] != first_counts[1]
+        || last_counts[2] - first_counts[2] != 32'(512 * READS) || last_counts[3] != first_counts[3])
+      nct_report::fail($sformatf("%s: LOOKUP_DROPS +%0d, EVENTS_DROPPED +%0d, queue 1's READ_BYTES %0d of %0d, queue 2's +%0d",
+                                 what, last_counts[0] - first_counts[0], last_counts[1] - first_counts[1],
+                                 last_counts[2] - first_counts[2], 512 * READS, last_counts[3] - first_counts[3]));
+    if (installed == '1 || installed > reads[READS - 1].start_cycle)
+      nct_report::fail($sformatf("%s: the reads ended at link cycle %0d, before the installs", what,
+                                 reads[READS - 1].start_cycle));
+    settle();
+    foreach (counted[i])
+      check(counted[i]);
+    check(12'h214);
+    check(12'h220);
+
+    host.complete(single, 1);
+    host.ring_cq(2);
+    settle();
   endtask
 
 endclass
