@@ -40,6 +40,7 @@ include eco/gates.mk
 include flow/eco.mk
 include flow/eco_gates.mk
 include flow/grade.mk
+include flow/trials.mk
 
 # A recipe that fails removes its target, so the next run redoes the stage
 .DELETE_ON_ERROR:
