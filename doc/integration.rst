@@ -10,10 +10,11 @@ each is placed in R0 so that the pin orders below hold.
 Views
 -----
 
-The hand-off views are those of release 1.4. ``make views`` writes them into
+The hand-off views are those of release 1.5 (the layout of run 51, which
+the release run 52 built again byte for byte). ``make views`` writes them into
 ``build/views`` from the final database of its layout, and checks the
-abstract against the pin orders. Release 1.0's to 1.3's own views are kept
-in ``views/release_1.0`` to ``views/release_1.3``, and are built again at
+abstract against the pin orders. Release 1.0's to 1.4's own views are kept
+in ``views/release_1.0`` to ``views/release_1.4``, and are built again at
 those releases' commits. To make views
 from a finished results folder without running any stage of the flow, name it
 in ``VIEWS_FROM``. ``make views-commit`` copies the abstract and the two timing
@@ -24,11 +25,11 @@ starts with a note that it is generated and by which script.
 ============================ ================= ============ ===========================================
 File                         Corner or mode    Target       Content
 ============================ ================= ============ ===========================================
-``iocaste_nct.gds``          none              views        the merged layout, 461.268 um by 116.64 um
+``iocaste_nct.gds``          none              views        the merged layout, 508.086 um by 128.25 um
 ``iocaste_nct.lef``          none              views,       the abstract: size, the 788 signal pins on
                                                views-commit M5 (south and north) and M6 (west) as the
                                                             pin orders place them, obstructions over
-                                                            the die on M1 to M7, and 42 ``VDD`` and 43
+                                                            the die on M1 to M7, and 47 ``VDD`` and 47
                                                             ``VSS`` straps on M7 as supply pins
 ``iocaste_nct_SS.lib``       SS, 0.63 V, 100 C views,       the timing model of the functional mode,
                                                views-commit with the port arcs and the clock insertion
@@ -71,23 +72,24 @@ Supply, power and IR drop
 -------------------------
 
 The block has one supply (VDD and VSS), 0.7 V nominal and 0.63 V at the slow
-corner. Its M7 straps are the supply pins, 42 for VDD and 43 for VSS, and your grid
+corner. Its M7 straps are the supply pins, 47 for VDD and 47 for VSS, and your grid
 should land on them along their length.
 
-On the workload test at SS the block draws 60.11 mW (sign-off of release
-1.4, run 50; release 1.3 drew 59.05 mW, 36.42 mW of it in the SRAMs, run 49). Each SRAM clock pin is gated with
+On the workload test at SS the block draws 62.43 mW, 36.45 mW of it in the
+SRAMs (sign-off of release 1.5, run 52; release 1.4 drew 60.11 mW, run 50).
+Each SRAM clock pin is gated with
 its port's enable, and the kit's SRAM views charge energy on every clock edge
 whatever the enables: without the gates (release 1.1) the block drew 120.1
 mW, 97.8 mW of it in the SRAMs (run 41). A memory whose idle cycles already
 cost little would save less on silicon, and a workload that keeps the event
 FIFO busy in every cycle saves nothing on its ports, so budget the chip's
 power with the real memories' figures. With ideal supplies on the M7 straps,
-the block's static drop below M7 is 3.45 mV (0.55%) on VDD and on VSS (run
-50). The worst VDD point lies at the core clock's first
-trunk buffer, beside the command table near the west edge. Of the chip's
-budget of 2% of the slow corner's supply (12.6 mV), the block therefore takes
-27% on either rail, and the drop of the chip's own grid above M7 adds to
-it.
+the block's static drop below M7 is 4.66 mV (0.74%) on VDD and 3.51 mV
+(0.56%) on VSS (run 52). The worst point of either rail lies at the core
+clock's first trunk buffer, beside the command table near the west edge. Of
+the chip's budget of 2% of the slow corner's supply (12.6 mV), the block
+therefore takes 37% on VDD and 28% on VSS, and the drop of the chip's own
+grid above M7 adds to it.
 
 Clocks and resets
 -----------------
@@ -108,26 +110,33 @@ domain is at most 350 ps, to match the PCS and the trace controller.
 
 The insertion that the PCS (``lnk_clk``), the trace controller (``cor_clk``)
 and the control fabric (``apb_clk``) see, from the clock pin to the latest
-register or macro pin, with the sign-off parasitics of release 1.4's layout
-(run 50):
+register or macro pin, with the sign-off parasitics of release 1.5's layout
+(run 52):
 
 ======== ========== ============ ============ =========== ===========
 Mode     Domain     Clock        SS (ps)      FF (ps)     Skew, SS
 ======== ========== ============ ============ =========== ===========
-func     link       ``lnk_clk``  280.0        187.9       29.3
-func     core       ``cor_clk``  313.9        212.5       34.9
-func     APB        ``apb_clk``  213.0        139.9       10.4
-capture  link       ``lnk_clk``  291.3        194.5       29.3
-capture  core       ``cor_clk``  325.1        218.7       34.9
-capture  APB        ``scan_clk`` 326.8        209.5       10.4
-shift    all        ``scan_clk`` 348.3        239.0       40.6
+func     link       ``lnk_clk``  292.3        192.5       27.0
+func     core       ``cor_clk``  311.0        212.6       37.6
+func     APB        ``apb_clk``  194.4        125.9       12.6
+capture  link       ``lnk_clk``  303.9        199.2       27.0
+capture  core       ``cor_clk``  322.5        219.0       37.6
+capture  APB        ``scan_clk`` 329.0        207.3       12.6
+shift    all        ``scan_clk`` 364.0        246.7       47.6
 ======== ========== ============ ============ =========== ===========
 
 In shift every register is clocked from ``scan_clk``, so shift is one domain.
-Every domain meets the 350 ps insertion limit and the 80 ps skew limit in
-every mode. The flow's own stages leave 391.5 ps of insertion in shift at SS
-(flow extraction, run 48), over the limit, and the shift clock stage brings
-it under.
+Every domain meets the 80 ps skew limit in every mode, and the 350 ps
+insertion limit in func and capture. Shift misses it: 364.0 ps at SS, 14 ps
+over, in the link domain, which ``scan_clk`` reaches after crossing about
+280 um from the west pin to the link OCC (release 1.4 had 348.3 ps on a die
+30 um narrower; run 52's record lists the trials). Shift runs ``scan_clk``
+at 100 MHz, so the miss costs no timing inside the block (shift setup +383.4
+ps, hold +15.4 ps at SS and +5.2 ps at FF); what it affects is the tester's
+and the neighbours' view of the shift clock's arrival. The flow's own stages
+leave 425.4 ps in shift at SS (the flow's extraction of their routed layout,
+run 52), and the shift clock stage brings it to 359.6 ps by the same
+extraction.
 
 Each reset is active low, may be asserted asynchronously for any length, and
 may be asserted alone, while the other domains run. It is synchronized inside

@@ -1050,8 +1050,13 @@ must be reached, but they are no registers, and each OCC's flops on the raw
 clock are a group of their own. In release 1.0 the shift domain meets the skew limit and
 misses the insertion limit at SS, because ``scan_clk`` enters on the west edge
 and reaches the link tree through a 300 um branch and two muxes. The run
-records of releases 1.0 and 1.1 (runs 39 and 41) give the figures, and the
-README what stays open.
+records of releases 1.0 and 1.1 (runs 39 and 41) give the figures. Releases
+1.1 to 1.4 meet it (348.3 ps at SS in release 1.4, run 50). Release 1.5's die
+is 30 um wider, and its shift domain misses the limit again: 364.0 ps at SS,
+in the link domain, whose OCC stands beside the ``lnk_clk`` pin about 280 um
+east of the ``scan_clk`` pin (run 52). The trials of run 52 on the routed
+shift path and on the tree builder's settings found no change that lowers it,
+and the README lists it as open.
 
 Power grid
 ----------
@@ -1069,10 +1074,11 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The static drop must stay within 2% of 0.63 V, 12.6 mV, on each rail at the
-slow corner. The sign-off's ir check measures it on the routed layout: 3.45
-mV on VDD and on VSS on release 1.4 (run 50), 5.33 and 3.93 mV on release 1.3
-(run 49), 3.48 and 3.75 mV on release 1.2 (run 45). The worst point of both
-rails on release 1.4, and of VDD on release 1.3, is at the core clock's first
+slow corner. The sign-off's ir check measures it on the routed layout: 4.66
+mV on VDD and 3.51 mV on VSS on release 1.5 (run 52), 3.45 mV on VDD and on
+VSS on release 1.4 (run 50), 5.33 and 3.93 mV on release 1.3 (run 49), 3.48
+and 3.75 mV on release 1.2 (run 45). The worst point of both rails on
+releases 1.4 and 1.5, and of VDD on release 1.3, is at the core clock's first
 trunk buffer, beside the command table near the west edge, whose current in
 its short row the per-area estimate below does not cover.
 The estimate below is worked on the
@@ -1222,8 +1228,8 @@ size check allows 1.5 times, was met up to release 1.4 (127,142 cells, run
 50). Release 1.5's mends add queues in front of the event FIFO: the
 downstream queue of 23 wide events (about 15,800 cells more than with 9
 places) and the map writer's batches of 16 with an install queue of 32 (about
-6,600 more). Its netlist has 150,240 cells by the size check's count (run
-51), 0.16% above the 150,000 that the check allows, with ``QUEUE_PAIRS``
+6,600 more). Its netlist has 150,240 cells by the size check's count (runs
+51 and 52), 0.16% above the 150,000 that the check allows, with ``QUEUE_PAIRS``
 already at its floor of 16, and ``signoff/pending`` lists the miss. The
 function was not cut to approach the first plan.
 
