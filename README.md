@@ -11,33 +11,36 @@ configures the block and reads its counters and histogram. The block is one
 flat level, `iocaste_nct`, in ASAP7 with 14 SRAM macros, and the chip carries
 two.
 
-![Routed layout of release 1.5, run 51: cells by unit (link green, core yellow, event FIFO magenta, APB cyan)](runs/routed_gates.png)
+![Routed layout of release 1.5, runs 51 and 52: cells by unit (link green, core yellow, event FIFO magenta, APB cyan)](runs/routed_gates.png)
 
 ## Releases
 
 | Release | Commit | Change | Sign-off |
 |---|---|---|---|
+| 1.5 | `b1481ec` | four mends of the event intake and the page installs, laid out from the RTL in one run of the flow with its clock and gate stages (run 51) | release run 52: SIGNOFF FAIL under `--release` on the die area and the synthesized size (both in `signoff/pending`); 29 checks passed, record 18 of 18; the clock report misses shift insertion (364.0 ps at SS); every other project check passed |
 | 1.4 | `43240ff` | five mends of the event intake and the page installs, and two faults found on the way, laid out from the RTL in one run of the flow with its clock and gate stages | release run 50: SIGNOFF FAIL under `--release` on the die area alone (11.1% over the outline goal, listed in `signoff/pending`); 30 checks passed, record 18 of 18; every project check passed (clock report, statistics, unknown-state check, OCC cases 60/60 and proofs, scan shift, wrapper gate check 3/3 faults, page-map collision check with its fault) |
 | 1.3 | `3cde3ab` | ten functional repairs in the RTL, laid out from the RTL in one run of the flow with its clock and gate stages | release run 49: SIGNOFF FAIL under `--release` on the die area alone (3.8% over the outline goal, listed in `signoff/pending`); 30 checks passed, every project check passed |
 | 1.2 | `cb19971` | a clock gate in front of each of the 25 SRAM clock pins, on release 1.1's routed layout | SIGNOFF PASS under `--release`, run 45 |
 | 1.1 | `8233f53` | the shift clock ECO on release 1.0's layout | SIGNOFF PASS, run 41 |
 | 1.0 | `c0edc9e` (no tag) | the first layout | SIGNOFF PASS, runs 39 and 41 |
 
-Release 1.5 is laid out but not released. It mends four faults of release
-1.4's event intake and page installs (`runs/51_release_1_5.rst` gives each
-cause, its mend, its test and the figures before and after): a link reset or
-a disable that cut a FIFO reservation published an entry that was never
-written, a walk's events were dropped behind a backed-up lookup queue, a
-batch of page-map writes stopped the lookup queue, and a long PRP list held
-the core long enough for a stream to overflow the FIFO. The downstream event
-queue has 23 places, a batch of map writes leaves out of a lookup only the
-words that it writes, so no lookup waits for it, and the map writer writes
-batches of 16 from an install queue of 32 at its floor of two core cycles a
-page. A fifth fault, device reads to more than eight pages in turn faster
-than one a cycle lost at the lookup queue, is a limit of the map's single
-read port, and stays open. Run 51 laid the RTL out once and ran the whole
-sign-off with `--record` in the working copy. Its layout misses the shift
-insertion limit (364.0 ps at SS against 350 ps), so no release run was made.
+Release 1.5 mends four faults of release 1.4's event intake and page installs
+(`runs/51_release_1_5.rst` gives each cause, its mend, its test and the
+figures before and after): a link reset or a disable that cut a FIFO
+reservation published an entry that was never written, a walk's events were
+dropped behind a backed-up lookup queue, a batch of page-map writes stopped
+the lookup queue, and a long PRP list held the core long enough for a stream
+to overflow the FIFO. The downstream event queue has 23 places, a batch of
+map writes leaves out of a lookup only the words that it writes, so no lookup
+waits for it, and the map writer writes batches of 16 from an install queue
+of 32 at its floor of two core cycles a page. A fifth fault, device reads to
+more than eight pages in turn faster than one a cycle lost at the lookup
+queue, is a limit of the map's single read port, and stays open. Run 51 laid
+the RTL out once and ran the whole sign-off with `--record` in the working
+copy; run 52 (`runs/52_release_1_5.rst`) is the release run, which built the
+same layout byte for byte from a clean clone. Its layout misses the shift
+insertion limit (364.0 ps at SS against 350 ps); the trials of run 52 found
+no change that lowers it, and it stays open with the die area and the size.
 
 Release 1.4 (`runs/50_release_1_4.rst`) mended five faults of release 1.3's
 event intake and page installs, and release 1.3 (`runs/48_repairs.rst`,
@@ -46,9 +49,10 @@ event intake and page installs, and release 1.3 (`runs/48_repairs.rst`,
 The RTL in `rtl/` is release 1.5's. The OCC and macro clock gate patches in
 `eco/` apply to a copy of it, and the layout is one run of the flow: the
 flow's stages, the shift clock stage and the macro clock gate stage. The views
-in `views/` are those of run 51's layout; those of releases 1.0 to 1.4 are in
-`views/release_1.0` to `views/release_1.4`. Release 1.4 rebuilds at its
-commit, `43240ff`.
+in `views/` are release 1.5's (run 51's layout, which run 52 built again);
+those of releases 1.0 to 1.4 are in `views/release_1.0` to
+`views/release_1.4`. Release 1.5 rebuilds at its commit, `b1481ec`, and
+release 1.4 at `43240ff`.
 
 Only SIGNOFF PASS is signed off. Releases 1.3 to 1.5 add logic, and at the
 specification's 52% starting utilization in its 4:1 strip, both kept, the die
@@ -66,40 +70,40 @@ and run at commit `a670675`.
 
 ## Targets
 
-Figures of release 1.5's layout (run 51): the whole sign-off of
-`signoff/iocaste_nct_repairs.toml` with `--record` in the working copy, the
-source checks again with `--record` on the final testbench, and the project's
-checks on the layout. No release run was made. Release 1.4's figures are in
+Figures of release 1.5's layout (runs 51 and 52): run 52 is the release run
+from a clean clone of `b1481ec`, which built run 51's layout byte for byte and
+ran the whole sign-off under `--release` and the project's checks; run 51 ran
+the sign-off with `--record` in the working copy. Release 1.4's figures are in
 run 50, release 1.3's in runs 48 and 49, release 1.2's in runs 45 and 47,
 release 1.1's in run 41 and release 1.0's in run 39. The block is flat, so
 every timing figure is of the one flat level.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS and FF in func, shift and capture | no negative slack, routed | func +76.5 ps at SS, +347.4 at FF (+263.6 at TT); shift +383.4, +686.3; capture +76.5, +345.6 | sign-off, run 51 |
-| Hold at SS and FF in func, shift and capture | no negative slack, routed | +15.4 ps at SS in every mode; +5.2 at FF in every mode (func +9.6 at TT) | sign-off, run 51 |
-| Insertion delay per domain, func and capture | 350 ps at SS | func: link 292.3, core 311.0, APB 194.4; capture: link 303.9, core 322.5, APB 329.0 | clock report, run 51 |
-| Insertion delay, shift (all registers and macros as one domain) | 350 ps at SS | **missed**: 364.0 ps at SS, 246.7 at FF (release 1.4: 348.3 at SS) | clock report, run 51 |
-| Skew per domain, func and capture | 80 ps | 0.2 to 37.6 ps at SS, 0.3 to 29.7 ps at FF | clock report, run 51 |
-| Skew, shift | 80 ps | 47.6 ps at SS, 46.4 at FF | clock report, run 51 |
-| Power on the workload at SS | reported | 62.43 mW (release 1.4: 60.11) | sign-off, run 51 |
+| Setup at SS and FF in func, shift and capture | no negative slack, routed | func +76.5 ps at SS, +347.4 at FF (+263.6 at TT); shift +383.4, +686.3; capture +76.5, +345.6 | sign-off, runs 51 and 52 |
+| Hold at SS and FF in func, shift and capture | no negative slack, routed | +15.4 ps at SS in every mode; +5.2 at FF in every mode (func +9.6 at TT) | sign-off, runs 51 and 52 |
+| Insertion delay per domain, func and capture | 350 ps at SS | func: link 292.3, core 311.0, APB 194.4; capture: link 303.9, core 322.5, APB 329.0 | clock report, runs 51 and 52 |
+| Insertion delay, shift (all registers and macros as one domain) | 350 ps at SS | **missed**: 364.0 ps at SS, 246.7 at FF (release 1.4: 348.3 at SS) | clock report, runs 51 and 52 |
+| Skew per domain, func and capture | 80 ps | 0.2 to 37.6 ps at SS, 0.3 to 29.7 ps at FF | clock report, runs 51 and 52 |
+| Skew, shift | 80 ps | 47.6 ps at SS, 46.4 at FF | clock report, runs 51 and 52 |
+| Power on the workload at SS | reported | 62.43 mW (release 1.4: 60.11) | sign-off, runs 51 and 52 |
 | Events retired per 1,000 core cycles | at least 1,000 | 1,000 | testbench, workload run, run 51 |
 | Completion entry, FIFO read to trace port | at most 9 core cycles | 6 | testbench, workload run, run 51 |
 | Full-rate stream at 850 MHz | dropped events counted | 251 dropped at the FIFO on the patched RTL, 253 on `rtl/` (release 1.4: 255 and 254) | sign-off bench and `tests/run_periods.sh`, run 51 |
-| OCC pulses and switching | exact 0, 1, 2 pulses, no runt | not run on run 51's layout | `make occ-gates`, `make occ-final-gates` |
-| Clock gating and pulse width at every gate | no violation | the sign-off times every gate's enable in its setup and hold, and every pulse-width item passes | sign-off, run 51 |
-| Gated wrappers against ungated ones | same read data, memory words and clock edges only at accesses | 12 of 12 testbench runs on release 1.5's RTL before the last burst phase; the planted faults were not run again | `make gate-check`, run 51 |
-| Page-map reads against the core's writes | no read of a word while the core writes it | 12 of 12 testbench runs (83,006 way reads and 16,429 word writes) before the last burst phase; the planted wrap fault caught | `make map-check`, `make map-check-fault`, run 51 |
-| Control outputs after reset, four states | none unknown | not run on run 51's layout | `make xcheck-gates` |
-| Outline | die at most 51,842 um2 | **open**: 508.09 x 128.25 um, 65,162 um2, 25.7% over (release 1.4: 57,607) | sign-off goal, run 51; `signoff/pending` |
+| OCC pulses and switching | exact 0, 1, 2 pulses, no runt | 60 of 60 in both simulators on the patched RTL and on both OCC cones of the routed netlist; planted extra pulse caught | `make occ-gates`, `make occ-final-gates`, run 52 |
+| Clock gating and pulse width at every gate | no violation | the sign-off times every gate's enable in its setup and hold, and every pulse-width item passes | sign-off, runs 51 and 52 |
+| Gated wrappers against ungated ones | same read data, memory words and clock edges only at accesses | 12 of 12 testbench runs on release 1.5's patched RTL; 3 of 3 planted faults caught | `make gate-check`, `make gate-check-fault`, run 52 |
+| Page-map reads against the core's writes | no read of a word while the core writes it | 12 of 12 testbench runs (101,607 way reads and 17,332 word writes); the planted wrap fault caught | `make map-check`, `make map-check-fault`, run 52 |
+| Control outputs after reset, four states | none unknown | none unknown; both planted faults caught | `make xcheck-gates`, run 52 |
+| Outline | die at most 51,842 um2 | **open**: 508.09 x 128.25 um, 65,162 um2, 25.7% over (release 1.4: 57,607) | sign-off goal, runs 51 and 52; `signoff/pending` |
 | Floorplan | 4:1 strip, 52% starting utilization | core 507.01 x 127.17 um, 52.0% from the synthesized netlist | the specification, section Sizing (run 51) |
-| Utilization of the core, routed | reported | 51.07% (logic and taps over core less macros) | `scripts/layout_stats.sh`, run 51 |
-| SLVT share of cells | at most 28% | 6.74% | `scripts/layout_stats.sh`, run 51 |
+| Utilization of the core, routed | reported | 51.07% (logic and taps over core less macros) | `scripts/layout_stats.sh`, runs 51 and 52 |
+| SLVT share of cells | at most 28% | 6.74% | `scripts/layout_stats.sh`, runs 51 and 52 |
 | Routing layers | M1 to M7 | M2 to M7, no router violation | run 51 |
-| Static IR drop per rail | at most 2% (12.6 mV) | 4.66 mV (0.74%), static, with ideal supplies on the M7 pins; an estimate, as the SRAMs' power is | sign-off, run 51 |
-| Scan | eight chains, none across a domain | not run on run 51's layout | `make scan-final-gates` |
-| Mutants | sign-off bars | 26 of 30 of the all draw, 16 of 20 of the control draw (one more proved equivalent) | sign-off source checks, run 51 |
-| Cells | at most 150,000 synthesized (1.5 times the limits' 100,000); about 130,000 placed cells in the corrected plan (the specification, section Sizing) | **open**: 150,240 synthesized, 181,780 routed logic cells | sign-off size check and `scripts/layout_stats.sh`, run 51; `signoff/pending` |
+| Static IR drop per rail | at most 2% (12.6 mV) | 4.66 mV (0.74%), static, with ideal supplies on the M7 pins; an estimate, as the SRAMs' power is | sign-off, runs 51 and 52 |
+| Scan | eight chains, none across a domain | 8 chains shifted through the routed netlist | `make scan-final-gates`, run 52 |
+| Mutants | sign-off bars | 26 of 30 of the all draw, 17 of 20 of the control draw (one more proved equivalent) | sign-off, run 52 |
+| Cells | at most 150,000 synthesized (1.5 times the limits' 100,000); about 130,000 placed cells in the corrected plan (the specification, section Sizing) | **open**: 150,240 synthesized, 181,780 routed logic cells | sign-off size check and `scripts/layout_stats.sh`, runs 51 and 52; `signoff/pending` |
 
 ## 1 GHz core grade (estimate, no release)
 
@@ -139,12 +143,23 @@ fails on release 1.4 and passes on release 1.5 in both simulators
 
 Open:
 
-- Shift insertion: run 51's layout has 364.0 ps at SS in shift, over the
-  350 ps limit (release 1.4: 348.3 ps). The die is 30 um wider than release
-  1.4's, and the latest shift path runs from the west `scan_clk` pin to the
-  link OCC's output mux (132.5 ps there) and down the link tree with a clock
-  gate (231.5 ps more). The shift clock stage must be reworked for the wider
-  die before release 1.5 can have its release run; no attempt was made yet.
+- Shift insertion: release 1.5's layout has 364.0 ps at SS in shift, 14 ps
+  over the 350 ps limit (release 1.4: 348.3 ps on a die 30 um narrower; runs
+  51 and 52). Most of the link domain is late, not a few paths: `scan_clk`
+  crosses about 280 um from the west pin to the link OCC, which stands beside
+  the `lnk_clk` pin at the west end of the link region (129.1 ps at its mux's
+  output by the flow's extraction, against 60.9 ps for `lnk_clk` in func),
+  and the link tree from that corner takes 200 to 230 ps more. Three kinds of
+  trial missed (run 52's record, `make trial-shift` and `flow/trials/`):
+  changes to the routed shift path (a pin buffer of its own, the branch
+  repeater moved and made larger, the tree's root moved), which made the
+  link domain 1.4 to 21.4 ps later; the tree builder's settings (larger
+  buffers, a slew aim of 70 ps, a skew bound of 80 ps), which left its
+  latency equal or up to 6.9 ps later; and copies of the clock gates near
+  their registers, with and without a tree below them, which did not lower
+  it either. Moving the link OCC to the middle of its region departs from the
+  architecture's floorplan and was not tried. Shift runs at 100 MHz, and
+  setup (+383.4 ps) and hold in shift are met.
 - Outline: the die is 65,162 um2, 25.7% over the outline goal of 51,842 um2,
   because releases 1.3 to 1.5 add logic and the specification's 52% starting
   utilization and 4:1 strip are kept (`signoff/pending`).
@@ -181,12 +196,6 @@ Open:
   6 of that compare (the head register's waiting path) is not caught, and the
   other buffer places and the load and move-up compares were not mutated one
   by one.
-- Gate-level simulation (24 of 24) ran in run 51's record run on the
-  testbench before the last burst phase was added; the netlists were not
-  simulated with that phase. The project's checks on the layout (unknown-state
-  check, OCC cases and proofs, scan shift, OCC equivalence) were not run on
-  run 51's layout, and the gate and collision checks ran on the RTL before
-  that phase.
 - The mended handshake's wait before a new request (H3, H4) rests on a
   derivation. No core-reset phase across a batch or the sweep was written.
 - In a measurement-only build of release 1.4 with a downstream queue of 16
