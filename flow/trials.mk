@@ -19,3 +19,21 @@ trial-shift: $(GATES_RESULTS)/6_1_fill.odb
 	TRIAL_OPS="$(TRIAL_OPS)" $(call orfs_variant,trial_$(TRIAL_NAME)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/trials/shift_link_eco.tcl RUN_LOG_NAME_STEM=trial > /dev/null
 	@cat $(TRIAL_RESULTS)/trial.txt
+
+# make trial-cts TRIAL_NAME=N TRIAL_CTS_ARGS="..." [TRIAL_RAISE=1] NUM_CORES=4
+# builds the clock trees from the base variant's placement in a flow variant
+# of its own with flow/trials/cts_options.tcl, and prints its report. It
+# leaves the flow's stamps alone, so several can run side by side under
+# different names.
+.PHONY: trial-cts
+
+TRIAL_CTS_RESULTS = $(ORFS_WORK)/results/asap7/$(TOP)/trial_cts_$(TRIAL_NAME)
+
+trial-cts:
+	@test -n "$(TRIAL_CTS_ARGS)" || { echo "trial-cts: TRIAL_CTS_ARGS is empty"; exit 1; }
+	@test -r $(RESULTS)/3_place.odb || { echo "trial-cts: no placement, run make place first"; exit 1; }
+	@mkdir -p $(TRIAL_CTS_RESULTS)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(TRIAL_CTS_RESULTS)/
+	TRIAL_CTS_ARGS="$(TRIAL_CTS_ARGS)" TRIAL_RAISE="$(TRIAL_RAISE)" $(call orfs_variant,trial_cts_$(TRIAL_NAME)) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/trials/cts_options.tcl RUN_LOG_NAME_STEM=trial > /dev/null
+	@cat $(TRIAL_CTS_RESULTS)/trial.txt
