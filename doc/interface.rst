@@ -241,14 +241,15 @@ a drop can be older than events already written. A gap record can therefore
 carry a timestamp older than the event written before it, which is an
 exception to the timestamp order above.
 
-Upstream requests that each need a map read are taken at one per cycle, the
-limit of the map's single read port. This holds for requests to more than
-eight pages in turn (see Upstream). A stream of them faster than one per cycle
-fills the lookup queue of 16, and a request that finds it full is lost before
-it gives an event, so no gap event marks it. From an empty queue, a run of 64
-3-DW MRds to 16 pages in turn at 1.25 per ns (five per four beats) loses none,
-and a run of 128 loses 13. At the link's peak of 1.57 MRds per ns the queue
-takes a run of 36.
+Upstream requests that each need a map read are looked up at one per cycle,
+the limit of the map's single read port. This holds for requests to more than
+eight pages in turn (see Upstream). A faster run of them waits in the lookup
+queue of 50, which takes a run of 128 at any rate the link carries, as many as
+the FIFO holds. In the testbench, a run of 128 3-DW MRds to 16 pages in turn
+at 1.25 per ns (five per four beats), at 1.5 per ns and at 1.5625 per ns
+loses none, and the last uses 48 places. A longer run at more than one per
+cycle fills the queue, and a request that finds it full is lost before it
+gives an event, so no gap event marks it.
 
 What the core does with each event
 -----------------------------------

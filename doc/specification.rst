@@ -255,7 +255,7 @@ was filled while it was in flight fills nothing, so a page has one entry at
 most. A link reset or a disable clears the cache, and it stays empty while
 the map is not ready.
 
-Requests wait in a queue of 16 whose two oldest sit in registers. A request
+Requests wait in a queue of 50 whose two oldest sit in registers. A request
 compares its page with every cache entry as it is loaded into these
 registers, and the result is kept current against fills while it waits, so
 the issue stage only masks it with the entries' valid bits. The second is
@@ -281,14 +281,20 @@ taking the oldest filled entry. Two writes to one word within a batch are
 written in buffer order, and no lookup reads the word between them.
 
 Requests to eight pages or fewer in turn are therefore answered at up to two
-per cycle, faster than the link carries MRds (1.57 per ns at most). Requests
-to more pages in turn than the cache holds each need a map read and are
-answered at one per cycle, the limit of the macros' single read port. A
-stream of them faster than that fills the queue and loses requests. In the
-testbench, from an empty queue, 3-DW MRds to 16 pages in turn at five per four
-beats (1.25 per ns) lose none in a run of 64 and 13 in a run of 128, and at
-1.57 per ns the queue takes a run of 36. A deeper queue would only lengthen
-the run that fits, at 108 flops per place, so the queue stays at 16.
+per cycle, faster than the link carries MRds (1.565 per ns at most, 62.6 /
+(P + 20) with no payload). Requests to more pages in turn than the cache holds
+each need a map read and are answered at one per cycle, the limit of the
+macros' single read port, so the rest of a faster run waits in the queue. The
+queue is sized so that a run of 128 requests, as many as the FIFO holds, fits
+at the link's peak. A run of N requests at r per ns arrives over (N - 1) / r
+cycles while the lookup issues one per cycle, so about N - (N - 1) / r of it
+waits when its last request arrives: 47 for 128 at 1.565 per ns. Two requests
+can arrive in that last beat, and in the testbench the run of 128 at 1.5625
+per ns (25 per 16 beats) uses 48 places. The queue therefore has 50: the two
+head registers and 48 places in two banks of 24. Consecutive places alternate
+between the banks, so each bank takes at most one write and gives one read per
+cycle, and no place needs a multiplexer of its own. A longer run faster than
+one per cycle still fills the queue and loses requests.
 
 The event merge keeps a queue per direction (16 doorbells and 23 other events
 downstream, 4 events upstream). Two narrow events of one direction in a row
@@ -325,7 +331,7 @@ allocation again at 0.
 The downstream queue of other events is sized for a walk that waits behind the
 upstream requests that started before it, while the FIFO has room. Every event
 of a walk carries its completion's first beat, so the walk waits for those
-requests alone, in the lookup queue of 16 and the stages behind it. Each one
+requests alone, in the lookup queue and the stages behind it. Each one
 that takes a map read leaves the lookup one cycle after the one ahead of it.
 
 With one upstream TLP ahead and an empty lookup queue, the TLP reaches the head
@@ -340,12 +346,12 @@ walk's first event can leave 5 cycles after it entered, so 5 events wait. A
 sixth enters in the cycle the first leaves, because a pop frees its place only
 in the next cycle, so this needs 6 places.
 
-The wait is longest when the lookup queue is full of requests that each take a
-map read. The last request that started before the completion then enters the
-queue as its sixteenth (the two head registers count among the 16) and issues
-15 cycles after it is accepted, 13 cycles later than from an empty queue. The
-walk's first event leaves 18 cycles after it entered, so the queue needs 19
-places. The cases below add to both waits:
+The queue is sized for a walk behind 16 requests in the lookup queue that each
+take a map read. The last request that started before the completion then
+enters the queue as its sixteenth (the two head registers count among them)
+and issues 15 cycles after it is accepted, 13 cycles later than from an empty
+queue. The walk's first event leaves 18 cycles after it entered, so the queue
+needs 19 places. The cases below add to both waits:
 
 * A list that ends one or two entries past a multiple of four (25 or 26
   entries, for example) gives two events in its last beat, and that beat can
@@ -375,17 +381,25 @@ testbench, the cases behind one upstream TLP also need no more than 9 places.
 
 Each further write of three or four completion entries among the requests
 ahead holds the serializer for a second cycle and makes the wait one cycle
-longer. A walk's events that then find the queue
-full are dropped and counted. Reserving FIFO entries for the requests ahead,
-as for a long TLP, would not shorten the wait where their events take every
-FIFO write cycle, and a second walk would still wait behind the first
-reservation, so the queue is deepened instead, at 253 flops per place.
+longer, and so does each request beyond 16 in the lookup queue that takes a
+map read. A walk's events that then find the queue full are dropped and
+counted (see Limitations). A queue of 57 places, for a walk behind a full
+lookup queue of 50, would take 253 flops per place in the queue's flop
+structure, and in synthesis it added some 35,000 cells, so the queue stays at
+23.
 
 Upstream events wait for the downstream direction only behind a walked
 completion, which the reservation covers, because a downstream TLP reaches the
 merge sooner than an upstream one (a doorbell 4 cycles after its first beat).
 The upstream queue never drops an event. When it is full, the serializer holds
-the next lookup result and requests wait in the lookup queue.
+the next lookup result and requests wait in the lookup queue. A walk gives one
+wide event per beat and its reserved entries are written first, so while it
+lasts the FIFO's one write per cycle goes to the walk and the upstream events
+behind it wait. A list of 128 entries in two completions of 128 DW takes 32 of
+the 34 cycles that they last, and reads of one page at 1.25 per ns that arrive
+meanwhile need about 40 places in front of the FIFO: the upstream queue, the
+four stages of the lookup and the lookup queue, which has room for them. In the
+testbench, 48 such reads beside that list lose none.
 
 A gap counts the drops up to two cycles before it is written, and later ones go
 into the next gap. It carries the oldest timestamp among the events it counts.
@@ -1265,23 +1279,27 @@ Limitations
   events (with a gap record), and data that the device moves to a page before
   its install is not counted.
 * Device requests to more than eight pages in turn are answered at one per
-  cycle, the limit of the map's read port, and a stream of them faster than
-  that is lost in part at the lookup queue (see Units), while the FIFO still
-  has room. The burst run checks the case of sixteen pages in turn only when
-  started by hand with ``+pages_in_turn_16``, and it fails there (13 of 128
-  reads lost).
+  cycle, the limit of the map's read port. A run of up to 128 of them fits in
+  the lookup queue at the link's peak (see Units), but a longer run faster
+  than one per cycle is lost in part at the lookup queue, with no gap event.
 * A walked completion takes the FIFO's one write per cycle with one wide event
   per beat, so upstream requests that arrive meanwhile wait in the lookup
-  queue. Behind a list completion, 48 reads at 1.25 per ns lose none behind 16
-  entries, 2 behind 32, 10 behind 64 and 22 behind 128, while the FIFO has
-  room (trials of run 51).
+  queue, and a long walk beside a fast stream of reads still fills it. Beside
+  lists read in completions of 128 DW, reads of one page lose none at 1.25 per
+  ns (96 reads) or at 1.5625 per ns (128 reads) beside 128 entries. Beside 256
+  entries, 128 reads at 1.5625 per ns lose 5 at the lookup queue, and beside
+  448 entries 128 reads at 1.25 per ns lose 4 and 192 reads at 1.5625 per ns
+  lose 28. These long lists also hold the core while their pages install, so
+  the FIFO fills and drops events too (9, 29 and 34 of them).
 * Doorbells that arrive while the lookup queue is full of requests that each
   take a map read wait behind the older requests in a queue of 16. At 0.8
   doorbells per ns, a run of 40 needs 25 places and loses events at that
   queue while the FIFO has room (trials of run 51).
-* A walk that starts while the lookup queue holds two or more writes of three
-  or four completion entries waits one cycle longer for each beyond the first,
-  and can lose events at its queue (see Units).
+* A walk that starts while the lookup queue holds more than 16 requests that
+  each take a map read, or two or more writes of three or four completion
+  entries, waits one cycle longer for each further one and can lose events at
+  its queue of 23 (see Units). A list of 93 entries behind 27 or 43 such reads
+  loses 3 events, which a gap record counts.
 * Chained PRP lists are not followed. The last entry of a list page is taken as
   a data page.
 * At most four completion entries in one write are traced. Further entries are

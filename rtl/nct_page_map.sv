@@ -81,7 +81,9 @@ module nct_page_map
   output logic [31:0]           later_timestamp
 );
 
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 50;
+  localparam int STORE_DEPTH = QUEUE_DEPTH - 2;
+  localparam int BANK_ROWS = STORE_DEPTH / 2;
   localparam int SLOTS = 16;
   localparam int CACHE_PAGES = 8;
 
@@ -137,14 +139,22 @@ module nct_page_map
   localparam logic [1:0] HOLD_WAIT = 2'd2;
   localparam logic [1:0] HOLD_GRANT = 2'd3;
 
-  // Request queue
-  waiting_t [QUEUE_DEPTH-1:0] entries;
-  logic [3:0]                 write_pointer;
-  logic [3:0]                 read_pointer;
-  logic [4:0]                 count;
+  // Request queue, in two banks of alternate places, so that each bank takes one write and gives one
+  // read per cycle
+  waiting_t [1:0][BANK_ROWS-1:0] entries;
+  logic [5:0]                 write_pointer;
+  logic [5:0]                 write_after;
+  logic [5:0]                 read_pointer;
+  logic [5:0]                 read_after;
+  logic [5:0]                 count;
   waiting_t [1:0]             incoming;
-  logic [4:0]                 accepted_count;
+  logic [5:0]                 accepted_count;
   logic [1:0]                 loaded;
+  logic [1:0]                 bank_write;
+  logic [1:0][4:0]            bank_write_row;
+  waiting_t [1:0]             bank_write_data;
+  waiting_t [1:0]             bank_read;
+  waiting_t [1:0]             queue_out;
 
   // Completion entry slots
   logic [SLOTS-1:0]           slot_ready;
@@ -198,7 +208,7 @@ module nct_page_map
   cached_t                    head_result;
   cached_t                    next_result;
   logic [1:0]                 kept;
-  logic [4:0]                 waiting;
+  logic [5:0]                 waiting;
   logic                       head_miss;
   logic                       head_cached;
   logic [3:0]                 head_held;
@@ -248,17 +258,17 @@ module nct_page_map
   // order, so the slots are taken and given back in turn.
   assign slot_free = 5'(SLOTS) - slot_used;
 
-  // The head registers count as two of the 16 places
-  assign waiting = count + 5'(head_valid) + 5'(next_valid);
+  // The head registers count as two of the places
+  assign waiting = count + 6'(head_valid) + 6'(next_valid);
 
   always_comb begin
-    request_accepted[0] = request_valid[0] && waiting < 5'(QUEUE_DEPTH) && (!request_needs_slot[0] || slot_free != 5'd0);
+    request_accepted[0] = request_valid[0] && waiting < 6'(QUEUE_DEPTH) && (!request_needs_slot[0] || slot_free != 5'd0);
     request_slot[0] = slot_tail;
-    request_accepted[1] = request_valid[1] && waiting + 5'(request_accepted[0]) < 5'(QUEUE_DEPTH)
+    request_accepted[1] = request_valid[1] && waiting + 6'(request_accepted[0]) < 6'(QUEUE_DEPTH)
                        && (!request_needs_slot[1] || slot_free > 5'(request_accepted[0] && request_needs_slot[0]));
     request_slot[1] = slot_tail + 4'(request_accepted[0] && request_needs_slot[0]);
     slot_taken = 2'(request_accepted[0] && request_needs_slot[0]) + 2'(request_accepted[1] && request_needs_slot[1]);
-    accepted_count = 5'(request_accepted[0]) + 5'(request_accepted[1]);
+    accepted_count = 6'(request_accepted[0]) + 6'(request_accepted[1]);
     drops = 2'(request_valid[0] && !request_accepted[0]) + 2'(request_valid[1] && !request_accepted[1]);
     for (int port = 0; port < 2; port++) begin
       incoming[port].page = request_page[port];
@@ -272,16 +282,48 @@ module nct_page_map
     end
   end
 
+  // Step a place pointer, wrapping at the end of the store
+  function automatic logic [5:0] place_after(input logic [5:0] place, input logic [1:0] steps);
+    logic [6:0] sum;
+    sum = 7'(place) + 7'(steps);
+    place_after = (sum >= 7'(STORE_DEPTH)) ? 6'(sum - 7'(STORE_DEPTH)) : 6'(sum);
+  endfunction
+
+  assign write_after = place_after(write_pointer, 2'd1);
+  assign read_after = place_after(read_pointer, 2'd1);
+
+  // Write the first accepted request at the tail's bank and a second one at the other bank
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (write_pointer[0] == 1'(bank)) begin
+        bank_write[bank] = request_accepted[0] || request_accepted[1];
+        bank_write_row[bank] = write_pointer[5:1];
+        bank_write_data[bank] = request_accepted[0] ? incoming[0] : incoming[1];
+      end else begin
+        bank_write[bank] = request_accepted[0] && request_accepted[1];
+        bank_write_row[bank] = write_after[5:1];
+        bank_write_data[bank] = incoming[1];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (request_accepted[0])
-      entries[write_pointer] <= incoming[0];
-    if (request_accepted[1])
-      entries[4'(write_pointer + 4'(request_accepted[0]))] <= incoming[1];
+    for (int bank = 0; bank < 2; bank++)
+      if (bank_write[bank])
+        entries[bank][bank_write_row[bank]] <= bank_write_data[bank];
+  end
+
+  // Read the two oldest places, one from each bank
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++)
+      bank_read[bank] = entries[bank][(read_pointer[0] == 1'(bank)) ? read_pointer[5:1] : read_after[5:1]];
+    queue_out[0] = bank_read[read_pointer[0]];
+    queue_out[1] = bank_read[!read_pointer[0]];
   end
 
   // Refill the head registers behind what was issued, oldest first
   assign kept = 2'(head_valid) + 2'(next_valid) - 2'(issue) - 2'(issue_next);
-  assign loaded = (kept == 2'd2 || count == 5'd0) ? 2'd0 : (kept == 2'd0 && count != 5'd1) ? 2'd2 : 2'd1;
+  assign loaded = (kept == 2'd2 || count == 6'd0) ? 2'd0 : (kept == 2'd0 && count != 6'd1) ? 2'd2 : 2'd1;
 
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -291,16 +333,16 @@ module nct_page_map
       head_valid <= 1'b0;
       next_valid <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + accepted_count[3:0];
-      read_pointer <= read_pointer + 4'(loaded);
-      count <= count + accepted_count - 5'(loaded);
+      write_pointer <= place_after(write_pointer, accepted_count[1:0]);
+      read_pointer <= place_after(read_pointer, loaded);
+      count <= count + accepted_count - 6'(loaded);
       head_valid <= kept != 2'd0 || loaded != 2'd0;
       next_valid <= kept + loaded == 2'd2;
     end
   end
 
-  assign load_request[0] = {map_set(entries[read_pointer].page), entries[read_pointer]};
-  assign load_request[1] = {map_set(entries[4'(read_pointer + 4'd1)].page), entries[4'(read_pointer + 4'd1)]};
+  assign load_request[0] = {map_set(queue_out[0].page), queue_out[0]};
+  assign load_request[1] = {map_set(queue_out[1].page), queue_out[1]};
 
   always_ff @(posedge clk) begin
     if (issue && next_valid && !issue_next)
@@ -727,10 +769,10 @@ module nct_page_map
   waiting_t oldest;
 
   always_comb begin
-    oldest_valid = stage_valid || read_valid || head_valid || count != 5'd0;
+    oldest_valid = stage_valid || read_valid || head_valid || count != 6'd0;
     if (stage_valid) begin
       oldest = stage_request.fields;
-      later_valid = stage_second_valid || read_valid || head_valid || count != 5'd0;
+      later_valid = stage_second_valid || read_valid || head_valid || count != 6'd0;
       if (stage_second_valid)
         later_timestamp = stage_second.timestamp;
       else if (read_valid)
@@ -738,24 +780,24 @@ module nct_page_map
       else if (head_valid)
         later_timestamp = head.fields.timestamp;
       else
-        later_timestamp = entries[read_pointer].timestamp;
+        later_timestamp = queue_out[0].timestamp;
     end else if (read_valid) begin
       oldest = read_request.fields;
-      later_valid = read_second_valid || head_valid || count != 5'd0;
+      later_valid = read_second_valid || head_valid || count != 6'd0;
       if (read_second_valid)
         later_timestamp = read_second.timestamp;
       else if (head_valid)
         later_timestamp = head.fields.timestamp;
       else
-        later_timestamp = entries[read_pointer].timestamp;
+        later_timestamp = queue_out[0].timestamp;
     end else if (head_valid) begin
       oldest = head.fields;
-      later_valid = next_valid || count != 5'd0;
-      later_timestamp = next_valid ? next.fields.timestamp : entries[read_pointer].timestamp;
+      later_valid = next_valid || count != 6'd0;
+      later_timestamp = next_valid ? next.fields.timestamp : queue_out[0].timestamp;
     end else begin
-      oldest = entries[read_pointer];
-      later_valid = count > 5'd1;
-      later_timestamp = entries[4'(read_pointer + 4'd1)].timestamp;
+      oldest = queue_out[0];
+      later_valid = count > 6'd1;
+      later_timestamp = queue_out[1].timestamp;
     end
     oldest_timestamp = oldest.timestamp;
     oldest_write = oldest.write;

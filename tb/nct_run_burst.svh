@@ -5,7 +5,7 @@ class nct_run_burst extends nct_env;
   function new(longint unsigned seed, virtual nct_ctrl_if ctrl, virtual nct_pcs_if dn, virtual nct_pcs_if up,
                virtual nct_apb_if apb_pins, virtual nct_trace_if trace_pins);
     super.new("burst", seed, ctrl, dn, up, apb_pins, trace_pins);
-    timeout_us = 200;
+    timeout_us = 260;
   endfunction
 
   // Read LOOKUP_DROPS and settle the model's stretch of timing-dependent lookups
@@ -16,10 +16,10 @@ class nct_run_burst extends nct_env;
     drops = int'(value) - earlier;
     nct_report::note($sformatf("%0d of %0d requests dropped at the lookup queue", drops, requests));
 
-    // The queue holds 16 and at least one request leaves it per cycle, so at most requests - 16 drop
-    if (drops < least || drops > requests - 16)
+    // The queue holds 48 and at least one request leaves it per cycle, so at most requests - 48 drop
+    if (drops < least || drops > requests - 48)
       nct_report::fail($sformatf("%0d lookups dropped out of %0d, outside %0d to %0d", drops, requests, least,
-                                 requests - 16));
+                                 requests - 48));
     model.end_vague(drops, completions_per_request);
   endtask
 
@@ -105,12 +105,13 @@ class nct_run_burst extends nct_env;
       host.fetch_some_tagged(2, 64 + i, fetched);
     settle();
 
-    // Then a burst to distinct unmapped pages on those tags, answered with entry-like data
+    // Then a burst to distinct unmapped pages on those tags and the next 80, answered with entry-like data,
+    // long enough at two per beat to overflow the lookup queue
     read(12'h114, value);
     earlier = int'(value);
     model.begin_vague();
     link.requests_per_beat = 2;
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < 128; i++) begin
       nct_command fake = new(2, 16'(16'h8000 + i), 8'h02);
       nct_tlp request;
       bit [31:0] none [$];
@@ -123,7 +124,7 @@ class nct_run_burst extends nct_env;
     end
     settle_link();
     link.requests_per_beat = 1;
-    settle_drops(earlier, 64, 1, 1);
+    settle_drops(earlier, 128, 1, 1);
     settle();
 
     // Read an unmapped page twice, so that the second read meets a cached miss
@@ -174,8 +175,6 @@ class nct_run_burst extends nct_env;
     count_past_16_bits();
     small_tlp_bursts();
     pages_in_turn();
-    if ($test$plusargs("pages_in_turn_16"))
-      sixteen_pages_in_turn();
     for (int round = 0; round < 2; round++)
       cached_pages_rewritten();
     held_doorbell_runs();
@@ -183,6 +182,7 @@ class nct_run_burst extends nct_env;
     full_rate();
     reads_during_installs();
     reads_beside_batches();
+    sixteen_pages_in_turn();
   endtask
 
   // Hold a run of 15 SQ doorbells and a one-entry fetch completion in the downstream queues behind older
@@ -443,52 +443,74 @@ class nct_run_burst extends nct_env;
     settle();
   endtask
 
-  // Runs of 32, 64 and 128 reads of sixteen pages in turn at five per four beats, each from an empty lookup
-  // queue, must lose nothing. Every read needs a map read, and the map's single read port makes one a cycle,
-  // so the run of 128 overflows the queue. The phase runs only with +pages_in_turn_16.
+  // Runs of 32, 64 and 128 MRds of 512 bytes to sixteen installed pages in turn, each from an empty FIFO with
+  // the trace port ready, at five per four beats (2, 2, 1, idle), at three per two beats (2, 1) and at 25 per 16
+  // beats, spread evenly, just under the link's peak of 1.565 a ns. Every read takes a map read, so the lookup
+  // issues one a cycle and the rest of a run waits in front of it. A run of 128 fits in the FIFO, and nothing
+  // may be lost.
   task sixteen_pages_in_turn();
-    nct_command reader = host.command(1, host.cid(1), 8'h01, LAYOUT_SGL_BLOCK, 16, 512, 0);
+    nct_command reader;
     nct_command single [$];
     int lengths [3] = '{32, 64, 128};
+    int beats [3] = '{4, 2, 16};
+    int groups [3] = '{5, 3, 25};
 
+    // Move to one block per page and a queue 1 of 16 submission and 1,024 completion entries
+    set_tracer(0);
+    configure(64'h0000_0000_FEB0_1000, 0, 12);
+    set_tracer(1);
+    reopen_queue(1, 16, 1024);
+
+    // Install PRP1 and a list of 15 pages
+    reader = host.command(1, host.cid(1), 8'h01, LAYOUT_PRP, 16, 512, 0);
     single.push_back(reader);
     fetch_each(single);
+    void'(host.device_read(reader.list_address[0], reader.list_bytes[0], 0));
     settle();
 
-    foreach (lengths[r]) begin
-      bit [31:0] none [$];
-      bit [31:0] lost_before;
-      bit [31:0] lost_after;
-      bit [31:0] bytes_before;
-      bit [31:0] bytes_after;
-      longint unsigned start;
+    foreach (beats[rate]) begin
+      foreach (lengths[r]) begin
+        bit [31:0] none [$];
+        bit [31:0] lost_before;
+        bit [31:0] lost_after;
+        bit [31:0] bytes_before;
+        bit [31:0] bytes_after;
+        longint unsigned start;
+        string what;
 
-      // Send the run, page i % 16 at offset 512 x (i / 16 % 8)
-      read(12'h114, lost_before);
-      read(12'h860, bytes_before);
-      link.requests_per_beat = 2;
-      start = link.cycle + 20;
-      for (int i = 0; i < lengths[r]; i++) begin
-        bit [63:0] address = {reader.data_address[i % 16][63:12], 12'(512 * ((i / 16) % 8))};
-        nct_tlp request = nct_tlp::memory(1, 0, address, 128, 8'(host.tag()), none);
-        request.not_before = start + longint'(4 * i / 5);
-        link.send(request);
+        // Send the run, page i % 16 at offset 512 x (i / 16 % 8). The two slower rates start two reads in the
+        // first beats of each group.
+        what = $sformatf("%0d reads of sixteen pages in turn at %0d per %0d beats", lengths[r], groups[rate],
+                         beats[rate]);
+        read(12'h114, lost_before);
+        read(12'h860, bytes_before);
+        link.requests_per_beat = 2;
+        start = link.cycle + 20;
+        for (int i = 0; i < lengths[r]; i++) begin
+          bit [63:0] address = {reader.data_address[i % 16][63:12], 12'(512 * ((i / 16) % 8))};
+          nct_tlp request = nct_tlp::memory(1, 0, address, 128, 8'(host.tag()), none);
+          if (groups[rate] > 5)
+            request.not_before = start + longint'(beats[rate] * i / groups[rate]);
+          else
+            request.not_before = start + longint'(beats[rate] * (i / groups[rate]) + (i % groups[rate]) / 2);
+          link.send(request);
+        end
+        settle_link();
+        link.requests_per_beat = 1;
+
+        // Nothing may be lost at the lookup queue
+        read(12'h114, lost_after);
+        read(12'h860, bytes_after);
+        nct_report::note($sformatf("%s: %0d lost at the lookup queue, READ_BYTES %0d of %0d", what,
+                                   lost_after - lost_before, bytes_after - bytes_before, 512 * lengths[r]));
+        if (lost_after != lost_before || bytes_after - bytes_before != 32'(512 * lengths[r]))
+          nct_report::fail($sformatf("%s: LOOKUP_DROPS +%0d, queue 1's READ_BYTES %0d of %0d", what,
+                                     lost_after - lost_before, bytes_after - bytes_before, 512 * lengths[r]));
+        settle();
+        check(12'h110);
+        check(12'h114);
+        check(12'h860);
       end
-      settle_link();
-      link.requests_per_beat = 1;
-
-      // Nothing may be lost at the lookup queue
-      read(12'h114, lost_after);
-      read(12'h860, bytes_after);
-      nct_report::note($sformatf("%0d reads of sixteen pages in turn: %0d lost at the lookup queue, READ_BYTES %0d of %0d",
-                                 lengths[r], lost_after - lost_before, bytes_after - bytes_before, 512 * lengths[r]));
-      if (lost_after != lost_before || bytes_after - bytes_before != 32'(512 * lengths[r]))
-        nct_report::fail($sformatf("%0d reads of sixteen pages in turn at five per four beats: LOOKUP_DROPS +%0d, queue 1's READ_BYTES %0d of %0d",
-                                   lengths[r], lost_after - lost_before, bytes_after - bytes_before,
-                                   512 * lengths[r]));
-      settle();
-      check(12'h114);
-      check(12'h860);
     end
 
     host.complete(single, 1);
