@@ -273,6 +273,11 @@ class nct_run_fetch extends nct_env;
     set_tracer(1);
     list_behind_queued_reads();
     lists_behind_full_lookup();
+
+    // Queues of 16 submission and 1,024 completion entries from here on
+    reopen_queue(1, 16, 1024);
+    reopen_queue(2, 16, 1024);
+    list_beside_page_reads();
   endtask
 
   // Send a device write of the given size to a data page in 40 cycles, when the reads queued before it
@@ -772,6 +777,83 @@ class nct_run_fetch extends nct_env;
     link.requests_per_beat = 1;
     listed_commands.push_back(c);
     listed_commands.push_back(in_front);
+    check_list_and_reads(what, reader, listed_commands);
+  endtask
+
+  // Read LOOKUP_DROPS and the READ_BYTES of queue 1 before a run of reads
+  task read_loss_counters(output bit [31:0] lost, output bit [31:0] bytes);
+    read(12'h114, lost);
+    read_bytes(1, bytes);
+  endtask
+
+  // Fail when a run of reads lost any at the lookup queue
+  task check_reads_kept(string what, int reads, int read_bytes_each, bit [31:0] lost_before, bit [31:0] bytes_before);
+    bit [31:0] lost_after;
+    bit [31:0] bytes_after;
+    drain_records();
+    read(12'h114, lost_after);
+    read_bytes(1, bytes_after);
+    nct_report::note($sformatf("%s: %0d reads lost at the lookup queue, READ_BYTES %0d of %0d", what,
+                               lost_after - lost_before, bytes_after - bytes_before, reads * read_bytes_each));
+    if (lost_after != lost_before || bytes_after - bytes_before != 32'(reads * read_bytes_each))
+      nct_report::fail($sformatf("%s: LOOKUP_DROPS +%0d, queue 1's READ_BYTES %0d of %0d", what,
+                                 lost_after - lost_before, bytes_after - bytes_before, reads * read_bytes_each));
+  endtask
+
+  // A walked list of 128 entries in one page, read in two CplDs of 128 DW that start at DW 0 eight beats after
+  // the first of 48 MRds of 512 bytes to one installed page at five per four beats. The walk takes every FIFO
+  // write for 32 beats, and the reads that arrive meanwhile wait in front of the FIFO. Reads of one page are
+  // answered two a cycle, and nothing may be lost.
+  task list_beside_page_reads();
+    string what = "a 128-entry PRP list in two CplDs eight beats into 48 MRds to one page at five per four beats";
+    nct_command reader;
+    nct_command c;
+    nct_command listed_commands [$];
+    bit [31:0] none [$];
+    bit [31:0] lost_before;
+    bit [31:0] bytes_before;
+    bit [63:0] list_base;
+    longint unsigned start;
+    nct_report::note(what);
+
+    // A write of eight installed pages on queue 1
+    reader = host.command(1, host.cid(1), 8'h01, LAYOUT_PRP, 8, 512, 0);
+    fetch_one(reader);
+    void'(host.device_read(reader.list_address[0], reader.list_bytes[0], 0));
+    settle_link();
+    sync_map();
+
+    // Move the list of the write of 129 blocks to the start of its page, so that it completes in two halves
+    c = host.command(2, host.cid(2), 8'h01, LAYOUT_PRP, 129, 512, 0);
+    list_base = {c.dptr2[63:12], 12'h000};
+    for (int i = 0; i < 256; i++)
+      host.write_dw(list_base + 64'(4 * i), host.read_dw(c.dptr2 + 64'(4 * i)));
+    c.dptr2 = list_base;
+    c.list_address[0] = list_base;
+    fetch_one(c);
+    settle();
+
+    // Issue the list's read, then the reads, with both halves of the list eight beats after the first
+    read_loss_counters(lost_before, bytes_before);
+    start = link.cycle + 100;
+    void'(host.device_read(c.list_address[0], c.list_bytes[0], 512));
+    for (int half = 0; half < 2; half++) begin
+      nct_tlp completion = link.pending[0][link.pending[0].size() - 2 + half];
+      completion.after = null;
+      completion.not_before = start + 8;
+      completion.place = (half == 0) ? 0 : -1;
+    end
+    link.requests_per_beat = 2;
+    for (int i = 0; i < 48; i++) begin
+      bit [63:0] address = {reader.data_address[0][63:12], 12'(512 * (i % 8))};
+      nct_tlp request = nct_tlp::memory(1, 0, address, 128, 8'(host.tag()), none);
+      request.not_before = start + longint'(4 * (i / 5) + (i % 5) / 2);
+      link.send(request);
+    end
+    settle_link();
+    link.requests_per_beat = 1;
+    check_reads_kept(what, 48, 512, lost_before, bytes_before);
+    listed_commands.push_back(c);
     check_list_and_reads(what, reader, listed_commands);
   endtask
 
