@@ -217,7 +217,7 @@ The FIFO takes one entry per cycle, in this order: the long TLP's next event
 at its reserved entry (downstream before upstream), a skip entry, and then
 the gap or the oldest event of either direction.
 
-Events that arrive faster than the FIFO takes them wait in queues of 16
+Events that arrive faster than the FIFO takes them wait in queues of 48
 doorbells, 23 other downstream events and 4 upstream events, and the lookup
 queue behind them. An event that finds the FIFO full, or its queue full, is
 dropped and counted in ``EVENTS_DROPPED``; the link side then inserts a gap

@@ -296,7 +296,7 @@ between the banks, so each bank takes at most one write and gives one read per
 cycle, and no place needs a multiplexer of its own. A longer run faster than
 one per cycle still fills the queue and loses requests.
 
-The event merge keeps a queue per direction (16 doorbells and 23 other events
+The event merge keeps a queue per direction (48 doorbells and 23 other events
 downstream, 4 events upstream). Two narrow events of one direction in a row
 leave together as a pair. When a walked completion, or an upstream write whose
 result waits for its last beat, holds back the other direction's oldest
@@ -400,6 +400,15 @@ the 34 cycles that they last, and reads of one page at 1.25 per ns that arrive
 meanwhile need about 40 places in front of the FIFO: the upstream queue, the
 four stages of the lookup and the lookup queue, which has room for them. In the
 testbench, 48 such reads beside that list lose none.
+
+Doorbells wait behind the upstream requests that started before them. Behind a
+full lookup queue of requests that each take a map read, a doorbell waits
+about 59 cycles (50 lookups and 9 cycles to the merge), in which 47 more
+doorbells arrive at 0.8 per ns. The doorbell queue therefore has 48 places:
+16 in flops, from which the merge takes its two heads as before, and an
+overflow ring of 32 behind them in two banks like the lookup queue's. In the
+testbench, a run of 40 doorbells at 0.8 per ns needs 25 places behind 16 such
+requests and all 40 behind 43.
 
 A gap counts the drops up to two cycles before it is written, and later ones go
 into the next gap. It carries the oldest timestamp among the events it counts.
@@ -1291,10 +1300,9 @@ Limitations
   448 entries 128 reads at 1.25 per ns lose 4 and 192 reads at 1.5625 per ns
   lose 28. These long lists also hold the core while their pages install, so
   the FIFO fills and drops events too (9, 29 and 34 of them).
-* Doorbells that arrive while the lookup queue is full of requests that each
-  take a map read wait behind the older requests in a queue of 16. At 0.8
-  doorbells per ns, a run of 40 needs 25 places and loses events at that
-  queue while the FIFO has room (trials of run 51).
+* Doorbells faster than 0.8 per ns behind a full lookup queue of requests that
+  each take a map read can fill the doorbell queue of 48, and are then lost
+  while the FIFO has room.
 * A walk that starts while the lookup queue holds more than 16 requests that
   each take a map read, or two or more writes of three or four completion
   entries, waits one cycle longer for each further one and can lose events at

@@ -273,10 +273,11 @@ module nct_lnk_events
   // Downstream queues. Wide events keep only the payload bits that their kinds use, 217 for an SGL
   // event. Doorbells wait in a deeper queue of their own, and a queue of one bit per event keeps
   // the order in which the two were filled. A walk's events wait in the wide queue while upstream
-  // TLPs that started before the walk are still being looked up, up to 23 of them behind a full
-  // lookup queue.
+  // TLPs that started before the walk are still being looked up. Doorbells that wait behind a full
+  // lookup queue pass from an overflow ring into the doorbell queue's 16 flops.
   localparam int DOWN_FIELD_BITS = 217;
-  localparam int DOORBELL_DEPTH = 16;
+  localparam int DOORBELL_FRONT = 16;
+  localparam int DOORBELL_DEPTH = 48;
   localparam int WIDE_DEPTH = 23;
 
   typedef struct packed {
@@ -370,10 +371,10 @@ module nct_lnk_events
     .head_data    (order_bell)
   );
 
-  nct_lnk_queue #(
+  nct_lnk_spill #(
     .WIDTH($bits(bell_entry_t)),
-    .DEPTH(DOORBELL_DEPTH),
-    .PORTS(2)
+    .FRONT(DOORBELL_FRONT),
+    .BACK(DOORBELL_DEPTH - DOORBELL_FRONT)
   ) u_doorbell_queue (
     .clk          (clk),
     .flush        (flush),

@@ -807,6 +807,6 @@ module nct_page_map
 
   logic unused_bits;
   assign unused_bits = ^{stage_request.fields.force_miss, slot_release_index, oldest.page, oldest.force_miss,
-                         oldest.address, oldest.tag};
+                         oldest.address, oldest.tag, write_after[0], read_after[0]};
 
 endmodule

@@ -278,6 +278,8 @@ class nct_run_fetch extends nct_env;
     reopen_queue(1, 16, 1024);
     reopen_queue(2, 16, 1024);
     list_beside_page_reads();
+    doorbells_behind_full_lookup(13, 40);
+    doorbells_behind_full_lookup(40, 40);
   endtask
 
   // Send a device write of the given size to a data page in 40 cycles, when the reads queued before it
@@ -855,6 +857,42 @@ class nct_run_fetch extends nct_env;
     check_reads_kept(what, 48, 512, lost_before, bytes_before);
     listed_commands.push_back(c);
     check_list_and_reads(what, reader, listed_commands);
+  endtask
+
+  // A run of CQ head doorbells at four per five beats behind MRds to sixteen pages in turn, each of which takes
+  // a map read: two per beat for the given cycles, which leaves that many and three more in the lookup queue,
+  // then one per beat, which the lookup takes. Each doorbell waits for the reads that started before it. With
+  // the FIFO empty and the trace port ready, nothing may be lost.
+  task doorbells_behind_full_lookup(int fill, int doorbells);
+    string what = $sformatf("%0d doorbells at 0.8 a ns behind %0d MRds in the lookup queue", doorbells, fill + 3);
+    nct_command reader;
+    longint unsigned cycles [$];
+    longint unsigned start;
+    bit [31:0] lost_before;
+    bit [31:0] bytes_before;
+    nct_report::note(what);
+    sixteen_pages(reader);
+    settle();
+
+    read_loss_counters(lost_before, bytes_before);
+    start = link.cycle + 100;
+    for (int i = 0; i < 2 * fill; i++)
+      cycles.push_back(start + longint'(i / 2));
+    for (int i = fill; i < fill + 5 * doorbells / 4 + 16; i++)
+      cycles.push_back(start + longint'(i));
+    link.requests_per_beat = 2;
+    reads_in_turn(reader, cycles);
+    for (int i = 0; i < doorbells; i++) begin
+      nct_tlp doorbell = host.doorbell_tlp(2, 1, 16'(host.cq_tail[2]));
+      doorbell.not_before = start + longint'(fill + 5 * i / 4);
+      link.send(doorbell);
+    end
+    settle_link();
+    link.requests_per_beat = 1;
+    check_reads_kept(what, cycles.size(), 512, lost_before, bytes_before);
+    check_nothing_lost(what);
+    settle();
+    complete_one(reader);
   endtask
 
 endclass
