@@ -281,10 +281,10 @@ taking the oldest filled entry. Two writes to one word within a batch are
 written in buffer order, and no lookup reads the word between them.
 
 Requests to eight pages or fewer in turn are therefore answered at up to two
-per cycle, faster than the link carries MRds (1.565 per ns at most, 62.6 /
-(P + 20) with no payload). Requests to more pages in turn than the cache holds
-each need a map read and are answered at one per cycle, the limit of the
-macros' single read port, so the rest of a faster run waits in the queue. The
+per cycle, faster than the link carries MRds (1.565 per ns at most, see
+Throughput). Requests to more pages in turn than the cache holds each need a
+map read and are answered at one per cycle, the limit of the macros' single
+read port, so the rest of a faster run waits in the queue. The
 queue is sized so that a run of 128 requests, as many as the FIFO holds, fits
 at the link's peak. A run of N requests at r per ns arrives over (N - 1) / r
 cycles while the lookup issues one per cycle, so about N - (N - 1) / r of it
@@ -384,9 +384,8 @@ ahead holds the serializer for a second cycle and makes the wait one cycle
 longer, and so does each request beyond 16 in the lookup queue that takes a
 map read. A walk's events that then find the queue full are dropped and
 counted (see Limitations). A queue of 57 places, for a walk behind a full
-lookup queue of 50, would take 253 flops per place in the queue's flop
-structure, and in synthesis it added some 35,000 cells, so the queue stays at
-23.
+lookup queue of 50, takes 253 flops for each added place, and in synthesis it
+added some 35,000 cells and missed the link clock, so the queue stays at 23.
 
 Upstream events wait for the downstream direction only behind a walked
 completion, which the reservation covers, because a downstream TLP reaches the
