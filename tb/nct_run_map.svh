@@ -95,6 +95,9 @@ class nct_run_map extends nct_env;
     list_in_stream(31);
     list_in_stream(64);
     list_in_stream(96);
+    list_in_stream(128);
+    if ($test$plusargs("list_512"))
+      list_in_stream(512);
   endtask
 
   // A read command whose only data page is the given one
@@ -117,16 +120,43 @@ class nct_run_map extends nct_env;
     return page;
   endfunction
 
-  // A write of entries + 1 pages, PRP1 and a list at offset 0, every page in a set of its own
+  // An unused page in a set that holds the fewest pages, counting those already picked
+  function bit [43:0] page_in_least_set(ref int sets [$]);
+    int fill [128];
+    int least = 4;
+    bit [43:0] page;
+    for (int set = 0; set < 128; set++)
+      foreach (model.map[set][way])
+        fill[set] += int'(model.map[set][way].valid);
+    foreach (sets[i])
+      fill[sets[i]]++;
+    foreach (fill[set])
+      if (fill[set] < least)
+        least = fill[set];
+    page = host.new_page(0);
+    while (fill[nct_ref_model::map_set(page)] != least)
+      page = host.new_page(0);
+    sets.push_back(nct_ref_model::map_set(page));
+    return page;
+  endfunction
+
+  // A write of entries + 1 pages, PRP1 and a list at offset 0, every page in a set of its own while the
+  // sets last, then in the sets that hold the fewest
+  function bit [43:0] list_page(ref int sets [$], input int entries);
+    if (entries + 2 <= 120)
+      return page_in_new_set(sets);
+    return page_in_least_set(sets);
+  endfunction
+
   function nct_command long_write(int q, int entries);
     nct_command c = new(q, host.cid(q), 8'h01);
     int sets [$];
     bit [63:0] address;
-    c.dptr1 = {8'h00, page_in_new_set(sets), 12'h000};
-    c.dptr2 = {8'h00, page_in_new_set(sets), 12'h000};
+    c.dptr1 = {8'h00, list_page(sets, entries), 12'h000};
+    c.dptr2 = {8'h00, list_page(sets, entries), 12'h000};
     c.add_data(c.dptr1, 64);
     for (int i = 0; i < entries; i++) begin
-      address = {8'h00, page_in_new_set(sets), 12'h000};
+      address = {8'h00, list_page(sets, entries), 12'h000};
       host.write_dw(c.dptr2 + 64'(8 * i), address[31:0]);
       host.write_dw(c.dptr2 + 64'(8 * i + 4), address[63:32]);
       c.add_data(address, 64);
