@@ -283,13 +283,14 @@ Submission entry
   installs its page as an SGL list page. Commands of other opcodes and of
   queue 0 install nothing, and neither does a command whose insert failed.
 
-  Install requests wait in a queue of 32, which never refuses one. While the
+  Install requests wait in a queue of 32 places, which never refuses one. A
+  place holds one request, or two entries of one PRP event. While the
   queue is short of room, the core holds the next submission entry, PRP or
   SGL event, and every event behind it, until the map writer has taken enough
   requests. The writer installs a page every two ``cor_clk`` cycles (2.35 ns),
   so a PRP list in one completion holds the core for about 2.35 ns for each
-  entry beyond 30, and the event FIFO takes what arrives meanwhile. Under a
-  stream of 0.75 events per ns, lists of up to about 108 entries lose nothing.
+  entry beyond 62, and the event FIFO takes what arrives meanwhile. Under a
+  stream of 0.75 events per ns, lists of up to 136 entries lose nothing.
 
 PRP and SGL events
   The valid list entries of a PRP event are installed as data pages of the

@@ -418,13 +418,18 @@ page cache keeps no result of a page that holds a list entry, because that
 result depends on the address within the page.
 
 The parser queues install requests, one per pointer or descriptor, in 32
-places. The dispatch loads an event that can bring requests only while the
-parser's registered room flag is set. The flag counts the queued requests,
-those being accepted and four for an event in the event register. It is set
-while they come to 24 or fewer, which leaves room for the event in the event
-register and two more: the one being loaded as the flag is computed and the
-one loaded in the next cycle. After a cycle in which the flag was clear, no
-such event was loaded, so it is set while they come to 28 or fewer. The queue
+places. A place holds one request, or two entries of one PRP event, which
+share the command and the queue and keep the second page in the bits that
+other requests use for the count, the flags and the start. An event therefore
+takes at most two places. The writer takes the two pages of a place one after
+the other, and the place leaves the queue with the second. The dispatch loads
+an event that can bring requests only while the parser's registered room flag
+is set. The flag counts the queued places, those being accepted and two for an
+event in the event register. It is set while they come to 28 or fewer, which
+leaves room for the event in the event register and two more: the one being
+loaded as the flag is computed and the one loaded in the next cycle. After a
+cycle in which the flag was clear, no such event was loaded, so it is set
+while they come to 30 or fewer. The queue
 therefore never refuses a request.
 While the flag is clear, the dispatch reads no further event until the one at
 the macro output has been loaded. A completion entry therefore never waits
@@ -481,19 +486,25 @@ Over a long list the batches then settle at about 13 writes every 30.6 ns, and
 preparation sets the writer's rate, 2.35 ns a page. The batches of the map
 run's list of 96 entries settle at exactly that.
 
-While a list's pages install, the dispatch holds the list's later events at
-the install queue's room flag. The install queue takes about 30 of the list's
-entries, and the writer takes one more every 2.35 ns, so the hold lasts about
-2.35 (n - 30) ns for a list of n entries, 79 ns for 64 entries and 155 ns for
-96 in the map run. Meanwhile the stream of 0.75 events per ns in the
-map run fills the FIFO at about 0.68 entries per ns, because some completion
-entries leave in pairs. The FIFO's 124 free entries (four allow for the
-pointer synchronizers) therefore last 182 ns, the hold of a list of
-30 + 182 / 2.35 = 107 entries. With the map run's stream, a list of 108
-entries passes without loss (the FIFO peaks at 124 entries), and a list of 112
-entries loses 2 events at the FIFO and 2 requests at the lookup queue. The map
-run passes lists of 31, 64 and 96 entries inside the stream and checks that no
-event is lost.
+Every page costs the writer a read and a write of its tag word on the
+single-port context macro, which has no write mask, so 2.35 ns a page is the
+writer's rate for pages in any sets. A PRP event brings up to four installs,
+and the core retires one event per cycle, so a list's installs arrive faster
+than the writer takes them and wait in the install queue. Two entries to a
+place let its 32 places take about 62 of a list's entries (64 places of one
+request each would take as many for about 21,000 more cells), and the writer
+takes one more every 2.35 ns, so the dispatch holds the list's later events at
+the room flag for about 2.35 (n - 62) ns for a list of n entries. Lists of up
+to 62 entries therefore cause no hold, and a list of 128 entries is held for
+about 155 ns.
+
+Meanwhile the stream of 0.75 events per ns in the map run fills the FIFO at
+about 0.68 entries per ns, because some completion entries leave in pairs. The
+FIFO's 124 free entries (four allow for the pointer synchronizers) therefore
+last 182 ns, the hold of a list of 62 + 182 / 2.35 = 139 entries. With the map
+run's stream, a list of 136 entries passes without loss, and a list of 144
+entries loses 1 event at the FIFO. The map run passes lists of 31, 64, 96 and
+128 entries inside the stream and checks that no event is lost.
 
 Core pipeline
 ~~~~~~~~~~~~~
@@ -1259,11 +1270,25 @@ Limitations
   installed it. The device's data on it counts for the first command's queue,
   and after the first command completes it counts for neither.
 * A PRP list in one completion holds the core's later events while its pages
-  install, for about 2.35 ns for each entry beyond 30 (see Page-map entries
-  and writes). A stream of 0.75 events per ns passes lists of up to about 108
+  install, for about 2.35 ns for each entry beyond 62 (see Page-map entries
+  and writes). A stream of 0.75 events per ns passes lists of up to 136
   entries. A longer list, or a denser stream, fills the FIFO, which then drops
   events (with a gap record), and data that the device moves to a page before
-  its install is not counted.
+  its install is not counted. In the map run's stream, lists of 144, 160 and
+  176 entries lose 1, 18 and 55 events at the FIFO and up to one request at
+  the lookup queue. The writer's rate of one page in two core cycles, set by
+  the context macro's single port, is the bound.
+* A hold that lasts until the FIFO is full can stop the block until a reset.
+  The room that the link side keeps for a walk then stops upstream results
+  from merging, so a lookup read stays in flight and the map writer's batch
+  never gets its grant. The writer's buffer and the install queue then stay full, and the
+  core loads no further event. In the map run's stream, a list of 256 entries
+  stops the block after 81 of its entries are installed (1,162 events dropped
+  at the FIFO and 2,271 requests lost at the lookup queue), and no event
+  retires in the 50 us after the stream. A whole list page of 512 entries
+  stops it in the same way after 120 entries. The map run takes the list of
+  512 entries only when started by hand with ``+list_512``, and it fails
+  there.
 * Device requests to more than eight pages in turn are answered at one per
   cycle, the limit of the map's read port, and a stream of them faster than
   that is lost in part at the lookup queue (see Units), while the FIFO still

@@ -43,6 +43,33 @@ module nct_sqe_parse
     logic [8:0]           start;
   } page_request_t;
 
+  typedef struct packed {
+    logic [5:0] count;
+    logic       list;
+    logic       sgl;
+    logic [8:0] start;
+  } request_detail_t;
+
+  // A place holds one request, or two data pages of one PRP event, the second in place of the detail
+  typedef struct packed {
+    logic [PAGE_BITS-1:0] page;
+    logic                 pair;
+    logic [PAGE_BITS-1:0] detail;
+  } place_t;
+
+  function automatic place_t single_place(input page_request_t request);
+    single_place.page = request.page;
+    single_place.pair = 1'b0;
+    single_place.detail = PAGE_BITS'(request_detail_t'({request.count, request.list, request.sgl,
+                                                        request.start}));
+  endfunction
+
+  function automatic place_t pair_place(input page_request_t first, input page_request_t second);
+    pair_place.page = first.page;
+    pair_place.pair = 1'b1;
+    pair_place.detail = second.page;
+  endfunction
+
   // One SGL descriptor as an install request
   function automatic page_request_t descriptor_request(input sgl_desc_t descriptor,
                                                        output logic valid);
@@ -143,6 +170,7 @@ module nct_sqe_parse
   page_request_t         push_raw [4];
   logic [3:0]            push_valid;
   logic                  push_from_sqe;
+  logic                  push_from_prp;
   logic [CMD_BITS-1:0]   push_event_command;
   logic [QUEUE_BITS-1:0] push_queue;
 
@@ -156,6 +184,7 @@ module nct_sqe_parse
   always_ff @(posedge clk) begin
     push_raw <= raw_request;
     push_from_sqe <= event_sqe;
+    push_from_prp <= event_prp;
     push_event_command <= event_sgl ? sgl.cmd : prp.cmd;
     push_queue <= event_sqe ? sqe.queue : (event_sgl ? sgl.queue : prp.queue);
   end
@@ -178,42 +207,71 @@ module nct_sqe_parse
     push_count = rank;
   end
 
+  // Put the pages of a PRP event two to a place, so that an event takes at most two places
+  place_t     push_place [2];
+  logic [1:0] push_places;
+
+  always_comb begin
+    if (push_from_prp) begin
+      push_place[0] = push_count >= 3'd2 ? pair_place(push_request[0], push_request[1])
+                                         : single_place(push_request[0]);
+      push_place[1] = push_count == 3'd4 ? pair_place(push_request[2], push_request[3])
+                                         : single_place(push_request[2]);
+      push_places = 2'((push_count + 3'd1) >> 1);
+    end else begin
+      push_place[0] = single_place(push_request[0]);
+      push_place[1] = single_place(push_request[1]);
+      push_places = push_count[1:0];
+    end
+  end
+
   // An untracked submission has no command index to own its pages
   logic [CMD_BITS-1:0] push_command;
-  logic [2:0]          push_wanted;
+  logic [1:0]          push_wanted;
 
   assign push_command = push_from_sqe ? insert_command : push_event_command;
-  assign push_wanted = (push_from_sqe && !insert_done) ? 3'd0 : push_count;
+  assign push_wanted = (push_from_sqe && !insert_done) ? 2'd0 : push_places;
 
   // Install queue
-  page_request_t         entry_request [DEPTH];
+  place_t                entry_place [DEPTH];
   logic [CMD_BITS-1:0]   entry_command [DEPTH];
   logic [QUEUE_BITS-1:0] entry_queue [DEPTH];
   logic [DEPTH-1:0]      entry_valid;
   logic [4:0]            head;
   logic [4:0]            tail;
   logic [5:0]            occupancy;
-  logic [2:0]            accepted;
+  logic [1:0]            accepted;
+  logic                  half;
   logic                  pop;
 
   // The core loads an event that can bring requests only while the room flag is set, so every
-  // request is accepted. The flag counts the queue, the requests being accepted and four for an event in
+  // request is accepted. The flag counts the queue, the places being accepted and two for an event in
   // the core's event register. It keeps room for one more event after a cycle in which it was clear,
   // since the core loaded none then, and else for two. It counts no pop, which keeps it off the writer's
   // paths.
   logic [5:0] reserved;
 
   assign accepted = push_wanted;
-  assign pop = occupancy != 6'd0 && (request_taken || !entry_valid[head]);
-  assign reserved = occupancy + 6'(accepted) + ((event_sqe || event_prp || event_sgl) ? 6'd4 : 6'd0);
+  assign reserved = occupancy + 6'(accepted) + ((event_sqe || event_prp || event_sgl) ? 6'd2 : 6'd0);
 
   always_ff @(posedge clk) begin
     if (rst)
       install_room <= 1'b0;
     else if (install_room)
-      install_room <= reserved <= 6'(DEPTH - 8);
-    else
       install_room <= reserved <= 6'(DEPTH - 4);
+    else
+      install_room <= reserved <= 6'(DEPTH - 2);
+  end
+
+  // Pop a pair place after its second page is taken
+  assign pop = occupancy != 6'd0
+               && ((request_taken && (half || !entry_place[head].pair)) || !entry_valid[head]);
+
+  always_ff @(posedge clk) begin
+    if (rst || pop)
+      half <= 1'b0;
+    else if (request_taken)
+      half <= 1'b1;
   end
 
   // Drop the queued requests of commands that have just completed
@@ -254,7 +312,7 @@ module nct_sqe_parse
       logic [4:0] offset;
       offset = 5'(entry) - tail;
       if (offset < 5'(accepted)) begin
-        entry_request[entry] <= push_request[offset[1:0]];
+        entry_place[entry] <= push_place[offset[0]];
         entry_command[entry] <= push_command;
         entry_queue[entry] <= push_queue;
       end
@@ -262,12 +320,18 @@ module nct_sqe_parse
   end
 
   // Head of the queue
+  place_t          head_place;
+  request_detail_t head_detail;
+
+  assign head_place = entry_place[head];
+  assign head_detail = head_place.pair ? request_detail_t'({6'd1, 1'b0, 1'b0, 9'd0})
+                                       : request_detail_t'(head_place.detail[16:0]);
   assign request_valid = occupancy != 6'd0 && entry_valid[head];
-  assign request_page = entry_request[head].page;
-  assign request_count = entry_request[head].count;
-  assign request_list = entry_request[head].list;
-  assign request_sgl = entry_request[head].sgl;
-  assign request_start = entry_request[head].start;
+  assign request_page = half ? head_place.detail : head_place.page;
+  assign request_count = head_detail.count;
+  assign request_list = head_detail.list;
+  assign request_sgl = head_detail.sgl;
+  assign request_start = head_detail.start;
   assign request_command = entry_command[head];
   assign request_queue = entry_queue[head];
 
