@@ -140,14 +140,14 @@ class nct_run_map extends nct_env;
     return page;
   endfunction
 
-  // A write of entries + 1 pages, PRP1 and a list at offset 0, every page in a set of its own while the
-  // sets last, then in the sets that hold the fewest
+  // A page of a long write, in a set of its own while the sets last, else in a set that holds the fewest
   function bit [43:0] list_page(ref int sets [$], input int entries);
     if (entries + 2 <= 120)
       return page_in_new_set(sets);
     return page_in_least_set(sets);
   endfunction
 
+  // A write of entries + 1 pages, PRP1 and a list at offset 0
   function nct_command long_write(int q, int entries);
     nct_command c = new(q, host.cid(q), 8'h01);
     int sets [$];
