@@ -227,7 +227,7 @@ Unit                     Domain     Job
                                     is short of room
 ``nct_sqe_parse``        cor        parses submission entries, PRP lists and SGL data-block
                                     descriptors, issues table inserts and page installs through
-                                    an install queue of 32 requests
+                                    an install queue of 32 places
 ``nct_queue_ctx``        cor        hot fields (SQ tail and head, CQ tail, head and phase) and
                                     byte counts in flops, cold fields in the 64x256 macro
 ``nct_cmd_table``        cor        512 commands in two ways of 256 sets, one hash per way, one
