@@ -275,7 +275,9 @@ compares its set with the batch's sets and ways as it is loaded and again in
 every cycle that it waits, so the issue stage takes the held ways from a
 register, one cycle after the batch is sampled or ends. While the batch is
 held, the cache entries of its sets are dropped, and a result fills no entry
-if its set is held when it leaves or if it was read with ways left out. An
+if its set is held when it leaves, if it was read with ways left out or if
+its read was issued before a batch was sampled (see Page-map entries and
+writes). An
 emptied entry is not refilled ahead of the other entries, since fills keep
 taking the oldest filled entry. Two writes to one word within a batch are
 written in buffer order, and no lookup reads the word between them.
@@ -481,7 +483,14 @@ buffered write into registers of their own and raises its request. The link
 side samples these (set, ways) pairs when it first sees the synchronized
 request, and lookups leave out the written ways from the next cycle on (see
 Units). A read issued before then may have read a word that the batch writes,
-so the link side grants only once no such read is in flight. The writer then
+so the link side grants only once the compare of every such read is held in
+registers, which takes one cycle after the macro output if the read cannot
+move on to the result stage. The grant does not wait for such a result to
+leave. A result can wait for room in the FIFO, the FIFO for the core, and the
+core for installs that need this grant, so a wait for the result could stop
+the block. A result whose read was issued before a batch was sampled, or while
+one was sampled and its ways not yet left out, fills no cache entry, because it
+may leave after the batch has written its set. The writer then
 writes the batch, one entry per core cycle in which it sees the grant, and
 drops the request. The pairs stay in their registers until the grant falls.
 
@@ -1299,18 +1308,12 @@ Limitations
   its install is not counted. In the map run's stream, lists of 144, 160 and
   176 entries lose 1, 18 and 55 events at the FIFO and up to one request at
   the lookup queue. The writer's rate of one page in two core cycles, set by
-  the context macro's single port, is the bound.
-* A hold that lasts until the FIFO is full can stop the block until a reset.
-  The room that the link side keeps for a walk then stops upstream results
-  from merging, so a lookup read stays in flight and the map writer's batch
-  never gets its grant. The writer's buffer and the install queue then stay full, and the
-  core loads no further event. In the map run's stream, a list of 256 entries
-  stops the block after 81 of its entries are installed (1,162 events dropped
-  at the FIFO and 2,271 requests lost at the lookup queue), and no event
-  retires in the 50 us after the stream. A whole list page of 512 entries
-  stops it in the same way after 120 entries. The map run takes the list of
-  512 entries only when started by hand with ``+list_512``, and it fails
-  there.
+  the context macro's single port, is the bound. A whole list page of 512
+  entries in the map run's stream installs 422 entries (the other 90 find
+  their sets full), and 168 events are dropped at the FIFO and 361 requests
+  lost at the lookup queue. The map run checks that the core then retires
+  every event written. Started by hand with ``+list_512``, the map run
+  checks the same list for no loss instead, and fails there.
 * Device requests to more than eight pages in turn are answered at one per
   cycle, the limit of the map's read port. A run of up to 128 of them fits in
   the lookup queue at the link's peak (see Units), but a longer run faster

@@ -225,6 +225,14 @@ module nct_page_map
   logic [1:0]                 read_kind;
   logic [3:0]                 read_held;
   logic                       read_current;
+  logic                       read_stale;
+  logic                       read_captured;
+  way_result_t [3:0]          captured_compare;
+  logic [3:0]                 captured_chosen;
+  logic                       captured_list_page;
+  way_result_t [3:0]          read_compare;
+  logic [3:0]                 read_chosen;
+  logic                       read_list_page;
   cached_t                    read_cached;
   logic                       read_filled;
   logic                       read_second_valid;
@@ -244,7 +252,7 @@ module nct_page_map
   request_t                   stage_request;
   logic [1:0]                 stage_kind;
   logic                       stage_masked;
-  logic                       stage_current;
+  logic                       stage_stale;
   logic                       stage_filled;
   way_result_t [3:0]          stage_ways;
   logic [3:0]                 stage_chosen;
@@ -463,12 +471,13 @@ module nct_page_map
   endfunction
 
   // The head's held ways are compared one cycle after the batch is sampled, so a read issued before then
-  // counts as in flight until it leaves, whatever it read. The grant waits for every such read.
+  // may have read a word that the batch writes. The grant waits until the compare of every such read is in
+  // registers, and not for its result to leave, since the result can wait on the FIFO, which can wait on
+  // the core, which can wait on this grant.
   assign hold_current = hold_state == HOLD_WAIT || hold_state == HOLD_GRANT;
 
   always_comb begin
-    in_flight = (read_valid && read_kind == KIND_READ && !read_current)
-             || (stage_valid && stage_kind == KIND_READ && !stage_current);
+    in_flight = read_valid && read_kind == KIND_READ && !read_current && !read_captured;
   end
 
   // The batch's sets and ways are sampled once the synchronized request is seen, and the core holds them
@@ -583,6 +592,16 @@ module nct_page_map
       read_current <= 1'b0;
   end
 
+  // Mark a read stale once a batch is sampled after it was issued, or was pending at its issue without
+  // its ways being left out yet. A stale result fills no cache entry, because it may leave after the batch
+  // has written its set and the hold has ended.
+  always_ff @(posedge clk) begin
+    if (issue)
+      read_stale <= hold_sample || hold_state == HOLD_SAMPLE;
+    else if (hold_sample)
+      read_stale <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (issue) begin
       read_second_valid <= issue_next;
@@ -660,11 +679,32 @@ module nct_page_map
     end
   end
 
+  // Keep the compare of a read that waits for the result stage in registers, so that the macro output is
+  // no longer needed and a batch can be granted
   always_ff @(posedge clk) begin
-    if (hold_sample)
-      stage_current <= 1'b0;
-    else if (read_valid && read_advance)
-      stage_current <= read_current;
+    if (flush || issue || read_advance)
+      read_captured <= 1'b0;
+    else if (read_valid)
+      read_captured <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid && !read_advance && !read_captured) begin
+      captured_compare <= way_compare;
+      captured_chosen <= way_chosen;
+      captured_list_page <= read_kind == KIND_READ && |(way_page & way_list);
+    end
+  end
+
+  assign read_compare = read_captured ? captured_compare : way_compare;
+  assign read_chosen = read_captured ? captured_chosen : way_chosen;
+  assign read_list_page = read_captured ? captured_list_page : read_kind == KIND_READ && |(way_page & way_list);
+
+  always_ff @(posedge clk) begin
+    if (read_valid && read_advance)
+      stage_stale <= read_stale || hold_sample;
+    else if (hold_sample)
+      stage_stale <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
@@ -682,9 +722,9 @@ module nct_page_map
       stage_kind <= read_kind;
       stage_masked <= |read_held;
       stage_filled <= read_filled || (cache_fill && read_request.fields.page == fill_page);
-      stage_ways <= way_compare;
-      stage_chosen <= way_chosen;
-      stage_list_page <= read_kind == KIND_READ && |(way_page & way_list);
+      stage_ways <= read_compare;
+      stage_chosen <= read_chosen;
+      stage_list_page <= read_list_page;
       stage_second_valid <= read_second_valid;
       stage_second <= read_second;
     end
@@ -726,13 +766,13 @@ module nct_page_map
   assign second_queue = stage_second.result.queue_index;
   assign second_aux = stage_second.result.aux;
 
-  // Keep each read result in the oldest filled entry unless its set is being written or it was read
-  // without the held ways. A page with a list entry is never kept, because its result depends on the
-  // address within the page. A read whose page was filled after its issue fills nothing, so that a page
-  // has one entry at most.
+  // Keep each read result in the oldest filled entry unless its set is being written, it was read
+  // without the held ways or it is stale. A page with a list entry is never kept, because its result
+  // depends on the address within the page. A read whose page was filled after its issue fills nothing, so
+  // that a page has one entry at most.
   always_comb begin
     cache_fill = result_take && stage_kind == KIND_READ && ready_sync && !stage_list_page && !stage_filled
-                 && !stage_masked && !set_held(stage_request.set);
+                 && !stage_masked && !stage_stale && !set_held(stage_request.set);
   end
 
   assign fill_result = {selected.hit, selected.page_class, selected.queue_index, selected.aux};

@@ -145,6 +145,22 @@ class nct_env;
     check(12'h014);
   endtask
 
+  // Wait until the core has retired every event written since the given counts
+  task wait_retired(bit [31:0] written_before, bit [31:0] retired_before);
+    bit [31:0] written;
+    bit [31:0] retired;
+    for (int i = 0; i < 40; i++) begin
+      read(12'h10C, written);
+      read(12'h224, retired);
+      if (retired - retired_before == written - written_before) begin
+        wait_ns(100);
+        return;
+      end
+    end
+    nct_report::fail($sformatf("the core retired %0d of the %0d events written since the phase began",
+                               retired - retired_before, written - written_before));
+  endtask
+
   task wait_sweep();
     poll(12'h228, 32'h1, 32'h1, 100, "the page-map sweep");
   endtask

@@ -991,22 +991,6 @@ class nct_run_burst extends nct_env;
     settle();
   endtask
 
-  // Wait until the core has retired every event written since the given counts
-  task wait_retired(bit [31:0] written_before, bit [31:0] retired_before);
-    bit [31:0] written;
-    bit [31:0] retired;
-    for (int i = 0; i < 40; i++) begin
-      read(12'h10C, written);
-      read(12'h224, retired);
-      if (retired - retired_before == written - written_before) begin
-        wait_ns(100);
-        return;
-      end
-    end
-    nct_report::fail($sformatf("the core retired %0d of the %0d events written since the phase began",
-                               retired - retired_before, written - written_before));
-  endtask
-
   // One TLP and so one event per link cycle for 20,000 cycles, with the trace port ready. Each group of four
   // cycles carries a CQ head doorbell downstream in a random cycle and a single-entry completion write upstream
   // in each of the other three. At 1.176 ns the core falls behind after about 800 events; which events the

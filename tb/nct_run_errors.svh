@@ -56,22 +56,6 @@ class nct_run_errors extends nct_env;
     nct_report::note($sformatf("timestamp offset: the gap names link cycle %0d, the model %0d", gap.latency, oldest));
   endtask
 
-  // Wait until the core has retired every event written since the given counts
-  task wait_retired(bit [31:0] written_before, bit [31:0] retired_before);
-    bit [31:0] written;
-    bit [31:0] retired;
-    for (int i = 0; i < 40; i++) begin
-      read(12'h10C, written);
-      read(12'h224, retired);
-      if (retired - retired_before == written - written_before) begin
-        wait_ns(100);
-        return;
-      end
-    end
-    nct_report::fail($sformatf("the core retired %0d of the %0d events written since the phase began",
-                               retired - retired_before, written - written_before));
-  endtask
-
   // A CQ head doorbell and then single-entry completion writes, one a beat, against a stalled port that is
   // ready again after 400 ns, while the writes still come. The FIFO fills and drops in runs, each with its
   // gap. The model takes the losses from the gap records, each of which must name the oldest event that
