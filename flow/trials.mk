@@ -20,7 +20,8 @@ trial-shift: $(GATES_RESULTS)/6_1_fill.odb
 	  RUN_SCRIPT=$(CURDIR)/flow/trials/shift_link_eco.tcl RUN_LOG_NAME_STEM=trial > /dev/null
 	@cat $(TRIAL_RESULTS)/trial.txt
 
-# make trial-cts TRIAL_NAME=N TRIAL_CTS_ARGS="..." [TRIAL_RAISE=1] NUM_CORES=4
+# make trial-cts TRIAL_NAME=N TRIAL_CTS_ARGS="..." [TRIAL_RAISE=1]
+# [TRIAL_ALONE=1 TRIAL_ALONE_LOADS=N TRIAL_ALONE_CELL=CELL] NUM_CORES=4
 # builds the clock trees from the base variant's placement in a flow variant
 # of its own with flow/trials/cts_options.tcl, and prints its report. It
 # leaves the flow's stamps alone, so several can run side by side under
@@ -34,6 +35,7 @@ trial-cts:
 	@test -r $(RESULTS)/3_place.odb || { echo "trial-cts: no placement, run make place first"; exit 1; }
 	@mkdir -p $(TRIAL_CTS_RESULTS)
 	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(TRIAL_CTS_RESULTS)/
-	TRIAL_CTS_ARGS="$(TRIAL_CTS_ARGS)" TRIAL_RAISE="$(TRIAL_RAISE)" $(call orfs_variant,trial_cts_$(TRIAL_NAME)) run \
+	TRIAL_CTS_ARGS="$(TRIAL_CTS_ARGS)" TRIAL_RAISE="$(TRIAL_RAISE)" TRIAL_ALONE="$(TRIAL_ALONE)" \
+	  TRIAL_ALONE_LOADS="$(TRIAL_ALONE_LOADS)" TRIAL_ALONE_CELL="$(TRIAL_ALONE_CELL)" $(call orfs_variant,trial_cts_$(TRIAL_NAME)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/trials/cts_options.tcl RUN_LOG_NAME_STEM=trial > /dev/null
 	@cat $(TRIAL_CTS_RESULTS)/trial.txt

@@ -5,8 +5,9 @@
 # earliest, mean and latest arrival at the link domain's clock pins (lnk_clk
 # in func, placement estimates). With TRIAL_RAISE=1 every link clock gate
 # is then moved up one level of the tree, onto the input net of the buffer
-# that drove it, and the arrivals are reported again. Nothing of it goes
-# into a release.
+# that drove it, and with TRIAL_ALONE=1 the leaf buffers below a link clock
+# gate are taken out where it drives few registers; the arrivals are reported
+# again after each. Nothing of it goes into a release.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
@@ -28,6 +29,23 @@ proc link_report {label} {
     $label [llength $sinks] {*}[shift_span $sinks]]
 }
 
+# Clock gates below a clock net, through the tree's buffers
+proc net_gates {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      continue
+    } elseif {[string match BUF* $master]} {
+      set gates [concat $gates [net_gates [[$inst findITerm Y] getNet]]]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 # Build the trees with the trial's options
 note "Trial options: $::env(TRIAL_CTS_ARGS)"
 clock_tree_synthesis {*}$::env(TRIAL_CTS_ARGS)
@@ -37,21 +55,6 @@ link_report tree
 
 # Find the clock gates below the link OCC
 if {[info exists ::env(TRIAL_RAISE)] && $::env(TRIAL_RAISE) eq "1"} {
-  proc net_gates {net} {
-    set gates {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[$iterm isOutputSignal]} {
-        continue
-      } elseif {[string match BUF* $master]} {
-        set gates [concat $gates [net_gates [[$inst findITerm Y] getNet]]]
-      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend gates $inst
-      }
-    }
-    return $gates
-  }
   set block [ord::get_db_block]
   set gates [net_gates [[[$block findInst u_lnk_occ.u_mode_mux.u_mux] findITerm Y] getNet]]
 
@@ -71,5 +74,57 @@ if {[info exists ::env(TRIAL_RAISE)] && $::env(TRIAL_RAISE) eq "1"} {
   note "Trial: $raised of [llength $gates] link clock gates raised one level"
   estimate_parasitics -placement
   link_report raised
+}
+# With TRIAL_ALONE=1, drive the registers of every link clock gate from the
+# gate itself where the tree put leaf buffers between them, up to
+# TRIAL_ALONE_LOADS registers, with the gate sized to TRIAL_ALONE_CELL
+if {[info exists ::env(TRIAL_ALONE)] && $::env(TRIAL_ALONE) eq "1"} {
+  set block [ord::get_db_block]
+  set gate_master [[ord::get_db] findMaster $::env(TRIAL_ALONE_CELL)]
+  set alone 0
+  set gate_list [net_gates [[[$block findInst u_lnk_occ.u_mode_mux.u_mux] findITerm Y] getNet]]
+  foreach gate $gate_list {
+    set gated [[$gate findITerm GCLK] getNet]
+    set leaves {}
+    set sinks {}
+    set plain 1
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set leaf [$iterm getInst]
+      if {![string match BUF* [[$leaf getMaster] getName]]} {
+        set plain 0
+        break
+      }
+      lappend leaves $leaf
+      foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        if {[string match BUF* [[[$load getInst] getMaster] getName]] || [string match ICG* [[[$load getInst] getMaster] getName]]} {
+          set plain 0
+        }
+        lappend sinks $load
+      }
+    }
+    if {!$plain || [llength $leaves] == 0 || [llength $sinks] > $::env(TRIAL_ALONE_LOADS)} {
+      continue
+    }
+    foreach load $sinks {
+      $load disconnect
+      $load connect $gated
+    }
+    foreach leaf $leaves {
+      set leaf_net [[$leaf findITerm Y] getNet]
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+    }
+    $gate swapMaster $gate_master
+    incr alone
+  }
+  note "Trial: $alone of [llength $gate_list] link clock gates drive their registers alone"
+  estimate_parasitics -placement
+  link_report alone
 }
 close $report_file
