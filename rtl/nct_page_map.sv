@@ -153,6 +153,7 @@ module nct_page_map
   logic [1:0]                 bank_write;
   logic [1:0][4:0]            bank_write_row;
   waiting_t [1:0]             bank_write_data;
+  logic [1:0][4:0]            bank_read_row;
   waiting_t [1:0]             bank_read;
   waiting_t [1:0]             queue_out;
 
@@ -321,10 +322,13 @@ module nct_page_map
         entries[bank][bank_write_row[bank]] <= bank_write_data[bank];
   end
 
-  // Read the two oldest places, one from each bank
+  // Read the two oldest places, one from each bank. A pointer past the store, which only a power-up can leave
+  // until the first flush, reads zero instead of a row that does not exist.
   always_comb begin
-    for (int bank = 0; bank < 2; bank++)
-      bank_read[bank] = entries[bank][(read_pointer[0] == 1'(bank)) ? read_pointer[5:1] : read_after[5:1]];
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_read_row[bank] = (read_pointer[0] == 1'(bank)) ? read_pointer[5:1] : read_after[5:1];
+      bank_read[bank] = (bank_read_row[bank] < 5'(BANK_ROWS)) ? entries[bank][bank_read_row[bank]] : '0;
+    end
     queue_out[0] = bank_read[read_pointer[0]];
     queue_out[1] = bank_read[!read_pointer[0]];
   end
