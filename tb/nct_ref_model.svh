@@ -1001,7 +1001,7 @@ class nct_ref_model;
         cache_hits++;
         return;
       end
-    foreach (map[set][way])
+    for (int way = 0; way < 4; way++)
       if (map[set][way].valid && map[set][way].page == page && map[set][way].page_class == CLASS_LIST)
         return;
     cache_valid[cache_victim] = 1;

@@ -1153,7 +1153,7 @@ class nct_run_burst extends nct_env;
   endtask
 
   function bit set_empty(int set);
-    foreach (model.map[set][way])
+    for (int way = 0; way < 4; way++)
       if (model.map[set][way].valid)
         return 0;
     return 1;

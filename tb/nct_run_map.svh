@@ -128,7 +128,7 @@ class nct_run_map extends nct_env;
     int least = 4;
     bit [43:0] page;
     for (int set = 0; set < 128; set++)
-      foreach (model.map[set][way])
+      for (int way = 0; way < 4; way++)
         fill[set] += int'(model.map[set][way].valid);
     foreach (sets[i])
       fill[sets[i]]++;
