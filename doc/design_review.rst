@@ -360,6 +360,10 @@ A status of covered means that the named test or run exists and passes.
        entries that ends before its lookup add one place each, so the queue
        has 9 places. The derivation is rewritten. Release 1.5 derives the
        depth behind a full lookup queue instead, 23 places (run 51).
+       Release 1.6's lookup queue of 50 lets a walk wait behind more
+       requests than the 16 that the depth is derived for: a list of 93
+       entries behind 27 or 43 map reads loses 3 events at the queue, which
+       the specification lists under Limitations (run 53).
      - fetch run, phase of walked lists behind late upstream TLPs (14 cases)
      - covered
    * - H3

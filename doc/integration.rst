@@ -10,12 +10,11 @@ each is placed in R0 so that the pin orders below hold.
 Views
 -----
 
-The hand-off views are those of release 1.5 (the layout of run 51, which
-the release run 52 built again byte for byte). ``make views`` writes them into
-``build/views`` from the final database of its layout, and checks the
-abstract against the pin orders. Release 1.0's to 1.4's own views are kept
-in ``views/release_1.0`` to ``views/release_1.4``, and are built again at
-those releases' commits. To make views
+The hand-off views are those of release 1.6 (the layout of run 53). ``make
+views`` writes them into ``build/views`` from the final database of its
+layout, and checks the abstract against the pin orders. Release 1.0's to
+1.5's own views are kept in ``views/release_1.0`` to ``views/release_1.5``,
+and are built again at those releases' commits. To make views
 from a finished results folder without running any stage of the flow, name it
 in ``VIEWS_FROM``. ``make views-commit`` copies the abstract and the two timing
 models into ``views/``, and sign-off compares those copies with the ones that
@@ -25,11 +24,11 @@ starts with a note that it is generated and by which script.
 ============================ ================= ============ ===========================================
 File                         Corner or mode    Target       Content
 ============================ ================= ============ ===========================================
-``iocaste_nct.gds``          none              views        the merged layout, 508.086 um by 128.25 um
+``iocaste_nct.gds``          none              views        the merged layout, 526.986 um by 132.84 um
 ``iocaste_nct.lef``          none              views,       the abstract: size, the 788 signal pins on
                                                views-commit M5 (south and north) and M6 (west) as the
                                                             pin orders place them, obstructions over
-                                                            the die on M1 to M7, and 47 ``VDD`` and 47
+                                                            the die on M1 to M7, and 49 ``VDD`` and 49
                                                             ``VSS`` straps on M7 as supply pins
 ``iocaste_nct_SS.lib``       SS, 0.63 V, 100 C views,       the timing model of the functional mode,
                                                views-commit with the port arcs and the clock insertion
@@ -72,11 +71,11 @@ Supply, power and IR drop
 -------------------------
 
 The block has one supply (VDD and VSS), 0.7 V nominal and 0.63 V at the slow
-corner. Its M7 straps are the supply pins, 47 for VDD and 47 for VSS, and your grid
+corner. Its M7 straps are the supply pins, 49 for VDD and 49 for VSS, and your grid
 should land on them along their length.
 
-On the workload test at SS the block draws 62.43 mW, 36.45 mW of it in the
-SRAMs (sign-off of release 1.5, run 52; release 1.4 drew 60.11 mW, run 50).
+On the workload test at SS the block draws 62.69 mW, 36.45 mW of it in the
+SRAMs (sign-off of release 1.6, run 53; release 1.5 drew 62.43 mW, run 52).
 Each SRAM clock pin is gated with
 its port's enable, and the kit's SRAM views charge energy on every clock edge
 whatever the enables: without the gates (release 1.1) the block drew 120.1
@@ -84,12 +83,10 @@ mW, 97.8 mW of it in the SRAMs (run 41). A memory whose idle cycles already
 cost little would save less on silicon, and a workload that keeps the event
 FIFO busy in every cycle saves nothing on its ports, so budget the chip's
 power with the real memories' figures. With ideal supplies on the M7 straps,
-the block's static drop below M7 is 4.66 mV (0.74%) on VDD and 3.51 mV
-(0.56%) on VSS (run 52). The worst point of either rail lies at the core
-clock's first trunk buffer, beside the command table near the west edge. Of
-the chip's budget of 2% of the slow corner's supply (12.6 mV), the block
-therefore takes 37% on VDD and 28% on VSS, and the drop of the chip's own
-grid above M7 adds to it.
+the block's static drop below M7 is 4.62 mV (0.73%) on VDD and 4.06 mV
+(0.64%) on VSS (run 53). Of the chip's budget of 2% of the slow corner's
+supply (12.6 mV), the block therefore takes 37% on VDD and 32% on VSS, and the
+drop of the chip's own grid above M7 adds to it.
 
 Clocks and resets
 -----------------
@@ -110,33 +107,31 @@ domain is at most 350 ps, to match the PCS and the trace controller.
 
 The insertion that the PCS (``lnk_clk``), the trace controller (``cor_clk``)
 and the control fabric (``apb_clk``) see, from the clock pin to the latest
-register or macro pin, with the sign-off parasitics of release 1.5's layout
-(run 52):
+register or macro pin, with the sign-off parasitics of release 1.6's layout
+(run 53):
 
 ======== ========== ============ ============ =========== ===========
 Mode     Domain     Clock        SS (ps)      FF (ps)     Skew, SS
 ======== ========== ============ ============ =========== ===========
-func     link       ``lnk_clk``  292.3        192.5       27.0
-func     core       ``cor_clk``  311.0        212.6       37.6
-func     APB        ``apb_clk``  194.4        125.9       12.6
-capture  link       ``lnk_clk``  303.9        199.2       27.0
-capture  core       ``cor_clk``  322.5        219.0       37.6
-capture  APB        ``scan_clk`` 329.0        207.3       12.6
-shift    all        ``scan_clk`` 364.0        246.7       47.6
+func     link       ``lnk_clk``  303.7        202.0       44.1
+func     core       ``cor_clk``  315.6        211.0       32.9
+func     APB        ``apb_clk``  200.0        130.9       12.4
+capture  link       ``lnk_clk``  315.0        208.6       44.1
+capture  core       ``cor_clk``  327.2        217.6       32.9
+capture  APB        ``scan_clk`` 336.5        213.5       12.4
+shift    all        ``scan_clk`` 373.2        254.2       49.1
 ======== ========== ============ ============ =========== ===========
 
 In shift every register is clocked from ``scan_clk``, so shift is one domain.
 Every domain meets the 80 ps skew limit in every mode, and the 350 ps
-insertion limit in func and capture. Shift misses it: 364.0 ps at SS, 14 ps
+insertion limit in func and capture. Shift misses it: 373.2 ps at SS, 23.2 ps
 over, in the link domain, which ``scan_clk`` reaches after crossing about
-280 um from the west pin to the link OCC (release 1.4 had 348.3 ps on a die
-30 um narrower; run 52's record lists the trials). Shift runs ``scan_clk``
-at 100 MHz, so the miss costs no timing inside the block (shift setup +383.4
-ps, hold +15.4 ps at SS and +5.2 ps at FF); what it affects is the tester's
-and the neighbours' view of the shift clock's arrival. The flow's own stages
-leave 425.4 ps in shift at SS (the flow's extraction of their routed layout,
-run 52), and the shift clock stage brings it to 359.6 ps by the same
-extraction.
+280 um from the west pin to the link OCC (release 1.5 had 364.0 ps and release
+1.4 348.3 ps, on dies 19 and 49 um narrower; the records of runs 52 and 53
+list the trials). Shift runs ``scan_clk`` at 100 MHz, so the miss costs no
+timing inside the block (shift setup +324.6 ps, hold +17.6 ps at SS and +4.4
+ps at FF); what it affects is the tester's and the neighbours' view of the
+shift clock's arrival.
 
 Each reset is active low, may be asserted asynchronously for any length, and
 may be asserted alone, while the other domains run. It is synchronized inside

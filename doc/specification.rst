@@ -758,26 +758,26 @@ group of four cycles, a CQ head doorbell downstream in one cycle and a
 single-entry completion write upstream in each of the other three. It prints
 ``FIGURE fullrate_drops``, the events dropped at the FIFO, which the sign-off
 command reports as ``bench_fullrate_drops``. The figures below are on the RTL
-in ``rtl/`` as ``tests/run_periods.sh`` runs it (run 51), the same in Verilator
+in ``rtl/`` as ``tests/run_periods.sh`` runs it (run 53), the same in Verilator
 and in the four-state simulator. The patched copy of the same RTL, which the
-sign-off's bench check runs, drops 251 (run 51). Release 1.2's patched RTL
-dropped 1,419 events at 1.176 ns (first drop at event 851) and none at 1.000
-ns. The first drop expected from
+sign-off's bench check runs, drops 253 (run 53). Release 1.2's
+patched RTL dropped 1,419 events at 1.176 ns (first drop at event 851) and
+none at 1.000 ns. The first drop expected from
 an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
 
 ================ ============ ================= ===================== ====================
 ``cor_clk``      First drop,  First drop,       Dropped at the FIFO   Lost at the lookup
 period (ns)      expected     measured (event)  (one gap event each)  queue
 ================ ============ ================= ===================== ====================
-1.176 (850 MHz)  829          836               253                   2,811
+1.176 (850 MHz)  829          818               254                   2,814
 1.000 (1 GHz)    none         none              0                     0
-1.010            12,524       12,289            40                    74
-1.050            2,604        2,624             168                   801
-1.100            1,364        1,363             239                   1,646
-1.200            744          762               271                   3,151
+1.010            12,524       12,433            39                    71
+1.050            2,604        2,611             167                   798
+1.100            1,364        1,376             238                   1,649
+1.200            744          748               271                   3,146
 ================ ============ ================= ===================== ====================
 
-At 850 MHz the stream loses 3,064 of its 20,000 events, 15.3%, against the 15%
+At 850 MHz the stream loses 3,068 of its 20,000 events, 15.3%, against the 15%
 that the rates alone give. At 1 GHz no event is lost.
 
 Clock tolerance
@@ -938,18 +938,18 @@ The macro height binds while A stays below 4 x 84.24\ :sup:`2` x 0.52 - 7,455 =
 computes the figures from the netlist that it reads.
 
 The synthesized netlist replaces the estimate. With every flop counted at its
-scan twin, release 1.5's netlist (run 51) gives A = 26,069 um2:
+scan twin, release 1.6's netlist (run 53) gives A = 28,576 um2:
 
-* core area = (26,069 + 7,455) / 0.52 = 64,470 um2
-* height at 4:1 = sqrt(64,470 / 4) = 127.0 um, above 84.24 um, so the 4:1 shape
-  sets the height, rounded up to 471 rows (127.17 um)
-* width = 507.01 um (9,389 sites), a core of 507.01 x 127.17 um and a die of
-  508.09 x 128.25 um (65,162 um2)
+* core area = (28,576 + 7,455) / 0.52 = 69,290 um2
+* height at 4:1 = sqrt(69,290 / 4) = 131.6 um, above 84.24 um, so the 4:1 shape
+  sets the height, rounded up to 488 rows (131.76 um)
+* width = 525.91 um (9,739 sites), a core of 525.91 x 131.76 um and a die of
+  526.99 x 132.84 um (70,005 um2)
 
 The outline goal of 51,842 um2 was set at RTL freeze from release 1.0's
 netlist (A = 19,182 um2, run 15, a die of 452.84 x 114.48 um). The repairs of
-releases 1.3 to 1.5 add logic, and at the same utilization and strip the die
-is 25.7% larger than that goal, which ``signoff/pending`` lists.
+releases 1.3 to 1.6 add logic, and at the same utilization and strip the die
+is 35.0% larger than that goal, which ``signoff/pending`` lists.
 
 From west to east the core holds:
 
@@ -1096,9 +1096,11 @@ records of releases 1.0 and 1.1 (runs 39 and 41) give the figures. Releases
 1.1 to 1.4 meet it (348.3 ps at SS in release 1.4, run 50). Release 1.5's die
 is 30 um wider, and its shift domain misses the limit again: 364.0 ps at SS,
 in the link domain, whose OCC stands beside the ``lnk_clk`` pin about 280 um
-east of the ``scan_clk`` pin (run 52). The trials of run 52 on the routed
-shift path and on the tree builder's settings found no change that lowers it,
-and the README lists it as open.
+east of the ``scan_clk`` pin (run 52). Release 1.6's die is 19 um wider still,
+with some 24,700 link clock pins against 20,400, and gives 373.2 ps (run
+53). The trials of runs 52 and 53 on the routed shift path, on the tree
+builder's settings and on the clock gates' place in the tree found no change
+that lowers it, and the README lists it as open.
 
 Power grid
 ----------
@@ -1116,8 +1118,9 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The static drop must stay within 2% of 0.63 V, 12.6 mV, on each rail at the
-slow corner. The sign-off's ir check measures it on the routed layout: 4.66
-mV on VDD and 3.51 mV on VSS on release 1.5 (run 52), 3.45 mV on VDD and on
+slow corner. The sign-off's ir check measures it on the routed layout: 4.62
+mV on VDD and 4.06 mV on VSS on release 1.6 (run 53), 4.66 mV on VDD and 3.51
+mV on VSS on release 1.5 (run 52), 3.45 mV on VDD and on
 VSS on release 1.4 (run 50), 5.33 and 3.93 mV on release 1.3 (run 49), 3.48
 and 3.75 mV on release 1.2 (run 45). The worst point of both rails on
 releases 1.4 and 1.5, and of VDD on release 1.3, is at the core clock's first
@@ -1270,8 +1273,11 @@ size check allows 1.5 times, was met up to release 1.4 (127,142 cells, run
 50). Release 1.5's mends add queues in front of the event FIFO: the
 downstream queue of 23 wide events (about 15,800 cells more than with 9
 places) and the map writer's batches of 16 with an install queue of 32 (about
-6,600 more). Its netlist has 150,240 cells by the size check's count (runs
-51 and 52), 0.16% above the 150,000 that the check allows, with ``QUEUE_PAIRS``
+6,600 more), and its netlist had 150,240 cells by the size check's count (runs
+51 and 52). Release 1.6's mends add the lookup queue of 50 (about 2,300 cells
+more than with 16 places) and the doorbell queue of 48 with the order queue of
+71 (about 4,800 more). Its netlist has 157,807 cells by the size check's count
+(run 53), 5.20% above the 150,000 that the check allows, with ``QUEUE_PAIRS``
 already at its floor of 16, and ``signoff/pending`` lists the miss. The
 function was not cut to approach the first plan.
 

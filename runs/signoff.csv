@@ -30,21 +30,21 @@ iocaste_nct_occ_clock,synth_cells,106678
 iocaste_nct_occ_clock,timed_endpoints,218006
 iocaste_nct_occ_clock,wire_length_um,952710
 iocaste_nct_repairs,bench_cqe_to_trace_cycles,6
-iocaste_nct_repairs,bench_fullrate_drops,251
+iocaste_nct_repairs,bench_fullrate_drops,253
 iocaste_nct_repairs,bench_retire_per_kcycle,1000
-iocaste_nct_repairs,cell_area_um2,28908.6
-iocaste_nct_repairs,core_area_um2,64476
-iocaste_nct_repairs,die_area_um2,65162
-iocaste_nct_repairs,excepted_endpoints,81544
+iocaste_nct_repairs,cell_area_um2,31521.9
+iocaste_nct_repairs,core_area_um2,69293.4
+iocaste_nct_repairs,die_area_um2,70004.8
+iocaste_nct_repairs,excepted_endpoints,94820
 iocaste_nct_repairs,exceptions,51
-iocaste_nct_repairs,hold_slack_ns,0.005214
+iocaste_nct_repairs,hold_slack_ns,0.004371
 iocaste_nct_repairs,max_delays_ns,1
 iocaste_nct_repairs,period_ns,1
-iocaste_nct_repairs,power_mw,62.4293
-iocaste_nct_repairs,setup_slack_ns,0.076497
-iocaste_nct_repairs,synth_cells,150903
-iocaste_nct_repairs,timed_endpoints,279681
-iocaste_nct_repairs,wire_length_um,1.35895e+06
+iocaste_nct_repairs,power_mw,62.6935
+iocaste_nct_repairs,setup_slack_ns,0.019945
+iocaste_nct_repairs,synth_cells,158412
+iocaste_nct_repairs,timed_endpoints,324890
+iocaste_nct_repairs,wire_length_um,1.40591e+06
 iocaste_nct_sram_gates,bench_cqe_to_trace_cycles,6
 iocaste_nct_sram_gates,bench_fullrate_drops,1419
 iocaste_nct_sram_gates,bench_retire_per_kcycle,1000
