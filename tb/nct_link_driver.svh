@@ -18,6 +18,9 @@ class nct_link_driver;
   bit                 pack_two;
   int                 requests_per_beat;
 
+  // A TLP of at most eight DW whose fields every beat without a TLP shows, with valid low, or null for zeros
+  nct_tlp             shown [2];
+
   function new(virtual nct_pcs_if dn, virtual nct_pcs_if up, nct_ref_model model, nct_random rng);
     pins[0] = dn;
     pins[1] = up;
@@ -25,6 +28,8 @@ class nct_link_driver;
     this.rng = rng;
     current[0] = null;
     current[1] = null;
+    shown[0] = null;
+    shown[1] = null;
     position[0] = 0;
     position[1] = 0;
     cycle = 0;
@@ -171,6 +176,16 @@ class nct_link_driver;
       started[0].tag_conflict = 1;
     foreach (started[i])
       model.link_tlp(started[i]);
+
+    // A beat that carries no TLP may still show a TLP's fields, since only valid says that a beat is present
+    if (!used && starts == 0 && ends == 0 && shown[d] != null) begin
+      foreach (shown[d].dw[k])
+        data[32 * k +: 32] = shown[d].dw[k];
+      sop = 2'b01;
+      sop_pos = 6'd0;
+      eop = 2'b01;
+      eop_pos = 6'(shown[d].dw.size() - 1);
+    end
 
     pins[d].valid <= used;
     pins[d].data <= data;

@@ -129,6 +129,38 @@ class nct_run_reset_link extends nct_env;
     batch_resets();
     cut_reservations();
     io_batch(12, 60, 3, 512);
+    fields_without_valid();
+  endtask
+
+  // Beats with pcs_*_valid low show every field of a TLP but valid, a doorbell downstream and a device write
+  // upstream, from 20 link cycles before a link reset to 20 cycles after its release. No beat is present in
+  // any of those cycles, before, in or just after the reset, so the link counts no TLP, no doorbell and no
+  // event. A beat that the capture held from the reset's last cycle would reach the link side in the first
+  // cycle after the release.
+  task fields_without_valid();
+    bit [31:0] payload [$];
+    int q = io_queues[io_queues.size() - 1];
+    nct_report::note("TLP fields on beats with valid low across a link reset");
+    settle();
+    for (int i = 0; i < 4; i++)
+      payload.push_back(32'hA5A5_0000 | 32'(i));
+    link.shown[0] = host.doorbell_tlp(q, 0, 16'((host.sq_tail[q] + 1) % host.sq_entries[q]));
+    link.shown[1] = nct_tlp::memory(1, 1, {8'h00, host.new_page(0), 12'h000}, 4, 8'h00, payload);
+    lnk_cycles(20);
+    drive_link_reset(1);
+    model.link_reset();
+    lnk_cycles(20);
+    drive_link_reset(0);
+    model.link_release(link.cycle);
+    lnk_cycles(20);
+    link.shown[0] = null;
+    link.shown[1] = null;
+    settle();
+    check(12'h100);
+    check(12'h104);
+    check(12'h10C);
+    check(12'h11C);
+    check(12'h224);
   endtask
 
   // Link resets at each core cycle across the map writes of an 8-page install, while device writes to
