@@ -151,6 +151,17 @@ mends of release 1.6: each has a test phase that fails on release 1.5 (the
 stop's on the RTL just before its mend) and passes on release 1.6 in both
 simulators (`runs/53_release_1_6.rst`).
 
+After release 1.6 the testbench gained one phase and the RTL did not change
+(run 54, `runs/54_valid_low_fields.rst`): the reset_link run's
+`fields_without_valid` shows a doorbell downstream and a device write upstream
+on beats with `pcs_*_valid` low, from before a link reset to after its
+release, and checks that the link takes none of them. It catches the capture
+register's `beat_valid` reset to 1 (`nct_lnk_capture`, line 44), which every
+earlier test passed, in both simulators; `rtl/` passes in both. Release 1.6's
+figures stay run 53's; CI of the commit with the phase (run 54) gave the
+same mutant draws (24 of 30 and 16 of 20, the same survivors) and line and branch
+coverage of 99.04% and 97.35%.
+
 Open:
 
 - Shift insertion: release 1.6's layout has 373.2 ps at SS in shift,
