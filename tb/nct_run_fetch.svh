@@ -280,6 +280,11 @@ class nct_run_fetch extends nct_env;
     list_beside_page_reads();
     doorbells_behind_full_lookup(13, 40);
     doorbells_behind_full_lookup(40, 40);
+    walk_behind_map_reads(42);
+    walk_behind_map_reads(30);
+    doorbells_beside_map_reads(30, 100);
+    doorbells_beside_map_reads(40, 90);
+    doorbells_beside_map_reads(60, 62);
   endtask
 
   // Send a device write of the given size to a data page in 40 cycles, when the reads queued before it
@@ -891,6 +896,220 @@ class nct_run_fetch extends nct_env;
     link.requests_per_beat = 1;
     check_reads_kept(what, cycles.size(), 512, lost_before, bytes_before);
     check_nothing_lost(what);
+    settle();
+    complete_one(reader);
+  endtask
+
+  // Read the loss counters
+  task read_losses(output bit [31:0] dropped, output bit [31:0] lost, output bit [31:0] bytes);
+    read(12'h110, dropped);
+    read_loss_counters(lost, bytes);
+  endtask
+
+  // Count the gap records received
+  function int gap_records();
+    int count = 0;
+    foreach (scoreboard.actual[k])
+      if (scoreboard.actual[k][127:124] == RECORD_GAP)
+        count++;
+    return count;
+  endfunction
+
+  // Fail on any loss
+  task check_losses(string what, int reads, int entries, int installed, bit [31:0] dropped_before,
+                    bit [31:0] lost_before, bit [31:0] bytes_before, output bit lossy);
+    bit [31:0] dropped_after;
+    bit [31:0] lost_after;
+    bit [31:0] bytes_after;
+    int gaps;
+    string records = "gap records";
+    string installs = "";
+    read_losses(dropped_after, lost_after, bytes_after);
+    gaps = gap_records();
+    if (gaps == 1)
+      records = "gap record";
+    if (entries > 0)
+      installs = $sformatf(", %0d of %0d list entries installed", installed, entries);
+    nct_report::note($sformatf("%s: %0d events dropped, %0d reads lost at the lookup queue, READ_BYTES %0d of %0d%s",
+                               what, dropped_after - dropped_before, lost_after - lost_before,
+                               bytes_after - bytes_before, 512 * reads, installs));
+    lossy = dropped_after != dropped_before || lost_after != lost_before
+            || bytes_after - bytes_before != 32'(512 * reads) || installed != entries;
+    if (lossy)
+      nct_report::fail($sformatf("%s: EVENTS_DROPPED +%0d with %0d %s, LOOKUP_DROPS +%0d, queue 1's READ_BYTES %0d of %0d%s",
+                                 what, dropped_after - dropped_before, gaps, records, lost_after - lost_before,
+                                 bytes_after - bytes_before, 512 * reads, installs));
+  endtask
+
+  // A run that lost events leaves the model ahead of the block, which would fail every phase after it. Take
+  // the block's counts and have the model expect the gap records that came, so that the next phase starts level.
+  task take_losses();
+    bit [127:0] gaps [$];
+    bit [31:0] value;
+
+    // Expect the gap records
+    foreach (scoreboard.actual[k])
+      if (scoreboard.actual[k][127:124] == RECORD_GAP)
+        gaps.push_back(scoreboard.actual[k]);
+    foreach (gaps[k]) begin
+      trace_record_t r = gaps[k];
+      model_event_t gap = model.empty_event(EVENT_GAP, r.latency);
+      gap.dropped = int'(r.cid);
+      model.push_event(gap);
+    end
+
+    // Take the block's counts
+    read(12'h10C, value);
+    model.events_written = value;
+    read(12'h110, value);
+    model.events_dropped = value;
+    read(12'h114, value);
+    model.lookup_drops = value;
+    read(12'h224, value);
+    model.events = value;
+    read_bytes(1, value);
+    model.queues[1].read_bytes = value;
+  endtask
+
+  // Pick a page with room
+  function bit [43:0] page_with_room(ref int chosen [128]);
+    bit [43:0] page = host.new_page(0);
+    while (model.set_fill(page) + chosen[nct_ref_model::map_set(page)] >= 4)
+      page = host.new_page(0);
+    chosen[nct_ref_model::map_set(page)]++;
+    return page;
+  endfunction
+
+  // A write of one block per page whose PRP list starts its page, so that a read of the list cut at 512 bytes
+  // completes as 64 entries and the rest. Every page finds room in its map set.
+  function nct_command walked_write(int q, int entries);
+    nct_command c = new(q, host.cid(q), 8'h01);
+    int chosen [128];
+    c.dptr1 = {8'h00, page_with_room(chosen), 12'h000};
+    c.dptr2 = {8'h00, page_with_room(chosen), 12'h000};
+    c.add_data(c.dptr1, 512);
+
+    // Write the list
+    for (int i = 0; i < entries; i++) begin
+      bit [63:0] address = {8'h00, page_with_room(chosen), 12'h000};
+      host.write_dw(c.dptr2 + 64'(8 * i), address[31:0]);
+      host.write_dw(c.dptr2 + 64'(8 * i + 4), address[63:32]);
+      c.add_data(address, 512);
+    end
+    c.list_address.push_back(c.dptr2);
+    c.list_bytes.push_back(8 * entries);
+    c.nlb = 16'(host.transfer_nlb(longint'(entries + 1) * 4096));
+    return c;
+  endfunction
+
+  // A walked list of 93 entries in two CplDs of 64 and 29 entries, back to back from DW 0 of the beat the given
+  // number of beats after the first of 64 MRds of 512 bytes to sixteen pages in turn at three per two beats
+  // (2, 1), each of which takes a map read. The lookup queue gains a read every two beats, so the walk waits
+  // behind some 15 reads 30 beats in and some 21 reads 42 beats in. With the FIFO empty and the trace port
+  // ready, nothing may be lost.
+  task walk_behind_map_reads(int lead);
+    string what = $sformatf("a 93-entry PRP list in two CplDs %0d beats into 64 MRds to sixteen pages at three per two beats",
+                            lead);
+    nct_command reader;
+    nct_command c;
+    nct_command listed_commands [$];
+    longint unsigned cycles [$];
+    longint unsigned start;
+    bit [31:0] dropped_before;
+    bit [31:0] lost_before;
+    bit [31:0] bytes_before;
+    bit [31:0] used_before;
+    bit [31:0] used;
+    bit lossy;
+    nct_report::note(what);
+    sixteen_pages(reader);
+    c = walked_write(2, 93);
+    fetch_one(c);
+    settle();
+
+    // Hold the list's CplDs
+    read_losses(dropped_before, lost_before, bytes_before);
+    read(12'h220, used_before);
+    start = link.cycle + 100;
+    void'(host.device_read(c.list_address[0], c.list_bytes[0], 512));
+    for (int half = 0; half < 2; half++) begin
+      nct_tlp completion = link.pending[0][link.pending[0].size() - 2 + half];
+      completion.after = null;
+      completion.not_before = start + longint'(lead);
+      completion.place = (half == 0) ? 0 : -1;
+    end
+
+    // Send the reads
+    for (int i = 0; i < 64; i++)
+      cycles.push_back(start + longint'(2 * (i / 3) + (i % 3) / 2));
+    link.requests_per_beat = 2;
+    reads_in_turn(reader, cycles);
+    settle_link();
+    link.requests_per_beat = 1;
+
+    // Count the installs and losses
+    wait_ns(200);
+    used = used_before;
+    for (int i = 0; i < 20 && used - used_before < 93; i++)
+      read(12'h220, used);
+    check_losses(what, 64, 93, int'(used - used_before), dropped_before, lost_before, bytes_before, lossy);
+
+    // After a loss, complete the commands without moving the list's data, since the model holds all its pages
+    if (lossy) begin
+      take_losses();
+      complete_one(c);
+      complete_one(reader);
+      return;
+    end
+    listed_commands.push_back(c);
+    check_list_and_reads(what, reader, listed_commands);
+  endtask
+
+  // CQ head doorbells of queue 1 at five per four beats (2, 2, 1, idle) from the given beat of 128 MRds of
+  // 512 bytes to sixteen pages in turn at 25 per 16 beats, the first k of them by the end of beat b for
+  // k = 25 (b + 1) / 16, each of which takes a map read. The lookup queue gains nine reads every 16 beats, and
+  // each doorbell waits for the reads that started before it. The last doorbell comes at most 110 cycles after
+  // the first read. With the FIFO empty and the trace port ready, nothing may be lost.
+  task doorbells_beside_map_reads(int first, int doorbells);
+    string what = $sformatf("%0d doorbells at 1.25 a ns from beat %0d of 128 MRds to sixteen pages at 25 per 16 beats",
+                            doorbells, first);
+    nct_command reader;
+    longint unsigned cycles [$];
+    longint unsigned start;
+    bit [31:0] dropped_before;
+    bit [31:0] lost_before;
+    bit [31:0] bytes_before;
+    bit lossy;
+    nct_report::note(what);
+    sixteen_pages(reader);
+    settle();
+
+    // Send the reads and doorbells
+    read_losses(dropped_before, lost_before, bytes_before);
+    start = link.cycle + 100;
+    for (int i = 0; i < 128; i++)
+      cycles.push_back(start + longint'((16 * i + 15) / 25));
+    link.requests_per_beat = 2;
+    reads_in_turn(reader, cycles);
+    for (int i = 0; i < doorbells; i++) begin
+      nct_tlp doorbell = host.doorbell_tlp(1, 1, 16'(host.cq_tail[1]));
+      doorbell.not_before = start + longint'(first + 4 * (i / 5) + (i % 5) / 2);
+      link.send(doorbell);
+    end
+    settle_link();
+    link.requests_per_beat = 1;
+
+    // Count the losses
+    wait_ns(200);
+    check_losses(what, 128, 0, 0, dropped_before, lost_before, bytes_before, lossy);
+
+    // Level or check the model
+    if (lossy) begin
+      take_losses();
+    end else begin
+      check_nothing_lost(what);
+      check(12'h820 + 12'(64 * 1));
+    end
     settle();
     complete_one(reader);
   endtask
