@@ -433,13 +433,6 @@ module nct_link
   logic [1:0][3:0]  slot_release_index;
   logic [1:0]       lookup_drops;
   logic [1:0]       cache_hits;
-  logic             map_oldest_valid;
-  logic [31:0]      map_oldest_timestamp;
-  logic             map_oldest_write;
-  logic [10:0]      map_oldest_length;
-  logic             map_oldest_waits;
-  logic             map_later_valid;
-  logic [31:0]      map_later_timestamp;
 
   nct_page_map u_page_map (
     .clk               (clk),
@@ -503,14 +496,7 @@ module nct_link
     .slot_release      (slot_release),
     .slot_release_index(slot_release_index),
     .drops             (lookup_drops),
-    .cache_hits        (cache_hits),
-    .oldest_valid      (map_oldest_valid),
-    .oldest_timestamp  (map_oldest_timestamp),
-    .oldest_write      (map_oldest_write),
-    .oldest_length     (map_oldest_length),
-    .oldest_waits      (map_oldest_waits),
-    .later_valid       (map_later_valid),
-    .later_timestamp   (map_later_timestamp)
+    .cache_hits        (cache_hits)
   );
 
   // Tag log
@@ -560,8 +546,9 @@ module nct_link
 
   assign dn_age_valid = {dn_beat_valid, dn_held_valid, |dn_window_valid, walk_active};
   assign dn_age = {beat_timestamp, dn_held_timestamp, dn_window_timestamp, walk_timestamp};
-  assign up_age_valid = {up_beat_valid, up_held_valid, |up_window_valid, map_oldest_valid};
-  assign up_age = {beat_timestamp, up_held_timestamp, up_window_timestamp, map_oldest_timestamp};
+  // Requests in the lookup are followed by the merge itself, from their acceptance on
+  assign up_age_valid = {up_beat_valid, up_held_valid, |up_window_valid, 1'b0};
+  assign up_age = {beat_timestamp, up_held_timestamp, up_window_timestamp, 32'd0};
 
   nct_lnk_events u_events (
     .clk               (clk),
@@ -601,11 +588,10 @@ module nct_link
     .down_age          (dn_age),
     .up_age_valid      (up_age_valid),
     .up_age            (up_age),
-    .up_oldest_write   (map_oldest_write),
-    .up_oldest_length  (map_oldest_length),
-    .up_oldest_waits   (map_oldest_waits),
-    .up_later_valid    (map_later_valid),
-    .up_later_timestamp(map_later_timestamp),
+    .lookup_accepted   (request_accepted),
+    .lookup_write      (request_write),
+    .lookup_length     (request_length),
+    .lookup_timestamp  (up_window_timestamp),
     .evt_wr_valid      (evt_wr_valid),
     .evt_wr_addr       (evt_wr_addr),
     .evt_wr_data       (evt_wr_data),

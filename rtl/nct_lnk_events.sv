@@ -43,11 +43,11 @@ module nct_lnk_events
   input  logic [3:0][31:0] down_age,
   input  logic [3:0]       up_age_valid,
   input  logic [3:0][31:0] up_age,
-  input  logic             up_oldest_write,
-  input  logic [10:0]      up_oldest_length,
-  input  logic             up_oldest_waits,
-  input  logic             up_later_valid,
-  input  logic [31:0]      up_later_timestamp,
+  // Requests accepted into the lookup, in order
+  input  logic [1:0]       lookup_accepted,
+  input  logic [1:0]       lookup_write,
+  input  logic [1:0][10:0] lookup_length,
+  input  logic [31:0]      lookup_timestamp,
   // Event FIFO
   output logic             evt_wr_valid,
   output logic [6:0]       evt_wr_addr,
@@ -90,16 +90,68 @@ module nct_lnk_events
   logic [7:0] down_reserve_used;
   logic [7:0] down_reserve_given;
   logic [31:0] down_reserve_timestamp;
-  logic       up_reserved;
-  logic       up_reserve_waiting;
-  logic [7:0] up_reserve_base;
-  logic [7:0] up_reserve_size;
-  logic [7:0] up_reserve_used;
-  logic [2:0] up_reserve_left;
   logic       reserve_down;
   logic       reserve_up;
   logic [7:0] reserve_base;
   logic       up_first;
+
+  // Lookups still to give their events, oldest first. Each keeps its TLP's timestamp and how many events
+  // it can give, so that places can be reserved for the lookups that a downstream event waits behind.
+  localparam int LOOKUPS = 64;
+  localparam int LOOKUP_ROWS = LOOKUPS / 4;
+  localparam int RECORDS = 64;
+  localparam logic [6:0] RESERVE_BACKLOG = 7'd12;
+
+  typedef struct packed {
+    logic [31:0] timestamp;
+    logic [1:0]  need;
+  } lookup_t;
+
+  lookup_t [3:0][LOOKUP_ROWS-1:0] lookups;
+  lookup_t [3:0]   lookup_read;
+  lookup_t [2:0]   open_lookup;
+  lookup_t [1:0]   lookup_push;
+  logic [1:0]      lookup_push_valid;
+  logic [6:0]      lookup_head;
+  logic [6:0]      lookup_tail;
+  logic [6:0]      lookup_count;
+  logic [6:0]      lookup_reserved;
+  logic [5:0]      lookup_open;
+  logic [6:0]      open_count;
+  logic [1:0]      lookup_popped;
+  logic [1:0]      lookup_popped_reserved;
+  logic            lookup_flush;
+
+  // Upstream reservations in place order, each of one or two places for one lookup, or of one place for
+  // two lookups of one event each. The oldest is filled first.
+  logic [RECORDS-1:0][7:0] record_base;
+  logic [RECORDS-1:0][1:0] record_places;
+  logic [RECORDS-1:0][1:0] record_requests;
+  logic [6:0]      record_head;
+  logic [6:0]      record_tail;
+  logic [6:0]      record_count;
+  logic [5:0]      record_next;
+  logic            up_reserved;
+  logic            next_reserved;
+  logic [7:0]      up_reserve_base;
+  logic [1:0]      up_reserve_places;
+  logic [1:0]      up_reserve_used;
+  logic [2:0]      up_reserve_left;
+  logic [1:0]      up_reserve_taken;
+  logic            up_reserve_final;
+  logic [2:0]      next_reserve_left;
+  logic [1:0]      next_reserve_taken;
+  logic            reserve_advance;
+  logic [1:0]      reserve_places;
+  logic [1:0]      reserve_requests;
+  logic            reserve_wanted;
+  logic            reserve_seen;
+  logic [2:0]      up_normal_events;
+  logic            normal_in_flight;
+  logic            up_blocked;
+  logic            take_first_reserved;
+  logic            take_second_reserved;
+  logic            take_held;
 
   // Upstream events, up to two per cycle from one or two lookup results
   localparam int UP_FIELD_BITS = 79;
@@ -114,6 +166,7 @@ module nct_lnk_events
   logic        serial_valid;
   logic        serial_cqe;
   logic        serial_reserved;
+  logic        serial_extra_reserved;
   logic [31:0] serial_timestamp;
   logic [4:0]  serial_queue;
   logic [9:0]  serial_aux;
@@ -163,7 +216,7 @@ module nct_lnk_events
 
   // A result waits until the later entries of its write are in its slot. The second result is
   // taken with the first.
-  assign result_ready = serial_free && (!result_has_slot || result_slot_ready);
+  assign result_ready = serial_free && (!result_has_slot || result_slot_ready) && !take_held;
   assign result_take = result_valid && result_ready;
 
   always_ff @(posedge clk) begin
@@ -178,7 +231,8 @@ module nct_lnk_events
   always_ff @(posedge clk) begin
     if (result_take) begin
       serial_cqe <= result_cq;
-      serial_reserved <= up_reserve_waiting;
+      serial_reserved <= take_first_reserved;
+      serial_extra_reserved <= take_second_reserved;
       serial_timestamp <= result_timestamp;
       serial_queue <= result_queue;
       serial_aux <= result_aux;
@@ -227,7 +281,7 @@ module nct_lnk_events
       cqe_payload[port].sqid = entry_words[port][31:16];
       cqe_payload[port].cq = serial_queue;
       cqe_payload[port].cq_slot = {serial_aux[1:0], serial_entry + 8'(event_index[port])};
-      up_push[port].reserved = serial_reserved && event_index[port] < serial_count;
+      up_push[port].reserved = (event_index[port] < serial_count) ? serial_reserved : serial_extra_reserved;
       if (event_index[port] < serial_count) begin
         data_payload[port].bytes = {serial_length, 2'b00};
         data_payload[port].queue = serial_queue;
@@ -277,7 +331,7 @@ module nct_lnk_events
   // lookup queue pass from an overflow ring into the doorbell queue's 16 flops.
   localparam int DOWN_FIELD_BITS = 217;
   localparam int DOORBELL_FRONT = 16;
-  localparam int DOORBELL_DEPTH = 48;
+  localparam int DOORBELL_DEPTH = 80;
   localparam int WIDE_DEPTH = 23;
 
   typedef struct packed {
@@ -436,9 +490,6 @@ module nct_lnk_events
   // other direction back.
   logic [31:0] down_horizon;
   logic [31:0] up_horizon;
-  logic        up_horizon_waits;
-  logic [7:0]  up_horizon_need;
-  logic [8:0]  oldest_entries;
 
   always_ff @(posedge clk) begin
     down_horizon <= timestamp;
@@ -451,23 +502,16 @@ module nct_lnk_events
     for (int stage = 3; stage >= 1; stage--)
       if (up_age_valid[stage])
         up_horizon <= up_age[stage];
-    if (up_reserve_waiting) begin
-      if (up_later_valid)
-        up_horizon <= up_later_timestamp;
-    end else if (up_age_valid[0]) begin
-      up_horizon <= up_age[0];
+    if (reserve_up) begin
+      if (open_count > 7'(reserve_requests))
+        up_horizon <= open_lookup[reserve_requests].timestamp;
+    end else if (open_count != 7'd0) begin
+      up_horizon <= open_lookup[0].timestamp;
     end
+    if (serial_valid && serial_extra && !serial_extra_reserved)
+      up_horizon <= extra_timestamp;
     if (serial_valid && !serial_reserved)
       up_horizon <= serial_timestamp;
-  end
-
-  // Note whether the upstream horizon is a write whose result waits for its last beat, and the places
-  // that it needs: at most four completion entries, two to an entry
-  assign oldest_entries = up_oldest_length[10:2];
-
-  always_ff @(posedge clk) begin
-    up_horizon_waits <= up_age_valid[0] && up_oldest_waits && !up_reserve_waiting && !(serial_valid && !serial_reserved);
-    up_horizon_need <= !up_oldest_write ? 8'd1 : (oldest_entries >= 9'd3) ? 8'd2 : 8'd1;
   end
 
   // Gap state
@@ -501,7 +545,7 @@ module nct_lnk_events
   assign gap_open = gap_pending && !gap_in_output;
   assign gap_ok = enable && !down_head_reserved && !up_head_reserved && gap_open && not_after(gap_timestamp, down_bound)
                && not_after(gap_timestamp, up_bound);
-  assign down_ok = enable && !up_head_reserved && down_normal && !(gap_open && not_after(gap_timestamp, down_head_timestamp))
+  assign down_ok = enable && !up_blocked && down_normal && !(gap_open && not_after(gap_timestamp, down_head_timestamp))
                 && not_after(down_head_timestamp, up_bound);
   assign up_ok = enable && !down_head_reserved && up_normal && !(gap_open && not_after(gap_timestamp, up_head[0].timestamp))
               && !not_after(down_bound, up_head[0].timestamp);
@@ -536,6 +580,7 @@ module nct_lnk_events
   logic          merge_drop;
   logic          down_take;
   logic          up_take;
+  logic          cross_take;
 
   // Reserved places are filled first, in the order of their own TLP, then ended with skip entries
   // once the TLP has given all it will
@@ -548,7 +593,8 @@ module nct_lnk_events
   logic placing;
 
   assign place_down = down_head_reserved;
-  assign place_up = !place_down && up_head_reserved && (up_pair || up_reserve_left == 3'd1);
+  assign place_up = !place_down && up_head_reserved && up_reserve_final
+                 && (up_reserve_left > 3'd1 ? up_head_valid[1] && up_head[1].reserved : up_reserve_left == 3'd1);
   assign skip_down = !place_down && !place_up && down_skip_armed;
   assign skip_up = !place_down && !place_up && !down_skip_armed && up_skip_armed;
   assign placing = place_down || place_up || skip_down || skip_up;
@@ -560,26 +606,45 @@ module nct_lnk_events
   assign output_stuck = output_active && output_gap && full;
   assign output_free = !output_valid || output_write || output_drop || (output_stuck && placing);
 
-  // Reserve places for a TLP that holds the other direction's oldest event back for long: a walked
-  // completion downstream, or a write upstream whose result waits for its last beat. The write is
-  // the one that set the registered horizon, unless its result is taken in this cycle.
-  logic [7:0] up_reserve_need;
-
-  assign up_reserve_need = up_horizon_need;
+  // Reserve places for a walked completion downstream, which holds the upstream events back for long
   assign reserve_down = enable && !down_reserved && output_free && !placing && down_age_valid[0]
                      && down_horizon == down_age[0] && !down_head_valid && up_normal
                      && not_after(down_horizon, up_head[0].timestamp)
                      && !(gap_open && not_after(gap_timestamp, down_horizon))
                      && 9'(used) + 9'(output_write && !output_placed) + 9'(walk_bound) <= 9'd128;
-  assign reserve_up = enable && !up_reserved && output_free && !placing && !reserve_down && up_horizon_waits
-                   && !result_take && !serial_valid && !up_head_valid[0] && down_normal && !not_after(down_head_timestamp, up_horizon)
-                   && !(gap_open && not_after(gap_timestamp, up_horizon))
-                   && 9'(used) + 9'(output_write && !output_placed) + 9'(up_reserve_need) <= 9'd128;
 
-  // Merge, pairing two narrow events of one direction. An entry that may find the FIFO full
-  // carries one event, so that a gap names a run of events in link order.
+  // Reserve places for the oldest lookups still to give their events, while a wide downstream event
+  // waits behind them and its wait would be long: behind a lookup that holds many requests, or behind a
+  // write that takes several beats. A record takes two lookups of one event each, or one lookup with the
+  // places that its completion entries can need. The upstream events ahead of it are written first, so
+  // the results behind them wait meanwhile. Doorbells wait in their own deep queue instead, because the
+  // reservations would take cycles of the merge that a dense mix of doorbells and reads cannot spare.
+  assign reserve_places = (open_lookup[0].need == 2'd2) ? 2'd2 : 2'd1;
+  assign reserve_requests = (open_lookup[0].need == 2'd0 && open_count > 7'd1 && open_lookup[1].need == 2'd0
+                             && !not_after(down_head_timestamp, open_lookup[1].timestamp)) ? 2'd2 : 2'd1;
+  assign reserve_wanted = enable && down_normal && wide_next && open_count != 7'd0
+                       && (lookup_count >= RESERVE_BACKLOG || open_lookup[0].need != 2'd0)
+                       && !not_after(down_head_timestamp, open_lookup[0].timestamp)
+                       && !(gap_open && not_after(gap_timestamp, open_lookup[0].timestamp))
+                       && record_count != 7'(RECORDS)
+                       && 9'(used) + 9'(output_write && !output_placed) + 9'(reserve_places) <= 9'd128;
+  assign reserve_up = reserve_wanted && reserve_seen && output_free && !reserve_down && !normal_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (flush)
+      reserve_seen <= 1'b0;
+    else
+      reserve_seen <= reserve_wanted;
+  end
+
+  // Merge, pairing two narrow events of one direction, or a doorbell with an upstream event. An entry
+  // that may find the FIFO full carries one event, so that a gap names a run of events in link order.
   logic        down_two;
   logic        up_two;
+  logic        bell_then_up;
+  logic        up_then_bell;
+  logic [31:0] down_after_head;
+  logic [31:0] up_after_head;
   logic        pair_room;
   event_pair_t pair_entry;
   logic [255:0] normal_entry;
@@ -591,13 +656,31 @@ module nct_lnk_events
   assign down_two = pair_room && down_ok && down_pair_ok;
   assign up_two = pair_room && !down_ok && up_ok && up_pair_ok;
 
+  // Pair the two oldest events across the directions when they are a doorbell and an upstream event.
+  // The second must come before whatever its own direction's head leaves next.
+  assign down_after_head = order_valid[1] ? (order_bell[1] ? bell_head[1].timestamp : wide_head[0].timestamp)
+                                          : down_horizon;
+  assign up_after_head = up_head_valid[1] ? up_head[1].timestamp : up_horizon;
+  assign bell_then_up = pair_room && down_ok && bell_next && !down_pair_ok && up_normal
+                     && !(gap_open && not_after(gap_timestamp, up_head[0].timestamp))
+                     && !not_after(down_after_head, up_head[0].timestamp);
+  assign up_then_bell = pair_room && !down_ok && up_ok && !up_pair_ok && bell_next && down_normal
+                     && !(up_head_valid[1] && up_head[1].reserved)
+                     && !(gap_open && not_after(gap_timestamp, down_head_timestamp))
+                     && not_after(down_head_timestamp, up_after_head);
+
   always_comb begin
     pair_entry.kind = EV_PAIR;
     pair_entry.first = down_ok ? bell_events[0] : up_events[0];
-    pair_entry.second = down_ok ? bell_events[1] : up_events[1];
+    if (down_two)
+      pair_entry.second = bell_events[1];
+    else if (up_then_bell)
+      pair_entry.second = bell_events[0];
+    else
+      pair_entry.second = up_events[down_ok ? 0 : 1];
     normal_timestamp = down_ok ? down_head_timestamp : up_head[0].timestamp;
-    normal_events = (down_two || up_two) ? 2'd2 : 2'd1;
-    if (down_two || up_two)
+    normal_events = (down_two || up_two || bell_then_up || up_then_bell) ? 2'd2 : 2'd1;
+    if (down_two || up_two || bell_then_up || up_then_bell)
       normal_entry = pair_entry;
     else if (down_ok && wide_next)
       normal_entry = wide_event;
@@ -622,12 +705,13 @@ module nct_lnk_events
       placed_pointer = down_reserve_base + down_reserve_used;
       placed_events = 2'd1;
     end else if (place_up) begin
-      placed_entry = up_pair ? up_pair_entry : {up_events[0].kind, up_events[0].timestamp, 220'(up_events[0].payload)};
-      placed_pointer = up_reserve_base + up_reserve_used;
-      placed_events = up_pair ? 2'd2 : 2'd1;
+      placed_entry = (up_reserve_left > 3'd1) ? up_pair_entry
+                                             : {up_events[0].kind, up_events[0].timestamp, 220'(up_events[0].payload)};
+      placed_pointer = up_reserve_base + 8'(up_reserve_used);
+      placed_events = (up_reserve_left > 3'd1) ? 2'd2 : 2'd1;
     end else begin
       placed_entry = {EV_SKIP, 252'd0};
-      placed_pointer = skip_down ? down_reserve_base + down_reserve_used : up_reserve_base + up_reserve_used;
+      placed_pointer = skip_down ? down_reserve_base + down_reserve_used : up_reserve_base + 8'(up_reserve_used);
       placed_events = 2'd0;
     end
   end
@@ -649,10 +733,11 @@ module nct_lnk_events
   end
 
   assign normal = gap_ok || ((down_ok || up_ok) && !drop_hold);
-  assign load = output_free && !output_drop && (placing || normal) && !reserve_down && !reserve_up;
+  assign load = output_free && !output_drop && (placing || (normal && !reserve_down && !reserve_up));
   assign merge_drop = output_stuck && !placing && (down_ok || up_ok);
   assign down_take = ((load && !placing && !gap_ok) || merge_drop) && down_ok;
   assign up_take = ((load && !placing && !gap_ok) || merge_drop) && up_ok && !down_ok;
+  assign cross_take = load && !placing && !gap_ok && (bell_then_up || up_then_bell);
 
   // Pop what was taken
   always_comb begin
@@ -662,7 +747,7 @@ module nct_lnk_events
     if (load && place_down)
       wide_pop = 2'd1;
     if (load && place_up)
-      up_pop = up_pair ? 2'd2 : 2'd1;
+      up_pop = (up_reserve_left > 3'd1) ? 2'd2 : 2'd1;
     if (down_take) begin
       if (wide_next)
         wide_pop = 2'd1;
@@ -671,6 +756,10 @@ module nct_lnk_events
     end
     if (up_take)
       up_pop = (up_two && !merge_drop) ? 2'd2 : 2'd1;
+    if (cross_take) begin
+      bell_pop = 2'd1;
+      up_pop = 2'd1;
+    end
   end
 
   // Only one of the two queues gives events in a cycle
@@ -720,14 +809,14 @@ module nct_lnk_events
   logic       held_first;
 
   assign down_open_distance = down_reserve_base + down_reserve_used - evt_wr_pointer;
-  assign up_open_distance = up_reserve_base + up_reserve_used - evt_wr_pointer;
+  assign up_open_distance = up_reserve_base + 8'(up_reserve_used) - evt_wr_pointer;
   assign allocated_distance = allocated - evt_wr_pointer;
 
   always_comb begin
     open_distance = allocated_distance;
     if (down_reserved && down_reserve_used != down_reserve_size && down_open_distance < open_distance)
       open_distance = down_open_distance;
-    up_first = up_reserved && up_reserve_used != up_reserve_size && up_open_distance < open_distance;
+    up_first = up_reserved && up_open_distance < open_distance;
     if (up_first)
       open_distance = up_open_distance;
     first_open = evt_wr_pointer + open_distance;
@@ -752,7 +841,7 @@ module nct_lnk_events
     else if (reserve_down)
       allocated <= reserve_base + walk_bound;
     else if (reserve_up)
-      allocated <= reserve_base + up_reserve_need;
+      allocated <= reserve_base + 8'(reserve_places);
     else if (output_write && !output_placed)
       allocated <= allocated + 1'b1;
   end
@@ -787,37 +876,192 @@ module nct_lnk_events
     end
   end
 
+  // Note each accepted lookup with the places that its events can need
+  function automatic logic [1:0] lookup_need(input logic write, input logic [8:0] entries);
+    if (write && entries >= 9'd3)
+      lookup_need = 2'd2;
+    else if (write && entries == 9'd2)
+      lookup_need = 2'd1;
+    else
+      lookup_need = 2'd0;
+  endfunction
+
+  // The lookup list follows the page map, which a core reset does not clear
+  assign lookup_flush = rst || !enable;
+
+  always_comb begin
+    lookup_push[1] = '{timestamp: lookup_timestamp, need: lookup_need(lookup_write[1], lookup_length[1][10:2])};
+    if (lookup_accepted[0])
+      lookup_push[0] = '{timestamp: lookup_timestamp, need: lookup_need(lookup_write[0], lookup_length[0][10:2])};
+    else
+      lookup_push[0] = lookup_push[1];
+    lookup_push_valid = {&lookup_accepted, |lookup_accepted};
+  end
+
+  // Write up to two lookups a cycle into four banks, so that each bank takes one
   always_ff @(posedge clk) begin
-    if (flush) begin
-      up_reserved <= 1'b0;
-      up_reserve_waiting <= 1'b0;
-    end else if (reserve_up) begin
-      up_reserved <= 1'b1;
-      up_reserve_waiting <= 1'b1;
-    end else begin
-      if (result_take)
-        up_reserve_waiting <= 1'b0;
-      if (up_reserved && !up_reserve_waiting && up_reserve_left == 3'd0 && up_reserve_used == up_reserve_size)
-        up_reserved <= 1'b0;
+    for (int slot = 0; slot < 2; slot++) begin
+      logic [5:0] place;
+      place = lookup_tail[5:0] + 6'(slot);
+      if (lookup_push_valid[slot])
+        lookups[place[1:0]][place[5:2]] <= lookup_push[slot];
     end
   end
 
-  // Events still to come for the up reservation, known once its result is taken
+  // Read the three oldest lookups without a reservation, one from each of three banks
+  assign lookup_count = lookup_tail - lookup_head;
+  assign lookup_open = lookup_head[5:0] + lookup_reserved[5:0];
+  assign open_count = lookup_count - lookup_reserved;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [5:0] place;
+      place = lookup_open + 6'(2'(bank) - lookup_open[1:0]);
+      lookup_read[bank] = lookups[bank][place[5:2]];
+    end
+    for (int slot = 0; slot < 3; slot++)
+      open_lookup[slot] = lookup_read[2'(lookup_open[1:0] + 2'(slot))];
+  end
+
+  // A result leaves with the lookups that it answers. Those inside the reservations fill them.
+  assign lookup_popped = result_take ? (second_valid ? 2'd2 : 2'd1) : 2'd0;
+  assign take_first_reserved = lookup_reserved != 7'd0;
+  assign take_second_reserved = second_valid && lookup_reserved > 7'd1;
+  assign lookup_popped_reserved = result_take ? 2'(take_first_reserved) + 2'(take_second_reserved) : 2'd0;
+
   always_ff @(posedge clk) begin
-    if (reserve_up) begin
-      up_reserve_base <= reserve_base;
-      up_reserve_size <= up_reserve_need;
-      up_reserve_used <= '0;
-      up_reserve_left <= 3'd0;
+    if (lookup_flush) begin
+      lookup_head <= '0;
+      lookup_tail <= '0;
     end else begin
-      if (up_reserve_waiting && result_take)
-        up_reserve_left <= result_cq ? result_cqe_count : 3'(result_data);
-      else if (load && place_up)
-        up_reserve_left <= up_reserve_left - (up_pair ? 3'd2 : 3'd1);
-      if (load && (place_up || skip_up))
-        up_reserve_used <= up_reserve_used + 1'b1;
+      lookup_head <= lookup_head + 7'(lookup_popped);
+      lookup_tail <= lookup_tail + 7'(lookup_push_valid[0]) + 7'(lookup_push_valid[1]);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (flush)
+      lookup_reserved <= '0;
+    else
+      lookup_reserved <= lookup_reserved + (reserve_up ? 7'(reserve_requests) : 7'd0) - 7'(lookup_popped_reserved);
+  end
+
+  // Keep the reservations
+  assign record_count = record_tail - record_head;
+  assign record_next = record_head[5:0] + 6'd1;
+  assign up_reserved = record_count != 7'd0;
+  assign next_reserved = record_count > 7'd1;
+  assign up_reserve_base = record_base[record_head[5:0]];
+  assign up_reserve_places = record_places[record_head[5:0]];
+
+  always_ff @(posedge clk) begin
+    if (reserve_up) begin
+      record_base[record_tail[5:0]] <= reserve_base;
+      record_places[record_tail[5:0]] <= reserve_places;
+      record_requests[record_tail[5:0]] <= reserve_requests;
+    end
+  end
+
+  // Count the results and events of the oldest reservation and the one after it. A result for a later
+  // one waits, and so does a result that a reservation made in this cycle covers, or one that would
+  // leave without its place while a reservation waits for the upstream events ahead of it.
+  logic [1:0] reserve_room;
+  logic [1:0] next_room;
+  logic [1:0] taken_to_oldest;
+  logic [1:0] taken_to_next;
+  logic [2:0] events_to_oldest;
+  logic [2:0] events_to_next;
+  logic [2:0] first_events;
+  logic [2:0] second_events;
+  logic       reserved_take_stall;
+  logic       hold_open;
+
+  assign first_events = result_cq ? result_cqe_count : 3'(result_data);
+  assign second_events = 3'(second_data);
+  assign reserve_room = up_reserved ? record_requests[record_head[5:0]] - up_reserve_taken : 2'd0;
+  assign next_room = next_reserved ? record_requests[record_next] - next_reserve_taken : 2'd0;
+  assign up_reserve_final = up_reserved && reserve_room == 2'd0;
+
+  always_comb begin
+    taken_to_oldest = 2'd0;
+    taken_to_next = 2'd0;
+    events_to_oldest = 3'd0;
+    events_to_next = 3'd0;
+    reserved_take_stall = 1'b0;
+    if (take_first_reserved) begin
+      if (reserve_room != 2'd0) begin
+        taken_to_oldest = 2'd1;
+        events_to_oldest = first_events;
+      end else if (next_room != 2'd0) begin
+        taken_to_next = 2'd1;
+        events_to_next = first_events;
+      end else begin
+        reserved_take_stall = 1'b1;
+      end
+    end
+    if (take_second_reserved) begin
+      if (reserve_room > taken_to_oldest) begin
+        taken_to_oldest = taken_to_oldest + 2'd1;
+        events_to_oldest = events_to_oldest + second_events;
+      end else if (next_room > taken_to_next) begin
+        taken_to_next = taken_to_next + 2'd1;
+        events_to_next = events_to_next + second_events;
+      end else begin
+        reserved_take_stall = 1'b1;
+      end
+    end
+  end
+
+  assign hold_open = reserve_seen && (lookup_reserved == 7'd0 || (lookup_reserved == 7'd1 && second_valid));
+  assign take_held = hold_open || reserved_take_stall;
+
+  // Move on to the next reservation once the last place of the oldest is loaded
+  assign reserve_advance = load && (place_up || skip_up) && up_reserve_used + 2'd1 == up_reserve_places;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      record_head <= '0;
+      record_tail <= '0;
+      up_reserve_used <= '0;
+      up_reserve_left <= '0;
+      up_reserve_taken <= '0;
+      next_reserve_left <= '0;
+      next_reserve_taken <= '0;
+    end else begin
+      if (reserve_up)
+        record_tail <= record_tail + 7'd1;
+      if (reserve_advance) begin
+        record_head <= record_head + 7'd1;
+        up_reserve_used <= '0;
+        up_reserve_taken <= next_reserve_taken + (result_take ? taken_to_next : 2'd0);
+        up_reserve_left <= next_reserve_left + (result_take ? events_to_next : 3'd0);
+        next_reserve_taken <= '0;
+        next_reserve_left <= '0;
+      end else begin
+        if (load && (place_up || skip_up))
+          up_reserve_used <= up_reserve_used + 2'd1;
+        up_reserve_taken <= up_reserve_taken + (result_take ? taken_to_oldest : 2'd0);
+        up_reserve_left <= up_reserve_left + (result_take ? events_to_oldest : 3'd0)
+                         - ((load && place_up) ? 3'(placed_events) : 3'd0);
+        next_reserve_taken <= next_reserve_taken + (result_take ? taken_to_next : 2'd0);
+        next_reserve_left <= next_reserve_left + (result_take ? events_to_next : 3'd0);
+      end
+    end
+  end
+
+  // Count the upstream events held without a place. While such an event waits behind reserved ones, the
+  // downstream head waits too, and no further places are reserved.
+  always_ff @(posedge clk) begin
+    if (flush)
+      up_normal_events <= '0;
+    else
+      up_normal_events <= up_normal_events + 3'(up_accepted[0] && !up_push[0].reserved)
+                        + 3'(up_accepted[1] && !up_push[1].reserved) - ((up_take || cross_take) ? 3'(up_pop) : 3'd0);
+  end
+
+  assign normal_in_flight = up_normal_events != 3'd0
+                         || (serial_valid && (!serial_reserved || (serial_extra && !serial_extra_reserved)));
+  assign up_blocked = up_head_reserved && up_normal_events != 3'd0;
 
   // Arm a skip entry from the state of the cycle before, and pause after each one, so that the
   // comparisons stay off the merge decision
@@ -828,8 +1072,8 @@ module nct_lnk_events
     end else begin
       down_skip_armed <= down_reserved && !down_reserve_open && down_reserve_given == down_reserve_used
                       && down_reserve_used != down_reserve_size && !(load && (place_down || skip_down));
-      up_skip_armed <= up_reserved && !up_reserve_waiting && up_reserve_left == 3'd0
-                    && up_reserve_used != up_reserve_size && !(load && (place_up || skip_up));
+      up_skip_armed <= up_reserve_final && up_reserve_left == 3'd0 && up_reserve_used != up_reserve_places
+                    && !(load && (place_up || skip_up));
     end
   end
 
@@ -920,7 +1164,8 @@ module nct_lnk_events
 
   logic unused_bits;
   assign unused_bits = ^{result_address[1:0], data_payload[1][219:UP_FIELD_BITS], data_payload[0][219:UP_FIELD_BITS],
-                         cqe_payload[1][219:UP_FIELD_BITS], cqe_payload[0][219:UP_FIELD_BITS], up_oldest_length[1:0],
+                         cqe_payload[1][219:UP_FIELD_BITS], cqe_payload[0][219:UP_FIELD_BITS], up_age_valid[0], up_age[0],
+                         lookup_length[1][1:0], lookup_length[0][1:0],
                          wide_head_valid, wide_head[1], bell_head_valid, unused_order_accepted};
   assign dropped = drop_count;
 

@@ -71,14 +71,7 @@ module nct_page_map
   input  logic [1:0][3:0]       slot_release_index,
   // Status
   output logic [1:0]            drops,
-  output logic [1:0]            cache_hits,
-  output logic                  oldest_valid,
-  output logic [31:0]           oldest_timestamp,
-  output logic                  oldest_write,
-  output logic [10:0]           oldest_length,
-  output logic                  oldest_waits,
-  output logic                  later_valid,
-  output logic [31:0]           later_timestamp
+  output logic [1:0]            cache_hits
 );
 
   localparam int QUEUE_DEPTH = 50;
@@ -808,49 +801,7 @@ module nct_page_map
       end
   end
 
-  // Oldest request not yet answered, whether its result waits for the end of its write, and the
-  // oldest request behind it
-  waiting_t oldest;
-
-  always_comb begin
-    oldest_valid = stage_valid || read_valid || head_valid || count != 6'd0;
-    if (stage_valid) begin
-      oldest = stage_request.fields;
-      later_valid = stage_second_valid || read_valid || head_valid || count != 6'd0;
-      if (stage_second_valid)
-        later_timestamp = stage_second.timestamp;
-      else if (read_valid)
-        later_timestamp = read_request.fields.timestamp;
-      else if (head_valid)
-        later_timestamp = head.fields.timestamp;
-      else
-        later_timestamp = queue_out[0].timestamp;
-    end else if (read_valid) begin
-      oldest = read_request.fields;
-      later_valid = read_second_valid || head_valid || count != 6'd0;
-      if (read_second_valid)
-        later_timestamp = read_second.timestamp;
-      else if (head_valid)
-        later_timestamp = head.fields.timestamp;
-      else
-        later_timestamp = queue_out[0].timestamp;
-    end else if (head_valid) begin
-      oldest = head.fields;
-      later_valid = next_valid || count != 6'd0;
-      later_timestamp = next_valid ? next.fields.timestamp : queue_out[0].timestamp;
-    end else begin
-      oldest = queue_out[0];
-      later_valid = count > 6'd1;
-      later_timestamp = queue_out[1].timestamp;
-    end
-    oldest_timestamp = oldest.timestamp;
-    oldest_write = oldest.write;
-    oldest_length = oldest.length;
-    oldest_waits = oldest.has_slot && !slot_ready[slot_head];
-  end
-
   logic unused_bits;
-  assign unused_bits = ^{stage_request.fields.force_miss, slot_release_index, oldest.page, oldest.force_miss,
-                         oldest.address, oldest.tag, write_after[0], read_after[0]};
+  assign unused_bits = ^{stage_request.fields.force_miss, slot_release_index, write_after[0], read_after[0]};
 
 endmodule
