@@ -407,22 +407,17 @@ module nct_lnk_events
     .head_data    (wide_head)
   );
 
-  // Every accepted event has a place here, since the queue holds as many as the other two
-  logic [3:0] unused_order_accepted;
-
-  nct_lnk_queue #(
-    .WIDTH(1),
-    .DEPTH(DOORBELL_DEPTH + WIDE_DEPTH),
-    .PORTS(4)
+  // Every accepted event has a place here, since the ring holds more than the other two queues
+  nct_lnk_order #(
+    .DEPTH(128)
   ) u_order_queue (
-    .clk          (clk),
-    .flush        (flush),
-    .push_valid   (down_accepted),
-    .push_data    (down_is_bell),
-    .push_accepted(unused_order_accepted),
-    .pop_count    (order_pop),
-    .head_valid   (order_valid),
-    .head_data    (order_bell)
+    .clk        (clk),
+    .flush      (flush),
+    .push_valid (down_accepted),
+    .push_data  (down_is_bell),
+    .pop_count  (order_pop),
+    .head_valid (order_valid),
+    .head_data  (order_bell)
   );
 
   nct_lnk_spill #(
@@ -732,8 +727,10 @@ module nct_lnk_events
       drop_hold <= 1'b0;
   end
 
+  // A cycle that reserves upstream places can still load a placed entry. It loads no other entry, because
+  // the lookups it reserves are older than the downstream head and no upstream event waits without a place.
   assign normal = gap_ok || ((down_ok || up_ok) && !drop_hold);
-  assign load = output_free && !output_drop && (placing || (normal && !reserve_down && !reserve_up));
+  assign load = output_free && !output_drop && (placing || (normal && !reserve_down));
   assign merge_drop = output_stuck && !placing && (down_ok || up_ok);
   assign down_take = ((load && !placing && !gap_ok) || merge_drop) && down_ok;
   assign up_take = ((load && !placing && !gap_ok) || merge_drop) && up_ok && !down_ok;
@@ -1166,7 +1163,7 @@ module nct_lnk_events
   assign unused_bits = ^{result_address[1:0], data_payload[1][219:UP_FIELD_BITS], data_payload[0][219:UP_FIELD_BITS],
                          cqe_payload[1][219:UP_FIELD_BITS], cqe_payload[0][219:UP_FIELD_BITS], up_age_valid[0], up_age[0],
                          lookup_length[1][1:0], lookup_length[0][1:0],
-                         wide_head_valid, wide_head[1], bell_head_valid, unused_order_accepted};
+                         wide_head_valid, wide_head[1], bell_head_valid};
   assign dropped = drop_count;
 
 endmodule

@@ -22,6 +22,7 @@ rtl/nct_lnk_decode.sv
 rtl/nct_lnk_events.sv
 rtl/nct_lnk_queue.sv
 rtl/nct_lnk_regs.sv
+rtl/nct_lnk_order.sv
 rtl/nct_lnk_spill.sv
 rtl/nct_lnk_walk.sv
 rtl/nct_map_writer.sv
