@@ -109,7 +109,7 @@ module nct_lnk_events
 
   lookup_t [3:0][LOOKUP_ROWS-1:0] lookups;
   lookup_t [3:0]   lookup_read;
-  lookup_t [2:0]   open_lookup;
+  lookup_t [3:0]   open_lookup;
   lookup_t [1:0]   lookup_push;
   logic [1:0]      lookup_push_valid;
   logic [6:0]      lookup_head;
@@ -126,24 +126,25 @@ module nct_lnk_events
   // two lookups of one event each. The oldest is filled first.
   logic [RECORDS-1:0][7:0] record_base;
   logic [RECORDS-1:0][1:0] record_places;
-  logic [RECORDS-1:0][1:0] record_requests;
+  logic [RECORDS-1:0][2:0] record_requests;
+  logic [RECORDS-1:0][2:0] record_events;
+  logic [RECORDS-1:0]      record_final;
   logic [6:0]      record_head;
   logic [6:0]      record_tail;
   logic [6:0]      record_count;
-  logic [5:0]      record_next;
+  logic [6:0]      record_accum;
+  logic [2:0]      accum_taken;
+  logic [2:0]      accum_events;
   logic            up_reserved;
-  logic            next_reserved;
   logic [7:0]      up_reserve_base;
   logic [1:0]      up_reserve_places;
   logic [1:0]      up_reserve_used;
+  logic [2:0]      up_reserve_placed;
   logic [2:0]      up_reserve_left;
-  logic [1:0]      up_reserve_taken;
   logic            up_reserve_final;
-  logic [2:0]      next_reserve_left;
-  logic [1:0]      next_reserve_taken;
   logic            reserve_advance;
   logic [1:0]      reserve_places;
-  logic [1:0]      reserve_requests;
+  logic [2:0]      reserve_requests;
   logic            reserve_wanted;
   logic            reserve_seen;
   logic [2:0]      up_normal_events;
@@ -332,7 +333,7 @@ module nct_lnk_events
   localparam int DOWN_FIELD_BITS = 217;
   localparam int DOORBELL_FRONT = 16;
   localparam int DOORBELL_DEPTH = 80;
-  localparam int WIDE_DEPTH = 23;
+  localparam int WIDE_DEPTH = 26;
 
   typedef struct packed {
     logic                       reserved;
@@ -498,8 +499,10 @@ module nct_lnk_events
       if (up_age_valid[stage])
         up_horizon <= up_age[stage];
     if (reserve_up) begin
-      if (open_count > 7'(reserve_requests))
-        up_horizon <= open_lookup[reserve_requests].timestamp;
+      if (reserve_requests == 3'd4)
+        up_horizon <= open_lookup[3].timestamp;
+      else if (open_count > 7'(reserve_requests))
+        up_horizon <= open_lookup[reserve_requests[1:0]].timestamp;
     end else if (open_count != 7'd0) begin
       up_horizon <= open_lookup[0].timestamp;
     end
@@ -614,9 +617,15 @@ module nct_lnk_events
   // places that its completion entries can need. The upstream events ahead of it are written first, so
   // the results behind them wait meanwhile. Doorbells wait in their own deep queue instead, because the
   // reservations would take cycles of the merge that a dense mix of doorbells and reads cannot spare.
-  assign reserve_places = (open_lookup[0].need == 2'd2) ? 2'd2 : 2'd1;
-  assign reserve_requests = (open_lookup[0].need == 2'd0 && open_count > 7'd1 && open_lookup[1].need == 2'd0
-                             && !not_after(down_head_timestamp, open_lookup[1].timestamp)) ? 2'd2 : 2'd1;
+  always_comb begin
+    reserve_requests = 3'd1;
+    if (open_lookup[0].need == 2'd0)
+      for (int slot = 1; slot < 4; slot++)
+        if (reserve_requests == 3'(slot) && open_count > 7'(slot) && open_lookup[slot].need == 2'd0
+            && !not_after(down_head_timestamp, open_lookup[slot].timestamp))
+          reserve_requests = 3'(slot + 1);
+    reserve_places = (open_lookup[0].need == 2'd2 || reserve_requests > 3'd2) ? 2'd2 : 2'd1;
+  end
   assign reserve_wanted = enable && down_normal && wide_next && open_count != 7'd0
                        && (lookup_count >= RESERVE_BACKLOG || open_lookup[0].need != 2'd0)
                        && !not_after(down_head_timestamp, open_lookup[0].timestamp)
@@ -912,11 +921,13 @@ module nct_lnk_events
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0] offset;
       logic [5:0] place;
-      place = lookup_open + 6'(2'(bank) - lookup_open[1:0]);
+      offset = 2'(bank) - lookup_open[1:0];
+      place = lookup_open + 6'(offset);
       lookup_read[bank] = lookups[bank][place[5:2]];
     end
-    for (int slot = 0; slot < 3; slot++)
+    for (int slot = 0; slot < 4; slot++)
       open_lookup[slot] = lookup_read[2'(lookup_open[1:0] + 2'(slot))];
   end
 
@@ -943,13 +954,14 @@ module nct_lnk_events
       lookup_reserved <= lookup_reserved + (reserve_up ? 7'(reserve_requests) : 7'd0) - 7'(lookup_popped_reserved);
   end
 
-  // Keep the reservations
+  // Keep the reservations. Each holds its base, its places and its requests, and, once the last of its
+  // results is taken, the number of events that they give.
   assign record_count = record_tail - record_head;
-  assign record_next = record_head[5:0] + 6'd1;
   assign up_reserved = record_count != 7'd0;
-  assign next_reserved = record_count > 7'd1;
   assign up_reserve_base = record_base[record_head[5:0]];
   assign up_reserve_places = record_places[record_head[5:0]];
+  assign up_reserve_final = up_reserved && record_final[record_head[5:0]];
+  assign up_reserve_left = record_events[record_head[5:0]] - up_reserve_placed;
 
   always_ff @(posedge clk) begin
     if (reserve_up) begin
@@ -959,58 +971,76 @@ module nct_lnk_events
     end
   end
 
-  // Count the results and events of the oldest reservation and the one after it. A result for a later
-  // one waits, and so does a result that a reservation made in this cycle covers, or one that would
-  // leave without its place while a reservation waits for the upstream events ahead of it.
-  logic [1:0] reserve_room;
-  logic [1:0] next_room;
-  logic [1:0] taken_to_oldest;
-  logic [1:0] taken_to_next;
-  logic [2:0] events_to_oldest;
-  logic [2:0] events_to_next;
+  // Count the results of the oldest reservation still taking them, and close it with its events. The
+  // second result of a cycle can close the next one too.
   logic [2:0] first_events;
   logic [2:0] second_events;
-  logic       reserved_take_stall;
+  logic [5:0] accum_next;
+  logic [2:0] accum_need;
+  logic [2:0] accum_next_need;
+  logic       first_closes;
+  logic       second_closes;
+  logic [2:0] closed_events;
+  logic [2:0] next_closed_events;
   logic       hold_open;
 
   assign first_events = result_cq ? result_cqe_count : 3'(result_data);
   assign second_events = 3'(second_data);
-  assign reserve_room = up_reserved ? record_requests[record_head[5:0]] - up_reserve_taken : 2'd0;
-  assign next_room = next_reserved ? record_requests[record_next] - next_reserve_taken : 2'd0;
-  assign up_reserve_final = up_reserved && reserve_room == 2'd0;
+  assign accum_next = record_accum[5:0] + 6'd1;
+  assign accum_need = record_requests[record_accum[5:0]];
+  assign accum_next_need = record_requests[accum_next];
+  assign first_closes = take_first_reserved && accum_taken + 3'd1 == accum_need;
+  assign second_closes = take_second_reserved
+                      && (first_closes ? accum_next_need == 3'd1 : accum_taken + 3'd2 == accum_need);
+  assign closed_events = accum_events + first_events + ((take_second_reserved && !first_closes) ? second_events : 3'd0);
+  assign next_closed_events = second_events;
 
-  always_comb begin
-    taken_to_oldest = 2'd0;
-    taken_to_next = 2'd0;
-    events_to_oldest = 3'd0;
-    events_to_next = 3'd0;
-    reserved_take_stall = 1'b0;
-    if (take_first_reserved) begin
-      if (reserve_room != 2'd0) begin
-        taken_to_oldest = 2'd1;
-        events_to_oldest = first_events;
-      end else if (next_room != 2'd0) begin
-        taken_to_next = 2'd1;
-        events_to_next = first_events;
-      end else begin
-        reserved_take_stall = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (reserve_up)
+      record_final[record_tail[5:0]] <= 1'b0;
+    if (result_take && first_closes) begin
+      record_final[record_accum[5:0]] <= 1'b1;
+      record_events[record_accum[5:0]] <= closed_events;
+    end else if (result_take && second_closes) begin
+      record_final[record_accum[5:0]] <= 1'b1;
+      record_events[record_accum[5:0]] <= closed_events;
     end
-    if (take_second_reserved) begin
-      if (reserve_room > taken_to_oldest) begin
-        taken_to_oldest = taken_to_oldest + 2'd1;
-        events_to_oldest = events_to_oldest + second_events;
-      end else if (next_room > taken_to_next) begin
-        taken_to_next = taken_to_next + 2'd1;
-        events_to_next = events_to_next + second_events;
+    if (result_take && first_closes && second_closes) begin
+      record_final[accum_next] <= 1'b1;
+      record_events[accum_next] <= next_closed_events;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      record_accum <= '0;
+      accum_taken <= '0;
+      accum_events <= '0;
+    end else if (result_take && (take_first_reserved || take_second_reserved)) begin
+      if (first_closes && second_closes) begin
+        record_accum <= record_accum + 7'd2;
+        accum_taken <= '0;
+        accum_events <= '0;
+      end else if (first_closes && take_second_reserved) begin
+        record_accum <= record_accum + 7'd1;
+        accum_taken <= 3'd1;
+        accum_events <= second_events;
+      end else if (first_closes || second_closes) begin
+        record_accum <= record_accum + 7'd1;
+        accum_taken <= '0;
+        accum_events <= '0;
       end else begin
-        reserved_take_stall = 1'b1;
+        accum_taken <= accum_taken + 3'(take_first_reserved) + 3'(take_second_reserved);
+        accum_events <= accum_events + (take_first_reserved ? first_events : 3'd0)
+                      + (take_second_reserved ? second_events : 3'd0);
       end
     end
   end
 
+  // Hold a result that a reservation of this cycle covers, or that would leave without its place while a
+  // reservation waits for the upstream events ahead of it
   assign hold_open = reserve_seen && (lookup_reserved == 7'd0 || (lookup_reserved == 7'd1 && second_valid));
-  assign take_held = hold_open || reserved_take_stall;
+  assign take_held = hold_open;
 
   // Move on to the next reservation once the last place of the oldest is loaded
   assign reserve_advance = load && (place_up || skip_up) && up_reserve_used + 2'd1 == up_reserve_places;
@@ -1020,28 +1050,19 @@ module nct_lnk_events
       record_head <= '0;
       record_tail <= '0;
       up_reserve_used <= '0;
-      up_reserve_left <= '0;
-      up_reserve_taken <= '0;
-      next_reserve_left <= '0;
-      next_reserve_taken <= '0;
+      up_reserve_placed <= '0;
     end else begin
       if (reserve_up)
         record_tail <= record_tail + 7'd1;
       if (reserve_advance) begin
         record_head <= record_head + 7'd1;
         up_reserve_used <= '0;
-        up_reserve_taken <= next_reserve_taken + (result_take ? taken_to_next : 2'd0);
-        up_reserve_left <= next_reserve_left + (result_take ? events_to_next : 3'd0);
-        next_reserve_taken <= '0;
-        next_reserve_left <= '0;
+        up_reserve_placed <= '0;
       end else begin
         if (load && (place_up || skip_up))
           up_reserve_used <= up_reserve_used + 2'd1;
-        up_reserve_taken <= up_reserve_taken + (result_take ? taken_to_oldest : 2'd0);
-        up_reserve_left <= up_reserve_left + (result_take ? events_to_oldest : 3'd0)
-                         - ((load && place_up) ? 3'(placed_events) : 3'd0);
-        next_reserve_taken <= next_reserve_taken + (result_take ? taken_to_next : 2'd0);
-        next_reserve_left <= next_reserve_left + (result_take ? events_to_next : 3'd0);
+        if (load && place_up)
+          up_reserve_placed <= up_reserve_placed + 3'(placed_events);
       end
     end
   end

@@ -74,7 +74,7 @@ module nct_page_map
   output logic [1:0]            cache_hits
 );
 
-  localparam int QUEUE_DEPTH = 50;
+  localparam int QUEUE_DEPTH = 56;
   localparam int STORE_DEPTH = QUEUE_DEPTH - 2;
   localparam int BANK_ROWS = STORE_DEPTH / 2;
   localparam int SLOTS = 16;
