@@ -277,7 +277,8 @@ class nct_run_fetch extends nct_env;
     // Queues of 16 submission and 1,024 completion entries from here on
     reopen_queue(1, 16, 1024);
     reopen_queue(2, 16, 1024);
-    list_beside_page_reads();
+    list_beside_page_reads(48, 0);
+    list_beside_page_reads(128, 1);
     doorbells_behind_full_lookup(13, 40);
     doorbells_behind_full_lookup(40, 40);
     walk_behind_map_reads(42);
@@ -285,6 +286,9 @@ class nct_run_fetch extends nct_env;
     doorbells_beside_map_reads(30, 100);
     doorbells_beside_map_reads(40, 90);
     doorbells_beside_map_reads(60, 62);
+    walk_behind_reads_and_writes(13, 0, 3, 4);
+    walk_behind_reads_and_writes(40, 1, 2, 3);
+    walk_behind_reads_and_writes(47, 0, 0, 0);
   endtask
 
   // Send a device write of the given size to a data page in 40 cycles, when the reads queued before it
@@ -808,11 +812,12 @@ class nct_run_fetch extends nct_env;
   endtask
 
   // A walked list of 128 entries in one page, read in two CplDs of 128 DW that start at DW 0 eight beats after
-  // the first of 48 MRds of 512 bytes to one installed page at five per four beats. The walk takes every FIFO
-  // write for 32 beats, and the reads that arrive meanwhile wait in front of the FIFO. Reads of one page are
-  // answered two a cycle, and nothing may be lost.
-  task list_beside_page_reads();
-    string what = "a 128-entry PRP list in two CplDs eight beats into 48 MRds to one page at five per four beats";
+  // the first of the given MRds of 512 bytes to one installed page, at five per four beats or at 25 per 16
+  // beats. The walk takes every FIFO write for 32 beats, and the reads that arrive meanwhile wait in front of
+  // the FIFO. Reads of one page are answered two a cycle, and nothing may be lost.
+  task list_beside_page_reads(int reads, bit fast);
+    string rate = "five per four beats";
+    string what;
     nct_command reader;
     nct_command c;
     nct_command listed_commands [$];
@@ -821,6 +826,9 @@ class nct_run_fetch extends nct_env;
     bit [31:0] bytes_before;
     bit [63:0] list_base;
     longint unsigned start;
+    if (fast)
+      rate = "25 per 16 beats";
+    what = $sformatf("a 128-entry PRP list in two CplDs eight beats into %0d MRds to one page at %s", reads, rate);
     nct_report::note(what);
 
     // A write of eight installed pages on queue 1
@@ -851,15 +859,18 @@ class nct_run_fetch extends nct_env;
       completion.place = (half == 0) ? 0 : -1;
     end
     link.requests_per_beat = 2;
-    for (int i = 0; i < 48; i++) begin
+    for (int i = 0; i < reads; i++) begin
       bit [63:0] address = {reader.data_address[0][63:12], 12'(512 * (i % 8))};
       nct_tlp request = nct_tlp::memory(1, 0, address, 128, 8'(host.tag()), none);
-      request.not_before = start + longint'(4 * (i / 5) + (i % 5) / 2);
+      if (fast)
+        request.not_before = start + longint'((16 * i + 15) / 25);
+      else
+        request.not_before = start + longint'(4 * (i / 5) + (i % 5) / 2);
       link.send(request);
     end
     settle_link();
     link.requests_per_beat = 1;
-    check_reads_kept(what, 48, 512, lost_before, bytes_before);
+    check_reads_kept(what, reads, 512, lost_before, bytes_before);
     listed_commands.push_back(c);
     check_list_and_reads(what, reader, listed_commands);
   endtask
@@ -1112,6 +1123,97 @@ class nct_run_fetch extends nct_env;
     end
     settle();
     complete_one(reader);
+  endtask
+
+  // A walked list of 93 entries in one CplD behind MRds to sixteen pages in turn, each of which takes a map
+  // read: two per beat for the given beats, which leaves that many and three more in the lookup queue, then
+  // one per beat. With front set, a three-entry completion write one beat before the list and a 5-entry
+  // list completion ahead of it go in among the reads, as in lists_behind_full_lookup. The given writes of
+  // the given completion entries go back to back just before the list, in place of the reads of those
+  // beats. The walk waits for every request that started before it, and nothing may be lost.
+  task walk_behind_reads_and_writes(int fill, bit front, int writes, int entries);
+    string others = "";
+    string what;
+    nct_command reader;
+    nct_command c;
+    nct_command in_front;
+    nct_command strays [$];
+    nct_command listed_commands [$];
+    longint unsigned cycles [$];
+    longint unsigned start;
+    nct_tlp write;
+    int at;
+    int list_at = fill + 7;
+    int write_beats = (4 + 4 * entries + 7) / 8;
+    if (front)
+      others = ", a 3-entry completion write, a 5-entry list";
+    what = $sformatf("a 93-entry PRP list behind %0d MRds in the lookup queue%s and %0d writes of %0d entries",
+                     fill + 3, others, writes, entries);
+    nct_report::note(what);
+    sixteen_pages(reader);
+    c = host.command(2, host.cid(2), 8'h01, LAYOUT_PRP, 94, 512, 0);
+    fetch_one(c);
+    if (front) begin
+      in_front = host.command(2, host.cid(2), 8'h01, LAYOUT_PRP, 6, 512, 0);
+      fetch_one(in_front);
+    end
+    settle();
+    if (writes > 0 && list_at < writes * write_beats + 2)
+      list_at = writes * write_beats + 2;
+
+    // Keep every write in one piece
+    if (host.cq_tail[2] + 3 + writes * entries > host.cq_entries[2]) begin
+      while (host.cq_tail[2] != 0)
+        complete_one(stray_entry(2));
+    end
+
+    // Queue the reads, with the lists held to their beats
+    start = link.cycle + 100;
+    if (front)
+      hold_list(in_front, start + list_at - 1, 0);
+    hold_list(c, start + list_at, -1);
+    for (int i = 0; i < 2 * fill; i++)
+      cycles.push_back(start + longint'(i / 2));
+    for (int i = fill; i < list_at + 24; i++)
+      if (!front || i < list_at - 1 || i > list_at + 1)
+        if (writes == 0 || i < list_at - writes * write_beats || i >= list_at)
+          cycles.push_back(start + longint'(i));
+    link.requests_per_beat = 2;
+    reads_in_turn(reader, cycles);
+
+    // Put the writes in among the reads, in the place of those of the cycles that they take on the link
+    if (front) begin
+      strays.delete();
+      for (int i = 0; i < 3; i++)
+        strays.push_back(stray_entry(2));
+      host.complete(strays, 3);
+      write = link.pending[1].pop_back();
+      write.not_before = start + longint'(list_at - 1);
+      at = link.pending[1].size();
+      for (int i = link.pending[1].size() - 1; i >= 0; i--)
+        if (link.pending[1][i].not_before >= write.not_before)
+          at = i;
+      link.pending[1].insert(at, write);
+    end
+    for (int w = 0; w < writes; w++) begin
+      strays.delete();
+      for (int i = 0; i < entries; i++)
+        strays.push_back(stray_entry(2));
+      host.complete(strays, entries);
+      write = link.pending[1].pop_back();
+      write.not_before = start + longint'(list_at - (writes - w) * write_beats);
+      at = link.pending[1].size();
+      for (int i = link.pending[1].size() - 1; i >= 0; i--)
+        if (link.pending[1][i].not_before > write.not_before)
+          at = i;
+      link.pending[1].insert(at, write);
+    end
+    settle_link();
+    link.requests_per_beat = 1;
+    listed_commands.push_back(c);
+    if (front)
+      listed_commands.push_back(in_front);
+    check_list_and_reads(what, reader, listed_commands);
   endtask
 
 endclass
