@@ -143,6 +143,8 @@ module nct_lnk_events
   logic [2:0]      up_reserve_left;
   logic            up_reserve_final;
   logic            reserve_advance;
+  logic            head_closing;
+  logic [2:0]      head_close_events;
   logic [1:0]      reserve_places;
   logic [2:0]      reserve_requests;
   logic            reserve_wanted;
@@ -960,8 +962,8 @@ module nct_lnk_events
   assign up_reserved = record_count != 7'd0;
   assign up_reserve_base = record_base[record_head[5:0]];
   assign up_reserve_places = record_places[record_head[5:0]];
-  assign up_reserve_final = up_reserved && record_final[record_head[5:0]];
-  assign up_reserve_left = record_events[record_head[5:0]] - up_reserve_placed;
+  assign up_reserve_final = up_reserved && (record_final[record_head[5:0]] || head_closing);
+  assign up_reserve_left = (head_closing ? head_close_events : record_events[record_head[5:0]]) - up_reserve_placed;
 
   always_ff @(posedge clk) begin
     if (reserve_up) begin
@@ -995,19 +997,44 @@ module nct_lnk_events
   assign closed_events = accum_events + first_events + ((take_second_reserved && !first_closes) ? second_events : 3'd0);
   assign next_closed_events = second_events;
 
+  // Write the closes into the ring a cycle later, which keeps the result's take off the ring's enables
+  logic       close_valid;
+  logic       close_next_valid;
+  logic [5:0] close_index;
+  logic [2:0] close_events;
+  logic [2:0] close_next_events;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      close_valid <= 1'b0;
+      close_next_valid <= 1'b0;
+    end else begin
+      close_valid <= result_take && (first_closes || second_closes);
+      close_next_valid <= result_take && first_closes && second_closes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_index <= record_accum[5:0];
+    close_events <= closed_events;
+    close_next_events <= next_closed_events;
+  end
+
+  // Let the oldest reservation see a close on its way into the ring
+  assign head_closing = (close_valid && close_index == record_head[5:0])
+                     || (close_next_valid && 6'(close_index + 6'd1) == record_head[5:0]);
+  assign head_close_events = (close_valid && close_index == record_head[5:0]) ? close_events : close_next_events;
+
   always_ff @(posedge clk) begin
     if (reserve_up)
       record_final[record_tail[5:0]] <= 1'b0;
-    if (result_take && first_closes) begin
-      record_final[record_accum[5:0]] <= 1'b1;
-      record_events[record_accum[5:0]] <= closed_events;
-    end else if (result_take && second_closes) begin
-      record_final[record_accum[5:0]] <= 1'b1;
-      record_events[record_accum[5:0]] <= closed_events;
+    if (close_valid) begin
+      record_final[close_index] <= 1'b1;
+      record_events[close_index] <= close_events;
     end
-    if (result_take && first_closes && second_closes) begin
-      record_final[accum_next] <= 1'b1;
-      record_events[accum_next] <= next_closed_events;
+    if (close_next_valid) begin
+      record_final[6'(close_index + 6'd1)] <= 1'b1;
+      record_events[6'(close_index + 6'd1)] <= close_next_events;
     end
   end
 
