@@ -139,12 +139,11 @@ module nct_lnk_events
   logic [7:0]      up_reserve_base;
   logic [1:0]      up_reserve_places;
   logic [1:0]      up_reserve_used;
-  logic [2:0]      up_reserve_placed;
   logic [2:0]      up_reserve_left;
   logic            up_reserve_final;
   logic            reserve_advance;
-  logic            head_closing;
-  logic [2:0]      head_close_events;
+  logic            head_final;
+  logic [2:0]      head_left;
   logic [1:0]      reserve_places;
   logic [2:0]      reserve_requests;
   logic            reserve_wanted;
@@ -962,8 +961,8 @@ module nct_lnk_events
   assign up_reserved = record_count != 7'd0;
   assign up_reserve_base = record_base[record_head[5:0]];
   assign up_reserve_places = record_places[record_head[5:0]];
-  assign up_reserve_final = up_reserved && (record_final[record_head[5:0]] || head_closing);
-  assign up_reserve_left = (head_closing ? head_close_events : record_events[record_head[5:0]]) - up_reserve_placed;
+  assign up_reserve_final = up_reserved && head_final;
+  assign up_reserve_left = head_left;
 
   always_ff @(posedge clk) begin
     if (reserve_up) begin
@@ -1020,10 +1019,51 @@ module nct_lnk_events
     close_next_events <= next_closed_events;
   end
 
-  // Let the oldest reservation see a close on its way into the ring
-  assign head_closing = (close_valid && close_index == record_head[5:0])
-                     || (close_next_valid && 6'(close_index + 6'd1) == record_head[5:0]);
-  assign head_close_events = (close_valid && close_index == record_head[5:0]) ? close_events : close_next_events;
+  // Keep the oldest reservation's close and its events still to place in flops, taken from the ring as it
+  // becomes the oldest, or from a close on its way into the ring, so that the merge starts from flops
+  function automatic logic closing(input logic [5:0] index);
+    closing = (close_valid && close_index == index) || (close_next_valid && 6'(close_index + 6'd1) == index)
+           || (result_take && (first_closes || second_closes) && record_accum[5:0] == index)
+           || (result_take && first_closes && second_closes && accum_next == index);
+  endfunction
+
+  function automatic logic [2:0] closing_events(input logic [5:0] index);
+    if (close_valid && close_index == index)
+      closing_events = close_events;
+    else if (close_next_valid && 6'(close_index + 6'd1) == index)
+      closing_events = close_next_events;
+    else if (record_accum[5:0] == index)
+      closing_events = closed_events;
+    else
+      closing_events = next_closed_events;
+  endfunction
+
+  logic [5:0] record_after;
+
+  assign record_after = record_head[5:0] + 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      head_final <= 1'b0;
+      head_left <= '0;
+    end else if (reserve_advance) begin
+      if (record_count > 7'd1) begin
+        head_final <= record_final[record_after] || closing(record_after);
+        head_left <= closing(record_after) ? closing_events(record_after) : record_events[record_after];
+      end else begin
+        head_final <= 1'b0;
+        head_left <= '0;
+      end
+    end else if (!up_reserved) begin
+      head_final <= 1'b0;
+      head_left <= '0;
+    end else if (!head_final && closing(record_head[5:0])) begin
+      head_final <= 1'b1;
+      head_left <= closing_events(record_head[5:0]);
+    end else if (load && place_up) begin
+      head_left <= head_left - 3'(placed_events);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reserve_up)
@@ -1077,19 +1117,14 @@ module nct_lnk_events
       record_head <= '0;
       record_tail <= '0;
       up_reserve_used <= '0;
-      up_reserve_placed <= '0;
     end else begin
       if (reserve_up)
         record_tail <= record_tail + 7'd1;
       if (reserve_advance) begin
         record_head <= record_head + 7'd1;
         up_reserve_used <= '0;
-        up_reserve_placed <= '0;
-      end else begin
-        if (load && (place_up || skip_up))
-          up_reserve_used <= up_reserve_used + 2'd1;
-        if (load && place_up)
-          up_reserve_placed <= up_reserve_placed + 3'(placed_events);
+      end else if (load && (place_up || skip_up)) begin
+        up_reserve_used <= up_reserve_used + 2'd1;
       end
     end
   end
