@@ -499,14 +499,10 @@ module nct_lnk_events
     for (int stage = 3; stage >= 1; stage--)
       if (up_age_valid[stage])
         up_horizon <= up_age[stage];
-    if (reserve_up) begin
-      if (reserve_requests == 3'd4)
-        up_horizon <= open_lookup[3].timestamp;
-      else if (open_count > 7'(reserve_requests))
-        up_horizon <= open_lookup[reserve_requests[1:0]].timestamp;
-    end else if (open_count != 7'd0) begin
+    // A lookup reserved in this cycle still bounds the next one, which only holds the downstream head a
+    // cycle longer
+    if (open_count != 7'd0)
       up_horizon <= open_lookup[0].timestamp;
-    end
     if (serial_valid && serial_extra && !serial_extra_reserved)
       up_horizon <= extra_timestamp;
     if (serial_valid && !serial_reserved)
@@ -923,10 +919,10 @@ module nct_lnk_events
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       logic [1:0] offset;
-      logic [5:0] place;
+      logic [3:0] row;
       offset = 2'(bank) - lookup_open[1:0];
-      place = lookup_open + 6'(offset);
-      lookup_read[bank] = lookups[bank][place[5:2]];
+      row = 4'((lookup_open + 6'(offset)) >> 2);
+      lookup_read[bank] = lookups[bank][row];
     end
     for (int slot = 0; slot < 4; slot++)
       open_lookup[slot] = lookup_read[2'(lookup_open[1:0] + 2'(slot))];
@@ -959,8 +955,6 @@ module nct_lnk_events
   // results is taken, the number of events that they give.
   assign record_count = record_tail - record_head;
   assign up_reserved = record_count != 7'd0;
-  assign up_reserve_base = record_base[record_head[5:0]];
-  assign up_reserve_places = record_places[record_head[5:0]];
   assign up_reserve_final = up_reserved && head_final;
   assign up_reserve_left = head_left;
 
@@ -1041,6 +1035,16 @@ module nct_lnk_events
   logic [5:0] record_after;
 
   assign record_after = record_head[5:0] + 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (reserve_advance && record_count > 7'd1) begin
+      up_reserve_base <= record_base[record_after];
+      up_reserve_places <= record_places[record_after];
+    end else if (reserve_up && (!up_reserved || reserve_advance)) begin
+      up_reserve_base <= reserve_base;
+      up_reserve_places <= reserve_places;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (flush) begin
