@@ -57,6 +57,17 @@ module nct_lnk_order #(
 
   assign count_next = count + (PLACE_BITS + 1)'(pushed) - (PLACE_BITS + 1)'(pop_count);
 
+  // Work out the head flags for each pop count ahead of the pops, which come late in the cycle
+  logic [PLACE_BITS:0] count_pushed;
+  logic [3:0][1:0]     head_valid_after;
+
+  assign count_pushed = count + (PLACE_BITS + 1)'(pushed);
+
+  always_comb begin
+    for (int popped = 0; popped < 4; popped++)
+      head_valid_after[popped] = {count_pushed > (PLACE_BITS + 1)'(popped + 1), count_pushed > (PLACE_BITS + 1)'(popped)};
+  end
+
   // Keep both heads in flops
   always_ff @(posedge clk) begin
     if (flush) begin
@@ -68,7 +79,7 @@ module nct_lnk_order #(
       head <= head + PLACE_BITS'(pop_count);
       tail <= tail + PLACE_BITS'(pushed);
       count <= count_next;
-      head_valid <= {count_next > (PLACE_BITS + 1)'(1), count_next != '0};
+      head_valid <= head_valid_after[pop_count];
     end
   end
 

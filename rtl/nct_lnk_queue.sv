@@ -61,13 +61,24 @@ module nct_lnk_queue #(
   // Keep the head flags in flops of their own, so that the merge starts from them
   assign count_next = count + accepted_count - COUNT_BITS'(pop_count);
 
+  // Work out the head flags for each pop count ahead of the pops, which come late in the cycle
+  logic [COUNT_BITS-1:0] count_accepted;
+  logic [3:0][1:0]       head_valid_after;
+
+  assign count_accepted = count + accepted_count;
+
+  always_comb begin
+    for (int popped = 0; popped < 4; popped++)
+      head_valid_after[popped] = {count_accepted > COUNT_BITS'(popped + 1), count_accepted > COUNT_BITS'(popped)};
+  end
+
   always_ff @(posedge clk) begin
     if (flush) begin
       count <= '0;
       head_valid <= '0;
     end else begin
       count <= count_next;
-      head_valid <= {count_next > COUNT_BITS'(1), count_next != '0};
+      head_valid <= head_valid_after[pop_count];
     end
   end
 
