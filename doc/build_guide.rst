@@ -2,7 +2,7 @@ Building and signing off Iocaste-NCT
 ====================================
 
 Iocaste-NCT is built from the RTL in ``rtl/`` to a routed and filled GDS by
-the make file at the top of the repository. Release 1.6's layout is one run
+the make file at the top of the repository. Release 1.7's layout is one run
 of the flow: its own stages on ``rtl/`` (the variant ``base``), then the shift
 clock stage (variant ``occ_clock``) and the macro clock gate stage (variant
 ``sram_gates``), scripted stages that releases 1.1 and 1.2 first ran as ECOs
@@ -59,7 +59,7 @@ each ECO about 3.
 The RTL, its patches and the later stages
 -----------------------------------------
 
-The RTL in ``rtl/`` is release 1.6's. An RTL change needs a reason from a
+The RTL in ``rtl/`` is release 1.7's. An RTL change needs a reason from a
 report, a review or a failing test. The OCC and macro clock gate changes stay
 as patches in ``eco/``, which the make file applies to copies, because the
 flow's own stages take the RTL without them:
@@ -89,7 +89,7 @@ Command                  Result
 ``make eco-gates``       the gate stage (``flow/eco_sram_gates.tcl`` and
                          ``flow/eco_sram_gates_shift.tcl``), in the variant
                          ``sram_gates``
-``make final-gates``     reports, DEF, netlist and GDS of release 1.6
+``make final-gates``     reports, DEF, netlist and GDS of release 1.7
 ======================== =====================================================
 
 The gate stage puts a gate in place of each macro pin's leaf buffer, makes the
@@ -112,17 +112,17 @@ Hand-off views
 --------------
 
 ``make views`` builds the six hand-off views into ``build/views`` from release
-1.6's final routed database: the GDS, the netlist, the LEF, Liberty at SS and
+1.7's final routed database: the GDS, the netlist, the LEF, Liberty at SS and
 FF, SPEF at SS, TT and FF, and an SDC for each mode. *Iocaste-NCT integration
 notes* describes them.
 
 ========================== ===================================================
 Command                    Result
 ========================== ===================================================
-``make views``             release 1.6's views, and the abstract checked
+``make views``             release 1.7's views, and the abstract checked
                            against the pin orders and the die
 ``make views-commit``      the LEF and Liberty copied into ``views/``, where
-                           release 1.6's sign-off compares them with the ones
+                           release 1.7's sign-off compares them with the ones
                            that it rebuilds
 ``make views-check``       the abstract's check on an abstract with two
                            swapped pins, which must fail
@@ -172,7 +172,7 @@ Command                                         Cases
 ``make occ-eco``, ``make occ-gates``            on the copy with the OCC patch and on the copy
                                                 with both patches, with the planted extra pulse
 ``make occ-final``, ``make occ-final-eco``,     on each OCC's cone of the routed netlist of the
-``make occ-final-gates``                        flow's stages, the clock stage or release 1.6,
+``make occ-final-gates``                        flow's stages, the clock stage or release 1.7,
                                                 with the capture gates held open
 ``make equiv-occ``                              the OCC proofs: the patched OCC against the
                                                 unpatched one, each netlist against the other's
@@ -189,12 +189,12 @@ Scan
 checks two planted faults, a cut chain and a chain map of the wrong length.
 ``make scan-final``, ``make scan-final-eco`` and ``make scan-final-gates``
 shift through the routed netlist of the flow's stages, the clock stage or
-release 1.6.
+release 1.7.
 
 The wrapper gate check
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make gate-check`` binds a checker into every SRAM wrapper of release 1.6's
+``make gate-check`` binds a checker into every SRAM wrapper of release 1.7's
 patched RTL and compares read data, written words and clock-pin edges with an
 ungated copy through all twelve testbench runs. A clock edge at a macro pin
 must come only with an access. ``make gate-check-fault`` plants three faults,
@@ -215,7 +215,7 @@ The unknown-state check
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make xcheck``, ``make xcheck-eco`` and ``make xcheck-gates`` simulate the
-routed netlist of the flow's stages, the clock stage or release 1.6 in four states and fail if a control
+routed netlist of the flow's stages, the clock stage or release 1.7 in four states and fail if a control
 output is unknown after reset. Each then checks two planted faults, a reset
 never asserted and one cut at ``trc_valid``.
 
@@ -245,7 +245,7 @@ stopped before writing them.
 Planted faults
 ~~~~~~~~~~~~~~
 
-Every project check is seen to fail on a planted fault. Release 1.6's
+Every project check is seen to fail on a planted fault. Release 1.7's
 sign-off configuration lists eleven of them as a ``[[fault]]`` on its own
 layout, so that the whole sign-off plants each in a copy and sees the check
 fail with its text:
@@ -319,6 +319,7 @@ release has its own configuration:
 ======= ========================================= =========================
 Release Configuration                             Whole sign-off
 ======= ========================================= =========================
+1.7     ``signoff/iocaste_nct_repairs.toml``      run 55 at ``d9955fe`` (record)
 1.6     ``signoff/iocaste_nct_repairs.toml``      run 53 at ``93ba435`` (record)
 1.5     ``signoff/iocaste_nct_repairs.toml``      run 51 at ``af79cff`` (record), run 52 at ``b1481ec``
 1.4     ``signoff/iocaste_nct_repairs.toml``      run 50 at ``43240ff``
@@ -345,13 +346,13 @@ may not write them (run 44), so you sign off a release in two steps:
    sign-off that writes its figures into ``runs/signoff.csv``. Commit the
    record.
 2. In a clean clone of that commit, ``make signoff`` rebuilds everything and
-   runs release 1.6's configuration under ``--release``.
+   runs release 1.7's configuration under ``--release``.
 
-``make signoff`` builds release 1.6's layout to the GDS through its three
+``make signoff`` builds release 1.7's layout to the GDS through its three
 stages, the patched copies and their synthesis, and the views. It then runs
 ``signoff run signoff/iocaste_nct_repairs.toml --release`` whole, with the
 ``rebuilt`` check of the committed views and the planted faults. Last it runs
-the project's checks of release 1.6's layout:
+the project's checks of release 1.7's layout:
 
 * ``make clocks-gates`` and ``make stats-gates``,
 * ``make xcheck-gates``,
@@ -385,7 +386,7 @@ machine with ``tools/installed.sh`` and runs the test command::
 RTL, then runs
 ``signoff run signoff/iocaste_nct.toml --only lock,design,bench,coverage,mutants``
 and ``--only lock,design,bench`` of release 1.1's configuration on the copy
-with the OCC patch and of release 1.6's on the copy with both patches. It also runs:
+with the OCC patch and of release 1.7's on the copy with both patches. It also runs:
 
 * the sign-off size check on the synthesized netlist (its miss is listed in
   ``signoff/pending``, so the step passes with the item open),
@@ -420,7 +421,7 @@ Layout of the repository
 ================= ===========================================================
 Folder            Contents
 ================= ===========================================================
-``rtl/``          the SystemVerilog of release 1.6, one module per file, top
+``rtl/``          the SystemVerilog of release 1.7, one module per file, top
                   ``iocaste_nct``
 ``models/``       behavioural models of the three SRAM macros
 ``tb/``,          the testbench, its reference model and runner, the OCC,
@@ -440,11 +441,11 @@ Folder            Contents
                   ``rtl/`` and check them
 ``tools/``        the tool layer: make include, synthesis script,
                   equivalence jobs and versions
-``signoff/``      the sign-off configurations of releases 1.0 to 1.6,
+``signoff/``      the sign-off configurations of releases 1.0 to 1.7,
                   the locked limits and the pending list
-``views/``        the committed LEF and Liberty views of release 1.6,
+``views/``        the committed LEF and Liberty views of release 1.7,
                   generated by ``make views``, and those of releases 1.0 to
-                  1.5 in ``views/release_1.0`` to ``views/release_1.5``
+                  1.6 in ``views/release_1.0`` to ``views/release_1.6``
 ``scripts/``      the floorplan check, clock report, layout statistics, power
                   estimate, CI steps, layout pictures and the specification's
                   table generators

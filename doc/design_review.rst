@@ -360,11 +360,16 @@ A status of covered means that the named test or run exists and passes.
        entries that ends before its lookup add one place each, so the queue
        has 9 places. The derivation is rewritten. Release 1.5 derives the
        depth behind a full lookup queue instead, 23 places (run 51).
-       Release 1.6's lookup queue of 50 lets a walk wait behind more
-       requests than the 16 that the depth is derived for: a list of 93
-       entries behind 27 or 43 map reads loses 3 events at the queue, which
-       the specification lists under Limitations (run 53).
-     - fetch run, phase of walked lists behind late upstream TLPs (14 cases)
+       Release 1.6's lookup queue of 50 let a walk wait behind more
+       requests than the 16 that the depth is derived for, and a list of 93
+       entries behind 27 or 43 map reads lost 3 events at the queue (run
+       53). Release 1.7 reserves FIFO entries for the lookups that a walk
+       waits behind once the lookup holds 12 requests or its oldest is a
+       write of two or more entries, and the queue has 26 places (run 55).
+     - fetch run, phase of walked lists behind late upstream TLPs (14
+       cases), and the phases ``walk_behind_map_reads`` and
+       ``walk_behind_reads_and_writes`` (release 1.6 drops 1 to 3 events in
+       them)
      - covered
    * - H3
      - A link reset in the last cycles of a batch: the writer dropped and

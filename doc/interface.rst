@@ -197,30 +197,39 @@ rises (the sixth when the rise lands close to an edge), and its timestamp is
 0. The core receives events in timestamp order, downstream before upstream
 when equal. The event FIFO has 128 entries, and one entry enters it per cycle.
 An entry holds one event, or two doorbells, completion entries or data events
-of one direction that follow each other, so up to two events enter per cycle.
+that follow each other, of one direction or a doorbell and an upstream event,
+so up to two events enter per cycle.
 
-A walked completion, or an upstream write whose lookup waits for its last
-beat, can hold the other direction's events back for the length of the TLP.
-These events wait in the FIFO: entries are reserved for the events that the
-long TLP can still give, and the other direction's events are written behind
-them. The core reads an entry only once every entry before it is written.
-Reserved entries that the TLP leaves unused are skip entries, which the core
-reads and drops. A walked completion needs an entry for every event it can
-still give, and a write one or two. Until they fit, the other direction waits
-in front of the FIFO. A walk's entries are reserved only while none of its
-direction's events waits in front of the FIFO, so they cover every event the
-walk gives from then on. An event that the walk loses, to an errored beat or a
-full queue, leaves its entry to a skip entry too. Skip entries are not counted
-in ``EVENTS_WRITTEN``.
+A walked completion can hold the upstream events back for the length of the
+TLP, and upstream requests still in the lookup can hold a walk's events back
+for as long as their lookups take. These events wait in the FIFO: entries are
+reserved for the events that the older TLPs can still give, and the events
+that wait behind them are written behind the reserved entries. The core reads
+an entry only once every entry before it is written. Reserved entries that are
+left unused are skip entries, which the core reads and drops. A walked
+completion needs an entry for every event it can still give. Until they fit,
+the upstream events wait in front of the FIFO. A walk's entries are reserved
+only while none of its direction's events waits in front of the FIFO, so they
+cover every event the walk gives from then on. An event that the walk loses,
+to an errored beat or a full queue, leaves its entry to a skip entry too.
+Upstream entries are reserved, oldest request first, while a walk's event
+waits behind requests in the lookup and the lookup holds 12 requests or more,
+or the oldest of them is a write of two or more completion entries. One or two
+requests that give one event at most take an entry, three or four take two, a
+write of two completion entries takes one and a write of three or four takes
+two. Skip entries are not counted in ``EVENTS_WRITTEN``.
 
-The FIFO takes one entry per cycle, in this order: the long TLP's next event
-at its reserved entry (downstream before upstream), a skip entry, and then
-the gap or the oldest event of either direction.
+The FIFO takes one entry per cycle, in this order: the next event of a
+reserved entry (downstream before upstream), a skip entry, and then the gap or
+the oldest event of either direction.
 
-Events that arrive faster than the FIFO takes them wait in queues of 48
-doorbells, 23 other downstream events and 4 upstream events, and the lookup
-queue behind them. An event that finds the FIFO full, or its queue full, is
-dropped and counted in ``EVENTS_DROPPED``; the link side then inserts a gap
+Events that arrive faster than the FIFO takes them wait in queues of 80
+doorbells, 26 other downstream events and 4 upstream events, and the lookup
+queue behind them. A doorbell waits behind the upstream requests that started
+before it, at most as long as a full lookup queue takes to drain, and 80
+places hold the doorbells that the link carries meanwhile. An event that finds
+the FIFO full, or its queue full, is dropped and counted in
+``EVENTS_DROPPED``; the link side then inserts a gap
 event, which carries the number of events it counts and the oldest timestamp
 among them, as soon as the FIFO has room. After a drop at a full FIFO, further
 events wait until 16 entries are free. The first enable after a link reset,
@@ -229,10 +238,10 @@ timestamp 0.
 Drops not yet reported when the link is reset are discarded, and the
 link-reset gap carries a count of 0. A link reset, or clearing
 ``CTRL.enable``, gives up the first reserved entry not yet written and every
-entry after it: the long TLP's events still to come and the events written
-behind them, which ``EVENTS_WRITTEN`` has already counted. A reserved entry
-whose write falls in the first cycle of the reset or the disable is not
-written, so it is given up with them. The core receives every entry before
+entry after it: the events still to come for the reserved entries and the
+events written behind them, which ``EVENTS_WRITTEN`` has already counted. A
+reserved entry whose write falls in the first cycle of the reset or the
+disable is not written, so it is given up with them. The core receives every entry before
 it, and never an entry that was not written.
 
 A gap counts drops up to two cycles before it is written, and later drops go
@@ -244,12 +253,15 @@ exception to the timestamp order above.
 Upstream requests that each need a map read are looked up at one per cycle,
 the limit of the map's single read port. This holds for requests to more than
 eight pages in turn (see Upstream). A faster run of them waits in the lookup
-queue of 50, which takes a run of 128 at any rate the link carries, as many as
-the FIFO holds. In the testbench, a run of 128 3-DW MRds to 16 pages in turn
-at 1.25 per ns (five per four beats), at 1.5 per ns and at 1.5625 per ns
-loses none, and the last uses 48 places. A longer run at more than one per
-cycle fills the queue, and a request that finds it full is lost before it
-gives an event, so no gap event marks it.
+queue of 56, which takes a run of 128 at any rate the link carries, as many as
+the FIFO holds, also beside doorbells at 1.25 per ns. In the testbench, a run
+of 128 3-DW MRds to 16 pages in turn at 1.25 per ns (five per four beats), at
+1.5 per ns and at 1.5625 per ns loses none, and so does the last beside 62,
+90 or 100 CQ head doorbells at 1.25 per ns from beat 60, 40 or 30 of the run.
+A longer run at more than one per cycle fills the queue, and so can a long
+walk beside a fast run, which takes the FIFO's writes that the run needs (see
+the specification, Limitations). A request that finds the queue full is lost
+before it gives an event, so no gap event marks it.
 
 What the core does with each event
 -----------------------------------
@@ -291,7 +303,7 @@ Submission entry
   requests. The writer installs a page every two ``cor_clk`` cycles (2.35 ns),
   so a PRP list in one completion holds the core for about 2.35 ns for each
   entry beyond 62, and the event FIFO takes what arrives meanwhile. Under a
-  stream of 0.75 events per ns, lists of up to 136 entries lose nothing.
+  stream of 0.75 events per ns, lists of up to 148 entries lose nothing.
 
 PRP and SGL events
   The valid list entries of a PRP event are installed as data pages of the

@@ -218,7 +218,8 @@ Unit                     Domain     Job
                                     compared on ``lnk_clk``, written from the core
 ``nct_lnk_events``       lnk        merges both directions oldest first (downstream first on a
                                     tie), timestamps, pairs narrow events, reserves entries behind
-                                    a long TLP, writes one entry per cycle, counts drops
+                                    a walk and for the lookups that a walk waits behind, writes one
+                                    entry per cycle, counts drops
 ``nct_event_fifo``       lnk to cor 128 x 256 bits on four 128x64 macros, written at the link
                                     side's addresses, Gray pointers published in order
 ``nct_core_dispatch``    cor        reads one entry per cycle with a prefetched macro read, takes
@@ -255,7 +256,7 @@ was filled while it was in flight fills nothing, so a page has one entry at
 most. A link reset or a disable clears the cache, and it stays empty while
 the map is not ready.
 
-Requests wait in a queue of 50 whose two oldest sit in registers. A request
+Requests wait in a queue of 56 whose two oldest sit in registers. A request
 compares its page with every cache entry as it is loaded into these
 registers, and the result is kept current against fills while it waits, so
 the issue stage only masks it with the entries' valid bits. The second is
@@ -292,34 +293,55 @@ at the link's peak. A run of N requests at r per ns arrives over (N - 1) / r
 cycles while the lookup issues one per cycle, so about N - (N - 1) / r of it
 waits when its last request arrives: 47 for 128 at 1.565 per ns. Two requests
 can arrive in that last beat, and in the testbench the run of 128 at 1.5625
-per ns (25 per 16 beats) uses 48 places. The queue therefore has 50: the two
-head registers and 48 places in two banks of 24. Consecutive places alternate
+per ns (25 per 16 beats) uses 48 places. A walk or doorbells beside the run
+take FIFO writes and reservations that hold a few results back, so the queue
+has six places more, 56: the two head registers and 54 places in two banks of
+27. In the testbench, a 128-entry list in two CplDs eight beats into 128 reads
+of one page at 1.5625 per ns loses none with them and lost 5 with 50 (run 55).
+Consecutive places alternate
 between the banks, so each bank takes at most one write and gives one read per
 cycle, and no place needs a multiplexer of its own. A longer run faster than
 one per cycle still fills the queue and loses requests.
 
-The event merge keeps a queue per direction (48 doorbells and 23 other events
-downstream, 4 events upstream). Two narrow events of one direction in a row
-leave together as a pair. When a walked completion, or an upstream write whose
-result waits for its last beat, holds back the other direction's oldest
-event, the merge reserves FIFO entries for the long TLP's remaining events: the
+The event merge keeps a queue per direction (80 doorbells and 26 other events
+downstream, 4 events upstream), and a ring of 128 bits that keeps the order of
+the two downstream queues. Two narrow events of one direction in a row leave
+together as a pair, and so do a doorbell and an upstream event that are the
+two oldest events. When a walked completion holds back the oldest upstream
+event, the merge reserves FIFO entries for the walk's remaining events: the
 walker's bound (one per 16 words of submission entries plus one, one per 8
-words of list) or, for a write, two entries if it has three or more
-completion entries and one otherwise. The other direction's events are then
-written behind the reserved entries, and the long TLP's events fill them as
-they come. Entries left over are written as skip entries once the TLP has
-ended. A walk's entries are reserved only while no downstream event waits in
-the queue, and every event that the walk gives from then on counts against
-them. Each skip entry counts with the events given, so a walk that is several
-events short (an errored beat, or events dropped at a full queue) arms one skip
-entry after another until its reservation closes. The FIFO takes one entry per
-cycle: a reserved entry's event (downstream first), then a skip entry, then
-the gap or the oldest head. The FIFO publishes its write pointer to the core one entry at a time,
+words of list). The upstream events are then written behind the reserved
+entries, and the walk's events fill them as they come. A walk's entries are
+reserved only while no downstream event waits in the queue, and every event
+that the walk gives from then on counts against them. Each skip entry counts
+with the events given, so a walk that is several events short (an errored
+beat, or events dropped at a full queue) arms one skip entry after another
+until its reservation closes.
+
+The merge also keeps a list of the lookups in flight, 64 places in four banks
+with each request's timestamp and the entries that its events can need,
+filled as the page map accepts requests and emptied as their results leave.
+When a walk's event waits behind lookups and the lookup list holds 12
+requests or more, or its oldest request is a write of two or more completion
+entries, the merge reserves entries for the oldest lookups, one reservation a
+cycle: one entry for one or two requests that give one event at most, two for
+three or four such requests, one for a write of two completion entries and two
+for a write of three or four. The reservations wait in a ring of 64 in place
+order. Each keeps its base, its entries and its requests, and when the last of
+its results is taken, the number of events they give, so results never wait
+for the ring. Events fill the oldest reservation in order. A result that a
+reservation is about to cover waits a cycle, and so does any result while
+upstream events without a place are still ahead of a reservation, so that
+every reserved lookup's events come after those events. The walk's events
+are written behind the reserved entries. Entries left over in either kind of
+reservation are written as skip entries. The FIFO takes one entry per cycle: a
+reserved entry's event (downstream first), then a skip entry, then the gap or
+the oldest heads. The FIFO publishes its write pointer to the core one entry at a time,
 up to the first reserved entry still open, so the Gray pointer still moves one
 step per cycle. An entry that may find the FIFO full carries a single event,
 so that a gap still names a run of events in link order.
 
-A link reset or a disable ends both reservations and moves the link side's
+A link reset or a disable ends every reservation and moves the link side's
 allocation back to the first reserved entry still open, so every entry from
 there on is written again and the core never reads one that was not written.
 A reserved entry counts as used once its event is loaded into the output
@@ -370,24 +392,26 @@ needs 19 places. The cases below add to both waits:
   the serializer for two cycles, which delays the requests behind it. Either
   way it adds one place.
 
-The queue therefore has 23 places. In the testbench, a 25-entry list behind a
-5-entry list completion and a three-entry write that starts two cycles earlier
-needs 9 of them. A 93-entry list behind a full lookup queue of reads to
-sixteen pages in turn, with a three-entry write one cycle earlier and a
-5-entry list completion ahead of it, needs all 23. A write whose last beat
-comes later adds nothing, whatever the number of beats, because the merge
-reserves the write's entries while its result waits for that beat, and the
-walk then passes it. A write of more than four entries gives four events at
-most, like a write of four. With the stream of 0.75 events per ns in the
-testbench, the cases behind one upstream TLP also need no more than 9 places.
-
-Each further write of three or four completion entries among the requests
-ahead holds the serializer for a second cycle and makes the wait one cycle
-longer, and so does each request beyond 16 in the lookup queue that takes a
-map read. A walk's events that then find the queue full are dropped and
-counted (see Limitations). A queue of 57 places, for a walk behind a full
-lookup queue of 50, takes 253 flops for each added place, and in synthesis it
-added some 35,000 cells and missed the link clock, so the queue stays at 23.
+The queue therefore needs 23 places. A walk waits for at most 11 requests in
+this way, because from 12 requests in the lookup list on, and behind any write
+of two or more completion entries, the merge reserves entries for the requests
+ahead of the walk, up to four reads a cycle, and the walk's events are written
+behind them. The walk then waits only for these reservations and for the reserved
+entries that the results fill first. A write whose last beat comes later
+therefore adds nothing, whatever the number of beats. A write of more than
+four entries gives four events at most, like a write of four. In the
+testbench, a 25-entry list behind a 5-entry list completion and a three-entry
+write that starts two cycles earlier needs 9 places, and with the stream of
+0.75 events per ns the cases behind one upstream TLP need no more. Behind many
+reads the reservations and the reserved entries that are written first take
+longer: a 93-entry list behind 43 reads to sixteen pages in turn, a three-entry
+write, a 5-entry list completion and two writes of three entries lost 1 event
+at 23 places and none at 25, so the queue has 26, of which it needs 23, and a
+93-entry list behind 50 such reads needs 22 (run 55). A queue of 57
+places, for a walk behind a full lookup queue of 50 without reservations,
+takes 253 flops for each added place, and in synthesis it added some 35,000
+cells and missed the link clock. The lookup list takes 2,176 flops and the
+ring of reservations 1,088.
 
 Upstream events wait for the downstream direction only behind a walked
 completion, which the reservation covers, because a downstream TLP reaches the
@@ -404,12 +428,21 @@ testbench, 48 such reads beside that list lose none.
 
 Doorbells wait behind the upstream requests that started before them. Behind a
 full lookup queue of requests that each take a map read, a doorbell waits
-about 59 cycles (50 lookups and 9 cycles to the merge), in which 47 more
-doorbells arrive at 0.8 per ns. The doorbell queue therefore has 48 places:
-16 in flops, from which the merge takes its two heads as before, and an
-overflow ring of 32 behind them in two banks like the lookup queue's. In the
-testbench, a run of 40 doorbells at 0.8 per ns needs 25 places behind 16 such
-requests and all 40 behind 43.
+about 65 cycles (56 lookups and 9 cycles to the merge), in which up to 85 more
+doorbells arrive at the link's peak of 1.30 per ns, less the doorbells that
+leave paired with the reads' events meanwhile. The doorbell queue
+therefore has 80 places: 16 in flops, from which the merge takes its two heads,
+and an overflow ring of 64 behind them in two banks like the lookup queue's.
+No entries are reserved for doorbells, since in a dense mix of doorbells and
+reads every reservation would take a cycle of the merge that the reads need.
+Instead, a doorbell and an upstream event that are the two oldest events
+share an entry. Reads answered at one per cycle beside doorbells at 1.25 per
+ns give 2.25 events per ns, about 1.13 FIFO writes per ns when every entry
+holds two. The doorbells wait for the excess, and the lookup queue drains at
+the map's rate. In the testbench, 100 doorbells at 1.25 per ns from
+beat 30 of 128 reads to sixteen pages in turn at 1.5625 per ns need 55 of the
+80 places, and 40 doorbells at 0.8 per ns behind 43 such reads need 37, and
+100 doorbells at 1.30 per ns behind 50 such reads lose none (run 55).
 
 A gap counts the drops up to two cycles before it is written, and later ones go
 into the next gap. It carries the oldest timestamp among the events it counts.
@@ -530,12 +563,12 @@ to 62 entries therefore cause no hold, and a list of 128 entries is held for
 about 155 ns.
 
 Meanwhile the stream of 0.75 events per ns in the map run fills the FIFO at
-about 0.68 entries per ns, because some completion entries leave in pairs. The
+about 0.68 entries per ns or less, because some events leave in pairs. The
 FIFO's 124 free entries (four allow for the pointer synchronizers) therefore
-last 182 ns, the hold of a list of 62 + 182 / 2.35 = 139 entries. With the map
-run's stream, a list of 136 entries passes without loss, and a list of 144
-entries loses 1 event at the FIFO. The map run passes lists of 31, 64, 96 and
-128 entries inside the stream and checks that no event is lost.
+last at least 182 ns, the hold of a list of 62 + 182 / 2.35 = 139 entries. With
+the map run's stream, a list of 148 entries passes without loss, and a list of
+152 entries loses 1 event at the FIFO (run 55). The map run passes lists of 31,
+64, 96 and 128 entries inside the stream and checks that no event is lost.
 
 Core pipeline
 ~~~~~~~~~~~~~
@@ -758,9 +791,9 @@ group of four cycles, a CQ head doorbell downstream in one cycle and a
 single-entry completion write upstream in each of the other three. It prints
 ``FIGURE fullrate_drops``, the events dropped at the FIFO, which the sign-off
 command reports as ``bench_fullrate_drops``. The figures below are on the RTL
-in ``rtl/`` as ``tests/run_periods.sh`` runs it (run 53), the same in Verilator
+in ``rtl/`` as ``tests/run_periods.sh`` runs it (run 55), the same in Verilator
 and in the four-state simulator. The patched copy of the same RTL, which the
-sign-off's bench check runs, drops 253 (run 53). Release 1.2's
+sign-off's bench check runs, drops PATCHEDDROPS (run 55). Release 1.2's
 patched RTL dropped 1,419 events at 1.176 ns (first drop at event 851) and
 none at 1.000 ns. The first drop expected from
 an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
@@ -769,15 +802,15 @@ an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
 ``cor_clk``      First drop,  First drop,       Dropped at the FIFO   Lost at the lookup
 period (ns)      expected     measured (event)  (one gap event each)  queue
 ================ ============ ================= ===================== ====================
-1.176 (850 MHz)  829          818               254                   2,814
+1.176 (850 MHz)  829          818               279                   2,801
 1.000 (1 GHz)    none         none              0                     0
-1.010            12,524       12,433            39                    71
-1.050            2,604        2,611             167                   798
-1.100            1,364        1,376             238                   1,649
-1.200            744          748               271                   3,146
+1.010            12,524       12,433            40                    71
+1.050            2,604        2,611             170                   798
+1.100            1,364        1,376             241                   1,641
+1.200            744          748               287                   3,137
 ================ ============ ================= ===================== ====================
 
-At 850 MHz the stream loses 3,068 of its 20,000 events, 15.3%, against the 15%
+At 850 MHz the stream loses 3,080 of its 20,000 events, 15.4%, against the 15%
 that the rates alone give. At 1 GHz no event is lost.
 
 Clock tolerance
@@ -938,18 +971,18 @@ The macro height binds while A stays below 4 x 84.24\ :sup:`2` x 0.52 - 7,455 =
 computes the figures from the netlist that it reads.
 
 The synthesized netlist replaces the estimate. With every flop counted at its
-scan twin, release 1.6's netlist (run 53) gives A = 28,576 um2:
+scan twin, release 1.7's netlist (run 55) gives A = 32,183 um2:
 
-* core area = (28,576 + 7,455) / 0.52 = 69,290 um2
-* height at 4:1 = sqrt(69,290 / 4) = 131.6 um, above 84.24 um, so the 4:1 shape
-  sets the height, rounded up to 488 rows (131.76 um)
-* width = 525.91 um (9,739 sites), a core of 525.91 x 131.76 um and a die of
-  526.99 x 132.84 um (70,005 um2)
+* core area = (32,183 + 7,455) / 0.52 = 76,227 um2
+* height at 4:1 = sqrt(76,227 / 4) = 138.0 um, above 84.24 um, so the 4:1 shape
+  sets the height, rounded up to 512 rows (138.24 um)
+* width = 551.45 um (10,212 sites), a core of 551.45 x 138.24 um and a die of
+  552.53 x 139.32 um (76,978 um2)
 
 The outline goal of 51,842 um2 was set at RTL freeze from release 1.0's
 netlist (A = 19,182 um2, run 15, a die of 452.84 x 114.48 um). The repairs of
-releases 1.3 to 1.6 add logic, and at the same utilization and strip the die
-is 35.0% larger than that goal, which ``signoff/pending`` lists.
+releases 1.3 to 1.7 add logic, and at the same utilization and strip the die
+is 48.5% larger than that goal, which ``signoff/pending`` lists.
 
 From west to east the core holds:
 
@@ -1100,7 +1133,10 @@ east of the ``scan_clk`` pin (run 52). Release 1.6's die is 19 um wider still,
 with some 24,700 link clock pins against 20,400, and gives 373.2 ps (run
 53). The trials of runs 52 and 53 on the routed shift path, on the tree
 builder's settings and on the clock gates' place in the tree found no change
-that lowers it, and the README lists it as open.
+that lowers it. Release 1.7's queues and lookup list add link flops, and its
+33,048 link clock pins take a tree of 13 levels: 417.3 ps at SS in shift,
+with a skew of 98.3 ps against the limit of 80, and 359.5 ps in capture in
+the link domain (run 55). The README lists all three as open.
 
 Power grid
 ----------
@@ -1276,10 +1312,13 @@ places) and the map writer's batches of 16 with an install queue of 32 (about
 6,600 more), and its netlist had 150,240 cells by the size check's count (runs
 51 and 52). Release 1.6's mends add the lookup queue of 50 (about 2,300 cells
 more than with 16 places) and the doorbell queue of 48 with the order queue of
-71 (about 4,800 more). Its netlist has 157,807 cells by the size check's count
-(run 53), 5.20% above the 150,000 that the check allows, with ``QUEUE_PAIRS``
-already at its floor of 16, and ``signoff/pending`` lists the miss. The
-function was not cut to approach the first plan.
+71 (about 4,800 more), for 157,807 cells (run 53). Release 1.7's mends add the
+lookup list of 64 with its ring of 64 reservations, the doorbell queue of 80
+with its order ring of 128, the lookup queue of 56 and the downstream queue of
+26, and its netlist has 172,950 cells by the size check's count (run 55),
+15.30% above the 150,000 that the check allows, with ``QUEUE_PAIRS`` already
+at its floor of 16, and ``signoff/pending`` lists the miss. The function was
+not cut to approach the first plan.
 
 Scan
 ----
@@ -1308,18 +1347,19 @@ Limitations
   and after the first command completes it counts for neither.
 * A PRP list in one completion holds the core's later events while its pages
   install, for about 2.35 ns for each entry beyond 62 (see Page-map entries
-  and writes). A stream of 0.75 events per ns passes lists of up to 136
+  and writes). A stream of 0.75 events per ns passes lists of up to 148
   entries. A longer list, or a denser stream, fills the FIFO, which then drops
   events (with a gap record), and data that the device moves to a page before
-  its install is not counted. In the map run's stream, lists of 144, 160 and
-  176 entries lose 1, 18 and 55 events at the FIFO and up to one request at
-  the lookup queue. The writer's rate of one page in two core cycles, set by
-  the context macro's single port, is the bound. A whole list page of 512
-  entries in the map run's stream installs 422 entries (the other 90 find
-  their sets full), and 168 events are dropped at the FIFO and 361 requests
-  lost at the lookup queue. The map run checks that the core then retires
-  every event written. Started by hand with ``+list_512``, the map run
-  checks the same list for no loss instead, and fails there.
+  its install is not counted. In the map run's stream, lists of 152, 160 and
+  176 entries lose 1, 1 and 49 events at the FIFO and 0, 11 and 3 requests at
+  the lookup queue (run 55). The writer's rate of one page in two core cycles,
+  set by the context macro's single port, is the bound. A whole list page of
+  512 entries in the map run's stream installs 422 entries and counts 74 as
+  failed, the other 16 being lost with their PRP events, and 140 events are
+  dropped at the FIFO and 380 requests lost at the lookup queue (run 55). The
+  map run checks that the core then retires every event written. Started by
+  hand with ``+list_512``, the map run checks the same list for no loss
+  instead, and fails there.
 * Device requests to more than eight pages in turn are answered at one per
   cycle, the limit of the map's read port. A run of up to 128 of them fits in
   the lookup queue at the link's peak (see Units), but a longer run faster
@@ -1329,18 +1369,10 @@ Limitations
   queue, and a long walk beside a fast stream of reads still fills it. Beside
   lists read in completions of 128 DW, reads of one page lose none at 1.25 per
   ns (96 reads) or at 1.5625 per ns (128 reads) beside 128 entries. Beside 256
-  entries, 128 reads at 1.5625 per ns lose 5 at the lookup queue, and beside
+  entries, 128 reads at 1.5625 per ns lose 4 at the lookup queue, and beside
   448 entries 128 reads at 1.25 per ns lose 4 and 192 reads at 1.5625 per ns
-  lose 28. These long lists also hold the core while their pages install, so
-  the FIFO fills and drops events too (9, 29 and 34 of them).
-* Doorbells faster than 0.8 per ns behind a full lookup queue of requests that
-  each take a map read can fill the doorbell queue of 48, and are then lost
-  while the FIFO has room.
-* A walk that starts while the lookup queue holds more than 16 requests that
-  each take a map read, or two or more writes of three or four completion
-  entries, waits one cycle longer for each further one and can lose events at
-  its queue of 23 (see Units). A list of 93 entries behind 27 or 43 such reads
-  loses 3 events, which a gap record counts.
+  lose 38. These long lists also hold the core while their pages install, so
+  the FIFO fills and drops events too (6, 28 and 29 of them, run 55).
 * Chained PRP lists are not followed. The last entry of a list page is taken as
   a data page.
 * At most four completion entries in one write are traced. Further entries are
