@@ -10,10 +10,10 @@ each is placed in R0 so that the pin orders below hold.
 Views
 -----
 
-The hand-off views are those of release 1.6 (the layout of run 53). ``make
+The hand-off views are those of release 1.7 (the layout of run 55). ``make
 views`` writes them into ``build/views`` from the final database of its
 layout, and checks the abstract against the pin orders. Release 1.0's to
-1.5's own views are kept in ``views/release_1.0`` to ``views/release_1.5``,
+1.6's own views are kept in ``views/release_1.0`` to ``views/release_1.6``,
 and are built again at those releases' commits. To make views
 from a finished results folder without running any stage of the flow, name it
 in ``VIEWS_FROM``. ``make views-commit`` copies the abstract and the two timing
@@ -24,7 +24,7 @@ starts with a note that it is generated and by which script.
 ============================ ================= ============ ===========================================
 File                         Corner or mode    Target       Content
 ============================ ================= ============ ===========================================
-``iocaste_nct.gds``          none              views        the merged layout, 526.986 um by 132.84 um
+``iocaste_nct.gds``          none              views        the merged layout, 552.528 um by 139.32 um
 ``iocaste_nct.lef``          none              views,       the abstract: size, the 788 signal pins on
                                                views-commit M5 (south and north) and M6 (west) as the
                                                             pin orders place them, obstructions over
@@ -71,11 +71,13 @@ Supply, power and IR drop
 -------------------------
 
 The block has one supply (VDD and VSS), 0.7 V nominal and 0.63 V at the slow
-corner. Its M7 straps are the supply pins, 49 for VDD and 49 for VSS, and your grid
+corner. Its M7 straps are the supply pins, 51 for VDD and 51 for VSS, and your grid
 should land on them along their length.
 
-On the workload test at SS the block draws 62.69 mW, 36.45 mW of it in the
-SRAMs (sign-off of release 1.6, run 53; release 1.5 drew 62.43 mW, run 52).
+On the workload test at SS release 1.6 drew 62.69 mW, 36.45 mW of it in the
+SRAMs (run 53; release 1.5 drew 62.43 mW, run 52). Release 1.7's sign-off
+passed its power check (run 55), but its figure had not been recorded when
+these notes were written.
 Each SRAM clock pin is gated with
 its port's enable, and the kit's SRAM views charge energy on every clock edge
 whatever the enables: without the gates (release 1.1) the block drew 120.1
@@ -83,9 +85,9 @@ mW, 97.8 mW of it in the SRAMs (run 41). A memory whose idle cycles already
 cost little would save less on silicon, and a workload that keeps the event
 FIFO busy in every cycle saves nothing on its ports, so budget the chip's
 power with the real memories' figures. With ideal supplies on the M7 straps,
-the block's static drop below M7 is 4.62 mV (0.73%) on VDD and 4.06 mV
-(0.64%) on VSS (run 53). Of the chip's budget of 2% of the slow corner's
-supply (12.6 mV), the block therefore takes 37% on VDD and 32% on VSS, and the
+the block's static drop below M7 is 4.85 mV (0.77%) on VDD and 3.83 mV
+(0.61%) on VSS (run 55). Of the chip's budget of 2% of the slow corner's
+supply (12.6 mV), the block therefore takes 38% on VDD and 30% on VSS, and the
 drop of the chip's own grid above M7 adds to it.
 
 Clocks and resets
@@ -107,31 +109,35 @@ domain is at most 350 ps, to match the PCS and the trace controller.
 
 The insertion that the PCS (``lnk_clk``), the trace controller (``cor_clk``)
 and the control fabric (``apb_clk``) see, from the clock pin to the latest
-register or macro pin, with the sign-off parasitics of release 1.6's layout
-(run 53):
+register or macro pin, with the sign-off parasitics of release 1.7's layout
+(run 55):
 
 ======== ========== ============ ============ =========== ===========
 Mode     Domain     Clock        SS (ps)      FF (ps)     Skew, SS
 ======== ========== ============ ============ =========== ===========
-func     link       ``lnk_clk``  303.7        202.0       44.1
-func     core       ``cor_clk``  315.6        211.0       32.9
-func     APB        ``apb_clk``  200.0        130.9       12.4
-capture  link       ``lnk_clk``  315.0        208.6       44.1
-capture  core       ``cor_clk``  327.2        217.6       32.9
-capture  APB        ``scan_clk`` 336.5        213.5       12.4
-shift    all        ``scan_clk`` 373.2        254.2       49.1
+func     link       ``lnk_clk``  347.6        235.5       46.9
+func     core       ``cor_clk``  310.6        208.9       28.9
+func     APB        ``apb_clk``  200.8        133.7       19.3
+capture  link       ``lnk_clk``  359.5        242.3       46.9
+capture  core       ``cor_clk``  322.6        215.6       28.9
+capture  APB        ``scan_clk`` 338.2        216.9       19.3
+shift    all        ``scan_clk`` 417.3        287.8       98.3
 ======== ========== ============ ============ =========== ===========
 
+The link domain misses the 350 ps limit at SS in capture, and shift misses it
+in insertion and in skew (80 ps at most); the README lists the misses.
+
 In shift every register is clocked from ``scan_clk``, so shift is one domain.
-Every domain meets the 80 ps skew limit in every mode, and the 350 ps
-insertion limit in func and capture. Shift misses it: 373.2 ps at SS, 23.2 ps
-over, in the link domain, which ``scan_clk`` reaches after crossing about
-280 um from the west pin to the link OCC (release 1.5 had 364.0 ps and release
-1.4 348.3 ps, on dies 19 and 49 um narrower; the records of runs 52 and 53
-list the trials). Shift runs ``scan_clk`` at 100 MHz, so the miss costs no
-timing inside the block (shift setup +324.6 ps, hold +17.6 ps at SS and +4.4
-ps at FF); what it affects is the tester's and the neighbours' view of the
-shift clock's arrival.
+Its 417.3 ps at SS come from the link domain, which ``scan_clk`` reaches after
+crossing about 280 um from the west pin to the link OCC, and whose 33,048
+clock pins take a tree of 13 levels; its earliest registers are in the APB
+domain, 98.3 ps earlier (release 1.6 had 373.2 ps and 49.1 ps, release 1.5
+364.0 ps, release 1.4 348.3 ps). Shift runs ``scan_clk`` at 100 MHz, so the
+miss costs no timing inside the block (shift setup and hold are met, see the
+README); what it affects is the tester's and the neighbours' view of the
+shift clock's arrival. In capture the link domain's latest register comes
+359.5 ps after ``lnk_clk`` at SS, which the PCS sees as 9.5 ps more than the
+limit on the capture pulses.
 
 Each reset is active low, may be asserted asynchronously for any length, and
 may be asserted alone, while the other domains run. It is synchronized inside

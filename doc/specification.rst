@@ -793,7 +793,7 @@ single-entry completion write upstream in each of the other three. It prints
 command reports as ``bench_fullrate_drops``. The figures below are on the RTL
 in ``rtl/`` as ``tests/run_periods.sh`` runs it (run 55), the same in Verilator
 and in the four-state simulator. The patched copy of the same RTL, which the
-sign-off's bench check runs, drops PATCHEDDROPS (run 55). Release 1.2's
+sign-off's bench check runs, drops 277 (run 55). Release 1.2's
 patched RTL dropped 1,419 events at 1.176 ns (first drop at event 851) and
 none at 1.000 ns. The first drop expected from
 an empty FIFO is 124 / (1 - T(lnk) / T(cor)) events.
@@ -1154,8 +1154,9 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The static drop must stay within 2% of 0.63 V, 12.6 mV, on each rail at the
-slow corner. The sign-off's ir check measures it on the routed layout: 4.62
-mV on VDD and 4.06 mV on VSS on release 1.6 (run 53), 4.66 mV on VDD and 3.51
+slow corner. The sign-off's ir check measures it on the routed layout: 4.85
+mV on VDD and 3.83 mV on VSS on release 1.7 (run 55), 4.62 mV on VDD and 4.06
+mV on VSS on release 1.6 (run 53), 4.66 mV on VDD and 3.51
 mV on VSS on release 1.5 (run 52), 3.45 mV on VDD and on
 VSS on release 1.4 (run 50), 5.33 and 3.93 mV on release 1.3 (run 49), 3.48
 and 3.75 mV on release 1.2 (run 45). The worst point of both rails on

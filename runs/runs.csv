@@ -53,3 +53,4 @@ run,date,commit,stage,threads,wns_lnk_ps,wns_cor_ps,tns_ps,hold_ff_ps,overflow,d
 52,2026-12-24,b1481ec,release 1.5 release run (clean clone with an empty HOME; flow plus clock and gate stages at 4 threads; final DEF equal to run 51's; sign-off --release at 10 threads): SIGNOFF FAIL on size and goals (die area) both in signoff/pending; 29 passed; record 18/18; mutants 26/30 and 17/20; clock report misses shift insertion 364.0 ps; other project checks passed; shift insertion trials on the routed path and the tree builder lowered nothing; 62.43 mW,4,not recorded,not recorded,0.0,5.2,22 congestion markers at global route,0,28909,51.07,181780
 53,2026-12-25,93ba435,release 1.6 laid out from the RTL at 431ce0c (flow plus clock and gate stages at 4 threads); whole sign-off with --record in the working copy at 10 threads: SIGNOFF FAIL on gatesim (burst run no verdict in 20 minutes so two random runs not simulated) with die area and size and mutants 24/30 open in signoff/pending; 26 passed; faults 11/11; clock report misses shift insertion 373.2 ps; other project checks passed; CTS trials lowered nothing; no release run; 62.69 mW,4,not recorded,not recorded,0.0,4.4,45 congestion markers at global route,0,31522,51.33,189821
 54,2026-12-26,58f1c03,testbench phase fields_without_valid in the reset_link run (no RTL or layout change): rtl/ passes in both simulators and the capture reset fault fails in both; CI of the commit on a clean clone with an empty HOME 20 passed and 0 failed with mutants 24/30 and 16/20 and coverage 99.04/97.35%; no layout or sign-off run,4,not run,not run,not run,not run,not run,not run,not run,not run,not run
+55,2026-12-26,5e08248,release 1.7 laid out from the RTL at 5e08248 (flow plus clock and gate stages at 4 threads); whole sign-off with --record in the working copy at 10 threads at d9955fe: gatesim failed (fetch and reset_link on the routed netlist no verdict in 20 minutes) and mutants failed (pending row named both draws; the patched draw passes 26/30) with die area and size open; faults and record still running at the landing; clock report misses capture insertion 359.5 ps and shift insertion 417.3 ps and shift skew 98.3 ps; other project checks passed; CI equivalence step inconclusive and listed open,4,not recorded,not recorded,0.0,2.2,21 congestion markers at global route,0,35673,51.87,210502
